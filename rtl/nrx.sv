@@ -1,0 +1,351 @@
+// NRX top level
+
+module nrx
+  import nrx_pkg::*;
+(
+  // clocks and resets
+  input  logic clk_core,
+  input  logic clk_mac,
+  input  logic clk_fab,
+  input  logic rst_core_n,
+  input  logic rst_mac_n,
+  input  logic rst_fab_n,
+
+  // stream in, clk_mac
+  input  logic [255:0] s_axis_tdata,
+  input  logic [31:0] s_axis_tkeep,
+  input  logic s_axis_tlast,
+  input  logic [8:0] s_axis_tuser,
+  input  logic s_axis_tvalid,
+  output logic s_axis_tready,
+
+  // registers, clk_fab
+  input  logic ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0] ahb_htrans,
+  input  logic ahb_hwrite,
+  input  logic [2:0] ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic ahb_hready,
+  output logic ahb_hreadyout,
+  output logic ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  // write master, clk_core
+  output logic m_axi_awvalid,
+  input  logic m_axi_awready,
+  output logic [63:0] m_axi_awaddr,
+  output logic m_axi_wvalid,
+  input  logic m_axi_wready,
+  output logic [255:0] m_axi_wdata,
+  output logic [31:0] m_axi_wstrb,
+  input  logic m_axi_bvalid,
+  output logic m_axi_bready,
+  input  logic [1:0] m_axi_bresp,
+
+  // commands and completions, clk_core
+  input  logic cmd_valid,
+  output logic cmd_ready,
+  input  logic [127:0] cmd_data,
+  output logic cpl_valid,
+  input  logic cpl_ready,
+  output logic [63:0] cpl_data,
+
+  // crossing bus, clk_core
+  input  logic [287:0] txrd_in,
+  output logic [287:0] txrd_out,
+
+  // scan
+  input  logic scan_en,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  // clocks and resets
+  logic gclk_parse;
+  logic gclk_crc;
+  logic gclk_place;
+  logic gclk_recall;
+  logic rst_core_sync_n;
+  logic rst_mac_sync_n;
+  logic rst_fab_sync_n;
+  logic fifo_wr_rst_n;
+  logic fifo_rd_rst_n;
+  logic mac_reset_seen;
+  logic ahb_fab_rst_n;
+  logic ahb_core_rst_n;
+  logic wake_parse;
+  logic wake_crc;
+  logic wake_place;
+  logic wake_recall;
+
+  // ingress to parser
+  logic ing_valid;
+  logic ing_ready;
+  logic [255:0] ing_data;
+  logic [5:0] ing_count;
+  logic ing_first;
+  logic ing_last;
+  logic [7:0] ing_qid;
+  logic ing_next_valid;
+  logic [7:0] ing_next_qid;
+  logic core_ready;
+
+  // parsed beats to placement
+  logic pb_valid;
+  logic pb_hold;
+  logic [7:0] pb_qid;
+  logic [255:0] pb_data;
+  logic pb_first;
+  logic pb_last;
+  logic [PIECES-1:0] pb_piece_valid;
+  logic [PIECES-1:0][8:0] pb_piece_slot;
+  logic [PIECES-1:0] pb_hdr_valid;
+  logic [PIECES-1:0][1:0] pb_hdr_status;
+  logic [PIECES-1:0][7:0] pb_hdr_type;
+  logic [PIECES-1:0][7:0] pb_hdr_flags;
+  logic [PIECES-1:0][15:0] pb_hdr_cid;
+  logic [PIECES-1:0][31:0] pb_hdr_plen;
+  logic [PIECES-1:0][31:0] pb_hdr_datao;
+  logic [PIECES-1:0][31:0] pb_hdr_datal;
+  logic [PIECES-1:0][191:0] pb_hdr_bytes;
+  logic [PIECES-1:0] pb_data_valid;
+  logic [PIECES-1:0][4:0] pb_data_start;
+  logic [PIECES-1:0][5:0] pb_data_count;
+  logic [PIECES-1:0][31:0] pb_data_offset;
+  logic [PIECES-1:0] pb_end_valid;
+  logic [PIECES-1:0] pb_end_ddgst_ok;
+  logic [PIECES-1:0][7:0] pb_end_flags;
+  logic pb_stop_valid;
+  logic [7:0] pb_stop_code;
+
+  // queue commands to parser
+  logic qcmd_valid;
+  logic qcmd_ready;
+  logic qcmd_open;
+  logic [7:0] qcmd_qid;
+  logic qcmd_hdgst;
+  logic qcmd_ddgst;
+
+  // registers and counters
+  logic cfg_enable;
+  logic [EVENTS-1:0] ev_ing;
+  logic [EVENTS-1:0] ev_prs;
+  logic [EVENTS-1:0] ev_plc;
+  logic [EVENTS-1:0] ev_rcl;
+  logic prs_clear_busy;
+  logic plc_clear_busy;
+
+  // scan outputs until stitching
+  assign scan_out = '0;
+
+  // clocks, gates and resets
+  nrx_crg u_crg (
+    .clk_core(clk_core),
+    .clk_mac(clk_mac),
+    .clk_fab(clk_fab),
+    .rst_core_n(rst_core_n),
+    .rst_mac_n(rst_mac_n),
+    .rst_fab_n(rst_fab_n),
+    .scan_en(scan_en),
+    .wake_parse(wake_parse),
+    .wake_crc(wake_crc),
+    .wake_place(wake_place),
+    .wake_recall(wake_recall),
+    .gclk_parse(gclk_parse),
+    .gclk_crc(gclk_crc),
+    .gclk_place(gclk_place),
+    .gclk_recall(gclk_recall),
+    .rst_core_sync_n(rst_core_sync_n),
+    .rst_mac_sync_n(rst_mac_sync_n),
+    .rst_fab_sync_n(rst_fab_sync_n),
+    .fifo_wr_rst_n(fifo_wr_rst_n),
+    .fifo_rd_rst_n(fifo_rd_rst_n),
+    .mac_reset_seen(mac_reset_seen),
+    .ahb_fab_rst_n(ahb_fab_rst_n),
+    .ahb_core_rst_n(ahb_core_rst_n)
+  );
+
+  // crossing bus
+  nrx_txrd u_txrd (
+    .clk(clk_core),
+    .txrd_in(txrd_in),
+    .txrd_out(txrd_out)
+  );
+
+  // ingress FIFO
+  nrx_ing u_ing (
+    .clk_mac(clk_mac),
+    .clk_core(clk_core),
+    .fifo_wr_rst_n(fifo_wr_rst_n),
+    .fifo_rd_rst_n(fifo_rd_rst_n),
+    .core_ready(core_ready),
+    .cfg_enable(cfg_enable),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_data(ing_data),
+    .ing_count(ing_count),
+    .ing_first(ing_first),
+    .ing_last(ing_last),
+    .ing_qid(ing_qid),
+    .ing_next_valid(ing_next_valid),
+    .ing_next_qid(ing_next_qid),
+    .ev(ev_ing)
+  );
+
+  // BEGIN parser and CRC
+  nrx_prs u_prs (
+    .clk(gclk_parse),
+    .rst_n(rst_core_sync_n),
+    .mac_reset_seen(mac_reset_seen),
+    .clear_busy(prs_clear_busy),
+    .wake(wake_parse),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_data(ing_data),
+    .ing_count(ing_count),
+    .ing_first(ing_first),
+    .ing_last(ing_last),
+    .ing_qid(ing_qid),
+    .ing_next_valid(ing_next_valid),
+    .ing_next_qid(ing_next_qid),
+    .qcmd_valid(qcmd_valid),
+    .qcmd_ready(qcmd_ready),
+    .qcmd_open(qcmd_open),
+    .qcmd_qid(qcmd_qid),
+    .qcmd_hdgst(qcmd_hdgst),
+    .qcmd_ddgst(qcmd_ddgst),
+    .pb_valid(pb_valid),
+    .pb_hold(pb_hold),
+    .pb_qid(pb_qid),
+    .pb_data(pb_data),
+    .pb_first(pb_first),
+    .pb_last(pb_last),
+    .pb_piece_valid(pb_piece_valid),
+    .pb_piece_slot(pb_piece_slot),
+    .pb_hdr_valid(pb_hdr_valid),
+    .pb_hdr_status(pb_hdr_status),
+    .pb_hdr_type(pb_hdr_type),
+    .pb_hdr_flags(pb_hdr_flags),
+    .pb_hdr_cid(pb_hdr_cid),
+    .pb_hdr_plen(pb_hdr_plen),
+    .pb_hdr_datao(pb_hdr_datao),
+    .pb_hdr_datal(pb_hdr_datal),
+    .pb_hdr_bytes(pb_hdr_bytes),
+    .pb_data_valid(pb_data_valid),
+    .pb_data_start(pb_data_start),
+    .pb_data_count(pb_data_count),
+    .pb_data_offset(pb_data_offset),
+    .pb_end_valid(pb_end_valid),
+    .pb_end_ddgst_ok(pb_end_ddgst_ok),
+    .pb_end_flags(pb_end_flags),
+    .pb_stop_valid(pb_stop_valid),
+    .pb_stop_code(pb_stop_code),
+    .ev(ev_prs)
+  );
+
+  nrx_crc u_crc (
+    .clk(gclk_crc),
+    .rst_n(rst_core_sync_n),
+    .wake(wake_crc)
+  );
+  // END parser and CRC
+
+  // BEGIN placement and recall
+  nrx_plc u_plc (
+    .clk(gclk_place),
+    .clk_free(clk_core),
+    .rst_n(rst_core_sync_n),
+    .clear_busy(plc_clear_busy),
+    .wake(wake_place),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .qcmd_valid(qcmd_valid),
+    .qcmd_ready(qcmd_ready),
+    .qcmd_open(qcmd_open),
+    .qcmd_qid(qcmd_qid),
+    .qcmd_hdgst(qcmd_hdgst),
+    .qcmd_ddgst(qcmd_ddgst),
+    .pb_valid(pb_valid),
+    .pb_hold(pb_hold),
+    .pb_qid(pb_qid),
+    .pb_data(pb_data),
+    .pb_first(pb_first),
+    .pb_last(pb_last),
+    .pb_piece_valid(pb_piece_valid),
+    .pb_piece_slot(pb_piece_slot),
+    .pb_hdr_valid(pb_hdr_valid),
+    .pb_hdr_status(pb_hdr_status),
+    .pb_hdr_type(pb_hdr_type),
+    .pb_hdr_flags(pb_hdr_flags),
+    .pb_hdr_cid(pb_hdr_cid),
+    .pb_hdr_plen(pb_hdr_plen),
+    .pb_hdr_datao(pb_hdr_datao),
+    .pb_hdr_datal(pb_hdr_datal),
+    .pb_hdr_bytes(pb_hdr_bytes),
+    .pb_data_valid(pb_data_valid),
+    .pb_data_start(pb_data_start),
+    .pb_data_count(pb_data_count),
+    .pb_data_offset(pb_data_offset),
+    .pb_end_valid(pb_end_valid),
+    .pb_end_ddgst_ok(pb_end_ddgst_ok),
+    .pb_end_flags(pb_end_flags),
+    .pb_stop_valid(pb_stop_valid),
+    .pb_stop_code(pb_stop_code),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .ev(ev_plc)
+  );
+
+  nrx_rcl u_rcl (
+    .clk(gclk_recall),
+    .clk_free(clk_core),
+    .rst_n(rst_core_sync_n),
+    .wake(wake_recall),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bresp(m_axi_bresp),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .ev(ev_rcl)
+  );
+  // END placement and recall
+
+  // registers and counters
+  assign core_ready = !prs_clear_busy && !plc_clear_busy;
+
+  nrx_regs u_regs (
+    .clk_fab(clk_fab),
+    .clk_core(clk_core),
+    .ahb_fab_rst_n(ahb_fab_rst_n),
+    .ahb_core_rst_n(ahb_core_rst_n),
+    .rst_core_sync_n(rst_core_sync_n),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .core_ready(core_ready),
+    .cfg_enable(cfg_enable),
+    .ev(ev_ing | ev_prs | ev_plc | ev_rcl)
+  );
+
+endmodule
