@@ -492,8 +492,9 @@ and for a few cycles past its release.
    * - ``rst_core_n``
      - Clears everything in ``clk_core``: queue states (all closed), slots
        (all free), counters, ``CONTROL`` (``ENABLE`` 0), ``SCRATCH`` and
-       the pipeline. Resets both FIFO sides and both halves of the AHB
-       handshake. After release the tracker, partials, contexts and in-flop
+       the pipeline. Resets both FIFO sides and the ``clk_core`` half of
+       the AHB handshake, while the ``clk_fab`` half ends every access with
+       ERROR. After release the tracker, partials, contexts and in-flop
        queue state are cleared in 256 cycles. Writes and records under way
        are lost, since the peers on ``m_axi_*``, ``cmd_*`` and ``cpl_*``
        share this reset.
@@ -524,10 +525,11 @@ in ``clk_fab`` (2.5 ns), with a margin of two to one.
    * - Two gated edges in reset
      - 2 ``clk_core``
      - 2.0
-   * - Reset reaches the ``clk_mac`` FIFO side through its synchronizer
+   * - Both FIFO sides see the reset and give their flops two edges in it
      - 3 ``clk_mac``
      - 3.8
-   * - Reset reaches the ``clk_fab`` half of the AHB handshake
+   * - The ``clk_fab`` half of the AHB handshake sees through its
+       synchronizer that the ``clk_core`` side is in reset
      - 3 ``clk_fab``
      - 7.5
    * - A toggle launched before the reset settles in that half's

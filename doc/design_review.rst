@@ -1,0 +1,174 @@
+Stannite-NRX design review
+==========================
+
+The plan was reviewed against the requirements alone, before any design
+work, by working concrete cases through it. Every finding below has a
+failing case, and the plan was changed for each one without easing a
+requirement. R11 to R13 came from a second reading of the changed plan. A
+row whose test or run does not exist yet says "planned".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After the post-reset clear every gate is closed. An install command
+       completes its handshake on ``cmd_ready``, but the gated command
+       register gets no edge, so the command is lost. A B response after the
+       ``place`` gate has closed is lost the same way, and recall then waits
+       for ever.
+     - high
+     - The command skid with ``cmd_ready``, the B input register with
+       ``m_axi_bready`` and ``cpl_ready``'s register are on the ungated
+       branch. Their valids and a writes-outstanding flag join the ``place``
+       and ``recall`` enables.
+     - planned: bench run with a first command after reset and after a long
+       idle, and B responses returning hundreds of cycles after the last W,
+       every gate closed in between
+   * - R2
+     - A short ``m_axi_wready`` drop at line rate makes every later beat go
+       through the single-port write staging SRAM, 1.56 accesses a cycle.
+       The port settles at 0.5 beat a cycle (128 Gb/s) and the stream is
+       held back for good.
+     - high
+     - The staging SRAM is written only while W or AW is blocked and read
+       only while it drains, with the pipeline held by a registered
+       staging-occupied flag. The FIFO takes the 50 beats of a full
+       64-cycle drain.
+     - planned: ``line_rate_write_stalls``, W and AW stalls of up to 80
+       cycles in mid-stream, rate measured over the window
+   * - R3
+     - A data digest fails on PDU 5 in the beat that holds PDU 6's header.
+       PDU 6 reads the slot as active before the recall lands, and its
+       whole-word write-back revives the command, so later PDUs are placed
+       after the retry record. An abort in mid-PDU revives the slot the
+       same way.
+     - high
+     - The placement pipeline is the only writer of the contexts. Recall,
+       abort and install enter it at cycle 4 in stream order, every beat
+       checks the kill flag before its AW, write-backs carry a generation
+       and are dropped when it is stale, and the retry record waits for the
+       B of every write of the command.
+     - planned: pipeline model, and a bench run with a failing non-final
+       PDU whose successor's header shares the beat, and an abort with
+       writes in flight
+   * - R4
+     - Traffic pauses with queue 5 mid-PDU in ``parse`` flops and every gate
+       closed. After ``rst_core_n`` the clear zeroes the SRAMs, and the
+       next queue switch writes the stale state of queue 5 back over the
+       cleared tracker.
+     - high
+     - A registered reset-active flag holds every gate open through each
+       ``clk_core`` reset and a few cycles past it, the reset length gives
+       the gated flops at least two edges in reset, and the clear also
+       clears the in-flop queue state.
+     - planned: ``rst_core_n`` in an idle pause with all gates closed, then
+       reopened queues checked against the model, and resets from a random
+       start state
+   * - R5
+     - ``rst_fab_n`` alone leaves the ``clk_core`` half of the AHB toggles in
+       its old phase, so every later access gets its predecessor's
+       acknowledge. ``rst_core_n`` with an AW accepted and its W pending
+       lets the interconnect pair new W beats with old AWs. A ready output
+       with synchronous reset still accepts a transfer at the asserting
+       edge.
+     - high
+     - Either reset resets the ``clk_core`` half of the handshake, and an
+       access while that side is in reset ends with ERROR. ``rst_core_n``
+       is the reset of the ``m_axi_*``, command and completion peers.
+       Every ready output is low from the first edge after its reset
+       asserts.
+     - planned: each reset alone in each cycle of an AHB transfer, and a
+       check that no port accepts a transfer at or after the asserting edge
+   * - R6
+     - Queue 3's segment carries C2HData X's header and part of its data,
+       queue 7's segment then loads PDU Y, and the next segment of queue 3
+       continues X without a header. No context is read, so X's bytes go to
+       Y's host address with Y's rotation.
+     - high
+     - The tracker entry holds the open PDU's command slot and next data
+       offset, the first beat of every segment that continues a PDU reads
+       the context, and the realignment carry is flushed at every queue
+       switch.
+     - planned: interleaved segments X, Y, X of two commands on two queues
+       with misaligned buffers
+   * - R7
+     - X's last 20 data bytes and its digest arrive in a later segment after
+       every earlier B of X has returned. The verdict reaches recall about
+       cycle 5, which posts the placement record, and the last W leaves at
+       cycle 8, so software reads the buffer before the data lands.
+     - high
+     - The verdict travels down the placement pipeline with the PDU's last
+       beat, whose AW is marked last (a PDU without data sends a marker),
+       and recall releases the record on that AW's B.
+     - planned: that case in the bench, with an assertion that every record
+       follows the B of each write of its PDU
+   * - R8
+     - Data at lane 28 goes to a buffer at rotation 4, so each beat's lanes
+       wait for the next beat. With one idle ``clk_mac`` beat the W beat
+       leaves at cycle 11, and at cycle 12 across a segment gap.
+     - medium
+     - A carry waits at most one cycle for the same PDU's next beat and is
+       otherwise flushed as a partial W beat, as at every segment end and
+       queue switch. The worst case is then 9 cycles.
+     - planned: latency testbench with misaligned buffers and input gaps,
+       failing above 10 cycles
+   * - R9
+     - With two slots the PDU boundary loop (32:1 select of PLEN, an add,
+       a second 32:1 select and a 32-bit add) takes about 1,310 ps in LVT
+       and 1,140 ps in SLVT at SS before derates, against 970 ps.
+     - high
+     - Per-offset next starts, in-beat flags and remainders are formed from
+       the macro output in cycle 1, so the loop holds only two selects and
+       a case select (about 850 ps in LVT, estimated).
+     - planned: placed timing at SS of the first trial netlist, with the
+       loop's worst path quoted in its run record
+   * - R10
+     - 32-byte C2HData PDUs on one bank need a read and a write each, two
+       accesses a beat on a single-port bank, so the stream runs at 128
+       Gb/s, and 40 to 48 bytes give 160 to 192 Gb/s.
+     - medium
+     - Banks are chosen by ``cid[0]`` and each keeps its latest context in
+       flops, so a run of one command's PDUs costs one read and one write.
+       The limit left for short PDUs of different commands on one bank
+       (under 50 bytes) is stated in the plan, section Line rate.
+     - planned: ``line_rate_short_c2hdata``, one command and then
+       alternating commands, printing the rate and asserting the plan's
+       figures. The line-rate requirement for such streams stands in the
+       pending list.
+   * - R11
+     - After a recall, software cannot tell when every write of the command
+       has its response and the slot may be installed again, so a new
+       install can meet writes of the old command.
+     - medium
+     - The ``SLOT_FREE`` record (Stannite-NRX interface, section Records)
+       is posted once the slot is free and every write issued for the
+       command has its response. Software installs a slot again only after
+       it.
+     - planned: bench run that recalls a command with writes in flight,
+       releases it and installs the slot again at once
+   * - R12
+     - Software closes and reopens a queue while its state is held in
+       flops, and the next write-back of that copy restores the old partial
+       PDU over the fresh entry.
+     - high
+     - The parser is the only writer of queue state. It applies ``OPEN`` and
+       ``CLOSE`` at a segment boundary to the SRAM entry and to every copy
+       in flops, and cancels older write-backs of that queue.
+     - planned: bench run with ``CLOSE`` and ``OPEN`` of the running queue
+       between two of its segments, and while its write-back is pending
+   * - R13
+     - ``rst_mac_n`` alone discards the bytes held in the FIFO while the
+       parser goes on, so the next bytes of each queue are parsed as if
+       they followed the lost ones and a cut PDU can be reported placed.
+     - high
+     - After ``rst_mac_n`` alone every open queue is stopped with a
+       ``STOPPED`` record of reason 3, and no PDU cut by the reset is
+       reported placed.
+     - planned: ``rst_mac_n`` alone in mid-PDU on several open queues, and
+       in each cycle of a FIFO pointer crossing
