@@ -381,30 +381,32 @@ entries. No other case loses a cycle.
    * - A realignment carry flushed as a partial W beat in the same cycle
        as the next beat's write
      - 1 cycle
-     - as above
+     - these cycles stay within 0.28 a beat together with the others
 
 The context banks set the limit that the Stannite-NRX design review lists
-as R10. Each bank
-serves one access a cycle, and a C2HData PDU of a new command on a bank needs
-two (the read of its context and the write-back of the cached one). At line
+as R10. Each bank serves one access a cycle, and a C2HData PDU of a new
+command on a bank needs two (the read of its context and the write-back of
+the cached one). At line
 rate the stream brings 200 bits, 25 bytes, a cycle, so PDUs of ``P`` bytes on
 one bank arrive every ``P / 25`` cycles and need two cycles each. Line rate
 holds for ``P`` of 50 bytes or more. Below that such a stream runs at
 ``4 x P`` Gb/s (128 Gb/s at 32 bytes, 160 at 40, 192 at 48). A run of PDUs
 of one command costs one read and one write in all, so it runs at line rate
-at any length of 16 bytes or more.
+at every length.
 
 **To be measured.** The rate of short C2HData PDUs of alternating commands
 on one bank is not measured yet. The planned bench run
 ``line_rate_short_c2hdata`` measures it at 32, 40 and 48 bytes, one command
 and alternating commands, and asserts the figures above. Since these figures
-are below 200 Gb/s, the line-rate requirement for such streams stands as a
-miss in the pending list.
+are below 200 Gb/s, the line-rate requirement for such streams must stand as
+a miss in the pending list until a design change removes it.
 
 The write staging drain follows a stall of W or AW. During the stall the
 pipeline goes on and writes its beats into the staging SRAM. Once W is free,
 a full drain takes 64 cycles with the pipeline held, in which the stream
-brings 64 x 0.78125 = 50 beats, and the FIFO holds them. After the drain the
+brings 64 x 0.78125 = 50 beats, and the FIFO holds them. Of its 64 entries
+that leaves 14, of which the round trip of the pointer synchronizers takes
+about 4 (estimated), so the stream is not held back. After the drain the
 engine catches up at 0.21875 beats a cycle, so the 50 beats have left the
 FIFO about 229 cycles later. A stall longer than the staging SRAM can take
 (64 beats, about 82 cycles at line rate) holds the pipeline and then the
@@ -626,15 +628,16 @@ Each gate's enable is an OR of registered flags only: the valid of the stage
 that feeds the region, the region's own stage valids, the ungated port
 registers that hold a transfer for it, a registered writes-outstanding flag
 (AW count not equal to B count) for ``place`` and ``recall``, and the
-reset-active flag of ``u_crg``. The gate opens in the cycle before the
+reset-active flag of ``u_crg``. The ``parse`` gate also opens for the
+one-cycle pulse that follows ``rst_mac_n``. The gate opens in the cycle before the
 region's first capture, so a region wakes within one cycle. ``scan_en``
 drives every gate's test enable.
 
 The enable path is timed with propagated clocks and the gate's early clock
 counted. The enable flops switch at leaf arrival (about 280 ps, estimated)
-and the gate's clock pin sees the edge at about 60 ps, so the path has
-1000 - 220 - 30 = 750 ps less the flop's clock-to-output and the gate's
-setup. From the kit's slow LVT tables these are about 90 ps and 50 ps
+and the gate's clock pin sees the edge at about 60 ps (estimated), so the
+path has 1000 - 220 - 30 = 750 ps less the flop's clock-to-output and the
+gate's setup. From the kit's slow LVT tables these are about 90 ps and 50 ps
 (estimated at 40 ps slew), which leaves about 610 ps for the OR and the
 wire back to the root.
 
@@ -642,7 +645,8 @@ Each region's tree is built from its gate's output and the ungated branch
 from the root, and the branches are balanced at their roots to one insertion
 target by measured delay. Insertion must be at most 350 ps from the port to
 every ``clk_core`` flop and SRAM clock pin, and skew at most 80 ps across all
-of them. At least 75% of ``clk_core`` flops must be gated. The ungated flops
+of them. The estimated leaf arrival of 280 ps leaves 70 ps of the insertion
+target. At least 75% of ``clk_core`` flops must be gated. The ungated flops
 are about 1,700 against 6,000 to 8,000 gated ones (estimated), an ungated
 share of 18 to 22%, and they are counted at the first synthesis.
 
@@ -717,7 +721,10 @@ wide and 232 um high. The outline is fixed at RTL freeze from that day's
 synthesis, and every coordinate below scales with it.
 
 Data flows west to east in one band at mid-height, between rows of macros
-on the north and south edges. Every macro has its pins on one long edge (M4),
+on the north and south edges. Ingress takes the west 34 um, the parser about
+x 22 to 70, CRC about x 52 to 84, the crossing-bus column x 84 to 112 and
+placement the rest to the east edge, with recall in the east part of the
+band and the registers in the lower west (all planned). Every macro has its pins on one long edge (M4),
 and each is oriented so that this edge faces its unit's logic, with a
 channel of standard cells at least 10 um wide there for hold buffers. The
 macros block M1 to M4 only, so M5 to M7 route over them.
