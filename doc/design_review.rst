@@ -136,7 +136,8 @@ row whose test or run does not exist yet says "planned".
      - Banks are chosen by ``cid[0]`` and each keeps its latest context in
        flops, so a run of one command's PDUs costs one read and one write.
        The limit left for short PDUs of different commands on one bank
-       (under 50 bytes) is stated in the plan, section Line rate.
+       (under 50 bytes) is stated in the Stannite-NRX plan, section Line
+       rate.
      - planned: ``line_rate_short_c2hdata``, one command and then
        alternating commands, printing the rate and asserting the plan's
        figures. The line-rate requirement for such streams stands in the
