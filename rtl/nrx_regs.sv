@@ -72,7 +72,7 @@ module nrx_regs
   );
 
   // decode the address phase
-  assign access = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign access = ahb_hsel && ahb_hready && (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
   assign access_ok = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'd0)
                      && ((ahb_haddr[11:2] <= WORD_PARAMS)
                          || ((ahb_haddr[11:2] >= WORD_COUNTERS)
@@ -162,6 +162,7 @@ module nrx_regs
   logic clear_running;
   logic [EVENTS-1:0] event_q;
   logic [EVENTS-1:0][31:0] counter;
+  logic [EVENTS-1:0] low_full;
 
   // The request synchronizer has no reset: it must follow the bridge through
   // either reset so that the acknowledge below can be brought into phase.
@@ -249,15 +250,22 @@ module nrx_regs
   end
 
   // count the events
+  // Each counter is two 16-bit halves. A registered flag marks the low half
+  // as all ones, so the carry into the high half needs no 32-bit chain.
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
       event_q <= '0;
       counter <= '0;
+      low_full <= '0;
     end else begin
       event_q <= ev;
       for (int n = 0; n < EVENTS; n++) begin
         if (event_q[n]) begin
-          counter[n] <= counter[n] + 32'd1;
+          counter[n][15:0] <= counter[n][15:0] + 16'd1;
+          low_full[n] <= counter[n][15:0] == 16'hfffe;
+          if (low_full[n]) begin
+            counter[n][31:16] <= counter[n][31:16] + 16'd1;
+          end
         end
       end
     end

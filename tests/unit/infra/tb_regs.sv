@@ -101,6 +101,7 @@ module tb_regs;
   int min_cycles = 1000;
   int max_cycles = 0;
   bit events_on = 1'b0;
+  bit events_dense = 1'b0;
   logic [31:0] event_count [EVENTS];
   logic [31:0] scratch_model = '0;
   logic control_model = 1'b0;
@@ -119,7 +120,8 @@ module tb_regs;
         if (ev[n]) event_count[n] = event_count[n] + 1;
       end
     end
-    ev <= events_on ? EVENTS'($urandom) & EVENTS'($urandom) : '0;
+    if (events_dense) ev <= ~EVENTS'($urandom) | ~EVENTS'($urandom);
+    else ev <= events_on ? EVENTS'($urandom) & EVENTS'($urandom) : '0;
   end
 
   // reset response on the bus
@@ -340,6 +342,16 @@ module tb_regs;
     #(3000000);
     events_on = 1'b0;
     repeat (4) @(posedge clk_core);
+    check_all();
+
+    // carry into the high halves
+    events_dense = 1'b1;
+    repeat (90000) @(posedge clk_core);
+    events_dense = 1'b0;
+    repeat (4) @(posedge clk_core);
+    for (int n = 0; n < EVENTS; n++) begin
+      if (event_count[n] < 32'h10000) fail($sformatf("counter %0d stayed below the half carry", n));
+    end
     check_all();
 
     $display("regs: rst_core_n and rst_fab_n across an access");
