@@ -120,8 +120,17 @@ module tb_regs;
         if (ev[n]) event_count[n] = event_count[n] + 1;
       end
     end
-    if (events_dense) ev <= ~EVENTS'($urandom) | ~EVENTS'($urandom);
-    else ev <= events_on ? EVENTS'($urandom) & EVENTS'($urandom) : '0;
+    if (events_dense) begin
+      // stop counter n at 0x10000 + n, right on and just past its carry
+      logic [EVENTS-1:0] pulse;
+      pulse = ~EVENTS'($urandom) | ~EVENTS'($urandom);
+      for (int n = 0; n < EVENTS; n++) begin
+        if (event_count[n] + 32'(ev[n]) >= 32'h10000 + 32'(n)) pulse[n] = 1'b0;
+      end
+      ev <= pulse;
+    end else begin
+      ev <= events_on ? EVENTS'($urandom) & EVENTS'($urandom) : '0;
+    end
   end
 
   // reset response on the bus
@@ -350,7 +359,7 @@ module tb_regs;
     events_dense = 1'b0;
     repeat (4) @(posedge clk_core);
     for (int n = 0; n < EVENTS; n++) begin
-      if (event_count[n] < 32'h10000) fail($sformatf("counter %0d stayed below the half carry", n));
+      if (event_count[n] != 32'h10000 + 32'(n)) fail($sformatf("counter %0d missed its stop", n));
     end
     check_all();
 
