@@ -200,6 +200,29 @@ module nrx
   );
 
   // BEGIN parser and CRC
+  // parser to data digest unit
+  logic crc_feed;
+  logic crc_mem_enable;
+  logic crc_mem_write;
+  logic [7:0] crc_mem_address;
+  logic [1:0] crc_mem_source;
+  logic crc_ra_load;
+  logic crc_ra_from_wb;
+  logic crc_stage3_load;
+  logic crc_stage4_load;
+  logic crc_wb_load;
+  logic crc_advance;
+  logic crc_switch;
+  logic [255:0] crc_data;
+  logic [5:0] crc_lane0_start;
+  logic [5:0] crc_lane0_end;
+  logic crc_lane0_fresh;
+  logic [5:0] crc_lane1_start;
+  logic [5:0] crc_lane1_end;
+  logic crc_keep_lane1;
+  logic crc_lane0_ok;
+  logic crc_lane1_ok;
+
   nrx_prs u_prs (
     .clk(gclk_parse),
     .rst_n(rst_core_sync_n),
@@ -247,13 +270,55 @@ module nrx
     .pb_end_flags(pb_end_flags),
     .pb_stop_valid(pb_stop_valid),
     .pb_stop_code(pb_stop_code),
-    .ev(ev_prs)
+    .ev(ev_prs),
+    .crc_feed(crc_feed),
+    .crc_mem_enable(crc_mem_enable),
+    .crc_mem_write(crc_mem_write),
+    .crc_mem_address(crc_mem_address),
+    .crc_mem_source(crc_mem_source),
+    .crc_ra_load(crc_ra_load),
+    .crc_ra_from_wb(crc_ra_from_wb),
+    .crc_stage3_load(crc_stage3_load),
+    .crc_stage4_load(crc_stage4_load),
+    .crc_wb_load(crc_wb_load),
+    .crc_advance(crc_advance),
+    .crc_switch(crc_switch),
+    .crc_data(crc_data),
+    .crc_lane0_start(crc_lane0_start),
+    .crc_lane0_end(crc_lane0_end),
+    .crc_lane0_fresh(crc_lane0_fresh),
+    .crc_lane1_start(crc_lane1_start),
+    .crc_lane1_end(crc_lane1_end),
+    .crc_keep_lane1(crc_keep_lane1),
+    .crc_lane0_ok(crc_lane0_ok),
+    .crc_lane1_ok(crc_lane1_ok)
   );
 
   nrx_crc u_crc (
     .clk(gclk_crc),
     .rst_n(rst_core_sync_n),
-    .wake(wake_crc)
+    .wake(wake_crc),
+    .feed(crc_feed),
+    .mem_enable(crc_mem_enable),
+    .mem_write(crc_mem_write),
+    .mem_address(crc_mem_address),
+    .mem_source(crc_mem_source),
+    .ra_load(crc_ra_load),
+    .ra_from_wb(crc_ra_from_wb),
+    .stage3_load(crc_stage3_load),
+    .stage4_load(crc_stage4_load),
+    .wb_load(crc_wb_load),
+    .advance(crc_advance),
+    .switch_item(crc_switch),
+    .data(crc_data),
+    .lane0_start(crc_lane0_start),
+    .lane0_end(crc_lane0_end),
+    .lane0_fresh(crc_lane0_fresh),
+    .lane1_start(crc_lane1_start),
+    .lane1_end(crc_lane1_end),
+    .keep_lane1(crc_keep_lane1),
+    .lane0_ok(crc_lane0_ok),
+    .lane1_ok(crc_lane1_ok)
   );
   // END parser and CRC
 

@@ -1,0 +1,113 @@
+// Data digest unit
+
+module nrx_crc (
+  input  logic clk,
+  input  logic rst_n,
+  output logic wake,
+
+  // control from the parser
+  input  logic feed,
+  input  logic mem_enable,
+  input  logic mem_write,
+  input  logic [7:0] mem_address,
+  input  logic [1:0] mem_source,
+  input  logic ra_load,
+  input  logic ra_from_wb,
+  input  logic stage3_load,
+  input  logic stage4_load,
+  input  logic wb_load,
+  input  logic advance,
+  input  logic switch_item,
+
+  // lanes
+  input  logic [255:0] data,
+  input  logic [5:0] lane0_start,
+  input  logic [5:0] lane0_end,
+  input  logic lane0_fresh,
+  input  logic [5:0] lane1_start,
+  input  logic [5:0] lane1_end,
+  input  logic keep_lane1,
+  output logic lane0_ok,
+  output logic lane1_ok
+);
+
+  localparam logic [31:0] INIT = 32'hFFFFFFFF;
+
+  logic [31:0] partial;
+  logic [31:0] ahead;
+  logic [31:0] restore3;
+  logic [31:0] restore4;
+  logic [31:0] written_back;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_rdata;
+  logic [31:0] lane0_in;
+  logic [31:0] lane0_out;
+  logic [31:0] lane1_out;
+
+  // partial digests per queue
+  always_comb begin
+    case (mem_source)
+      2'd1: mem_wdata = {32'd0, written_back};
+      2'd2: mem_wdata = {32'd0, partial};
+      default: mem_wdata = '0;
+    endcase
+  end
+
+  nrx_ram_256x64 u_partials (
+    .clk(clk),
+    .enable(mem_enable),
+    .write(mem_write),
+    .address(mem_address),
+    .write_data(mem_wdata),
+    .read_data(mem_rdata)
+  );
+
+  // lanes
+  assign lane0_in = lane0_fresh ? INIT : (switch_item ? restore4 : partial);
+
+  nrx_crc_lane u_lane0 (
+    .data(data),
+    .run_start(lane0_start),
+    .run_end(lane0_end),
+    .state_in(lane0_in),
+    .state_out(lane0_out),
+    .ok(lane0_ok)
+  );
+
+  nrx_crc_lane u_lane1 (
+    .data(data),
+    .run_start(lane1_start),
+    .run_end(lane1_end),
+    .state_in(INIT),
+    .state_out(lane1_out),
+    .ok(lane1_ok)
+  );
+
+  // state of the running queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial <= INIT;
+    end else if (advance) begin
+      partial <= keep_lane1 ? lane1_out : lane0_out;
+    end
+  end
+
+  // restore path, moving with the beat that switches queues
+  always_ff @(posedge clk) begin
+    if (ra_load) begin
+      ahead <= ra_from_wb ? written_back : mem_rdata[31:0];
+    end
+    if (stage3_load) begin
+      restore3 <= ahead;
+    end
+    if (stage4_load) begin
+      restore4 <= restore3;
+    end
+    if (wb_load) begin
+      written_back <= partial;
+    end
+  end
+
+  assign wake = feed;
+
+endmodule

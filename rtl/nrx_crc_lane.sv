@@ -1,0 +1,81 @@
+// Data digest lane
+
+module nrx_crc_lane (
+  input  logic [255:0] data,
+  input  logic [5:0] run_start,
+  input  logic [5:0] run_end,
+  input  logic [31:0] state_in,
+  output logic [31:0] state_out,
+  output logic ok
+);
+
+  localparam logic [31:0] POLY = 32'h82F63B78;
+  localparam logic [31:0] RESIDUE = 32'hB798B438;
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] state, input logic [7:0] value);
+    logic [31:0] s;
+    s = state ^ {24'd0, value};
+    for (int b = 0; b < 8; b++) begin
+      s = s[0] ? ((s >> 1) ^ POLY) : (s >> 1);
+    end
+    return s;
+  endfunction
+
+  function automatic logic [31:0] residue_after(input int zeros);
+    logic [31:0] s;
+    s = RESIDUE;
+    for (int z = 0; z < zeros; z++) begin
+      s = crc_byte(s, 8'd0);
+    end
+    return s;
+  endfunction
+
+  logic [255:0] window;
+  logic [31:0] overflow;
+  logic [31:0] tree;
+  logic [31:0] expect_state;
+
+  // keep the run and fold the state into its first four bytes
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      window[8*b +: 8] = (b >= int'(run_start) && b < int'(run_end)) ? data[8*b +: 8] : 8'd0;
+      for (int t = 0; t < 4; t++) begin
+        if (b - t == int'(run_start)) begin
+          window[8*b +: 8] = window[8*b +: 8] ^ state_in[8*t +: 8];
+        end
+      end
+    end
+  end
+
+  // state bytes that fall past lane 31 pass straight through
+  always_comb begin
+    overflow = '0;
+    for (int a = 29; a <= 32; a++) begin
+      if (int'(run_start) == a) begin
+        overflow = state_in >> (8 * (32 - a));
+      end
+    end
+  end
+
+  always_comb begin
+    tree = '0;
+    for (int b = 0; b < 32; b++) begin
+      tree = crc_byte(tree, window[8*b +: 8]);
+    end
+  end
+
+  assign state_out = tree ^ overflow;
+
+  // compare with the residue moved through the zero bytes after the run
+  always_comb begin
+    expect_state = RESIDUE;
+    for (int e = 0; e <= 32; e++) begin
+      if (int'(run_end) == e) begin
+        expect_state = residue_after(32 - e);
+      end
+    end
+  end
+
+  assign ok = state_out == expect_state;
+
+endmodule

@@ -1,0 +1,1354 @@
+// Realigner and PDU parser
+
+module nrx_prs
+  import nrx_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic mac_reset_seen,
+  output logic clear_busy,
+  output logic wake,
+
+  // beats from the ingress FIFO
+  input  logic ing_valid,
+  output logic ing_ready,
+  input  logic [255:0] ing_data,
+  input  logic [5:0] ing_count,
+  input  logic ing_first,
+  input  logic ing_last,
+  input  logic [7:0] ing_qid,
+  input  logic ing_next_valid,
+  input  logic [7:0] ing_next_qid,
+
+  // queue commands
+  input  logic qcmd_valid,
+  output logic qcmd_ready,
+  input  logic qcmd_open,
+  input  logic [7:0] qcmd_qid,
+  input  logic qcmd_hdgst,
+  input  logic qcmd_ddgst,
+
+  // parsed beats
+  output logic pb_valid,
+  input  logic pb_hold,
+  output logic [7:0] pb_qid,
+  output logic [255:0] pb_data,
+  output logic pb_first,
+  output logic pb_last,
+  output logic [PIECES-1:0] pb_piece_valid,
+  output logic [PIECES-1:0][8:0] pb_piece_slot,
+  output logic [PIECES-1:0] pb_hdr_valid,
+  output logic [PIECES-1:0][1:0] pb_hdr_status,
+  output logic [PIECES-1:0][7:0] pb_hdr_type,
+  output logic [PIECES-1:0][7:0] pb_hdr_flags,
+  output logic [PIECES-1:0][15:0] pb_hdr_cid,
+  output logic [PIECES-1:0][31:0] pb_hdr_plen,
+  output logic [PIECES-1:0][31:0] pb_hdr_datao,
+  output logic [PIECES-1:0][31:0] pb_hdr_datal,
+  output logic [PIECES-1:0][191:0] pb_hdr_bytes,
+  output logic [PIECES-1:0] pb_data_valid,
+  output logic [PIECES-1:0][4:0] pb_data_start,
+  output logic [PIECES-1:0][5:0] pb_data_count,
+  output logic [PIECES-1:0][31:0] pb_data_offset,
+  output logic [PIECES-1:0] pb_end_valid,
+  output logic [PIECES-1:0] pb_end_ddgst_ok,
+  output logic [PIECES-1:0][7:0] pb_end_flags,
+  output logic pb_stop_valid,
+  output logic [7:0] pb_stop_code,
+
+  // counters
+  output logic [EVENTS-1:0] ev,
+
+  // data digest unit
+  output logic crc_feed,
+  output logic crc_mem_enable,
+  output logic crc_mem_write,
+  output logic [7:0] crc_mem_address,
+  output logic [1:0] crc_mem_source,
+  output logic crc_ra_load,
+  output logic crc_ra_from_wb,
+  output logic crc_stage3_load,
+  output logic crc_stage4_load,
+  output logic crc_wb_load,
+  output logic crc_advance,
+  output logic crc_switch,
+  output logic [255:0] crc_data,
+  output logic [5:0] crc_lane0_start,
+  output logic [5:0] crc_lane0_end,
+  output logic crc_lane0_fresh,
+  output logic [5:0] crc_lane1_start,
+  output logic [5:0] crc_lane1_end,
+  output logic crc_keep_lane1,
+  input  logic crc_lane0_ok,
+  input  logic crc_lane1_ok
+);
+
+  localparam int S = SLOTS;
+  localparam int WIN = 39;
+  localparam int STARTS = 32;
+  localparam int LPW = $clog2(PIECES);
+
+  localparam logic [1:0] Q_CLOSED = 2'd0;
+  localparam logic [1:0] Q_OPEN = 2'd1;
+  localparam logic [1:0] Q_STOPPED = 2'd2;
+
+  typedef enum logic [2:0] {
+    M_CLEAR,
+    M_RUN,
+    M_DRAIN,
+    M_FLUSH,
+    M_APPLY,
+    M_SWEEP_READ,
+    M_SWEEP_WRITE
+  } mode_t;
+
+  // queue state of the gather stage
+  typedef struct packed {
+    logic [1:0] qstate;
+    logic [4:0] kept;
+    logic [4:0] hlength;
+    logic [8:0] slot;
+    logic [31:0] offset;
+    logic [7:0] flags;
+    logic c2h_ok;
+  } gstate_t;
+
+  // queue state of the boundary loop
+  typedef struct packed {
+    logic pend;
+    logic [2:0] back;
+    logic [31:0] next;
+    logic [4:0] hleft;
+  } lstate_t;
+
+  // ------------------------------------------------------------------
+  // control state
+  mode_t mode;
+  logic [7:0] sweep_address;
+  logic sweep_request;
+  logic in_segment;
+  logic go;
+  logic stop_pending;
+  logic [7:0] stop_qid;
+  logic [1:0] stop_status;
+
+  // owners of the in-flop state
+  logic p2_valid;
+  logic [7:0] p2_qid;
+  logic [4:0][7:0] p2_tail;
+  logic p2_hdgst;
+  logic p2_ddgst;
+  logic p3_valid;
+  logic [7:0] p3_qid;
+  lstate_t p3;
+  logic p4_valid;
+  logic [7:0] p4_qid;
+  logic [1:0] p4_qstate;
+  gstate_t p4_fields;
+  gstate_t p4;
+  logic [223:0] p4_staged;
+  logic p4_hdgst;
+  logic p4_ddgst;
+
+  // read-ahead and write-back
+  logic ra_valid;
+  logic [7:0] ra_qid;
+  logic [127:0] ra_track;
+  logic [223:0] ra_staged;
+  logic ra_pending;
+  logic [7:0] ra_pending_qid;
+  logic wb_valid;
+  logic [7:0] wb_qid;
+  logic [127:0] wb_track;
+  logic [223:0] wb_staged;
+
+  // memories
+  logic track_enable;
+  logic track_write;
+  logic [7:0] track_address;
+  logic [127:0] track_wdata;
+  logic [127:0] track_rdata;
+  logic stage_enable;
+  logic stage_write;
+  logic [255:0] stage_wdata;
+  logic [255:0] stage_rdata;
+
+  nrx_ram_256x128 u_tracker (
+    .clk(clk),
+    .enable(track_enable),
+    .write(track_write),
+    .address(track_address),
+    .write_data(track_wdata),
+    .read_data(track_rdata)
+  );
+
+  nrx_ram_256x256 u_staging (
+    .clk(clk),
+    .enable(stage_enable),
+    .write(stage_write),
+    .address(track_address),
+    .write_data(stage_wdata),
+    .read_data(stage_rdata)
+  );
+
+  // tracker entry layout
+  function automatic logic [127:0] pack_entry(input gstate_t g, input lstate_t l, input logic hd,
+                                              input logic dd, input logic [223:0] staged);
+    logic [127:0] e;
+    e = '0;
+    e[1:0] = g.qstate;
+    e[2] = hd;
+    e[3] = dd;
+    e[8:4] = g.kept;
+    e[13:9] = g.hlength;
+    e[22:14] = g.slot;
+    e[54:23] = g.offset;
+    e[62:55] = g.flags;
+    e[63] = g.c2h_ok;
+    e[64] = l.pend;
+    e[67:65] = l.back;
+    // a pending header keeps its HLEN and PLEN bytes in place of the next start
+    e[99:68] = l.pend ? {staged[55:32], staged[23:16]} : l.next;
+    e[104:100] = l.hleft;
+    return e;
+  endfunction
+
+  function automatic gstate_t entry_gstate(input logic [127:0] e);
+    gstate_t g;
+    g.qstate = e[1:0];
+    g.kept = e[8:4];
+    g.hlength = e[13:9];
+    g.slot = e[22:14];
+    g.offset = e[54:23];
+    g.flags = e[62:55];
+    g.c2h_ok = e[63];
+    return g;
+  endfunction
+
+  function automatic lstate_t entry_lstate(input logic [127:0] e);
+    lstate_t l;
+    l.pend = e[64];
+    l.back = e[67:65];
+    l.next = e[99:68];
+    l.hleft = e[104:100];
+    return l;
+  endfunction
+
+  // tail bytes rebuilt from the bytes a pending header saved
+  function automatic logic [4:0][7:0] entry_tail(input logic [127:0] e);
+    logic [4:0][7:0] t;
+    int k;
+    t = '0;
+    k = int'(e[67:65]);
+    if (e[64]) begin
+      if (k >= 3) t[7-k] = e[75:68];
+      if (k >= 5) t[9-k] = e[83:76];
+      if (k >= 6) t[10-k] = e[91:84];
+      if (k >= 7) t[11-k] = e[99:92];
+    end
+    return t;
+  endfunction
+
+  function automatic logic [4:0] clamp_hlen(input logic [7:0] hlen, input logic hd);
+    logic [4:0] g;
+    if (hlen < 8'd8) begin
+      g = 5'd8;
+    end else if (hlen > 8'd24) begin
+      g = 5'd24;
+    end else begin
+      g = hlen[4:0];
+    end
+    return g + {2'd0, hd, 2'd0};
+  endfunction
+
+  function automatic logic [5:0] min6(input logic [5:0] a, input logic [5:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // stage 3 and 4 registers
+  logic s3_valid;
+  logic [255:0] s3_data;
+  logic [5:0] s3_count;
+  logic s3_first;
+  logic s3_last;
+  logic [7:0] s3_qid;
+  logic s3_hdgst;
+  logic s3_ddgst;
+  logic s3_switch;
+  logic s3_resume;
+  logic [4:0] s3_resume_pos;
+  logic s3_might_split;
+  logic [STARTS-1:0] s3_inb;
+  logic [STARTS-1:0][4:0] s3_np;
+  logic [STARTS-1:0][31:0] s3_rem;
+  logic [STARTS-1:0] s3_pok;
+  logic [STARTS-1:0][4:0] s3_g;
+  logic [STARTS-1:0] s3_hcmp;
+  logic [STARTS-1:0][4:0] s3_hrem;
+  logic [STARTS-1:0][5:0] s3_hendc;
+  logic [STARTS-1:0][5:0] s3_dendc;
+  logic [STARTS-1:0][5:0] s3_rendc;
+  logic [STARTS-1:0] s3_endin;
+  lstate_t s3_rl;
+  gstate_t s3_rg;
+  logic [223:0] s3_rstaged;
+
+  logic s4_valid;
+  logic [255:0] s4_data;
+  logic [255:0] s4_aligned;
+  logic [5:0] s4_count;
+  logic s4_first;
+  logic s4_last;
+  logic s4_pass_first;
+  logic s4_cut;
+  logic [7:0] s4_qid;
+  logic s4_hdgst;
+  logic s4_ddgst;
+  logic s4_switch;
+  gstate_t s4_rg;
+  logic [223:0] s4_rstaged;
+  lstate_t s4_old_l;
+  logic [LPW-1:0] s4_lastpiece;
+  logic [PIECES-1:0] s4_pv;
+  logic [PIECES-1:0][4:0] s4_pos;
+  logic [PIECES-1:0] s4_hcont;
+  logic [PIECES-1:0] s4_hcmp;
+  logic [PIECES-1:0][4:0] s4_g;
+  logic s4_g0_state;
+  logic [PIECES-1:0][5:0] s4_hendc;
+  logic [PIECES-1:0][5:0] s4_dendc;
+  logic [PIECES-1:0][5:0] s4_rendc;
+  logic [PIECES-1:0] s4_endin;
+
+  // ------------------------------------------------------------------
+  // port acceptance and read-ahead
+  logic quiesce_request;
+  logic port_open;
+  logic switch_now;
+  logic ra_hit;
+  logic accept;
+  logic target_valid;
+  logic [7:0] target_qid;
+  logic target_resident;
+  logic need_read;
+  logic read_bypass;
+  logic read_sram;
+
+  assign quiesce_request = sweep_request || (qcmd_valid && !in_segment);
+  assign port_open = (mode == M_RUN) && !quiesce_request && go && !(s3_valid && s3_might_split);
+  assign switch_now = !p2_valid || (ing_qid != p2_qid);
+  assign ra_hit = ra_valid && (ra_qid == ing_qid);
+  assign ing_ready = port_open && (!switch_now || ra_hit);
+  assign accept = ing_valid && ing_ready;
+
+  // pick the queue whose entry must be read next
+  always_comb begin
+    target_valid = 1'b0;
+    target_qid = ing_next_qid;
+    if (ing_valid && switch_now && !ra_hit) begin
+      target_valid = 1'b1;
+      target_qid = ing_qid;
+    end else if (ing_valid && ing_next_valid && (ing_next_qid != ing_qid)) begin
+      target_valid = !(ra_valid && (ra_qid == ing_next_qid));
+      target_qid = ing_next_qid;
+    end
+  end
+
+  assign target_resident = (p2_valid && p2_qid == target_qid) || (p3_valid && p3_qid == target_qid) ||
+                           (p4_valid && p4_qid == target_qid) || (s3_valid && s3_qid == target_qid) ||
+                           (s4_valid && s4_qid == target_qid);
+  assign need_read = (mode == M_RUN) && !quiesce_request && target_valid && !target_resident &&
+                     !(ra_pending && ra_pending_qid == target_qid);
+  assign read_bypass = need_read && wb_valid && (wb_qid == target_qid);
+  assign read_sram = need_read && !wb_valid;
+
+  // ------------------------------------------------------------------
+  // stage 2: window and per-offset next starts
+  logic [4:0][7:0] tail_in;
+  logic [4:0][7:0] tail_out;
+  logic hdgst_in;
+  logic ddgst_in;
+  logic [WIN-1:0][7:0] window;
+  logic [STARTS-1:0] c2_inb;
+  logic [STARTS-1:0][4:0] c2_np;
+  logic [STARTS-1:0][31:0] c2_rem;
+  logic [STARTS-1:0] c2_pok;
+  logic [STARTS-1:0][4:0] c2_g;
+  logic [STARTS-1:0] c2_hcmp;
+  logic [STARTS-1:0][4:0] c2_hrem;
+  logic [STARTS-1:0][5:0] c2_hendc;
+  logic [STARTS-1:0][5:0] c2_dendc;
+  logic [STARTS-1:0][5:0] c2_rendc;
+  logic [STARTS-1:0] c2_endin;
+  logic c2_might_split;
+
+  assign tail_in = switch_now ? entry_tail(ra_track) : p2_tail;
+  assign hdgst_in = switch_now ? ra_track[2] : p2_hdgst;
+  assign ddgst_in = switch_now ? ra_track[3] : p2_ddgst;
+
+  always_comb begin
+    window = '0;
+    for (int t = 0; t < 5; t++) begin
+      window[t+2] = tail_in[t];
+    end
+    for (int b = 0; b < 32; b++) begin
+      window[b+7] = ing_data[8*b +: 8];
+    end
+  end
+
+  // last five stream bytes after this beat
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      tail_out[t] = 8'd0;
+      for (int c = 1; c <= 32; c++) begin
+        if (int'(ing_count) == c) begin
+          tail_out[t] = (c + t < 5) ? tail_in[c+t] : ing_data[8*(c+t-5) +: 8];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    c2_might_split = 1'b0;
+    for (int w = 0; w < STARTS; w++) begin
+      logic [31:0] plen;
+      logic [7:0] hlen;
+      logic signed [34:0] nxt;
+      logic signed [34:0] cnt;
+      logic signed [34:0] dend;
+      logic signed [8:0] hend;
+      logic [4:0] g;
+      plen = {window[w+7], window[w+6], window[w+5], window[w+4]};
+      hlen = window[w+2];
+      cnt = 35'(ing_count);
+      nxt = $signed({3'd0, plen}) + 35'(w - 7);
+      g = clamp_hlen(hlen, hdgst_in);
+      hend = 9'(w - 7) + $signed({4'd0, g});
+      dend = nxt - (ddgst_in ? 35'sd4 : 35'sd0);
+      c2_pok[w] = w < int'(ing_count);
+      c2_inb[w] = c2_pok[w] && (plen >= 32'd8) && (nxt < cnt);
+      c2_np[w] = nxt[4:0];
+      c2_rem[w] = 32'(nxt - cnt);
+      c2_g[w] = g;
+      c2_hcmp[w] = hend <= $signed({3'd0, ing_count});
+      c2_hrem[w] = c2_hcmp[w] ? 5'd0 : 5'(hend - $signed({3'd0, ing_count}));
+      c2_hendc[w] = c2_hcmp[w] ? 6'(hend) : ing_count;
+      c2_dendc[w] = (dend <= 0) ? 6'd0 : ((dend >= cnt) ? ing_count : 6'(dend));
+      c2_rendc[w] = (nxt <= 0) ? 6'd0 : ((nxt >= cnt) ? ing_count : 6'(nxt));
+      c2_endin[w] = c2_pok[w] && (nxt <= cnt);
+      if (c2_pok[w] && plen >= 32'd8 && plen <= 32'd24) begin
+        c2_might_split = 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // stage 3: PDU boundary loop
+  lstate_t l_in;
+  lstate_t l_next;
+  logic [5:0] c3c;
+  logic [STARTS-1:0][STARTS-1:0] nhot;
+  logic [STARTS-1:0] nany;
+  logic [S+1:1][STARTS-1:0] shot;
+  logic [S+1:1] sexists;
+  logic [S:1][4:0] spos;
+  logic [S:1] s_pok;
+  logic [S:1][31:0] s_rem;
+  logic [S:1][4:0] s_g;
+  logic [S:1] s_hcmp;
+  logic [S:1][4:0] s_hrem;
+  logic [S:1][5:0] s_hendc;
+  logic [S:1][5:0] s_dendc;
+  logic [S:1][5:0] s_rendc;
+  logic [S:1] s_endin;
+  logic [4:0] s_extra_pos;
+  logic [7:0] w0_hot;
+  logic w0_inb;
+  logic [4:0] w0_np;
+  logic w0_pok;
+  logic [31:0] w0_rem;
+  logic [4:0] w0_g;
+  logic w0_hcmp;
+  logic [4:0] w0_hrem;
+  logic [5:0] w0_hendc;
+  logic [5:0] w0_dendc;
+  logic [5:0] w0_rendc;
+  logic w0_endin;
+  logic [2:0] w0_bk;
+  logic cut_a;
+  logic cut_b;
+  logic cut;
+  logic [4:0] cut_pos;
+  logic [S:1] inc;
+  logic [LPW-1:0] lastpiece;
+  logic [PIECES-1:0] c3_pv;
+  logic [PIECES-1:0][4:0] c3_pos;
+  logic [PIECES-1:0] c3_hcont;
+  logic [PIECES-1:0] c3_hcmp;
+  logic [PIECES-1:0][4:0] c3_g;
+  logic [PIECES-1:0][5:0] c3_hendc;
+  logic [PIECES-1:0][5:0] c3_dendc;
+  logic [PIECES-1:0][5:0] c3_rendc;
+  logic [PIECES-1:0] c3_endin;
+  logic [255:0] c3_aligned;
+
+  assign c3c = s3_count;
+  assign l_in = s3_switch ? s3_rl : p3;
+
+  // next start of each offset as a one-hot vector
+  always_comb begin
+    for (int w = 0; w < STARTS; w++) begin
+      nhot[w] = '0;
+      if (s3_inb[w]) begin
+        nhot[w][s3_np[w]] = 1'b1;
+      end
+      nany[w] = s3_inb[w];
+    end
+  end
+
+  // piece 0 of a header whose PLEN is still open sits at offset -back
+  always_comb begin
+    w0_hot = '0;
+    w0_hot[3'd7 - l_in.back] = 1'b1;
+    w0_inb = 1'b0;
+    w0_np = '0;
+    w0_pok = 1'b0;
+    w0_rem = '0;
+    w0_g = '0;
+    w0_hcmp = 1'b0;
+    w0_hrem = '0;
+    w0_hendc = '0;
+    w0_dendc = '0;
+    w0_rendc = '0;
+    w0_endin = 1'b0;
+    for (int w = 0; w < 7; w++) begin
+      if (w0_hot[w]) begin
+        w0_inb = s3_inb[w];
+        w0_np = s3_np[w];
+        w0_pok = s3_pok[w];
+        w0_rem = s3_rem[w];
+        w0_g = s3_g[w];
+        w0_hcmp = s3_hcmp[w];
+        w0_hrem = s3_hrem[w];
+        w0_hendc = s3_hendc[w];
+        w0_dendc = s3_dendc[w];
+        w0_rendc = s3_rendc[w];
+        w0_endin = s3_endin[w];
+      end
+    end
+    w0_bk = 3'(c3c + 6'(l_in.back));
+  end
+
+  // chain of starts
+  always_comb begin
+    shot[1] = '0;
+    if (s3_resume) begin
+      shot[1][s3_resume_pos] = 1'b1;
+    end else if (l_in.pend) begin
+      if (w0_inb) begin
+        shot[1][w0_np] = 1'b1;
+      end
+    end else if (l_in.next < {26'd0, c3c}) begin
+      shot[1][l_in.next[4:0]] = 1'b1;
+    end
+    for (int k = 1; k <= S; k++) begin
+      shot[k+1] = '0;
+      sexists[k+1] = 1'b0;
+      for (int j = 0; j < STARTS; j++) begin
+        if (j + 7 < STARTS && shot[k][j]) begin
+          shot[k+1] = shot[k+1] | nhot[j+7];
+          sexists[k+1] = sexists[k+1] | nany[j+7];
+        end
+      end
+    end
+    sexists[1] = |shot[1];
+  end
+
+  // fields at each start
+  always_comb begin
+    for (int k = 1; k <= S; k++) begin
+      spos[k] = '0;
+      s_pok[k] = 1'b0;
+      s_rem[k] = '0;
+      s_g[k] = '0;
+      s_hcmp[k] = 1'b0;
+      s_hrem[k] = '0;
+      s_hendc[k] = '0;
+      s_dendc[k] = '0;
+      s_rendc[k] = '0;
+      s_endin[k] = 1'b0;
+      for (int j = 0; j < STARTS; j++) begin
+        if (shot[k][j]) begin
+          spos[k] = 5'(j);
+          if (j + 7 < STARTS) begin
+            s_pok[k] = s3_pok[j+7];
+            s_rem[k] = s3_rem[j+7];
+            s_g[k] = s3_g[j+7];
+            s_hcmp[k] = s3_hcmp[j+7];
+            s_hrem[k] = s3_hrem[j+7];
+            s_hendc[k] = s3_hendc[j+7];
+            s_dendc[k] = s3_dendc[j+7];
+            s_rendc[k] = s3_rendc[j+7];
+            s_endin[k] = s3_endin[j+7];
+          end else begin
+            s_hendc[k] = c3c;
+            s_dendc[k] = c3c;
+            s_rendc[k] = c3c;
+          end
+        end
+      end
+    end
+    s_extra_pos = '0;
+    for (int j = 0; j < STARTS; j++) begin
+      if (shot[S+1][j]) begin
+        s_extra_pos = 5'(j);
+      end
+    end
+  end
+
+  // item cut: at most S starts, and the last one must not finish its header
+  always_comb begin
+    cut_a = sexists[S] && s_hcmp[S];
+    cut_b = !cut_a && sexists[S+1];
+    cut = cut_a || cut_b;
+    cut_pos = cut_a ? spos[S] : s_extra_pos;
+    for (int k = 1; k <= S; k++) begin
+      inc[k] = sexists[k] && !(cut_a && k == S);
+    end
+    lastpiece = '0;
+    for (int k = 1; k <= S; k++) begin
+      if (inc[k]) begin
+        lastpiece = LPW'(k);
+      end
+    end
+  end
+
+  // loop state after the item
+  always_comb begin
+    l_next = l_in;
+    if (!cut) begin
+      if (lastpiece != 0) begin
+        l_next.pend = !s_pok[lastpiece];
+        l_next.back = 3'(c3c - 6'(spos[lastpiece]));
+        l_next.next = s_rem[lastpiece];
+        l_next.hleft = s_hrem[lastpiece];
+      end else if (l_in.pend) begin
+        l_next.pend = !w0_pok;
+        l_next.back = w0_bk;
+        l_next.next = w0_rem;
+        l_next.hleft = w0_hrem;
+      end else begin
+        l_next.next = l_in.next - {26'd0, c3c};
+        l_next.hleft = (l_in.hleft > 5'(c3c)) ? (l_in.hleft - 5'(c3c)) : 5'd0;
+      end
+    end
+  end
+
+  // pieces handed to the gather stage
+  always_comb begin
+    c3_pv = '0;
+    c3_pos = '0;
+    c3_hcont = '0;
+    c3_hcmp = '0;
+    c3_g = '0;
+    c3_hendc = '0;
+    c3_dendc = '0;
+    c3_rendc = '0;
+    c3_endin = '0;
+    if (!s3_resume) begin
+      if (l_in.pend) begin
+        c3_pv[0] = 1'b1;
+        c3_hcont[0] = 1'b1;
+        c3_hcmp[0] = w0_hcmp;
+        c3_g[0] = w0_g;
+        c3_hendc[0] = w0_hendc;
+        c3_dendc[0] = w0_dendc;
+        c3_rendc[0] = w0_rendc;
+        c3_endin[0] = w0_endin;
+      end else begin
+        c3_pv[0] = l_in.next != 32'd0;
+        c3_hcont[0] = l_in.hleft != 5'd0;
+        c3_hcmp[0] = {1'b0, l_in.hleft} <= c3c;
+        c3_hendc[0] = min6({1'b0, l_in.hleft}, c3c);
+        if (l_in.next < 32'd4 && s3_ddgst) begin
+          c3_dendc[0] = 6'd0;
+        end else begin
+          c3_dendc[0] = (l_in.next - (s3_ddgst ? 32'd4 : 32'd0) >= {26'd0, c3c}) ? c3c :
+                        6'(l_in.next - (s3_ddgst ? 32'd4 : 32'd0));
+        end
+        c3_rendc[0] = (l_in.next >= {26'd0, c3c}) ? c3c : 6'(l_in.next);
+        c3_endin[0] = l_in.next <= {26'd0, c3c};
+      end
+    end
+    for (int k = 1; k <= S; k++) begin
+      c3_pv[k] = inc[k];
+      c3_pos[k] = spos[k];
+      c3_hcont[k] = 1'b1;
+      c3_hcmp[k] = s_hcmp[k];
+      c3_g[k] = s_g[k];
+      c3_hendc[k] = s_hendc[k];
+      c3_dendc[k] = s_dendc[k];
+      c3_rendc[k] = s_rendc[k];
+      c3_endin[k] = s_endin[k];
+    end
+  end
+
+  // beat shifted so that its last valid byte sits in lane 31
+  always_comb begin
+    c3_aligned = '0;
+    for (int c = 1; c <= 32; c++) begin
+      if (int'(c3c) == c) begin
+        c3_aligned = s3_data << (8 * (32 - c));
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // stage 4: header gather, checks and the item
+  gstate_t g_in;
+  gstate_t g_next;
+  logic [223:0] staged_in;
+  logic [223:0] staged_next;
+  logic [27:0] kept_hot;
+  logic [PIECES-1:0][223:0] hdr;
+  logic [S-1:0][1:0] unit_status;
+  logic [S-1:0] unit_c2h;
+  logic [S-1:0][7:0] unit_type;
+  logic [S-1:0][7:0] unit_flags;
+  logic [S-1:0][15:0] unit_cid;
+  logic [S-1:0][31:0] unit_plen;
+  logic [S-1:0][31:0] unit_datao;
+  logic [S-1:0][31:0] unit_datal;
+  logic [S-1:0][191:0] unit_bytes;
+  logic [S-1:0][4:0] unit_length;
+  logic q_open;
+  logic emit;
+  logic [PIECES-1:0] hdone;
+  logic [PIECES-1:0][1:0] hstatus;
+  logic [PIECES-1:0] herr;
+  logic [PIECES-1:0] killed;
+  logic [PIECES-1:0] pdu_c2h_ok;
+  logic [PIECES-1:0][5:0] dcount;
+  logic [PIECES-1:0] header_good;
+  logic any_error;
+  logic [1:0] first_status;
+  logic [1:0] hdr_count;
+  logic last_hpend;
+  logic [5:0] al_base;
+
+  assign g_in = s4_switch ? s4_rg : p4;
+  assign staged_in = s4_switch ? s4_rstaged : p4_staged;
+  assign q_open = g_in.qstate == Q_OPEN;
+  assign emit = s4_valid && q_open;
+
+  // header of piece 0 continues the staged bytes
+  always_comb begin
+    kept_hot = '0;
+    kept_hot[g_in.kept] = 1'b1;
+    hdr[0] = '0;
+    for (int j = 0; j < 28; j++) begin
+      for (int k = 0; k < 28; k++) begin
+        if (kept_hot[k]) begin
+          hdr[0][8*j +: 8] = (j < k) ? staged_in[8*j +: 8] : s4_data[8*(j-k) +: 8];
+        end
+      end
+    end
+    for (int p = 1; p < PIECES; p++) begin
+      hdr[p] = '0;
+      for (int j = 0; j < 28; j++) begin
+        for (int q = 0; q < 32; q++) begin
+          if (int'(s4_pos[p]) == q && q + j < 32) begin
+            hdr[p][8*j +: 8] = s4_data[8*(q+j) +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar u = 0; u < S; u++) begin : g_unit
+    assign unit_length[u] = (u == 0 && s4_g0_state) ? g_in.hlength : s4_g[u];
+
+    nrx_prs_check u_check (
+      .header(hdr[u]),
+      .header_length(unit_length[u]),
+      .hdgst(s4_hdgst),
+      .ddgst(s4_ddgst),
+      .status(unit_status[u]),
+      .c2h(unit_c2h[u]),
+      .pdu_type(unit_type[u]),
+      .flags(unit_flags[u]),
+      .cid(unit_cid[u]),
+      .plen(unit_plen[u]),
+      .datao(unit_datao[u]),
+      .datal(unit_datal[u]),
+      .bytes(unit_bytes[u])
+    );
+  end
+
+  // header outcome per piece
+  always_comb begin
+    any_error = 1'b0;
+    first_status = 2'd0;
+    hdr_count = '0;
+    for (int p = 0; p < PIECES; p++) begin
+      hdone[p] = s4_pv[p] && s4_hcont[p] && (s4_hcmp[p] || s4_endin[p]);
+      hstatus[p] = 2'd2;
+      if (p < S && s4_hcmp[p]) begin
+        hstatus[p] = unit_status[p];
+      end
+      killed[p] = any_error;
+      herr[p] = hdone[p] && hstatus[p] != 2'd0;
+      if (herr[p] && !any_error) begin
+        first_status = hstatus[p];
+      end
+      if (hdone[p] && !killed[p]) begin
+        hdr_count = hdr_count + 2'd1;
+      end
+      any_error = any_error | herr[p];
+      if (p < S) begin
+        header_good[p] = hdone[p] ? (hstatus[p] == 2'd0) : (p == 0 && !s4_hcont[0]);
+        pdu_c2h_ok[p] = hdone[p] ? (hstatus[p] == 2'd0 && unit_c2h[p]) : (p == 0 && !s4_hcont[0] && g_in.c2h_ok);
+      end else begin
+        header_good[p] = 1'b0;
+        pdu_c2h_ok[p] = 1'b0;
+      end
+      dcount[p] = (s4_dendc[p] > s4_hendc[p]) ? (s4_dendc[p] - s4_hendc[p]) : 6'd0;
+    end
+  end
+
+  // queue state after the item
+  always_comb begin
+    g_next = g_in;
+    staged_next = staged_in;
+    last_hpend = (s4_lastpiece == 0) ? (s4_hcont[0] && !s4_hcmp[0]) : !s4_hcmp[s4_lastpiece];
+    if (s4_lastpiece == 0) begin
+      staged_next = hdr[0];
+      g_next.kept = last_hpend ? (g_in.kept + 5'(s4_count)) : 5'd0;
+      g_next.hlength = s4_g0_state ? g_in.hlength : s4_g[0];
+      if (hdone[0]) begin
+        g_next.slot = unit_cid[0][8:0];
+        g_next.flags = unit_flags[0];
+        g_next.c2h_ok = pdu_c2h_ok[0];
+        g_next.offset = unit_datao[0] + 32'(dcount[0]);
+      end else begin
+        g_next.offset = g_in.offset + 32'(dcount[0]);
+      end
+    end else begin
+      staged_next = hdr[s4_lastpiece];
+      g_next.kept = last_hpend ? 5'(s4_count - 6'(s4_pos[s4_lastpiece])) : 5'd0;
+      g_next.hlength = s4_g[s4_lastpiece];
+      g_next.slot = '0;
+      g_next.flags = '0;
+      g_next.c2h_ok = 1'b0;
+      g_next.offset = '0;
+      for (int p = 1; p < S; p++) begin
+        if (s4_lastpiece == p && hdone[p]) begin
+          g_next.slot = unit_cid[p][8:0];
+          g_next.flags = unit_flags[p];
+          g_next.c2h_ok = pdu_c2h_ok[p];
+          g_next.offset = unit_datao[p] + 32'(dcount[p]);
+        end
+      end
+    end
+    if (any_error) begin
+      g_next.qstate = Q_STOPPED;
+    end
+  end
+
+  // digest lanes: piece 0 continues the partial, piece 1 starts afresh
+  assign al_base = 6'd32 - s4_count;
+  assign crc_data = s4_aligned;
+  assign crc_lane0_start = s4_pv[0] ? (s4_hendc[0] + al_base) : 6'd32;
+  assign crc_lane0_end = s4_pv[0] ? (s4_rendc[0] + al_base) : 6'd32;
+  assign crc_lane0_fresh = s4_hcont[0];
+  assign crc_lane1_start = (s4_pv[1] && s4_hcmp[1]) ? (s4_hendc[1] + al_base) : 6'd32;
+  assign crc_lane1_end = (s4_pv[1] && s4_hcmp[1]) ? (s4_rendc[1] + al_base) : 6'd32;
+  assign crc_keep_lane1 = s4_lastpiece != 0;
+  assign crc_switch = s4_switch;
+  assign crc_advance = go && s4_valid;
+  assign crc_wb_load = go && s4_valid && s4_switch && p4_valid;
+  assign crc_stage4_load = go && s3_valid && s3_switch;
+  assign crc_stage3_load = accept && switch_now;
+
+  // ------------------------------------------------------------------
+  // memory port
+  always_comb begin
+    track_enable = 1'b0;
+    track_write = 1'b0;
+    track_address = target_qid;
+    track_wdata = wb_track;
+    stage_enable = 1'b0;
+    stage_write = 1'b0;
+    stage_wdata = {32'd0, wb_staged};
+    crc_mem_enable = 1'b0;
+    crc_mem_write = 1'b0;
+    crc_mem_source = 2'd1;
+    case (mode)
+      M_CLEAR: begin
+        track_enable = 1'b1;
+        track_write = 1'b1;
+        track_address = sweep_address;
+        track_wdata = '0;
+        stage_enable = 1'b1;
+        stage_write = 1'b1;
+        stage_wdata = '0;
+        crc_mem_enable = 1'b1;
+        crc_mem_write = 1'b1;
+        crc_mem_source = 2'd0;
+      end
+      M_FLUSH: begin
+        track_enable = p4_valid;
+        track_write = 1'b1;
+        track_address = p4_qid;
+        track_wdata = pack_entry(p4, p3, p4_hdgst, p4_ddgst, p4_staged);
+        stage_enable = p4_valid;
+        stage_write = 1'b1;
+        stage_wdata = {32'd0, p4_staged};
+        crc_mem_enable = p4_valid;
+        crc_mem_write = 1'b1;
+        crc_mem_source = 2'd2;
+      end
+      M_APPLY: begin
+        track_enable = 1'b1;
+        track_write = 1'b1;
+        track_address = qcmd_qid;
+        track_wdata = '0;
+        track_wdata[1:0] = qcmd_open ? Q_OPEN : Q_CLOSED;
+        track_wdata[2] = qcmd_open && qcmd_hdgst;
+        track_wdata[3] = qcmd_open && qcmd_ddgst;
+      end
+      M_SWEEP_READ: begin
+        track_enable = 1'b1;
+        track_address = sweep_address;
+      end
+      M_SWEEP_WRITE: begin
+        track_enable = (track_rdata[1:0] == Q_OPEN) && !pb_hold;
+        track_write = 1'b1;
+        track_address = sweep_address;
+        track_wdata = {track_rdata[127:2], Q_STOPPED};
+      end
+      default: begin
+        if (wb_valid) begin
+          track_enable = 1'b1;
+          track_write = 1'b1;
+          track_address = wb_qid;
+          stage_enable = 1'b1;
+          stage_write = 1'b1;
+          crc_mem_enable = 1'b1;
+          crc_mem_write = 1'b1;
+          crc_mem_source = 2'd1;
+        end else if (read_sram) begin
+          track_enable = 1'b1;
+          stage_enable = 1'b1;
+          crc_mem_enable = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  assign crc_mem_address = track_address;
+  assign crc_ra_load = ra_pending || read_bypass;
+  assign crc_ra_from_wb = !ra_pending;
+
+  // ------------------------------------------------------------------
+  // sequential part
+  logic drained;
+  logic [15:0] pdu_backlog;
+  logic [PIECES-1:0] dv;
+  logic [PIECES-1:0] ev_end;
+
+  assign go = !pb_hold && !stop_pending;
+  assign drained = !s3_valid && !s4_valid && !stop_pending && !wb_valid && !ra_pending;
+  assign clear_busy = mode == M_CLEAR;
+  assign qcmd_ready = mode == M_APPLY;
+
+  always_comb begin
+    for (int p = 0; p < PIECES; p++) begin
+      dv[p] = pdu_c2h_ok[p] && dcount[p] != 6'd0 && !killed[p] && !herr[p];
+      ev_end[p] = s4_pv[p] && s4_endin[p] && !killed[p] && !herr[p] && header_good[p];
+    end
+  end
+
+  // mode and sweep
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= M_CLEAR;
+      sweep_address <= '0;
+      sweep_request <= 1'b0;
+    end else begin
+      if (mac_reset_seen) begin
+        sweep_request <= 1'b1;
+      end
+      case (mode)
+        M_CLEAR: begin
+          sweep_address <= sweep_address + 8'd1;
+          if (sweep_address == 8'd255) begin
+            mode <= M_RUN;
+          end
+        end
+        M_RUN: begin
+          if (quiesce_request) begin
+            mode <= M_DRAIN;
+          end
+        end
+        M_DRAIN: begin
+          if (drained) begin
+            mode <= M_FLUSH;
+          end
+        end
+        M_FLUSH: begin
+          sweep_address <= '0;
+          if (sweep_request) begin
+            mode <= M_SWEEP_READ;
+            sweep_request <= mac_reset_seen;
+          end else if (qcmd_valid) begin
+            mode <= M_APPLY;
+          end else begin
+            mode <= M_RUN;
+          end
+        end
+        M_APPLY: begin
+          mode <= M_RUN;
+        end
+        M_SWEEP_READ: begin
+          mode <= M_SWEEP_WRITE;
+        end
+        default: begin
+          if (track_rdata[1:0] != Q_OPEN || !pb_hold) begin
+            sweep_address <= sweep_address + 8'd1;
+            mode <= (sweep_address == 8'd255) ? M_RUN : M_SWEEP_READ;
+          end
+        end
+      endcase
+    end
+  end
+
+  // segment tracking
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_segment <= 1'b0;
+    end else if (mode == M_FLUSH && sweep_request) begin
+      in_segment <= 1'b0;
+    end else if (accept) begin
+      in_segment <= !ing_last;
+    end
+  end
+
+  // read-ahead register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ra_valid <= 1'b0;
+      ra_pending <= 1'b0;
+      ra_qid <= '0;
+      ra_pending_qid <= '0;
+    end else begin
+      ra_pending <= read_sram;
+      if (read_sram) begin
+        ra_pending_qid <= target_qid;
+      end
+      if (mode == M_FLUSH) begin
+        ra_valid <= 1'b0;
+      end else if (ra_pending) begin
+        ra_valid <= 1'b1;
+        ra_qid <= ra_pending_qid;
+      end else if (read_bypass) begin
+        ra_valid <= 1'b1;
+        ra_qid <= target_qid;
+      end else if (accept && switch_now) begin
+        ra_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ra_pending) begin
+      ra_track <= track_rdata;
+      ra_staged <= stage_rdata[223:0];
+    end else if (read_bypass) begin
+      ra_track <= wb_track;
+      ra_staged <= wb_staged;
+    end
+  end
+
+  // write-back register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      wb_qid <= '0;
+    end else begin
+      wb_valid <= go && s4_valid && s4_switch && p4_valid;
+      if (go && s4_valid && s4_switch && p4_valid) begin
+        wb_qid <= p4_qid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && s4_valid && s4_switch && p4_valid) begin
+      wb_track <= pack_entry(p4, s4_old_l, p4_hdgst, p4_ddgst, p4_staged);
+      wb_staged <= p4_staged;
+    end
+  end
+
+  // stage 2 owner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p2_valid <= 1'b0;
+      p2_qid <= '0;
+    end else if (mode == M_FLUSH) begin
+      p2_valid <= 1'b0;
+    end else if (accept) begin
+      p2_valid <= 1'b1;
+      p2_qid <= ing_qid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      p2_tail <= tail_out;
+      p2_hdgst <= hdgst_in;
+      p2_ddgst <= ddgst_in;
+    end
+  end
+
+  // stage 3 register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s3_resume <= 1'b0;
+      s3_switch <= 1'b0;
+    end else if (go) begin
+      if (s3_valid && cut) begin
+        s3_resume <= 1'b1;
+        s3_switch <= 1'b0;
+      end else begin
+        s3_valid <= accept;
+        s3_resume <= 1'b0;
+        s3_switch <= accept && switch_now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && s3_valid && cut) begin
+      s3_resume_pos <= cut_pos;
+    end
+    if (go && !(s3_valid && cut) && accept) begin
+      s3_data <= ing_data;
+      s3_count <= ing_count;
+      s3_first <= ing_first;
+      s3_last <= ing_last;
+      s3_qid <= ing_qid;
+      s3_hdgst <= hdgst_in;
+      s3_ddgst <= ddgst_in;
+      s3_might_split <= c2_might_split;
+      s3_inb <= c2_inb;
+      s3_np <= c2_np;
+      s3_rem <= c2_rem;
+      s3_pok <= c2_pok;
+      s3_g <= c2_g;
+      s3_hcmp <= c2_hcmp;
+      s3_hrem <= c2_hrem;
+      s3_hendc <= c2_hendc;
+      s3_dendc <= c2_dendc;
+      s3_rendc <= c2_rendc;
+      s3_endin <= c2_endin;
+      s3_rl <= entry_lstate(ra_track);
+      s3_rg <= entry_gstate(ra_track);
+      s3_rstaged <= ra_staged;
+    end
+  end
+
+  // stage 3 owner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p3_valid <= 1'b0;
+      p3_qid <= '0;
+    end else if (mode == M_FLUSH) begin
+      p3_valid <= 1'b0;
+    end else if (go && s3_valid) begin
+      p3_valid <= 1'b1;
+      p3_qid <= s3_qid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && s3_valid) begin
+      p3 <= l_next;
+    end
+  end
+
+  // stage 4 register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s4_switch <= 1'b0;
+    end else if (go) begin
+      s4_valid <= s3_valid;
+      s4_switch <= s3_valid && s3_switch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && s3_valid) begin
+      s4_data <= s3_data;
+      s4_aligned <= c3_aligned;
+      s4_count <= s3_count;
+      s4_first <= s3_first;
+      s4_last <= s3_last;
+      s4_pass_first <= !s3_resume;
+      s4_cut <= cut;
+      s4_qid <= s3_qid;
+      s4_hdgst <= s3_hdgst;
+      s4_ddgst <= s3_ddgst;
+      s4_rg <= s3_rg;
+      s4_rstaged <= s3_rstaged;
+      s4_old_l <= p3;
+      s4_lastpiece <= lastpiece;
+      s4_pv <= c3_pv;
+      s4_pos <= c3_pos;
+      s4_hcont <= c3_hcont;
+      s4_hcmp <= c3_hcmp;
+      s4_g <= c3_g;
+      s4_g0_state <= !l_in.pend;
+      s4_hendc <= c3_hendc;
+      s4_dendc <= c3_dendc;
+      s4_rendc <= c3_rendc;
+      s4_endin <= c3_endin;
+    end
+  end
+
+  // stage 4 owner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p4_valid <= 1'b0;
+      p4_qid <= '0;
+      p4_qstate <= Q_CLOSED;
+    end else if (mode == M_FLUSH) begin
+      p4_valid <= 1'b0;
+    end else if (go && s4_valid) begin
+      p4_valid <= 1'b1;
+      p4_qid <= s4_qid;
+      p4_qstate <= g_next.qstate;
+    end
+  end
+
+  always_comb begin
+    p4 = p4_fields;
+    p4.qstate = p4_qstate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && s4_valid) begin
+      p4_fields <= g_next;
+      p4_staged <= staged_next;
+      p4_hdgst <= s4_hdgst;
+      p4_ddgst <= s4_ddgst;
+    end
+  end
+
+  // stop item after a failed header
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_pending <= 1'b0;
+    end else if (!pb_hold) begin
+      stop_pending <= go && emit && any_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && emit && any_error) begin
+      stop_qid <= s4_qid;
+      stop_status <= first_status;
+    end
+  end
+
+  // parsed beat register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pb_valid <= 1'b0;
+    end else if (!pb_hold) begin
+      pb_valid <= stop_pending || (mode == M_SWEEP_WRITE && track_rdata[1:0] == Q_OPEN) || (go && emit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pb_hold) begin
+      pb_stop_valid <= 1'b0;
+      pb_stop_code <= '0;
+      pb_qid <= s4_qid;
+      pb_data <= s4_data;
+      pb_first <= s4_first && s4_pass_first;
+      pb_last <= s4_last && !s4_cut;
+      for (int p = 0; p < PIECES; p++) begin
+        pb_piece_valid[p] <= s4_pv[p] && !killed[p];
+        pb_piece_slot[p] <= (p == 0) ? g_in.slot : 9'd0;
+        pb_hdr_valid[p] <= hdone[p] && !killed[p];
+        pb_hdr_status[p] <= hstatus[p];
+        pb_hdr_type[p] <= '0;
+        pb_hdr_flags[p] <= '0;
+        pb_hdr_cid[p] <= '0;
+        pb_hdr_plen[p] <= '0;
+        pb_hdr_datao[p] <= '0;
+        pb_hdr_datal[p] <= '0;
+        pb_hdr_bytes[p] <= '0;
+        pb_data_valid[p] <= dv[p];
+        pb_data_start[p] <= s4_hendc[p][4:0];
+        pb_data_count[p] <= dcount[p];
+        pb_data_offset[p] <= (p == 0) ? g_in.offset : 32'd0;
+        pb_end_valid[p] <= ev_end[p];
+        pb_end_ddgst_ok[p] <= 1'b1;
+        pb_end_flags[p] <= (p == 0) ? g_in.flags : 8'd0;
+        if (p < S) begin
+          if (hdone[p]) begin
+            pb_piece_slot[p] <= unit_cid[p][8:0];
+            pb_hdr_type[p] <= unit_type[p];
+            pb_hdr_flags[p] <= unit_flags[p];
+            pb_hdr_cid[p] <= unit_cid[p];
+            pb_hdr_plen[p] <= unit_plen[p];
+            pb_hdr_datao[p] <= unit_datao[p];
+            pb_hdr_datal[p] <= unit_datal[p];
+            pb_hdr_bytes[p] <= unit_bytes[p];
+            pb_data_offset[p] <= unit_datao[p];
+            pb_end_flags[p] <= unit_flags[p];
+          end
+          if (s4_ddgst && pdu_c2h_ok[p]) begin
+            pb_end_ddgst_ok[p] <= (p == 0) ? crc_lane0_ok : crc_lane1_ok;
+          end
+        end
+      end
+      if (stop_pending || mode == M_SWEEP_WRITE) begin
+        pb_stop_valid <= 1'b1;
+        pb_stop_code <= stop_pending ? {6'd0, stop_status} : STOP_STREAM_RESET;
+        pb_qid <= stop_pending ? stop_qid : sweep_address;
+        pb_first <= 1'b0;
+        pb_last <= 1'b0;
+        pb_piece_valid <= '0;
+        pb_hdr_valid <= '0;
+        pb_data_valid <= '0;
+        pb_end_valid <= '0;
+      end
+    end
+  end
+
+  // counter pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev <= '0;
+      pdu_backlog <= '0;
+    end else begin
+      ev <= '0;
+      pdu_backlog <= pdu_backlog + ((go && emit) ? 16'(hdr_count) : 16'd0) - ((pdu_backlog != 0) ? 16'd1 : 16'd0);
+      ev[EV_PDUS] <= pdu_backlog != 0;
+      ev[EV_HDGST_ERRORS] <= go && emit && any_error && first_status == 2'd1;
+      ev[EV_BEATS_DROPPED] <= go && s4_valid && !q_open && s4_pass_first;
+    end
+  end
+
+  // clock requests
+  assign wake = ing_valid | qcmd_valid | mac_reset_seen | sweep_request | s3_valid | s4_valid | pb_valid |
+                stop_pending | wb_valid | ra_pending | (mode != M_RUN) | (|ev) | (pdu_backlog != 0);
+  assign crc_feed = ing_valid | s3_valid | s4_valid | wb_valid | ra_pending | (mode != M_RUN);
+
+endmodule
