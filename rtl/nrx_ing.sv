@@ -57,9 +57,7 @@ module nrx_ing
     return value;
   endfunction
 
-  // ---------------------------------------------------------------------
-  // clk_core: permission to accept the stream
-  // ---------------------------------------------------------------------
+  // stream permission, clk_core
 
   // register the permission before it crosses
   logic allow_core;
@@ -72,9 +70,7 @@ module nrx_ing
     end
   end
 
-  // ---------------------------------------------------------------------
-  // clk_mac: input register and write side
-  // ---------------------------------------------------------------------
+  // input register and write side, clk_mac
 
   logic allow_mac;
   logic tready_q;
@@ -208,9 +204,7 @@ module nrx_ing
     );
   end
 
-  // ---------------------------------------------------------------------
-  // clk_core: read side
-  // ---------------------------------------------------------------------
+  // read side, clk_core
 
   nrx_sync #(
     .WIDTH(PTR_BITS)

@@ -41,9 +41,7 @@ module nrx_regs
     BRIDGE_ERROR_END
   } bridge_state_t;
 
-  // ---------------------------------------------------------------------
-  // clk_fab: AHB-Lite bridge
-  // ---------------------------------------------------------------------
+  // AHB-Lite bridge, clk_fab
 
   bridge_state_t bridge_state;
   logic ready_q;
@@ -146,9 +144,7 @@ module nrx_regs
   assign ahb_hresp = resp_q && ahb_fab_rst_n;
   assign ahb_hrdata = rdata_q;
 
-  // ---------------------------------------------------------------------
-  // clk_core: handshake half
-  // ---------------------------------------------------------------------
+  // handshake half and registers, clk_core
 
   logic request_core;
   logic core_live;
