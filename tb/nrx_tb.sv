@@ -1,0 +1,873 @@
+// Stannite-NRX top-level testbench
+
+`timescale 1ns/1ps
+
+module nrx_tb;
+  import nrx_ref_pkg::*;
+
+  // run settings
+  string test_name;
+  int seed;
+  real core_period;
+  real core_half;
+  real watchdog_us = 400.0;
+  nrx_rng rng;
+  nrx_model model;
+  nrx_stream stream;
+
+  // clocks and resets
+  logic clk_core = 0;
+  logic clk_mac = 0;
+  logic clk_fab = 0;
+  logic rst_core_n = 0;
+  logic rst_mac_n = 0;
+  logic rst_fab_n = 0;
+
+  // stream
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 0;
+  logic [8:0] s_axis_tuser = '0;
+  logic s_axis_tvalid = 0;
+  logic s_axis_tready;
+
+  // registers
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // write master
+  logic m_axi_awvalid;
+  logic m_axi_awready = 0;
+  logic [63:0] m_axi_awaddr;
+  logic m_axi_wvalid;
+  logic m_axi_wready = 0;
+  logic [255:0] m_axi_wdata;
+  logic [31:0] m_axi_wstrb;
+  logic m_axi_bvalid = 0;
+  logic m_axi_bready;
+  logic [1:0] m_axi_bresp = '0;
+
+  // commands and completions
+  logic cmd_valid = 0;
+  logic cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic cpl_valid;
+  logic cpl_ready = 0;
+  logic [63:0] cpl_data;
+
+  // crossing bus and scan
+  logic [287:0] txrd_in = '0;
+  logic [287:0] txrd_out;
+  logic scan_en = 0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  // single slave, so the slave's own ready closes the loop
+  assign ahb_hready = ahb_hreadyout;
+
+  nrx dut (.*);
+
+  // settings that the tests change
+  bit drain = 0;
+  int aw_stall_percent = 0;
+  int w_stall_percent = 0;
+  int aw_stall_left = 0;
+  int w_stall_left = 0;
+  int b_delay_min = 2;
+  int b_delay_max = 40;
+  int cpl_stall_percent = 0;
+  int error_window = -1;
+  int error_resp = 2;
+  bit enable_written = 0;
+  longint enable_change_ps = 0;
+
+  // measurement
+  longint core_cycles = 0;
+  int beats_accepted = 0;
+  int window_start_beat = -1;
+  int window_beats = 0;
+  longint window_bits = 0;
+  longint window_first_ps = -1;
+  longint window_last_ps = -1;
+
+  localparam real MAC_HALF = 0.64;
+  localparam real FAB_HALF = 1.25;
+  localparam real DRIVE = 0.1;
+
+  // clocks, each with its own phase
+  initial begin
+    #0.213;
+    forever #(core_half) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.377;
+    forever #(MAC_HALF) clk_mac = ~clk_mac;
+  end
+
+  initial begin
+    #0.731;
+    forever #(FAB_HALF) clk_fab = ~clk_fab;
+  end
+
+  always @(posedge clk_core)
+    core_cycles++;
+
+  function automatic real core_ns(int cycles);
+    return cycles * core_period;
+  endfunction
+
+  // reset hooks, called at assertion
+  int reset_epoch = 0;
+
+  task automatic core_reset_hooks();
+    reset_epoch++;
+    model.reset_core();
+    axi_flush();
+    cpl_flush();
+    cmd_flush();
+    stream_abandon();
+    host_forget();
+    enable_written = 0;
+    enable_change_ps = now_ps();
+  endtask
+
+  task automatic mac_reset_hooks();
+    reset_epoch++;
+    model.reset_mac();
+    stream_abandon();
+  endtask
+
+  // Resets move on odd picoseconds, never on a clock edge.
+  task automatic pulse_reset(bit core, bit mac, bit fab, real length_ns = 40.0);
+    #0.001;
+    if (core) begin
+      rst_core_n = 0;
+      core_reset_hooks();
+    end
+    if (mac) begin
+      rst_mac_n = 0;
+      mac_reset_hooks();
+    end
+    if (fab)
+      rst_fab_n = 0;
+    #(length_ns);
+    if (core)
+      rst_core_n = 1;
+    if (mac)
+      rst_mac_n = 1;
+    if (fab)
+      rst_fab_n = 1;
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // stream source
+  //-------------------------------------------------------------------------------------------------------------------
+
+  bit stream_hold = 0;
+
+  task automatic stream_abandon();
+    stream.segment_open = 0;
+    for (int q = 0; q < 256; q++) begin
+      stream.pending[q] = {};
+      stream.sources[q] = {};
+    end
+    stream.plan_queue = {};
+    stream.plan_length = {};
+    stream.plan_gap = {};
+    stream.plan_data = {};
+    stream_hold = 0;
+    s_axis_tvalid = 0;
+  endtask
+
+  always @(posedge clk_mac) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      model.beat(s_axis_tuser[7:0], s_axis_tuser[8], s_axis_tlast, s_axis_tdata, s_axis_tkeep);
+      if (window_start_beat >= 0 && beats_accepted >= window_start_beat &&
+          beats_accepted < window_start_beat + window_beats) begin
+        if (window_first_ps < 0)
+          window_first_ps = now_ps();
+        window_last_ps = now_ps();
+        window_bits += 8 * $countones(s_axis_tkeep);
+      end
+      beats_accepted++;
+      stream_hold = 0;
+    end
+    else if (s_axis_tvalid)
+      stream_hold = 1;
+    #(DRIVE);
+    if (!stream_hold) begin
+      int qid;
+      bit first;
+      bit last;
+      logic [255:0] data;
+      bit [31:0] keep;
+      if (stream.next(now_ps(), drain, qid, first, last, data, keep)) begin
+        s_axis_tdata = data;
+        s_axis_tkeep = keep;
+        s_axis_tlast = last;
+        s_axis_tuser = {first, 8'(qid)};
+        s_axis_tvalid = 1;
+      end
+      else begin
+        s_axis_tvalid = 0;
+        s_axis_tdata = '0;
+        s_axis_tkeep = '0;
+        s_axis_tlast = 0;
+      end
+    end
+  end
+
+  function automatic longint gbps();
+    longint span;
+    if (window_first_ps < 0)
+      return 0;
+    span = window_last_ps - window_first_ps + longint'(2.0 * MAC_HALF * 1000.0 + 0.5);
+    return window_bits * 1000 / span;
+  endfunction
+
+  task automatic measure(int start_beat, int count);
+    window_start_beat = start_beat;
+    window_beats = count;
+    window_bits = 0;
+    window_first_ps = -1;
+    window_last_ps = -1;
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // command source
+  //-------------------------------------------------------------------------------------------------------------------
+
+  bit [127:0] cmd_queue[$];
+  int cmd_posted = 0;
+  int cmd_finished = 0;
+
+  task automatic cmd_flush();
+    cmd_finished += cmd_queue.size();
+    cmd_queue = {};
+    cmd_valid = 0;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (cmd_valid && cmd_ready) begin
+      model.command(cmd_data);
+      void'(cmd_queue.pop_front());
+      cmd_finished++;
+    end
+    #(DRIVE);
+    if (cmd_queue.size() > 0) begin
+      cmd_valid = 1;
+      cmd_data = cmd_queue[0];
+    end
+    else
+      cmd_valid = 0;
+  end
+
+  // returns once the command is taken, or lost to a reset
+  task automatic send_cmd(bit [127:0] data);
+    int serial;
+    serial = cmd_posted++;
+    cmd_queue.push_back(data);
+    while (cmd_finished <= serial)
+      @(posedge clk_core);
+  endtask
+
+  function automatic bit [127:0] cmd_word(int op, int qid, bit [15:0] cid, bit hd = 0, bit dd = 0,
+                                          longint length = 0, longint address = 0);
+    return {64'(address), 32'(length), 2'b00, dd, hd, cid, 8'(qid), 4'(op)};
+  endfunction
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // write slave
+  //-------------------------------------------------------------------------------------------------------------------
+
+  longint aw_pending[$];
+  int aw_pending_index[$];
+  logic [255:0] w_pending_data[$];
+  logic [31:0] w_pending_strobe[$];
+  int aw_count = 0;
+  int w_count = 0;
+  int b_index[$];
+  longint b_due[$];
+  int b_resp[$];
+  int b_count = 0;
+  longint last_b_due = 0;
+  bit aw_waiting = 0;
+  bit w_waiting = 0;
+  logic [63:0] aw_last_addr;
+  logic [255:0] w_last_data;
+  logic [31:0] w_last_strobe;
+
+  task automatic axi_flush();
+    aw_pending = {};
+    aw_pending_index = {};
+    w_pending_data = {};
+    w_pending_strobe = {};
+    b_index = {};
+    b_due = {};
+    b_resp = {};
+    m_axi_bvalid = 0;
+    aw_waiting = 0;
+    w_waiting = 0;
+  endtask
+
+  function automatic int writes_open();
+    return aw_pending.size() + w_pending_data.size() + b_index.size();
+  endfunction
+
+  always @(posedge clk_core) begin
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    aw_fire = m_axi_awvalid && m_axi_awready;
+    w_fire = m_axi_wvalid && m_axi_wready;
+    b_fire = m_axi_bvalid && m_axi_bready;
+
+    // valid held and payload stable until taken
+    if (rst_core_n && aw_waiting && (!m_axi_awvalid || m_axi_awaddr !== aw_last_addr))
+      fail("AW withdrawn or changed before AWREADY");
+    if (rst_core_n && w_waiting && (!m_axi_wvalid || m_axi_wdata !== w_last_data || m_axi_wstrb !== w_last_strobe))
+      fail("W withdrawn or changed before WREADY");
+    aw_waiting = rst_core_n && m_axi_awvalid && !m_axi_awready;
+    w_waiting = rst_core_n && m_axi_wvalid && !m_axi_wready;
+    aw_last_addr = m_axi_awaddr;
+    w_last_data = m_axi_wdata;
+    w_last_strobe = m_axi_wstrb;
+
+    if (aw_fire) begin
+      model.write_address(aw_count, m_axi_awaddr);
+      aw_pending.push_back(m_axi_awaddr);
+      aw_pending_index.push_back(aw_count);
+      aw_count++;
+    end
+    if (w_fire) begin
+      if (aw_pending.size() == 0)
+        fail($sformatf("W beat %0d taken before its AW", w_count));
+      w_pending_data.push_back(m_axi_wdata);
+      w_pending_strobe.push_back(m_axi_wstrb);
+      w_count++;
+    end
+    while (aw_pending.size() > 0 && w_pending_data.size() > 0) begin
+      longint address;
+      int index;
+      int delay;
+      longint due;
+      address = aw_pending.pop_front();
+      index = aw_pending_index.pop_front();
+      model.write_data(index, address, w_pending_data.pop_front(), w_pending_strobe.pop_front());
+      delay = rng.range(b_delay_min, b_delay_max);
+      due = core_cycles + delay;
+      if (due < last_b_due)
+        due = last_b_due;
+      last_b_due = due;
+      b_index.push_back(index);
+      b_due.push_back(due);
+      b_resp.push_back((error_window >= 0 && int'((address - HOST_BASE) >>> WINDOW_SHIFT) == error_window)
+                       ? error_resp : 0);
+    end
+    if (b_fire) begin
+      model.response(b_index.pop_front(), b_resp.pop_front());
+      void'(b_due.pop_front());
+      b_count++;
+    end
+
+    #(DRIVE);
+    if (aw_stall_left > 0) begin
+      aw_stall_left--;
+      m_axi_awready = 0;
+    end
+    else
+      m_axi_awready = !rng.chance(aw_stall_percent);
+    if (w_stall_left > 0) begin
+      w_stall_left--;
+      m_axi_wready = 0;
+    end
+    else
+      m_axi_wready = !rng.chance(w_stall_percent);
+    if (b_index.size() > 0 && b_due[0] <= core_cycles) begin
+      m_axi_bvalid = 1;
+      m_axi_bresp = 2'(b_resp[0]);
+    end
+    else begin
+      m_axi_bvalid = 0;
+      m_axi_bresp = 0;
+    end
+  end
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // completion sink
+  //-------------------------------------------------------------------------------------------------------------------
+
+  bit [63:0] record_words[4];
+  int record_have = 0;
+  int record_need = 0;
+  longint record_valid_ps = 0;
+  longint cpl_valid_since = -1;
+  bit cpl_waiting = 0;
+  logic [63:0] cpl_last_data;
+
+  task automatic cpl_flush();
+    record_have = 0;
+    cpl_valid_since = -1;
+    cpl_waiting = 0;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && cpl_waiting && (!cpl_valid || cpl_data !== cpl_last_data))
+      fail("completion word withdrawn or changed before CPL_READY");
+    cpl_waiting = rst_core_n && cpl_valid && !cpl_ready;
+    cpl_last_data = cpl_data;
+    if (rst_core_n && cpl_valid && cpl_valid_since < 0)
+      cpl_valid_since = now_ps();
+    if (rst_core_n && cpl_valid && cpl_ready) begin
+      if (record_have == 0) begin
+        record_need = (cpl_data[2:0] == KIND_HEADER) ? 4 : 1;
+        record_valid_ps = cpl_valid_since;
+      end
+      record_words[record_have] = cpl_data;
+      record_have++;
+      if (record_have == record_need) begin
+        model.record(record_words, record_need, record_valid_ps);
+        record_have = 0;
+      end
+      cpl_valid_since = -1;
+    end
+    #(DRIVE);
+    cpl_ready = !rng.chance(cpl_stall_percent);
+  end
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // crossing bus, two cycles in every state
+  //-------------------------------------------------------------------------------------------------------------------
+
+  logic [287:0] txrd_seen[2];
+  int txrd_edges = 0;
+  int txrd_errors = 0;
+
+  always @(posedge clk_core) begin
+    if (txrd_edges >= 2 && txrd_out !== txrd_seen[1]) begin
+      txrd_errors++;
+      if (txrd_errors <= 5)
+        fail($sformatf("txrd_out is not txrd_in of two cycles earlier (bits differ: 0x%072h)",
+                       txrd_out ^ txrd_seen[1]));
+    end
+    txrd_seen[1] = txrd_seen[0];
+    txrd_seen[0] = txrd_in;
+    txrd_edges++;
+    #(DRIVE);
+    for (int i = 0; i < 9; i++)
+      txrd_in[32 * i +: 32] = rng.next();
+  end
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // ports held off in reset
+  //-------------------------------------------------------------------------------------------------------------------
+
+  always @(posedge clk_core)
+    if (!rst_core_n && (cmd_ready !== 0 || m_axi_awvalid !== 0 || m_axi_wvalid !== 0 || m_axi_bready !== 0 ||
+                        cpl_valid !== 0))
+      fail($sformatf("clk_core port active in rst_core_n: cmd_ready %b awvalid %b wvalid %b bready %b cpl_valid %b",
+                     cmd_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid));
+
+  always @(posedge clk_mac)
+    if ((!rst_mac_n || !rst_core_n) && s_axis_tready !== 0)
+      fail("s_axis_tready is 1 in reset");
+
+  // ENABLE crosses from the register side, so allow it a settling time
+  always @(posedge clk_mac)
+    if (rst_core_n && !enable_written && now_ps() - enable_change_ps > 40000 && s_axis_tready === 1)
+      fail("s_axis_tready is 1 while CONTROL.ENABLE is 0");
+
+  always @(posedge clk_fab)
+    if (!rst_fab_n && (ahb_hreadyout !== 1 || ahb_hresp !== 0))
+      fail("AHB slave not idle in rst_fab_n");
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // AHB master
+  //-------------------------------------------------------------------------------------------------------------------
+
+  int ahb_waits_min = 1000;
+  int ahb_waits_max = 0;
+
+  // result: 0 OKAY, 1 ERROR, 2 cut by a reset
+  task automatic ahb(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata, output int result,
+                     input bit [2:0] size = 3'd2);
+    int waits;
+    bit error_first;
+    rdata = 0;
+    result = 2;
+    while (!rst_fab_n)
+      @(posedge clk_fab);
+    #(DRIVE);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(posedge clk_fab);
+    if (!rst_fab_n) begin
+      ahb_hsel = 0;
+      ahb_htrans = 0;
+      return;
+    end
+    #(DRIVE);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    waits = 0;
+    error_first = 0;
+    forever begin
+      @(posedge clk_fab);
+      if (!rst_fab_n)
+        return;
+      if (ahb_hreadyout)
+        break;
+      if (ahb_hresp)
+        error_first = 1;
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("AHB access to 0x%03h never ends", address));
+        return;
+      end
+    end
+    rdata = ahb_hrdata;
+    result = ahb_hresp ? 1 : 0;
+    if (ahb_hresp && !error_first)
+      fail($sformatf("AHB ERROR at 0x%03h without its first cycle", address));
+    if (!ahb_hresp && error_first)
+      fail($sformatf("AHB access at 0x%03h ends OKAY after an ERROR cycle", address));
+    if (!ahb_hresp) begin
+      if (waits < ahb_waits_min)
+        ahb_waits_min = waits;
+      if (waits > ahb_waits_max)
+        ahb_waits_max = waits;
+    end
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] value);
+    bit [31:0] rdata;
+    int result;
+    ahb(1, address, value, rdata, result);
+    if (result != 0)
+      fail($sformatf("register write 0x%03h ended with %0d", address, result));
+    if (address == 12'h004) begin
+      enable_written = value[0];
+      enable_change_ps = now_ps();
+    end
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] value);
+    int result;
+    ahb(0, address, 0, value, result);
+    if (result != 0)
+      fail($sformatf("register read 0x%03h ended with %0d", address, result));
+  endtask
+
+  task automatic reg_expect(bit [11:0] address, bit [31:0] value, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] seen;
+    reg_read(address, seen);
+    if ((seen & mask) != (value & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, seen, value, mask));
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // host software
+  //-------------------------------------------------------------------------------------------------------------------
+
+  class nrx_command;
+    int slot;
+    bit [15:0] cid;
+    int qid;
+    longint base;
+    longint length;
+    int window;
+  endclass
+
+  int generation[512];
+  bit slot_busy[512];
+  int slot_queue[512];
+  int queue_commands[256];
+  bit queue_hd[256];
+  bit queue_dd[256];
+  int window_next = 1;
+  int host_queues[$];
+
+  task automatic host_forget();
+    for (int s = 0; s < 512; s++) begin
+      slot_busy[s] = 0;
+    end
+    for (int q = 0; q < 256; q++)
+      queue_commands[q] = 0;
+    host_queues = {};
+  endtask
+
+  // take freed slots back from the record stream
+  task automatic host_collect();
+    while (model.freed_slots.size() > 0) begin
+      int slot;
+      slot = model.freed_slots.pop_front();
+      if (slot_busy[slot]) begin
+        slot_busy[slot] = 0;
+        if (queue_commands[slot_queue[slot]] > 0)
+          queue_commands[slot_queue[slot]]--;
+      end
+    end
+  endtask
+
+  function automatic int free_slot(int bank = -1);
+    int start;
+    start = rng.range(0, 511);
+    for (int i = 0; i < 512; i++) begin
+      int s;
+      s = (start + i) % 512;
+      if (!slot_busy[s] && (bank < 0 || s % 2 == bank))
+        return s;
+    end
+    return -1;
+  endfunction
+
+  task automatic open_queue(int qid, bit hd, bit dd);
+    send_cmd(cmd_word(OP_OPEN, qid, 0, hd, dd));
+    queue_hd[qid] = hd;
+    queue_dd[qid] = dd;
+    stream.not_before[qid] = now_ps() + longint'(core_ns(120) * 1000.0);
+  endtask
+
+  task automatic close_queue(int qid);
+    send_cmd(cmd_word(OP_CLOSE, qid, 0));
+    stream.not_before[qid] = now_ps() + longint'(core_ns(120) * 1000.0);
+  endtask
+
+  // install a buffer for a command on a queue; slot -1 picks a free one
+  task automatic install(output nrx_command command, input int qid, input longint length, input int slot = -1,
+                         input int misalign = -1);
+    command = new();
+    if (slot < 0)
+      slot = free_slot();
+    command.slot = slot;
+    command.qid = qid;
+    generation[slot]++;
+    command.cid = {7'(generation[slot]), 9'(slot)};
+    command.window = window_next++;
+    command.base = HOST_BASE + (longint'(command.window) << WINDOW_SHIFT) +
+                   ((misalign < 0) ? rng.range(0, 4095) : misalign);
+    command.length = length;
+    slot_busy[slot] = 1;
+    slot_queue[slot] = qid;
+    queue_commands[qid]++;
+    send_cmd(cmd_word(OP_INSTALL, qid, command.cid, 0, 0, length, command.base));
+  endtask
+
+  // data PDUs of one command, ending with SUCCESS or with a CapsuleResp
+  function automatic nrx_source command_pdus(nrx_command command, longint total, int pdu_min, int pdu_max,
+                                             bit capsule, int r2t_percent, bit final_pdu = 1);
+    nrx_source source = new();
+    longint datao = 0;
+    bit hd;
+    bit dd;
+    hd = queue_hd[command.qid];
+    dd = queue_dd[command.qid];
+    while (datao < total) begin
+      int count;
+      bit last;
+      count = rng.range(pdu_min, pdu_max);
+      if (count > total - datao)
+        count = int'(total - datao);
+      last = (datao + count == total) && final_pdu;
+      source.add(c2h_pdu(rng, command.cid, datao, count, last, last && !capsule, hd, dd));
+      if (rng.chance(r2t_percent))
+        source.add(other_pdu(rng, 8'h09, 24, 0, hd));
+      datao += count;
+    end
+    if (capsule && final_pdu)
+      source.add(capsule_pdu(rng, command.cid, hd));
+    return source;
+  endfunction
+
+  // traffic settings
+  int traffic_queues = 16;
+  int traffic_per_queue = 3;
+  int traffic_total_min = 1024;
+  int traffic_total_max = 16384;
+  int traffic_pdu_min = 256;
+  int traffic_pdu_max = 4096;
+  int traffic_r2t_percent = 10;
+  bit traffic_final = 1;
+  bit traffic_stop = 0;
+  int traffic_commands = 0;
+
+  task automatic pick_queues(int count, bit digests_random = 1);
+    bit used[256];
+    host_queues = {};
+    foreach (used[i])
+      used[i] = 0;
+    while (host_queues.size() < count) begin
+      int q;
+      q = (host_queues.size() == 0) ? 0 : ((host_queues.size() == 1) ? 255 : rng.range(0, 255));
+      if (!used[q]) begin
+        used[q] = 1;
+        host_queues.push_back(q);
+      end
+    end
+    foreach (host_queues[i])
+      open_queue(host_queues[i], digests_random ? rng.chance(50) : 0, digests_random ? rng.chance(50) : 0);
+  endtask
+
+  // keeps every traffic queue stocked with commands until traffic_stop
+  task automatic traffic();
+    while (!traffic_stop) begin
+      bit issued;
+      issued = 0;
+      host_collect();
+      foreach (host_queues[i]) begin
+        int q;
+        q = host_queues[i];
+        if (!traffic_stop && queue_commands[q] < traffic_per_queue && free_slot() >= 0) begin
+          nrx_command command;
+          nrx_source source;
+          longint total;
+          int epoch;
+          epoch = reset_epoch;
+          total = rng.range(traffic_total_min, traffic_total_max);
+          install(command, q, total + rng.range(0, 64));
+          if (epoch != reset_epoch)
+            break;
+          source = command_pdus(command, total, traffic_pdu_min, traffic_pdu_max, rng.chance(50),
+                                traffic_r2t_percent, traffic_final);
+          source.ready_ps = now_ps() + longint'(core_ns(150) * 1000.0);
+          stream.add_source(q, source);
+          traffic_commands++;
+          issued = 1;
+        end
+      end
+      if (!issued)
+        @(posedge clk_core);
+    end
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // waits
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic wait_core(int cycles);
+    repeat (cycles)
+      @(posedge clk_core);
+  endtask
+
+  // everything sent, every record seen, every write answered
+  task automatic settle(int limit = 200000, string what = "traffic");
+    int waited = 0;
+    while (waited < limit && !(stream.idle() && !s_axis_tvalid && cmd_queue.size() == 0 && model.pending() == 0 &&
+                               writes_open() == 0 && record_have == 0)) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s did not settle: stream idle %0d, %0d records missing, %0d writes open", what,
+                     stream.idle(), model.pending(), writes_open()));
+      model.report_pending(6);
+    end
+    wait_core(20);
+    host_collect();
+  endtask
+
+  task automatic wait_written(nrx_command command, longint count, int limit = 20000);
+    int waited = 0;
+    nrx_region region;
+    region = model.regions[command.window];
+    while (waited < limit) begin
+      longint done = 0;
+      for (longint i = 0; i < count && i < region.writer.size(); i++)
+        if (region.writer[i] >= 0)
+          done++;
+      if (done >= count)
+        return;
+      @(posedge clk_core);
+      waited++;
+    end
+    fail($sformatf("bytes of cid 0x%04h never written", command.cid));
+  endtask
+
+  task automatic start_dut();
+    rst_core_n = 0;
+    rst_mac_n = 0;
+    rst_fab_n = 0;
+    #50.001;
+    rst_fab_n = 1;
+    #3.2;
+    rst_mac_n = 1;
+    #4.7;
+    rst_core_n = 1;
+    wait_core(4);
+    reg_write(12'h004, 32'h1);
+  endtask
+
+  task automatic finish();
+    settle(200000, "the end of the run");
+    if (txrd_edges < 10)
+      fail("the crossing bus was never checked");
+    $display("run %s: %0d beats, %0d records, %0d placed, %0d writes, %0d core cycles", test_name,
+             beats_accepted, model.records_seen, model.placed_seen, aw_count, core_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
+    $finish;
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // runs
+  //-------------------------------------------------------------------------------------------------------------------
+
+  `include "nrx_tb_runs.svh"
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    core_half = core_period / 2.0;
+    rng = new(64'(seed) * 64'd7919 + 64'(test_name.len()));
+    model = new();
+    stream = new(rng);
+    for (int s = 0; s < 512; s++) begin
+      generation[s] = rng.range(0, 127);
+      slot_busy[s] = 0;
+      slot_queue[s] = 0;
+    end
+    for (int q = 0; q < 256; q++) begin
+      queue_commands[q] = 0;
+      queue_hd[q] = 0;
+      queue_dd[q] = 0;
+    end
+    txrd_seen[0] = '0;
+    txrd_seen[1] = '0;
+    check_crc();
+    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    run_test();
+  end
+
+  // watchdog in simulated time; each run sets its own limit
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_us * 1000.0) begin
+        $display("watchdog: run %s still going after %0.0f us", test_name, watchdog_us);
+        model.report_pending(6);
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+      end
+    end
+  end
+
+endmodule

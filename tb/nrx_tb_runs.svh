@@ -1,0 +1,1228 @@
+// Stannite-NRX testbench runs
+
+  task automatic check_crc();
+    bytes_t text;
+    for (int i = 0; i < 9; i++)
+      text.push_back(8'h31 + 8'(i));
+    if (crc32c(text, 0, 9) != 32'hE306_9283)
+      fail("CRC32C of 123456789 is not 0xE3069283");
+  endtask
+
+  // PDUs of one command as a byte stream
+  function automatic bytes_t c2h_run(nrx_command command, longint datao, int count, int each, bit final_pdu,
+                                     int damage_at = -1, int damage = DAMAGE_NONE);
+    bytes_t data;
+    bytes_t pdu;
+    for (int i = 0; i < count; i++) begin
+      bit last;
+      last = final_pdu && (i == count - 1);
+      pdu = c2h_pdu(rng, command.cid, datao, each, last, last, queue_hd[command.qid], queue_dd[command.qid],
+                    (i == damage_at) ? damage : DAMAGE_NONE);
+      append(data, pdu);
+      datao += each;
+    end
+    return data;
+  endfunction
+
+  function automatic bytes_t slice(bytes_t data, int from, int count);
+    bytes_t part;
+    for (int i = from; i < from + count && i < data.size(); i++)
+      part.push_back(data[i]);
+    return part;
+  endfunction
+
+  // cut bytes into planned segments of at most max_bytes
+  task automatic plan_cut(int qid, bytes_t data, int max_bytes, int gap = 0);
+    int at = 0;
+    while (at < data.size()) begin
+      int count;
+      count = rng.range(1, max_bytes);
+      if (count > data.size() - at)
+        count = data.size() - at;
+      stream.plan(qid, slice(data, at, count), gap);
+      at += count;
+    end
+  endtask
+
+  task automatic stall_injector();
+    while (!traffic_stop) begin
+      int length;
+      wait_core(rng.range(700, 1400));
+      length = rng.range(20, 80);
+      case (rng.range(0, 2))
+        0: aw_stall_left = length;
+        1: w_stall_left = length;
+        default: begin
+          aw_stall_left = length;
+          w_stall_left = rng.range(20, 80);
+        end
+      endcase
+    end
+  endtask
+
+  // source idle cycles inside the window, which would be the bench's fault
+  int window_gaps = 0;
+
+  always @(posedge clk_mac)
+    if (window_start_beat >= 0 && window_first_ps >= 0 && beats_accepted < window_start_beat + window_beats &&
+        !s_axis_tvalid && rst_mac_n && rst_core_n)
+      window_gaps++;
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // sustained workload, with or without write stalls
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic run_workload(bit stalls, int beats);
+    longint rate;
+    watchdog_us = 200.0;
+    start_dut();
+    stream.full_beats = 1;
+    stream.min_beats = 1;
+    stream.max_beats = 48;
+    b_delay_min = 20;
+    b_delay_max = 100;
+    traffic_per_queue = 3;
+    traffic_total_min = 2048;
+    traffic_total_max = 24576;
+    traffic_pdu_min = 256;
+    traffic_pdu_max = 4096;
+    pick_queues(24);
+    fork
+      traffic();
+    join_none
+    if (stalls)
+      fork
+        stall_injector();
+      join_none
+    measure(400, beats);
+    while (beats_accepted < 400 + beats)
+      @(posedge clk_core);
+    traffic_stop = 1;
+    drain = 1;
+    rate = gbps();
+    $display("window of %0d beats: %0d bits in %0d ps, %0d source gaps, %0d commands", beats, window_bits,
+             window_last_ps - window_first_ps + 1280, window_gaps, traffic_commands);
+    $display("FIGURE ingress_gbps %0d", rate);
+    if (rate < 200)
+      fail($sformatf("ingress rate %0d Gb/s is below line rate", rate));
+    if (window_gaps > 0)
+      fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
+    settle();
+    $display("FIGURE cycles %0d", core_cycles);
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // short C2HData PDUs, one command and then two alternating commands on one bank
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate);
+    nrx_command first;
+    nrx_command second;
+    nrx_source source;
+    longint datao;
+    longint datao_second;
+    int start;
+    int bank;
+    bank = rng.range(0, 1);
+    install(first, qid, longint'(count) * size + 64, free_slot(bank));
+    if (alternate)
+      install(second, qid, longint'(count) * size + 64, free_slot(bank));
+    source = new();
+    datao = 0;
+    datao_second = 0;
+    for (int i = 0; i < count; i++) begin
+      bit last;
+      last = alternate ? (i >= count - 2) : (i == count - 1);
+      if (alternate && i % 2 == 1) begin
+        source.add(c2h_pdu(rng, second.cid, datao_second, size - 24, last, last, 0, 0));
+        datao_second += size - 24;
+      end
+      else begin
+        source.add(c2h_pdu(rng, first.cid, datao, size - 24, last, last, 0, 0));
+        datao += size - 24;
+      end
+    end
+    source.ready_ps = now_ps() + longint'(core_ns(150) * 1000.0);
+    stream.add_source(qid, source);
+    start = beats_accepted + 100;
+    measure(start, count * size / 32 - 200);
+    while (beats_accepted < start + count * size / 32 - 200)
+      @(posedge clk_core);
+    rate = gbps();
+    drain = 1;
+    settle();
+    drain = 0;
+  endtask
+
+  task automatic run_short();
+    int qid;
+    watchdog_us = 200.0;
+    start_dut();
+    qid = 33;
+    open_queue(qid, 0, 0);
+    stream.full_beats = 1;
+    stream.min_beats = 48;
+    stream.max_beats = 48;
+    stream.stock = 4096;
+    b_delay_min = 10;
+    b_delay_max = 40;
+    wait_core(150);
+    for (int k = 0; k < 3; k++) begin
+      int size;
+      longint one;
+      longint two;
+      longint stated;
+      size = 32 + 8 * k;
+      short_phase(qid, size, 0, 1100, one);
+      short_phase(qid, size, 1, 1100, two);
+      stated = (4 * size < 200) ? 4 * size : 200;
+      $display("short C2HData of %0d bytes: one command %0d Gb/s, alternating commands on one bank %0d Gb/s (stated %0d)",
+               size, one, two, stated);
+      $display("FIGURE short_one_%0d_gbps %0d", size, one);
+      $display("FIGURE short_alternating_%0d_gbps %0d", size, two);
+      if (one < 200)
+        fail($sformatf("%0d-byte PDUs of one command run at %0d Gb/s, below line rate", size, one));
+      if (two * 100 < stated * 97)
+        fail($sformatf("%0d-byte PDUs of alternating commands run at %0d Gb/s, below the stated %0d", size, two,
+                       stated));
+    end
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // data digest recall, slot reuse, header digest and field errors
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic run_digests();
+    nrx_command c1;
+    nrx_command c1b;
+    nrx_command c2;
+    nrx_command c3;
+    nrx_command c4;
+    bytes_t data;
+    bytes_t pdu;
+    int qa;
+    int qb;
+    int qc;
+    longint at;
+    watchdog_us = 200.0;
+    start_dut();
+    qa = 17;
+    qb = 90;
+    qc = 200;
+    open_queue(qa, 1, 1);
+    open_queue(qb, 1, 0);
+    open_queue(qc, 0, 1);
+    cpl_stall_percent = 30;
+    wait_core(150);
+
+    // failing non-final PDU whose successor's header shares its last beat
+    $display("digests: data digest failure with the next header in the same beat");
+    install(c1, qa, 8192);
+    wait_core(100);
+    data = {};
+    at = 0;
+    pdu = c2h_pdu(rng, c1.cid, 0, 1000, 0, 0, 1, 1);
+    append(data, pdu);
+    pdu = c2h_pdu(rng, c1.cid, 1000, 517, 0, 0, 1, 1);
+    append(data, pdu);
+    pdu = c2h_pdu(rng, c1.cid, 1517, 700, 0, 0, 1, 1, DAMAGE_DDGST);
+    append(data, pdu);
+    if (data.size() % 32 == 0)
+      fail("the digest failure case lost its shared beat");
+    pdu = c2h_pdu(rng, c1.cid, 2217, 600, 0, 0, 1, 1);
+    append(data, pdu);
+    pdu = c2h_pdu(rng, c1.cid, 2817, 300, 0, 0, 1, 1);
+    append(data, pdu);
+    stream.plan(qa, data);
+    settle();
+
+    // the slot stays recalled until the final PDU, so a new install is refused
+    send_cmd(cmd_word(OP_INSTALL, qa, {7'(generation[c1.slot] + 1), 9'(c1.slot)}, 0, 0, 4096, HOST_BASE));
+    settle();
+    stream.plan(qa, c2h_pdu(rng, c1.cid, 3117, 200, 1, 1, 1, 1));
+    settle();
+    install(c1b, qa, 4096, c1.slot);
+    wait_core(100);
+    stream.plan(qa, c2h_run(c1b, 0, 3, 999, 1));
+    settle();
+
+    // failing final PDU: RETRY and SLOT_FREE at once
+    $display("digests: data digest failure on the final PDU");
+    install(c2, qc, 4096);
+    wait_core(100);
+    stream.plan(qc, c2h_run(c2, 0, 2, 1500, 1, 1, DAMAGE_DDGST));
+    settle();
+
+    // header digest mismatch stops the queue and drops what follows
+    $display("digests: header digest mismatch");
+    install(c3, qb, 8192);
+    wait_core(100);
+    data = c2h_run(c3, 0, 3, 800, 0, 1, DAMAGE_HDGST);
+    stream.plan(qb, data);
+    stream.plan(qb, c2h_run(c3, 800, 2, 200, 0));
+    settle();
+    send_cmd(cmd_word(OP_ABORT, qb, c3.cid));
+    send_cmd(cmd_word(OP_RELEASE, qb, c3.cid));
+    settle();
+
+    // every field error, each after a PDU that places
+    $display("digests: header field errors");
+    install(c4, qa, 1 << 20);
+    at = 0;
+    for (int k = 0; k < 4; k++) begin
+      int damage;
+      damage = (k == 0) ? DAMAGE_PDO : (k == 1) ? DAMAGE_DDGSTF : (k == 2) ? DAMAGE_PLEN : DAMAGE_HDGSTF;
+      open_queue(qa, 1, 1);
+      wait_core(150);
+      data = c2h_pdu(rng, c4.cid, at, 300, 0, 0, 1, 1);
+      pdu = c2h_pdu(rng, c4.cid, at + 300, 300, 0, 0, 1, 1, damage);
+      append(data, pdu);
+      pdu = c2h_pdu(rng, c4.cid, at + 600, 300, 0, 0, 1, 1);
+      append(data, pdu);
+      stream.plan(qa, data);
+      settle();
+      at += 300;
+    end
+
+    // HLEN and PLEN errors on a queue without header digests
+    open_queue(qc, 0, 0);
+    wait_core(150);
+    stream.plan(qc, c2h_pdu(rng, 16'h0123, 0, 100, 0, 0, 0, 0, DAMAGE_HLEN));
+    settle();
+    open_queue(qc, 0, 0);
+    wait_core(150);
+    stream.plan(qc, other_pdu(rng, 8'h09, 28, 0, 0));
+    settle();
+    open_queue(qc, 0, 0);
+    wait_core(150);
+    stream.plan(qc, other_pdu(rng, 8'h09, 24, 0, 0, DAMAGE_PLEN));
+    settle();
+
+    // the last field-error command is still active
+    send_cmd(cmd_word(OP_ABORT, qa, c4.cid));
+    send_cmd(cmd_word(OP_RELEASE, qa, c4.cid));
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // queue close and reopen
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic run_queues();
+    nrx_command cx;
+    nrx_command cy;
+    nrx_command cz;
+    bytes_t data;
+    bytes_t pdu;
+    int qx;
+    int qy;
+    watchdog_us = 200.0;
+    start_dut();
+    qx = 5;
+    qy = 6;
+    open_queue(qx, 1, 1);
+    open_queue(qy, 0, 1);
+    wait_core(150);
+
+    // stop, close, other traffic, reopen
+    $display("queues: reopen after a header digest stop, with other traffic between");
+    install(cx, qx, 1 << 16);
+    wait_core(100);
+    stream.plan(qx, c2h_run(cx, 0, 2, 500, 0, 1, DAMAGE_HDGST));
+    settle();
+    close_queue(qx);
+    wait_core(150);
+    stream.plan(qx, c2h_run(cx, 500, 1, 300, 0));
+    install(cy, qy, 1 << 16);
+    wait_core(100);
+    stream.plan(qy, c2h_run(cy, 0, 3, 700, 0));
+    settle();
+    send_cmd(cmd_word(OP_ABORT, qx, cx.cid));
+    send_cmd(cmd_word(OP_RELEASE, qx, cx.cid));
+    open_queue(qx, 1, 1);
+    install(cx, qx, 1 << 16);
+    wait_core(150);
+    stream.plan(qx, c2h_run(cx, 0, 3, 640, 1));
+    settle();
+
+    // stop, reopen at once
+    $display("queues: reopen after a header digest stop, nothing between");
+    install(cx, qx, 1 << 16);
+    wait_core(100);
+    stream.plan(qx, c2h_run(cx, 0, 2, 333, 0, 1, DAMAGE_HDGST));
+    settle();
+    send_cmd(cmd_word(OP_ABORT, qx, cx.cid));
+    send_cmd(cmd_word(OP_RELEASE, qx, cx.cid));
+    open_queue(qx, 1, 1);
+    install(cx, qx, 1 << 16);
+    wait_core(150);
+    stream.plan(qx, c2h_run(cx, 0, 2, 901, 1));
+    settle();
+
+    // a header cut by a segment end, then a reopen
+    $display("queues: reopen with staged header bytes");
+    install(cz, qx, 1 << 16);
+    wait_core(100);
+    data = c2h_run(cz, 0, 1, 100, 0);
+    pdu = c2h_pdu(rng, cz.cid, 100, 100, 0, 0, 1, 1);
+    for (int i = 0; i < 13; i++)
+      data.push_back(pdu[i]);
+    stream.plan(qx, data);
+    stream.plan(qy, c2h_run(cy, 2100, 1, 64, 0));
+    settle();
+    open_queue(qx, 1, 1);
+    wait_core(150);
+    stream.plan(qx, c2h_run(cz, 100, 2, 100, 1));
+    settle();
+
+    // a data PDU cut by a segment end, then a reopen
+    $display("queues: reopen inside a data PDU");
+    install(cz, qx, 1 << 16);
+    wait_core(100);
+    data = c2h_run(cz, 0, 1, 2000, 0);
+    stream.plan(qx, slice(data, 0, 1000));
+    stream.plan(qy, c2h_run(cy, 2164, 1, 64, 0));
+    settle();
+    open_queue(qx, 0, 0);
+    wait_core(150);
+    send_cmd(cmd_word(OP_ABORT, qx, cz.cid));
+    send_cmd(cmd_word(OP_RELEASE, qx, cz.cid));
+    install(cz, qx, 1 << 16);
+    wait_core(100);
+    stream.plan(qx, c2h_run(cz, 0, 4, 257, 1));
+    settle();
+
+    // a CLOSE during a segment leaves that segment to the old state
+    $display("queues: close during a segment");
+    install(cz, qy, 1 << 16);
+    wait_core(100);
+    data = c2h_run(cz, 0, 4, 600, 0);
+    stream.plan(qy, data);
+    while (!(stream.segment_open && stream.segment_queue == qy))
+      @(posedge clk_core);
+    wait_core(8);
+    close_queue(qy);
+    stream.plan(qy, c2h_run(cz, 2400, 1, 100, 1));
+    settle();
+    open_queue(qy, 0, 1);
+    wait_core(150);
+    send_cmd(cmd_word(OP_ABORT, qy, cz.cid));
+    send_cmd(cmd_word(OP_RELEASE, qy, cz.cid));
+    send_cmd(cmd_word(OP_CLOSE, qy, 0));
+    send_cmd(cmd_word(OP_CLOSE, qx, 0));
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // write backpressure, late responses and write errors
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic run_write_errors();
+    nrx_command e1;
+    nrx_command e2;
+    int qid;
+    watchdog_us = 300.0;
+    start_dut();
+    aw_stall_percent = 35;
+    w_stall_percent = 35;
+    b_delay_min = 1;
+    b_delay_max = 150;
+    cpl_stall_percent = 20;
+    stream.min_beats = 1;
+    stream.max_beats = 16;
+    stream.gap_percent = 5;
+    traffic_per_queue = 2;
+    traffic_total_min = 512;
+    traffic_total_max = 6000;
+    traffic_pdu_min = 64;
+    traffic_pdu_max = 2048;
+    pick_queues(8);
+    fork
+      traffic();
+    join_none
+    while (beats_accepted < 2500)
+      @(posedge clk_core);
+    traffic_stop = 1;
+    drain = 1;
+    settle();
+
+    // SLVERR on a non-final PDU, then the rest of the command
+    $display("write errors: SLVERR on a non-final PDU");
+    qid = host_queues[1];
+    install(e1, qid, 1 << 16);
+    wait_core(100);
+    error_window = e1.window;
+    error_resp = 2;
+    stream.plan(qid, c2h_run(e1, 0, 1, 1200, 0));
+    settle();
+    error_window = -1;
+    stream.plan(qid, c2h_run(e1, 1200, 2, 400, 1));
+    settle();
+
+    // DECERR on the final PDU
+    $display("write errors: DECERR on the final PDU");
+    install(e2, qid, 1 << 16);
+    wait_core(100);
+    stream.plan(qid, c2h_run(e2, 0, 1, 700, 0));
+    settle();
+    error_window = e2.window;
+    error_resp = 3;
+    stream.plan(qid, c2h_run(e2, 700, 1, 333, 1));
+    settle();
+    error_window = -1;
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // commands
+  //-------------------------------------------------------------------------------------------------------------------
+
+  bit [127:0] early_command;
+  int fork_outcome;
+  bit [31:0] fork_rdata;
+
+  task automatic run_commands();
+    nrx_command a;
+    nrx_command b;
+    nrx_command m;
+    nrx_command d;
+    bytes_t data;
+    int qid;
+    int other;
+    watchdog_us = 300.0;
+    qid = 44;
+    other = 45;
+    cpl_stall_percent = 60;
+
+    // first command right after reset, taken after the memory clear
+    $display("commands: first command after reset");
+    rst_core_n = 0;
+    rst_mac_n = 0;
+    rst_fab_n = 0;
+    #50.001;
+    rst_fab_n = 1;
+    rst_mac_n = 1;
+    generation[10]++;
+    a = new();
+    a.slot = 10;
+    a.qid = qid;
+    a.cid = {7'(generation[10]), 9'd10};
+    a.window = window_next++;
+    a.base = HOST_BASE + (longint'(a.window) << WINDOW_SHIFT) + 7;
+    slot_busy[10] = 1;
+    early_command = cmd_word(OP_INSTALL, qid, a.cid, 0, 0, 1 << 16, a.base);
+    fork
+      send_cmd(early_command);
+    join_none
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1;
+    begin
+      int cycles = 0;
+      while (!cmd_ready) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      $display("cmd_ready rose %0d cycles after rst_core_n", cycles);
+      if (cycles > 310)
+        fail($sformatf("cmd_ready rose %0d cycles after rst_core_n, later than the memory clear", cycles));
+    end
+    reg_write(12'h004, 32'h1);
+    open_queue(qid, 0, 1);
+    open_queue(other, 1, 0);
+    wait_core(150);
+    stream.plan(qid, c2h_run(a, 0, 3, 1000, 0));
+    settle();
+
+    // long idle, then a command and its data
+    $display("commands: command after a long idle");
+    wait_core(5000);
+    install(b, other, 1 << 16);
+    wait_core(100);
+    stream.plan(other, c2h_run(b, 0, 2, 1024, 1));
+    settle();
+
+    // responses hundreds of cycles after the last W
+    $display("commands: late B responses");
+    b_delay_min = 300;
+    b_delay_max = 600;
+    stream.plan(qid, c2h_run(a, 3000, 2, 777, 0));
+    settle();
+
+    // refused installs
+    $display("commands: refused installs");
+    send_cmd(cmd_word(OP_INSTALL, qid, a.cid, 0, 0, 4096, HOST_BASE));
+    send_cmd(cmd_word(OP_INSTALL, qid, {a.cid[15:9] + 7'd1, a.cid[8:0]}, 0, 0, 4096, HOST_BASE));
+    send_cmd(cmd_word(OP_INSTALL, qid, a.cid, 0, 0, MAX_LENGTH + 1, HOST_BASE));
+    send_cmd(cmd_word(OP_INSTALL, qid, 16'h01F3, 0, 0, 32'hFFFF_FFFF, HOST_BASE));
+    settle();
+    install(d, qid, MAX_LENGTH);
+    stream.plan(qid, c2h_pdu(rng, d.cid, 0, 64, 0, 0, 0, 1));
+    stream.plan(qid, c2h_pdu(rng, d.cid, 64, 100, 0, 0, 0, 1));
+    settle();
+
+    // abort with writes in flight, then every refusal of abort and release
+    $display("commands: abort with writes in flight");
+    stream.plan(qid, c2h_run(a, 4554, 2, 901, 0));
+    wait_written(a, 4554 + 2 * 901);
+    if (writes_open() == 0)
+      fail("no write in flight at the abort");
+    send_cmd(cmd_word(OP_ABORT, qid, a.cid));
+    send_cmd(cmd_word(OP_ABORT, qid, a.cid));
+    send_cmd(cmd_word(OP_RELEASE, other, a.cid));
+    send_cmd(cmd_word(OP_RELEASE, qid, {a.cid[15:9] + 7'd1, a.cid[8:0]}));
+    send_cmd(cmd_word(OP_RELEASE, qid, a.cid));
+    send_cmd(cmd_word(OP_RELEASE, qid, a.cid));
+    send_cmd(cmd_word(OP_ABORT, qid, a.cid));
+    send_cmd(cmd_word(OP_ABORT, other, d.cid));
+    send_cmd(cmd_word(OP_ABORT, qid, {d.cid[15:9] + 7'd1, d.cid[8:0]}));
+    send_cmd(cmd_word(OP_ABORT, qid, d.cid));
+    send_cmd(cmd_word(OP_RELEASE, qid, d.cid));
+    settle();
+    b_delay_min = 2;
+    b_delay_max = 40;
+
+    // abort in the middle of a PDU, between its two segments
+    $display("commands: abort inside a PDU");
+    install(m, qid, 1 << 16, -1, 29);
+    wait_core(100);
+    data = c2h_run(m, 0, 1, 2000, 0);
+    stream.plan(qid, slice(data, 0, 700));
+    wait_written(m, 600);
+    send_cmd(cmd_word(OP_ABORT, qid, m.cid));
+    wait_core(50);
+    stream.plan(qid, slice(data, 700, data.size() - 700));
+    settle();
+    send_cmd(cmd_word(OP_RELEASE, qid, m.cid));
+    settle();
+
+    // unknown opcodes
+    $display("commands: unknown opcodes");
+    send_cmd(cmd_word(0, 3, 16'h1234));
+    send_cmd(cmd_word(6, 4, 16'h0042));
+    send_cmd(cmd_word(7, 250, 16'hFFFF));
+    send_cmd(cmd_word(15, 0, 16'h8001));
+
+    // PDUs that find no command
+    $display("commands: PDUs without a command");
+    install(b, other, 1 << 16);
+    wait_core(100);
+    stream.plan(qid, c2h_pdu(rng, 16'h0F0F, 0, 100, 0, 0, 0, 1));
+    stream.plan(qid, c2h_pdu(rng, b.cid, 0, 100, 0, 0, 0, 1));
+    stream.plan(other, c2h_pdu(rng, {b.cid[15:9] + 7'd3, b.cid[8:0]}, 0, 100, 0, 0, 1, 0));
+    settle();
+
+    // offset and length violations
+    $display("commands: DATAO and length violations");
+    stream.plan(other, c2h_run(b, 0, 1, 500, 0));
+    stream.plan(other, c2h_run(b, 600, 1, 100, 0));
+    stream.plan(other, c2h_run(b, 500, 1, 100, 0));
+    stream.plan(other, c2h_run(b, 600, 1, 100, 1));
+    settle();
+    install(m, other, 1000);
+    wait_core(100);
+    stream.plan(other, c2h_run(m, 0, 1, 1200, 1));
+    settle();
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // segment shapes
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic run_segments();
+    nrx_command cx;
+    nrx_command cy;
+    nrx_command cz;
+    nrx_command c;
+    bytes_t data;
+    bytes_t pdu;
+    bytes_t x_pdu;
+    longint rate;
+    longint y_at;
+    int qx;
+    int qy;
+    int qz;
+    watchdog_us = 300.0;
+    start_dut();
+    qx = 3;
+    qy = 7;
+    qz = 8;
+    open_queue(qx, 1, 1);
+    open_queue(qy, 0, 1);
+    open_queue(qz, 0, 1);
+
+    // one-beat segments that switch queues
+    $display("segments: one-beat segments");
+    stream.min_beats = 1;
+    stream.max_beats = 1;
+    stream.full_beats = 1;
+    traffic_per_queue = 2;
+    traffic_total_min = 300;
+    traffic_total_max = 3000;
+    traffic_pdu_min = 40;
+    traffic_pdu_max = 600;
+    traffic_r2t_percent = 15;
+    pick_queues(6);
+    fork
+      traffic();
+    join_none
+    measure(300, 1200);
+    while (beats_accepted < 1500)
+      @(posedge clk_core);
+    rate = gbps();
+    $display("FIGURE one_beat_segments_gbps %0d", rate);
+    if (rate * 100 < 128 * 97)
+      fail($sformatf("one-beat segments run at %0d Gb/s, below the stated 128", rate));
+
+    // short segments with gaps and partial beats
+    $display("segments: short segments, gaps and partial beats");
+    stream.max_beats = 6;
+    stream.full_beats = 0;
+    stream.gap_percent = 15;
+    traffic_pdu_min = 1;
+    traffic_pdu_max = 300;
+    while (beats_accepted < 4000)
+      @(posedge clk_core);
+    traffic_stop = 1;
+    drain = 1;
+    settle();
+    stream.gap_percent = 0;
+
+    // two and more PDU starts in one beat
+    $display("segments: several PDU starts in one beat");
+    queue_hd[qz] = 0;
+    queue_dd[qz] = 0;
+    open_queue(qz, 0, 0);
+    install(cz, qz, 1 << 16, -1, 0);
+    wait_core(150);
+    data = c2h_pdu(rng, cz.cid, 0, 11, 0, 0, 0, 0);
+    pdu = capsule_pdu(rng, 16'h7777, 0);
+    append(data, pdu);
+    pdu = c2h_pdu(rng, cz.cid, 11, 40, 0, 0, 0, 0);
+    append(data, pdu);
+    pdu = other_pdu(rng, 8'h09, 24, 0, 0);
+    append(data, pdu);
+    for (int i = 0; i < 12; i++) begin
+      pdu = other_pdu(rng, 8'h0A + 8'(i % 3), (i % 2) ? 8 : 12, 0, 0);
+      append(data, pdu);
+    end
+    pdu = c2h_pdu(rng, cz.cid, 51, 9, 0, 0, 0, 0);
+    append(data, pdu);
+    pdu = other_pdu(rng, 8'h09, 24, 37, 0);
+    append(data, pdu);
+    pdu = c2h_pdu(rng, cz.cid, 60, 200, 0, 1, 0, 0);
+    append(data, pdu);
+    stream.plan(qz, data);
+    settle();
+
+    // X, Y, X: a PDU continued after another queue's segment, misaligned buffers
+    $display("segments: interleaved X, Y, X");
+    install(cx, qx, 1 << 16, -1, 13);
+    install(cy, qy, 1 << 16, -1, 29);
+    wait_core(100);
+    x_pdu = c2h_run(cx, 0, 1, 1500, 1);
+    stream.plan(qx, slice(x_pdu, 0, 700));
+    stream.plan(qy, c2h_run(cy, 0, 1, 900, 1));
+    stream.plan(qx, slice(x_pdu, 700, x_pdu.size() - 700));
+    settle();
+
+    // the last data bytes in a later segment, after the earlier responses
+    $display("segments: last bytes after the responses");
+    install(c, qz, 1 << 16, -1, 5);
+    queue_dd[qz] = 1;
+    open_queue(qz, 0, 1);
+    wait_core(150);
+    data = c2h_run(c, 0, 1, 1000, 1);
+    stream.plan(qz, slice(data, 0, data.size() - 24));
+    wait_written(c, 980);
+    while (writes_open() > 0)
+      @(posedge clk_core);
+    wait_core(50);
+    stream.plan(qz, slice(data, data.size() - 24, 24));
+    settle();
+
+    // the same with a header split across segments on every queue
+    $display("segments: headers split at every offset");
+    install(cy, qy, 1 << 16, -1, 3);
+    y_at = 0;
+    for (int k = 1; k < 33; k += 3) begin
+      install(cx, qx, 1 << 12, -1, k);
+      wait_core(60);
+      data = c2h_run(cx, 0, 1, 50 + k, 1);
+      stream.plan(qx, slice(data, 0, k));
+      stream.plan(qy, c2h_run(cy, y_at, 1, 7 + k, 0));
+      y_at += 7 + k;
+      stream.plan(qx, slice(data, k, data.size() - k));
+      settle();
+    end
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // registers
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic check_counters(string when, bit all = 1);
+    for (int n = 0; n < 12; n++) begin
+      bit [31:0] value;
+      bit [31:0] want;
+      reg_read(12'h040 + 12'(4 * n), value);
+      want = (n == EV_RECORDS) ? 32'(model.records_seen) : model.counters[n];
+      if (value != want && (all || n != EV_PDUS))
+        fail($sformatf("%s: counter %0d reads %0d, expected %0d", when, n, value, want));
+    end
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    int result;
+    nrx_command c;
+    nrx_command e;
+    int qid;
+    watchdog_us = 200.0;
+    rst_core_n = 0;
+    rst_mac_n = 0;
+    rst_fab_n = 0;
+    #50.001;
+    rst_fab_n = 1;
+    rst_mac_n = 1;
+    rst_core_n = 1;
+
+    // memory clear shows in STATUS
+    $display("registers: reset values");
+    wait_core(3);
+    ahb(0, 12'h008, 0, value, result);
+    if (result == 0 && value[0] !== 1'b1 && cmd_ready !== 1)
+      fail($sformatf("STATUS 0x%08h during the memory clear", value));
+    while (!cmd_ready)
+      @(posedge clk_core);
+    wait_core(10);
+    reg_expect(12'h000, 32'h4E52_5801);
+    reg_expect(12'h004, 32'h0, 32'h1);
+    reg_expect(12'h008, 32'h0, 32'h3);
+    reg_expect(12'h00C, 32'h0);
+    reg_read(12'h010, value);
+    if (value[3:0] < 1 || value[3:0] > 3)
+      fail($sformatf("PARAMS gives %0d PDU slots per beat", value[3:0]));
+    for (int n = 0; n < 12; n++)
+      reg_expect(12'h040 + 12'(4 * n), 0);
+
+    // read-write registers
+    $display("registers: writes");
+    reg_write(12'h00C, 32'hA5A5_5A5A);
+    reg_expect(12'h00C, 32'hA5A5_5A5A);
+    reg_write(12'h00C, 32'h5A5A_A5A5);
+    reg_expect(12'h00C, 32'h5A5A_A5A5);
+    reg_write(12'h00C, 32'hFFFF_FFFF);
+    reg_expect(12'h00C, 32'hFFFF_FFFF);
+    reg_write(12'h004, 32'h1);
+    reg_expect(12'h004, 32'h1, 32'h1);
+    reg_write(12'h004, 32'h0);
+    reg_expect(12'h004, 32'h0, 32'h1);
+
+    // read-only registers ignore writes
+    reg_write(12'h000, 32'h0);
+    reg_write(12'h008, 32'hFFFF_FFFF);
+    reg_write(12'h010, 32'h0);
+    reg_write(12'h040, 32'h1234);
+    reg_write(12'h06C, 32'h1234);
+    reg_expect(12'h000, 32'h4E52_5801);
+    reg_expect(12'h040, 0);
+    reg_expect(12'h06C, 0);
+
+    // errors: unmapped, sizes, misaligned
+    $display("registers: error responses");
+    for (int k = 0; k < 6; k++) begin
+      bit [11:0] address;
+      address = (k == 0) ? 12'h014 : (k == 1) ? 12'h018 : (k == 2) ? 12'h03C : (k == 3) ? 12'h070 :
+                (k == 4) ? 12'h100 : 12'hFFC;
+      ahb(0, address, 0, value, result);
+      if (result != 1)
+        fail($sformatf("read of unmapped 0x%03h ended with %0d", address, result));
+      ahb(1, address, 32'hDEAD_BEEF, value, result);
+      if (result != 1)
+        fail($sformatf("write of unmapped 0x%03h ended with %0d", address, result));
+    end
+    ahb(1, 12'h00C, 32'h0000_0011, value, result, 3'd0);
+    if (result != 1)
+      fail("byte write to SCRATCH was not refused");
+    ahb(1, 12'h00E, 32'h0000_2222, value, result, 3'd1);
+    if (result != 1)
+      fail("halfword write to SCRATCH was not refused");
+    ahb(0, 12'h00C, 0, value, result, 3'd1);
+    if (result != 1)
+      fail("halfword read of SCRATCH was not refused");
+    ahb(1, 12'h00D, 32'h3333_3333, value, result);
+    if (result != 1)
+      fail("misaligned word write was not refused");
+    ahb(0, 12'h002, 0, value, result);
+    if (result != 1)
+      fail("misaligned word read was not refused");
+    reg_expect(12'h00C, 32'hFFFF_FFFF);
+
+    // the stream waits for ENABLE
+    $display("registers: CONTROL.ENABLE");
+    qid = 99;
+    open_queue(qid, 1, 1);
+    wait_core(150);
+    install(c, qid, 1 << 16);
+    wait_core(100);
+    stream.plan(qid, c2h_run(c, 0, 3, 512, 0));
+    wait_core(1000);
+    if (beats_accepted != 0)
+      fail("beats were taken while CONTROL.ENABLE is 0");
+    reg_write(12'h004, 32'h1);
+    settle();
+    reg_expect(12'h008, 32'h0, 32'h3);
+
+    // counters after clean traffic
+    $display("registers: counters");
+    stream.plan(150, c2h_run(c, 1536, 1, 512, 0));
+    stream.plan(qid, c2h_run(c, 1536, 2, 512, 0));
+    stream.plan(qid, other_pdu(rng, 8'h09, 24, 0, 1));
+    settle();
+    check_counters("after clean traffic");
+
+    // counters after errors of every kind
+    stream.plan(qid, c2h_run(c, 2560, 2, 300, 0, 1, DAMAGE_DDGST));
+    send_cmd(cmd_word(9, qid, 16'h0001));
+    send_cmd(cmd_word(OP_ABORT, qid, 16'h0001));
+    install(e, qid, 1 << 16);
+    wait_core(100);
+    error_window = e.window;
+    stream.plan(qid, c2h_run(e, 0, 1, 600, 0));
+    settle();
+    error_window = -1;
+    open_queue(150, 1, 0);
+    wait_core(150);
+    stream.plan(150, c2h_run(e, 0, 1, 100, 0, 0, DAMAGE_HDGST));
+    settle();
+    check_counters("after errors", 0);
+
+    // rst_fab_n alone keeps the clk_core registers
+    $display("registers: rst_fab_n keeps SCRATCH and CONTROL");
+    reg_write(12'h00C, 32'h1357_9BDF);
+    pulse_reset(0, 0, 1, 60.0);
+    reg_expect(12'h00C, 32'h1357_9BDF);
+    reg_expect(12'h004, 32'h1, 32'h1);
+
+    // STATUS bit 1 while the stream side is in reset
+    $display("registers: STATUS in rst_mac_n and access in rst_core_n");
+    fork
+      pulse_reset(0, 1, 0, 200.0);
+    join_none
+    #30;
+    reg_expect(12'h008, 32'h2, 32'h2);
+    #200;
+    reg_expect(12'h008, 32'h0, 32'h3);
+    reg_expect(12'h00C, 32'h1357_9BDF);
+
+    // an access while clk_core is in reset ends with ERROR
+    fork
+      pulse_reset(1, 0, 0, 300.0);
+    join_none
+    #60;
+    ahb(0, 12'h00C, 0, value, result);
+    if (result != 1)
+      fail($sformatf("read of SCRATCH in rst_core_n ended with %0d", result));
+    ahb(1, 12'h00C, 32'h2468_ACE0, value, result);
+    if (result != 1)
+      fail($sformatf("write of SCRATCH in rst_core_n ended with %0d", result));
+    #300;
+    while (!cmd_ready)
+      @(posedge clk_core);
+    reg_expect(12'h00C, 32'h0);
+    reg_expect(12'h004, 32'h0, 32'h1);
+    for (int n = 0; n < 12; n++)
+      reg_expect(12'h040 + 12'(4 * n), 0);
+    $display("AHB wait states of served accesses: %0d to %0d", ahb_waits_min, ahb_waits_max);
+    if (core_period == 1.0 && (ahb_waits_min < 4 || ahb_waits_max > 12))
+      fail($sformatf("AHB accesses took %0d to %0d wait states", ahb_waits_min, ahb_waits_max));
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // resets
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // After a reset: abort what stayed active, reopen the traffic queues.
+  task automatic recover(bit core);
+    if (core) begin
+      while (!cmd_ready)
+        @(posedge clk_core);
+      reg_write(12'h004, 32'h1);
+      return;
+    end
+    settle(100000, "the stream reset");
+    for (int s = 0; s < 512; s++)
+      if (slot_busy[s]) begin
+        bit [15:0] cid;
+        cid = {7'(generation[s]), 9'(s)};
+        send_cmd(cmd_word(OP_ABORT, slot_queue[s], cid));
+        send_cmd(cmd_word(OP_RELEASE, slot_queue[s], cid));
+      end
+    settle(100000, "the aborts");
+    host_collect();
+    for (int s = 0; s < 512; s++)
+      slot_busy[s] = 0;
+    for (int q = 0; q < 256; q++)
+      queue_commands[q] = 0;
+  endtask
+
+  task automatic traffic_start(int queues, bit final_pdu);
+    traffic_stop = 0;
+    drain = 0;
+    traffic_final = final_pdu;
+    pick_queues(queues);
+    fork
+      traffic();
+    join_none
+  endtask
+
+  task automatic traffic_end();
+    traffic_stop = 1;
+    drain = 1;
+    wait_core(2);
+  endtask
+
+  task automatic traffic_check(string what);
+    nrx_command c;
+    int qid;
+    qid = 77;
+    open_queue(qid, 1, 1);
+    install(c, qid, 1 << 16);
+    wait_core(150);
+    stream.plan(qid, c2h_run(c, 0, 3, 555, 1));
+    settle(100000, what);
+  endtask
+
+  task automatic run_reset_alone();
+    nrx_command c;
+    bit [31:0] value;
+    int result;
+    watchdog_us = 400.0;
+    start_dut();
+    stream.max_beats = 12;
+    traffic_per_queue = 2;
+    traffic_total_min = 1024;
+    traffic_total_max = 8192;
+
+    // rst_mac_n alone in mid-traffic; commands never final, so every slot stays active
+    $display("resets: rst_mac_n alone in mid-traffic");
+    traffic_start(6, 0);
+    while (beats_accepted < 1200)
+      @(posedge clk_core);
+    traffic_stop = 1;
+    pulse_reset(0, 1, 0, 60.0);
+    stream.plan(201, c2h_pdu(rng, 16'h0002, 0, 40, 0, 0, 0, 0));
+    drain = 1;
+    recover(0);
+    traffic_check("traffic after rst_mac_n");
+
+    // rst_fab_n alone in mid-access, with stream traffic going on
+    $display("resets: rst_fab_n alone in mid-access");
+    reg_write(12'h00C, 32'h0000_1111);
+    traffic_start(4, 1);
+    fork
+      ahb(1, 12'h00C, 32'h0000_2222, value, result);
+    join_none
+    repeat (3)
+      @(posedge clk_fab);
+    #0.4;
+    pulse_reset(0, 0, 1, 50.0);
+    ahb(0, 12'h000, 0, value, result);
+    if (result != 0 || value != 32'h4E52_5801)
+      fail($sformatf("first access after rst_fab_n: result %0d, ID 0x%08h", result, value));
+    reg_expect(12'h00C, 32'h0000_1111);
+    while (beats_accepted < 3000)
+      @(posedge clk_core);
+    traffic_end();
+    settle();
+
+    // rst_core_n alone in mid-traffic, with writes and records under way
+    $display("resets: rst_core_n alone in mid-traffic");
+    b_delay_min = 50;
+    b_delay_max = 300;
+    traffic_start(6, 1);
+    while (beats_accepted < 4500)
+      @(posedge clk_core);
+    traffic_stop = 1;
+    fork
+      send_cmd(cmd_word(8, 12, 16'h00AB));
+    join_none
+    pulse_reset(1, 0, 0, 50.0);
+    fork
+      send_cmd(cmd_word(11, 13, 16'h00CD));
+    join_none
+    ahb(0, 12'h000, 0, value, result);
+    if (result == 0 && value != 32'h4E52_5801)
+      fail($sformatf("first access after rst_core_n reads ID 0x%08h", value));
+    b_delay_min = 2;
+    b_delay_max = 40;
+    recover(1);
+    drain = 1;
+    settle();
+    traffic_check("traffic after rst_core_n");
+
+    // a queue left inside a PDU, a long idle, then rst_core_n; both queues start fresh
+    $display("resets: rst_core_n after an idle pause inside a PDU");
+    open_queue(5, 1, 1);
+    install(c, 5, 1 << 16);
+    wait_core(150);
+    stream.plan(5, slice(c2h_run(c, 0, 1, 3000, 0), 0, 1111));
+    settle();
+    wait_core(3000);
+    pulse_reset(1, 0, 0, 40.0);
+    host_forget();
+    recover(1);
+    open_queue(5, 1, 0);
+    open_queue(6, 0, 1);
+    begin
+      nrx_command c5;
+      nrx_command c6;
+      install(c5, 5, 1 << 16, c.slot);
+      install(c6, 6, 1 << 16);
+      wait_core(150);
+      stream.plan(6, c2h_run(c6, 0, 1, 100, 0));
+      stream.plan(5, c2h_run(c5, 0, 2, 400, 1));
+      stream.plan(6, c2h_run(c6, 100, 1, 100, 1));
+      settle();
+    end
+    finish();
+  endtask
+
+  // minimum-length resets: random start states, together, and in every cycle of a crossing
+  task automatic run_reset_min();
+    bit [31:0] value;
+    int result;
+    bit [31:0] scratch;
+    watchdog_us = 600.0;
+    start_dut();
+    stream.max_beats = 8;
+    traffic_per_queue = 2;
+    traffic_total_min = 256;
+    traffic_total_max = 4096;
+
+    // random start states, random sets of resets at 40 ns
+    for (int round = 0; round < 6; round++) begin
+      int which;
+      int target;
+      which = rng.range(1, 7);
+      $display("resets: round %0d, core %0d mac %0d fab %0d at 40 ns", round, which[0], which[1], which[2]);
+      traffic_start(rng.range(2, 6), 0);
+      target = beats_accepted + rng.range(100, 600);
+      while (beats_accepted < target)
+        @(posedge clk_core);
+      wait_core(rng.range(0, 40));
+      #(rng.range(0, 999) / 1000.0);
+      traffic_stop = 1;
+      pulse_reset(which[0], which[1], which[2], 40.0);
+      drain = 1;
+      if (which[0])
+        recover(1);
+      recover(0);
+      traffic_check("traffic after the reset");
+    end
+
+    // rst_fab_n in each cycle of a register write
+    $display("resets: rst_fab_n in each cycle of an AHB write");
+    scratch = 32'h0;
+    reg_write(12'h00C, scratch);
+    for (int k = 0; k < 15; k++) begin
+      bit [31:0] next;
+      next = 32'h5000_0000 + 32'(k);
+      fork_outcome = -1;
+      fork
+        ahb(1, 12'h00C, next, fork_rdata, fork_outcome);
+      join_none
+      repeat (k + 1)
+        @(posedge clk_fab);
+      #0.3;
+      pulse_reset(0, 0, 1, 40.0);
+      wait_core(2);
+      if (fork_outcome == 0)
+        scratch = next;
+      reg_read(12'h00C, value);
+      if (value != scratch)
+        fail($sformatf("rst_fab_n in cycle %0d of a write: SCRATCH 0x%08h, expected 0x%08h", k, value, scratch));
+    end
+
+    // rst_core_n in each cycle of a register read
+    $display("resets: rst_core_n in each cycle of an AHB read");
+    for (int k = 0; k < 15; k++) begin
+      fork_outcome = -1;
+      fork
+        ahb(0, 12'h000, 0, fork_rdata, fork_outcome);
+      join_none
+      repeat (k + 1)
+        @(posedge clk_fab);
+      #0.3;
+      pulse_reset(1, 0, 0, 40.0);
+      while (fork_outcome < 0)
+        @(posedge clk_fab);
+      recover(1);
+      reg_expect(12'h000, 32'h4E52_5801);
+    end
+
+    // rst_mac_n in each clk_mac cycle after a segment's last beat, while it crosses
+    $display("resets: rst_mac_n in each cycle of a crossing");
+    for (int k = 0; k < 8; k++) begin
+      nrx_command c;
+      int qid;
+      int seen;
+      qid = 60 + k;
+      open_queue(qid, 0, 0);
+      install(c, qid, 1 << 16);
+      wait_core(150);
+      seen = beats_accepted;
+      stream.plan(qid, c2h_run(c, 0, 1, 200, 0));
+      while (beats_accepted < seen + 8)
+        @(posedge clk_mac);
+      repeat (k)
+        @(posedge clk_mac);
+      #0.2;
+      pulse_reset(0, 1, 0, 40.0);
+      recover(0);
+    end
+
+    // all three together
+    $display("resets: all three together at 40 ns");
+    traffic_start(4, 0);
+    begin
+      int target;
+      target = beats_accepted + 500;
+      while (beats_accepted < target)
+        @(posedge clk_core);
+    end
+    traffic_stop = 1;
+    pulse_reset(1, 1, 1, 40.0);
+    drain = 1;
+    recover(1);
+    recover(0);
+    traffic_check("traffic after all resets");
+    finish();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload(0, 12000);
+      "line_rate_write_stalls": run_workload(1, 12000);
+      "line_rate_short_c2hdata": run_short();
+      "digests": run_digests();
+      "queues": run_queues();
+      "write_errors": run_write_errors();
+      "commands": run_commands();
+      "segments": run_segments();
+      "registers": run_registers();
+      "reset_alone": run_reset_alone();
+      "reset_min": run_reset_min();
+      default: begin
+        $display("unknown run %s", test_name);
+        $display("BENCH FAIL unknown run");
+        $finish;
+      end
+    endcase
+  endtask
