@@ -250,4 +250,12 @@ module tb_crg;
     $finish;
   end
 
+  // stop a bench that hangs
+  initial begin
+    #(100000000);
+    $display("crg: timed out");
+    $display("0 passed, 1 failed");
+    $fatal(1, "crg: timed out");
+  end
+
 endmodule

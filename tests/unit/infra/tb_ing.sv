@@ -358,4 +358,12 @@ module tb_ing;
     $finish;
   end
 
+  // stop a bench that hangs
+  initial begin
+    #(400000000);
+    $display("ing: timed out");
+    $display("0 passed, 1 failed");
+    $fatal(1, "ing: timed out");
+  end
+
 endmodule

@@ -219,6 +219,72 @@ module tb_regs;
     if (!error) fail($sformatf("access at %h size %0d did not end with ERROR", address, size));
   endtask
 
+  // Back-to-back accesses with each address phase held during the previous
+  // data phase, as a pipelining master does. Some hit an unmapped word.
+  task automatic pipelined(input int count);
+    logic [11:0] address;
+    logic write;
+    logic [31:0] value;
+    bit data_phase;
+    logic [11:0] data_address;
+    logic data_write;
+    logic [31:0] data_value;
+    logic [31:0] expected_scratch;
+    int issued;
+    expected_scratch = scratch_model;
+    data_phase = 1'b0;
+    issued = 0;
+    #1;
+    forever begin
+      // present the next address phase
+      if (issued < count) begin
+        case ($urandom_range(3))
+          0: address = 12'h000;
+          1: address = 12'h00C;
+          2: address = 12'h00C;
+          default: address = 12'h014;
+        endcase
+        write = address == 12'h00C && $urandom_range(1) == 1;
+        value = $urandom;
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = address;
+        ahb_hwrite = write;
+        ahb_hsize = 3'd2;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+
+      // wait for the edge that ends the data phase and takes the address
+      @(posedge clk_fab iff ahb_hreadyout);
+      if (data_phase) begin
+        if (data_address == 12'h014) begin
+          if (!ahb_hresp) fail("pipelined unmapped access without ERROR");
+        end else if (ahb_hresp) begin
+          fail($sformatf("pipelined access at %h ended with ERROR", data_address));
+        end else if (!data_write) begin
+          logic [31:0] expected;
+          expected = data_address == 12'h000 ? 32'h4E52_5801 : expected_scratch;
+          if (ahb_hrdata !== expected) begin
+            fail($sformatf("pipelined read at %h gave %h, expected %h", data_address, ahb_hrdata, expected));
+          end
+        end
+        accesses++;
+      end
+      if (issued >= count) break;
+      issued++;
+      data_phase = 1'b1;
+      data_address = address;
+      data_write = write;
+      data_value = value;
+      if (write) expected_scratch = value;
+      #1;
+      ahb_hwdata = value;
+    end
+    scratch_model = expected_scratch;
+  endtask
+
   // read every register against the model
   task automatic check_all();
     expect_read(12'h000, 32'h4E52_5801, "ID");
@@ -346,6 +412,16 @@ module tb_regs;
     end
     check_phase();
 
+    $display("regs: pipelined accesses");
+    pipelined(300);
+    check_all();
+
+    $display("regs: accesses are served during rst_mac_n");
+    rst_mac_n = 1'b0;
+    check_all();
+    check_phase();
+    rst_mac_n = 1'b1;
+
     $display("regs: counters");
     events_on = 1'b1;
     #(3000000);
@@ -380,6 +456,14 @@ module tb_regs;
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     if (errors != 0) $fatal(1, "regs: %0d errors", errors);
     $finish;
+  end
+
+  // stop a bench that hangs
+  initial begin
+    #(400000000);
+    $display("regs: timed out");
+    $display("0 passed, 1 failed");
+    $fatal(1, "regs: timed out");
   end
 
 endmodule
