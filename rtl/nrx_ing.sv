@@ -103,10 +103,12 @@ module nrx_ing
   logic [8:0] look_mark;
   logic [8:0] next_mark;
   logic restart;
-  ptr_t probe;
-  logic probe_avail;
-  logic probe_first;
-  logic [7:0] probe_qid;
+  logic hold_avail;
+  logic hold_found;
+  ptr_t hold_ptr;
+  logic restart_avail;
+  logic restart_found;
+  ptr_t restart_ptr;
   logic beat_read;
 
   nrx_sync #(
@@ -256,31 +258,38 @@ module nrx_ing
   // look ahead for the next segment start
   // The scan pointer stays behind the current beat. When the reader takes
   // the scanned entry, the entry after it is probed in the same cycle so
-  // that a run of one-beat segments keeps the lookahead aligned.
+  // that a run of one-beat segments keeps the lookahead aligned. Both
+  // outcomes are formed ahead and the read picks one, to keep the parser's
+  // ready off the long path.
   assign look_mark = {side[look_ptr[ADDR_BITS-1:0]].first, side[look_ptr[ADDR_BITS-1:0]].qid};
   assign next_mark = {side[rptr_next[ADDR_BITS-1:0]].first, side[rptr_next[ADDR_BITS-1:0]].qid};
   assign restart = read_now && (look_ptr == rptr);
-  assign probe = restart ? rptr_next : look_ptr;
-  assign {probe_first, probe_qid} = restart ? next_mark : look_mark;
-  assign probe_avail = probe != wptr_core;
+
+  always_comb begin
+    hold_avail = look_ptr != wptr_core;
+    hold_found = hold_avail && look_mark[8];
+    hold_ptr = (hold_avail && !look_mark[8]) ? look_ptr + 1'b1 : look_ptr;
+    restart_avail = rptr_next != wptr_core;
+    restart_found = restart_avail && next_mark[8];
+    restart_ptr = (restart_avail && !next_mark[8]) ? rptr_next + 1'b1 : rptr_next;
+  end
 
   always_ff @(posedge clk_core) begin
     if (!fifo_rd_rst_n) begin
       look_ptr <= '0;
       look_found <= 1'b0;
-    end else if (restart || !look_found) begin
-      look_found <= probe_avail && probe_first;
-      if (probe_avail && !probe_first) begin
-        look_ptr <= probe + 1'b1;
-      end else begin
-        look_ptr <= probe;
-      end
+    end else if (restart) begin
+      look_found <= restart_found;
+      look_ptr <= restart_ptr;
+    end else if (!look_found) begin
+      look_found <= hold_found;
+      look_ptr <= hold_ptr;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if ((restart || !look_found) && probe_avail && probe_first) begin
-      look_qid <= probe_qid;
+    if (restart ? restart_found : (!look_found && hold_found)) begin
+      look_qid <= restart ? next_mark[7:0] : look_mark[7:0];
     end
   end
 
