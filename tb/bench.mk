@@ -2,6 +2,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_MODELS ?= $(wildcard rtl/macros/*.v) tests/unit/infra/icg_model.sv
 BENCH_FILES = tb/nrx_ref_pkg.sv tb/nrx_tb.sv
 BENCH_RUNS = tb/runs.txt
 BENCH_PERIOD ?= 1.0
@@ -16,7 +17,7 @@ BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 $(BENCH_DIR)/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh
 	mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) --top-module nrx_tb --Mdir $(BENCH_DIR)/obj -o nrx_tb \
-		$(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
+		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
 # every run of the list, each with its verdict and time
 bench: $(BENCH_DIR)/obj/nrx_tb
@@ -37,7 +38,7 @@ bench: $(BENCH_DIR)/obj/nrx_tb
 $(BENCH_DIR)/latency/nrx_latency_tb: $(BENCH_RTL) $(LATENCY_FILES)
 	mkdir -p $(BENCH_DIR)/latency
 	$(BENCH_VERILATOR) --top-module nrx_latency_tb --Mdir $(BENCH_DIR)/latency -o nrx_latency_tb \
-		$(BENCH_RTL) $(LATENCY_FILES) > $(BENCH_DIR)/latency/build.log 2>&1 || \
+		$(BENCH_MODELS) $(BENCH_RTL) $(LATENCY_FILES) > $(BENCH_DIR)/latency/build.log 2>&1 || \
 		(tail -30 $(BENCH_DIR)/latency/build.log; false)
 
 # FIFO read to first W beat, with misaligned buffers and input gaps
