@@ -640,7 +640,7 @@ module nrx_prs
         l_next.hleft = w0_hrem;
       end else begin
         l_next.next = l_in.next - {26'd0, c3c};
-        l_next.hleft = (l_in.hleft > 5'(c3c)) ? (l_in.hleft - 5'(c3c)) : 5'd0;
+        l_next.hleft = ({1'b0, l_in.hleft} > c3c) ? 5'({1'b0, l_in.hleft} - c3c) : 5'd0;
       end
     end
   end

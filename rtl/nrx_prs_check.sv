@@ -42,6 +42,7 @@ module nrx_prs_check
 
   logic [7:0] hlen;
   logic [7:0] pdo;
+  logic [255:0] fields;
   logic [223:0] masked;
   logic [31:0] digest_state;
   logic [31:0] digest_expect;
@@ -55,18 +56,19 @@ module nrx_prs_check
   assign hlen = header[23:16];
   assign pdo = header[31:24];
   assign plen = header[63:32];
-  assign datao = header[127:96];
-  assign datal = header[159:128];
+  assign datao = fields[127:96];
+  assign datal = fields[159:128];
   assign c2h = pdu_type == PDU_C2H_DATA;
-  assign cid = (pdu_type == PDU_CAPSULE_RESP) ? header[175:160] : header[79:64];
+  assign cid = (pdu_type == PDU_CAPSULE_RESP) ? fields[175:160] : fields[79:64];
+  assign bytes = fields[255:64];
 
-  // header bytes 8 to 31, zero at and past HLEN
+  // header bytes, zero at and past HLEN
   always_comb begin
-    for (int j = 8; j < 32; j++) begin
-      if (j < 28 && j < int'(hlen)) begin
-        bytes[8*(j-8) +: 8] = header[8*j +: 8];
-      end else begin
-        bytes[8*(j-8) +: 8] = 8'd0;
+    fields = '0;
+    fields[63:0] = header[63:0];
+    for (int j = 8; j < 28; j++) begin
+      if (j < int'(hlen)) begin
+        fields[8*j +: 8] = header[8*j +: 8];
       end
     end
   end
