@@ -1,0 +1,23 @@
+# Tool settings of the nrx flow
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+VIEW_TOOL := openroad
+
+# scan needs a twin for every flop, and the platform bars the thin cells
+export DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* \
+  SDF*_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+
+# synthesis: netlist, stages, constraints, sources
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# layout steps run one script each and exit
+PNR = $(PNR_TOOL) -exit -no_splash
+VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
+
+# equivalence: netlist, synthesis stages, work folder, sources
+EQUIV = tools/eqcheck.sh
