@@ -81,10 +81,36 @@ module tb_prs;
   logic crc_lane0_ok;
   logic crc_lane1_ok;
 
-  nrx_prs u_prs (.*, .clk(clk), .rst_n(rst_n), .wake(wake_parse));
+  // regional gates opened only by the wake requests, and through reset
+  logic gate_parse;
+  logic gate_crc;
+  logic gclk_parse;
+  logic gclk_crc;
+  int reset_tail = 0;
+
+  always @(posedge clk) begin
+    reset_tail <= rst_n ? ((reset_tail > 0) ? reset_tail - 1 : 0) : 8;
+  end
+
+  always_latch begin
+    if (!clk) begin
+      gate_parse = wake_parse || !rst_n || reset_tail != 0 || no_gating;
+      gate_crc = wake_crc || !rst_n || reset_tail != 0 || no_gating;
+    end
+  end
+
+  assign gclk_parse = clk && gate_parse;
+
+  always @(negedge clk) begin
+    #0.1;
+    if (trace && (mac_reset_seen || u_prs.sweep_request)) $display("%0t   negedge mac %0d wake %0d gate %0d", $time, mac_reset_seen, wake_parse, gate_parse);
+  end
+  assign gclk_crc = clk && gate_crc;
+
+  nrx_prs u_prs (.*, .clk(gclk_parse), .rst_n(rst_n), .wake(wake_parse));
 
   nrx_crc u_crc (
-    .clk(clk),
+    .clk(gclk_crc),
     .rst_n(rst_n),
     .wake(wake_crc),
     .feed(crc_feed),
@@ -175,6 +201,7 @@ module tb_prs;
   int ev_dropped = 0;
   int beats_sent = 0;
   bit trace = 1'b0;
+  bit no_gating = 1'b0;
 
   task automatic fail(input string msg);
     errors++;
@@ -489,6 +516,9 @@ module tb_prs;
       if (ev[EV_HDGST_ERRORS]) ev_hdgst++;
       if (ev[EV_BEATS_DROPPED]) ev_dropped++;
     end
+    if (trace && (mac_reset_seen || u_prs.sweep_request)) begin
+      $display("%0t   mode %0d sweep %0d gate %0d wake %0d", $time, u_prs.mode, u_prs.sweep_request, gate_parse, wake_parse);
+    end
     if (trace && u_prs.s3_valid && u_prs.go) begin
       $display("%0t   loop q%0d c %0d sw %0d res %0d pend %0d back %0d next %0d hleft %0d -> pend %0d back %0d next %0d hleft %0d cut %0d last %0d w0g %0d w0hend %0d tail %h",
                $time, u_prs.s3_qid, u_prs.s3_count, u_prs.s3_switch, u_prs.s3_resume, u_prs.l_in.pend, u_prs.l_in.back, u_prs.l_in.next, u_prs.l_in.hleft,
@@ -657,6 +687,7 @@ module tb_prs;
     void'($urandom(seed));
     $display("seed %0d", seed);
     trace = $test$plusargs("trace");
+    no_gating = $test$plusargs("no_gating");
     check_vectors();
     for (int q = 0; q < 256; q++) begin
       q_open[q] = 0;
@@ -751,10 +782,10 @@ module tb_prs;
     sweep_expect.delete();
     for (int q = 0; q < 256; q++) if (q_open[q] == 1 && !m_dead[q]) sweep_expect.push_back(q);
     sweeping = 1'b1;
-    @(posedge clk);
-    mac_reset_seen <= 1'b1;
-    @(posedge clk);
-    mac_reset_seen <= 1'b0;
+    @(negedge clk);
+    mac_reset_seen = 1'b1;
+    @(negedge clk);
+    mac_reset_seen = 1'b0;
     repeat (700) @(posedge clk);
     wait_idle();
     sweeping = 1'b0;
