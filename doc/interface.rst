@@ -372,7 +372,7 @@ Writes to read-only registers are ignored and end with OKAY.
      - ``STATUS``
      - RO
      - 
-     - Bit 0: memory clear running; bit 1: the stream side is in reset
+     - Bit 0: memory clear running; bit 1: the ingress FIFO is in reset
    * - 0x00C
      - ``SCRATCH``
      - RW

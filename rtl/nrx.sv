@@ -409,6 +409,7 @@ module nrx
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
     .core_ready(core_ready),
+    .fifo_rd_rst_n(fifo_rd_rst_n),
     .cfg_enable(cfg_enable),
     .ev(ev_ing | ev_prs | ev_plc | ev_rcl)
   );

@@ -19,6 +19,7 @@ module nrx_regs
   output logic ahb_hresp,
   output logic [31:0] ahb_hrdata,
   input  logic core_ready,
+  input  logic fifo_rd_rst_n,
   output logic cfg_enable,
   input  logic [EVENTS-1:0] ev
 );
@@ -156,6 +157,7 @@ module nrx_regs
   logic control_enable;
   logic [31:0] scratch;
   logic clear_running;
+  logic fifo_in_reset;
   logic [EVENTS-1:0] event_q;
   logic [EVENTS-1:0][31:0] counter;
   logic [EVENTS-1:0] low_full;
@@ -227,7 +229,7 @@ module nrx_regs
     case (word_core)
       WORD_ID: read_value = ID_VALUE;
       WORD_CONTROL: read_value[0] = control_enable;
-      WORD_STATUS: read_value[0] = clear_running;
+      WORD_STATUS: read_value[1:0] = {fifo_in_reset, clear_running};
       WORD_SCRATCH: read_value = scratch;
       WORD_PARAMS: read_value[3:0] = 4'(SLOTS);
       default: begin
@@ -243,6 +245,7 @@ module nrx_regs
   // register the status inputs
   always_ff @(posedge clk_core) begin
     clear_running <= !core_ready;
+    fifo_in_reset <= !fifo_rd_rst_n;
   end
 
   // count the events
