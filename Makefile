@@ -1,0 +1,111 @@
+# Stannite-NRX implementation flow
+
+include tools/tools.mk
+
+TOP := nrx
+BUILD := build/flow
+SUMS := $(BUILD)/sums
+
+RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MACROS := fakeregfile_64x64 fakeram_256x128 fakeram_256x64 fakeram7_256x256 fakeram7_64x256
+export MACROS
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
+PLACE_DEF := $(BUILD)/place/$(TOP).def
+PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+
+SETUP_TCL := flow/setup.tcl flow/settings.tcl
+FLOORPLAN_TCL := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/power.tcl flow/scan_swap.tcl
+PLACE_TCL := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+
+export SETUP_TCL_DIR := flow
+
+.PHONY: all synth floorplan place cts route final eqcheck early check-floorplan checks picture clean FORCE
+
+all: place
+
+# A stage runs again only when the content of its inputs changes. Each sum file is rewritten only when the
+# checksums differ, so its date moves only then.
+define content_sum
+@mkdir -p $(@D)
+@md5sum $(1) > $@.new
+@cmp -s $@.new $@ || mv $@.new $@
+@rm -f $@.new
+endef
+
+# synthesis
+synth: $(NETLIST)
+
+$(SUMS)/synth.sum: FORCE
+	$(call content_sum,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+
+$(NETLIST): $(SUMS)/synth.sum
+	@mkdir -p $(@D)
+	@echo "synth: $(words $(RTL)) sources"
+	@rm -rf $(BUILD)/synth/stages
+	$(SYNTH) $(abspath $@) $(abspath $(BUILD)/synth/stages) $(FUNC_SDC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042" $(BUILD)/synth/synth.log || true
+
+# floorplan, pins, macros, power grid and scan flops
+floorplan: $(FLOORPLAN_DEF)
+
+$(SUMS)/floorplan.sum: $(NETLIST) FORCE
+	$(call content_sum,$(NETLIST) $(FUNC_SDC) $(SETUP_TCL) $(FLOORPLAN_TCL))
+
+$(FLOORPLAN_DEF): $(SUMS)/floorplan.sum
+	@mkdir -p $(@D)
+	NETLIST=$(NETLIST) OUT_DIR=$(@D) SDC=$(FUNC_SDC) $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	  || { tail -30 $(@D)/floorplan.log; exit 1; }
+	@grep -E "^floorplan:" $(@D)/floorplan.log || true
+
+# global placement, scan stitching and placed timing
+place: $(PLACE_DEF)
+
+$(SUMS)/place.sum: $(FLOORPLAN_DEF) FORCE
+	$(call content_sum,$(FLOORPLAN_DEF) $(FUNC_SDC) $(SETUP_TCL) $(PLACE_TCL))
+
+$(PLACE_DEF): $(SUMS)/place.sum
+	@mkdir -p $(@D)
+	DEF_IN=$(FLOORPLAN_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 \
+	  || { tail -30 $(@D)/place.log; exit 1; }
+	@grep -E "^place:" $(@D)/place.log || true
+
+$(PLACE_NETLIST): $(PLACE_DEF)
+
+# later stages
+cts route final:
+	@echo "$@: not built yet; the flow ends at global placement"; exit 1
+
+# equivalence of the placed netlist with the RTL
+eqcheck: $(PLACE_NETLIST)
+	$(EQUIV) $(PLACE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL)
+
+# sign-off's early checks on the placed layout
+early: $(PLACE_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DEF)
+
+# floorplan, scan and netlist targets
+check-floorplan: $(PLACE_DEF)
+	DEF_IN=$(PLACE_DEF) $(PNR) scripts/check_floorplan.tcl
+
+checks: check-floorplan
+	DEF_IN=$(PLACE_DEF) $(PNR) scripts/check_netlist.tcl
+
+# picture of the placed design
+picture: $(BUILD)/place/$(TOP).png
+
+$(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
+	DEF_IN=$(PLACE_DEF) IMAGE=$@ $(VIEW) flow/picture.tcl
+
+# the checks that every landing runs
+ci: place eqcheck early check-floorplan checks
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

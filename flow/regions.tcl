@@ -1,0 +1,35 @@
+# Crossing-bus regions of nrx
+
+# The first stage of the crossing bus must stand within 15 um of the south pins and the second within 15 um of
+# the north pins. Each stage gets a region over the pin span; other cells may share it.
+
+proc make_region {name x1 y1 x2 y2 insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s %.2f %.2f %.2f %.2f with %d flops" $name $x1 $y1 $x2 $y2 [llength $insts]]
+}
+
+# sort the crossing-bus flops by stage: the first reads a port
+set first_stage {}
+set second_stage {}
+foreach inst [$block getInsts] {
+  if {![string match "u_txrd.*" [$inst getName]]} continue
+  if {[[$inst getMaster] findMTerm SE] eq "NULL"} continue
+  set data_net [[$inst findITerm D] getNet]
+  if {[llength [$data_net getBTerms]]} {
+    lappend first_stage $inst
+  } else {
+    lappend second_stage $inst
+  }
+}
+set region_left [expr {$txrd_left - 4.0}]
+set region_right [expr {$txrd_left + $txrd_span + 4.0}]
+make_region txrd_south $region_left $core_lly $region_right [expr {$core_lly + $txrd_band}] $first_stage
+make_region txrd_north $region_left [expr {$core_ury - $txrd_band}] $region_right $core_ury $second_stage

@@ -1,0 +1,34 @@
+# Placed timing of nrx
+
+set report_dir $::env(OUT_DIR)
+estimate_parasitics -placement
+
+# worst paths of each clock
+foreach clock {clk_core clk_mac clk_fab} {
+  report_checks -path_delay max -path_group $clock -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report_dir/setup_$clock.rpt
+  report_checks -path_delay max -path_group $clock -group_path_count 200 -format end -digits 1 \
+    > $report_dir/ends_$clock.rpt
+  set paths [find_timing_paths -path_delay max -path_group $clock -sort_by_slack]
+  if {[llength $paths]} {
+    set worst [lindex $paths 0]
+    puts [format "place: %s worst setup slack %.1f ps, %s to %s" $clock [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  }
+}
+report_checks -path_delay max -path_group asynchronous -group_path_count 5 -digits 1 > $report_dir/setup_resets.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold.rpt
+report_tns > $report_dir/summary.rpt
+report_wns >> $report_dir/summary.rpt
+report_worst_slack -max >> $report_dir/summary.rpt
+report_worst_slack -min >> $report_dir/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/summary.rpt
+report_design_area >> $report_dir/summary.rpt
+check_setup -verbose > $report_dir/check_setup.rpt
+set summary [open $report_dir/summary.rpt]
+foreach line [split [read $summary] "\n"] {
+  if {$line ne ""} {
+    puts "place: $line"
+  }
+}
+close $summary

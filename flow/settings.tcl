@@ -1,0 +1,37 @@
+# Flow settings of nrx
+
+# floorplan
+set utilization 0.46
+set aspect 1.4
+set core_margin 1.08
+set macro_area 10200.0
+set macro_halo 1.0
+set pin_channel 10.0
+set east_keepout 6.0
+
+# crossing bus and its flop bands
+set txrd_column 0.55
+set txrd_pair_pitch 0.128
+set txrd_band 12.0
+set txrd_margin 3.0
+
+# clock root at the west entry
+set clock_root_cell BUFx12f_ASAP7_75t_R
+set clock_root_reach 10.0
+
+# rows, taps and layers
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M5-M7
+set pin_layers_horizontal M4
+set pin_layers_vertical M5
+
+# scan
+set scan_max_length 300
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# placement
+set place_density 0.60
+set thread_count 8
