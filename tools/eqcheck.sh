@@ -31,7 +31,7 @@ done
 
 # reference from the RTL, without the scan outputs that stitching drives
 echo "eqcheck: reference from $# sources"
-gatesyn ref --top nrx "${lib_args[@]}" --remove-port scan_out -o "$inputs/ref.v" \
+gatesyn ref --top nrx -y rtl "${lib_args[@]}" --remove-port scan_out -o "$inputs/ref.v" \
   --findings "$work/findings.txt" "$@" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # the netlist without its scan outputs

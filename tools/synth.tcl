@@ -33,7 +33,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # read the design and its functional constraints
-read_rtl -top nrx $sources
+# units whose submodules the file list lacks are found in the RTL folder
+read_rtl -top nrx -library_dir rtl $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # keep the four regional gates as instantiated
