@@ -39,7 +39,9 @@ module nrx_crc (
   logic [31:0] restore4;
   logic [31:0] written_back;
   logic [63:0] mem_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] mem_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] lane0_in;
   logic [31:0] lane0_out;
   logic [31:0] lane1_out;

@@ -121,6 +121,24 @@ module nrx_prs
     logic [4:0] hleft;
   } lstate_t;
 
+  // tracker entry layout
+  typedef struct packed {
+    logic [22:0] spare;
+    logic [4:0] hleft;
+    logic [31:0] next;
+    logic [2:0] back;
+    logic pend;
+    logic c2h_ok;
+    logic [7:0] flags;
+    logic [31:0] offset;
+    logic [8:0] slot;
+    logic [4:0] hlength;
+    logic [4:0] kept;
+    logic ddgst;
+    logic hdgst;
+    logic [1:0] qstate;
+  } entry_t;
+
   // ------------------------------------------------------------------
   // control state
   mode_t mode;
@@ -149,29 +167,34 @@ module nrx_prs
   logic [223:0] p4_staged;
   logic p4_hdgst;
   logic p4_ddgst;
+  logic [31:0] p4_saved;
 
   // read-ahead and write-back
   logic ra_valid;
   logic [7:0] ra_qid;
-  logic [127:0] ra_track;
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t ra_track;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [223:0] ra_staged;
   logic ra_pending;
   logic [7:0] ra_pending_qid;
   logic wb_valid;
   logic [7:0] wb_qid;
-  logic [127:0] wb_track;
+  entry_t wb_track;
   logic [223:0] wb_staged;
 
   // memories
   logic track_enable;
   logic track_write;
   logic [7:0] track_address;
-  logic [127:0] track_wdata;
-  logic [127:0] track_rdata;
+  entry_t track_wdata;
+  entry_t track_rdata;
   logic stage_enable;
   logic stage_write;
   logic [255:0] stage_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] stage_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   nrx_ram_256x128 u_tracker (
     .clk(clk),
@@ -191,60 +214,39 @@ module nrx_prs
     .read_data(stage_rdata)
   );
 
-  // tracker entry layout
-  function automatic logic [127:0] pack_entry(input gstate_t g, input lstate_t l, input logic hd,
-                                              input logic dd, input logic [223:0] staged);
-    logic [127:0] e;
-    e = '0;
-    e[1:0] = g.qstate;
-    e[2] = hd;
-    e[3] = dd;
-    e[8:4] = g.kept;
-    e[13:9] = g.hlength;
-    e[22:14] = g.slot;
-    e[54:23] = g.offset;
-    e[62:55] = g.flags;
-    e[63] = g.c2h_ok;
-    e[64] = l.pend;
-    e[67:65] = l.back;
+
+  function automatic entry_t pack_entry(input gstate_t g, input lstate_t l, input logic hd, input logic dd,
+                                        input logic [31:0] saved);
+    entry_t e;
+    e.spare = '0;
+    e.hleft = l.hleft;
     // a pending header keeps its HLEN and PLEN bytes in place of the next start
-    e[99:68] = l.pend ? {staged[55:32], staged[23:16]} : l.next;
-    e[104:100] = l.hleft;
+    e.next = l.pend ? saved : l.next;
+    e.back = l.back;
+    e.pend = l.pend;
+    e.c2h_ok = g.c2h_ok;
+    e.flags = g.flags;
+    e.offset = g.offset;
+    e.slot = g.slot;
+    e.hlength = g.hlength;
+    e.kept = g.kept;
+    e.ddgst = dd;
+    e.hdgst = hd;
+    e.qstate = g.qstate;
     return e;
   endfunction
 
-  function automatic gstate_t entry_gstate(input logic [127:0] e);
-    gstate_t g;
-    g.qstate = e[1:0];
-    g.kept = e[8:4];
-    g.hlength = e[13:9];
-    g.slot = e[22:14];
-    g.offset = e[54:23];
-    g.flags = e[62:55];
-    g.c2h_ok = e[63];
-    return g;
-  endfunction
-
-  function automatic lstate_t entry_lstate(input logic [127:0] e);
-    lstate_t l;
-    l.pend = e[64];
-    l.back = e[67:65];
-    l.next = e[99:68];
-    l.hleft = e[104:100];
-    return l;
-  endfunction
-
   // tail bytes rebuilt from the bytes a pending header saved
-  function automatic logic [4:0][7:0] entry_tail(input logic [127:0] e);
+  function automatic logic [4:0][7:0] entry_tail(input logic pend, input logic [2:0] back, input logic [31:0] saved);
     logic [4:0][7:0] t;
     int k;
     t = '0;
-    k = int'(e[67:65]);
-    if (e[64]) begin
-      if (k >= 3) t[7-k] = e[75:68];
-      if (k >= 5) t[9-k] = e[83:76];
-      if (k >= 6) t[10-k] = e[91:84];
-      if (k >= 7) t[11-k] = e[99:92];
+    k = int'(back);
+    if (pend) begin
+      if (k >= 3) t[7-k] = saved[7:0];
+      if (k >= 5) t[9-k] = saved[15:8];
+      if (k >= 6) t[10-k] = saved[23:16];
+      if (k >= 7) t[11-k] = saved[31:24];
     end
     return t;
   endfunction
@@ -318,7 +320,7 @@ module nrx_prs
   logic s4_g0_state;
   logic [PIECES-1:0][5:0] s4_hendc;
   logic [PIECES-1:0][5:0] s4_dendc;
-  logic [PIECES-1:0][5:0] s4_rendc;
+  logic [1:0][5:0] s4_rendc;
   logic [PIECES-1:0] s4_endin;
 
   // ------------------------------------------------------------------
@@ -383,9 +385,9 @@ module nrx_prs
   logic [STARTS-1:0] c2_endin;
   logic c2_might_split;
 
-  assign tail_in = switch_now ? entry_tail(ra_track) : p2_tail;
-  assign hdgst_in = switch_now ? ra_track[2] : p2_hdgst;
-  assign ddgst_in = switch_now ? ra_track[3] : p2_ddgst;
+  assign tail_in = switch_now ? entry_tail(ra_track.pend, ra_track.back, ra_track.next) : p2_tail;
+  assign hdgst_in = switch_now ? ra_track.hdgst : p2_hdgst;
+  assign ddgst_in = switch_now ? ra_track.ddgst : p2_ddgst;
 
   always_comb begin
     window = '0;
@@ -489,7 +491,7 @@ module nrx_prs
   logic [PIECES-1:0][4:0] c3_g;
   logic [PIECES-1:0][5:0] c3_hendc;
   logic [PIECES-1:0][5:0] c3_dendc;
-  logic [PIECES-1:0][5:0] c3_rendc;
+  logic [1:0][5:0] c3_rendc;
   logic [PIECES-1:0] c3_endin;
   logic [255:0] c3_aligned;
 
@@ -689,7 +691,9 @@ module nrx_prs
       c3_g[k] = s_g[k];
       c3_hendc[k] = s_hendc[k];
       c3_dendc[k] = s_dendc[k];
-      c3_rendc[k] = s_rendc[k];
+      if (k < 2) begin
+        c3_rendc[k] = s_rendc[k];
+      end
       c3_endin[k] = s_endin[k];
     end
   end
@@ -843,7 +847,7 @@ module nrx_prs
       g_next.c2h_ok = 1'b0;
       g_next.offset = '0;
       for (int p = 1; p < S; p++) begin
-        if (s4_lastpiece == p && hdone[p]) begin
+        if (s4_lastpiece == LPW'(p) && hdone[p]) begin
           g_next.slot = unit_cid[p][8:0];
           g_next.flags = unit_flags[p];
           g_next.c2h_ok = pdu_c2h_ok[p];
@@ -901,7 +905,7 @@ module nrx_prs
         track_enable = p4_valid;
         track_write = 1'b1;
         track_address = p4_qid;
-        track_wdata = pack_entry(p4, p3, p4_hdgst, p4_ddgst, p4_staged);
+        track_wdata = pack_entry(p4, p3, p4_hdgst, p4_ddgst, p4_saved);
         stage_enable = p4_valid;
         stage_write = 1'b1;
         stage_wdata = {32'd0, p4_staged};
@@ -914,19 +918,20 @@ module nrx_prs
         track_write = 1'b1;
         track_address = qcmd_qid;
         track_wdata = '0;
-        track_wdata[1:0] = qcmd_open ? Q_OPEN : Q_CLOSED;
-        track_wdata[2] = qcmd_open && qcmd_hdgst;
-        track_wdata[3] = qcmd_open && qcmd_ddgst;
+        track_wdata.qstate = qcmd_open ? Q_OPEN : Q_CLOSED;
+        track_wdata.hdgst = qcmd_open && qcmd_hdgst;
+        track_wdata.ddgst = qcmd_open && qcmd_ddgst;
       end
       M_SWEEP_READ: begin
         track_enable = 1'b1;
         track_address = sweep_address;
       end
       M_SWEEP_WRITE: begin
-        track_enable = (track_rdata[1:0] == Q_OPEN) && !pb_hold;
+        track_enable = (track_rdata.qstate == Q_OPEN) && !pb_hold;
         track_write = 1'b1;
         track_address = sweep_address;
-        track_wdata = {track_rdata[127:2], Q_STOPPED};
+        track_wdata = track_rdata;
+        track_wdata.qstate = Q_STOPPED;
       end
       default: begin
         if (wb_valid) begin
@@ -1015,7 +1020,7 @@ module nrx_prs
           mode <= M_SWEEP_WRITE;
         end
         default: begin
-          if (track_rdata[1:0] != Q_OPEN || !pb_hold) begin
+          if (track_rdata.qstate != Q_OPEN || !pb_hold) begin
             sweep_address <= sweep_address + 8'd1;
             mode <= (sweep_address == 8'd255) ? M_RUN : M_SWEEP_READ;
           end
@@ -1086,7 +1091,7 @@ module nrx_prs
 
   always_ff @(posedge clk) begin
     if (go && s4_valid && s4_switch && p4_valid) begin
-      wb_track <= pack_entry(p4, s4_old_l, p4_hdgst, p4_ddgst, p4_staged);
+      wb_track <= pack_entry(p4, s4_old_l, p4_hdgst, p4_ddgst, p4_saved);
       wb_staged <= p4_staged;
     end
   end
@@ -1154,8 +1159,17 @@ module nrx_prs
       s3_dendc <= c2_dendc;
       s3_rendc <= c2_rendc;
       s3_endin <= c2_endin;
-      s3_rl <= entry_lstate(ra_track);
-      s3_rg <= entry_gstate(ra_track);
+      s3_rl.pend <= ra_track.pend;
+      s3_rl.back <= ra_track.back;
+      s3_rl.next <= ra_track.next;
+      s3_rl.hleft <= ra_track.hleft;
+      s3_rg.qstate <= ra_track.qstate;
+      s3_rg.kept <= ra_track.kept;
+      s3_rg.hlength <= ra_track.hlength;
+      s3_rg.slot <= ra_track.slot;
+      s3_rg.offset <= ra_track.offset;
+      s3_rg.flags <= ra_track.flags;
+      s3_rg.c2h_ok <= ra_track.c2h_ok;
       s3_rstaged <= ra_staged;
     end
   end
@@ -1239,6 +1253,9 @@ module nrx_prs
     p4.qstate = p4_qstate;
   end
 
+  // header bytes 2, 4, 5 and 6 of a pending header
+  assign p4_saved = {p4_staged[55:32], p4_staged[23:16]};
+
   always_ff @(posedge clk) begin
     if (go && s4_valid) begin
       p4_fields <= g_next;
@@ -1269,7 +1286,7 @@ module nrx_prs
     if (!rst_n) begin
       pb_valid <= 1'b0;
     end else if (!pb_hold) begin
-      pb_valid <= stop_pending || (mode == M_SWEEP_WRITE && track_rdata[1:0] == Q_OPEN) || (go && emit);
+      pb_valid <= stop_pending || (mode == M_SWEEP_WRITE && track_rdata.qstate == Q_OPEN) || (go && emit);
     end
   end
 

@@ -42,7 +42,7 @@ module nrx_prs_check
 
   logic [7:0] hlen;
   logic [7:0] pdo;
-  logic [255:0] fields;
+  logic [255:64] fields;
   logic [223:0] masked;
   logic [31:0] digest_state;
   logic [31:0] digest_expect;
@@ -65,7 +65,6 @@ module nrx_prs_check
   // header bytes, zero at and past HLEN
   always_comb begin
     fields = '0;
-    fields[63:0] = header[63:0];
     for (int j = 8; j < 28; j++) begin
       if (j < int'(hlen)) begin
         fields[8*j +: 8] = header[8*j +: 8];
