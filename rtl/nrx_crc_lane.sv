@@ -30,6 +30,25 @@ module nrx_crc_lane (
     return s;
   endfunction
 
+  // column of the XOR matrix for each window bit
+  function automatic logic [31:0][255:0] lane_matrix();
+    logic [31:0][255:0] m;
+    logic [31:0] s;
+    m = '0;
+    for (int p = 0; p < 256; p++) begin
+      s = '0;
+      for (int b = 0; b < 32; b++) begin
+        s = crc_byte(s, (b == p / 8) ? (8'd1 << (p % 8)) : 8'd0);
+      end
+      for (int i = 0; i < 32; i++) begin
+        m[i][p] = s[i];
+      end
+    end
+    return m;
+  endfunction
+
+  localparam logic [31:0][255:0] MATRIX = lane_matrix();
+
   logic [255:0] window;
   logic [31:0] overflow;
   logic [31:0] tree;
@@ -58,9 +77,8 @@ module nrx_crc_lane (
   end
 
   always_comb begin
-    tree = '0;
-    for (int b = 0; b < 32; b++) begin
-      tree = crc_byte(tree, window[8*b +: 8]);
+    for (int i = 0; i < 32; i++) begin
+      tree[i] = ^(window & MATRIX[i]);
     end
   end
 

@@ -411,34 +411,45 @@ module nrx_prs
     end
   end
 
+  // one add per offset: the distance from the end of the beat to the next start
   always_comb begin
     c2_might_split = 1'b0;
     for (int w = 0; w < STARTS; w++) begin
       logic [31:0] plen;
-      logic [7:0] hlen;
-      logic signed [34:0] nxt;
-      logic signed [34:0] cnt;
-      logic signed [34:0] dend;
-      logic signed [8:0] hend;
       logic [4:0] g;
+      logic signed [33:0] rem;
+      logic [5:0] nxt_low;
+      logic [5:0] dend_low;
+      logic signed [7:0] hend;
+      logic before_end;
+      logic at_end;
+      logic digest_out;
       plen = {window[w+7], window[w+6], window[w+5], window[w+4]};
-      hlen = window[w+2];
-      cnt = 35'(ing_count);
-      nxt = $signed({3'd0, plen}) + 35'(w - 7);
-      g = clamp_hlen(hlen, hdgst_in);
-      hend = 9'(w - 7) + $signed({4'd0, g});
-      dend = nxt - (ddgst_in ? 35'sd4 : 35'sd0);
+      g = clamp_hlen(window[w+2], hdgst_in);
+      rem = $signed({2'd0, plen}) + 34'(w - 7) - $signed({28'd0, ing_count});
+      nxt_low = plen[5:0] + 6'(w - 7);
+      dend_low = nxt_low - (ddgst_in ? 6'd4 : 6'd0);
+      before_end = rem < 0;
+      at_end = rem == 0;
+      digest_out = ddgst_in ? (rem >= 4) : !before_end;
+      hend = 8'(w - 7) + $signed({3'd0, g});
       c2_pok[w] = w < int'(ing_count);
-      c2_inb[w] = c2_pok[w] && (plen >= 32'd8) && (nxt < cnt);
-      c2_np[w] = nxt[4:0];
-      c2_rem[w] = 32'(nxt - cnt);
+      c2_inb[w] = c2_pok[w] && (plen >= 32'd8) && before_end;
+      c2_np[w] = nxt_low[4:0];
+      c2_rem[w] = rem[31:0];
       c2_g[w] = g;
-      c2_hcmp[w] = hend <= $signed({3'd0, ing_count});
-      c2_hrem[w] = c2_hcmp[w] ? 5'd0 : 5'(hend - $signed({3'd0, ing_count}));
+      c2_hcmp[w] = hend <= $signed({2'd0, ing_count});
+      c2_hrem[w] = c2_hcmp[w] ? 5'd0 : 5'(hend - $signed({2'd0, ing_count}));
       c2_hendc[w] = c2_hcmp[w] ? 6'(hend) : ing_count;
-      c2_dendc[w] = (dend <= 0) ? 6'd0 : ((dend >= cnt) ? ing_count : 6'(dend));
-      c2_rendc[w] = (nxt <= 0) ? 6'd0 : ((nxt >= cnt) ? ing_count : 6'(nxt));
-      c2_endin[w] = c2_pok[w] && (nxt <= cnt);
+      if (digest_out) begin
+        c2_dendc[w] = ing_count;
+      end else if (ddgst_in && nxt_low < 6'd4) begin
+        c2_dendc[w] = 6'd0;
+      end else begin
+        c2_dendc[w] = dend_low;
+      end
+      c2_rendc[w] = (before_end || at_end) ? nxt_low : ing_count;
+      c2_endin[w] = c2_pok[w] && (before_end || at_end);
       if (c2_pok[w] && plen >= 32'd8 && plen <= 32'd24) begin
         c2_might_split = 1'b1;
       end
@@ -699,14 +710,7 @@ module nrx_prs
   end
 
   // beat shifted so that its last valid byte sits in lane 31
-  always_comb begin
-    c3_aligned = '0;
-    for (int c = 1; c <= 32; c++) begin
-      if (int'(c3c) == c) begin
-        c3_aligned = s3_data << (8 * (32 - c));
-      end
-    end
-  end
+  assign c3_aligned = s3_data << {6'd32 - c3c, 3'd0};
 
   // ------------------------------------------------------------------
   // stage 4: header gather, checks and the item
@@ -714,7 +718,6 @@ module nrx_prs
   gstate_t g_next;
   logic [223:0] staged_in;
   logic [223:0] staged_next;
-  logic [27:0] kept_hot;
   logic [PIECES-1:0][223:0] hdr;
   logic [S-1:0][1:0] unit_status;
   logic [S-1:0] unit_c2h;
@@ -737,7 +740,6 @@ module nrx_prs
   logic [PIECES-1:0] header_good;
   logic any_error;
   logic [1:0] first_status;
-  logic [1:0] hdr_count;
   logic last_hpend;
   logic [5:0] al_base;
 
@@ -747,27 +749,23 @@ module nrx_prs
   assign emit = s4_valid && q_open;
 
   // header of piece 0 continues the staged bytes
+  logic [255:0] joined;
+  logic [223:0] kept_mask;
+
+  assign joined = s4_data << {g_in.kept, 3'd0};
+
   always_comb begin
-    kept_hot = '0;
-    kept_hot[g_in.kept] = 1'b1;
-    hdr[0] = '0;
     for (int j = 0; j < 28; j++) begin
-      for (int k = 0; k < 28; k++) begin
-        if (kept_hot[k]) begin
-          hdr[0][8*j +: 8] = (j < k) ? staged_in[8*j +: 8] : s4_data[8*(j-k) +: 8];
-        end
-      end
+      kept_mask[8*j +: 8] = (j < int'(g_in.kept)) ? 8'hFF : 8'h00;
     end
-    for (int p = 1; p < PIECES; p++) begin
-      hdr[p] = '0;
-      for (int j = 0; j < 28; j++) begin
-        for (int q = 0; q < 32; q++) begin
-          if (int'(s4_pos[p]) == q && q + j < 32) begin
-            hdr[p][8*j +: 8] = s4_data[8*(q+j) +: 8];
-          end
-        end
-      end
-    end
+    hdr[0] = (staged_in & kept_mask) | (joined[223:0] & ~kept_mask);
+  end
+
+  // headers that start in the beat
+  for (genvar p = 1; p < PIECES; p++) begin : g_gather
+    logic [255:0] shifted;
+    assign shifted = s4_data >> {s4_pos[p], 3'd0};
+    assign hdr[p] = shifted[223:0];
   end
 
   for (genvar u = 0; u < S; u++) begin : g_unit
@@ -794,7 +792,6 @@ module nrx_prs
   always_comb begin
     any_error = 1'b0;
     first_status = 2'd0;
-    hdr_count = '0;
     for (int p = 0; p < PIECES; p++) begin
       hdone[p] = s4_pv[p] && s4_hcont[p] && (s4_hcmp[p] || s4_endin[p]);
       hstatus[p] = 2'd2;
@@ -805,9 +802,6 @@ module nrx_prs
       herr[p] = hdone[p] && hstatus[p] != 2'd0;
       if (herr[p] && !any_error) begin
         first_status = hstatus[p];
-      end
-      if (hdone[p] && !killed[p]) begin
-        hdr_count = hdr_count + 2'd1;
       end
       any_error = any_error | herr[p];
       if (p < S) begin
@@ -1349,6 +1343,25 @@ module nrx_prs
     end
   end
 
+  // count headers from the item register, a cycle after the checks
+  logic pb_loaded;
+  logic [1:0] pb_headers;
+
+  always_comb begin
+    pb_headers = '0;
+    for (int p = 0; p < PIECES; p++) begin
+      pb_headers = pb_headers + {1'b0, pb_hdr_valid[p]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pb_loaded <= 1'b0;
+    end else begin
+      pb_loaded <= !pb_hold && go && emit;
+    end
+  end
+
   // counter pulses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1356,7 +1369,7 @@ module nrx_prs
       pdu_backlog <= '0;
     end else begin
       ev <= '0;
-      pdu_backlog <= pdu_backlog + ((go && emit) ? 16'(hdr_count) : 16'd0) - ((pdu_backlog != 0) ? 16'd1 : 16'd0);
+      pdu_backlog <= pdu_backlog + (pb_loaded ? 16'(pb_headers) : 16'd0) - ((pdu_backlog != 0) ? 16'd1 : 16'd0);
       ev[EV_PDUS] <= pdu_backlog != 0;
       ev[EV_HDGST_ERRORS] <= go && emit && any_error && first_status == 2'd1;
       ev[EV_BEATS_DROPPED] <= go && s4_valid && !q_open && s4_pass_first;

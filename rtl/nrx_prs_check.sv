@@ -40,6 +40,35 @@ module nrx_prs_check
     return s;
   endfunction
 
+  // XOR matrix and initial-value term of a 28-byte header digest
+  function automatic logic [31:0][223:0] header_matrix();
+    logic [31:0][223:0] m;
+    logic [31:0] s;
+    m = '0;
+    for (int p = 0; p < 224; p++) begin
+      s = '0;
+      for (int b = 0; b < 28; b++) begin
+        s = crc_byte(s, (b == p / 8) ? (8'd1 << (p % 8)) : 8'd0);
+      end
+      for (int i = 0; i < 32; i++) begin
+        m[i][p] = s[i];
+      end
+    end
+    return m;
+  endfunction
+
+  function automatic logic [31:0] initial_term();
+    logic [31:0] s;
+    s = 32'hFFFFFFFF;
+    for (int b = 0; b < 28; b++) begin
+      s = crc_byte(s, 8'd0);
+    end
+    return s;
+  endfunction
+
+  localparam logic [31:0][223:0] MATRIX = header_matrix();
+  localparam logic [31:0] INITIAL = initial_term();
+
   logic [7:0] hlen;
   logic [7:0] pdo;
   logic [255:64] fields;
@@ -77,9 +106,8 @@ module nrx_prs_check
     for (int j = 0; j < 28; j++) begin
       masked[8*j +: 8] = (j < int'(header_length)) ? header[8*j +: 8] : 8'd0;
     end
-    digest_state = 32'hFFFFFFFF;
-    for (int j = 0; j < 28; j++) begin
-      digest_state = crc_byte(digest_state, masked[8*j +: 8]);
+    for (int i = 0; i < 32; i++) begin
+      digest_state[i] = INITIAL[i] ^ (^(masked & MATRIX[i]));
     end
     digest_expect = residue_after(0);
     for (int g = 12; g <= 28; g++) begin
