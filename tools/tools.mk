@@ -21,3 +21,6 @@ VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
 
 # equivalence: netlist, synthesis stages, work folder, sources
 EQUIV = tools/eqcheck.sh
+
+# log scan of a layout step: fails on constraints that matched nothing
+LOG_CHECK = tools/check_log.sh
