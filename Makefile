@@ -41,7 +41,7 @@ endef
 synth: $(NETLIST)
 
 $(SUMS)/synth.sum: FORCE
-	$(call content_sum,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+	$(call content_sum,$(sort $(RTL) $(wildcard rtl/*.sv)) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(SUMS)/synth.sum
 	@mkdir -p $(@D)
@@ -61,6 +61,7 @@ $(FLOORPLAN_DEF): $(SUMS)/floorplan.sum
 	@mkdir -p $(@D)
 	NETLIST=$(NETLIST) OUT_DIR=$(@D) SDC=$(FUNC_SDC) $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { tail -30 $(@D)/floorplan.log; exit 1; }
+	@$(LOG_CHECK) $(@D)/floorplan.log
 	@grep -E "^floorplan:" $(@D)/floorplan.log || true
 
 # global placement, scan stitching and placed timing
@@ -73,6 +74,7 @@ $(PLACE_DEF): $(SUMS)/place.sum
 	@mkdir -p $(@D)
 	DEF_IN=$(FLOORPLAN_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -30 $(@D)/place.log; exit 1; }
+	@$(LOG_CHECK) $(@D)/place.log
 	@grep -E "^place:" $(@D)/place.log || true
 
 $(PLACE_NETLIST): $(PLACE_DEF)

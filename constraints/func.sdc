@@ -87,10 +87,10 @@ set_output_delay {*}$outside -min 0 [get_ports txrd_out*]
 set_case_analysis 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# Chains stay within one domain, so the scan outputs of the clk_mac and clk_fab chains leave from another clock
-# than their delay names. Those paths are bounded as crossings.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks {clk_mac clk_fab}] -to [get_ports scan_out*]
-set_false_path -hold -from [get_clocks {clk_mac clk_fab}] -to [get_ports scan_out*]
+# The scan outputs show the last flop of each chain, in whichever domain the chain runs, and the functional
+# budgets give them none. Their paths are bounded as those of a crossing.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks {clk_core clk_mac clk_fab}] -to [get_ports scan_out*]
+set_false_path -hold -from [get_clocks {clk_core clk_mac clk_fab}] -to [get_ports scan_out*]
 
 # resets
 # Each reset input is asserted asynchronously and released through a synchronizer in its own domain, so its

@@ -21,5 +21,23 @@ check_placement -verbose
 
 source $flow_dir/report.tcl
 
+# stop on an untimed endpoint, an unclocked register or a loop
+check_setup -unconstrained_endpoints -no_clock -loops -verbose > $::env(OUT_DIR)/untimed.rpt
+if {[file size $::env(OUT_DIR)/untimed.rpt] > 0} {
+  error "place: untimed endpoints, unclocked registers or loops, see untimed.rpt"
+}
+
+# stop on a cell or macro whose supply pins are not on the grid
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "place: [$inst getName] has its supply pin [[$iterm getMTerm] getName] unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(OUT_DIR)/grid_$net.rpt
+}
+
 write_def $::env(OUT_DIR)/nrx.def
 write_verilog -remove_cells {TAPCELL*} $::env(OUT_DIR)/nrx.v

@@ -16,6 +16,22 @@ foreach clock {clk_core clk_mac clk_fab} {
       [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
   }
 }
+# failing endpoints of clk_core by unit
+set by_unit {}
+foreach path [find_timing_paths -path_delay max -path_group clk_core -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  set unit [lindex [split [get_full_name [get_property $path endpoint]] .] 0]
+  set slack [get_property $path slack]
+  if {![dict exists $by_unit $unit]} {
+    dict set by_unit $unit [list 0 0.0]
+  }
+  lassign [dict get $by_unit $unit] count worst
+  dict set by_unit $unit [list [incr count] [expr {min($worst, $slack)}]]
+}
+dict for {unit figures} $by_unit {
+  puts [format "place: clk_core failing endpoints in %s: %d, worst %.1f ps" $unit {*}$figures]
+}
+
 report_checks -path_delay max -path_group asynchronous -group_path_count 5 -digits 1 > $report_dir/setup_resets.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold.rpt
 report_tns > $report_dir/summary.rpt
