@@ -320,7 +320,7 @@ module nrx_prs
   logic s4_g0_state;
   logic [PIECES-1:0][5:0] s4_hendc;
   logic [PIECES-1:0][5:0] s4_dendc;
-  logic [1:0][5:0] s4_rendc;
+  logic [3:0][5:0] s4_lane;
   logic [PIECES-1:0] s4_endin;
 
   // ------------------------------------------------------------------
@@ -421,6 +421,8 @@ module nrx_prs
       logic [5:0] nxt_low;
       logic [5:0] dend_low;
       logic signed [7:0] hend;
+      int threshold;
+      logic plen_small;
       logic before_end;
       logic at_end;
       logic digest_out;
@@ -429,9 +431,12 @@ module nrx_prs
       rem = $signed({2'd0, plen}) + 34'(w - 7) - $signed({28'd0, ing_count});
       nxt_low = plen[5:0] + 6'(w - 7);
       dend_low = nxt_low - (ddgst_in ? 6'd4 : 6'd0);
-      before_end = rem < 0;
-      at_end = rem == 0;
-      digest_out = ddgst_in ? (rem >= 4) : !before_end;
+      // compare PLEN with limits formed from the byte count, which comes early
+      threshold = int'(ing_count) + 7 - w;
+      plen_small = plen[31:6] == 26'd0;
+      before_end = plen_small && threshold > 0 && int'(plen[5:0]) < threshold;
+      at_end = plen_small && threshold >= 0 && int'(plen[5:0]) == threshold;
+      digest_out = ddgst_in ? !(plen_small && int'(plen[5:0]) < threshold + 4) : !before_end;
       hend = 8'(w - 7) + $signed({3'd0, g});
       c2_pok[w] = w < int'(ing_count);
       c2_inb[w] = c2_pok[w] && (plen >= 32'd8) && before_end;
@@ -505,6 +510,8 @@ module nrx_prs
   logic [1:0][5:0] c3_rendc;
   logic [PIECES-1:0] c3_endin;
   logic [255:0] c3_aligned;
+  logic [5:0] c3_base;
+  logic [3:0][5:0] c3_lane;
 
   assign c3c = s3_count;
   assign l_in = s3_switch ? s3_rl : p3;
@@ -712,6 +719,13 @@ module nrx_prs
   // beat shifted so that its last valid byte sits in lane 31
   assign c3_aligned = s3_data << {6'd32 - c3c, 3'd0};
 
+  // digest runs in lanes of the aligned beat: piece 0 continues, piece 1 starts afresh
+  assign c3_base = 6'd32 - c3c;
+  assign c3_lane[0] = c3_pv[0] ? (c3_hendc[0] + c3_base) : 6'd32;
+  assign c3_lane[1] = c3_pv[0] ? (c3_rendc[0] + c3_base) : 6'd32;
+  assign c3_lane[2] = (c3_pv[1] && c3_hcmp[1]) ? (c3_hendc[1] + c3_base) : 6'd32;
+  assign c3_lane[3] = (c3_pv[1] && c3_hcmp[1]) ? (c3_rendc[1] + c3_base) : 6'd32;
+
   // ------------------------------------------------------------------
   // stage 4: header gather, checks and the item
   gstate_t g_in;
@@ -741,7 +755,6 @@ module nrx_prs
   logic any_error;
   logic [1:0] first_status;
   logic last_hpend;
-  logic [5:0] al_base;
 
   assign g_in = s4_switch ? s4_rg : p4;
   assign staged_in = s4_switch ? s4_rstaged : p4_staged;
@@ -854,14 +867,13 @@ module nrx_prs
     end
   end
 
-  // digest lanes: piece 0 continues the partial, piece 1 starts afresh
-  assign al_base = 6'd32 - s4_count;
+  // digest lanes
   assign crc_data = s4_aligned;
-  assign crc_lane0_start = s4_pv[0] ? (s4_hendc[0] + al_base) : 6'd32;
-  assign crc_lane0_end = s4_pv[0] ? (s4_rendc[0] + al_base) : 6'd32;
+  assign crc_lane0_start = s4_lane[0];
+  assign crc_lane0_end = s4_lane[1];
   assign crc_lane0_fresh = s4_hcont[0];
-  assign crc_lane1_start = (s4_pv[1] && s4_hcmp[1]) ? (s4_hendc[1] + al_base) : 6'd32;
-  assign crc_lane1_end = (s4_pv[1] && s4_hcmp[1]) ? (s4_rendc[1] + al_base) : 6'd32;
+  assign crc_lane1_start = s4_lane[2];
+  assign crc_lane1_end = s4_lane[3];
   assign crc_keep_lane1 = s4_lastpiece != 0;
   assign crc_switch = s4_switch;
   assign crc_advance = go && s4_valid;
@@ -1222,7 +1234,7 @@ module nrx_prs
       s4_g0_state <= !l_in.pend;
       s4_hendc <= c3_hendc;
       s4_dendc <= c3_dendc;
-      s4_rendc <= c3_rendc;
+      s4_lane <= c3_lane;
       s4_endin <= c3_endin;
     end
   end
@@ -1269,7 +1281,7 @@ module nrx_prs
   end
 
   always_ff @(posedge clk) begin
-    if (go && emit && any_error) begin
+    if (go) begin
       stop_qid <= s4_qid;
       stop_status <= first_status;
     end
