@@ -581,6 +581,37 @@ module tb_prs;
     m_dead[q] = 1'b0;
   endtask
 
+  // commands for an unused queue while traffic runs, so the parser drains and flushes mid-stream
+  bit churn = 1'b0;
+  int churn_count = 0;
+
+  task automatic churn_commands();
+    while (churn) begin
+      repeat ($urandom_range(20, 300)) @(posedge clk);
+      if (!churn) break;
+      qcmd_valid <= 1'b1;
+      qcmd_open <= 1'($urandom_range(0, 1));
+      qcmd_qid <= 8'd100;
+      qcmd_hdgst <= 1'b0;
+      qcmd_ddgst <= 1'b0;
+      do @(posedge clk); while (!qcmd_ready);
+      qcmd_valid <= 1'b0;
+      churn_count++;
+    end
+  endtask
+
+  // rate of the parser port over a gap-free run
+  int rate_beats = 0;
+  int rate_cycles = 0;
+  bit rate_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rate_on && b_data.size() != 0) begin
+      rate_cycles++;
+      if (ing_valid && ing_ready) rate_beats++;
+    end
+  end
+
   task automatic wait_idle();
     int quiet;
     quiet = 0;
@@ -716,7 +747,15 @@ module tb_prs;
     for (int i = 0; i < 100; i++) qstream[44].push_back(8'(i));
     qs.push_back(44);
     make_beats(qs, 400);
+    churn = 1'b1;
+    fork
+      churn_commands();
+    join_none
     wait_idle();
+    churn = 1'b0;
+    repeat (400) @(posedge clk);
+    $display("%0d queue commands during traffic", churn_count);
+    queue_command(100, 1'b0, 1'b0, 1'b0);
     void'(qs.pop_back());
     check_complete(qs, "phase 1 mixed traffic");
 
@@ -745,9 +784,19 @@ module tb_prs;
     make_beats(qs, 20);
     wait_idle();
     check_complete(qs, "phase 3 short segments");
+
+    // phase 3b: long segments at full rate
+    fill(3, 60, -1, 0);
+    fill(7, 60, -1, 0);
+    qs = '{3, 7};
+    make_beats(qs, 1500);
+    rate_on = 1'b1;
+    wait_idle();
+    rate_on = 1'b0;
+    check_complete(qs, "phase 3b long segments");
+    $display("full-rate run: %0d beats in %0d cycles", rate_beats, rate_cycles);
     gap_percent = 10;
     hold_percent = 10;
-
     // phase 4: close, traffic to a closed queue, reopen mid-PDU
     queue_command(200, 1'b0, 1'b0, 1'b0);
     fill(17, 10, -1, 0);
