@@ -455,7 +455,8 @@ module nrx_prs
       end
       c2_rendc[w] = (before_end || at_end) ? nxt_low : ing_count;
       c2_endin[w] = c2_pok[w] && (before_end || at_end);
-      if (c2_pok[w] && plen >= 32'd8 && plen <= 32'd24) begin
+      // a cut needs a second header that ends in the beat, so PLEN at most count - 8 - offset
+      if (w >= 7 && c2_pok[w] && plen_small && int'(plen[5:0]) >= 8 && int'(plen[5:0]) <= int'(ing_count) - 1 - w) begin
         c2_might_split = 1'b1;
       end
     end

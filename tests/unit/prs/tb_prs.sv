@@ -604,11 +604,19 @@ module tb_prs;
   int rate_beats = 0;
   int rate_cycles = 0;
   bit rate_on = 1'b0;
+  int stall_split = 0;
+  int stall_switch = 0;
+  int stall_other = 0;
 
   always @(posedge clk) begin
     if (rate_on && b_data.size() != 0) begin
       rate_cycles++;
       if (ing_valid && ing_ready) rate_beats++;
+      if (ing_valid && !ing_ready) begin
+        if (u_prs.s3_valid && u_prs.s3_might_split) stall_split++;
+        else if (u_prs.switch_now && !u_prs.ra_hit) stall_switch++;
+        else stall_other++;
+      end
     end
   end
 
@@ -794,7 +802,8 @@ module tb_prs;
     wait_idle();
     rate_on = 1'b0;
     check_complete(qs, "phase 3b long segments");
-    $display("full-rate run: %0d beats in %0d cycles", rate_beats, rate_cycles);
+    $display("full-rate run: %0d beats in %0d cycles; waits: %0d behind a possible split, %0d for a queue entry, %0d other",
+             rate_beats, rate_cycles, stall_split, stall_switch, stall_other);
     gap_percent = 10;
     hold_percent = 10;
     // phase 4: close, traffic to a closed queue, reopen mid-PDU
