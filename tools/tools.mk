@@ -8,9 +8,10 @@ PNR_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 VIEW_TOOL := openroad
 
-# scan needs a twin for every flop, and the platform bars the thin cells
+# Scan needs a twin for every flop, and the platform bars the thin cells. The full adder cell is barred too: its
+# carry chains left the parser's per-offset sums 30 ps further from 1.0 ns after placement.
 export DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* \
-  SDF*_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+  SDF*_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_*
 
 # synthesis: netlist, stages, constraints, sources
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
