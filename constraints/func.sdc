@@ -24,9 +24,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
   # Give the ideal clocks the planned insertion. The regional gates sit at the root and see the edge about 220 ps
-  # before the leaves, and their enable paths lose that time.
+  # before the leaves, so their enable paths lose that time. The gates' outputs are set back to the leaves'
+  # insertion, because a pin latency holds for the whole fan-out behind it.
   set_clock_latency 280 [get_clocks {clk_core clk_mac clk_fab}]
   set_clock_latency -clock clk_core 60 [get_pins -hierarchical *u_cg_*u_icg/CLK]
+  set_clock_latency -clock clk_core 280 [get_pins -hierarchical *u_cg_*u_icg/GCLK]
 }
 
 # drivers and loads
@@ -83,10 +85,10 @@ set_output_delay {*}$outside -max 550 [get_ports txrd_out*]
 set_output_delay {*}$outside -min 0 [get_ports txrd_out*]
 
 # scan ports
-# The scan inputs reach only the scan pins of the flops, which this mode does not select, so they are held.
-set_case_analysis 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The scan inputs reach only the scan pins of the flops, which this mode does not select, so they are held.
+set_case_analysis 0 [get_ports scan_in*]
 # The scan outputs show the last flop of each chain, in whichever domain the chain runs, and the functional
 # budgets give them none. Their paths are bounded as those of a crossing.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks {clk_core clk_mac clk_fab}] -to [get_ports scan_out*]
@@ -100,12 +102,14 @@ set_max_delay -ignore_clock_latency 1000 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ingress FIFO crossings
-# The Gray-coded pointers and the stream permission cross through two-flop synchronizers. The bound keeps the
-# bits of a pointer within one clk_core period of each other, so the reader sees a neighbouring value.
+# The Gray-coded write pointer crosses through a two-flop synchronizer. The bound keeps the bits of a pointer
+# within one clk_core period of each other, so the reader sees a neighbouring value.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells u_ing.wptr_gray*] -to [get_cells u_ing.u_sync_wptr.stage1*]
 set_false_path -hold -from [get_cells u_ing.wptr_gray*] -to [get_cells u_ing.u_sync_wptr.stage1*]
+# The read pointer crosses into clk_mac the same way.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells u_ing.rptr_gray*] -to [get_cells u_ing.u_sync_rptr.stage1*]
 set_false_path -hold -from [get_cells u_ing.rptr_gray*] -to [get_cells u_ing.u_sync_rptr.stage1*]
+# The stream permission is one registered flag through a two-flop synchronizer.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells u_ing.allow_core*] -to [get_cells u_ing.u_sync_allow.stage1*]
 set_false_path -hold -from [get_cells u_ing.allow_core*] -to [get_cells u_ing.u_sync_allow.stage1*]
 # The sideband entries are written a clk_mac cycle before the write pointer that covers them crosses, and are
@@ -114,15 +118,17 @@ set_max_delay -ignore_clock_latency 1000 -from [get_cells u_ing.side*] -to [get_
 set_false_path -hold -from [get_cells u_ing.side*] -to [get_clocks clk_core]
 
 # register handshake crossings
-# The request and acknowledge toggles cross through two-flop synchronizers.
+# The request toggle crosses into clk_core through a two-flop synchronizer.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells u_regs.request*] -to [get_cells u_regs.u_sync_request.stage1*]
 set_false_path -hold -from [get_cells u_regs.request*] -to [get_cells u_regs.u_sync_request.stage1*]
+# The acknowledge toggle crosses back into clk_fab through a two-flop synchronizer.
 set_max_delay -ignore_clock_latency 1000 -from [get_cells u_regs.acknowledge*] -to [get_cells u_regs.u_sync_acknowledge.stage1*]
 set_false_path -hold -from [get_cells u_regs.acknowledge*] -to [get_cells u_regs.u_sync_acknowledge.stage1*]
-# Address, data and response are held by the side that sends them until the other side's toggle has answered.
 set ahb_held_fab [get_cells {u_regs.word_fab* u_regs.write_fab* u_regs.wdata_fab*}]
 set ahb_held_core [get_cells {u_regs.rdata_hold* u_regs.error_hold*}]
+# Address and data are held by the bridge until the clk_core half has answered the request toggle.
 set_max_delay -ignore_clock_latency 1000 -from $ahb_held_fab -to [get_clocks clk_core]
 set_false_path -hold -from $ahb_held_fab -to [get_clocks clk_core]
+# Read data and response are held by the clk_core half until the bridge has seen the acknowledge toggle.
 set_max_delay -ignore_clock_latency 1000 -from $ahb_held_core -to [get_clocks clk_fab]
 set_false_path -hold -from $ahb_held_core -to [get_clocks clk_fab]
