@@ -212,7 +212,6 @@ module nrx
   logic crc_stage4_load;
   logic crc_wb_load;
   logic crc_advance;
-  logic crc_switch;
   logic [255:0] crc_data;
   logic [5:0] crc_lane0_start;
   logic [5:0] crc_lane0_end;
@@ -282,7 +281,6 @@ module nrx
     .crc_stage4_load(crc_stage4_load),
     .crc_wb_load(crc_wb_load),
     .crc_advance(crc_advance),
-    .crc_switch(crc_switch),
     .crc_data(crc_data),
     .crc_lane0_start(crc_lane0_start),
     .crc_lane0_end(crc_lane0_end),
@@ -309,7 +307,6 @@ module nrx
     .stage4_load(crc_stage4_load),
     .wb_load(crc_wb_load),
     .advance(crc_advance),
-    .switch_item(crc_switch),
     .data(crc_data),
     .lane0_start(crc_lane0_start),
     .lane0_end(crc_lane0_end),

@@ -17,7 +17,6 @@ module nrx_crc (
   input  logic stage4_load,
   input  logic wb_load,
   input  logic advance,
-  input  logic switch_item,
 
   // lanes
   input  logic [255:0] data,
@@ -36,7 +35,6 @@ module nrx_crc (
   logic [31:0] partial;
   logic [31:0] ahead;
   logic [31:0] restore3;
-  logic [31:0] restore4;
   logic [31:0] written_back;
   logic [63:0] mem_wdata;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -45,6 +43,7 @@ module nrx_crc (
   logic [31:0] lane0_in;
   logic [31:0] lane0_out;
   logic [31:0] lane1_out;
+  logic [31:0] next_partial;
 
   // partial digests per queue
   always_comb begin
@@ -65,7 +64,7 @@ module nrx_crc (
   );
 
   // lanes
-  assign lane0_in = lane0_fresh ? INIT : (switch_item ? restore4 : partial);
+  assign lane0_in = lane0_fresh ? INIT : partial;
 
   nrx_crc_lane u_lane0 (
     .data(data),
@@ -85,12 +84,16 @@ module nrx_crc (
     .ok(lane1_ok)
   );
 
-  // state of the running queue
+  // state of the running queue, replaced by the restored one when a queue switches in
+  assign next_partial = keep_lane1 ? lane1_out : lane0_out;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial <= INIT;
+    end else if (stage4_load) begin
+      partial <= restore3;
     end else if (advance) begin
-      partial <= keep_lane1 ? lane1_out : lane0_out;
+      partial <= next_partial;
     end
   end
 
@@ -102,11 +105,8 @@ module nrx_crc (
     if (stage3_load) begin
       restore3 <= ahead;
     end
-    if (stage4_load) begin
-      restore4 <= restore3;
-    end
     if (wb_load) begin
-      written_back <= partial;
+      written_back <= advance ? next_partial : partial;
     end
   end
 

@@ -71,7 +71,6 @@ module nrx_prs
   output logic crc_stage4_load,
   output logic crc_wb_load,
   output logic crc_advance,
-  output logic crc_switch,
   output logic [255:0] crc_data,
   output logic [5:0] crc_lane0_start,
   output logic [5:0] crc_lane0_end,
@@ -292,7 +291,6 @@ module nrx_prs
   logic [STARTS-1:0][5:0] s3_dendc;
   logic [STARTS-1:0][5:0] s3_rendc;
   logic [STARTS-1:0] s3_endin;
-  lstate_t s3_rl;
   gstate_t s3_rg;
   logic [223:0] s3_rstaged;
 
@@ -307,10 +305,8 @@ module nrx_prs
   logic [7:0] s4_qid;
   logic s4_hdgst;
   logic s4_ddgst;
-  logic s4_switch;
-  gstate_t s4_rg;
-  logic [223:0] s4_rstaged;
-  lstate_t s4_old_l;
+  lstate_t old3;
+  logic switch_move;
   logic [LPW-1:0] s4_lastpiece;
   logic [PIECES-1:0] s4_pv;
   logic [PIECES-1:0][4:0] s4_pos;
@@ -515,7 +511,7 @@ module nrx_prs
   logic [3:0][5:0] c3_lane;
 
   assign c3c = s3_count;
-  assign l_in = s3_switch ? s3_rl : p3;
+  assign l_in = p3;
 
   // next start of each offset as a one-hot vector
   always_comb begin
@@ -637,9 +633,11 @@ module nrx_prs
     for (int k = 1; k <= S; k++) begin
       inc[k] = sexists[k] && !(cut_a && k == S);
     end
+    // a cut item leaves the loop and gather state unused, since the next pass resumes at a start,
+    // so the last piece is taken without the cut to keep the cut off the loop path
     lastpiece = '0;
     for (int k = 1; k <= S; k++) begin
-      if (inc[k]) begin
+      if (sexists[k]) begin
         lastpiece = LPW'(k);
       end
     end
@@ -648,21 +646,19 @@ module nrx_prs
   // loop state after the item
   always_comb begin
     l_next = l_in;
-    if (!cut) begin
-      if (lastpiece != 0) begin
-        l_next.pend = !s_pok[lastpiece];
-        l_next.back = 3'(c3c - 6'(spos[lastpiece]));
-        l_next.next = s_rem[lastpiece];
-        l_next.hleft = s_hrem[lastpiece];
-      end else if (l_in.pend) begin
-        l_next.pend = !w0_pok;
-        l_next.back = w0_bk;
-        l_next.next = w0_rem;
-        l_next.hleft = w0_hrem;
-      end else begin
-        l_next.next = l_in.next - {26'd0, c3c};
-        l_next.hleft = ({1'b0, l_in.hleft} > c3c) ? 5'({1'b0, l_in.hleft} - c3c) : 5'd0;
-      end
+    if (lastpiece != 0) begin
+      l_next.pend = !s_pok[lastpiece];
+      l_next.back = 3'(c3c - 6'(spos[lastpiece]));
+      l_next.next = s_rem[lastpiece];
+      l_next.hleft = s_hrem[lastpiece];
+    end else if (l_in.pend) begin
+      l_next.pend = !w0_pok;
+      l_next.back = w0_bk;
+      l_next.next = w0_rem;
+      l_next.hleft = w0_hrem;
+    end else begin
+      l_next.next = l_in.next - {26'd0, c3c};
+      l_next.hleft = ({1'b0, l_in.hleft} > c3c) ? 5'({1'b0, l_in.hleft} - c3c) : 5'd0;
     end
   end
 
@@ -757,8 +753,8 @@ module nrx_prs
   logic [1:0] first_status;
   logic last_hpend;
 
-  assign g_in = s4_switch ? s4_rg : p4;
-  assign staged_in = s4_switch ? s4_rstaged : p4_staged;
+  assign g_in = p4;
+  assign staged_in = p4_staged;
   assign q_open = g_in.qstate == Q_OPEN;
   assign emit = s4_valid && q_open;
 
@@ -863,7 +859,7 @@ module nrx_prs
         end
       end
     end
-    if (any_error) begin
+    if (any_error && q_open) begin
       g_next.qstate = Q_STOPPED;
     end
   end
@@ -876,10 +872,10 @@ module nrx_prs
   assign crc_lane1_start = s4_lane[2];
   assign crc_lane1_end = s4_lane[3];
   assign crc_keep_lane1 = s4_lastpiece != 0;
-  assign crc_switch = s4_switch;
+  assign switch_move = go && s3_valid && s3_switch;
   assign crc_advance = go && s4_valid;
-  assign crc_wb_load = go && s4_valid && s4_switch && p4_valid;
-  assign crc_stage4_load = go && s3_valid && s3_switch;
+  assign crc_wb_load = switch_move && p4_valid;
+  assign crc_stage4_load = switch_move;
   assign crc_stage3_load = accept && switch_now;
 
   // ------------------------------------------------------------------
@@ -1089,17 +1085,23 @@ module nrx_prs
       wb_valid <= 1'b0;
       wb_qid <= '0;
     end else begin
-      wb_valid <= go && s4_valid && s4_switch && p4_valid;
-      if (go && s4_valid && s4_switch && p4_valid) begin
+      wb_valid <= switch_move && p4_valid;
+      if (switch_move) begin
         wb_qid <= p4_qid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go && s4_valid && s4_switch && p4_valid) begin
-      wb_track <= pack_entry(p4, s4_old_l, p4_hdgst, p4_ddgst, p4_saved);
-      wb_staged <= p4_staged;
+    // the old owner's state after its last item, which leaves the gather stage at this edge
+    if (switch_move) begin
+      if (s4_valid) begin
+        wb_track <= pack_entry(g_next, old3, p4_hdgst, p4_ddgst, {staged_next[55:32], staged_next[23:16]});
+        wb_staged <= staged_next;
+      end else begin
+        wb_track <= pack_entry(p4, old3, p4_hdgst, p4_ddgst, p4_saved);
+        wb_staged <= p4_staged;
+      end
     end
   end
 
@@ -1166,10 +1168,6 @@ module nrx_prs
       s3_dendc <= c2_dendc;
       s3_rendc <= c2_rendc;
       s3_endin <= c2_endin;
-      s3_rl.pend <= ra_track.pend;
-      s3_rl.back <= ra_track.back;
-      s3_rl.next <= ra_track.next;
-      s3_rl.hleft <= ra_track.hleft;
       s3_rg.qstate <= ra_track.qstate;
       s3_rg.kept <= ra_track.kept;
       s3_rg.hlength <= ra_track.hlength;
@@ -1188,14 +1186,21 @@ module nrx_prs
       p3_qid <= '0;
     end else if (mode == M_FLUSH) begin
       p3_valid <= 1'b0;
-    end else if (go && s3_valid) begin
+    end else if (accept && switch_now) begin
       p3_valid <= 1'b1;
-      p3_qid <= s3_qid;
+      p3_qid <= ing_qid;
     end
   end
 
+  // a queue that switches in takes the loop state from its entry, and the old owner's final state is kept
   always_ff @(posedge clk) begin
-    if (go && s3_valid) begin
+    if (accept && switch_now) begin
+      p3.pend <= ra_track.pend;
+      p3.back <= ra_track.back;
+      p3.next <= ra_track.next;
+      p3.hleft <= ra_track.hleft;
+      old3 <= s3_valid ? l_next : p3;
+    end else if (go && s3_valid) begin
       p3 <= l_next;
     end
   end
@@ -1204,10 +1209,8 @@ module nrx_prs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
-      s4_switch <= 1'b0;
     end else if (go) begin
       s4_valid <= s3_valid;
-      s4_switch <= s3_valid && s3_switch;
     end
   end
 
@@ -1223,9 +1226,6 @@ module nrx_prs
       s4_qid <= s3_qid;
       s4_hdgst <= s3_hdgst;
       s4_ddgst <= s3_ddgst;
-      s4_rg <= s3_rg;
-      s4_rstaged <= s3_rstaged;
-      s4_old_l <= p3;
       s4_lastpiece <= lastpiece;
       s4_pv <= c3_pv;
       s4_pos <= c3_pos;
@@ -1248,9 +1248,11 @@ module nrx_prs
       p4_qstate <= Q_CLOSED;
     end else if (mode == M_FLUSH) begin
       p4_valid <= 1'b0;
-    end else if (go && s4_valid) begin
+    end else if (switch_move) begin
       p4_valid <= 1'b1;
-      p4_qid <= s4_qid;
+      p4_qid <= s3_qid;
+      p4_qstate <= s3_rg.qstate;
+    end else if (go && s4_valid) begin
       p4_qstate <= g_next.qstate;
     end
   end
@@ -1264,11 +1266,14 @@ module nrx_prs
   assign p4_saved = {p4_staged[55:32], p4_staged[23:16]};
 
   always_ff @(posedge clk) begin
-    if (go && s4_valid) begin
+    if (switch_move) begin
+      p4_fields <= s3_rg;
+      p4_staged <= s3_rstaged;
+      p4_hdgst <= s3_hdgst;
+      p4_ddgst <= s3_ddgst;
+    end else if (go && s4_valid) begin
       p4_fields <= g_next;
       p4_staged <= staged_next;
-      p4_hdgst <= s4_hdgst;
-      p4_ddgst <= s4_ddgst;
     end
   end
 

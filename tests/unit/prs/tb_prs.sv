@@ -70,7 +70,6 @@ module tb_prs;
   logic crc_stage4_load;
   logic crc_wb_load;
   logic crc_advance;
-  logic crc_switch;
   logic [255:0] crc_data;
   logic [5:0] crc_lane0_start;
   logic [5:0] crc_lane0_end;
@@ -124,7 +123,6 @@ module tb_prs;
     .stage4_load(crc_stage4_load),
     .wb_load(crc_wb_load),
     .advance(crc_advance),
-    .switch_item(crc_switch),
     .data(crc_data),
     .lane0_start(crc_lane0_start),
     .lane0_end(crc_lane0_end),
