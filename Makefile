@@ -24,7 +24,7 @@ PLACE_TCL := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
 export SETUP_TCL_DIR := flow
 
-.PHONY: all synth floorplan place cts route final eqcheck early check-floorplan checks picture clean FORCE
+.PHONY: all synth floorplan place cts route final eqcheck early check-floorplan checks picture ci bench-signoff clean FORCE
 
 all: place
 
@@ -104,8 +104,11 @@ picture: $(BUILD)/place/$(TOP).png
 $(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
 	DEF_IN=$(PLACE_DEF) IMAGE=$@ $(VIEW) flow/picture.tcl
 
-# the checks that every landing runs
-ci: place eqcheck early check-floorplan checks
+# the checks that every landing runs: sign-off's bench and lock, then the flow to global placement
+ci: bench-signoff place eqcheck early check-floorplan checks
+
+bench-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
 
 clean:
 	rm -rf $(BUILD)
