@@ -32,10 +32,18 @@ module nrx_crc (
 
   localparam logic [31:0] INIT = 32'hFFFFFFFF;
 
-  logic [31:0] partial;
-  logic [31:0] ahead;
-  logic [31:0] restore3;
-  logic [31:0] written_back;
+  // A partial taken at the end of a short beat has run on through the zero bytes up to lane 31,
+  // so it is kept with that count and placed as many bytes later in the next beat.
+  typedef struct packed {
+    logic [5:0] zeros;
+    logic [31:0] state;
+  } partial_t;
+
+  partial_t partial;
+  partial_t ahead;
+  partial_t restore3;
+  partial_t written_back;
+  partial_t next_partial;
   logic [63:0] mem_wdata;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] mem_rdata;
@@ -43,13 +51,13 @@ module nrx_crc (
   logic [31:0] lane0_in;
   logic [31:0] lane0_out;
   logic [31:0] lane1_out;
-  logic [31:0] next_partial;
+  logic [5:0] lane0_place;
 
   // partial digests per queue
   always_comb begin
     case (mem_source)
-      2'd1: mem_wdata = {32'd0, written_back};
-      2'd2: mem_wdata = {32'd0, partial};
+      2'd1: mem_wdata = {26'd0, written_back};
+      2'd2: mem_wdata = {26'd0, partial};
       default: mem_wdata = '0;
     endcase
   end
@@ -64,12 +72,14 @@ module nrx_crc (
   );
 
   // lanes
-  assign lane0_in = lane0_fresh ? INIT : partial;
+  assign lane0_in = lane0_fresh ? INIT : partial.state;
+  assign lane0_place = lane0_fresh ? lane0_start : partial.zeros;
 
   nrx_crc_lane u_lane0 (
     .data(data),
     .run_start(lane0_start),
     .run_end(lane0_end),
+    .state_place(lane0_place),
     .state_in(lane0_in),
     .state_out(lane0_out),
     .ok(lane0_ok)
@@ -79,17 +89,26 @@ module nrx_crc (
     .data(data),
     .run_start(lane1_start),
     .run_end(lane1_end),
+    .state_place(lane1_start),
     .state_in(INIT),
     .state_out(lane1_out),
     .ok(lane1_ok)
   );
 
   // state of the running queue, replaced by the restored one when a queue switches in
-  assign next_partial = keep_lane1 ? lane1_out : lane0_out;
+  always_comb begin
+    if (keep_lane1) begin
+      next_partial.state = lane1_out;
+      next_partial.zeros = 6'd32 - lane1_end;
+    end else begin
+      next_partial.state = lane0_out;
+      next_partial.zeros = 6'd32 - lane0_end;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partial <= INIT;
+      partial <= '{zeros: 6'd0, state: INIT};
     end else if (stage4_load) begin
       partial <= restore3;
     end else if (advance) begin
@@ -100,7 +119,7 @@ module nrx_crc (
   // restore path, moving with the beat that switches queues
   always_ff @(posedge clk) begin
     if (ra_load) begin
-      ahead <= ra_from_wb ? written_back : mem_rdata[31:0];
+      ahead <= ra_from_wb ? written_back : mem_rdata[37:0];
     end
     if (stage3_load) begin
       restore3 <= ahead;

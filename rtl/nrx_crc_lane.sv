@@ -4,6 +4,7 @@ module nrx_crc_lane (
   input  logic [255:0] data,
   input  logic [5:0] run_start,
   input  logic [5:0] run_end,
+  input  logic [5:0] state_place,
   input  logic [31:0] state_in,
   output logic [31:0] state_out,
   output logic ok
@@ -54,12 +55,12 @@ module nrx_crc_lane (
   logic [31:0] tree;
   logic [31:0] expect_state;
 
-  // keep the run and fold the state into its first four bytes
+  // keep the run and fold the state into the four bytes from its place
   always_comb begin
     for (int b = 0; b < 32; b++) begin
       window[8*b +: 8] = (b >= int'(run_start) && b < int'(run_end)) ? data[8*b +: 8] : 8'd0;
       for (int t = 0; t < 4; t++) begin
-        if (b - t == int'(run_start)) begin
+        if (b - t == int'(state_place)) begin
           window[8*b +: 8] = window[8*b +: 8] ^ state_in[8*t +: 8];
         end
       end
@@ -70,7 +71,7 @@ module nrx_crc_lane (
   always_comb begin
     overflow = '0;
     for (int a = 29; a <= 32; a++) begin
-      if (int'(run_start) == a) begin
+      if (int'(state_place) == a) begin
         overflow = state_in >> (8 * (32 - a));
       end
     end

@@ -296,7 +296,6 @@ module nrx_prs
 
   logic s4_valid;
   logic [255:0] s4_data;
-  logic [255:0] s4_aligned;
   logic [5:0] s4_count;
   logic s4_first;
   logic s4_last;
@@ -506,8 +505,6 @@ module nrx_prs
   logic [PIECES-1:0][5:0] c3_dendc;
   logic [1:0][5:0] c3_rendc;
   logic [PIECES-1:0] c3_endin;
-  logic [255:0] c3_aligned;
-  logic [5:0] c3_base;
   logic [3:0][5:0] c3_lane;
 
   assign c3c = s3_count;
@@ -714,14 +711,11 @@ module nrx_prs
   end
 
   // beat shifted so that its last valid byte sits in lane 31
-  assign c3_aligned = s3_data << {6'd32 - c3c, 3'd0};
-
-  // digest runs in lanes of the aligned beat: piece 0 continues, piece 1 starts afresh
-  assign c3_base = 6'd32 - c3c;
-  assign c3_lane[0] = c3_pv[0] ? (c3_hendc[0] + c3_base) : 6'd32;
-  assign c3_lane[1] = c3_pv[0] ? (c3_rendc[0] + c3_base) : 6'd32;
-  assign c3_lane[2] = (c3_pv[1] && c3_hcmp[1]) ? (c3_hendc[1] + c3_base) : 6'd32;
-  assign c3_lane[3] = (c3_pv[1] && c3_hcmp[1]) ? (c3_rendc[1] + c3_base) : 6'd32;
+  // digest runs: piece 0 continues the partial, piece 1 starts afresh
+  assign c3_lane[0] = c3_pv[0] ? c3_hendc[0] : 6'd32;
+  assign c3_lane[1] = c3_pv[0] ? c3_rendc[0] : 6'd32;
+  assign c3_lane[2] = (c3_pv[1] && c3_hcmp[1]) ? c3_hendc[1] : 6'd32;
+  assign c3_lane[3] = (c3_pv[1] && c3_hcmp[1]) ? c3_rendc[1] : 6'd32;
 
   // ------------------------------------------------------------------
   // stage 4: header gather, checks and the item
@@ -865,7 +859,7 @@ module nrx_prs
   end
 
   // digest lanes
-  assign crc_data = s4_aligned;
+  assign crc_data = s4_data;
   assign crc_lane0_start = s4_lane[0];
   assign crc_lane0_end = s4_lane[1];
   assign crc_lane0_fresh = s4_hcont[0];
@@ -1217,7 +1211,6 @@ module nrx_prs
   always_ff @(posedge clk) begin
     if (go && s3_valid) begin
       s4_data <= s3_data;
-      s4_aligned <= c3_aligned;
       s4_count <= s3_count;
       s4_first <= s3_first;
       s4_last <= s3_last;

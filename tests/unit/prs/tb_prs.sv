@@ -670,6 +670,7 @@ module tb_prs;
     .data(lane_data),
     .run_start(lane_start),
     .run_end(lane_end),
+    .state_place(lane_start),
     .state_in(lane_in),
     .state_out(lane_out),
     .ok(lane_ok)
