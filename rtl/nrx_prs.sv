@@ -412,7 +412,7 @@ module nrx_prs
     for (int w = 0; w < STARTS; w++) begin
       logic [31:0] plen;
       logic [4:0] g;
-      logic signed [33:0] rem;
+      logic [31:0] rem;
       logic [5:0] nxt_low;
       logic [5:0] dend_low;
       logic signed [7:0] hend;
@@ -423,7 +423,7 @@ module nrx_prs
       logic digest_out;
       plen = {window[w+7], window[w+6], window[w+5], window[w+4]};
       g = clamp_hlen(window[w+2], hdgst_in);
-      rem = $signed({2'd0, plen}) + 34'(w - 7) - $signed({28'd0, ing_count});
+      rem = plen + 32'(w - 7) - {26'd0, ing_count};
       nxt_low = plen[5:0] + 6'(w - 7);
       dend_low = nxt_low - (ddgst_in ? 6'd4 : 6'd0);
       // compare PLEN with limits formed from the byte count, which comes early
@@ -436,7 +436,7 @@ module nrx_prs
       c2_pok[w] = w < int'(ing_count);
       c2_inb[w] = c2_pok[w] && (plen >= 32'd8) && before_end;
       c2_np[w] = nxt_low[4:0];
-      c2_rem[w] = rem[31:0];
+      c2_rem[w] = rem;
       c2_g[w] = g;
       c2_hcmp[w] = hend <= $signed({2'd0, ing_count});
       c2_hrem[w] = c2_hcmp[w] ? 5'd0 : 5'(hend - $signed({2'd0, ing_count}));
@@ -753,23 +753,21 @@ module nrx_prs
   assign emit = s4_valid && q_open;
 
   // header of piece 0 continues the staged bytes
-  logic [255:0] joined;
+  logic [223:0] joined;
   logic [223:0] kept_mask;
 
-  assign joined = s4_data << {g_in.kept, 3'd0};
+  assign joined = 224'(s4_data << {g_in.kept, 3'd0});
 
   always_comb begin
     for (int j = 0; j < 28; j++) begin
       kept_mask[8*j +: 8] = (j < int'(g_in.kept)) ? 8'hFF : 8'h00;
     end
-    hdr[0] = (staged_in & kept_mask) | (joined[223:0] & ~kept_mask);
+    hdr[0] = (staged_in & kept_mask) | (joined & ~kept_mask);
   end
 
   // headers that start in the beat
   for (genvar p = 1; p < PIECES; p++) begin : g_gather
-    logic [255:0] shifted;
-    assign shifted = s4_data >> {s4_pos[p], 3'd0};
-    assign hdr[p] = shifted[223:0];
+    assign hdr[p] = 224'(s4_data >> {s4_pos[p], 3'd0});
   end
 
   for (genvar u = 0; u < S; u++) begin : g_unit
