@@ -454,6 +454,9 @@ module nrx_prs
       if (w >= 7 && c2_pok[w] && plen_small && int'(plen[5:0]) >= 8 && int'(plen[5:0]) <= int'(ing_count) - 1 - w) begin
         c2_might_split = 1'b1;
       end
+      if (S == 1 && w >= 7 && c2_pok[w]) begin
+        c2_might_split = 1'b1;
+      end
     end
   end
 
@@ -622,8 +625,9 @@ module nrx_prs
   end
 
   // item cut: at most S starts, and the last one must not finish its header
+  // with one slot a resume pass has no piece 0, and its piece 1 may then finish its header
   always_comb begin
-    cut_a = sexists[S] && s_hcmp[S];
+    cut_a = sexists[S] && s_hcmp[S] && !(S == 1 && s3_resume);
     cut_b = !cut_a && sexists[S+1];
     cut = cut_a || cut_b;
     cut_pos = cut_a ? spos[S] : s_extra_pos;
@@ -770,11 +774,57 @@ module nrx_prs
     assign hdr[p] = 224'(s4_data >> {s4_pos[p], 3'd0});
   end
 
+  // checked header of each piece; with one slot, piece 1 of a resume pass uses the first unit
+  logic [PIECES-1:0] pc_unit;
+  logic [PIECES-1:0][1:0] pc_status;
+  logic [PIECES-1:0] pc_c2h;
+  logic [PIECES-1:0][7:0] pc_type;
+  logic [PIECES-1:0][7:0] pc_flags;
+  logic [PIECES-1:0][15:0] pc_cid;
+  logic [PIECES-1:0][31:0] pc_plen;
+  logic [PIECES-1:0][31:0] pc_datao;
+  logic [PIECES-1:0][31:0] pc_datal;
+  logic [PIECES-1:0][191:0] pc_bytes;
+  logic borrow;
+
+  assign borrow = S == 1 && !s4_pv[0];
+
+  always_comb begin
+    for (int p = 0; p < PIECES; p++) begin
+      int u;
+      u = (borrow && p == 1) ? 0 : p;
+      pc_unit[p] = p < S || (borrow && p == 1);
+      pc_status[p] = 2'd2;
+      pc_c2h[p] = 1'b0;
+      pc_type[p] = '0;
+      pc_flags[p] = '0;
+      pc_cid[p] = '0;
+      pc_plen[p] = '0;
+      pc_datao[p] = '0;
+      pc_datal[p] = '0;
+      pc_bytes[p] = '0;
+      if (pc_unit[p]) begin
+        pc_status[p] = unit_status[u];
+        pc_c2h[p] = unit_c2h[u];
+        pc_type[p] = unit_type[u];
+        pc_flags[p] = unit_flags[u];
+        pc_cid[p] = unit_cid[u];
+        pc_plen[p] = unit_plen[u];
+        pc_datao[p] = unit_datao[u];
+        pc_datal[p] = unit_datal[u];
+        pc_bytes[p] = unit_bytes[u];
+      end
+    end
+  end
+
   for (genvar u = 0; u < S; u++) begin : g_unit
-    assign unit_length[u] = (u == 0 && s4_g0_state) ? g_in.hlength : s4_g[u];
+    logic [223:0] unit_header;
+
+    assign unit_header = (u == 0 && borrow) ? hdr[1] : hdr[u];
+    assign unit_length[u] = (u == 0 && borrow) ? s4_g[1] : ((u == 0 && s4_g0_state) ? g_in.hlength : s4_g[u]);
 
     nrx_prs_check u_check (
-      .header(hdr[u]),
+      .header(unit_header),
       .header_length(unit_length[u]),
       .hdgst(s4_hdgst),
       .ddgst(s4_ddgst),
@@ -797,8 +847,8 @@ module nrx_prs
     for (int p = 0; p < PIECES; p++) begin
       hdone[p] = s4_pv[p] && s4_hcont[p] && (s4_hcmp[p] || s4_endin[p]);
       hstatus[p] = 2'd2;
-      if (p < S && s4_hcmp[p]) begin
-        hstatus[p] = unit_status[p];
+      if (pc_unit[p] && s4_hcmp[p]) begin
+        hstatus[p] = pc_status[p];
       end
       killed[p] = any_error;
       herr[p] = hdone[p] && hstatus[p] != 2'd0;
@@ -806,9 +856,9 @@ module nrx_prs
         first_status = hstatus[p];
       end
       any_error = any_error | herr[p];
-      if (p < S) begin
+      if (pc_unit[p]) begin
         header_good[p] = hdone[p] ? (hstatus[p] == 2'd0) : (p == 0 && !s4_hcont[0]);
-        pdu_c2h_ok[p] = hdone[p] ? (hstatus[p] == 2'd0 && unit_c2h[p]) : (p == 0 && !s4_hcont[0] && g_in.c2h_ok);
+        pdu_c2h_ok[p] = hdone[p] ? (hstatus[p] == 2'd0 && pc_c2h[p]) : (p == 0 && !s4_hcont[0] && g_in.c2h_ok);
       end else begin
         header_good[p] = 1'b0;
         pdu_c2h_ok[p] = 1'b0;
@@ -827,10 +877,10 @@ module nrx_prs
       g_next.kept = last_hpend ? (g_in.kept + 5'(s4_count)) : 5'd0;
       g_next.hlength = s4_g0_state ? g_in.hlength : s4_g[0];
       if (hdone[0]) begin
-        g_next.slot = unit_cid[0][8:0];
-        g_next.flags = unit_flags[0];
+        g_next.slot = pc_cid[0][8:0];
+        g_next.flags = pc_flags[0];
         g_next.c2h_ok = pdu_c2h_ok[0];
-        g_next.offset = unit_datao[0] + 32'(dcount[0]);
+        g_next.offset = pc_datao[0] + 32'(dcount[0]);
       end else begin
         g_next.offset = g_in.offset + 32'(dcount[0]);
       end
@@ -842,12 +892,12 @@ module nrx_prs
       g_next.flags = '0;
       g_next.c2h_ok = 1'b0;
       g_next.offset = '0;
-      for (int p = 1; p < S; p++) begin
-        if (s4_lastpiece == LPW'(p) && hdone[p]) begin
-          g_next.slot = unit_cid[p][8:0];
-          g_next.flags = unit_flags[p];
+      for (int p = 1; p < PIECES; p++) begin
+        if (s4_lastpiece == LPW'(p) && hdone[p] && pc_unit[p]) begin
+          g_next.slot = pc_cid[p][8:0];
+          g_next.flags = pc_flags[p];
           g_next.c2h_ok = pdu_c2h_ok[p];
-          g_next.offset = unit_datao[p] + 32'(dcount[p]);
+          g_next.offset = pc_datao[p] + 32'(dcount[p]);
         end
       end
     end
@@ -1320,20 +1370,20 @@ module nrx_prs
         pb_end_valid[p] <= ev_end[p];
         pb_end_ddgst_ok[p] <= 1'b1;
         pb_end_flags[p] <= (p == 0) ? g_in.flags : 8'd0;
-        if (p < S) begin
+        if (pc_unit[p]) begin
           if (hdone[p]) begin
-            pb_piece_slot[p] <= unit_cid[p][8:0];
-            pb_hdr_type[p] <= unit_type[p];
-            pb_hdr_flags[p] <= unit_flags[p];
-            pb_hdr_cid[p] <= unit_cid[p];
-            pb_hdr_plen[p] <= unit_plen[p];
-            pb_hdr_datao[p] <= unit_datao[p];
-            pb_hdr_datal[p] <= unit_datal[p];
-            pb_hdr_bytes[p] <= unit_bytes[p];
-            pb_data_offset[p] <= unit_datao[p];
-            pb_end_flags[p] <= unit_flags[p];
+            pb_piece_slot[p] <= pc_cid[p][8:0];
+            pb_hdr_type[p] <= pc_type[p];
+            pb_hdr_flags[p] <= pc_flags[p];
+            pb_hdr_cid[p] <= pc_cid[p];
+            pb_hdr_plen[p] <= pc_plen[p];
+            pb_hdr_datao[p] <= pc_datao[p];
+            pb_hdr_datal[p] <= pc_datal[p];
+            pb_hdr_bytes[p] <= pc_bytes[p];
+            pb_data_offset[p] <= pc_datao[p];
+            pb_end_flags[p] <= pc_flags[p];
           end
-          if (s4_ddgst && pdu_c2h_ok[p]) begin
+          if (s4_ddgst && pdu_c2h_ok[p] && p < 2) begin
             pb_end_ddgst_ok[p] <= (p == 0) ? crc_lane0_ok : crc_lane1_ok;
           end
         end
