@@ -320,10 +320,32 @@ module nrx
   // END parser and CRC
 
   // BEGIN placement and recall
+  logic rcl_feed;
+  logic rcl_write_valid;
+  logic [8:0] rcl_write_slot;
+  logic [2:0] rcl_write_gen;
+  logic rcl_entry_valid;
+  logic [63:0] rcl_entry_word;
+  logic [8:0] rcl_entry_slot;
+  logic [2:0] rcl_entry_gen;
+  logic rcl_entry_header;
+  logic rcl_entry_free;
+  logic rcl_entry_ack;
+  logic [191:0] rcl_entry_bytes;
+  logic [3:0] rcl_entry_count;
+  logic [2:0] rcl_header_count;
+  logic rcl_write_room;
+  logic rcl_busy;
+  logic rcl_request_valid;
+  logic [8:0] rcl_request_slot;
+  logic [2:0] rcl_request_gen;
+  logic rcl_request_take;
+
   nrx_plc u_plc (
     .clk(gclk_place),
     .clk_free(clk_core),
     .rst_n(rst_core_sync_n),
+    .core_ready(core_ready),
     .clear_busy(plc_clear_busy),
     .wake(wake_place),
     .cmd_valid(cmd_valid),
@@ -368,6 +390,26 @@ module nrx
     .m_axi_wready(m_axi_wready),
     .m_axi_wdata(m_axi_wdata),
     .m_axi_wstrb(m_axi_wstrb),
+    .rcl_feed(rcl_feed),
+    .rcl_write_valid(rcl_write_valid),
+    .rcl_write_slot(rcl_write_slot),
+    .rcl_write_gen(rcl_write_gen),
+    .rcl_entry_valid(rcl_entry_valid),
+    .rcl_entry_word(rcl_entry_word),
+    .rcl_entry_slot(rcl_entry_slot),
+    .rcl_entry_gen(rcl_entry_gen),
+    .rcl_entry_header(rcl_entry_header),
+    .rcl_entry_free(rcl_entry_free),
+    .rcl_entry_ack(rcl_entry_ack),
+    .rcl_entry_bytes(rcl_entry_bytes),
+    .rcl_entry_count(rcl_entry_count),
+    .rcl_header_count(rcl_header_count),
+    .rcl_write_room(rcl_write_room),
+    .rcl_busy(rcl_busy),
+    .rcl_request_valid(rcl_request_valid),
+    .rcl_request_slot(rcl_request_slot),
+    .rcl_request_gen(rcl_request_gen),
+    .rcl_request_take(rcl_request_take),
     .ev(ev_plc)
   );
 
@@ -382,6 +424,26 @@ module nrx
     .cpl_valid(cpl_valid),
     .cpl_ready(cpl_ready),
     .cpl_data(cpl_data),
+    .plc_feed(rcl_feed),
+    .write_valid(rcl_write_valid),
+    .write_slot(rcl_write_slot),
+    .write_gen(rcl_write_gen),
+    .entry_valid(rcl_entry_valid),
+    .entry_word(rcl_entry_word),
+    .entry_slot(rcl_entry_slot),
+    .entry_gen(rcl_entry_gen),
+    .entry_header(rcl_entry_header),
+    .entry_free(rcl_entry_free),
+    .entry_ack(rcl_entry_ack),
+    .entry_bytes(rcl_entry_bytes),
+    .entry_count(rcl_entry_count),
+    .header_count(rcl_header_count),
+    .write_room(rcl_write_room),
+    .busy(rcl_busy),
+    .request_valid(rcl_request_valid),
+    .request_slot(rcl_request_slot),
+    .request_gen(rcl_request_gen),
+    .request_take(rcl_request_take),
     .ev(ev_rcl)
   );
   // END placement and recall

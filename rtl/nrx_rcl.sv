@@ -1,0 +1,400 @@
+// Recall unit
+
+module nrx_rcl
+  import nrx_pkg::*;
+(
+  input  logic clk,
+  input  logic clk_free,
+  input  logic rst_n,
+  output logic wake,
+
+  // write responses
+  input  logic m_axi_bvalid,
+  output logic m_axi_bready,
+  input  logic [1:0] m_axi_bresp,
+
+  // completion records
+  output logic cpl_valid,
+  input  logic cpl_ready,
+  output logic [63:0] cpl_data,
+
+  // writes and records from placement, in stream order
+  input  logic plc_feed,
+  input  logic write_valid,
+  input  logic [8:0] write_slot,
+  input  logic [2:0] write_gen,
+  input  logic entry_valid,
+  input  logic [63:0] entry_word,
+  input  logic [8:0] entry_slot,
+  input  logic [2:0] entry_gen,
+  input  logic entry_header,
+  input  logic entry_free,
+  input  logic entry_ack,
+  input  logic [191:0] entry_bytes,
+  output logic [3:0] entry_count,
+  output logic [2:0] header_count,
+  output logic write_room,
+  output logic busy,
+
+  // recall request after a write error
+  output logic request_valid,
+  output logic [8:0] request_slot,
+  output logic [2:0] request_gen,
+  input  logic request_take,
+
+  output logic [EVENTS-1:0] ev
+);
+
+  localparam int WRITES = 64;
+  localparam int ENTRIES = 8;
+  localparam int HEADERS = 4;
+
+  // ------------------------------------------------------------------
+  // response register on the free-running clock
+
+  logic [1:0] b_count;
+  logic [1:0] b_errors;
+  logic b_held;
+  logic b_error;
+  logic b_ready_q;
+  logic b_take;
+  logic b_in;
+  logic [1:0] b_count_next;
+
+  // two entries, so a response can be taken in every cycle
+  assign b_in = m_axi_bvalid && m_axi_bready;
+  assign b_count_next = b_count + {1'b0, b_in} - {1'b0, b_take};
+  assign b_held = b_count != 2'd0;
+  assign b_error = b_errors[0];
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      b_count <= '0;
+      b_ready_q <= 1'b0;
+    end else begin
+      b_count <= b_count_next;
+      b_ready_q <= b_count_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (b_take) begin
+      b_errors[0] <= b_errors[1];
+    end
+    if (b_in) begin
+      b_errors[(b_count == 2'd1 && !b_take) ? 1 : 0] <= m_axi_bresp != 2'b00;
+    end
+  end
+
+  assign m_axi_bready = b_ready_q && rst_n;
+
+  // ------------------------------------------------------------------
+  // slot and generation of every write not yet answered
+
+  logic [WRITES-1:0][11:0] write_fifo;
+  logic [5:0] write_head;
+  logic [5:0] write_tail;
+  logic [6:0] write_count;
+  logic [7:0] write_seq;
+  logic [7:0] answer_seq;
+  logic [8:0] answer_slot;
+  logic [2:0] answer_gen;
+
+  logic mark_valid;
+  logic [8:0] mark_slot;
+  logic [2:0] mark_gen;
+  logic error_now;
+
+  // a second error waits until the first one's recall has reached the queue
+  assign b_take = b_held && !(b_error && mark_valid);
+  assign error_now = b_take && b_error;
+  assign answer_slot = write_fifo[write_head][11:3];
+  assign answer_gen = write_fifo[write_head][2:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_head <= '0;
+      write_tail <= '0;
+      write_count <= '0;
+      write_seq <= '0;
+      answer_seq <= '0;
+    end else begin
+      if (write_valid) begin
+        write_tail <= write_tail + 6'd1;
+        write_seq <= write_seq + 8'd1;
+      end
+      if (b_take) begin
+        write_head <= write_head + 6'd1;
+        answer_seq <= answer_seq + 8'd1;
+      end
+      if (write_valid && !b_take) begin
+        write_count <= write_count + 7'd1;
+      end else if (!write_valid && b_take) begin
+        write_count <= write_count - 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_fifo[write_tail] <= {write_slot, write_gen};
+    end
+  end
+
+  // room for every write that placement may still number before it stops
+  assign write_room = write_count <= 7'(WRITES - 12);
+
+  // ------------------------------------------------------------------
+  // recall request and the marking of records of a failed command
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      mark_valid <= 1'b0;
+    end else begin
+      if (error_now) begin
+        request_valid <= 1'b1;
+      end else if (request_take) begin
+        request_valid <= 1'b0;
+      end
+      if (error_now) begin
+        mark_valid <= 1'b1;
+      end else if (entry_valid && entry_ack) begin
+        mark_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_now) begin
+      request_slot <= answer_slot;
+      request_gen <= answer_gen;
+      mark_slot <= answer_slot;
+      mark_gen <= answer_gen;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // record queue
+
+  logic [ENTRIES-1:0][63:0] q_word;
+  logic [ENTRIES-1:0][8:0] q_slot;
+  logic [ENTRIES-1:0][2:0] q_gen;
+  logic [ENTRIES-1:0] q_header;
+  logic [ENTRIES-1:0] q_free;
+  logic [ENTRIES-1:0] q_marked;
+  logic [ENTRIES-1:0][7:0] q_tag;
+  logic [ENTRIES-1:0] q_valid;
+  logic [2:0] q_head;
+  logic [2:0] q_tail;
+  logic [HEADERS-1:0][191:0] h_bytes;
+  logic [1:0] h_head;
+  logic [1:0] h_tail;
+  logic q_pop;
+  logic h_pop;
+
+  function automatic logic markable(input logic [63:0] word);
+    markable = (word[2:0] == REC_PLACED) || (word[2:0] == REC_HEADER && word[3]);
+  endfunction
+
+  // a record waits for every write numbered before it
+  function automatic logic answered(input logic [7:0] tag, input logic [7:0] seq);
+    logic [7:0] distance;
+    distance = tag - seq;
+    answered = (distance == 8'd0) || distance[7];
+  endfunction
+
+  logic entry_marked;
+
+  assign entry_marked = markable(entry_word) && (
+    (mark_valid && entry_slot == mark_slot && entry_gen == mark_gen)
+    || (error_now && entry_slot == answer_slot && entry_gen == answer_gen));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_valid <= '0;
+      q_head <= '0;
+      q_tail <= '0;
+      h_head <= '0;
+      h_tail <= '0;
+      entry_count <= '0;
+      header_count <= '0;
+    end else begin
+      if (entry_valid) begin
+        q_valid[q_tail] <= 1'b1;
+        q_tail <= q_tail + 3'd1;
+      end
+      if (q_pop) begin
+        q_valid[q_head] <= 1'b0;
+        q_head <= q_head + 3'd1;
+      end
+      if (entry_valid && !q_pop) begin
+        entry_count <= entry_count + 4'd1;
+      end else if (!entry_valid && q_pop) begin
+        entry_count <= entry_count - 4'd1;
+      end
+      if (entry_valid && entry_header) begin
+        h_tail <= h_tail + 2'd1;
+      end
+      if (h_pop) begin
+        h_head <= h_head + 2'd1;
+      end
+      if (entry_valid && entry_header && !h_pop) begin
+        header_count <= header_count + 3'd1;
+      end else if (!(entry_valid && entry_header) && h_pop) begin
+        header_count <= header_count - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // mark the queued records behind the failed write
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (error_now && q_valid[i] && !answered(q_tag[i], answer_seq) && markable(q_word[i])
+          && q_slot[i] == answer_slot && q_gen[i] == answer_gen) begin
+        q_marked[i] <= 1'b1;
+      end
+    end
+    if (entry_valid) begin
+      q_word[q_tail] <= entry_word;
+      q_slot[q_tail] <= entry_slot;
+      q_gen[q_tail] <= entry_gen;
+      q_header[q_tail] <= entry_header;
+      q_free[q_tail] <= entry_free;
+      q_marked[q_tail] <= entry_marked;
+      q_tag[q_tail] <= write_seq + {7'd0, write_valid};
+    end
+    if (entry_valid && entry_header) begin
+      h_bytes[h_tail] <= entry_bytes;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // words of the head record
+
+  logic head_ready;
+  logic [63:0] head_word;
+  logic [2:0] head_kind;
+  logic head_marked;
+  logic head_final;
+  logic [5:0] word_valid;
+  logic [5:0][63:0] word_data;
+  logic [2:0] step;
+  logic [2:0] step_now;
+  logic step_found;
+  logic step_last;
+  logic push;
+  logic push_skid_free;
+  logic [63:0] retry_word;
+  logic [63:0] free_word;
+  logic [191:0] head_bytes;
+
+  assign head_word = q_word[q_head];
+  assign head_kind = head_word[2:0];
+  assign head_marked = q_marked[q_head];
+  assign head_final = head_word[3];
+  assign head_ready = q_valid[q_head] && answered(q_tag[q_head], answer_seq);
+  assign head_bytes = h_bytes[h_head];
+  assign retry_word = {28'd0, RETRY_WRITE_ERROR, head_word[27:12], head_word[11:4], 1'b0, REC_RETRY};
+  assign free_word = {28'd0, 8'd0, head_word[27:12], head_word[11:4], 1'b0, REC_SLOT_FREE};
+
+  // A marked final record becomes RETRY and SLOT_FREE around it, a marked
+  // PLACED that is not final posts nothing.
+  always_comb begin
+    word_valid[0] = head_marked && head_final;
+    word_data[0] = retry_word;
+    word_valid[1] = (head_kind != 3'd0) && !(head_marked && head_kind == REC_PLACED);
+    word_data[1] = head_marked ? {head_word[63:4], 1'b0, head_word[2:0]} : head_word;
+    word_valid[2] = q_header[q_head];
+    word_data[2] = head_bytes[63:0];
+    word_valid[3] = q_header[q_head];
+    word_data[3] = head_bytes[127:64];
+    word_valid[4] = q_header[q_head];
+    word_data[4] = head_bytes[191:128];
+    word_valid[5] = q_free[q_head] || (head_marked && head_final);
+    word_data[5] = free_word;
+  end
+
+  always_comb begin
+    step_now = 3'd0;
+    step_found = 1'b0;
+    for (int i = 5; i >= 0; i--) begin
+      if (word_valid[i] && 3'(i) >= step) begin
+        step_now = 3'(i);
+        step_found = 1'b1;
+      end
+    end
+    step_last = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      if (word_valid[i] && 3'(i) > step_now) begin
+        step_last = 1'b0;
+      end
+    end
+  end
+
+  assign push = head_ready && step_found && push_skid_free;
+  assign q_pop = head_ready && (!step_found || (push && step_last));
+  assign h_pop = q_pop && q_header[q_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (q_pop) begin
+      step <= '0;
+    end else if (push) begin
+      step <= step_now + 3'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // completion port register and skid on the free-running clock
+
+  logic cpl_skid_valid;
+  logic [63:0] cpl_skid_data;
+  logic cpl_valid_q;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      cpl_valid_q <= 1'b0;
+      cpl_skid_valid <= 1'b0;
+    end else if (!cpl_valid_q || cpl_ready) begin
+      cpl_valid_q <= cpl_skid_valid || push;
+      cpl_skid_valid <= cpl_skid_valid && push;
+    end else if (push) begin
+      cpl_skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (!cpl_valid_q || cpl_ready) begin
+      cpl_data <= cpl_skid_valid ? cpl_skid_data : word_data[step_now];
+      cpl_skid_data <= word_data[step_now];
+    end else if (push) begin
+      cpl_skid_data <= word_data[step_now];
+    end
+  end
+
+  assign cpl_valid = cpl_valid_q;
+  assign push_skid_free = !cpl_skid_valid;
+
+  // ------------------------------------------------------------------
+  // counters and wake
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev <= '0;
+    end else begin
+      ev <= '0;
+      ev[EV_PLACED] <= push && step_now == 3'd1 && head_kind == REC_PLACED;
+      ev[EV_RECALLS] <= push && ((step_now == 3'd0) || (step_now == 3'd1 && head_kind == REC_RETRY));
+      ev[EV_WRITE_ERRORS] <= error_now;
+      ev[EV_RECORDS] <= push && (step_now < 3'd2 || step_now == 3'd5);
+    end
+  end
+
+  assign busy = write_count != 7'd0;
+
+  assign wake = plc_feed || b_held || (entry_count != 4'd0) || (write_count != 7'd0)
+    || request_valid || mark_valid || (ev != '0);
+
+endmodule

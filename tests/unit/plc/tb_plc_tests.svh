@@ -1,0 +1,292 @@
+// Placement and recall unit bench cases
+
+int tests_run = 0;
+
+// one PDU with SUCCESS into an aligned buffer
+task automatic test_basic();
+  int id;
+  start_test("basic");
+  install(1, 16'h0204, 4096, 64'h1_0000);
+  id = add_c2h(1, 16'h0204, 0, 100, 1'b1, 1'b1);
+  segment(1, 1000);
+  wait_idle(3000);
+  check_data(id, 64'h1_0000);
+  expect_records("basic", '{REC_PLACED}, '{1'b1});
+  if (records.size() > 0 && records[0].field != 28'd100) fail("PLACED DATAL");
+  tests_run++;
+endtask
+
+// three PDUs of one command into a misaligned buffer, then a CapsuleResp
+task automatic test_misaligned();
+  int id [3];
+  longint base;
+  base = 64'h2_0013;
+  start_test("misaligned");
+  install(2, 16'h0a10, 8192, base);
+  id[0] = add_c2h(2, 16'h0a10, 0, 1000, 1'b0, 1'b1);
+  id[1] = add_c2h(2, 16'h0a10, 1000, 77, 1'b0, 1'b1);
+  id[2] = add_c2h(2, 16'h0a10, 1077, 500, 1'b0, 1'b1);
+  void'(add_resp(2, 16'h0a10));
+  segment(2, 700);
+  segment(2, 100000);
+  wait_idle(5000);
+  for (int i = 0; i < 3; i++) check_data(id[i], base);
+  expect_records("misaligned", '{REC_PLACED, REC_PLACED, REC_PLACED, REC_HEADER}, '{1'b0, 1'b0, 1'b0, 1'b1});
+  tests_run++;
+endtask
+
+// interleaved segments X, Y, X of two commands on two queues
+task automatic test_interleave();
+  int x;
+  int y;
+  start_test("interleave");
+  install(3, 16'h1101, 4096, 64'h3_0005);
+  install(4, 16'h1203, 4096, 64'h4_001b);
+  x = add_c2h(3, 16'h1101, 0, 300, 1'b1, 1'b1);
+  y = add_c2h(4, 16'h1203, 0, 90, 1'b1, 1'b1);
+  segment(3, 150);
+  segment(4, 1000);
+  segment(3, 1000);
+  wait_idle(5000);
+  check_data(x, 64'h3_0005);
+  check_data(y, 64'h4_001b);
+  expect_records("interleave", '{REC_PLACED, REC_PLACED}, '{1'b1, 1'b1});
+  tests_run++;
+endtask
+
+// data digest failure on a PDU whose successor's header shares the beat
+task automatic test_digest_recall();
+  int a;
+  int b;
+  int c;
+  start_test("digest recall");
+  install(5, 16'h0306, 4096, 64'h5_0000);
+  a = add_c2h(5, 16'h0306, 0, 40, 1'b0, 1'b0);
+  b = add_c2h(5, 16'h0306, 40, 40, 1'b0, 1'b1);
+  c = add_c2h(5, 16'h0306, 80, 40, 1'b1, 1'b1);
+  segment(5, 100000);
+  wait_idle(5000);
+  check_absent(64'h5_0000 + 40, 80);
+  expect_records("digest recall", '{REC_RETRY, REC_SLOT_FREE}, '{1'b0, 1'b0});
+  if (records.size() > 0 && records[0].reason != RETRY_DATA_DIGEST) fail("RETRY reason");
+  tests_run++;
+endtask
+
+// abort with writes in flight and the responses held back, then release
+task automatic test_abort();
+  int a;
+  start_test("abort");
+  install(6, 16'h0408, 8192, 64'h6_0000);
+  a = add_c2h(6, 16'h0408, 0, 2000, 1'b0, 1'b1);
+  b_hold = 1'b1;
+  segment(6, 600);
+  wait_cycles(60);
+  command(simple_word(CMD_ABORT, 6, 16'h0408));
+  wait_cycles(200);
+  if (records.size() != 0) fail("RETRY before the responses");
+  b_hold = 1'b0;
+  segment(6, 100000);
+  wait_idle(5000);
+  command(simple_word(CMD_RELEASE, 6, 16'h0408));
+  wait_idle(2000);
+  expect_records("abort", '{REC_RETRY, REC_SLOT_FREE}, '{1'b0, 1'b0});
+  if (records.size() > 0 && records[0].reason != RETRY_ABORT) fail("RETRY reason");
+  tests_run++;
+endtask
+
+// write error on a non-final PDU, then the CapsuleResp frees the slot
+task automatic test_write_error();
+  int a;
+  int b;
+  start_test("write error");
+  install(7, 16'h050a, 4096, 64'h7_0000);
+  b_error_at = writes.size();
+  a = add_c2h(7, 16'h050a, 0, 64, 1'b0, 1'b1);
+  b = add_c2h(7, 16'h050a, 64, 64, 1'b0, 1'b1);
+  void'(add_resp(7, 16'h050a));
+  segment(7, 100000);
+  wait_idle(5000);
+  b_error_at = -1;
+  expect_records("write error", '{REC_RETRY, REC_HEADER, REC_SLOT_FREE}, '{1'b0, 1'b0, 1'b0});
+  if (records.size() > 0 && records[0].reason != RETRY_WRITE_ERROR) fail("RETRY reason");
+  tests_run++;
+endtask
+
+// write error on the last data write with the CapsuleResp right behind
+task automatic test_error_before_resp();
+  int a;
+  start_test("error before CapsuleResp");
+  install(8, 16'h060c, 4096, 64'h8_0000);
+  a = add_c2h(8, 16'h060c, 0, 32, 1'b0, 1'b1);
+  void'(add_resp(8, 16'h060c));
+  b_error_at = writes.size();
+  b_delay = 40;
+  segment(8, 100000);
+  wait_idle(5000);
+  b_error_at = -1;
+  b_delay = 2;
+  expect_records("error before CapsuleResp", '{REC_RETRY, REC_HEADER, REC_SLOT_FREE}, '{1'b0, 1'b0, 1'b0});
+  tests_run++;
+endtask
+
+// write error on a final PDU, install again at once, the next command places
+task automatic test_error_final_reinstall();
+  int a;
+  int b;
+  start_test("error on final, reinstall");
+  install(9, 16'h070e, 4096, 64'h9_0000);
+  b_error_at = writes.size();
+  a = add_c2h(9, 16'h070e, 0, 48, 1'b1, 1'b1);
+  segment(9, 100000);
+  wait (records.size() == 2);
+  b_error_at = -1;
+  install(9, 16'h0f0e, 4096, 64'h9_8000);
+  b = add_c2h(9, 16'h0f0e, 0, 48, 1'b1, 1'b1);
+  segment(9, 100000);
+  wait_idle(5000);
+  check_data(b, 64'h9_8000);
+  expect_records("error on final, reinstall", '{REC_RETRY, REC_SLOT_FREE, REC_PLACED}, '{1'b0, 1'b0, 1'b1});
+  tests_run++;
+endtask
+
+// refused commands and a PDU without a context
+task automatic test_refusals();
+  int a;
+  start_test("refusals");
+  command(simple_word(4'd9, 10, 16'h0010));
+  command(simple_word(CMD_ABORT, 10, 16'h0012));
+  install(10, 16'h0014, 4096, 64'ha_0000);
+  install(10, 16'h0014, 4096, 64'ha_0000);
+  command(install_word(10, 16'h0016, 32'h0040_0000, 64'ha_8000));
+  wait_cycles(10);
+  a = add_c2h(10, 16'h0018, 0, 20, 1'b1, 1'b1);
+  segment(10, 1000);
+  command(simple_word(CMD_ABORT, 10, 16'h0014));
+  command(simple_word(CMD_RELEASE, 10, 16'h0014));
+  wait_idle(3000);
+  expect_records("refusals", '{REC_CMD_ERROR, REC_CMD_ERROR, REC_CMD_ERROR, REC_CMD_ERROR, REC_DROPPED, REC_RETRY, REC_SLOT_FREE},
+                 '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0});
+  if (records.size() == 7) begin
+    if (records[0].reason != CMDERR_OPCODE || records[1].reason != CMDERR_STATE
+        || records[2].reason != CMDERR_BUSY || records[3].reason != CMDERR_LENGTH) fail("CMD_ERROR reasons");
+    if (records[0].field[3:0] != 4'd9) fail("CMD_ERROR opcode");
+  end
+  check_absent(64'ha_0000, 64);
+  tests_run++;
+endtask
+
+// W and AW stalls in mid-stream, data checked byte by byte
+task automatic test_stalls();
+  int id [6];
+  start_test("stalls");
+  install(11, 16'h0820, 16384, 64'hb_0007);
+  for (int i = 0; i < 6; i++) begin
+    id[i] = add_c2h(11, 16'h0820, i * 700, 700, i == 5, 1'b1);
+  end
+  aw_throttle = 40;
+  w_throttle = 50;
+  segment(11, 100000);
+  wait_idle(20000);
+  aw_throttle = 0;
+  w_throttle = 0;
+  for (int i = 0; i < 6; i++) check_data(id[i], 64'hb_0007);
+  expect_records("stalls", '{REC_PLACED, REC_PLACED, REC_PLACED, REC_PLACED, REC_PLACED, REC_PLACED},
+                 '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1});
+  tests_run++;
+endtask
+
+// a command after a long idle with every gate closed, responses late
+task automatic test_idle_wake();
+  int a;
+  start_test("idle wake");
+  wait_cycles(500);
+  if (wake_place || wake_recall) fail("a region stays awake while idle");
+  b_delay = 300;
+  install(12, 16'h0922, 4096, 64'hc_0000);
+  a = add_c2h(12, 16'h0922, 0, 200, 1'b1, 1'b1);
+  segment(12, 100000);
+  wait_idle(5000);
+  b_delay = 2;
+  check_data(a, 64'hc_0000);
+  expect_records("idle wake", '{REC_PLACED}, '{1'b1});
+  tests_run++;
+endtask
+
+// latency from the item's transfer to its first AW and W, misaligned
+task automatic test_latency();
+  int a;
+  longint start;
+  longint aw_at;
+  longint w_at;
+  start_test("latency");
+  install(13, 16'h0a24, 4096, 64'hd_0009);
+  wait_idle(100);
+  a = add_c2h(13, 16'h0a24, 0, 8, 1'b1, 1'b1);
+  segment(13, 100000);
+  start = -1;
+  aw_at = -1;
+  w_at = -1;
+  for (int i = 0; i < 40; i++) begin
+    @(posedge clk);
+    if (start < 0 && pb_valid && !pb_hold) start = cycle;
+    if (aw_at < 0 && m_axi_awvalid) aw_at = cycle;
+    if (w_at < 0 && m_axi_wvalid) w_at = cycle;
+  end
+  wait_idle(3000);
+  // the item is presented in cycle 4 of the plan's count
+  $display("latency: AW valid %0d and W valid %0d cycles after the item, cycles %0d and %0d from the FIFO read",
+           aw_at - start, w_at - start, aw_at - start + 4, w_at - start + 4);
+  if (w_at - start + 4 > 10) fail("latency above 10 cycles");
+  check_data(a, 64'hd_0009);
+  tests_run++;
+endtask
+
+// short C2HData PDUs: one command, then two commands on one bank
+task automatic rate(input string name, input bit alternate, input int datal, input bit [15:0] cid_a, input bit [15:0] cid_b);
+  int n;
+  longint start;
+  longint stop;
+  int taken;
+  int beats;
+  n = 64;
+  start_test(name);
+  install(14, cid_a, 65536, 64'he_0000 + 64'(cid_a) * 64'h10_0000);
+  install(14, cid_b, 65536, 64'hf_0000 + 64'(cid_b) * 64'h10_0000);
+  wait_idle(100);
+  for (int i = 0; i < n; i++) begin
+    bit [15:0] cid;
+    cid = (alternate && i[0]) ? cid_b : cid_a;
+    void'(add_c2h(14, cid, alternate ? (i / 2) * datal : i * datal, datal, 1'b0, 1'b1));
+  end
+  beats = items.size();
+  segment(14, 1000000);
+  beats = items.size() - beats;
+  taken = items_sent;
+  @(posedge clk);
+  start = cycle;
+  wait (items.size() == 0);
+  stop = cycle;
+  wait_idle(5000);
+  $display("rate %s: %0d items of %0d-byte PDUs in %0d cycles, %0.2f items a cycle",
+           name, items_sent - taken, datal, stop - start, real'(items_sent - taken) / real'(stop - start));
+  if (records.size() != n) fail($sformatf("%s: %0d records", name, records.size()));
+  tests_run++;
+endtask
+
+task automatic run_tests();
+  test_basic();
+  test_misaligned();
+  test_interleave();
+  test_digest_recall();
+  test_abort();
+  test_write_error();
+  test_error_before_resp();
+  test_error_final_reinstall();
+  test_refusals();
+  test_stalls();
+  test_idle_wake();
+  test_latency();
+  rate("one command", 1'b0, 32, 16'h0c30, 16'h0d32);
+  rate("alternating commands", 1'b1, 32, 16'h0c34, 16'h0d36);
+  rate("one command, 200-byte PDUs", 1'b0, 200, 16'h0c38, 16'h0d3a);
+endtask
