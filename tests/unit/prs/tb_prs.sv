@@ -400,9 +400,21 @@ module tb_prs;
     if (start_index < 0) $display("unreachable");
   endtask
 
-  // drive beats with gaps, holding each until it is taken
+  // drive beats with gaps, holding each until it is taken; a stream reset loses what is left
+  bit drop_all = 1'b0;
+
   always @(posedge clk) begin
-    if (ing_valid && ing_ready) begin
+    if (drop_all) begin
+      if (ing_valid && ing_ready) beats_sent++;
+      b_data.delete();
+      b_count.delete();
+      b_first.delete();
+      b_last.delete();
+      b_qid.delete();
+      b_nextv.delete();
+      b_nextq.delete();
+      ing_valid <= 1'b0;
+    end else if (ing_valid && ing_ready) begin
       void'(b_data.pop_front());
       void'(b_count.pop_front());
       void'(b_first.pop_front());
@@ -412,7 +424,7 @@ module tb_prs;
       void'(b_nextq.pop_front());
       beats_sent++;
     end
-    if (!(ing_valid && !ing_ready)) begin
+    if (!drop_all && !(ing_valid && !ing_ready)) begin
       if (b_data.size() != 0 && $urandom_range(0, 99) >= gap_percent) begin
         ing_valid <= 1'b1;
         ing_data <= b_data[0];
@@ -858,6 +870,65 @@ module tb_prs;
     make_beats(qs, 300);
     wait_idle();
     check_complete(qs, "phase 5 stream reset");
+
+    // phase 6: stream reset in the middle of traffic
+    queue_command(3, 1'b1, 1'b1, 1'b1);
+    queue_command(9, 1'b1, 1'b0, 1'b1);
+    fill(3, 40, -1, 0);
+    fill(9, 40, -1, 0);
+    qs = '{3, 9};
+    make_beats(qs, 300);
+    repeat ($urandom_range(100, 400)) @(posedge clk);
+    sweep_expect.delete();
+    for (int q = 0; q < 256; q++) if (q_open[q] == 1 && !m_dead[q]) sweep_expect.push_back(q);
+    sweeping = 1'b1;
+    @(negedge clk);
+    mac_reset_seen = 1'b1;
+    drop_all = 1'b1;
+    @(negedge clk);
+    mac_reset_seen = 1'b0;
+    drop_all = 1'b0;
+    repeat (700) @(posedge clk);
+    wait_idle();
+    sweeping = 1'b0;
+    if (sweep_expect.size() != 0) fail($sformatf("%0d stop items missing after the reset in traffic", sweep_expect.size()));
+    for (int q = 0; q < 256; q++) if (q_open[q] == 1) q_open[q] = 2;
+    $display("phase 6 stream reset in traffic: %0d items, %0d errors so far", items, errors);
+
+    // phase 7: core reset while a queue holds a partial PDU in flops and the gates are closed
+    queue_command(3, 1'b1, 1'b0, 1'b1);
+    q_offset[3] = 0;
+    add_pdu(3, 0, 0);
+    repeat (5) void'(qstream[3].pop_back());
+    qs = '{3};
+    make_beats(qs, 300);
+    wait_idle();
+    repeat (20) @(posedge clk);
+    if (gate_parse || gate_crc) fail("gates open while idle");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    clear_cycles = 0;
+    @(posedge clk);
+    while (clear_busy) begin
+      clear_cycles++;
+      @(posedge clk);
+    end
+    if (clear_cycles < 250) fail("memory clear after the second reset too short");
+    for (int q = 0; q < 256; q++) begin
+      q_open[q] = 0;
+      m_inpdu[q] = 1'b0;
+    end
+    // the queue is closed after the reset, so its beats are dropped
+    for (int i = 0; i < 80; i++) qstream[3].push_back(8'(i));
+    make_beats(qs, 300);
+    wait_idle();
+    queue_command(3, 1'b1, 1'b1, 1'b1);
+    fill(3, 30, -1, 0);
+    make_beats(qs, 300);
+    wait_idle();
+    check_complete(qs, "phase 7 core reset");
 
     // counters
     repeat (50) @(posedge clk);
