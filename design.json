@@ -13,8 +13,11 @@
     "rtl/nrx_crg.sv",
     "rtl/nrx_txrd.sv",
     "rtl/nrx_ing.sv",
+    "rtl/nrx_prs_check.sv",
     "rtl/nrx_prs.sv",
+    "rtl/nrx_crc_lane.sv",
     "rtl/nrx_crc.sv",
+    "rtl/nrx_plc_out.sv",
     "rtl/nrx_plc.sv",
     "rtl/nrx_rcl.sv",
     "rtl/nrx_regs.sv",
@@ -22,21 +25,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_mac", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "clk_fab", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_mac",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_mac_n", "active": "low", "sync": false},
-    {"port": "rst_fab_n", "active": "low", "sync": false}
+    {
+      "port": "rst_mac_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": ["fakeregfile_64x64", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x256", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_ingress_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
