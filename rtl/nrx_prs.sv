@@ -141,6 +141,7 @@ module nrx_prs
   // ------------------------------------------------------------------
   // control state
   mode_t mode;
+  logic mode_busy;
   logic [7:0] sweep_address;
   logic sweep_request;
   logic in_segment;
@@ -1021,56 +1022,54 @@ module nrx_prs
   end
 
   // mode and sweep
+  mode_t mode_next;
+
+  always_comb begin
+    mode_next = mode;
+    case (mode)
+      M_CLEAR: mode_next = (sweep_address == 8'd255) ? M_RUN : M_CLEAR;
+      M_RUN: mode_next = quiesce_request ? M_DRAIN : M_RUN;
+      M_DRAIN: mode_next = drained ? M_FLUSH : M_DRAIN;
+      M_FLUSH: mode_next = sweep_request ? M_SWEEP_READ : (qcmd_valid ? M_APPLY : M_RUN);
+      M_APPLY: mode_next = M_RUN;
+      M_SWEEP_READ: mode_next = M_SWEEP_WRITE;
+      default: begin
+        if (track_rdata.qstate != Q_OPEN || !pb_hold) begin
+          mode_next = (sweep_address == 8'd255) ? M_RUN : M_SWEEP_READ;
+        end
+      end
+    endcase
+  end
+
+  // flag of every mode but running, for the clock request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode_busy <= 1'b1;
+    end else begin
+      mode_busy <= mode_next != M_RUN;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= M_CLEAR;
       sweep_address <= '0;
       sweep_request <= 1'b0;
     end else begin
+      mode <= mode_next;
       if (mac_reset_seen) begin
         sweep_request <= 1'b1;
       end
-      case (mode)
-        M_CLEAR: begin
-          sweep_address <= sweep_address + 8'd1;
-          if (sweep_address == 8'd255) begin
-            mode <= M_RUN;
-          end
+      if (mode == M_FLUSH) begin
+        sweep_address <= '0;
+        if (sweep_request) begin
+          sweep_request <= mac_reset_seen;
         end
-        M_RUN: begin
-          if (quiesce_request) begin
-            mode <= M_DRAIN;
-          end
-        end
-        M_DRAIN: begin
-          if (drained) begin
-            mode <= M_FLUSH;
-          end
-        end
-        M_FLUSH: begin
-          sweep_address <= '0;
-          if (sweep_request) begin
-            mode <= M_SWEEP_READ;
-            sweep_request <= mac_reset_seen;
-          end else if (qcmd_valid) begin
-            mode <= M_APPLY;
-          end else begin
-            mode <= M_RUN;
-          end
-        end
-        M_APPLY: begin
-          mode <= M_RUN;
-        end
-        M_SWEEP_READ: begin
-          mode <= M_SWEEP_WRITE;
-        end
-        default: begin
-          if (track_rdata.qstate != Q_OPEN || !pb_hold) begin
-            sweep_address <= sweep_address + 8'd1;
-            mode <= (sweep_address == 8'd255) ? M_RUN : M_SWEEP_READ;
-          end
-        end
-      endcase
+      end else if (mode == M_CLEAR) begin
+        sweep_address <= sweep_address + 8'd1;
+      end else if (mode == M_SWEEP_WRITE && (track_rdata.qstate != Q_OPEN || !pb_hold)) begin
+        sweep_address <= sweep_address + 8'd1;
+      end
     end
   end
 
@@ -1437,7 +1436,7 @@ module nrx_prs
 
   // clock requests
   assign wake = ing_valid | qcmd_valid | mac_reset_seen | sweep_request | s3_valid | s4_valid | pb_valid |
-                stop_pending | wb_valid | ra_pending | (mode != M_RUN) | (|ev) | (pdu_backlog != 0);
-  assign crc_feed = ing_valid | s3_valid | s4_valid | wb_valid | ra_pending | (mode != M_RUN);
+                stop_pending | wb_valid | ra_pending | mode_busy | (|ev) | (|pdu_backlog);
+  assign crc_feed = ing_valid | s3_valid | s4_valid | wb_valid | ra_pending | mode_busy;
 
 endmodule

@@ -534,6 +534,15 @@ module tb_prs;
                $time, u_prs.s3_qid, u_prs.s3_count, u_prs.s3_switch, u_prs.s3_resume, u_prs.l_in.pend, u_prs.l_in.back, u_prs.l_in.next, u_prs.l_in.hleft,
                u_prs.l_next.pend, u_prs.l_next.back, u_prs.l_next.next, u_prs.l_next.hleft, u_prs.cut, u_prs.lastpiece, u_prs.w0_g, u_prs.w0_hendc, u_prs.p2_tail);
     end
+    if (rst_n && reset_tail == 0 && $isunknown({ing_ready, pb_valid, qcmd_ready, clear_busy, wake_parse, wake_crc, ev})) begin
+      fail("unknown control output");
+    end
+    if (rst_n && pb_valid && $isunknown({pb_qid, pb_first, pb_last, pb_piece_valid, pb_hdr_valid, pb_data_valid, pb_end_valid, pb_stop_valid})) begin
+      fail("unknown item marks");
+    end
+    if (rst_n && ing_valid && ing_ready && $isunknown({u_prs.switch_now, u_prs.ra_hit})) begin
+      fail("unknown port decision");
+    end
     if (rst_n && pb_valid && !pb_hold) begin
       int q;
       q = int'(pb_qid);
