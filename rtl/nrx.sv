@@ -331,7 +331,8 @@ module nrx
   logic rcl_entry_header;
   logic rcl_entry_free;
   logic rcl_entry_ack;
-  logic [191:0] rcl_entry_bytes;
+  logic [PIECES-1:0] rcl_header_push;
+  logic [PIECES-1:0][191:0] rcl_header_bytes;
   logic [3:0] rcl_entry_count;
   logic [2:0] rcl_header_count;
   logic rcl_write_room;
@@ -401,7 +402,8 @@ module nrx
     .rcl_entry_header(rcl_entry_header),
     .rcl_entry_free(rcl_entry_free),
     .rcl_entry_ack(rcl_entry_ack),
-    .rcl_entry_bytes(rcl_entry_bytes),
+    .rcl_header_push(rcl_header_push),
+    .rcl_header_bytes(rcl_header_bytes),
     .rcl_entry_count(rcl_entry_count),
     .rcl_header_count(rcl_header_count),
     .rcl_write_room(rcl_write_room),
@@ -435,7 +437,8 @@ module nrx
     .entry_header(rcl_entry_header),
     .entry_free(rcl_entry_free),
     .entry_ack(rcl_entry_ack),
-    .entry_bytes(rcl_entry_bytes),
+    .header_push(rcl_header_push),
+    .header_bytes(rcl_header_bytes),
     .entry_count(rcl_entry_count),
     .header_count(rcl_header_count),
     .write_room(rcl_write_room),

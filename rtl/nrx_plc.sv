@@ -72,7 +72,8 @@ module nrx_plc
   output logic rcl_entry_header,
   output logic rcl_entry_free,
   output logic rcl_entry_ack,
-  output logic [191:0] rcl_entry_bytes,
+  output logic [PIECES-1:0] rcl_header_push,
+  output logic [PIECES-1:0][191:0] rcl_header_bytes,
   input  logic [3:0] rcl_entry_count,
   input  logic [2:0] rcl_header_count,
   input  logic rcl_write_room,
@@ -216,7 +217,6 @@ module nrx_plc
   logic [PIECES-1:0][27:0] cur_hdr_plen;
   logic [PIECES-1:0][31:0] cur_hdr_datao;
   logic [PIECES-1:0][31:0] cur_hdr_datal;
-  logic [PIECES-1:0][191:0] cur_hdr_bytes;
   logic [PIECES-1:0] cur_data_valid;
   logic [PIECES-1:0][4:0] cur_data_start;
   logic [PIECES-1:0][5:0] cur_data_count;
@@ -232,6 +232,18 @@ module nrx_plc
   logic stop_done;
 
   assign take_item = pb_valid && !pb_hold;
+
+  // Header bytes of HEADER records go to the recall unit as the item is
+  // taken. They pair with their records by order, so the item register
+  // does not carry them.
+  always_comb begin
+    for (int k = 0; k < PIECES; k++) begin
+      rcl_header_push[k] = take_item && !pb_stop_valid && pb_piece_valid[k] && pb_hdr_valid[k]
+        && (pb_hdr_status[k] == 2'd0) && (pb_hdr_type[k] != PDU_C2H_DATA);
+    end
+  end
+
+  assign rcl_header_bytes = pb_hdr_bytes;
 
   always_comb begin
     for (int k = 0; k < PIECES; k++) begin
@@ -270,7 +282,6 @@ module nrx_plc
         cur_hdr_plen[k] <= pb_hdr_plen[k][27:0];
         cur_hdr_datao[k] <= pb_hdr_datao[k];
         cur_hdr_datal[k] <= pb_hdr_datal[k];
-        cur_hdr_bytes[k] <= pb_hdr_bytes[k];
         cur_data_valid[k] <= pb_data_valid[k];
         cur_data_start[k] <= pb_data_start[k];
         cur_data_count[k] <= pb_data_count[k];
@@ -328,13 +339,13 @@ module nrx_plc
   logic [1:0] piece_index;
   logic piece_present;
   logic [4:0] entry_used;
-  logic [3:0] header_used;
   logic s6_entry;
   logic s6_header;
   logic s7_entry;
   logic s7_header;
   logic park_valid;
   logic park_header;
+  logic [2:0] header_pushes;
 
   assign freeze = out_drain;
 
@@ -350,7 +361,13 @@ module nrx_plc
   end
 
   assign entry_used = {1'b0, rcl_entry_count} + {4'd0, s6_entry} + {4'd0, s7_entry} + {4'd0, park_valid};
-  assign header_used = {1'b0, rcl_header_count} + {3'd0, s6_header} + {3'd0, s7_header} + {3'd0, park_header};
+
+  always_comb begin
+    header_pushes = '0;
+    for (int k = 0; k < PIECES; k++) begin
+      header_pushes = header_pushes + {2'b00, rcl_header_push[k]};
+    end
+  end
 
   // fields of the candidate piece
   logic [8:0] p_slot;
@@ -386,13 +403,11 @@ module nrx_plc
   op_t op;
   logic [8:0] op_slot;
   logic op_needs_context;
-  logic op_header_record;
 
   always_comb begin
     op = OP_NONE;
     op_slot = p_slot;
     op_needs_context = 1'b0;
-    op_header_record = 1'b0;
     if (clearing || freeze || out_staging_high) begin
       op = OP_NONE;
     end else if (carry_pending && !p_merges) begin
@@ -400,7 +415,6 @@ module nrx_plc
     end else if (piece_present) begin
       op = OP_PIECE;
       op_needs_context = p_needs_context;
-      op_header_record = p_hdr_ok && !p_c2h;
     end else if (cur_stop) begin
       op = OP_STOP;
     end else if (rcl_request_valid) begin
@@ -428,7 +442,7 @@ module nrx_plc
   always_comb begin
     case (op)
       OP_RECALL: op_credit = entry_used <= 5'(ENTRIES - 1);
-      OP_PIECE, OP_STOP, OP_COMMAND: op_credit = (entry_used <= 5'(ENTRIES - 2)) && (!op_header_record || header_used <= 4'(HEADERS - 1));
+      OP_PIECE, OP_STOP, OP_COMMAND: op_credit = entry_used <= 5'(ENTRIES - 2);
       default: op_credit = 1'b1;
     endcase
   end
@@ -740,7 +754,6 @@ module nrx_plc
   logic [63:0] s6_word;
   logic s6_free;
   logic s6_ack;
-  logic [191:0] s6_bytes;
   logic s6_carry_after;
 
   always_ff @(posedge clk) begin
@@ -770,7 +783,6 @@ module nrx_plc
       s6_word <= out_word;
       s6_free <= out_free;
       s6_ack <= out_ack;
-      s6_bytes <= cur_hdr_bytes[piece_index];
       s6_carry_after <= out_write && (lane_reach != 7'd32);
     end
   end
@@ -791,7 +803,6 @@ module nrx_plc
   logic [63:0] s7_word;
   logic s7_free;
   logic s7_ack;
-  logic [191:0] s7_bytes;
   logic s7_carry_after;
 
   always_ff @(posedge clk) begin
@@ -820,7 +831,6 @@ module nrx_plc
       s7_word <= s6_word;
       s7_free <= s6_free;
       s7_ack <= s6_ack;
-      s7_bytes <= s6_bytes;
       s7_carry_after <= s6_carry_after;
     end
   end
@@ -952,7 +962,6 @@ module nrx_plc
   logic [2:0] park_gen;
   logic park_free;
   logic park_ack;
-  logic [191:0] park_bytes;
   logic entry_now;
   logic entry_park;
 
@@ -979,7 +988,6 @@ module nrx_plc
       park_gen <= s7_gen;
       park_free <= s7_free;
       park_ack <= s7_ack;
-      park_bytes <= s7_bytes;
     end
   end
 
@@ -993,8 +1001,7 @@ module nrx_plc
   assign rcl_entry_header = park_release ? park_header : s7_header;
   assign rcl_entry_free = park_release ? park_free : s7_free;
   assign rcl_entry_ack = park_release ? park_ack : s7_ack;
-  assign rcl_entry_bytes = park_release ? park_bytes : s7_bytes;
-  assign rcl_feed = s7_valid;
+  assign rcl_feed = pb_valid || cur_valid || s6_valid || s7_valid || park_valid;
 
   // ------------------------------------------------------------------
   // write port and staging
@@ -1040,7 +1047,6 @@ module nrx_plc
   logic next_data;
   logic next_end;
   logic next_needs_context;
-  logic next_header_record;
   logic [7:0] next_qid;
   logic [31:0] next_offset;
   logic carry_pending_next;
@@ -1085,7 +1091,6 @@ module nrx_plc
       next_data = pb_data_valid[next_index];
       next_end = pb_end_valid[next_index];
       next_slot = (next_hdr && pb_hdr_type[next_index] == PDU_CAPSULE_RESP) ? pb_hdr_cid[next_index][8:0] : pb_piece_slot[next_index];
-      next_header_record = next_hdr_ok && pb_hdr_type[next_index] != PDU_C2H_DATA;
       next_needs_context = (next_hdr_ok && (pb_hdr_type[next_index] == PDU_C2H_DATA || pb_hdr_type[next_index] == PDU_CAPSULE_RESP))
         || (!next_hdr && (next_data || next_end));
       next_qid = pb_qid;
@@ -1096,7 +1101,6 @@ module nrx_plc
       next_data = cur_data_valid[next_index];
       next_end = cur_end_valid[next_index];
       next_slot = (next_hdr && cur_hdr_type[next_index] == PDU_CAPSULE_RESP) ? cur_hdr_cid[next_index][8:0] : cur_slot[next_index];
-      next_header_record = next_hdr_ok && cur_hdr_type[next_index] != PDU_C2H_DATA;
       next_needs_context = (next_hdr_ok && (cur_hdr_type[next_index] == PDU_C2H_DATA || cur_hdr_type[next_index] == PDU_CAPSULE_RESP))
         || (!next_hdr && (next_data || next_end));
       next_qid = cur_qid;
@@ -1136,12 +1140,12 @@ module nrx_plc
       && (!next_needs_context || next_hit)
       && (!carry_pending_next || next_merges)
       && (entry_used <= 5'(ENTRIES - 4))
-      && (!next_header_record || header_used <= 4'(HEADERS - 2))
       && !out_staged && !(out_blocked && beat_valid);
     hold_next = clearing
       || (command_held && !command_is_queue)
       || rcl_request_valid
       || !rcl_write_room
+      || ({1'b0, rcl_header_count} + {1'b0, header_pushes} > 4'(HEADERS - PIECES))
       || !(next_count == 2'd0 || next_sure);
   end
 

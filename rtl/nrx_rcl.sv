@@ -30,7 +30,8 @@ module nrx_rcl
   input  logic entry_header,
   input  logic entry_free,
   input  logic entry_ack,
-  input  logic [191:0] entry_bytes,
+  input  logic [PIECES-1:0] header_push,
+  input  logic [PIECES-1:0][191:0] header_bytes,
   output logic [3:0] entry_count,
   output logic [2:0] header_count,
   output logic write_room,
@@ -192,6 +193,16 @@ module nrx_rcl
   logic [1:0] h_tail;
   logic q_pop;
   logic h_pop;
+  logic [1:0] h_pushes;
+  logic [PIECES-1:0][1:0] h_offset;
+
+  always_comb begin
+    h_pushes = '0;
+    for (int k = 0; k < PIECES; k++) begin
+      h_offset[k] = h_pushes;
+      h_pushes = h_pushes + {1'b0, header_push[k]};
+    end
+  end
 
   function automatic logic markable(input logic [63:0] word);
     markable = (word[2:0] == REC_PLACED) || (word[2:0] == REC_HEADER && word[3]);
@@ -233,17 +244,11 @@ module nrx_rcl
       end else if (!entry_valid && q_pop) begin
         entry_count <= entry_count - 4'd1;
       end
-      if (entry_valid && entry_header) begin
-        h_tail <= h_tail + 2'd1;
-      end
+      h_tail <= h_tail + h_pushes;
       if (h_pop) begin
         h_head <= h_head + 2'd1;
       end
-      if (entry_valid && entry_header && !h_pop) begin
-        header_count <= header_count + 3'd1;
-      end else if (!(entry_valid && entry_header) && h_pop) begin
-        header_count <= header_count - 3'd1;
-      end
+      header_count <= header_count + {1'b0, h_pushes} - {2'b00, h_pop};
     end
   end
 
@@ -264,8 +269,11 @@ module nrx_rcl
       q_marked[q_tail] <= entry_marked;
       q_tag[q_tail] <= write_seq + {7'd0, write_valid};
     end
-    if (entry_valid && entry_header) begin
-      h_bytes[h_tail] <= entry_bytes;
+    // header bytes arrive in piece order, up to one a piece
+    for (int k = 0; k < PIECES; k++) begin
+      if (header_push[k]) begin
+        h_bytes[h_tail + h_offset[k]] <= header_bytes[k];
+      end
     end
   end
 
