@@ -32,6 +32,10 @@ task automatic test_misaligned();
   wait_idle(5000);
   for (int i = 0; i < 3; i++) check_data(id[i], base);
   expect_records("misaligned", '{REC_PLACED, REC_PLACED, REC_PLACED, REC_HEADER}, '{1'b0, 1'b0, 1'b0, 1'b1});
+  if (records.size() == 4) begin
+    if (records[3].bytes != {64'h0123456789ABCDEF ^ 64'(id[2] + 1), 64'(16'h0a10) << 48, 64'(id[2] + 1)}) fail("HEADER bytes");
+    if (records[3].field != 28'd24 || records[3].reason != 8'h05 || records[3].cid != 16'h0a10) fail("HEADER fields");
+  end
   tests_run++;
 endtask
 
@@ -273,6 +277,37 @@ task automatic rate(input string name, input bit alternate, input int datal, inp
   tests_run++;
 endtask
 
+// event pulses against what the ports saw
+int ev_counts [EVENTS];
+
+always @(posedge clk) begin
+  for (int e = 0; e < EVENTS; e++) begin
+    if (rst_n && (ev_plc[e] || ev_rcl[e])) ev_counts[e]++;
+  end
+end
+
+int records_seen = 0;
+int placed_seen = 0;
+
+always @(posedge clk) begin
+  if (cpl_valid && cpl_ready && header_words == 0) begin
+    records_seen++;
+    if (cpl_data[2:0] == REC_PLACED) placed_seen++;
+  end
+end
+
+task automatic check_counters();
+  start_test("counters");
+  if (ev_counts[EV_WRITES] != aw_count) fail($sformatf("WRITES %0d, AW %0d", ev_counts[EV_WRITES], aw_count));
+  if (ev_counts[EV_RECORDS] != records_seen) fail($sformatf("RECORDS %0d, seen %0d", ev_counts[EV_RECORDS], records_seen));
+  if (ev_counts[EV_PLACED] != placed_seen) fail($sformatf("PLACED %0d, seen %0d", ev_counts[EV_PLACED], placed_seen));
+  if (ev_counts[EV_WRITE_ERRORS] != 3) fail($sformatf("WRITE_ERRORS %0d", ev_counts[EV_WRITE_ERRORS]));
+  $display("counters: writes %0d, records %0d, placed %0d, recalls %0d, commands %0d, command errors %0d, digest errors %0d",
+           ev_counts[EV_WRITES], ev_counts[EV_RECORDS], ev_counts[EV_PLACED], ev_counts[EV_RECALLS],
+           ev_counts[EV_COMMANDS], ev_counts[EV_COMMAND_ERRORS], ev_counts[EV_DDGST_ERRORS]);
+  tests_run++;
+endtask
+
 task automatic run_tests();
   test_basic();
   test_misaligned();
@@ -289,4 +324,8 @@ task automatic run_tests();
   rate("one command", 1'b0, 32, 16'h0c30, 16'h0d32);
   rate("alternating commands", 1'b1, 32, 16'h0c34, 16'h0d36);
   rate("one command, 200-byte PDUs", 1'b0, 200, 16'h0c38, 16'h0d3a);
+  rate("commands alternating over both banks", 1'b1, 32, 16'h0c3c, 16'h0d3f);
+  rate("one command, 100-byte PDUs", 1'b0, 100, 16'h0c40, 16'h0d42);
+  rate("commands alternating on one bank, 100-byte PDUs", 1'b1, 100, 16'h0c44, 16'h0d46);
+  check_counters();
 endtask
