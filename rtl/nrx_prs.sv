@@ -717,6 +717,8 @@ module nrx_prs
 
   // beat shifted so that its last valid byte sits in lane 31
   // digest runs: piece 0 continues the partial, piece 1 starts afresh
+  // Two lanes serve any slot count. A C2HData header is 24 bytes, so a PDU that starts in the beat
+  // has data in it only when it starts in lanes 0 to 7, and a later start comes 8 or more bytes on.
   assign c3_lane[0] = c3_pv[0] ? c3_hendc[0] : 6'd32;
   assign c3_lane[1] = c3_pv[0] ? c3_rendc[0] : 6'd32;
   assign c3_lane[2] = (c3_pv[1] && c3_hcmp[1]) ? c3_hendc[1] : 6'd32;
