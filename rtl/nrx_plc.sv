@@ -731,8 +731,70 @@ module nrx_plc
       end else if (op_fire && ctx_update && op_bank == 1'(b)) begin
         cache[b] <= ctx_next;
       end
-      if (op_fire && datal_update && op_bank == 1'(b)) begin
+      if (fill_pending[b] && spill_hit[b]) begin
+        cache_datal[b] <= spill_datal[b][spill_slot[b]];
+      end else if (op_fire && datal_update && op_bank == 1'(b)) begin
         cache_datal[b] <= datal_next;
+      end
+    end
+  end
+
+  // DATAL of an open PDU whose context leaves the cache
+  //
+  // The context word has no room for the open PDU's DATAL, which the PLACED
+  // record needs at the PDU's end. It stays beside the cache and moves to a
+  // small table of each bank when the context is replaced before its end.
+  localparam int SPILLS = 8;
+
+  logic [1:0][SPILLS-1:0] spill_valid;
+  logic [1:0][SPILLS-1:0][7:0] spill_index;
+  logic [1:0][SPILLS-1:0][21:0] spill_datal;
+  logic [1:0][2:0] spill_victim;
+  logic [1:0] spill_hit;
+  logic [1:0][2:0] spill_slot;
+  logic [1:0][2:0] spill_place;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      spill_hit[b] = 1'b0;
+      spill_slot[b] = '0;
+      for (int i = SPILLS - 1; i >= 0; i--) begin
+        if (spill_valid[b][i] && spill_index[b][i] == cache_index[b]) begin
+          spill_hit[b] = 1'b1;
+          spill_slot[b] = 3'(i);
+        end
+      end
+      spill_place[b] = spill_victim[b];
+      for (int i = SPILLS - 1; i >= 0; i--) begin
+        if (!spill_valid[b][i]) begin
+          spill_place[b] = 3'(i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_valid <= '0;
+      spill_victim <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (fill_pending[b] && spill_hit[b]) begin
+          spill_valid[b][spill_slot[b]] <= 1'b0;
+        end
+        if (miss_read[b] && cache_valid[b] && cache[b].state == CTX_PLACING) begin
+          spill_valid[b][spill_place[b]] <= 1'b1;
+          spill_victim[b] <= spill_victim[b] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (miss_read[b] && cache_valid[b] && cache[b].state == CTX_PLACING) begin
+        spill_index[b][spill_place[b]] <= cache_index[b];
+        spill_datal[b][spill_place[b]] <= cache_datal[b];
       end
     end
   end

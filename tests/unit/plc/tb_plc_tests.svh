@@ -39,7 +39,8 @@ task automatic test_misaligned();
   tests_run++;
 endtask
 
-// interleaved segments X, Y, X of two commands on two queues
+// interleaved segments X, Y, X, Y of two commands on one bank, both PDUs
+// open across the switches
 task automatic test_interleave();
   int x;
   int y;
@@ -49,12 +50,14 @@ task automatic test_interleave();
   x = add_c2h(3, 16'h1101, 0, 300, 1'b1, 1'b1);
   y = add_c2h(4, 16'h1203, 0, 90, 1'b1, 1'b1);
   segment(3, 150);
-  segment(4, 1000);
+  segment(4, 60);
   segment(3, 1000);
+  segment(4, 1000);
   wait_idle(5000);
   check_data(x, 64'h3_0005);
   check_data(y, 64'h4_001b);
   expect_records("interleave", '{REC_PLACED, REC_PLACED}, '{1'b1, 1'b1});
+  if (records.size() == 2 && (records[0].field != 28'd300 || records[1].field != 28'd90)) fail("PLACED DATAL after a switch");
   tests_run++;
 endtask
 
