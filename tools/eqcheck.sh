@@ -44,6 +44,14 @@ body = re.sub(r"^\s*output\s+\[(\d+):0\]\s+scan_out\s*;", r" wire [\1:0] scan_ou
 open(sys.argv[2], "w").write(head + sep + body)
 PY
 
+# An x of the RTL (a read past an array's end, a full_case) may take any value in the netlist; a free x would
+# have to be matched for all its values, which no netlist does and which left the search without an answer.
+golden_x=free
+if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/findings.txt"; then
+  golden_x=dont_care
+  echo "eqcheck: the RTL leaves values open ($(grep -cE "^(x|undriven|full_case|parallel_case) " "$work/findings.txt") findings), so its x may take any value"
+fi
+
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -53,7 +61,7 @@ verilog_design1_top: 'nrx'
 verilog_design2_top: 'nrx'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk_core', 'clk_mac', 'clk_fab']
 control_rule: off
