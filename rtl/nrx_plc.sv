@@ -74,7 +74,7 @@ module nrx_plc
   output logic rcl_entry_ack,
   output logic [PIECES-1:0] rcl_header_push,
   output logic [PIECES-1:0][191:0] rcl_header_bytes,
-  input  logic [3:0] rcl_entry_count,
+  input  logic [5:0] rcl_entry_count,
   input  logic [2:0] rcl_header_count,
   input  logic rcl_write_room,
   input  logic rcl_busy,
@@ -88,7 +88,7 @@ module nrx_plc
   output logic [EVENTS-1:0] ev
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 32;
   localparam int HEADERS = 4;
   localparam logic [1:0] CTX_PLACING = 2'd3;
   localparam logic [21:0] LENGTH_MAX = 22'h3FFFFF;
@@ -338,7 +338,7 @@ module nrx_plc
 
   logic [1:0] piece_index;
   logic piece_present;
-  logic [4:0] entry_used;
+  logic [6:0] entry_used;
   logic s6_entry;
   logic s6_header;
   logic s7_entry;
@@ -360,7 +360,7 @@ module nrx_plc
     end
   end
 
-  assign entry_used = {1'b0, rcl_entry_count} + {4'd0, s6_entry} + {4'd0, s7_entry} + {4'd0, park_valid};
+  assign entry_used = {1'b0, rcl_entry_count} + {6'd0, s6_entry} + {6'd0, s7_entry} + {6'd0, park_valid};
 
   always_comb begin
     header_pushes = '0;
@@ -441,8 +441,8 @@ module nrx_plc
   // a recall has one entry of the record queue kept for it
   always_comb begin
     case (op)
-      OP_RECALL: op_credit = entry_used <= 5'(ENTRIES - 1);
-      OP_PIECE, OP_STOP, OP_COMMAND: op_credit = entry_used <= 5'(ENTRIES - 2);
+      OP_RECALL: op_credit = entry_used <= 7'(ENTRIES - 1);
+      OP_PIECE, OP_STOP, OP_COMMAND: op_credit = entry_used <= 7'(ENTRIES - 2);
       default: op_credit = 1'b1;
     endcase
   end
@@ -1201,7 +1201,7 @@ module nrx_plc
     next_sure = (next_count == 2'd1)
       && (!next_needs_context || next_hit)
       && (!carry_pending_next || next_merges)
-      && (entry_used <= 5'(ENTRIES - 4))
+      && (entry_used <= 7'(ENTRIES - 3))
       && !out_staged && !(out_blocked && beat_valid);
     hold_next = clearing
       || (command_held && !command_is_queue)

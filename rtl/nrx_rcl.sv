@@ -32,7 +32,7 @@ module nrx_rcl
   input  logic entry_ack,
   input  logic [PIECES-1:0] header_push,
   input  logic [PIECES-1:0][191:0] header_bytes,
-  output logic [3:0] entry_count,
+  output logic [5:0] entry_count,
   output logic [2:0] header_count,
   output logic write_room,
   output logic busy,
@@ -47,7 +47,7 @@ module nrx_rcl
 );
 
   localparam int WRITES = 64;
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 32;
   localparam int HEADERS = 4;
 
   // ------------------------------------------------------------------
@@ -106,8 +106,12 @@ module nrx_rcl
   logic [2:0] mark_gen;
   logic error_now;
 
-  // a second error waits until the first one's recall has reached the queue
-  assign b_take = b_held && !(b_error && mark_valid);
+  // An error of another command waits until the first one's recall has
+  // reached the queue. A further error of the same command only marks.
+  logic same_command;
+
+  assign same_command = (answer_slot == mark_slot) && (answer_gen == mark_gen);
+  assign b_take = b_held && !(b_error && mark_valid && !same_command);
   assign error_now = b_take && b_error;
   assign answer_slot = write_fifo[write_head][11:3];
   assign answer_gen = write_fifo[write_head][2:0];
@@ -153,7 +157,7 @@ module nrx_rcl
       request_valid <= 1'b0;
       mark_valid <= 1'b0;
     end else begin
-      if (error_now) begin
+      if (error_now && !mark_valid) begin
         request_valid <= 1'b1;
       end else if (request_take) begin
         request_valid <= 1'b0;
@@ -167,7 +171,7 @@ module nrx_rcl
   end
 
   always_ff @(posedge clk) begin
-    if (error_now) begin
+    if (error_now && !mark_valid) begin
       request_slot <= answer_slot;
       request_gen <= answer_gen;
       mark_slot <= answer_slot;
@@ -179,15 +183,14 @@ module nrx_rcl
   // record queue
 
   logic [ENTRIES-1:0][63:0] q_word;
-  logic [ENTRIES-1:0][8:0] q_slot;
   logic [ENTRIES-1:0][2:0] q_gen;
   logic [ENTRIES-1:0] q_header;
   logic [ENTRIES-1:0] q_free;
   logic [ENTRIES-1:0] q_marked;
   logic [ENTRIES-1:0][7:0] q_tag;
   logic [ENTRIES-1:0] q_valid;
-  logic [2:0] q_head;
-  logic [2:0] q_tail;
+  logic [4:0] q_head;
+  logic [4:0] q_tail;
   logic [HEADERS-1:0][191:0] h_bytes;
   logic [1:0] h_head;
   logic [1:0] h_tail;
@@ -233,16 +236,16 @@ module nrx_rcl
     end else begin
       if (entry_valid) begin
         q_valid[q_tail] <= 1'b1;
-        q_tail <= q_tail + 3'd1;
+        q_tail <= q_tail + 5'd1;
       end
       if (q_pop) begin
         q_valid[q_head] <= 1'b0;
-        q_head <= q_head + 3'd1;
+        q_head <= q_head + 5'd1;
       end
       if (entry_valid && !q_pop) begin
-        entry_count <= entry_count + 4'd1;
+        entry_count <= entry_count + 6'd1;
       end else if (!entry_valid && q_pop) begin
-        entry_count <= entry_count - 4'd1;
+        entry_count <= entry_count - 6'd1;
       end
       h_tail <= h_tail + h_pushes;
       if (h_pop) begin
@@ -256,13 +259,12 @@ module nrx_rcl
     // mark the queued records behind the failed write
     for (int i = 0; i < ENTRIES; i++) begin
       if (error_now && q_valid[i] && !answered(q_tag[i], answer_seq) && markable(q_word[i])
-          && q_slot[i] == answer_slot && q_gen[i] == answer_gen) begin
+          && q_word[i][20:12] == answer_slot && q_gen[i] == answer_gen) begin
         q_marked[i] <= 1'b1;
       end
     end
     if (entry_valid) begin
       q_word[q_tail] <= entry_word;
-      q_slot[q_tail] <= entry_slot;
       q_gen[q_tail] <= entry_gen;
       q_header[q_tail] <= entry_header;
       q_free[q_tail] <= entry_free;
@@ -402,7 +404,7 @@ module nrx_rcl
 
   assign busy = write_count != 7'd0;
 
-  assign wake = plc_feed || b_held || (entry_count != 4'd0) || (write_count != 7'd0)
+  assign wake = plc_feed || b_held || (entry_count != 6'd0) || (write_count != 7'd0)
     || request_valid || mark_valid || (ev != '0);
 
 endmodule

@@ -95,7 +95,7 @@ module tb_plc;
   logic rcl_entry_ack;
   logic [PIECES-1:0] rcl_header_push;
   logic [PIECES-1:0][191:0] rcl_header_bytes;
-  logic [3:0] rcl_entry_count;
+  logic [5:0] rcl_entry_count;
   logic [2:0] rcl_header_count;
   logic rcl_write_room;
   logic rcl_busy;
