@@ -102,7 +102,9 @@ checks: check-floorplan
 picture: $(BUILD)/place/$(TOP).png
 
 $(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
-	DEF_IN=$(PLACE_DEF) IMAGE=$@ $(VIEW) flow/picture.tcl
+	DEF_IN=$(PLACE_DEF) IMAGE=$(BUILD)/place/$(TOP)_full.png $(VIEW) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	convert $(BUILD)/place/$(TOP)_full.png -resize 60% -colors 16 PNG8:$@
+	@echo "picture: $@"
 
 # the checks that every landing runs: sign-off's bench and lock, then the flow to global placement
 ci: bench-signoff place eqcheck early check-floorplan checks

@@ -10,7 +10,8 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF_IN)
 
-# show cells and macros under the top straps only, since the rails hide the cells
+# show cells and macros under the top straps only, since the rails hide the cells; at coarser steps
+# than 0.25 um a pixel the rows are not drawn
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
   lappend options -display_option [list Layers/$layer false]

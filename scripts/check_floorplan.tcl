@@ -200,7 +200,7 @@ proc reaches_port {net port {depth 0}} {
   if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
     return 1
   }
-  if {$depth > 6} { return 0 }
+  if {$depth > 20} { return 0 }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
@@ -217,7 +217,7 @@ proc scan_successor {net {depth 0}} {
       return [$iterm getInst]
     }
   }
-  if {$depth > 6} { return "" }
+  if {$depth > 20} { return "" }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [$master getName]]} {
