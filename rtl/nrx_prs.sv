@@ -292,6 +292,7 @@ module nrx_prs
   logic [STARTS-1:0][5:0] s3_dendc;
   logic [STARTS-1:0][5:0] s3_rendc;
   logic [STARTS-1:0] s3_endin;
+  logic [STARTS-1:0] s3_plausible;
   gstate_t s3_rg;
   logic [223:0] s3_rstaged;
 
@@ -379,6 +380,8 @@ module nrx_prs
   logic [STARTS-1:0][5:0] c2_dendc;
   logic [STARTS-1:0][5:0] c2_rendc;
   logic [STARTS-1:0] c2_endin;
+  logic [STARTS-1:0] c2_plausible;
+  logic c2_coarse_split;
   logic c2_might_split;
 
   assign tail_in = switch_now ? entry_tail(ra_track.pend, ra_track.back, ra_track.next) : p2_tail;
@@ -409,7 +412,7 @@ module nrx_prs
 
   // one add per offset: the distance from the end of the beat to the next start
   always_comb begin
-    c2_might_split = 1'b0;
+    c2_coarse_split = 1'b0;
     for (int w = 0; w < STARTS; w++) begin
       logic [31:0] plen;
       logic [4:0] g;
@@ -451,15 +454,32 @@ module nrx_prs
       end
       c2_rendc[w] = (before_end || at_end) ? nxt_low : ing_count;
       c2_endin[w] = c2_pok[w] && (before_end || at_end);
+      c2_plausible[w] = window[w+2] >= 8'd8 && window[w+2] <= 8'd24;
       // a cut needs a second header that ends in the beat, so PLEN at most count - 8 - offset
       if (w >= 7 && c2_pok[w] && plen_small && int'(plen[5:0]) >= 8 && int'(plen[5:0]) <= int'(ing_count) - 1 - w) begin
-        c2_might_split = 1'b1;
+        c2_coarse_split = 1'b1;
       end
       if (S == 1 && w >= 7 && c2_pok[w]) begin
-        c2_might_split = 1'b1;
+        c2_coarse_split = 1'b1;
       end
     end
   end
+
+  // with two slots, a cut needs a start whose next start finishes a plausible header or has a next start itself
+  logic c2_fine_split;
+
+  always_comb begin
+    c2_fine_split = 1'b0;
+    for (int w = 7; w < STARTS; w++) begin
+      for (int n = 0; n + 7 < STARTS; n++) begin
+        if (c2_inb[w] && int'(c2_np[w]) == n && (c2_inb[n+7] || (c2_hcmp[n+7] && c2_plausible[n+7]))) begin
+          c2_fine_split = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign c2_might_split = (S == 2) ? c2_fine_split : c2_coarse_split;
 
   // ------------------------------------------------------------------
   // stage 3: PDU boundary loop
@@ -480,6 +500,7 @@ module nrx_prs
   logic [S:1][5:0] s_dendc;
   logic [S:1][5:0] s_rendc;
   logic [S:1] s_endin;
+  logic [S:1] s_plausible;
   logic [4:0] s_extra_pos;
   logic [7:0] w0_hot;
   logic w0_inb;
@@ -596,6 +617,7 @@ module nrx_prs
       s_dendc[k] = '0;
       s_rendc[k] = '0;
       s_endin[k] = 1'b0;
+      s_plausible[k] = 1'b0;
       for (int j = 0; j < STARTS; j++) begin
         if (shot[k][j]) begin
           spos[k] = 5'(j);
@@ -609,6 +631,7 @@ module nrx_prs
             s_dendc[k] = s3_dendc[j+7];
             s_rendc[k] = s3_rendc[j+7];
             s_endin[k] = s3_endin[j+7];
+            s_plausible[k] = s3_plausible[j+7];
           end else begin
             s_hendc[k] = c3c;
             s_dendc[k] = c3c;
@@ -628,7 +651,8 @@ module nrx_prs
   // item cut: at most S starts, and the last one must not finish its header
   // with one slot a resume pass has no piece 0, and its piece 1 may then finish its header
   always_comb begin
-    cut_a = sexists[S] && s_hcmp[S] && !(S == 1 && s3_resume);
+    // a last header with HLEN out of range is reported as a field error in this item instead
+    cut_a = sexists[S] && s_hcmp[S] && (s_plausible[S] || S != 2) && !(S == 1 && s3_resume);
     cut_b = !cut_a && sexists[S+1];
     cut = cut_a || cut_b;
     cut_pos = cut_a ? spos[S] : s_extra_pos;
@@ -1211,6 +1235,7 @@ module nrx_prs
       s3_dendc <= c2_dendc;
       s3_rendc <= c2_rendc;
       s3_endin <= c2_endin;
+      s3_plausible <= c2_plausible;
       s3_rg.qstate <= ra_track.qstate;
       s3_rg.kept <= ra_track.kept;
       s3_rg.hlength <= ra_track.hlength;

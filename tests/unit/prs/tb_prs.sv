@@ -198,6 +198,7 @@ module tb_prs;
   int ev_hdgst = 0;
   int ev_dropped = 0;
   int beats_sent = 0;
+  int cut_items = 0;
   bit trace = 1'b0;
   bit no_gating = 1'b0;
 
@@ -522,6 +523,7 @@ module tb_prs;
   always @(posedge clk) begin
     if (rst_n) begin
       if (u_prs.go && u_prs.emit && u_prs.s4_pass_first) first_items++;
+      if (u_prs.go && u_prs.s3_valid && u_prs.cut) cut_items++;
       if (ev[EV_PDUS]) ev_pdus++;
       if (ev[EV_HDGST_ERRORS]) ev_hdgst++;
       if (ev[EV_BEATS_DROPPED]) ev_dropped++;
@@ -667,12 +669,14 @@ module tb_prs;
     $display("%s: %0d items, %0d headers, %0d beats taken, %0d errors so far", phase, items, hdr_events, beats_sent, errors);
   endtask
 
+  int tiny_percent = 12;
+
   task automatic fill(input int q, input int count, input int err_at, input int err_kind);
     for (int i = 0; i < count; i++) begin
       int kind;
       int r;
       r = $urandom_range(0, 99);
-      kind = (r < 60) ? 0 : (r < 75) ? 1 : (r < 88) ? 2 : 3;
+      kind = (r < 100 - tiny_percent) ? ((r < 60 * (100 - tiny_percent) / 88) ? 0 : (r < 75 * (100 - tiny_percent) / 88) ? 1 : 2) : 3;
       if (i == err_at && err_kind == 2) kind = 0;
       add_pdu(q, kind, (i == err_at) ? err_kind : 0);
     end
@@ -826,6 +830,19 @@ module tb_prs;
              rate_beats, rate_cycles, stall_split, stall_switch, stall_other);
     gap_percent = 10;
     hold_percent = 10;
+    // phase 3c: mostly PDUs of 8 to 15 bytes, so beats hold three or four starts
+    tiny_percent = 75;
+    queue_command(3, 1'b1, 1'b0, 1'b0);
+    queue_command(7, 1'b1, 1'b1, 1'b1);
+    fill(3, 300, -1, 0);
+    fill(7, 300, -1, 0);
+    qs = '{3, 7};
+    make_beats(qs, 300);
+    wait_idle();
+    check_complete(qs, "phase 3c short PDUs");
+    $display("items cut so far: %0d", cut_items);
+    tiny_percent = 12;
+
     // phase 4: close, traffic to a closed queue, reopen mid-PDU
     queue_command(200, 1'b0, 1'b0, 1'b0);
     fill(17, 10, -1, 0);
@@ -943,7 +960,7 @@ module tb_prs;
     repeat (50) @(posedge clk);
     if (ev_pdus != hdr_events) fail($sformatf("PDU pulses %0d, headers %0d", ev_pdus, hdr_events));
     if (ev_hdgst != hdgst_events) fail($sformatf("digest error pulses %0d, errors %0d", ev_hdgst, hdgst_events));
-    $display("counters: %0d PDUs, %0d digest errors, %0d dropped beats of %0d", ev_pdus, ev_hdgst, ev_dropped, beats_sent);
+    $display("counters: %0d PDUs, %0d digest errors, %0d dropped beats of %0d, %0d items cut", ev_pdus, ev_hdgst, ev_dropped, beats_sent, cut_items);
     if (ev_dropped + first_items != beats_sent) fail($sformatf("dropped %0d plus first items %0d is not %0d beats", ev_dropped, first_items, beats_sent));
 
     if (errors == 0) $display("PASS");
