@@ -334,7 +334,7 @@ module nrx
   logic [PIECES-1:0] rcl_header_push;
   logic [PIECES-1:0][191:0] rcl_header_bytes;
   logic [5:0] rcl_entry_count;
-  logic [2:0] rcl_header_count;
+  logic [3:0] rcl_header_count;
   logic rcl_write_room;
   logic rcl_busy;
   logic rcl_request_valid;

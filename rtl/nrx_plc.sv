@@ -75,7 +75,7 @@ module nrx_plc
   output logic [PIECES-1:0] rcl_header_push,
   output logic [PIECES-1:0][191:0] rcl_header_bytes,
   input  logic [5:0] rcl_entry_count,
-  input  logic [2:0] rcl_header_count,
+  input  logic [3:0] rcl_header_count,
   input  logic rcl_write_room,
   input  logic rcl_busy,
 
@@ -89,7 +89,7 @@ module nrx_plc
 );
 
   localparam int ENTRIES = 32;
-  localparam int HEADERS = 4;
+  localparam int HEADERS = 8;
   localparam logic [1:0] CTX_PLACING = 2'd3;
   localparam logic [21:0] LENGTH_MAX = 22'h3FFFFF;
 
@@ -306,7 +306,6 @@ module nrx_plc
   logic [1:0][7:0] cache_index;
   logic [1:0] cache_dirty;
   context_t cache [2];
-  logic [1:0][21:0] cache_datal;
   logic [1:0] fill_pending;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -455,8 +454,7 @@ module nrx_plc
   context_t ctx;
   context_t ctx_next;
   logic ctx_update;
-  logic [21:0] datal_next;
-  logic datal_update;
+  logic [21:0] end_datal;
 
   logic out_entry;
   logic [63:0] out_word;
@@ -484,8 +482,7 @@ module nrx_plc
     ctx = cache[op_bank];
     ctx_next = ctx;
     ctx_update = 1'b0;
-    datal_next = cache_datal[op_bank];
-    datal_update = 1'b0;
+    end_datal = p_hdr ? cur_hdr_datal[piece_index][21:0] : (p_offset[21:0] + (p_data ? {16'd0, p_count} : 22'd0) - ctx.placed);
     out_entry = 1'b0;
     out_word = '0;
     out_free = 1'b0;
@@ -521,12 +518,10 @@ module nrx_plc
               ctx_update = 1'b1;
             end
           end else if (bounds_ok) begin
+            // bytes placed stays at DATAO until the PDU's end
             placing = 1'b1;
             ctx_next.state = CTX_PLACING;
-            ctx_next.placed = data_end[21:0];
             ctx_update = 1'b1;
-            datal_next = cur_hdr_datal[piece_index][21:0];
-            datal_update = 1'b1;
           end else begin
             out_entry = 1'b1;
             out_word = record(REC_RETRY, 1'b0, cur_qid, p_cid, RETRY_BOUNDS, 28'd0);
@@ -557,8 +552,9 @@ module nrx_plc
           count_digest_error = !cur_end_ok[piece_index];
           out_entry = 1'b1;
           if (cur_end_ok[piece_index]) begin
-            out_word = record(REC_PLACED, cur_end_success[piece_index], ctx.qid, ctx_cid, 8'd0, {6'd0, datal_next});
+            out_word = record(REC_PLACED, cur_end_success[piece_index], ctx.qid, ctx_cid, 8'd0, {6'd0, end_datal});
             ctx_next.state = cur_end_success[piece_index] ? CTX_FREE : CTX_ACTIVE;
+            ctx_next.placed = ctx.placed + end_datal;
           end else begin
             out_word = record(REC_RETRY, 1'b0, ctx.qid, ctx_cid, RETRY_DATA_DIGEST, 28'd0);
             out_free = cur_end_success[piece_index];
@@ -730,71 +726,6 @@ module nrx_plc
         cache[b] <= bank_read_data[b];
       end else if (op_fire && ctx_update && op_bank == 1'(b)) begin
         cache[b] <= ctx_next;
-      end
-      if (fill_pending[b] && spill_hit[b]) begin
-        cache_datal[b] <= spill_datal[b][spill_slot[b]];
-      end else if (op_fire && datal_update && op_bank == 1'(b)) begin
-        cache_datal[b] <= datal_next;
-      end
-    end
-  end
-
-  // DATAL of an open PDU whose context leaves the cache
-  //
-  // The context word has no room for the open PDU's DATAL, which the PLACED
-  // record needs at the PDU's end. It stays beside the cache and moves to a
-  // small table of each bank when the context is replaced before its end.
-  localparam int SPILLS = 8;
-
-  logic [1:0][SPILLS-1:0] spill_valid;
-  logic [1:0][SPILLS-1:0][7:0] spill_index;
-  logic [1:0][SPILLS-1:0][21:0] spill_datal;
-  logic [1:0][2:0] spill_victim;
-  logic [1:0] spill_hit;
-  logic [1:0][2:0] spill_slot;
-  logic [1:0][2:0] spill_place;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      spill_hit[b] = 1'b0;
-      spill_slot[b] = '0;
-      for (int i = SPILLS - 1; i >= 0; i--) begin
-        if (spill_valid[b][i] && spill_index[b][i] == cache_index[b]) begin
-          spill_hit[b] = 1'b1;
-          spill_slot[b] = 3'(i);
-        end
-      end
-      spill_place[b] = spill_victim[b];
-      for (int i = SPILLS - 1; i >= 0; i--) begin
-        if (!spill_valid[b][i]) begin
-          spill_place[b] = 3'(i);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spill_valid <= '0;
-      spill_victim <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (fill_pending[b] && spill_hit[b]) begin
-          spill_valid[b][spill_slot[b]] <= 1'b0;
-        end
-        if (miss_read[b] && cache_valid[b] && cache[b].state == CTX_PLACING) begin
-          spill_valid[b][spill_place[b]] <= 1'b1;
-          spill_victim[b] <= spill_victim[b] + 3'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (miss_read[b] && cache_valid[b] && cache[b].state == CTX_PLACING) begin
-        spill_index[b][spill_place[b]] <= cache_index[b];
-        spill_datal[b][spill_place[b]] <= cache_datal[b];
       end
     end
   end
@@ -1207,7 +1138,7 @@ module nrx_plc
       || (command_held && !command_is_queue)
       || rcl_request_valid
       || !rcl_write_room
-      || ({1'b0, rcl_header_count} + {1'b0, header_pushes} > 4'(HEADERS - PIECES))
+      || ({1'b0, rcl_header_count} + {2'b00, header_pushes} > 5'(HEADERS - PIECES))
       || !(next_count == 2'd0 || next_sure);
   end
 

@@ -33,7 +33,7 @@ module nrx_rcl
   input  logic [PIECES-1:0] header_push,
   input  logic [PIECES-1:0][191:0] header_bytes,
   output logic [5:0] entry_count,
-  output logic [2:0] header_count,
+  output logic [3:0] header_count,
   output logic write_room,
   output logic busy,
 
@@ -48,7 +48,7 @@ module nrx_rcl
 
   localparam int WRITES = 64;
   localparam int ENTRIES = 32;
-  localparam int HEADERS = 4;
+  localparam int HEADERS = 8;
 
   // ------------------------------------------------------------------
   // response register on the free-running clock
@@ -162,7 +162,7 @@ module nrx_rcl
       end else if (request_take) begin
         request_valid <= 1'b0;
       end
-      if (error_now) begin
+      if (error_now && !mark_valid) begin
         mark_valid <= 1'b1;
       end else if (entry_valid && entry_ack) begin
         mark_valid <= 1'b0;
@@ -192,17 +192,17 @@ module nrx_rcl
   logic [4:0] q_head;
   logic [4:0] q_tail;
   logic [HEADERS-1:0][191:0] h_bytes;
-  logic [1:0] h_head;
-  logic [1:0] h_tail;
+  logic [2:0] h_head;
+  logic [2:0] h_tail;
   logic q_pop;
   logic h_pop;
   logic [1:0] h_pushes;
-  logic [PIECES-1:0][1:0] h_offset;
+  logic [PIECES-1:0][2:0] h_offset;
 
   always_comb begin
     h_pushes = '0;
     for (int k = 0; k < PIECES; k++) begin
-      h_offset[k] = h_pushes;
+      h_offset[k] = {1'b0, h_pushes};
       h_pushes = h_pushes + {1'b0, header_push[k]};
     end
   end
@@ -247,11 +247,11 @@ module nrx_rcl
       end else if (!entry_valid && q_pop) begin
         entry_count <= entry_count - 6'd1;
       end
-      h_tail <= h_tail + h_pushes;
+      h_tail <= h_tail + {1'b0, h_pushes};
       if (h_pop) begin
-        h_head <= h_head + 2'd1;
+        h_head <= h_head + 3'd1;
       end
-      header_count <= header_count + {1'b0, h_pushes} - {2'b00, h_pop};
+      header_count <= header_count + {2'b00, h_pushes} - {3'b000, h_pop};
     end
   end
 

@@ -96,7 +96,7 @@ module tb_plc;
   logic [PIECES-1:0] rcl_header_push;
   logic [PIECES-1:0][191:0] rcl_header_bytes;
   logic [5:0] rcl_entry_count;
-  logic [2:0] rcl_header_count;
+  logic [3:0] rcl_header_count;
   logic rcl_write_room;
   logic rcl_busy;
   logic rcl_request_valid;
@@ -273,6 +273,11 @@ module tb_plc;
       it.piece[k].valid = 1'b1;
       it.piece[k].slot = pdus[id].slot;
       it.piece[k].cid = pdus[id].cid;
+      // a continuing PDU carries its next data offset, as the tracker gives it
+      if (k == 0) begin
+        it.piece[0].offset = pdus[id].datao + ((pdus[id].sent < 24) ? 0 :
+                             (pdus[id].sent - 24 > pdus[id].datal) ? pdus[id].datal : pdus[id].sent - 24);
+      end
       while (bytes > 0 && lane < 32 && pdus[id].sent < pdus[id].total) begin
         int n;
         byte value;
