@@ -48,14 +48,17 @@ package nrx_ref_pkg;
 
   int errors = 0;
 
+  // time in picoseconds, kept by the testbench clocks
+  longint sim_ps = 0;
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 40)
-      $display("[%0.3f ns] MISMATCH %s", $realtime, text);
+      $display("[%0.3f ns] MISMATCH %s", sim_ps / 1000.0, text);
   endfunction
 
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    return sim_ps;
   endfunction
 
   // random numbers, independent of the simulator's own generator
@@ -403,6 +406,7 @@ package nrx_ref_pkg;
     nrx_slot slots[512];
     nrx_record expected[$];
     nrx_region regions[int];
+    nrx_region region_list[$];
     int freed_slots[$];
     int group_count;
     int beats;
@@ -499,6 +503,7 @@ package nrx_ref_pkg;
             s.placed = 0;
             s.region = new(index, address, longint'(data[63:32]), qid, cid);
             regions[index] = s.region;
+            region_list.push_back(s.region);
           end
         end
         OP_ABORT: begin
@@ -766,9 +771,9 @@ package nrx_ref_pkg;
       end
       for (int s = 0; s < 512; s++)
         slots[s].state = SLOT_FREE;
-      foreach (regions[index]) begin
+      foreach (region_list[n]) begin
         nrx_region region;
-        region = regions[index];
+        region = region_list[n];
         foreach (region.allowed[i])
           region.allowed[i] = 0;
       end
@@ -1146,6 +1151,8 @@ package nrx_ref_pkg;
       last = 0;
       if (!segment_open) begin
         if (plan_queue.size() > 0) begin
+          if (not_before[plan_queue[0]] > now)
+            return 0;
           if (plan_gap[0] > 0) begin
             plan_gap[0]--;
             return 0;

@@ -67,8 +67,8 @@ module nrx_tb;
   logic [287:0] txrd_in = '0;
   logic [287:0] txrd_out;
   logic scan_en = 0;
-  logic [39:0] scan_in = '0;
-  logic [39:0] scan_out;
+  logic [nrx_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [nrx_pkg::SCAN_CHAINS-1:0] scan_out;
 
   // single slave, so the slave's own ready closes the loop
   assign ahb_hready = ahb_hreadyout;
@@ -102,24 +102,45 @@ module nrx_tb;
   localparam real FAB_HALF = 1.25;
   localparam real DRIVE = 0.1;
 
-  // clocks, each with its own phase
+  // Clocks, each with its own phase. Each edge also sets the model's time in picoseconds, counted here because
+  // $realtime reads in whole nanoseconds inside functions.
+  longint core_ps = 213;
+  longint mac_ps = 377;
+  longint fab_ps = 731;
+
   initial begin
     #0.213;
-    forever #(core_half) clk_core = ~clk_core;
+    forever begin
+      #(core_half) clk_core = ~clk_core;
+      core_ps += longint'(core_half * 1000.0);
+      sim_ps = core_ps;
+    end
   end
 
   initial begin
     #0.377;
-    forever #(MAC_HALF) clk_mac = ~clk_mac;
+    forever begin
+      #(MAC_HALF) clk_mac = ~clk_mac;
+      mac_ps += 640;
+      sim_ps = mac_ps;
+    end
   end
 
   initial begin
     #0.731;
-    forever #(FAB_HALF) clk_fab = ~clk_fab;
+    forever begin
+      #(FAB_HALF) clk_fab = ~clk_fab;
+      fab_ps += 1250;
+      sim_ps = fab_ps;
+    end
   end
 
   always @(posedge clk_core)
     core_cycles++;
+
+  function automatic longint stamp();
+    return sim_ps;
+  endfunction
 
   function automatic real core_ns(int cycles);
     return cycles * core_period;
@@ -137,7 +158,7 @@ module nrx_tb;
     stream_abandon();
     host_forget();
     enable_written = 0;
-    enable_change_ps = now_ps();
+    enable_change_ps = stamp();
   endtask
 
   task automatic mac_reset_hooks();
@@ -149,6 +170,7 @@ module nrx_tb;
   // Resets move on odd picoseconds, never on a clock edge.
   task automatic pulse_reset(bit core, bit mac, bit fab, real length_ns = 40.0);
     #0.001;
+    void'(stamp());
     if (core) begin
       rst_core_n = 0;
       core_reset_hooks();
@@ -189,13 +211,14 @@ module nrx_tb;
   endtask
 
   always @(posedge clk_mac) begin
+    void'(stamp());
     if (s_axis_tvalid && s_axis_tready) begin
       model.beat(s_axis_tuser[7:0], s_axis_tuser[8], s_axis_tlast, s_axis_tdata, s_axis_tkeep);
       if (window_start_beat >= 0 && beats_accepted >= window_start_beat &&
           beats_accepted < window_start_beat + window_beats) begin
         if (window_first_ps < 0)
-          window_first_ps = now_ps();
-        window_last_ps = now_ps();
+          window_first_ps = stamp();
+        window_last_ps = stamp();
         window_bits += 8 * $countones(s_axis_tkeep);
       end
       beats_accepted++;
@@ -210,7 +233,7 @@ module nrx_tb;
       bit last;
       logic [255:0] data;
       bit [31:0] keep;
-      if (stream.next(now_ps(), drain, qid, first, last, data, keep)) begin
+      if (stream.next(stamp(), drain, qid, first, last, data, keep)) begin
         s_axis_tdata = data;
         s_axis_tkeep = keep;
         s_axis_tlast = last;
@@ -230,7 +253,7 @@ module nrx_tb;
     longint span;
     if (window_first_ps < 0)
       return 0;
-    span = window_last_ps - window_first_ps + longint'(2.0 * MAC_HALF * 1000.0 + 0.5);
+    span = window_last_ps - window_first_ps + longint'(2.0 * MAC_HALF * 1000.0);
     return window_bits * 1000 / span;
   endfunction
 
@@ -257,6 +280,7 @@ module nrx_tb;
   endtask
 
   always @(posedge clk_core) begin
+    void'(stamp());
     if (cmd_valid && cmd_ready) begin
       model.command(cmd_data);
       void'(cmd_queue.pop_front());
@@ -327,6 +351,7 @@ module nrx_tb;
     bit aw_fire;
     bit w_fire;
     bit b_fire;
+    void'(stamp());
     aw_fire = m_axi_awvalid && m_axi_awready;
     w_fire = m_axi_wvalid && m_axi_wready;
     b_fire = m_axi_bvalid && m_axi_bready;
@@ -421,12 +446,13 @@ module nrx_tb;
   endtask
 
   always @(posedge clk_core) begin
+    void'(stamp());
     if (rst_core_n && cpl_waiting && (!cpl_valid || cpl_data !== cpl_last_data))
       fail("completion word withdrawn or changed before CPL_READY");
     cpl_waiting = rst_core_n && cpl_valid && !cpl_ready;
     cpl_last_data = cpl_data;
     if (rst_core_n && cpl_valid && cpl_valid_since < 0)
-      cpl_valid_since = now_ps();
+      cpl_valid_since = stamp();
     if (rst_core_n && cpl_valid && cpl_ready) begin
       if (record_have == 0) begin
         record_need = (cpl_data[2:0] == KIND_HEADER) ? 4 : 1;
@@ -453,6 +479,7 @@ module nrx_tb;
   int txrd_errors = 0;
 
   always @(posedge clk_core) begin
+    void'(stamp());
     if (txrd_edges >= 2 && txrd_out !== txrd_seen[1]) begin
       txrd_errors++;
       if (txrd_errors <= 5)
@@ -471,23 +498,24 @@ module nrx_tb;
   // ports held off in reset
   //-------------------------------------------------------------------------------------------------------------------
 
+  // The power-on reset acts only from the first edges, so it is judged from 10 ns on.
   always @(posedge clk_core)
-    if (!rst_core_n && (cmd_ready !== 0 || m_axi_awvalid !== 0 || m_axi_wvalid !== 0 || m_axi_bready !== 0 ||
+    if ($realtime > 10.0 && !rst_core_n && (cmd_ready !== 0 || m_axi_awvalid !== 0 || m_axi_wvalid !== 0 || m_axi_bready !== 0 ||
                         cpl_valid !== 0))
       fail($sformatf("clk_core port active in rst_core_n: cmd_ready %b awvalid %b wvalid %b bready %b cpl_valid %b",
                      cmd_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid));
 
   always @(posedge clk_mac)
-    if ((!rst_mac_n || !rst_core_n) && s_axis_tready !== 0)
+    if ($realtime > 10.0 && (!rst_mac_n || !rst_core_n) && s_axis_tready !== 0)
       fail("s_axis_tready is 1 in reset");
 
   // ENABLE crosses from the register side, so allow it a settling time
   always @(posedge clk_mac)
-    if (rst_core_n && !enable_written && now_ps() - enable_change_ps > 40000 && s_axis_tready === 1)
+    if (rst_core_n && !enable_written && stamp() - enable_change_ps > 40000 && s_axis_tready === 1)
       fail("s_axis_tready is 1 while CONTROL.ENABLE is 0");
 
   always @(posedge clk_fab)
-    if (!rst_fab_n && (ahb_hreadyout !== 1 || ahb_hresp !== 0))
+    if ($realtime > 10.0 && !rst_fab_n && (ahb_hreadyout !== 1 || ahb_hresp !== 0))
       fail("AHB slave not idle in rst_fab_n");
 
   //-------------------------------------------------------------------------------------------------------------------
@@ -555,12 +583,16 @@ module nrx_tb;
   task automatic reg_write(bit [11:0] address, bit [31:0] value);
     bit [31:0] rdata;
     int result;
+
+    // ENABLE may rise at any point of the access, and must have fallen 40 ns after it
+    if (address == 12'h004 && value[0])
+      enable_written = 1;
     ahb(1, address, value, rdata, result);
     if (result != 0)
       fail($sformatf("register write 0x%03h ended with %0d", address, result));
-    if (address == 12'h004) begin
-      enable_written = value[0];
-      enable_change_ps = now_ps();
+    if (address == 12'h004 && !value[0]) begin
+      enable_written = 0;
+      enable_change_ps = stamp();
     end
   endtask
 
@@ -638,12 +670,12 @@ module nrx_tb;
     send_cmd(cmd_word(OP_OPEN, qid, 0, hd, dd));
     queue_hd[qid] = hd;
     queue_dd[qid] = dd;
-    stream.not_before[qid] = now_ps() + longint'(core_ns(120) * 1000.0);
+    stream.not_before[qid] = stamp() + longint'(core_ns(120) * 1000.0);
   endtask
 
   task automatic close_queue(int qid);
     send_cmd(cmd_word(OP_CLOSE, qid, 0));
-    stream.not_before[qid] = now_ps() + longint'(core_ns(120) * 1000.0);
+    stream.not_before[qid] = stamp() + longint'(core_ns(120) * 1000.0);
   endtask
 
   // install a buffer for a command on a queue; slot -1 picks a free one
@@ -742,7 +774,7 @@ module nrx_tb;
             break;
           source = command_pdus(command, total, traffic_pdu_min, traffic_pdu_max, rng.chance(50),
                                 traffic_r2t_percent, traffic_final);
-          source.ready_ps = now_ps() + longint'(core_ns(150) * 1000.0);
+          source.ready_ps = stamp() + longint'(core_ns(150) * 1000.0);
           stream.add_source(q, source);
           traffic_commands++;
           issued = 1;
@@ -863,6 +895,10 @@ module nrx_tb;
       #1000;
       if ($realtime > watchdog_us * 1000.0) begin
         $display("watchdog: run %s still going after %0.0f us", test_name, watchdog_us);
+        $display("  cmd_ready %b, %0d commands queued, stream idle %0d, tvalid %b tready %b, %0d writes open, %0d records due",
+                 cmd_ready, cmd_queue.size(), stream.idle(), s_axis_tvalid, s_axis_tready, writes_open(), model.pending());
+        $display("  %0d traffic commands, stop %0d, %0d traffic queues, %0d beats", traffic_commands, traffic_stop,
+                 host_queues.size(), beats_accepted);
         model.report_pending(6);
         $display("BENCH FAIL %s: watchdog", test_name);
         $finish;

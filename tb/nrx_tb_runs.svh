@@ -143,13 +143,16 @@
         datao += size - 24;
       end
     end
-    source.ready_ps = now_ps() + longint'(core_ns(150) * 1000.0);
+    source.ready_ps = stamp() + longint'(core_ns(150) * 1000.0);
     stream.add_source(qid, source);
     start = beats_accepted + 100;
     measure(start, count * size / 32 - 200);
     while (beats_accepted < start + count * size / 32 - 200)
       @(posedge clk_core);
     rate = gbps();
+    if (window_gaps > 0)
+      fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
+    window_gaps = 0;
     drain = 1;
     settle();
     drain = 0;
@@ -659,13 +662,13 @@
     stream.min_beats = 1;
     stream.max_beats = 1;
     stream.full_beats = 1;
-    traffic_per_queue = 2;
+    traffic_per_queue = 4;
     traffic_total_min = 300;
     traffic_total_max = 3000;
     traffic_pdu_min = 40;
     traffic_pdu_max = 600;
     traffic_r2t_percent = 15;
-    pick_queues(6);
+    pick_queues(8);
     fork
       traffic();
     join_none
@@ -674,6 +677,8 @@
       @(posedge clk_core);
     rate = gbps();
     $display("FIGURE one_beat_segments_gbps %0d", rate);
+    if (window_gaps > 0)
+      fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     if (rate * 100 < 128 * 97)
       fail($sformatf("one-beat segments run at %0d Gb/s, below the stated 128", rate));
 
@@ -972,6 +977,15 @@
       queue_commands[q] = 0;
   endtask
 
+  // Traffic without final PDUs runs dry, so give up once the stream has been idle a while.
+  task automatic wait_beats(int target);
+    int idle = 0;
+    while (beats_accepted < target && idle < 300) begin
+      @(posedge clk_core);
+      idle = s_axis_tvalid ? 0 : idle + 1;
+    end
+  endtask
+
   task automatic traffic_start(int queues, bit final_pdu);
     traffic_stop = 0;
     drain = 0;
@@ -1013,8 +1027,7 @@
     // rst_mac_n alone in mid-traffic; commands never final, so every slot stays active
     $display("resets: rst_mac_n alone in mid-traffic");
     traffic_start(6, 0);
-    while (beats_accepted < 1200)
-      @(posedge clk_core);
+    wait_beats(1200);
     traffic_stop = 1;
     pulse_reset(0, 1, 0, 60.0);
     stream.plan(201, c2h_pdu(rng, 16'h0002, 0, 40, 0, 0, 0, 0));
@@ -1096,6 +1109,7 @@
 
   // minimum-length resets: random start states, together, and in every cycle of a crossing
   task automatic run_reset_min();
+    int landed = 0;
     bit [31:0] value;
     int result;
     bit [31:0] scratch;
@@ -1111,11 +1125,10 @@
       int which;
       int target;
       which = rng.range(1, 7);
-      $display("resets: round %0d, core %0d mac %0d fab %0d at 40 ns", round, which[0], which[1], which[2]);
+      $display("resets: round %0d at %0.0f ns, core %0d mac %0d fab %0d at 40 ns", round, $realtime, which[0], which[1], which[2]);
       traffic_start(rng.range(2, 6), 0);
       target = beats_accepted + rng.range(100, 600);
-      while (beats_accepted < target)
-        @(posedge clk_core);
+      wait_beats(target);
       wait_core(rng.range(0, 40));
       #(rng.range(0, 999) / 1000.0);
       traffic_stop = 1;
@@ -1146,9 +1159,19 @@
       if (fork_outcome == 0)
         scratch = next;
       reg_read(12'h00C, value);
+
+      // A write that reached clk_core before the cut can have landed; one cut in its first cycle cannot.
+      if (fork_outcome != 0 && k > 0 && value == next) begin
+        landed++;
+        scratch = next;
+      end
       if (value != scratch)
         fail($sformatf("rst_fab_n in cycle %0d of a write: SCRATCH 0x%08h, expected 0x%08h", k, value, scratch));
+      reg_write(12'h00C, ~next);
+      reg_expect(12'h00C, ~next);
+      scratch = ~next;
     end
+    $display("writes cut by rst_fab_n that still landed: %0d of 14", landed);
 
     // rst_core_n in each cycle of a register read
     $display("resets: rst_core_n in each cycle of an AHB read");
@@ -1179,7 +1202,7 @@
       wait_core(150);
       seen = beats_accepted;
       stream.plan(qid, c2h_run(c, 0, 1, 200, 0));
-      while (beats_accepted < seen + 8)
+      while (beats_accepted < seen + 7)
         @(posedge clk_mac);
       repeat (k)
         @(posedge clk_mac);
@@ -1191,12 +1214,7 @@
     // all three together
     $display("resets: all three together at 40 ns");
     traffic_start(4, 0);
-    begin
-      int target;
-      target = beats_accepted + 500;
-      while (beats_accepted < target)
-        @(posedge clk_core);
-    end
+    wait_beats(beats_accepted + 500);
     traffic_stop = 1;
     pulse_reset(1, 1, 1, 40.0);
     drain = 1;

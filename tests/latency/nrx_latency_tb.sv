@@ -58,21 +58,33 @@ module nrx_latency_tb;
   logic [287:0] txrd_in = '0;
   logic [287:0] txrd_out;
   logic scan_en = 0;
-  logic [39:0] scan_in = '0;
-  logic [39:0] scan_out;
+  logic [nrx_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [nrx_pkg::SCAN_CHAINS-1:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout;
 
   nrx dut (.*);
 
+  // clocks, which also keep the model's time in picoseconds
+  longint core_ps = 213;
+  longint mac_ps = 377;
+
   initial begin
     #0.213;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0) clk_core = ~clk_core;
+      core_ps += longint'(core_period * 500.0);
+      sim_ps = core_ps;
+    end
   end
 
   initial begin
     #0.377;
-    forever #0.64 clk_mac = ~clk_mac;
+    forever begin
+      #0.64 clk_mac = ~clk_mac;
+      mac_ps += 640;
+      sim_ps = mac_ps;
+    end
   end
 
   initial begin
@@ -109,7 +121,7 @@ module nrx_latency_tb;
       bit last;
       logic [255:0] data;
       bit [31:0] keep;
-      s_axis_tvalid = stream.next(longint'($realtime * 1000.0), 1, qid, first, last, data, keep);
+      s_axis_tvalid = stream.next(sim_ps, 1, qid, first, last, data, keep);
       s_axis_tdata = data;
       s_axis_tkeep = keep;
       s_axis_tlast = last;
@@ -209,7 +221,7 @@ module nrx_latency_tb;
       words[have] = cpl_data;
       have++;
       if (have == need) begin
-        model.record(words, need, longint'($realtime * 1000.0));
+        model.record(words, need, sim_ps);
         have = 0;
       end
     end
@@ -254,7 +266,7 @@ module nrx_latency_tb;
       source.add(c2h_pdu(rng, cid, datao, count, i == 5, i == 5, hd, dd));
       datao += count;
     end
-    source.ready_ps = longint'($realtime * 1000.0) + 300000;
+    source.ready_ps = sim_ps + 300000;
     stream.add_source(qid, source);
   endtask
 
