@@ -6,7 +6,7 @@ RTL := $(ROOT)/rtl
 SOURCES := $(RTL)/nrx_pkg.sv $(RTL)/nrx_prs_check.sv $(RTL)/nrx_prs.sv $(RTL)/nrx_crc_lane.sv \
   $(RTL)/nrx_crc.sv $(RTL)/nrx_ram_256x128.sv $(RTL)/nrx_ram_256x256.sv $(RTL)/nrx_ram_256x64.sv \
   $(RTL)/macros/fakeram_256x128.v $(RTL)/macros/fakeram7_256x256.v $(RTL)/macros/fakeram_256x64.v tb_prs.sv
-SEEDS ?= 1 2 3
+SEEDS ?= 1 2 3 4 5 6
 
 .PHONY: run build
 
