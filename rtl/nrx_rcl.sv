@@ -46,7 +46,7 @@ module nrx_rcl
   output logic [EVENTS-1:0] ev
 );
 
-  localparam int WRITES = 64;
+  localparam int WRITES = 128;
   localparam int ENTRIES = 32;
   localparam int HEADERS = 8;
 
@@ -93,11 +93,11 @@ module nrx_rcl
   // slot and generation of every write not yet answered
 
   logic [WRITES-1:0][11:0] write_fifo;
-  logic [5:0] write_head;
-  logic [5:0] write_tail;
-  logic [6:0] write_count;
-  logic [7:0] write_seq;
-  logic [7:0] answer_seq;
+  logic [6:0] write_head;
+  logic [6:0] write_tail;
+  logic [7:0] write_count;
+  logic [8:0] write_seq;
+  logic [8:0] answer_seq;
   logic [8:0] answer_slot;
   logic [2:0] answer_gen;
 
@@ -125,17 +125,17 @@ module nrx_rcl
       answer_seq <= '0;
     end else begin
       if (write_valid) begin
-        write_tail <= write_tail + 6'd1;
-        write_seq <= write_seq + 8'd1;
+        write_tail <= write_tail + 7'd1;
+        write_seq <= write_seq + 9'd1;
       end
       if (b_take) begin
-        write_head <= write_head + 6'd1;
-        answer_seq <= answer_seq + 8'd1;
+        write_head <= write_head + 7'd1;
+        answer_seq <= answer_seq + 9'd1;
       end
       if (write_valid && !b_take) begin
-        write_count <= write_count + 7'd1;
+        write_count <= write_count + 8'd1;
       end else if (!write_valid && b_take) begin
-        write_count <= write_count - 7'd1;
+        write_count <= write_count - 8'd1;
       end
     end
   end
@@ -147,7 +147,7 @@ module nrx_rcl
   end
 
   // room for every write that placement may still number before it stops
-  assign write_room = write_count <= 7'(WRITES - 12);
+  assign write_room = write_count <= 8'(WRITES - 12);
 
   // ------------------------------------------------------------------
   // recall request and the marking of records of a failed command
@@ -187,7 +187,7 @@ module nrx_rcl
   logic [ENTRIES-1:0] q_header;
   logic [ENTRIES-1:0] q_free;
   logic [ENTRIES-1:0] q_marked;
-  logic [ENTRIES-1:0][7:0] q_tag;
+  logic [ENTRIES-1:0][8:0] q_tag;
   logic [ENTRIES-1:0] q_valid;
   logic [4:0] q_head;
   logic [4:0] q_tail;
@@ -212,10 +212,10 @@ module nrx_rcl
   endfunction
 
   // a record waits for every write numbered before it
-  function automatic logic answered(input logic [7:0] tag, input logic [7:0] seq);
-    logic [7:0] distance;
+  function automatic logic answered(input logic [8:0] tag, input logic [8:0] seq);
+    logic [8:0] distance;
     distance = tag - seq;
-    answered = (distance == 8'd0) || distance[7];
+    answered = (distance == 9'd0) || distance[8];
   endfunction
 
   logic entry_marked;
@@ -269,7 +269,7 @@ module nrx_rcl
       q_header[q_tail] <= entry_header;
       q_free[q_tail] <= entry_free;
       q_marked[q_tail] <= entry_marked;
-      q_tag[q_tail] <= write_seq + {7'd0, write_valid};
+      q_tag[q_tail] <= write_seq + {8'd0, write_valid};
     end
     // header bytes arrive in piece order, up to one a piece
     for (int k = 0; k < PIECES; k++) begin
@@ -402,9 +402,9 @@ module nrx_rcl
     end
   end
 
-  assign busy = write_count != 7'd0;
+  assign busy = write_count != 8'd0;
 
-  assign wake = plc_feed || b_held || (entry_count != 6'd0) || (write_count != 7'd0)
+  assign wake = plc_feed || b_held || (entry_count != 6'd0) || (write_count != 8'd0)
     || request_valid || mark_valid || (ev != '0);
 
 endmodule
