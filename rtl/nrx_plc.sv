@@ -435,7 +435,8 @@ module nrx_plc
 
   assign op_bank = op_slot[0];
   assign op_index = op_slot[8:1];
-  assign op_hit = cache_valid[op_bank] && (cache_index[op_bank] == op_index) && !fill_pending[op_bank];
+  // the read data of a fill serves the op in the cycle it arrives
+  assign op_hit = (cache_valid[op_bank] || fill_pending[op_bank]) && (cache_index[op_bank] == op_index);
 
   // a recall has one entry of the record queue kept for it
   always_comb begin
@@ -479,7 +480,7 @@ module nrx_plc
   logic bounds_ok;
 
   always_comb begin
-    ctx = cache[op_bank];
+    ctx = fill_pending[op_bank] ? context_t'(bank_read_data[op_bank]) : cache[op_bank];
     ctx_next = ctx;
     ctx_update = 1'b0;
     end_datal = p_hdr ? cur_hdr_datal[piece_index][21:0] : (p_offset[21:0] + (p_data ? {16'd0, p_count} : 22'd0) - ctx.placed);
@@ -722,10 +723,10 @@ module nrx_plc
       if (miss_read[b]) begin
         cache_index[b] <= op_index;
       end
-      if (fill_pending[b]) begin
-        cache[b] <= bank_read_data[b];
-      end else if (op_fire && ctx_update && op_bank == 1'(b)) begin
+      if (op_fire && ctx_update && op_bank == 1'(b)) begin
         cache[b] <= ctx_next;
+      end else if (fill_pending[b]) begin
+        cache[b] <= bank_read_data[b];
       end
     end
   end
@@ -1122,7 +1123,7 @@ module nrx_plc
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      cache_valid_next[b] = miss_read[b] ? 1'b0 : (fill_pending[b] ? 1'b1 : cache_valid[b]);
+      cache_valid_next[b] = miss_read[b] || fill_pending[b] || cache_valid[b];
       cache_index_next[b] = miss_read[b] ? op_index : cache_index[b];
     end
     next_hit = cache_valid_next[next_slot[0]] && (cache_index_next[next_slot[0]] == next_slot[8:1]);
