@@ -13,6 +13,7 @@ module nrx_crc (
   input  logic [1:0] mem_source,
   input  logic ra_load,
   input  logic ra_from_wb,
+  input  logic ra_arriving,
   input  logic stage3_load,
   input  logic stage4_load,
   input  logic wb_load,
@@ -121,8 +122,9 @@ module nrx_crc (
     if (ra_load) begin
       ahead <= ra_from_wb ? written_back : mem_rdata[37:0];
     end
+    // a queue that switches in during the cycle its entry arrives takes it from the memory
     if (stage3_load) begin
-      restore3 <= ahead;
+      restore3 <= ra_arriving ? mem_rdata[37:0] : ahead;
     end
     if (wb_load) begin
       written_back <= advance ? next_partial : partial;

@@ -67,6 +67,7 @@ module nrx_prs
   output logic [1:0] crc_mem_source,
   output logic crc_ra_load,
   output logic crc_ra_from_wb,
+  output logic crc_ra_arriving,
   output logic crc_stage3_load,
   output logic crc_stage4_load,
   output logic crc_wb_load,
@@ -178,6 +179,11 @@ module nrx_prs
   logic [223:0] ra_staged;
   logic ra_pending;
   logic [7:0] ra_pending_qid;
+  // the entry as read, taken straight from the memory in the cycle after its read
+  logic ra_now_valid;
+  logic [7:0] ra_now_qid;
+  entry_t ra_now;
+  logic [223:0] ra_now_staged;
   logic wb_valid;
   logic [7:0] wb_qid;
   entry_t wb_track;
@@ -337,7 +343,11 @@ module nrx_prs
   assign quiesce_request = sweep_request || (qcmd_valid && !in_segment);
   assign port_open = (mode == M_RUN) && !quiesce_request && go && !(s3_valid && s3_might_split);
   assign switch_now = !p2_valid || (ing_qid != p2_qid);
-  assign ra_hit = ra_valid && (ra_qid == ing_qid);
+  assign ra_now_valid = ra_pending || ra_valid;
+  assign ra_now_qid = ra_pending ? ra_pending_qid : ra_qid;
+  assign ra_now = ra_pending ? track_rdata : ra_track;
+  assign ra_now_staged = ra_pending ? stage_rdata[223:0] : ra_staged;
+  assign ra_hit = ra_pending ? (ra_pending_qid == ing_qid) : (ra_valid && ra_qid == ing_qid);
   assign ing_ready = port_open && (!switch_now || ra_hit);
   assign accept = ing_valid && ing_ready;
 
@@ -349,7 +359,7 @@ module nrx_prs
       target_valid = 1'b1;
       target_qid = ing_qid;
     end else if (ing_valid && ing_next_valid && (ing_next_qid != ing_qid)) begin
-      target_valid = !(ra_valid && (ra_qid == ing_next_qid));
+      target_valid = !(ra_now_valid && (ra_now_qid == ing_next_qid));
       target_qid = ing_next_qid;
     end
   end
@@ -384,9 +394,9 @@ module nrx_prs
   logic c2_coarse_split;
   logic c2_might_split;
 
-  assign tail_in = switch_now ? entry_tail(ra_track.pend, ra_track.back, ra_track.next) : p2_tail;
-  assign hdgst_in = switch_now ? ra_track.hdgst : p2_hdgst;
-  assign ddgst_in = switch_now ? ra_track.ddgst : p2_ddgst;
+  assign tail_in = switch_now ? entry_tail(ra_now.pend, ra_now.back, ra_now.next) : p2_tail;
+  assign hdgst_in = switch_now ? ra_now.hdgst : p2_hdgst;
+  assign ddgst_in = switch_now ? ra_now.ddgst : p2_ddgst;
 
   always_comb begin
     window = '0;
@@ -1026,7 +1036,8 @@ module nrx_prs
 
   assign crc_mem_address = track_address;
   assign crc_ra_load = ra_pending || read_bypass;
-  assign crc_ra_from_wb = !ra_pending;
+  assign crc_ra_from_wb = read_bypass;
+  assign crc_ra_arriving = ra_pending;
 
   // ------------------------------------------------------------------
   // sequential part
@@ -1124,25 +1135,25 @@ module nrx_prs
       end
       if (mode == M_FLUSH) begin
         ra_valid <= 1'b0;
-      end else if (ra_pending) begin
-        ra_valid <= 1'b1;
-        ra_qid <= ra_pending_qid;
       end else if (read_bypass) begin
         ra_valid <= 1'b1;
         ra_qid <= target_qid;
       end else if (accept && switch_now) begin
         ra_valid <= 1'b0;
+      end else if (ra_pending) begin
+        ra_valid <= 1'b1;
+        ra_qid <= ra_pending_qid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ra_pending) begin
-      ra_track <= track_rdata;
-      ra_staged <= stage_rdata[223:0];
-    end else if (read_bypass) begin
+    if (read_bypass) begin
       ra_track <= wb_track;
       ra_staged <= wb_staged;
+    end else if (ra_pending) begin
+      ra_track <= track_rdata;
+      ra_staged <= stage_rdata[223:0];
     end
   end
 
@@ -1236,14 +1247,14 @@ module nrx_prs
       s3_rendc <= c2_rendc;
       s3_endin <= c2_endin;
       s3_plausible <= c2_plausible;
-      s3_rg.qstate <= ra_track.qstate;
-      s3_rg.kept <= ra_track.kept;
-      s3_rg.hlength <= ra_track.hlength;
-      s3_rg.slot <= ra_track.slot;
-      s3_rg.offset <= ra_track.offset;
-      s3_rg.flags <= ra_track.flags;
-      s3_rg.c2h_ok <= ra_track.c2h_ok;
-      s3_rstaged <= ra_staged;
+      s3_rg.qstate <= ra_now.qstate;
+      s3_rg.kept <= ra_now.kept;
+      s3_rg.hlength <= ra_now.hlength;
+      s3_rg.slot <= ra_now.slot;
+      s3_rg.offset <= ra_now.offset;
+      s3_rg.flags <= ra_now.flags;
+      s3_rg.c2h_ok <= ra_now.c2h_ok;
+      s3_rstaged <= ra_now_staged;
     end
   end
 
@@ -1263,10 +1274,10 @@ module nrx_prs
   // a queue that switches in takes the loop state from its entry, and the old owner's final state is kept
   always_ff @(posedge clk) begin
     if (accept && switch_now) begin
-      p3.pend <= ra_track.pend;
-      p3.back <= ra_track.back;
-      p3.next <= ra_track.next;
-      p3.hleft <= ra_track.hleft;
+      p3.pend <= ra_now.pend;
+      p3.back <= ra_now.back;
+      p3.next <= ra_now.next;
+      p3.hleft <= ra_now.hleft;
       old3 <= s3_valid ? l_next : p3;
     end else if (go && s3_valid) begin
       p3 <= l_next;

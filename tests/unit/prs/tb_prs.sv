@@ -66,6 +66,7 @@ module tb_prs;
   logic [1:0] crc_mem_source;
   logic crc_ra_load;
   logic crc_ra_from_wb;
+  logic crc_ra_arriving;
   logic crc_stage3_load;
   logic crc_stage4_load;
   logic crc_wb_load;
@@ -119,6 +120,7 @@ module tb_prs;
     .mem_source(crc_mem_source),
     .ra_load(crc_ra_load),
     .ra_from_wb(crc_ra_from_wb),
+    .ra_arriving(crc_ra_arriving),
     .stage3_load(crc_stage3_load),
     .stage4_load(crc_stage4_load),
     .wb_load(crc_wb_load),
