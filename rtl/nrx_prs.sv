@@ -182,7 +182,9 @@ module nrx_prs
   // the entry as read, taken straight from the memory in the cycle after its read
   logic ra_now_valid;
   logic [7:0] ra_now_qid;
+  /* verilator lint_off UNUSEDSIGNAL */
   entry_t ra_now;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [223:0] ra_now_staged;
   logic wb_valid;
   logic [7:0] wb_qid;
