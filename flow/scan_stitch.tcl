@@ -65,7 +65,8 @@ foreach inst [$block getInsts] {
   dict lappend groups "$domain $edge" $inst
 }
 
-# share the chains out: each group at least what the length limit needs, the rest by size
+# share the chains out: each group first what the length limit needs, then each further chain to the group
+# with the longest chains
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
@@ -80,9 +81,7 @@ dict for {key insts} $groups {
 set shares {}
 set given 0
 dict for {key insts} $groups {
-  set least [expr {int(ceil([llength $insts] / double($scan_max_length)))}]
-  set fair [expr {int(floor($chain_count * [llength $insts] / double($total)))}]
-  set share [expr {max($least, $fair, 1)}]
+  set share [expr {max(1, int(ceil([llength $insts] / double($scan_max_length))))}]
   dict set shares $key $share
   incr given $share
 }
