@@ -78,10 +78,14 @@ Unit   Failing    Worst      Path
 =====  =========  =========  ==================================================================
 plc    564        -239 ps    ``cur_todo`` through the piece selection and bank cache to ``pb_hold``
 prs    2,966      -208 ps    FIFO macro read data through the remainder subtract to ``s3_rem``
-crc    64         -142 ps    the one-cycle state loop ``partial`` to ``partial``
-rcl    2          -17 ps
-ing    1          -5 ps
+crc    64         -142 ps    ``u_prs.s4_lane`` and ``partial`` through a lane's XOR matrix into ``partial``
+rcl    2          -17 ps     record queue head through the 32-entry select to ``cpl_data``
+ing    1          -5 ps      ``rptr`` through the 64-entry sideband select to ``look_qid``
 =====  =========  =========  ==================================================================
+
+With 64 chains in the package (f3: 103,141 cells, 18,810 flops) the chains just fit: 58 on clk_core, 5 on
+clk_mac and 1 on clk_fab, the clk_core ones at exactly 300 flops. The next synthesis, with 18,863 flops,
+needed 65 and stopped at stitching.
 
 Not checked
 -----------
