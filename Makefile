@@ -19,10 +19,9 @@ PLACE_DEF := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 
 SETUP_TCL := flow/setup.tcl flow/settings.tcl
-FLOORPLAN_TCL := flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/power.tcl flow/scan_swap.tcl
+FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl \
+  flow/clock_root.tcl flow/regions.tcl
 PLACE_TCL := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
-
-export SETUP_TCL_DIR := flow
 
 .PHONY: all synth floorplan place cts route final eqcheck early check-floorplan checks picture ci bench-signoff clean FORCE
 
