@@ -1,8 +1,6 @@
 # Clock root of nrx
 
-# The root buffer and the four regional gates stand together at the clk_core entry, mid-west, so that every
-# region's branch starts from one point and the gates see the edge early.
-
+# insert the root buffer behind the clk_core pin
 set entry_net [[$block findBTerm clk_core] getNet]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] clk_core_root]
 set root_net [odb::dbNet_create $block clk_core_root]

@@ -1,9 +1,5 @@
 # Macro placement of nrx
 
-# Each memory stands on the north or south edge beside its unit, or in the FIFO column at the west edge. Its pin
-# edge (west in R0, east in MY) faces the unit's logic, with a channel of at least pin_channel on that side. x is
-# a share of the core width, so the arrangement follows the core size.
-
 proc find_macros_of {unit master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -29,6 +25,9 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: macro %s %s at %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
 }
+
+# The pins of a memory are on its west edge in R0 and on its east edge in MY. Places along an edge are shares of
+# the core width, so the arrangement follows the core's size.
 
 # ingress FIFO: a column on the west edge, two above and two below the clock entry, pins east to the read side
 set fifo [find_macros_of u_ing fakeregfile_64x64]

@@ -1,7 +1,6 @@
 # Crossing-bus regions of nrx
 
-# The first stage of the crossing bus must stand within 15 um of the south pins and the second within 15 um of
-# the north pins. Each stage gets a region over the pin span; other cells may share it.
+# Each stage of the crossing bus gets a region over the pin span at its edge, which other cells may share.
 
 proc make_region {name x1 y1 x2 y2 insts} {
   set block [ord::get_db_block]

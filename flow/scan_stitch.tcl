@@ -1,9 +1,5 @@
 # Scan stitching of nrx
 
-# Chains are stitched by location once the flops are placed. Each clock domain gets chains of at most
-# scan_max_length flops in proportion to its size; each chain takes one vertical strip of its domain's flops and
-# runs from south to north, from its scan input to its scan output.
-
 set dbu [$block getDefUnits]
 
 # find the clock port behind a clock pin, through the root buffer, regional gates and any buffers
@@ -106,7 +102,7 @@ proc first_sync_stage {inst} {
   string match "*.stage1*" [$inst getName]
 }
 
-# cut each group into strips by x, and order each strip from south to north
+# cut each group into strips by x, and order each strip from its scan input in the south to its output in the north
 set chains {}
 dict for {key insts} $groups {
   set share [dict get $shares $key]

@@ -1,8 +1,7 @@
 # Scan flop swap of nrx
 
-# Every plain flop becomes its mux-D twin of the same drive and flavour, under the same name. The scan input
-# stays open until the chains are stitched after placement. Flops with an asynchronous reset have no twin and
-# stay, which leaves the reset synchronizers out of the chains.
+# Flops with an asynchronous reset have no twin and stay as they are, which leaves the reset synchronizers out
+# of the chains. The scan input stays open until the chains are stitched after placement.
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
