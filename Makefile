@@ -84,7 +84,7 @@ cts route final:
 
 # equivalence of the placed netlist with the RTL
 eqcheck: $(PLACE_NETLIST)
-	$(EQUIV) $(PLACE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL)
+	$(EQUIV) $(PLACE_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL)
 
 # sign-off's early checks on the placed layout
 early: $(PLACE_DEF)

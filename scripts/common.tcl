@@ -1,4 +1,4 @@
-# Shared checks helpers
+# Shared procedures of the checks
 
 set failures 0
 
