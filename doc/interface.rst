@@ -180,7 +180,7 @@ Flags: bit 0 ``HDGSTF``, bit 1 ``DDGSTF``, bit 2 ``LAST_PDU``, bit 3
        the PDU is dropped.
 
 Header field errors, each of which stops the queue: HLEN not 24 for types
-0x05 and 0x07, or above 24 for another type; ``HDGSTF`` not equal to the
+0x05 and 0x07, or below 8 or above 24 for another type; ``HDGSTF`` not equal to the
 queue's header digest setting; for C2HData, PDO not equal to HLEN plus 4 when
 header digests are on (HLEN otherwise), ``DDGSTF`` not equal to the queue's
 data digest setting, or PLEN not equal to PDO + DATAL (+ 4 with a data
