@@ -62,7 +62,7 @@ Clocks and ports
      - in/out
      - ``clk_core``
      - Crossing bus of the transmit engine
-   * - ``scan_en``, ``scan_in[63:0]``, ``scan_out[63:0]``
+   * - ``scan_en``, ``scan_in[79:0]``, ``scan_out[79:0]``
      - in/out
      - all
      - Scan shift; ``scan_en`` is 0 in functional operation

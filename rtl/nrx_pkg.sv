@@ -5,7 +5,7 @@ package nrx_pkg;
   // sizing
   parameter int SLOTS = 2;
   parameter int PIECES = SLOTS + 1;
-  parameter int SCAN_CHAINS = 64;
+  parameter int SCAN_CHAINS = 80;
 
   // command opcodes
   localparam logic [3:0] CMD_INSTALL = 4'd1;
