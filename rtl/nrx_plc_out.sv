@@ -31,10 +31,8 @@ module nrx_plc_out (
   localparam int DEPTH = 8;
 
   // address and write channel registers with their skids
-  logic aw_valid;
-  logic [63:0] aw_addr;
-  logic aw_skid_valid;
-  logic [63:0] aw_skid_addr;
+  logic [2:0] aw_valid;
+  logic [2:0][63:0] aw_addr;
   logic [2:0] w_valid;
   logic [2:0][255:0] w_data;
   logic [2:0][31:0] w_strb;
@@ -59,25 +57,26 @@ module nrx_plc_out (
   logic aw_take;
   logic w_take;
 
-  assign blocked = aw_skid_valid || w_valid[2];
+  assign blocked = aw_valid[2] || w_valid[2];
   assign staged = stage_count != 0;
   assign staging_high = stage_count >= 4'd4;
   assign drain = staged && !blocked;
-  assign busy = aw_valid || aw_skid_valid || (w_valid != 3'b000) || staged || read_pending;
+  assign busy = (aw_valid != 3'b000) || (w_valid != 3'b000) || staged || read_pending;
 
-  // port outputs
-  assign m_axi_awvalid = aw_valid;
-  assign m_axi_awaddr = aw_addr;
-  assign m_axi_wvalid = w_valid[0] && (aw_ahead != 2'd0);
+  // port outputs, cut by the asserted reset at once since the peer is reset too
+  assign m_axi_awvalid = aw_valid[0] && rst_n;
+  assign m_axi_awaddr = aw_addr[0];
+  assign m_axi_wvalid = w_valid[0] && (aw_ahead != 2'd0) && rst_n;
   assign m_axi_wdata = w_data[0];
   assign m_axi_wstrb = w_strb[0];
-  assign aw_take = aw_valid && m_axi_awready;
+  assign aw_take = m_axi_awvalid && m_axi_awready;
   assign w_take = m_axi_wvalid && m_axi_wready;
   assign aw_done = aw_take;
 
   // choose what enters the port registers: a drained entry or a new beat
   assign stage_write = beat_valid && (blocked || staged);
-  assign stage_read = drain && !read_pending && !beat_valid;
+  // a second read may follow at once while both queues hold one entry at most
+  assign stage_read = drain && !beat_valid && (!read_pending || (stage_count >= 4'd2 && !w_valid[1] && !aw_valid[1]));
   assign push_valid = read_pending || (beat_valid && !blocked && !staged);
   assign push_addr = read_pending ? stage_addr[read_slot] : beat_addr;
   assign push_data = read_pending ? ram_read_data : beat_data;
@@ -124,26 +123,45 @@ module nrx_plc_out (
     end
   end
 
-  // address channel register and skid
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_valid <= 1'b0;
-      aw_skid_valid <= 1'b0;
-    end else if (!aw_valid || m_axi_awready) begin
-      aw_valid <= aw_skid_valid || push_valid;
-      aw_skid_valid <= aw_skid_valid && push_valid;
-    end else if (push_valid) begin
-      aw_skid_valid <= 1'b1;
+  // address channel, three entries in order, entry 0 on the port
+  logic [2:0] aw_shift_valid;
+  logic [2:0][63:0] aw_shift_addr;
+  logic [2:0] aw_next_valid;
+  logic [2:0][63:0] aw_next_addr;
+
+  always_comb begin
+    aw_shift_valid = aw_valid;
+    aw_shift_addr = aw_addr;
+    if (aw_take) begin
+      aw_shift_valid = {1'b0, aw_valid[2:1]};
+      aw_shift_addr = {aw_addr[2], aw_addr[2:1]};
+    end
+    aw_next_valid = aw_shift_valid;
+    aw_next_addr = aw_shift_addr;
+    if (push_valid) begin
+      if (!aw_shift_valid[0]) begin
+        aw_next_valid[0] = 1'b1;
+        aw_next_addr[0] = push_addr;
+      end else if (!aw_shift_valid[1]) begin
+        aw_next_valid[1] = 1'b1;
+        aw_next_addr[1] = push_addr;
+      end else begin
+        aw_next_valid[2] = 1'b1;
+        aw_next_addr[2] = push_addr;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!aw_valid || m_axi_awready) begin
-      aw_addr <= aw_skid_valid ? aw_skid_addr : push_addr;
-      aw_skid_addr <= push_addr;
-    end else if (push_valid) begin
-      aw_skid_addr <= push_addr;
+    if (!rst_n) begin
+      aw_valid <= '0;
+    end else begin
+      aw_valid <= aw_next_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_addr <= aw_next_addr;
   end
 
   // write channel, three entries in order, entry 0 on the port

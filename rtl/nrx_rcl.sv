@@ -384,7 +384,7 @@ module nrx_rcl
     end
   end
 
-  assign cpl_valid = cpl_valid_q;
+  assign cpl_valid = cpl_valid_q && rst_n;
   assign push_skid_free = !cpl_skid_valid;
 
   // ------------------------------------------------------------------
