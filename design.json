@@ -58,7 +58,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "nrx_tb",
+    "files": [
+      "tb/nrx_ref_pkg.sv",
+      "tb/nrx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=line_rate_write_stalls",
+      "+test=line_rate_short_c2hdata",
+      "+test=digests",
+      "+test=queues",
+      "+test=write_errors",
+      "+test=commands",
+      "+test=segments",
+      "+test=registers",
+      "+test=reset_alone",
+      "+test=reset_min +seed=3"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
