@@ -101,7 +101,8 @@ package nrx_ref_pkg;
   endfunction
 
   function automatic bit [31:0] crc32c(ref bytes_t data, input int from, input int count);
-    bit [31:0] crc = 32'hFFFF_FFFF;
+    bit [31:0] crc;
+    crc = 32'hFFFF_FFFF;
     for (int i = 0; i < count; i++)
       crc = crc32c_step(crc, data[from + i]);
     return ~crc;
@@ -113,7 +114,8 @@ package nrx_ref_pkg;
   endfunction
 
   function automatic longint get_le(ref bytes_t data, input int offset, input int count);
-    longint value = 0;
+    longint value;
+    value = 0;
     for (int i = 0; i < count; i++)
       value |= longint'(data[offset + i]) << (8 * i);
     return value;
@@ -435,13 +437,15 @@ package nrx_ref_pkg;
 
     // expected records
     function nrx_record post(bit [63:0] word);
-      nrx_record record = new(word);
+      nrx_record record;
+      record = new(word);
       expected.push_back(record);
       return record;
     endfunction
 
     function int pending();
-      int count = 0;
+      int count;
+      count = 0;
       foreach (expected[i])
         if (!expected[i].optional)
           count++;
@@ -449,8 +453,9 @@ package nrx_ref_pkg;
     endfunction
 
     function void post_retry(int slot, int reason, bit final_pdu);
-      nrx_slot s = slots[slot];
+      nrx_slot s;
       nrx_record record;
+      s = slots[slot];
       counters[EV_RECALLS]++;
       record = post(record_word(KIND_RETRY, 0, s.qid, s.cid, 8'(reason), 0));
       record.region = s.region;
@@ -460,8 +465,9 @@ package nrx_ref_pkg;
     endfunction
 
     function void post_slot_free(int slot);
-      nrx_slot s = slots[slot];
+      nrx_slot s;
       nrx_record record;
+      s = slots[slot];
       record = post(record_word(KIND_SLOT_FREE, 0, s.qid, s.cid, 0, 0));
       record.region = s.region;
       record.frees_slot = slot;
@@ -494,6 +500,7 @@ package nrx_ref_pkg;
             post_cmd_error(data, 2);
           else begin
             longint address;
+            longint length;
             int index;
             address = data[127:64];
             index = int'((address - HOST_BASE) >> WINDOW_SHIFT);
@@ -501,7 +508,8 @@ package nrx_ref_pkg;
             s.qid = qid;
             s.cid = cid;
             s.placed = 0;
-            s.region = new(index, address, longint'(data[63:32]), qid, cid);
+            length = data[63:32];
+            s.region = new(index, address, length, qid, cid);
             regions[index] = s.region;
             region_list.push_back(s.region);
           end
@@ -530,7 +538,8 @@ package nrx_ref_pkg;
     endfunction
 
     function void queue_command(bit [127:0] data);
-      nrx_queue q = queues[data[11:4]];
+      nrx_queue q;
+      q = queues[data[11:4]];
       q.restart();
       q.state = (data[3:0] == OP_OPEN) ? QUEUE_OPEN : QUEUE_CLOSED;
       q.hd = data[28];
@@ -539,7 +548,8 @@ package nrx_ref_pkg;
 
     // stream beats in acceptance order
     function void beat(int qid, bit first, bit last, logic [255:0] data, bit [31:0] keep);
-      nrx_queue q = queues[qid];
+      nrx_queue q;
+      q = queues[qid];
       counters[EV_BEATS]++;
       if (first)
         q.in_segment = 1;
@@ -662,7 +672,8 @@ package nrx_ref_pkg;
 
       // a CapsuleResp for a recalled command also ends it
       if (q.kind == 5 && slot < 0) begin
-        nrx_slot s = slots[cid[8:0]];
+        nrx_slot s;
+        s = slots[cid[8:0]];
         if (s.state == SLOT_RECALLED && s.qid == qid && s.cid == cid)
           post_slot_free(cid[8:0]);
       end
@@ -693,7 +704,8 @@ package nrx_ref_pkg;
       else if (datao != s.placed || datao + q.datal > s.region.length)
         post_retry(slot, 3, success);
       else begin
-        nrx_pdu pdu = new();
+        nrx_pdu pdu;
+        pdu = new();
         pdu.region = s.region;
         pdu.slot = slot;
         pdu.datao = datao;
@@ -730,8 +742,10 @@ package nrx_ref_pkg;
 
     function void pdu_end(nrx_queue q, int qid);
       if (q.kind == 7 && q.placing) begin
-        nrx_pdu pdu = q.pdu;
-        nrx_slot s = slots[pdu.slot];
+        nrx_pdu pdu;
+        nrx_slot s;
+        pdu = q.pdu;
+        s = slots[pdu.slot];
         if (s.state != SLOT_ACTIVE || s.region != pdu.region) begin
           // recalled while this PDU was open
         end
@@ -875,45 +889,53 @@ package nrx_ref_pkg;
     // A failed write turns its PDU's PLACED into RETRY reason 2.
     function void write_error(int index, nrx_region region);
       longint offset;
+      int found;
+      bit success;
       nrx_slot s;
+      nrx_record record;
+      nrx_record free_record;
+      bit [63:0] word;
       offset = -1;
-      foreach (region.writer[i])
+      for (int i = 0; i < region.writer.size(); i++)
         if (region.writer[i] == index) begin
           offset = i;
           break;
         end
       if (offset < 0)
         return;
-      foreach (expected[i]) begin
-        nrx_record record = expected[i];
-        if (record.check_bytes && record.region == region && offset >= record.datao &&
-            offset < record.datao + record.datal) begin
-          bit success;
-          success = record.words[0][3];
-          counters[EV_PLACED]--;
-          counters[EV_RECALLS]++;
-          record.words[0] = record_word(KIND_RETRY, 0, region.qid, region.cid, 8'd2, 0);
-          record.check_bytes = 0;
-          record.frees_slot = -1;
-          s = slots[region.cid[8:0]];
-          if (success) begin
-            nrx_record free_record = new(record_word(KIND_SLOT_FREE, 0, region.qid, region.cid, 0, 0));
-            free_record.region = region;
-            free_record.frees_slot = region.cid[8:0];
-            expected.insert(i + 1, free_record);
-          end
-          else if (s.state == SLOT_ACTIVE && s.region == region)
-            s.state = SLOT_RECALLED;
-          return;
+      found = -1;
+      for (int i = 0; i < expected.size(); i++)
+        if (expected[i].check_bytes && expected[i].region == region && offset >= expected[i].datao &&
+            offset < expected[i].datao + expected[i].datal) begin
+          found = i;
+          break;
         end
-      end
 
       // PDU still open in the stream
-      for (int q = 0; q < 256; q++)
-        if (queues[q].placing && queues[q].pdu.region == region) begin
-          queues[q].pdu.write_error = 1;
-          return;
-        end
+      if (found < 0) begin
+        for (int q = 0; q < 256; q++)
+          if (queues[q].placing && queues[q].pdu.region == region)
+            queues[q].pdu.write_error = 1;
+        return;
+      end
+      record = expected[found];
+      success = record.words[0][3];
+      counters[EV_PLACED]--;
+      counters[EV_RECALLS]++;
+      record.words[0] = record_word(KIND_RETRY, 0, region.qid, region.cid, 8'd2, 0);
+      record.check_bytes = 0;
+      record.frees_slot = -1;
+      s = slots[region.cid[8:0]];
+      if (success) begin
+        // a function call as a constructor argument reads as zero in Verilator
+        word = record_word(KIND_SLOT_FREE, 0, region.qid, region.cid, 0, 0);
+        free_record = new(word);
+        free_record.region = region;
+        free_record.frees_slot = region.cid[8:0];
+        expected.insert(found + 1, free_record);
+      end
+      else if (s.state == SLOT_ACTIVE && s.region == region)
+        s.state = SLOT_RECALLED;
     endfunction
 
     // records as the completion channel delivers them
@@ -937,6 +959,20 @@ package nrx_ref_pkg;
         if (!(expected[i].optional || (group != 0 && expected[i].group == group)))
           break;
       end
+      // resynchronise on a record a little further on, so one fault does not hide the rest
+      if (found < 0)
+        for (int i = 0; i < expected.size() && i < 16; i++)
+          if (expected[i].count == count && expected[i].words[0] == words[0]) begin
+            for (int k = 0; k < i; k++)
+              if (!expected[0].optional) begin
+                fail($sformatf("record %0d: expected %s, skipped", records_seen, record_text(expected[0].words[0])));
+                void'(expected.pop_front());
+              end
+              else
+                void'(expected.pop_front());
+            found = 0;
+            break;
+          end
       if (found < 0) begin
         fail($sformatf("record %0d seen: %s", records_seen, record_text(words[0])));
         if (count == 4)
@@ -985,7 +1021,8 @@ package nrx_ref_pkg;
     endfunction
 
     function void report_pending(int limit);
-      int shown = 0;
+      int shown;
+      shown = 0;
       foreach (expected[i])
         if (!expected[i].optional && shown < limit) begin
           fail($sformatf("record never seen: %s", record_text(expected[i].words[0])));
@@ -1079,7 +1116,8 @@ package nrx_ref_pkg;
     endfunction
 
     function void add_source(int qid, nrx_source source);
-      bit known = 0;
+      bit known;
+      known = 0;
       foreach (active[i])
         if (active[i] == qid)
           known = 1;
@@ -1090,7 +1128,8 @@ package nrx_ref_pkg;
 
     // move whole PDUs from ready commands into the byte stream
     function void feed(int qid, longint now);
-      int guard = 0;
+      int guard;
+      guard = 0;
       while (pending[qid].size() < stock && guard < 64) begin
         int ready[$];
         int pick;

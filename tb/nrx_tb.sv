@@ -8,6 +8,7 @@ module nrx_tb;
   // run settings
   string test_name;
   int seed;
+  bit [63:0] seed_value;
   real core_period;
   real core_half;
   real watchdog_us = 400.0;
@@ -572,6 +573,9 @@ module nrx_tb;
       fail($sformatf("AHB ERROR at 0x%03h without its first cycle", address));
     if (!ahb_hresp && error_first)
       fail($sformatf("AHB access at 0x%03h ends OKAY after an ERROR cycle", address));
+    if (!ahb_hresp && (waits < 4 || waits > 12))
+      $display("[%0.3f ns] AHB %s 0x%03h served after %0d wait states", sim_ps / 1000.0, write ? "write" : "read",
+               address, waits);
     if (!ahb_hresp) begin
       if (waits < ahb_waits_min)
         ahb_waits_min = waits;
@@ -701,10 +705,12 @@ module nrx_tb;
   // data PDUs of one command, ending with SUCCESS or with a CapsuleResp
   function automatic nrx_source command_pdus(nrx_command command, longint total, int pdu_min, int pdu_max,
                                              bit capsule, int r2t_percent, bit final_pdu = 1);
-    nrx_source source = new();
-    longint datao = 0;
+    nrx_source source;
+    longint datao;
     bit hd;
     bit dd;
+    source = new();
+    datao = 0;
     hd = queue_hd[command.qid];
     dd = queue_dd[command.qid];
     while (datao < total) begin
@@ -796,7 +802,8 @@ module nrx_tb;
 
   // everything sent, every record seen, every write answered
   task automatic settle(int limit = 200000, string what = "traffic");
-    int waited = 0;
+    int waited;
+    waited = 0;
     while (waited < limit && !(stream.idle() && !s_axis_tvalid && cmd_queue.size() == 0 && model.pending() == 0 &&
                                writes_open() == 0 && record_have == 0)) begin
       @(posedge clk_core);
@@ -812,11 +819,13 @@ module nrx_tb;
   endtask
 
   task automatic wait_written(nrx_command command, longint count, int limit = 20000);
-    int waited = 0;
+    int waited;
     nrx_region region;
+    waited = 0;
     region = model.regions[command.window];
     while (waited < limit) begin
-      longint done = 0;
+      longint done;
+      done = 0;
       for (longint i = 0; i < count && i < region.writer.size(); i++)
         if (region.writer[i] >= 0)
           done++;
@@ -869,7 +878,8 @@ module nrx_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
     core_half = core_period / 2.0;
-    rng = new(64'(seed) * 64'd7919 + 64'(test_name.len()));
+    seed_value = 64'(seed) * 64'd7919 + 64'(test_name.len());
+    rng = new(seed_value);
     model = new();
     stream = new(rng);
     for (int s = 0; s < 512; s++) begin

@@ -33,7 +33,8 @@
 
   // cut bytes into planned segments of at most max_bytes
   task automatic plan_cut(int qid, bytes_t data, int max_bytes, int gap = 0);
-    int at = 0;
+    int at;
+    at = 0;
     while (at < data.size()) begin
       int count;
       count = rng.range(1, max_bytes);
@@ -523,7 +524,8 @@
     #0.3;
     rst_core_n = 1;
     begin
-      int cycles = 0;
+      int cycles;
+      cycles = 0;
       while (!cmd_ready) begin
         @(posedge clk_core);
         cycles++;
@@ -979,7 +981,8 @@
 
   // Traffic without final PDUs runs dry, so give up once the stream has been idle a while.
   task automatic wait_beats(int target);
-    int idle = 0;
+    int idle;
+    idle = 0;
     while (beats_accepted < target && idle < 300) begin
       @(posedge clk_core);
       idle = s_axis_tvalid ? 0 : idle + 1;
@@ -1109,10 +1112,11 @@
 
   // minimum-length resets: random start states, together, and in every cycle of a crossing
   task automatic run_reset_min();
-    int landed = 0;
+    int landed;
     bit [31:0] value;
     int result;
     bit [31:0] scratch;
+    landed = 0;
     watchdog_us = 600.0;
     start_dut();
     stream.max_beats = 8;

@@ -13,6 +13,7 @@ module nrx_latency_tb;
 
   real core_period;
   int seed;
+  bit [63:0] seed_value;
   nrx_rng rng;
   nrx_model model;
   nrx_stream stream;
@@ -275,7 +276,8 @@ module nrx_latency_tb;
       core_period = 1.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    rng = new(64'(seed));
+    seed_value = seed;
+    rng = new(seed_value);
     model = new();
     stream = new(rng);
     stream.min_beats = 1;
