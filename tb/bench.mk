@@ -44,5 +44,5 @@ $(BENCH_DIR)/latency/nrx_latency_tb: $(BENCH_RTL) $(LATENCY_FILES)
 # FIFO read to first W beat, with misaligned buffers and input gaps
 latency: $(BENCH_DIR)/latency/nrx_latency_tb
 	$(BENCH_DIR)/latency/nrx_latency_tb +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/latency/run.log | \
-		grep -E 'latency|BENCH'
+		grep -E 'latency|first W|BENCH'
 	@grep -q '^BENCH PASS' $(BENCH_DIR)/latency/run.log

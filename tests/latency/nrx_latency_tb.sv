@@ -107,10 +107,12 @@ module nrx_latency_tb;
 
   // stream
   bit hold = 0;
+  bit beat_first[$];
 
   always @(posedge clk_mac) begin
     if (s_axis_tvalid && s_axis_tready) begin
       model.beat(s_axis_tuser[7:0], s_axis_tuser[8], s_axis_tlast, s_axis_tdata, s_axis_tkeep);
+      beat_first.push_back(s_axis_tuser[8]);
       hold = 0;
     end
     else if (s_axis_tvalid)
@@ -153,6 +155,9 @@ module nrx_latency_tb;
   int index[$];
   longint first_write[int];
   int worst_first = 0;
+  int histogram[32];
+  bit late[int];
+  int late_first = 0;
   int worst_byte = 0;
   int measured = 0;
 
@@ -186,13 +191,18 @@ module nrx_latency_tb;
               if (!first_write.exists(beat)) begin
                 first_write[beat] = cycle;
                 measured++;
+                histogram[latency > 31 ? 31 : latency]++;
                 if (latency > worst_first)
                   worst_first = latency;
               end
               if (latency > worst_byte)
                 worst_byte = latency;
-              if (latency > BOUND)
-                fail($sformatf("byte of beat %0d reaches W %0d cycles after its FIFO read", beat, latency));
+              if (latency > BOUND && !late.exists(beat)) begin
+                late[beat] = 1;
+                if (beat_first[beat])
+                  late_first++;
+                fail($sformatf("data of beat %0d reaches W %0d cycles after its FIFO read", beat, latency));
+              end
             end
             else if (beat >= 0)
               fail($sformatf("byte of beat %0d written before its FIFO read", beat));
@@ -278,6 +288,8 @@ module nrx_latency_tb;
       seed = 1;
     seed_value = seed;
     rng = new(seed_value);
+    foreach (histogram[n])
+      histogram[n] = 0;
     model = new();
     stream = new(rng);
     stream.min_beats = 1;
@@ -303,6 +315,10 @@ module nrx_latency_tb;
     end
     $display("latency: %0d beats measured, worst first W %0d cycles, worst byte %0d cycles, bound %0d", measured,
              worst_first, worst_byte, BOUND);
+    for (int n = 0; n < 32; n++)
+      if (histogram[n] > 0)
+        $display("  first W after %0d cycles: %0d beats", n, histogram[n]);
+    $display("latency: %0d beats over the bound, %0d of them first in their segment", late.num(), late_first);
     $display("FIGURE latency_cycles %0d", worst_byte);
     if (measured < 500)
       fail($sformatf("only %0d beats measured", measured));
