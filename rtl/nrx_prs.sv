@@ -684,12 +684,7 @@ module nrx_prs
   // loop state after the item
   always_comb begin
     l_next = l_in;
-    if (lastpiece != 0) begin
-      l_next.pend = !s_pok[lastpiece];
-      l_next.back = 3'(c3c - 6'(spos[lastpiece]));
-      l_next.next = s_rem[lastpiece];
-      l_next.hleft = s_hrem[lastpiece];
-    end else if (l_in.pend) begin
+    if (l_in.pend) begin
       l_next.pend = !w0_pok;
       l_next.back = w0_bk;
       l_next.next = w0_rem;
@@ -697,6 +692,14 @@ module nrx_prs
     end else begin
       l_next.next = l_in.next - {26'd0, c3c};
       l_next.hleft = ({1'b0, l_in.hleft} > c3c) ? 5'({1'b0, l_in.hleft} - c3c) : 5'd0;
+    end
+    for (int k = 1; k <= S; k++) begin
+      if (lastpiece == LPW'(k)) begin
+        l_next.pend = !s_pok[k];
+        l_next.back = 3'(c3c - 6'(spos[k]));
+        l_next.next = s_rem[k];
+        l_next.hleft = s_hrem[k];
+      end
     end
   end
 
@@ -789,6 +792,9 @@ module nrx_prs
   logic any_error;
   logic [1:0] first_status;
   logic last_hpend;
+  logic [223:0] last_header;
+  logic [4:0] last_pos;
+  logic [4:0] last_length;
 
   assign g_in = p4;
   assign staged_in = p4_staged;
@@ -831,7 +837,7 @@ module nrx_prs
   always_comb begin
     for (int p = 0; p < PIECES; p++) begin
       int u;
-      u = (borrow && p == 1) ? 0 : p;
+      u = (p < S && !(borrow && p == 1)) ? p : 0;
       pc_unit[p] = p < S || (borrow && p == 1);
       pc_status[p] = 2'd2;
       pc_c2h[p] = 1'b0;
@@ -910,7 +916,18 @@ module nrx_prs
   always_comb begin
     g_next = g_in;
     staged_next = staged_in;
-    last_hpend = (s4_lastpiece == 0) ? (s4_hcont[0] && !s4_hcmp[0]) : !s4_hcmp[s4_lastpiece];
+    last_hpend = s4_hcont[0] && !s4_hcmp[0];
+    last_header = hdr[0];
+    last_pos = s4_pos[0];
+    last_length = s4_g[0];
+    for (int p = 1; p < PIECES; p++) begin
+      if (s4_lastpiece == LPW'(p)) begin
+        last_hpend = !s4_hcmp[p];
+        last_header = hdr[p];
+        last_pos = s4_pos[p];
+        last_length = s4_g[p];
+      end
+    end
     if (s4_lastpiece == 0) begin
       staged_next = hdr[0];
       g_next.kept = last_hpend ? (g_in.kept + 5'(s4_count)) : 5'd0;
@@ -924,9 +941,9 @@ module nrx_prs
         g_next.offset = g_in.offset + 32'(dcount[0]);
       end
     end else begin
-      staged_next = hdr[s4_lastpiece];
-      g_next.kept = last_hpend ? 5'(s4_count - 6'(s4_pos[s4_lastpiece])) : 5'd0;
-      g_next.hlength = s4_g[s4_lastpiece];
+      staged_next = last_header;
+      g_next.kept = last_hpend ? 5'(s4_count - 6'(last_pos)) : 5'd0;
+      g_next.hlength = last_length;
       g_next.slot = '0;
       g_next.flags = '0;
       g_next.c2h_ok = 1'b0;
