@@ -46,7 +46,6 @@ module nrx_rcl
   output logic [EVENTS-1:0] ev
 );
 
-  localparam int WRITES = 128;
   localparam int ENTRIES = 32;
   localparam int HEADERS = 8;
 
@@ -90,11 +89,20 @@ module nrx_rcl
   assign m_axi_bready = b_ready_q && rst_n;
 
   // ------------------------------------------------------------------
-  // slot and generation of every write not yet answered
+  // slot and generation of every write not yet answered, as runs of
+  // writes of one command
 
-  logic [WRITES-1:0][11:0] write_fifo;
-  logic [6:0] write_head;
-  logic [6:0] write_tail;
+  localparam int RUNS = 32;
+
+  logic [RUNS-1:0][8:0] run_slot;
+  logic [RUNS-1:0][2:0] run_gen;
+  logic [RUNS-1:0][6:0] run_left;
+  logic [4:0] run_head;
+  logic [4:0] run_tail;
+  logic [4:0] run_last;
+  logic [5:0] run_count;
+  logic run_extend;
+  logic run_done;
   logic [7:0] write_count;
   logic [8:0] write_seq;
   logic [8:0] answer_seq;
@@ -113,25 +121,36 @@ module nrx_rcl
   assign same_command = (answer_slot == mark_slot) && (answer_gen == mark_gen);
   assign b_take = b_held && !(b_error && mark_valid && !same_command);
   assign error_now = b_take && b_error;
-  assign answer_slot = write_fifo[write_head][11:3];
-  assign answer_gen = write_fifo[write_head][2:0];
+  assign answer_slot = run_slot[run_head];
+  assign answer_gen = run_gen[run_head];
+  assign run_last = run_tail - 5'd1;
+  assign run_extend = write_valid && (run_count != 6'd0) && (run_slot[run_last] == write_slot)
+    && (run_gen[run_last] == write_gen) && (run_left[run_last] != 7'h7F)
+    && !(b_take && run_head == run_last && run_left[run_head] == 7'd1);
+  assign run_done = b_take && (run_left[run_head] == 7'd1) && !(run_extend && run_head == run_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_head <= '0;
-      write_tail <= '0;
+      run_head <= '0;
+      run_tail <= '0;
+      run_count <= '0;
       write_count <= '0;
       write_seq <= '0;
       answer_seq <= '0;
     end else begin
       if (write_valid) begin
-        write_tail <= write_tail + 7'd1;
         write_seq <= write_seq + 9'd1;
       end
+      if (write_valid && !run_extend) begin
+        run_tail <= run_tail + 5'd1;
+      end
       if (b_take) begin
-        write_head <= write_head + 7'd1;
         answer_seq <= answer_seq + 9'd1;
       end
+      if (run_done) begin
+        run_head <= run_head + 5'd1;
+      end
+      run_count <= run_count + {5'd0, write_valid && !run_extend} - {5'd0, run_done};
       if (write_valid && !b_take) begin
         write_count <= write_count + 8'd1;
       end else if (!write_valid && b_take) begin
@@ -141,13 +160,21 @@ module nrx_rcl
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      write_fifo[write_tail] <= {write_slot, write_gen};
+    if (b_take && !(run_extend && run_head == run_last)) begin
+      run_left[run_head] <= run_left[run_head] - 7'd1;
+    end
+    if (run_extend && !(b_take && run_head == run_last)) begin
+      run_left[run_last] <= run_left[run_last] + 7'd1;
+    end
+    if (write_valid && !run_extend) begin
+      run_slot[run_tail] <= write_slot;
+      run_gen[run_tail] <= write_gen;
+      run_left[run_tail] <= 7'd1;
     end
   end
 
   // room for every write that placement may still number before it stops
-  assign write_room = write_count <= 8'(WRITES - 12);
+  assign write_room = (write_count <= 8'd116) && (run_count <= 6'(RUNS - 9));
 
   // ------------------------------------------------------------------
   // recall request and the marking of records of a failed command
