@@ -979,6 +979,22 @@
       queue_commands[q] = 0;
   endtask
 
+  // A transfer on every port in the first cycle after a reset ends: a command, a beat of a closed queue and a
+  // register read. The read may end with ERROR only while clk_core is still in reset.
+  task automatic probe_ports(bit core, string what);
+    bit [31:0] value;
+    int result;
+    fork
+      send_cmd(cmd_word(13, 222, 16'h0D0D));
+    join_none
+    stream.plan(222, other_pdu(rng, 8'h09, 24, 8, 0));
+    ahb(0, 12'h000, 0, value, result);
+    if (result == 0 && value != 32'h4E52_5801)
+      fail($sformatf("first register read after %s reads ID 0x%08h", what, value));
+    if (result != 0 && !core)
+      fail($sformatf("first register read after %s ended with %0d", what, result));
+  endtask
+
   // Traffic without final PDUs runs dry, so give up once the stream has been idle a while.
   task automatic wait_beats(int target);
     int idle;
@@ -1033,7 +1049,7 @@
     wait_beats(1200);
     traffic_stop = 1;
     pulse_reset(0, 1, 0, 60.0);
-    stream.plan(201, c2h_pdu(rng, 16'h0002, 0, 40, 0, 0, 0, 0));
+    probe_ports(0, "rst_mac_n");
     drain = 1;
     recover(0);
     traffic_check("traffic after rst_mac_n");
@@ -1049,10 +1065,10 @@
       @(posedge clk_fab);
     #0.4;
     pulse_reset(0, 0, 1, 50.0);
-    ahb(0, 12'h000, 0, value, result);
-    if (result != 0 || value != 32'h4E52_5801)
-      fail($sformatf("first access after rst_fab_n: result %0d, ID 0x%08h", result, value));
-    reg_expect(12'h00C, 32'h0000_1111);
+    probe_ports(0, "rst_fab_n");
+    reg_read(12'h00C, value);
+    if (value != 32'h0000_1111 && value != 32'h0000_2222)
+      fail($sformatf("SCRATCH 0x%08h after a write cut by rst_fab_n", value));
     while (beats_accepted < 3000)
       @(posedge clk_core);
     traffic_end();
@@ -1070,12 +1086,7 @@
       send_cmd(cmd_word(8, 12, 16'h00AB));
     join_none
     pulse_reset(1, 0, 0, 50.0);
-    fork
-      send_cmd(cmd_word(11, 13, 16'h00CD));
-    join_none
-    ahb(0, 12'h000, 0, value, result);
-    if (result == 0 && value != 32'h4E52_5801)
-      fail($sformatf("first access after rst_core_n reads ID 0x%08h", value));
+    probe_ports(1, "rst_core_n");
     b_delay_min = 2;
     b_delay_max = 40;
     recover(1);
@@ -1137,6 +1148,7 @@
       #(rng.range(0, 999) / 1000.0);
       traffic_stop = 1;
       pulse_reset(which[0], which[1], which[2], 40.0);
+      probe_ports(which[0], "a minimum-length reset");
       drain = 1;
       if (which[0])
         recover(1);
@@ -1221,6 +1233,7 @@
     wait_beats(beats_accepted + 500);
     traffic_stop = 1;
     pulse_reset(1, 1, 1, 40.0);
+    probe_ports(1, "all resets");
     drain = 1;
     recover(1);
     recover(0);
