@@ -87,6 +87,7 @@ module tb_regs;
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
     .core_ready(core_ready),
+    .fifo_rd_rst_n(fifo_rd_rst_n),
     .cfg_enable(cfg_enable),
     .ev(ev)
   );
@@ -289,7 +290,7 @@ module tb_regs;
   task automatic check_all();
     expect_read(12'h000, 32'h4E52_5801, "ID");
     expect_read(12'h004, {31'd0, control_model}, "CONTROL");
-    expect_read(12'h008, {31'd0, !core_ready}, "STATUS");
+    expect_read(12'h008, {30'd0, !fifo_rd_rst_n, !core_ready}, "STATUS");
     expect_read(12'h00C, scratch_model, "SCRATCH");
     expect_read(12'h010, 32'(SLOTS), "PARAMS");
     for (int n = 0; n < EVENTS; n++) begin
