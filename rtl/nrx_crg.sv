@@ -73,8 +73,10 @@ module nrx_crg (
 
   // release the register handshake halves
   // The clk_fab half keeps rst_fab_n alone, because it must go on answering
-  // (with ERROR) while clk_core is in reset. The clk_core half sees both.
-  assign ahb_fab_rst_n = rst_fab_sync_n;
+  // (with ERROR) while clk_core is in reset. It gets the pin unsynchronized,
+  // since the bridge drives the bus idle from the pin and releases its own
+  // flops through a synchronizer of its own. The clk_core half sees both.
+  assign ahb_fab_rst_n = rst_fab_n;
 
   nrx_reset_sync u_rst_ahb_core (
     .clk(clk_core),

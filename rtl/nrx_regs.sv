@@ -36,6 +36,8 @@ module nrx_regs
 
   typedef enum logic [2:0] {
     BRIDGE_IDLE,
+    BRIDGE_HELD,
+    BRIDGE_HELD_LATE,
     BRIDGE_DATA,
     BRIDGE_WAIT,
     BRIDGE_ERROR,
@@ -55,17 +57,29 @@ module nrx_regs
   logic [31:0] wdata_fab;
   logic access;
   logic access_ok;
+  logic take;
+  logic held_ok;
+  logic bridge_rst_n;
 
   // clk_core half, read by the bridge
   logic acknowledge;
   logic [31:0] rdata_hold;
   logic error_hold;
 
+  // release the bridge
+  // ahb_fab_rst_n is the pin. Its synchronized copy resets the bridge, while
+  // the pin itself forces the bus outputs idle.
+  nrx_reset_sync u_rst_bridge (
+    .clk(clk_fab),
+    .rst_in_n(ahb_fab_rst_n),
+    .rst_out_n(bridge_rst_n)
+  );
+
   nrx_sync #(
     .WIDTH(1)
   ) u_sync_acknowledge (
     .clk(clk_fab),
-    .rst_n(ahb_fab_rst_n),
+    .rst_n(bridge_rst_n),
     .d(acknowledge),
     .q(acknowledge_fab)
   );
@@ -77,15 +91,37 @@ module nrx_regs
                          || ((ahb_haddr[11:2] >= WORD_COUNTERS)
                              && (ahb_haddr[11:2] < WORD_COUNTERS + 10'(EVENTS))));
 
+  assign take = access && (bridge_state == BRIDGE_IDLE || bridge_state == BRIDGE_ERROR_END);
+
   // step the bridge
+  // A master may start an access in the first clk_fab edges after rst_fab_n
+  // is released, while the bridge's own reset is still synchronizing. Such an
+  // access is held with wait states and served once the bridge is out of
+  // reset. One still held two edges into the reset was taken while the pin
+  // was low, so it is dropped as cut by the reset.
   always_ff @(posedge clk_fab) begin
-    if (!ahb_fab_rst_n) begin
-      bridge_state <= BRIDGE_IDLE;
-      ready_q <= 1'b1;
+    if (!bridge_rst_n) begin
       resp_q <= 1'b0;
       request <= 1'b0;
+      if (bridge_state == BRIDGE_HELD) begin
+        bridge_state <= BRIDGE_HELD_LATE;
+      end else if (take) begin
+        ready_q <= 1'b0;
+        bridge_state <= BRIDGE_HELD;
+      end else begin
+        ready_q <= 1'b1;
+        bridge_state <= BRIDGE_IDLE;
+      end
     end else begin
       case (bridge_state)
+        BRIDGE_HELD, BRIDGE_HELD_LATE: begin
+          if (held_ok) begin
+            bridge_state <= BRIDGE_DATA;
+          end else begin
+            resp_q <= 1'b1;
+            bridge_state <= BRIDGE_ERROR;
+          end
+        end
         BRIDGE_DATA: begin
           request <= !request;
           bridge_state <= BRIDGE_WAIT;
@@ -124,9 +160,10 @@ module nrx_regs
 
   // hold the access for the crossing
   always_ff @(posedge clk_fab) begin
-    if ((bridge_state == BRIDGE_IDLE || bridge_state == BRIDGE_ERROR_END) && access) begin
+    if (take) begin
       word_fab <= ahb_haddr[11:2];
       write_fab <= ahb_hwrite;
+      held_ok <= access_ok;
     end
     if (bridge_state == BRIDGE_DATA) begin
       wdata_fab <= ahb_hwdata;
