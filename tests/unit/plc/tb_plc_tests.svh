@@ -311,6 +311,52 @@ task automatic check_counters();
   tests_run++;
 endtask
 
+// reset in mid-traffic: no port takes a transfer at or after the
+// asserting edge, and the engine works again after the clear
+task automatic test_reset();
+  int a;
+  start_test("reset");
+  install(15, 16'h0e50, 65536, 64'h20_0000);
+  for (int i = 0; i < 20; i++) void'(add_c2h(15, 16'h0e50, i * 300, 300, 1'b0, 1'b1));
+  segment(15, 1000000);
+  cmd_valid = 1'b1;
+  cmd_data = simple_word(CMD_ABORT, 15, 16'h0e51);
+  wait_cycles(30);
+  #0.3;
+  rst_n = 1'b0;
+  #0.05;
+  if (cmd_ready || m_axi_bready || m_axi_awvalid || m_axi_wvalid || cpl_valid) fail("a port handshake output is high after reset asserts");
+  @(posedge clk);
+  #0.1;
+  if (m_axi_awvalid || m_axi_wvalid || cpl_valid) fail("a valid output is high after the first edge in reset");
+  cmd_valid = 1'b0;
+  items.delete();
+  for (int q = 0; q < 256; q++) queue_pdus[q].delete();
+  wait_cycles(5);
+  writes.delete();
+  aw_queue.delete();
+  aw_count = 0;
+  w_count = 0;
+  b_next = 0;
+  header_words = 0;
+  #0.1;
+  rst_n = 1'b1;
+  @(posedge clk);
+  #0.1;
+  if (cmd_ready) fail("cmd_ready during the memory clear");
+  wait (!clear_busy);
+  wait_cycles(20);
+  records.delete();
+  memory.delete();
+  install(15, 16'h0e50, 4096, 64'h21_0003);
+  a = add_c2h(15, 16'h0e50, 0, 500, 1'b1, 1'b1);
+  segment(15, 100000);
+  wait_idle(5000);
+  check_data(a, 64'h21_0003);
+  expect_records("reset", '{REC_PLACED}, '{1'b1});
+  tests_run++;
+endtask
+
 task automatic run_tests();
   test_basic();
   test_misaligned();
@@ -331,4 +377,5 @@ task automatic run_tests();
   rate("one command, 100-byte PDUs", 1'b0, 100, 16'h0c40, 16'h0d42);
   rate("commands alternating on one bank, 100-byte PDUs", 1'b1, 100, 16'h0c44, 16'h0d46);
   check_counters();
+  test_reset();
 endtask
