@@ -1245,7 +1245,9 @@ module nrx_prs
     if (go && s3_valid && cut) begin
       s3_resume_pos <= cut_pos;
     end
-    if (go && !(s3_valid && cut) && accept) begin
+    // The port is closed while the beat in stage 3 may be cut, so accept alone loads the stage and the cut
+    // stays off the enable of these registers.
+    if (accept) begin
       s3_data <= ing_data;
       s3_count <= ing_count;
       s3_first <= ing_first;
