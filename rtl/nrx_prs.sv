@@ -429,6 +429,9 @@ module nrx_prs
       logic [31:0] plen;
       logic [4:0] g;
       logic [31:0] rem;
+      logic [7:0] rem_low;
+      logic [25:0] rem_up;
+      logic [25:0] rem_down;
       logic [5:0] nxt_low;
       logic [5:0] dend_low;
       logic signed [7:0] hend;
@@ -439,7 +442,15 @@ module nrx_prs
       logic digest_out;
       plen = {window[w+7], window[w+6], window[w+5], window[w+4]};
       g = clamp_hlen(window[w+2], hdgst_in);
-      rem = plen + 32'(w - 7) - {26'd0, ing_count};
+      // The remainder is split at bit 6. The small operands only meet the low bits, and the high bits of PLEN
+      // move by at most one, so both moves are formed from the memory data alone and the low sum selects one.
+      rem_low = {2'd0, plen[5:0]} + 8'(w - 7) - {2'd0, ing_count};
+      for (int i = 0; i < 26; i++) begin
+        rem_up[i] = plen[6+i] ^ ~|(~plen[6 +: 26] & ((26'd1 << i) - 26'd1));
+        rem_down[i] = plen[6+i] ^ ~|(plen[6 +: 26] & ((26'd1 << i) - 26'd1));
+      end
+      rem[5:0] = rem_low[5:0];
+      rem[31:6] = rem_low[7] ? rem_down : (rem_low[6] ? rem_up : plen[31:6]);
       nxt_low = plen[5:0] + 6'(w - 7);
       dend_low = nxt_low - (ddgst_in ? 6'd4 : 6'd0);
       // compare PLEN with limits formed from the byte count, which comes early
@@ -484,7 +495,8 @@ module nrx_prs
     c2_fine_split = 1'b0;
     for (int w = 7; w < STARTS; w++) begin
       for (int n = 0; n + 7 < STARTS; n++) begin
-        if (c2_inb[w] && int'(c2_np[w]) == n && (c2_inb[n+7] || (c2_hcmp[n+7] && c2_plausible[n+7]))) begin
+        // compare the PLEN byte with the start less the offset, which keeps the add off this path
+        if (c2_inb[w] && window[w+4][4:0] == 5'(n + 7 - w) && (c2_inb[n+7] || (c2_hcmp[n+7] && c2_plausible[n+7]))) begin
           c2_fine_split = 1'b1;
         end
       end
