@@ -359,7 +359,7 @@ module nrx_plc
     end
   end
 
-  assign entry_used = {1'b0, rcl_entry_count} + {6'd0, s6_entry} + {6'd0, s7_entry} + {6'd0, park_valid};
+  assign entry_used = {1'b0, rcl_entry_count} + {6'd0, s6_entry} + {6'd0, park_valid};
 
   always_comb begin
     header_pushes = '0;
@@ -754,7 +754,7 @@ module nrx_plc
   end
 
   // ------------------------------------------------------------------
-  // stage 6: host address
+  // stage 6: the op's register
 
   logic s6_valid;
   logic s6_write;
@@ -804,7 +804,7 @@ module nrx_plc
   end
 
   // ------------------------------------------------------------------
-  // stage 7: rotation into host lanes, carry merge, one write a cycle
+  // stage 6: host address, rotation into host lanes, carry merge, one write a cycle
 
   logic s7_valid;
   logic s7_write;
@@ -821,35 +821,30 @@ module nrx_plc
   logic s7_ack;
   logic s7_carry_after;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s7_valid <= 1'b0;
-      s7_entry <= 1'b0;
-      s7_header <= 1'b0;
-    end else if (!freeze) begin
-      s7_valid <= s6_valid;
-      s7_entry <= s6_valid && s6_entry;
-      s7_header <= s6_valid && s6_header;
-    end
-  end
+  // The address add runs beside the rotation, whose lanes need only the
+  // low five bits of the sum.
+  assign s7_valid = s6_valid;
+  assign s7_entry = s6_entry;
+  assign s7_header = s6_header;
+  assign s7_write = s6_write;
+  assign s7_flush = s6_flush;
+  assign s7_merge = s6_merge;
+  assign s7_addr = s6_base + {32'd0, s6_offset};
+  // block after the write's block, formed beside the sum instead of after it
+  logic [58:0] s7_next_block;
+  logic s7_addr_carry;
 
-  always_ff @(posedge clk) begin
-    if (!freeze && s6_valid) begin
-      s7_write <= s6_write;
-      s7_flush <= s6_flush;
-      s7_merge <= s6_merge;
-      s7_addr <= s6_base + {32'd0, s6_offset};
-      s7_start <= s6_start;
-      s7_count <= s6_count;
-      s7_data <= s6_data;
-      s7_slot <= s6_slot;
-      s7_gen <= s6_gen;
-      s7_word <= s6_word;
-      s7_free <= s6_free;
-      s7_ack <= s6_ack;
-      s7_carry_after <= s6_carry_after;
-    end
-  end
+  assign s7_addr_carry = ({1'b0, s6_base[4:0]} + {1'b0, s6_offset[4:0]}) >= 6'd32;
+  assign s7_next_block = s6_base[63:5] + {32'd0, s6_offset[31:5]} + {57'd0, s7_addr_carry, !s7_addr_carry};
+  assign s7_start = s6_start;
+  assign s7_count = s6_count;
+  assign s7_data = s6_data;
+  assign s7_slot = s6_slot;
+  assign s7_gen = s6_gen;
+  assign s7_word = s6_word;
+  assign s7_free = s6_free;
+  assign s7_ack = s6_ack;
+  assign s7_carry_after = s6_carry_after;
 
   logic [4:0] rotate;
   logic [255:0] rotated;
@@ -928,7 +923,7 @@ module nrx_plc
           beat_addr = {s7_addr[63:5], merged_first};
           carry_strb_next = lanes_high;
           carry_data_next = rotated;
-          carry_block_next = s7_addr[63:5] + 59'd1;
+          carry_block_next = s7_next_block;
           carry_first_next = 5'd0;
         end else begin
           carry_strb_next = merged_strb;
