@@ -355,6 +355,29 @@ module tb_regs;
     check_phase();
   endtask
 
+  // start a write and a read in the first clk_fab edges after rst_fab_n ends
+  task automatic access_after_fab_reset(input int edges);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit cut;
+    int cycles;
+    value = $urandom;
+    rst_fab_n = 1'b0;
+    #(2 * $urandom_range(25000, 20000) + 1);
+    rst_fab_n = 1'b1;
+    repeat (edges) @(posedge clk_fab);
+    access(1'b1, 12'h00C, 3'd2, value, rdata, error, cut, cycles);
+    if (error || cut) fail($sformatf("write %0d edges after rst_fab_n did not end OKAY", edges));
+    else scratch_model = value;
+    expect_read(12'h00C, scratch_model, "SCRATCH after a write next to rst_fab_n");
+    rst_fab_n = 1'b0;
+    #(2 * $urandom_range(25000, 20000) + 1);
+    rst_fab_n = 1'b1;
+    repeat (edges) @(posedge clk_fab);
+    expect_read(12'h00C, scratch_model, "SCRATCH read next to rst_fab_n");
+  endtask
+
   logic [11:0] unmapped [7] = '{12'h014, 12'h018, 12'h03C, 12'h070, 12'h074, 12'h100, 12'hFFC};
 
   initial begin
@@ -449,6 +472,12 @@ module tb_regs;
         repeat (4) @(posedge clk_core);
         check_all();
       end
+    end
+
+    $display("regs: accesses in the first edges after rst_fab_n");
+    for (int step = 0; step < 24; step++) begin
+      access_after_fab_reset(step % 4);
+      check_all();
     end
 
     $display("regs: %0d accesses, %0d ERROR, served in %0d to %0d cycles",
