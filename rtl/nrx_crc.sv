@@ -32,6 +32,83 @@ module nrx_crc (
 );
 
   localparam logic [31:0] INIT = 32'hFFFFFFFF;
+  localparam logic [31:0] POLY = 32'h82F63B78;
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] state_in, input logic [7:0] value);
+    logic [31:0] s;
+    s = state_in ^ {24'd0, value};
+    for (int b = 0; b < 8; b++) begin
+      s = s[0] ? ((s >> 1) ^ POLY) : (s >> 1);
+    end
+    return s;
+  endfunction
+
+  // A state placed at byte p of the lane window runs through the 32 - p bytes to the window's end, so each
+  // place has its own 32 by 32 matrix, and places past 32 contribute nothing.
+  function automatic logic [63:0][31:0][31:0] advance_table();
+    logic [63:0][31:0][31:0] t;
+    logic [31:0] s;
+    t = '0;
+    for (int p = 0; p <= 32; p++) begin
+      for (int j = 0; j < 32; j++) begin
+        s = 32'd1 << j;
+        for (int z = 0; z < 32 - p; z++) begin
+          s = crc_byte(s, 8'd0);
+        end
+        for (int i = 0; i < 32; i++) begin
+          t[p][i][j] = s[i];
+        end
+      end
+    end
+    return t;
+  endfunction
+
+  // the initial state at each place, for a run that starts in the beat
+  function automatic logic [63:0][31:0] fresh_table();
+    logic [63:0][31:0] t;
+    t = '0;
+    for (int p = 0; p <= 32; p++) begin
+      t[p] = INIT;
+      for (int z = 0; z < 32 - p; z++) begin
+        t[p] = crc_byte(t[p], 8'd0);
+      end
+    end
+    return t;
+  endfunction
+
+  localparam logic [63:0][31:0][31:0] ADVANCE = advance_table();
+  localparam logic [63:0][31:0] FRESH = fresh_table();
+
+  // places at which each state bit reaches each term bit
+  function automatic logic [31:0][31:0][32:0] place_sets();
+    logic [31:0][31:0][32:0] c;
+    for (int i = 0; i < 32; i++) begin
+      for (int j = 0; j < 32; j++) begin
+        for (int p = 0; p <= 32; p++) begin
+          c[i][j][p] = ADVANCE[p][i][j];
+        end
+      end
+    end
+    return c;
+  endfunction
+
+  localparam logic [31:0][31:0][32:0] PLACES = place_sets();
+
+  function automatic logic [32:0] place_of_zeros(input logic [5:0] zeros);
+    logic [32:0] h;
+    for (int p = 0; p <= 32; p++) begin
+      h[p] = zeros == 6'(p);
+    end
+    return h;
+  endfunction
+
+  function automatic logic [32:0] place_after_end(input logic [5:0] run_end);
+    logic [32:0] h;
+    for (int p = 0; p <= 32; p++) begin
+      h[p] = run_end == 6'(32 - p);
+    end
+    return h;
+  endfunction
 
   // A partial taken at the end of a short beat has run on through the zero bytes up to lane 31,
   // so it is kept with that count and placed as many bytes later in the next beat.
@@ -49,10 +126,14 @@ module nrx_crc (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] mem_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0] lane0_in;
+  logic [32:0] partial_place;
+  logic [31:0][31:0] partial_row;
+  logic [31:0] partial_term;
+  logic [31:0] fresh0_term;
+  logic [31:0] fresh1_term;
+  logic [31:0] lane0_term;
   logic [31:0] lane0_out;
   logic [31:0] lane1_out;
-  logic [5:0] lane0_place;
 
   // partial digests per queue
   always_comb begin
@@ -72,16 +153,27 @@ module nrx_crc (
     .read_data(mem_rdata)
   );
 
+  // state terms, placed apart from the data so the state loop holds one 32-input XOR tree
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      for (int j = 0; j < 32; j++) begin
+        partial_row[i][j] = |(partial_place & PLACES[i][j]);
+      end
+      partial_term[i] = ^(partial.state & partial_row[i]);
+    end
+  end
+
+  assign fresh0_term = FRESH[lane0_start];
+  assign fresh1_term = FRESH[lane1_start];
+  assign lane0_term = lane0_fresh ? fresh0_term : partial_term;
+
   // lanes
-  assign lane0_in = lane0_fresh ? INIT : partial.state;
-  assign lane0_place = lane0_fresh ? lane0_start : partial.zeros;
 
   nrx_crc_lane u_lane0 (
     .data(data),
     .run_start(lane0_start),
     .run_end(lane0_end),
-    .state_place(lane0_place),
-    .state_in(lane0_in),
+    .state_term(lane0_term),
     .state_out(lane0_out),
     .ok(lane0_ok)
   );
@@ -90,8 +182,7 @@ module nrx_crc (
     .data(data),
     .run_start(lane1_start),
     .run_end(lane1_end),
-    .state_place(lane1_start),
-    .state_in(INIT),
+    .state_term(fresh1_term),
     .state_out(lane1_out),
     .ok(lane1_ok)
   );
@@ -107,13 +198,17 @@ module nrx_crc (
     end
   end
 
+  // The place of the state is also kept one-hot, which takes the decode of the zero count out of the loop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       partial <= '{zeros: 6'd0, state: INIT};
+      partial_place <= place_of_zeros(6'd0);
     end else if (stage4_load) begin
       partial <= restore3;
+      partial_place <= place_of_zeros(restore3.zeros);
     end else if (advance) begin
       partial <= next_partial;
+      partial_place <= place_after_end(keep_lane1 ? lane1_end : lane0_end);
     end
   end
 

@@ -4,8 +4,7 @@ module nrx_crc_lane (
   input  logic [255:0] data,
   input  logic [5:0] run_start,
   input  logic [5:0] run_end,
-  input  logic [5:0] state_place,
-  input  logic [31:0] state_in,
+  input  logic [31:0] state_term,
   output logic [31:0] state_out,
   output logic ok
 );
@@ -51,29 +50,13 @@ module nrx_crc_lane (
   localparam logic [31:0][255:0] MATRIX = lane_matrix();
 
   logic [255:0] window;
-  logic [31:0] overflow;
   logic [31:0] tree;
   logic [31:0] expect_state;
 
-  // keep the run and fold the state into the four bytes from its place
+  // keep the run
   always_comb begin
     for (int b = 0; b < 32; b++) begin
       window[8*b +: 8] = (b >= int'(run_start) && b < int'(run_end)) ? data[8*b +: 8] : 8'd0;
-      for (int t = 0; t < 4; t++) begin
-        if (b - t == int'(state_place)) begin
-          window[8*b +: 8] = window[8*b +: 8] ^ state_in[8*t +: 8];
-        end
-      end
-    end
-  end
-
-  // state bytes that fall past lane 31 pass straight through
-  always_comb begin
-    overflow = '0;
-    for (int a = 29; a <= 32; a++) begin
-      if (int'(state_place) == a) begin
-        overflow = state_in >> (8 * (32 - a));
-      end
     end
   end
 
@@ -83,7 +66,7 @@ module nrx_crc_lane (
     end
   end
 
-  assign state_out = tree ^ overflow;
+  assign state_out = tree ^ state_term;
 
   // compare with the residue moved through the zero bytes after the run
   always_comb begin
@@ -95,6 +78,7 @@ module nrx_crc_lane (
     end
   end
 
-  assign ok = state_out == expect_state;
+  // compare the state term with what the data leaves open, which keeps the state one XOR from the compare
+  assign ok = state_term == (tree ^ expect_state);
 
 endmodule

@@ -690,15 +690,23 @@ module tb_prs;
   logic [5:0] lane_start;
   logic [5:0] lane_end;
   logic [31:0] lane_in;
+  logic [31:0] lane_term;
   logic [31:0] lane_out;
   logic lane_ok;
+
+  // run the state through the zero bytes from the run's start to the window's end
+  always_comb begin
+    lane_term = lane_in;
+    for (int z = 0; z < 32; z++) begin
+      if (z < 32 - int'(lane_start)) lane_term = crc_step(lane_term, 8'd0);
+    end
+  end
 
   nrx_crc_lane u_lane_check (
     .data(lane_data),
     .run_start(lane_start),
     .run_end(lane_end),
-    .state_place(lane_start),
-    .state_in(lane_in),
+    .state_term(lane_term),
     .state_out(lane_out),
     .ok(lane_ok)
   );
