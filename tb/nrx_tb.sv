@@ -709,18 +709,28 @@ module nrx_tb;
     longint datao;
     bit hd;
     bit dd;
+    bit damaged;
     source = new();
     datao = 0;
     hd = queue_hd[command.qid];
     dd = queue_dd[command.qid];
+
+    // A recalled command ends with its SUCCESS PDU, since a CapsuleResp would then leave the order free.
+    damaged = dd && rng.chance(traffic_damage_percent);
+    if (damaged)
+      capsule = 0;
     while (datao < total) begin
       int count;
       bit last;
+      int damage;
       count = rng.range(pdu_min, pdu_max);
       if (count > total - datao)
         count = int'(total - datao);
       last = (datao + count == total) && final_pdu;
-      source.add(c2h_pdu(rng, command.cid, datao, count, last, last && !capsule, hd, dd));
+      damage = (damaged && rng.chance(40)) ? DAMAGE_DDGST : DAMAGE_NONE;
+      if (damage != DAMAGE_NONE)
+        damaged = 0;
+      source.add(c2h_pdu(rng, command.cid, datao, count, last, last && !capsule, hd, dd, damage));
       if (rng.chance(r2t_percent))
         source.add(other_pdu(rng, 8'h09, 24, 0, hd));
       datao += count;
@@ -731,6 +741,7 @@ module nrx_tb;
   endfunction
 
   // traffic settings
+  int traffic_damage_percent = 0;
   int traffic_queues = 16;
   int traffic_per_queue = 3;
   int traffic_total_min = 1024;
@@ -855,8 +866,8 @@ module nrx_tb;
     settle(200000, "the end of the run");
     if (txrd_edges < 10)
       fail("the crossing bus was never checked");
-    $display("run %s: %0d beats, %0d records, %0d placed, %0d writes, %0d core cycles", test_name,
-             beats_accepted, model.records_seen, model.placed_seen, aw_count, core_cycles);
+    $display("run %s: %0d beats, %0d records, %0d placed, %0d recalls, %0d writes, %0d core cycles", test_name,
+             beats_accepted, model.records_seen, model.placed_seen, model.counters[EV_RECALLS], aw_count, core_cycles);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -1241,6 +1241,42 @@
     finish();
   endtask
 
+  //-------------------------------------------------------------------------------------------------------------------
+  // random soak: every channel held back at random, data digest failures inside the traffic
+  //-------------------------------------------------------------------------------------------------------------------
+
+  task automatic run_soak();
+    watchdog_us = 300.0;
+    start_dut();
+    aw_stall_percent = rng.range(0, 30);
+    w_stall_percent = rng.range(0, 30);
+    b_delay_min = 1;
+    b_delay_max = rng.range(10, 300);
+    cpl_stall_percent = rng.range(0, 50);
+    stream.min_beats = 1;
+    stream.max_beats = rng.range(2, 40);
+    stream.gap_percent = rng.range(0, 20);
+    traffic_per_queue = rng.range(1, 4);
+    traffic_total_min = 64;
+    traffic_total_max = rng.range(1000, 20000);
+    traffic_pdu_min = rng.range(1, 200);
+    traffic_pdu_max = rng.range(300, 4096);
+    traffic_r2t_percent = rng.range(0, 30);
+    traffic_damage_percent = 25;
+    $display("soak: AW %0d%% W %0d%% stalls, B within %0d cycles, completion %0d%% stalls, segments up to %0d beats",
+             aw_stall_percent, w_stall_percent, b_delay_max, cpl_stall_percent, stream.max_beats);
+    pick_queues(rng.range(4, 40));
+    fork
+      traffic();
+    join_none
+    while (beats_accepted < 8000)
+      @(posedge clk_core);
+    traffic_stop = 1;
+    drain = 1;
+    settle();
+    finish();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload(0, 12000);
@@ -1254,6 +1290,7 @@
       "registers": run_registers();
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
+      "soak": run_soak();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL unknown run");
