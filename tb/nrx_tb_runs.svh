@@ -796,16 +796,30 @@
     #50.001;
     rst_fab_n = 1;
     rst_mac_n = 1;
-    rst_core_n = 1;
 
-    // memory clear shows in STATUS
+    // an access while clk_core is in reset, then STATUS through the memory clear
     $display("registers: reset values");
-    wait_core(3);
-    ahb(0, 12'h008, 0, value, result);
-    if (result == 0 && value[0] !== 1'b1 && cmd_ready !== 1)
-      fail($sformatf("STATUS 0x%08h during the memory clear", value));
-    while (!cmd_ready)
-      @(posedge clk_core);
+    #40;
+    ahb(0, 12'h000, 0, value, result);
+    if (result != 1)
+      fail($sformatf("ID read while rst_core_n is asserted ended with %0d", result));
+    rst_core_n = 1;
+    begin
+      int clear_seen;
+      clear_seen = 0;
+      while (!cmd_ready) begin
+        ahb(0, 12'h008, 0, value, result);
+        if (result == 0 && value[0])
+          clear_seen++;
+        if (result == 0 && !value[0]) begin
+          wait_core(30);
+          if (!cmd_ready)
+            fail($sformatf("STATUS 0x%08h shows no memory clear while cmd_ready stays 0", value));
+        end
+      end
+      if (clear_seen == 0)
+        fail("STATUS bit 0 never showed the memory clear");
+    end
     wait_core(10);
     reg_expect(12'h000, 32'h4E52_5801);
     reg_expect(12'h004, 32'h0, 32'h1);
