@@ -698,6 +698,16 @@ module nrx_plc
   logic [1:0] miss_read;
   logic [1:0] miss_writeback;
   logic [1:0] idle_writeback;
+  logic [1:0] prefetch;
+  logic [1:0] bank_read;
+  logic [1:0][7:0] read_index;
+  logic prefetch_want;
+
+  // Read the context of a taken item's first piece at once when its bank's
+  // port is free and its cached line is clean, so the piece finds it in the
+  // read data, as after a queue switch.
+  assign prefetch_want = take_item && next_needs_context && !clearing
+    && !((cache_valid[next_slot[0]] || fill_pending[next_slot[0]]) && cache_index[next_slot[0]] == next_slot[8:1]);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -710,10 +720,14 @@ module nrx_plc
           miss_read[b] = 1'b1;
         end
       end
+      prefetch[b] = prefetch_want && next_slot[0] == 1'(b) && !miss_read[b] && !miss_writeback[b] && !fill_pending[b]
+        && !cache_dirty[b] && !(op != OP_NONE && op_needs_context && op_bank == 1'(b));
+      bank_read[b] = miss_read[b] || prefetch[b];
+      read_index[b] = miss_read[b] ? op_index : next_slot[8:1];
       idle_writeback[b] = !miss_read[b] && !miss_writeback[b] && !fill_pending[b] && cache_valid[b] && cache_dirty[b] && !clearing;
-      bank_enable[b] = clearing || miss_read[b] || miss_writeback[b] || idle_writeback[b];
+      bank_enable[b] = clearing || bank_read[b] || miss_writeback[b] || idle_writeback[b];
       bank_write[b] = clearing || miss_writeback[b] || idle_writeback[b];
-      bank_address[b] = clearing ? clear_index : (miss_read[b] ? op_index : cache_index[b]);
+      bank_address[b] = clearing ? clear_index : (bank_read[b] ? read_index[b] : cache_index[b]);
       bank_write_data[b] = clearing ? '0 : cache[b];
     end
   end
@@ -725,8 +739,8 @@ module nrx_plc
       fill_pending <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        fill_pending[b] <= miss_read[b];
-        if (miss_read[b]) begin
+        fill_pending[b] <= bank_read[b];
+        if (bank_read[b]) begin
           cache_valid[b] <= 1'b0;
         end else if (fill_pending[b]) begin
           cache_valid[b] <= 1'b1;
@@ -742,8 +756,8 @@ module nrx_plc
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (miss_read[b]) begin
-        cache_index[b] <= op_index;
+      if (bank_read[b]) begin
+        cache_index[b] <= read_index[b];
       end
       if (op_fire && ctx_update && op_bank == 1'(b)) begin
         cache[b] <= ctx_next;
@@ -1139,8 +1153,8 @@ module nrx_plc
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      cache_valid_next[b] = miss_read[b] || fill_pending[b] || cache_valid[b];
-      cache_index_next[b] = miss_read[b] ? op_index : cache_index[b];
+      cache_valid_next[b] = bank_read[b] || fill_pending[b] || cache_valid[b];
+      cache_index_next[b] = bank_read[b] ? read_index[b] : cache_index[b];
     end
     next_hit = cache_valid_next[next_slot[0]] && (cache_index_next[next_slot[0]] == next_slot[8:1]);
   end
