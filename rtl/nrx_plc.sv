@@ -293,6 +293,32 @@ module nrx_plc
     end
   end
 
+  // next item, as the input hold sees it
+  logic [PIECES-1:0] todo_next;
+  logic stop_next;
+  logic [1:0] next_index;
+  logic next_present;
+  logic [1:0] next_count;
+  logic [8:0] next_slot;
+  logic next_hdr;
+  logic next_hdr_ok;
+  logic next_data;
+  logic next_end;
+  logic next_needs_context;
+  logic [7:0] next_qid;
+  logic [31:0] next_offset;
+  logic carry_pending_next;
+  logic [8:0] carry_slot_next;
+  logic [7:0] carry_qid_next;
+  logic [31:0] carry_offset_next;
+  logic carry_open_next;
+  logic next_merges;
+  logic [1:0] cache_valid_next;
+  logic [1:0][7:0] cache_index_next;
+  logic next_hit;
+  logic next_sure;
+  logic hold_next;
+
   // ------------------------------------------------------------------
   // context banks and their caches
 
@@ -1060,30 +1086,6 @@ module nrx_plc
   // An item is taken only when the one before it is sure to finish in the
   // cycle it is taken, so no item ever waits inside this unit.
 
-  logic [PIECES-1:0] todo_next;
-  logic stop_next;
-  logic [1:0] next_index;
-  logic next_present;
-  logic [1:0] next_count;
-  logic [8:0] next_slot;
-  logic next_hdr;
-  logic next_hdr_ok;
-  logic next_data;
-  logic next_end;
-  logic next_needs_context;
-  logic [7:0] next_qid;
-  logic [31:0] next_offset;
-  logic carry_pending_next;
-  logic [8:0] carry_slot_next;
-  logic [7:0] carry_qid_next;
-  logic [31:0] carry_offset_next;
-  logic carry_open_next;
-  logic next_merges;
-  logic [1:0] cache_valid_next;
-  logic [1:0][7:0] cache_index_next;
-  logic next_hit;
-  logic next_sure;
-  logic hold_next;
 
   always_comb begin
     if (take_item) begin
