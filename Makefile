@@ -1,6 +1,10 @@
 # Stannite-NRX implementation flow
 
 include tools/tools.mk
+include tb/bench.mk
+include model/Makefile
+
+.DEFAULT_GOAL := all
 
 TOP := nrx
 BUILD := build/flow
@@ -23,7 +27,8 @@ FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl
   flow/clock_root.tcl flow/regions.tcl
 PLACE_TCL := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
-.PHONY: all synth floorplan place cts route final eqcheck early check-floorplan checks picture ci bench-signoff clean FORCE
+
+.PHONY: signoff all synth floorplan place cts route final eqcheck early check-floorplan checks picture ci bench-signoff clean FORCE
 
 all: place
 
@@ -77,6 +82,10 @@ $(PLACE_DEF): $(SUMS)/place.sum
 	@grep -E "^place:" $(@D)/place.log || true
 
 $(PLACE_NETLIST): $(PLACE_DEF)
+
+# whole sign-off: every stage to GDS, then the sign-off command and the target scripts
+signoff: final
+	signoff run signoff/$(TOP).toml
 
 # later stages
 cts route final:
