@@ -977,7 +977,7 @@
       reg_write(12'h004, 32'h1);
       return;
     end
-    settle(100000, "the stream reset");
+    settle(20000, "the stream reset");
     for (int s = 0; s < 512; s++)
       if (slot_busy[s]) begin
         bit [15:0] cid;
@@ -985,7 +985,7 @@
         send_cmd(cmd_word(OP_ABORT, slot_queue[s], cid));
         send_cmd(cmd_word(OP_RELEASE, slot_queue[s], cid));
       end
-    settle(100000, "the aborts");
+    settle(20000, "the aborts");
     host_collect();
     for (int s = 0; s < 512; s++)
       slot_busy[s] = 0;
@@ -1239,6 +1239,28 @@
       #0.2;
       pulse_reset(0, 1, 0, 40.0);
       recover(0);
+    end
+
+    // rst_core_n in each clk_mac cycle after a segment's last beat
+    $display("resets: rst_core_n in each cycle of a crossing");
+    for (int k = 0; k < 8; k++) begin
+      nrx_command c;
+      int qid;
+      int seen;
+      qid = 70 + k;
+      open_queue(qid, 1, 1);
+      install(c, qid, 1 << 16);
+      wait_core(150);
+      seen = beats_accepted;
+      stream.plan(qid, c2h_run(c, 0, 1, 150, 1));
+      while (beats_accepted < seen + 6)
+        @(posedge clk_mac);
+      repeat (k)
+        @(posedge clk_mac);
+      #0.2;
+      pulse_reset(1, 0, 0, 40.0);
+      recover(1);
+      settle(20000, "the clk_core reset");
     end
 
     // all three together
