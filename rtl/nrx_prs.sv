@@ -435,6 +435,7 @@ module nrx_prs
       logic [5:0] nxt_low;
       logic [5:0] dend_low;
       logic signed [7:0] hend;
+      int limit;
       int threshold;
       logic plen_small;
       logic before_end;
@@ -465,7 +466,15 @@ module nrx_prs
       c2_np[w] = nxt_low[4:0];
       c2_rem[w] = rem;
       c2_g[w] = g;
-      c2_hcmp[w] = hend <= $signed({2'd0, ing_count});
+      // compare HLEN with a limit formed from the byte count, so the clamp and add stay off the split path
+      limit = int'(ing_count) + 7 - w - (hdgst_in ? 4 : 0);
+      if (window[w+2] < 8'd8) begin
+        c2_hcmp[w] = limit >= 8;
+      end else if (window[w+2] > 8'd24) begin
+        c2_hcmp[w] = limit >= 24;
+      end else begin
+        c2_hcmp[w] = int'(window[w+2]) <= limit;
+      end
       c2_hrem[w] = c2_hcmp[w] ? 5'd0 : 5'(hend - $signed({2'd0, ing_count}));
       c2_hendc[w] = c2_hcmp[w] ? 6'(hend) : ing_count;
       if (digest_out) begin
