@@ -291,7 +291,8 @@ module nrx_prs
   logic s3_might_split;
   logic [STARTS-1:0] s3_inb;
   logic [STARTS-1:0][4:0] s3_np;
-  logic [STARTS-1:0][31:0] s3_rem;
+  logic [4:0][7:0] s3_tail;
+  logic [STARTS-1:0][7:0] s3_rem_low;
   logic [STARTS-1:0] s3_pok;
   logic [STARTS-1:0][4:0] s3_g;
   logic [STARTS-1:0] s3_hcmp;
@@ -383,7 +384,7 @@ module nrx_prs
   logic [WIN-1:0][7:0] window;
   logic [STARTS-1:0] c2_inb;
   logic [STARTS-1:0][4:0] c2_np;
-  logic [STARTS-1:0][31:0] c2_rem;
+  logic [STARTS-1:0][7:0] c2_rem_low;
   logic [STARTS-1:0] c2_pok;
   logic [STARTS-1:0][4:0] c2_g;
   logic [STARTS-1:0] c2_hcmp;
@@ -428,10 +429,7 @@ module nrx_prs
     for (int w = 0; w < STARTS; w++) begin
       logic [31:0] plen;
       logic [4:0] g;
-      logic [31:0] rem;
       logic [7:0] rem_low;
-      logic [25:0] rem_up;
-      logic [25:0] rem_down;
       logic [5:0] nxt_low;
       logic [5:0] dend_low;
       logic signed [7:0] hend;
@@ -443,15 +441,9 @@ module nrx_prs
       logic digest_out;
       plen = {window[w+7], window[w+6], window[w+5], window[w+4]};
       g = clamp_hlen(window[w+2], hdgst_in);
-      // The remainder is split at bit 6. The small operands only meet the low bits, and the high bits of PLEN
-      // move by at most one, so both moves are formed from the memory data alone and the low sum selects one.
+      // The remainder is split at bit 6. Only its low sum is formed here, and stage 3 moves the high bits of PLEN
+      // by the sum's carry or borrow.
       rem_low = {2'd0, plen[5:0]} + 8'(w - 7) - {2'd0, ing_count};
-      for (int i = 0; i < 26; i++) begin
-        rem_up[i] = plen[6+i] ^ ~|(~plen[6 +: 26] & ((26'd1 << i) - 26'd1));
-        rem_down[i] = plen[6+i] ^ ~|(plen[6 +: 26] & ((26'd1 << i) - 26'd1));
-      end
-      rem[5:0] = rem_low[5:0];
-      rem[31:6] = rem_low[7] ? rem_down : (rem_low[6] ? rem_up : plen[31:6]);
       nxt_low = plen[5:0] + 6'(w - 7);
       dend_low = nxt_low - (ddgst_in ? 6'd4 : 6'd0);
       // compare PLEN with limits formed from the byte count, which comes early
@@ -464,7 +456,7 @@ module nrx_prs
       c2_pok[w] = w < int'(ing_count);
       c2_inb[w] = c2_pok[w] && (plen >= 32'd8) && before_end;
       c2_np[w] = nxt_low[4:0];
-      c2_rem[w] = rem;
+      c2_rem_low[w] = rem_low;
       c2_g[w] = g;
       // compare HLEN with a limit formed from the byte count, so the clamp and add stay off the split path
       limit = int'(ing_count) + 7 - w - (hdgst_in ? 4 : 0);
@@ -567,6 +559,32 @@ module nrx_prs
 
   assign c3c = s3_count;
   assign l_in = p3;
+
+  // per-offset remainders, from the registered low sums and the PLEN bytes of the beat
+  logic [STARTS-1:0][31:0] s3_rem;
+
+  always_comb begin
+    logic [WIN-1:0][7:0] beat;
+    beat = '0;
+    for (int t = 0; t < 5; t++) begin
+      beat[t+2] = s3_tail[t];
+    end
+    for (int b = 0; b < 32; b++) begin
+      beat[b+7] = s3_data[8*b +: 8];
+    end
+    for (int w = 0; w < STARTS; w++) begin
+      logic [25:0] high;
+      logic [25:0] high_up;
+      logic [25:0] high_down;
+      high = {beat[w+7], beat[w+6], beat[w+5], beat[w+4][7:6]};
+      for (int i = 0; i < 26; i++) begin
+        high_up[i] = high[i] ^ ~|(~high & ((26'd1 << i) - 26'd1));
+        high_down[i] = high[i] ^ ~|(high & ((26'd1 << i) - 26'd1));
+      end
+      s3_rem[w][5:0] = s3_rem_low[w][5:0];
+      s3_rem[w][31:6] = s3_rem_low[w][7] ? high_down : (s3_rem_low[w][6] ? high_up : high);
+    end
+  end
 
   // next start of each offset as a one-hot vector
   always_comb begin
@@ -1279,7 +1297,8 @@ module nrx_prs
       s3_might_split <= c2_might_split;
       s3_inb <= c2_inb;
       s3_np <= c2_np;
-      s3_rem <= c2_rem;
+      s3_tail <= tail_in;
+      s3_rem_low <= c2_rem_low;
       s3_pok <= c2_pok;
       s3_g <= c2_g;
       s3_hcmp <= c2_hcmp;
