@@ -48,10 +48,9 @@ module nrx_crc (
   function automatic logic [63:0][31:0][31:0] advance_table();
     logic [63:0][31:0][31:0] t;
     logic [31:0] s;
-    t = '0;
-    for (int p = 0; p <= 32; p++) begin
+    for (int p = 0; p < 64; p++) begin
       for (int j = 0; j < 32; j++) begin
-        s = 32'd1 << j;
+        s = (p <= 32) ? (32'd1 << j) : 32'd0;
         for (int z = 0; z < 32 - p; z++) begin
           s = crc_byte(s, 8'd0);
         end
