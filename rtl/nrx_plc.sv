@@ -407,7 +407,6 @@ module nrx_plc
   logic [5:0] p_count;
   logic p_needs_context;
   logic p_merges;
-  logic p_cross;
 
   always_comb begin
     p_hdr = cur_hdr_valid[piece_index];
@@ -421,29 +420,8 @@ module nrx_plc
     p_count = cur_data_count[piece_index];
     p_slot = (p_hdr && p_caps) ? p_cid[8:0] : cur_slot[piece_index];
     p_needs_context = (p_hdr_ok && (p_c2h || p_caps)) || (!p_hdr && (p_data || p_end));
-    p_merges = carry_pending && carry_open && piece_present && p_data
-      && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset)
-      && (!p_hdr || p_cross);
-  end
-
-  // The next PDU of the same command may take over the carry when its data
-  // follows on in the buffer. Its first beat must then complete the block,
-  // and its own record must not leave at once, so that the record parked
-  // with the carry leaves right behind the merged write.
-  context_t p_ctx;
-  logic [6:0] p_reach;
-  logic [32:0] p_data_end;
-
-  always_comb begin
-    p_ctx = fill_pending[p_slot[0]] ? context_t'(bank_read_data[p_slot[0]]) : cache[p_slot[0]];
-    p_reach = {2'b00, p_ctx.address[4:0] + p_offset[4:0]} + {1'b0, p_count};
-    p_data_end = {1'b0, cur_hdr_datao[piece_index]} + {1'b0, cur_hdr_datal[piece_index]};
-    p_cross = p_hdr_ok && p_c2h
-      && (cache_valid[p_slot[0]] || fill_pending[p_slot[0]]) && (cache_index[p_slot[0]] == p_slot[8:1])
-      && (p_ctx.state == CTX_ACTIVE || p_ctx.state == CTX_PLACING)
-      && (p_ctx.qid == cur_qid) && (p_ctx.cid_high == p_cid[15:9])
-      && (cur_hdr_datao[piece_index] == {10'd0, p_ctx.placed}) && (p_data_end <= {11'd0, p_ctx.length})
-      && (p_reach >= 7'd32) && !(p_end && p_reach == 7'd32);
+    p_merges = carry_pending && carry_open && piece_present && !p_hdr && p_data
+      && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset);
   end
 
   // op selection
@@ -1015,7 +993,6 @@ module nrx_plc
   logic park_ack;
   logic entry_now;
   logic entry_park;
-  logic park_release;
 
   assign entry_now = s7_valid && !freeze && s7_entry && !s7_carry_after;
   assign entry_park = s7_valid && !freeze && s7_entry && s7_carry_after;
@@ -1027,7 +1004,7 @@ module nrx_plc
     end else if (entry_park) begin
       park_valid <= 1'b1;
       park_header <= s7_header;
-    end else if (park_release) begin
+    end else if (s7_valid && !freeze && s7_flush) begin
       park_valid <= 1'b0;
       park_header <= 1'b0;
     end
@@ -1043,7 +1020,9 @@ module nrx_plc
     end
   end
 
-  assign park_release = park_valid && s7_valid && !freeze && (s7_flush || (s7_write && s7_merge && beat_valid));
+  logic park_release;
+
+  assign park_release = park_valid && s7_valid && !freeze && s7_flush;
   assign rcl_entry_valid = entry_now || park_release;
   assign rcl_entry_word = park_release ? park_word : s7_word;
   assign rcl_entry_slot = park_release ? park_slot : s7_slot;
