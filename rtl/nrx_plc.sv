@@ -1113,16 +1113,23 @@ module nrx_plc
     end
   end
 
+  logic [6:0] cached_reach;
+
+  assign cached_reach = {2'b00, cache[p_slot[0]].address[4:0] + p_offset[4:0]} + {1'b0, p_count};
+
   always_comb begin
     carry_pending_next = carry_pending;
     carry_slot_next = carry_slot;
     carry_qid_next = carry_qid;
     carry_offset_next = carry_offset;
     carry_open_next = carry_open;
+    // The lane reach is taken from the cached line alone, and a piece
+    // served from fill read data is taken to leave a carry, so that no
+    // context read data reaches the hold.
     if (op_fire && op == OP_FLUSH) begin
       carry_pending_next = 1'b0;
-    end else if (op_fire && op == OP_PIECE && out_write) begin
-      carry_pending_next = lane_reach != 7'd32;
+    end else if (op_fire && op == OP_PIECE && p_data) begin
+      carry_pending_next = fill_pending[p_slot[0]] || (cached_reach != 7'd32);
       carry_open_next = !cur_last;
       carry_slot_next = p_slot;
       carry_qid_next = cur_qid;
