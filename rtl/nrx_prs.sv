@@ -417,7 +417,7 @@ module nrx_prs
       tail_out[t] = 8'd0;
       for (int c = 1; c <= 32; c++) begin
         if (int'(ing_count) == c) begin
-          tail_out[t] = (c + t < 5) ? tail_in[c+t] : ing_data[8*(c+t-5) +: 8];
+          tail_out[t] = (c + t < 5) ? tail_in[(c + t < 5) ? c + t : 0] : ing_data[8*((c + t >= 5) ? c + t - 5 : 0) +: 8];
         end
       end
     end
@@ -647,8 +647,8 @@ module nrx_prs
       sexists[k+1] = 1'b0;
       for (int j = 0; j < STARTS; j++) begin
         if (j + 7 < STARTS && shot[k][j]) begin
-          shot[k+1] = shot[k+1] | nhot[j+7];
-          sexists[k+1] = sexists[k+1] | nany[j+7];
+          shot[k+1] = shot[k+1] | nhot[(j + 7 < STARTS) ? j + 7 : 0];
+          sexists[k+1] = sexists[k+1] | nany[(j + 7 < STARTS) ? j + 7 : 0];
         end
       end
     end
@@ -670,19 +670,21 @@ module nrx_prs
       s_endin[k] = 1'b0;
       s_plausible[k] = 1'b0;
       for (int j = 0; j < STARTS; j++) begin
+        int next_offset;
+        next_offset = (j + 7 < STARTS) ? j + 7 : 0;
         if (shot[k][j]) begin
           spos[k] = 5'(j);
           if (j + 7 < STARTS) begin
-            s_pok[k] = s3_pok[j+7];
-            s_rem[k] = s3_rem[j+7];
-            s_g[k] = s3_g[j+7];
-            s_hcmp[k] = s3_hcmp[j+7];
-            s_hrem[k] = s3_hrem[j+7];
-            s_hendc[k] = s3_hendc[j+7];
-            s_dendc[k] = s3_dendc[j+7];
-            s_rendc[k] = s3_rendc[j+7];
-            s_endin[k] = s3_endin[j+7];
-            s_plausible[k] = s3_plausible[j+7];
+            s_pok[k] = s3_pok[next_offset];
+            s_rem[k] = s3_rem[next_offset];
+            s_g[k] = s3_g[next_offset];
+            s_hcmp[k] = s3_hcmp[next_offset];
+            s_hrem[k] = s3_hrem[next_offset];
+            s_hendc[k] = s3_hendc[next_offset];
+            s_dendc[k] = s3_dendc[next_offset];
+            s_rendc[k] = s3_rendc[next_offset];
+            s_endin[k] = s3_endin[next_offset];
+            s_plausible[k] = s3_plausible[next_offset];
           end else begin
             s_hendc[k] = c3c;
             s_dendc[k] = c3c;
@@ -786,11 +788,9 @@ module nrx_prs
       c3_g[k] = s_g[k];
       c3_hendc[k] = s_hendc[k];
       c3_dendc[k] = s_dendc[k];
-      if (k < 2) begin
-        c3_rendc[k] = s_rendc[k];
-      end
       c3_endin[k] = s_endin[k];
     end
+    c3_rendc[1] = s_rendc[1];
   end
 
   // beat shifted so that its last valid byte sits in lane 31
