@@ -137,12 +137,12 @@ beats are accepted and dropped, and counted in ``BEATS_DROPPED``.
      - beat
      - dropped
 
-An ``OPEN`` or ``CLOSE`` takes effect between two segments: every beat of a
-segment that has started on ``s_axis`` before the command is accepted on
-``cmd_*`` sees the old state, and every segment of that queue that starts
-after the command's record-free acceptance plus 64 ``clk_core`` cycles sees
-the new one. Software opens a queue only once no segment of the previous
-connection can still arrive, so the order inside that window is free.
+An ``OPEN`` or ``CLOSE`` takes effect between two segments. Every beat of a
+segment that started on ``s_axis`` before the command was accepted on
+``cmd_*`` sees the old state, and every segment of that queue that starts 64
+``clk_core`` cycles or more after the acceptance sees the new one. Between the
+two the order is free. Software opens a queue only once no segment of the
+previous connection can still arrive.
 
 A queue opened with header digests (``HDGST``) expects the ``HDGSTF`` flag in
 every PDU header and checks the CRC32C of the header bytes against the 4
@@ -252,10 +252,12 @@ A slot is free, active or recalled.
 
 A command reaches the slots in the order of the command channel. It takes
 effect between two PDU pieces of the stream: a PDU whose header the engine
-checks after the command's effect sees the new slot state. Software installs
-a command before it sends the command to the controller, so every PDU of it
-arrives long after the install. An accepted command posts no record unless
-the table gives one.
+checks after the command's effect sees the new slot state. Against the PDUs
+whose bytes were accepted on ``s_axis`` within 64 ``clk_core`` cycles before
+or after the command's acceptance, the order is free, and so is the order of
+their records. Software installs a command before it sends the command to the
+controller, so every PDU of it arrives long after the install. An accepted
+command posts no record unless the table gives one.
 
 Placement
 ---------
