@@ -252,10 +252,10 @@ A slot is free, active or recalled.
 
 A command reaches the slots in the order of the command channel. It takes
 effect between two PDU pieces of the stream: a PDU whose header the engine
-checks after the command's effect sees the new slot state. Against the PDUs
-whose bytes were accepted on ``s_axis`` within 64 ``clk_core`` cycles before
-or after the command's acceptance, the order is free, and so is the order of
-their records. Software installs a command before it sends the command to the
+checks after the command's effect sees the new slot state. The order is free
+against every PDU that is still inside the block when the command is
+accepted, and against every PDU whose first byte is accepted on ``s_axis``
+within 64 ``clk_core`` cycles after it. The records follow the same order. Software installs a command before it sends the command to the
 controller, so every PDU of it arrives long after the install. An accepted
 command posts no record unless the table gives one.
 
