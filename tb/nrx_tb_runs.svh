@@ -797,8 +797,11 @@
     rst_fab_n = 1;
     rst_mac_n = 1;
 
-    // an access while clk_core is in reset, then STATUS through the memory clear
+    // accesses while clk_core is in reset, the first one right after rst_fab_n, then STATUS through the clear
     $display("registers: reset values");
+    ahb(0, 12'h000, 0, value, result);
+    if (result != 1)
+      fail($sformatf("ID read at the end of rst_fab_n, with rst_core_n asserted, ended with %0d", result));
     #40;
     ahb(0, 12'h000, 0, value, result);
     if (result != 1)
@@ -920,6 +923,8 @@
     open_queue(150, 1, 0);
     wait_core(150);
     stream.plan(150, c2h_run(e, 0, 1, 100, 0, 0, DAMAGE_HDGST));
+    stream.plan(qid, c2h_pdu(rng, 16'h0C0C, 0, 77, 0, 0, 1, 1, DAMAGE_DDGST));
+    stream.plan(qid, c2h_pdu(rng, c.cid, 3160, 55, 0, 0, 1, 1, DAMAGE_DDGST));
     settle();
     check_counters("after errors", 0);
 
