@@ -211,7 +211,6 @@ module nrx
   logic crc_ra_arriving;
   logic crc_stage3_load;
   logic crc_stage4_load;
-  logic crc_wb_load;
   logic crc_advance;
   logic [255:0] crc_data;
   logic [5:0] crc_lane0_start;
@@ -281,7 +280,6 @@ module nrx
     .crc_ra_arriving(crc_ra_arriving),
     .crc_stage3_load(crc_stage3_load),
     .crc_stage4_load(crc_stage4_load),
-    .crc_wb_load(crc_wb_load),
     .crc_advance(crc_advance),
     .crc_data(crc_data),
     .crc_lane0_start(crc_lane0_start),
@@ -308,7 +306,6 @@ module nrx
     .ra_arriving(crc_ra_arriving),
     .stage3_load(crc_stage3_load),
     .stage4_load(crc_stage4_load),
-    .wb_load(crc_wb_load),
     .advance(crc_advance),
     .data(crc_data),
     .lane0_start(crc_lane0_start),

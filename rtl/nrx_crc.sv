@@ -16,7 +16,6 @@ module nrx_crc (
   input  logic ra_arriving,
   input  logic stage3_load,
   input  logic stage4_load,
-  input  logic wb_load,
   input  logic advance,
 
   // lanes
@@ -220,9 +219,8 @@ module nrx_crc (
     if (stage3_load) begin
       restore3 <= ra_arriving ? mem_rdata[37:0] : ahead;
     end
-    if (wb_load) begin
-      written_back <= advance ? next_partial : partial;
-    end
+    // read only in the cycle after a switch, like the parser's write-back entry
+    written_back <= advance ? next_partial : partial;
   end
 
   assign wake = feed;

@@ -70,7 +70,6 @@ module nrx_prs
   output logic crc_ra_arriving,
   output logic crc_stage3_load,
   output logic crc_stage4_load,
-  output logic crc_wb_load,
   output logic crc_advance,
   output logic [255:0] crc_data,
   output logic [5:0] crc_lane0_start,
@@ -1011,7 +1010,6 @@ module nrx_prs
   assign crc_keep_lane1 = s4_lastpiece != 0;
   assign switch_move = go && s3_valid && s3_switch;
   assign crc_advance = go && s4_valid;
-  assign crc_wb_load = switch_move && p4_valid;
   assign crc_stage4_load = switch_move;
   assign crc_stage3_load = accept && switch_now;
 
@@ -1228,16 +1226,15 @@ module nrx_prs
     end
   end
 
+  // The old owner's state after its last item, which leaves the gather stage at a switch. The entry is read
+  // only while wb_valid is set, in the cycle after the switch, so it is loaded in every cycle without an enable.
   always_ff @(posedge clk) begin
-    // the old owner's state after its last item, which leaves the gather stage at this edge
-    if (switch_move) begin
-      if (s4_valid) begin
-        wb_track <= pack_entry(g_next, old3, p4_hdgst, p4_ddgst, {staged_next[55:32], staged_next[23:16]});
-        wb_staged <= staged_next;
-      end else begin
-        wb_track <= pack_entry(p4, old3, p4_hdgst, p4_ddgst, p4_saved);
-        wb_staged <= p4_staged;
-      end
+    if (s4_valid) begin
+      wb_track <= pack_entry(g_next, old3, p4_hdgst, p4_ddgst, {staged_next[55:32], staged_next[23:16]});
+      wb_staged <= staged_next;
+    end else begin
+      wb_track <= pack_entry(p4, old3, p4_hdgst, p4_ddgst, p4_saved);
+      wb_staged <= p4_staged;
     end
   end
 

@@ -69,7 +69,6 @@ module tb_prs;
   logic crc_ra_arriving;
   logic crc_stage3_load;
   logic crc_stage4_load;
-  logic crc_wb_load;
   logic crc_advance;
   logic [255:0] crc_data;
   logic [5:0] crc_lane0_start;
@@ -123,7 +122,6 @@ module tb_prs;
     .ra_arriving(crc_ra_arriving),
     .stage3_load(crc_stage3_load),
     .stage4_load(crc_stage4_load),
-    .wb_load(crc_wb_load),
     .advance(crc_advance),
     .data(crc_data),
     .lane0_start(crc_lane0_start),
