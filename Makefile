@@ -21,14 +21,18 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
 PLACE_DEF := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+CTS_DEF := $(BUILD)/cts/$(TOP).def
+GROUTE_DEF := $(BUILD)/groute/$(TOP).def
 
 SETUP_TCL := flow/setup.tcl flow/settings.tcl
 FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl \
   flow/clock_root.tcl flow/regions.tcl
 PLACE_TCL := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+CTS_TCL := flow/cts.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_report.tcl
+GROUTE_TCL := flow/route.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_report.tcl
 
 
-.PHONY: signoff all synth floorplan place cts route final eqcheck early check-floorplan checks picture ci bench-signoff clean FORCE
+.PHONY: signoff all synth floorplan place cts clock-report groute route final eqcheck early check-floorplan checks picture ci bench-signoff clean FORCE
 
 all: place
 
@@ -87,9 +91,42 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 signoff: final
 	signoff run signoff/$(TOP).toml
 
+# clock trees, timing repair behind them, and the clk_core insertion report at both corners
+cts: $(CTS_DEF) clock-report
+
+$(SUMS)/cts.sum: $(PLACE_DEF) FORCE
+	$(call content_sum,$(PLACE_DEF) $(FUNC_SDC) $(SETUP_TCL) $(CTS_TCL))
+
+$(CTS_DEF): $(SUMS)/cts.sum
+	@mkdir -p $(@D)
+	DEF_IN=$(PLACE_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	  || { tail -30 $(@D)/cts.log; exit 1; }
+	@$(LOG_CHECK) $(@D)/cts.log
+	@grep -E "^cts:" $(@D)/cts.log | grep -v -E "own buffer|pass [0-9]" || true
+
+# each corner in a session of its own; a report over the limits is not kept, so make fails again
+clock-report: $(BUILD)/cts/clock_SS.rpt $(BUILD)/cts/clock_FF.rpt
+
+$(BUILD)/cts/clock_%.rpt: $(CTS_DEF) scripts/clock_report.tcl flow/settings.tcl
+	@DEF_IN=$(CTS_DEF) SDC=$(FUNC_SDC) CORNER=$* $(PNR) scripts/clock_report.tcl > $@.log 2>&1; \
+	  status=$$?; grep "^clock:" $@.log; [ $$status -eq 0 ] && grep "^clock:" $@.log > $@
+
+# global routing of the clocked layout
+groute: $(GROUTE_DEF)
+
+$(SUMS)/groute.sum: $(CTS_DEF) FORCE
+	$(call content_sum,$(CTS_DEF) $(FUNC_SDC) $(SETUP_TCL) $(GROUTE_TCL))
+
+$(GROUTE_DEF): $(SUMS)/groute.sum
+	@mkdir -p $(@D)
+	DEF_IN=$(CTS_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) $(PNR) flow/route.tcl > $(@D)/groute.log 2>&1 \
+	  || { tail -30 $(@D)/groute.log; exit 1; }
+	@$(LOG_CHECK) $(@D)/groute.log
+	@grep -E "^groute:|GRT-0096|GRT-9010|GRT-9011|^Total " $(@D)/groute.log || true
+
 # later stages
-cts route final:
-	@echo "$@: not built yet; the flow ends at global placement"; exit 1
+route final:
+	@echo "$@: not built yet; the flow ends at global routing"; exit 1
 
 # equivalence of the placed netlist with the RTL
 eqcheck: $(PLACE_NETLIST)

@@ -35,3 +35,25 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 
 # placement
 set place_density 0.60
 set thread_count 8
+
+# clock tree
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_branch_cell BUFx12f_ASAP7_75t_L
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_macro_cell BUFx4f_ASAP7_75t_L
+set clock_macro_window 12.0
+set clock_max_slew 60
+set clock_max_skew 40
+set clock_insertion_limit 350
+set clock_skew_limit 80
+set clock_balance_step 12
+set clock_ndr_width 2
+set clock_ndr_spacing 2
+
+# timing repair behind the tree
+set setup_margin 10
+set hold_margin 15
+
+# global routing
+set route_adjustment 0.3
+set route_iterations 60

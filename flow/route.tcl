@@ -1,0 +1,33 @@
+# Global routing of nrx
+
+source [file dirname [info script]]/setup.tcl
+set flow_dir [file dirname [info script]]
+source $flow_dir/corners.tcl
+source $flow_dir/clock_branches.tcl
+
+read_def $::env(DEF_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+set report_dir $::env(OUT_DIR)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route every net and keep the result even with overflow, so that the crowded gcells can be read.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -verbose -congestion_iterations $route_iterations \
+  -congestion_report_file $report_dir/congestion.rpt
+write_guides $report_dir/nrx.guide
+
+# time the routed estimate
+estimate_parasitics -global_routing
+set stage groute
+source $flow_dir/timing_report.tcl
+
+# clk_core insertion per branch on the routed estimate
+dict for {name net} [clk_core_branches] {
+  lassign [spread [insertions [branch_sinks $net]]] count low mean high
+  puts [format "groute: clk_core %-6s %5d sinks, insertion %.1f to %.1f ps, mean %.1f ps" $name $count \
+    $low $high $mean]
+}
+
+write_def $report_dir/nrx.def
