@@ -812,7 +812,7 @@ module nrx_tb;
   endtask
 
   // everything sent, every record seen, every write answered
-  task automatic settle(int limit = 200000, string what = "traffic");
+  task automatic settle(int limit = 50000, string what = "traffic");
     int waited;
     waited = 0;
     while (waited < limit && !(stream.idle() && !s_axis_tvalid && cmd_queue.size() == 0 && model.pending() == 0 &&

@@ -108,7 +108,7 @@
       fail($sformatf("ingress rate %0d Gb/s is below line rate", rate));
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
-    settle();
+    settle(200000, "the drain");
     $display("FIGURE cycles %0d", core_cycles);
     finish();
   endtask
@@ -1314,7 +1314,7 @@
       @(posedge clk_core);
     traffic_stop = 1;
     drain = 1;
-    settle();
+    settle(200000, "the drain");
     finish();
   endtask
 
