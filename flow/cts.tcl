@@ -220,7 +220,7 @@ for {set round 1} {$round <= 12} {incr round} {
 # legalize the new clock cells
 detailed_placement
 estimate_parasitics -placement
-report_clock_latency -digits 1
+report_clock_latency -scenes slow -digits 1
 
 # repair setup, then hold with a margin, on the propagated tree
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

@@ -18,6 +18,20 @@ global_route -allow_congestion -verbose -congestion_iterations $route_iterations
   -congestion_report_file $report_dir/congestion.rpt
 write_guides $report_dir/nrx.guide
 
+# count the gcell edges over capacity by 20 um tile, the most crowded first
+set report [open $report_dir/congestion.rpt]
+set tiles {}
+set edges 0
+foreach {-> x y} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\)} [read $report]] {
+  dict incr tiles [format "%3d %3d" [expr {int($x / 20) * 20}] [expr {int($y / 20) * 20}]]
+  incr edges
+}
+close $report
+puts "groute: $edges crowded gcell edges in the congestion report"
+foreach {tile count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $tiles] 0 15] {
+  puts [format "groute: tile at %s um, %d edges" $tile $count]
+}
+
 # time the routed estimate
 estimate_parasitics -global_routing
 set stage groute

@@ -38,33 +38,39 @@ proc is_repeater {inst} {
   expr {![$master isBlock] && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]}
 }
 
-# walk the tree from the port: buffers pass the clock on, a regional gate names the branch below it
-set sinks {}
-set nets [list [list [[$block findBTerm clk_core] getNet] ungated]]
-while {[llength $nets]} {
-  set nets [lassign $nets entry]
-  lassign $entry net branch
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {[is_repeater $inst]} {
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [list [$output getNet] $branch]
-      }
-    } elseif {[regexp {^u_crg\.u_cg_(\w+)\.u_icg$} $name -> region]} {
-      lappend nets [list [[$inst findITerm GCLK] getNet] $region]
-    } else {
-      if {$branch eq "ungated" && [string match u_txrd.* $name]} {
-        set group crossing
+# Walk a tree from its port: buffers pass the clock on, and a regional gate names the branch below it. The sinks
+# come back grouped by branch.
+proc tree_sinks {port} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets [list [list [[$block findBTerm $port] getNet] ungated]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net branch
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[is_repeater $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] $branch]
+        }
+      } elseif {[regexp {^u_crg\.u_cg_(\w+)\.u_icg$} $name -> region]} {
+        lappend nets [list [[$inst findITerm GCLK] getNet] $region]
       } else {
-        set group $branch
+        if {$branch eq "ungated" && [string match u_txrd.* $name]} {
+          set group crossing
+        } else {
+          set group $branch
+        }
+        dict lappend sinks $group "$name/[[$iterm getMTerm] getName]"
       }
-      dict lappend sinks $group "$name/[[$iterm getMTerm] getName]"
     }
   }
+  return $sinks
 }
+set sinks [tree_sinks clk_core]
 
 # latest rising arrival and worst slew at each sink
 set all {}
@@ -102,6 +108,18 @@ foreach row $rows {
   }
 }
 puts [format "clock: worst slew at a sink %.1f ps" $worst_slew]
+
+# the other two clocks, for the record
+foreach clock {clk_mac clk_fab} {
+  set arrivals {}
+  foreach name [dict get [tree_sinks $clock] ungated] {
+    lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+  }
+  set sorted [lsort -real $arrivals]
+  puts [format "clock: %-10s %6d %9.1f %9.1f %9.1f %9.1f" $clock [llength $arrivals] [lindex $sorted 0] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $sorted end] \
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
 
 if {$failures} {
   puts "clock: FAIL, $failures rows over $clock_insertion_limit ps of insertion or $clock_skew_limit ps of skew"
