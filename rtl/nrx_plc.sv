@@ -208,28 +208,11 @@ module nrx_plc
   logic [7:0] cur_qid;
   logic [255:0] cur_data;
   logic cur_last;
-  logic [PIECES-1:0][8:0] cur_slot;
-  logic [PIECES-1:0] cur_hdr_valid;
-  logic [PIECES-1:0][1:0] cur_hdr_status;
-  logic [PIECES-1:0][7:0] cur_hdr_type;
-  logic [PIECES-1:0][7:0] cur_hdr_flags;
-  logic [PIECES-1:0][15:0] cur_hdr_cid;
-  logic [PIECES-1:0][27:0] cur_hdr_plen;
-  logic [PIECES-1:0][31:0] cur_hdr_datao;
-  logic [PIECES-1:0][31:0] cur_hdr_datal;
-  logic [PIECES-1:0] cur_data_valid;
-  logic [PIECES-1:0][4:0] cur_data_start;
-  logic [PIECES-1:0][5:0] cur_data_count;
-  logic [PIECES-1:0][31:0] cur_data_offset;
-  logic [PIECES-1:0] cur_end_valid;
-  logic [PIECES-1:0] cur_end_ok;
-  logic [PIECES-1:0] cur_end_success;
   logic [7:0] cur_stop_code;
 
   logic take_item;
   logic [PIECES-1:0] pb_active;
   logic [PIECES-1:0] piece_done;
-  logic stop_done;
 
   assign take_item = pb_valid && !pb_hold;
 
@@ -251,73 +234,228 @@ module nrx_plc
     end
   end
 
+  // item queue: the current item and two behind it
+  typedef struct packed {
+    logic [7:0] qid;
+    logic [255:0] data;
+    logic last;
+    logic [7:0] stop_code;
+    logic [PIECES-1:0][8:0] slot;
+    logic [PIECES-1:0] hdr_valid;
+    logic [PIECES-1:0][1:0] hdr_status;
+    logic [PIECES-1:0][7:0] hdr_type;
+    logic [PIECES-1:0][7:0] hdr_flags;
+    logic [PIECES-1:0][15:0] hdr_cid;
+    logic [PIECES-1:0][27:0] hdr_plen;
+    logic [PIECES-1:0][31:0] hdr_datao;
+    logic [PIECES-1:0][31:0] hdr_datal;
+    logic [PIECES-1:0] data_valid;
+    logic [PIECES-1:0][4:0] data_start;
+    logic [PIECES-1:0][5:0] data_count;
+    logic [PIECES-1:0][31:0] data_offset;
+    logic [PIECES-1:0] end_valid;
+    logic [PIECES-1:0] end_ok;
+    logic [PIECES-1:0] end_success;
+  } item_t;
+
+  typedef struct packed {
+    logic [8:0] slot;
+    logic hdr;
+    logic hdr_ok;
+    logic c2h;
+    logic caps;
+    logic [7:0] hdr_type;
+    logic success;
+    logic [15:0] cid;
+    logic [27:0] plen;
+    logic [31:0] datao;
+    logic [31:0] datal;
+    logic data;
+    logic [4:0] start;
+    logic [5:0] count;
+    logic [31:0] offset;
+    logic last;
+    logic end_ok;
+    logic end_success;
+    logic needs_context;
+    logic [32:0] data_end;
+    logic [21:0] end_placed;
+  } piece_t;
+
+  function automatic piece_t piece_of(input item_t it, input logic [1:0] k);
+    piece_t pc;
+    pc.hdr = it.hdr_valid[k];
+    pc.hdr_ok = it.hdr_valid[k] && (it.hdr_status[k] == 2'd0);
+    pc.c2h = it.hdr_type[k] == PDU_C2H_DATA;
+    pc.caps = it.hdr_type[k] == PDU_CAPSULE_RESP;
+    pc.hdr_type = it.hdr_type[k];
+    pc.success = it.hdr_flags[k][FLAG_SUCCESS];
+    pc.cid = it.hdr_cid[k];
+    pc.plen = it.hdr_plen[k];
+    pc.datao = it.hdr_datao[k];
+    pc.datal = it.hdr_datal[k];
+    pc.data = it.data_valid[k];
+    pc.start = it.data_start[k];
+    pc.count = it.data_count[k];
+    pc.offset = it.data_offset[k];
+    pc.last = it.end_valid[k];
+    pc.end_ok = it.end_ok[k];
+    pc.end_success = it.end_success[k];
+    pc.slot = (pc.hdr && pc.caps) ? pc.cid[8:0] : it.slot[k];
+    pc.needs_context = (pc.hdr_ok && (pc.c2h || pc.caps)) || (!pc.hdr && (pc.data || pc.last));
+    pc.data_end = {1'b0, pc.datao} + {1'b0, pc.datal};
+    // a header in the same piece passed only with DATAO equal to bytes placed
+    pc.end_placed = pc.hdr ? pc.data_end[21:0] : (pc.offset[21:0] + (pc.data ? {16'd0, pc.count} : 22'd0));
+    return pc;
+  endfunction
+
+  function automatic logic [1:0] lowest(input logic [PIECES-1:0] mask);
+    lowest = 2'd0;
+    for (int k = PIECES - 1; k >= 0; k--) begin
+      if (mask[k]) begin
+        lowest = 2'(k);
+      end
+    end
+  endfunction
+
+  item_t in_item;
+  item_t cur_item;
+  item_t [1:0] wait_item;
+  logic [1:0] wait_valid;
+  logic [1:0][PIECES-1:0] wait_todo;
+  logic [1:0] wait_stop;
+  logic take_real;
+  logic cur_single;
+  logic cur_pop;
+  logic cur_open;
+  logic [1:0] item_count;
+
+  always_comb begin
+    in_item.qid = pb_qid;
+    in_item.data = pb_data;
+    in_item.last = pb_last;
+    in_item.stop_code = pb_stop_code;
+    for (int k = 0; k < PIECES; k++) begin
+      in_item.slot[k] = pb_piece_slot[k];
+      in_item.hdr_valid[k] = pb_hdr_valid[k];
+      in_item.hdr_status[k] = pb_hdr_status[k];
+      in_item.hdr_type[k] = pb_hdr_type[k];
+      in_item.hdr_flags[k] = pb_hdr_flags[k];
+      in_item.hdr_cid[k] = pb_hdr_cid[k];
+      in_item.hdr_plen[k] = pb_hdr_plen[k][27:0];
+      in_item.hdr_datao[k] = pb_hdr_datao[k];
+      in_item.hdr_datal[k] = pb_hdr_datal[k];
+      in_item.data_valid[k] = pb_data_valid[k];
+      in_item.data_start[k] = pb_data_start[k];
+      in_item.data_count[k] = pb_data_count[k];
+      in_item.data_offset[k] = pb_data_offset[k];
+      in_item.end_valid[k] = pb_end_valid[k];
+      in_item.end_ok[k] = pb_end_ddgst_ok[k];
+      in_item.end_success[k] = pb_end_flags[k][FLAG_SUCCESS];
+    end
+  end
+
+  // an item with nothing to do takes no entry
+  assign take_real = take_item && (pb_stop_valid || (pb_active != '0));
+  assign cur_single = (cur_todo & (cur_todo - PIECES'(1))) == '0;
+  assign cur_pop = op_fire && ((op == OP_PIECE && cur_single) || op == OP_STOP);
+  assign cur_open = !cur_valid || cur_pop;
+  assign item_count = 2'(cur_valid) + 2'(wait_valid[0]) + 2'(wait_valid[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_todo <= '0;
       cur_stop <= 1'b0;
-    end else if (take_item) begin
-      cur_todo <= pb_stop_valid ? '0 : pb_active;
-      cur_stop <= pb_stop_valid;
+      wait_valid <= '0;
+    end else if (cur_open) begin
+      if (wait_valid[0]) begin
+        cur_todo <= wait_todo[0];
+        cur_stop <= wait_stop[0];
+      end else begin
+        cur_todo <= (take_real && !pb_stop_valid) ? pb_active : '0;
+        cur_stop <= take_real && pb_stop_valid;
+      end
+      wait_valid[0] <= wait_valid[1] || (wait_valid[0] && take_real);
+      wait_valid[1] <= wait_valid[1] && take_real;
     end else begin
       cur_todo <= cur_todo & ~piece_done;
-      cur_stop <= cur_stop && !stop_done;
-    end
-  end
-
-  assign cur_valid = (cur_todo != '0) || cur_stop;
-
-  always_ff @(posedge clk) begin
-    if (take_item) begin
-      cur_qid <= pb_qid;
-      cur_data <= pb_data;
-      cur_last <= pb_last;
-      cur_stop_code <= pb_stop_code;
-      for (int k = 0; k < PIECES; k++) begin
-        cur_slot[k] <= pb_piece_slot[k];
-        cur_hdr_valid[k] <= pb_hdr_valid[k];
-        cur_hdr_status[k] <= pb_hdr_status[k];
-        cur_hdr_type[k] <= pb_hdr_type[k];
-        cur_hdr_flags[k] <= pb_hdr_flags[k];
-        cur_hdr_cid[k] <= pb_hdr_cid[k];
-        cur_hdr_plen[k] <= pb_hdr_plen[k][27:0];
-        cur_hdr_datao[k] <= pb_hdr_datao[k];
-        cur_hdr_datal[k] <= pb_hdr_datal[k];
-        cur_data_valid[k] <= pb_data_valid[k];
-        cur_data_start[k] <= pb_data_start[k];
-        cur_data_count[k] <= pb_data_count[k];
-        cur_data_offset[k] <= pb_data_offset[k];
-        cur_end_valid[k] <= pb_end_valid[k];
-        cur_end_ok[k] <= pb_end_ddgst_ok[k];
-        cur_end_success[k] <= pb_end_flags[k][FLAG_SUCCESS];
+      if (take_real && !wait_valid[0]) begin
+        wait_valid[0] <= 1'b1;
+      end else if (take_real) begin
+        wait_valid[1] <= 1'b1;
       end
     end
   end
 
-  // next item, as the input hold sees it
-  logic [PIECES-1:0] todo_next;
-  logic stop_next;
-  logic [1:0] next_index;
-  logic next_present;
-  logic [1:0] next_count;
-  logic [8:0] next_slot;
-  logic next_hdr;
-  logic next_hdr_ok;
-  logic next_data;
-  logic next_end;
-  logic next_needs_context;
-  logic [7:0] next_qid;
-  logic [31:0] next_offset;
-  logic carry_pending_next;
-  logic [8:0] carry_slot_next;
-  logic [7:0] carry_qid_next;
-  logic [31:0] carry_offset_next;
-  logic carry_open_next;
-  logic next_merges;
-  logic [1:0] cache_valid_next;
-  logic [1:0][7:0] cache_index_next;
-  logic next_hit;
-  logic next_sure;
-  logic hold_next;
+  always_ff @(posedge clk) begin
+    if (cur_open && wait_valid[0]) begin
+      cur_item <= wait_item[0];
+    end else if (cur_open && take_real) begin
+      cur_item <= in_item;
+    end
+    if (cur_open) begin
+      if (wait_valid[1]) begin
+        wait_item[0] <= wait_item[1];
+        wait_todo[0] <= wait_todo[1];
+        wait_stop[0] <= wait_stop[1];
+      end else if (wait_valid[0] && take_real) begin
+        wait_item[0] <= in_item;
+        wait_todo[0] <= pb_stop_valid ? '0 : pb_active;
+        wait_stop[0] <= pb_stop_valid;
+      end
+      if (wait_valid[1] && take_real) begin
+        wait_item[1] <= in_item;
+        wait_todo[1] <= pb_stop_valid ? '0 : pb_active;
+        wait_stop[1] <= pb_stop_valid;
+      end
+    end else if (take_real) begin
+      wait_item[wait_valid[0]] <= in_item;
+      wait_todo[wait_valid[0]] <= pb_stop_valid ? '0 : pb_active;
+      wait_stop[wait_valid[0]] <= pb_stop_valid;
+    end
+  end
+
+  // The piece for stage 5 is chosen a cycle ahead, so that stage 5 starts
+  // from flops: the next piece of the current item, or the first piece of
+  // the item that takes its place.
+  piece_t psel;
+
+  always_ff @(posedge clk) begin
+    if (cur_open && wait_valid[0]) begin
+      psel <= piece_of(wait_item[0], lowest(wait_todo[0]));
+    end else if (cur_open) begin
+      psel <= piece_of(in_item, lowest(pb_active));
+    end else if (op_fire && op == OP_PIECE) begin
+      psel <= piece_of(cur_item, lowest(cur_todo & (cur_todo - PIECES'(1))));
+    end
+  end
+
+  assign cur_valid = (cur_todo != '0) || cur_stop;
+  assign cur_qid = cur_item.qid;
+  assign cur_data = cur_item.data;
+  assign cur_last = cur_item.last;
+  assign cur_stop_code = cur_item.stop_code;
+
+  // first piece of the item being taken, for the context read-ahead
+  logic [1:0] take_index;
+  logic [8:0] take_slot;
+  logic take_hdr;
+  logic take_needs_context;
+
+  always_comb begin
+    take_index = 2'd0;
+    for (int k = PIECES - 1; k >= 0; k--) begin
+      if (pb_active[k]) begin
+        take_index = 2'(k);
+      end
+    end
+    take_hdr = pb_hdr_valid[take_index];
+    take_slot = (take_hdr && pb_hdr_type[take_index] == PDU_CAPSULE_RESP) ? pb_hdr_cid[take_index][8:0] : pb_piece_slot[take_index];
+    take_needs_context = !pb_stop_valid && (
+      (take_hdr && pb_hdr_status[take_index] == 2'd0
+        && (pb_hdr_type[take_index] == PDU_C2H_DATA || pb_hdr_type[take_index] == PDU_CAPSULE_RESP))
+      || (!take_hdr && (pb_data_valid[take_index] || pb_end_valid[take_index])));
+  end
 
   // ------------------------------------------------------------------
   // context banks and their caches
@@ -409,17 +547,17 @@ module nrx_plc
   logic p_merges;
 
   always_comb begin
-    p_hdr = cur_hdr_valid[piece_index];
-    p_hdr_ok = p_hdr && (cur_hdr_status[piece_index] == 2'd0);
-    p_c2h = cur_hdr_type[piece_index] == PDU_C2H_DATA;
-    p_caps = cur_hdr_type[piece_index] == PDU_CAPSULE_RESP;
-    p_data = cur_data_valid[piece_index];
-    p_end = cur_end_valid[piece_index];
-    p_cid = cur_hdr_cid[piece_index];
-    p_offset = cur_data_offset[piece_index];
-    p_count = cur_data_count[piece_index];
-    p_slot = (p_hdr && p_caps) ? p_cid[8:0] : cur_slot[piece_index];
-    p_needs_context = (p_hdr_ok && (p_c2h || p_caps)) || (!p_hdr && (p_data || p_end));
+    p_hdr = psel.hdr;
+    p_hdr_ok = psel.hdr_ok;
+    p_c2h = psel.c2h;
+    p_caps = psel.caps;
+    p_data = psel.data;
+    p_end = psel.last;
+    p_cid = psel.cid;
+    p_offset = psel.offset;
+    p_count = psel.count;
+    p_slot = psel.slot;
+    p_needs_context = psel.needs_context;
     p_merges = carry_pending && carry_open && piece_present && !p_hdr && p_data
       && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset);
   end
@@ -435,17 +573,17 @@ module nrx_plc
     op_needs_context = 1'b0;
     if (clearing || freeze || out_staging_high) begin
       op = OP_NONE;
-    end else if (carry_pending && !p_merges) begin
+    end else if (carry_pending && (!p_merges || rcl_request_valid)) begin
       op = OP_FLUSH;
+    end else if (rcl_request_valid) begin
+      op = OP_RECALL;
+      op_slot = rcl_request_slot;
+      op_needs_context = 1'b1;
     end else if (piece_present) begin
       op = OP_PIECE;
       op_needs_context = p_needs_context;
     end else if (cur_stop) begin
       op = OP_STOP;
-    end else if (rcl_request_valid) begin
-      op = OP_RECALL;
-      op_slot = rcl_request_slot;
-      op_needs_context = 1'b1;
     end else if (command_held && !command_is_queue) begin
       op = OP_COMMAND;
       op_slot = command_cid[8:0];
@@ -481,7 +619,7 @@ module nrx_plc
   context_t ctx;
   context_t ctx_next;
   logic ctx_update;
-  logic [21:0] end_datal;
+  logic [21:0] end_placed;
 
   logic out_entry;
   logic [63:0] out_word;
@@ -509,7 +647,9 @@ module nrx_plc
     ctx = fill_pending[op_bank] ? context_t'(bank_read_data[op_bank]) : cache[op_bank];
     ctx_next = ctx;
     ctx_update = 1'b0;
-    end_datal = p_hdr ? cur_hdr_datal[piece_index][21:0] : (p_offset[21:0] + (p_data ? {16'd0, p_count} : 22'd0) - ctx.placed);
+    // The PLACED record's DATAL, the bytes placed less those before, is
+    // formed in stage 6.
+    end_placed = psel.end_placed;
     out_entry = 1'b0;
     out_word = '0;
     out_free = 1'b0;
@@ -523,8 +663,8 @@ module nrx_plc
     cid_match = 1'b0;
     queue_match = ctx.qid == cur_qid;
     placing = 1'b0;
-    data_end = {1'b0, cur_hdr_datao[piece_index]} + {1'b0, cur_hdr_datal[piece_index]};
-    bounds_ok = (cur_hdr_datao[piece_index] == {10'd0, ctx.placed}) && (data_end <= {11'd0, ctx.length});
+    data_end = psel.data_end;
+    bounds_ok = (psel.datao == {10'd0, ctx.placed}) && (data_end <= {11'd0, ctx.length});
 
     case (op)
       OP_PIECE: begin
@@ -538,7 +678,7 @@ module nrx_plc
             out_entry = 1'b1;
             out_word = record(REC_DROPPED, 1'b0, cur_qid, p_cid, DROP_NO_CONTEXT, 28'd0);
           end else if (ctx.state == CTX_RECALLED) begin
-            if (cur_hdr_flags[piece_index][FLAG_SUCCESS]) begin
+            if (psel.success) begin
               out_entry = 1'b1;
               out_word = record(REC_SLOT_FREE, 1'b0, cur_qid, p_cid, 8'd0, 28'd0);
               ctx_next.state = CTX_FREE;
@@ -552,14 +692,14 @@ module nrx_plc
           end else begin
             out_entry = 1'b1;
             out_word = record(REC_RETRY, 1'b0, cur_qid, p_cid, RETRY_BOUNDS, 28'd0);
-            out_free = cur_hdr_flags[piece_index][FLAG_SUCCESS];
+            out_free = psel.success;
             ctx_next.state = out_free ? CTX_FREE : CTX_RECALLED;
             ctx_update = 1'b1;
           end
         end else if (p_hdr_ok) begin
           out_entry = 1'b1;
           out_header = 1'b1;
-          out_word = record(REC_HEADER, 1'b0, cur_qid, p_cid, cur_hdr_type[piece_index], cur_hdr_plen[piece_index]);
+          out_word = record(REC_HEADER, 1'b0, cur_qid, p_cid, psel.hdr_type, psel.plen);
           if (p_caps && cid_match && (ctx.state == CTX_ACTIVE || ctx.state == CTX_PLACING)) begin
             out_word[3] = 1'b1;
             ctx_next.state = CTX_FREE;
@@ -576,19 +716,19 @@ module nrx_plc
 
         // verdict at the PDU's end
         if (p_end && (!p_hdr || (p_hdr_ok && p_c2h)) && placing) begin
-          count_digest_error = !cur_end_ok[piece_index];
+          count_digest_error = !psel.end_ok;
           out_entry = 1'b1;
-          if (cur_end_ok[piece_index]) begin
-            out_word = record(REC_PLACED, cur_end_success[piece_index], ctx.qid, ctx_cid, 8'd0, {6'd0, end_datal});
-            ctx_next.state = cur_end_success[piece_index] ? CTX_FREE : CTX_ACTIVE;
-            ctx_next.placed = ctx.placed + end_datal;
+          if (psel.end_ok) begin
+            out_word = record(REC_PLACED, psel.end_success, ctx.qid, ctx_cid, 8'd0, 28'd0);
+            ctx_next.state = psel.end_success ? CTX_FREE : CTX_ACTIVE;
+            ctx_next.placed = end_placed;
           end else begin
             out_word = record(REC_RETRY, 1'b0, ctx.qid, ctx_cid, RETRY_DATA_DIGEST, 28'd0);
-            out_free = cur_end_success[piece_index];
+            out_free = psel.end_success;
             ctx_next.state = out_free ? CTX_FREE : CTX_RECALLED;
           end
           ctx_update = 1'b1;
-        end else if (p_end && !cur_end_ok[piece_index]) begin
+        end else if (p_end && !psel.end_ok) begin
           count_digest_error = 1'b1;
         end
       end
@@ -663,7 +803,6 @@ module nrx_plc
   end
 
   assign piece_done = (op_fire && op == OP_PIECE) ? (PIECES'(1) << piece_index) : '0;
-  assign stop_done = op_fire && op == OP_STOP;
   assign command_take = (op_fire && op == OP_COMMAND) || qcmd_load;
   assign rcl_request_take = op_fire && op == OP_RECALL;
 
@@ -709,9 +848,11 @@ module nrx_plc
 
   // Read the context of a taken item's first piece at once when its bank's
   // port is free and its cached line is clean, so the piece finds it in the
-  // read data, as after a queue switch.
-  assign prefetch_want = take_item && next_needs_context && !clearing
-    && !((cache_valid[next_slot[0]] || fill_pending[next_slot[0]]) && cache_index[next_slot[0]] == next_slot[8:1]);
+  // read data, as after a queue switch. Only an item that is next in line
+  // reads ahead, so no line that the current item still needs is replaced.
+  assign prefetch_want = take_real && take_needs_context && !clearing && !wait_valid[0]
+    && (!cur_valid || cur_single)
+    && !((cache_valid[take_slot[0]] || fill_pending[take_slot[0]]) && cache_index[take_slot[0]] == take_slot[8:1]);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -724,10 +865,10 @@ module nrx_plc
           miss_read[b] = 1'b1;
         end
       end
-      prefetch[b] = prefetch_want && next_slot[0] == 1'(b) && !miss_read[b] && !miss_writeback[b] && !fill_pending[b]
+      prefetch[b] = prefetch_want && take_slot[0] == 1'(b) && !miss_read[b] && !miss_writeback[b] && !fill_pending[b]
         && !cache_dirty[b] && !(op != OP_NONE && op_needs_context && op_bank == 1'(b));
       bank_read[b] = miss_read[b] || prefetch[b];
-      read_index[b] = miss_read[b] ? op_index : next_slot[8:1];
+      read_index[b] = miss_read[b] ? op_index : take_slot[8:1];
       idle_writeback[b] = !miss_read[b] && !miss_writeback[b] && !fill_pending[b] && cache_valid[b] && cache_dirty[b] && !clearing;
       bank_enable[b] = clearing || bank_read[b] || miss_writeback[b] || idle_writeback[b];
       bank_write[b] = clearing || miss_writeback[b] || idle_writeback[b];
@@ -779,13 +920,15 @@ module nrx_plc
   logic s6_flush;
   logic s6_merge;
   logic [63:0] s6_base;
-  logic [31:0] s6_offset;
+  logic [21:0] s6_offset;
   logic [4:0] s6_start;
   logic [5:0] s6_count;
   logic [255:0] s6_data;
   logic [8:0] s6_slot;
   logic [2:0] s6_gen;
   logic [63:0] s6_word;
+  logic [21:0] s6_end_placed;
+  logic [21:0] s6_placed;
   logic s6_free;
   logic s6_ack;
   logic s6_carry_after;
@@ -808,13 +951,15 @@ module nrx_plc
       s6_flush <= op == OP_FLUSH;
       s6_merge <= p_merges;
       s6_base <= ctx.address;
-      s6_offset <= p_offset;
-      s6_start <= cur_data_start[piece_index];
+      s6_offset <= p_offset[21:0];
+      s6_start <= psel.start;
       s6_count <= p_count;
       s6_data <= cur_data;
       s6_slot <= op_slot;
       s6_gen <= out_gen;
       s6_word <= out_word;
+      s6_end_placed <= end_placed;
+      s6_placed <= ctx.placed;
       s6_free <= out_free;
       s6_ack <= out_ack;
       s6_carry_after <= out_write && (lane_reach != 7'd32);
@@ -839,27 +984,40 @@ module nrx_plc
   logic s7_ack;
   logic s7_carry_after;
 
-  // The address add runs beside the rotation, whose lanes need only the
-  // low five bits of the sum.
   assign s7_valid = s6_valid;
   assign s7_entry = s6_entry;
   assign s7_header = s6_header;
   assign s7_write = s6_write;
   assign s7_flush = s6_flush;
   assign s7_merge = s6_merge;
-  assign s7_addr = s6_base + {32'd0, s6_offset};
-  // block after the write's block, formed beside the sum instead of after it
-  logic [58:0] s7_next_block;
+  // The offset stays below 4 MB, so the sum is a 22-bit add whose carries
+  // pick the base's upper bits, plus one or plus two, formed beside it. The
+  // block after the write's block is formed the same way.
+  logic [5:0] s7_low_sum;
   logic s7_addr_carry;
+  logic [17:0] s7_block_sum;
+  logic [18:0] s7_block_next;
+  logic [41:0] s7_high_0;
+  logic [41:0] s7_high_1;
+  logic [41:0] s7_high_2;
+  logic [58:0] s7_next_block;
 
-  assign s7_addr_carry = ({1'b0, s6_base[4:0]} + {1'b0, s6_offset[4:0]}) >= 6'd32;
-  assign s7_next_block = s6_base[63:5] + {32'd0, s6_offset[31:5]} + {57'd0, s7_addr_carry, !s7_addr_carry};
+  assign s7_low_sum = {1'b0, s6_base[4:0]} + {1'b0, s6_offset[4:0]};
+  assign s7_addr_carry = s7_low_sum[5];
+  assign s7_block_sum = {1'b0, s6_base[21:5]} + {1'b0, s6_offset[21:5]} + {17'd0, s7_addr_carry};
+  assign s7_block_next = {2'b00, s6_base[21:5]} + {2'b00, s6_offset[21:5]} + {17'd0, s7_addr_carry, !s7_addr_carry};
+  assign s7_high_0 = s6_base[63:22];
+  assign s7_high_1 = s6_base[63:22] + 42'd1;
+  assign s7_high_2 = s6_base[63:22] + 42'd2;
+  assign s7_addr = {s7_block_sum[17] ? s7_high_1 : s7_high_0, s7_block_sum[16:0], s7_low_sum[4:0]};
+  assign s7_next_block = {(s7_block_next[18:17] == 2'd2) ? s7_high_2 : ((s7_block_next[18:17] == 2'd1) ? s7_high_1 : s7_high_0),
+    s7_block_next[16:0]};
   assign s7_start = s6_start;
   assign s7_count = s6_count;
   assign s7_data = s6_data;
   assign s7_slot = s6_slot;
   assign s7_gen = s6_gen;
-  assign s7_word = s6_word;
+  assign s7_word = (s6_word[2:0] == REC_PLACED) ? {6'd0, s6_end_placed - s6_placed, s6_word[35:0]} : s6_word;
   assign s7_free = s6_free;
   assign s7_ack = s6_ack;
   assign s7_carry_after = s6_carry_after;
@@ -1030,7 +1188,7 @@ module nrx_plc
   assign rcl_entry_header = park_release ? park_header : s7_header;
   assign rcl_entry_free = park_release ? park_free : s7_free;
   assign rcl_entry_ack = park_release ? park_ack : s7_ack;
-  assign rcl_feed = pb_valid || cur_valid || s6_valid || s7_valid || park_valid;
+  assign rcl_feed = pb_valid || cur_valid || (wait_valid != '0) || s6_valid || s7_valid || park_valid;
 
   // ------------------------------------------------------------------
   // write port and staging
@@ -1062,104 +1220,17 @@ module nrx_plc
   // ------------------------------------------------------------------
   // hold of the parsed-beat input
   //
-  // An item is taken only when the one before it is sure to finish in the
-  // cycle it is taken, so no item ever waits inside this unit.
+  // The hold comes from registered state alone. It counts the item taken in
+  // this cycle but not the one that may leave, so three entries keep one
+  // item a cycle flowing.
 
+  logic hold_next;
 
-  always_comb begin
-    if (take_item) begin
-      todo_next = pb_stop_valid ? '0 : pb_active;
-      stop_next = pb_stop_valid;
-    end else begin
-      todo_next = cur_todo & ~piece_done;
-      stop_next = cur_stop && !stop_done;
-    end
-    next_index = 2'd0;
-    next_present = 1'b0;
-    next_count = 2'd0;
-    for (int k = PIECES - 1; k >= 0; k--) begin
-      if (todo_next[k]) begin
-        next_index = 2'(k);
-        next_present = 1'b1;
-      end
-    end
-    for (int k = 0; k < PIECES; k++) begin
-      next_count = next_count + {1'b0, todo_next[k]};
-    end
-    next_count = next_count + {1'b0, stop_next};
-  end
-
-  always_comb begin
-    if (take_item) begin
-      next_hdr = pb_hdr_valid[next_index];
-      next_hdr_ok = next_hdr && (pb_hdr_status[next_index] == 2'd0);
-      next_data = pb_data_valid[next_index];
-      next_end = pb_end_valid[next_index];
-      next_slot = (next_hdr && pb_hdr_type[next_index] == PDU_CAPSULE_RESP) ? pb_hdr_cid[next_index][8:0] : pb_piece_slot[next_index];
-      next_needs_context = (next_hdr_ok && (pb_hdr_type[next_index] == PDU_C2H_DATA || pb_hdr_type[next_index] == PDU_CAPSULE_RESP))
-        || (!next_hdr && (next_data || next_end));
-      next_qid = pb_qid;
-      next_offset = pb_data_offset[next_index];
-    end else begin
-      next_hdr = cur_hdr_valid[next_index];
-      next_hdr_ok = next_hdr && (cur_hdr_status[next_index] == 2'd0);
-      next_data = cur_data_valid[next_index];
-      next_end = cur_end_valid[next_index];
-      next_slot = (next_hdr && cur_hdr_type[next_index] == PDU_CAPSULE_RESP) ? cur_hdr_cid[next_index][8:0] : cur_slot[next_index];
-      next_needs_context = (next_hdr_ok && (cur_hdr_type[next_index] == PDU_C2H_DATA || cur_hdr_type[next_index] == PDU_CAPSULE_RESP))
-        || (!next_hdr && (next_data || next_end));
-      next_qid = cur_qid;
-      next_offset = cur_data_offset[next_index];
-    end
-  end
-
-  logic [6:0] cached_reach;
-
-  assign cached_reach = {2'b00, cache[p_slot[0]].address[4:0] + p_offset[4:0]} + {1'b0, p_count};
-
-  always_comb begin
-    carry_pending_next = carry_pending;
-    carry_slot_next = carry_slot;
-    carry_qid_next = carry_qid;
-    carry_offset_next = carry_offset;
-    carry_open_next = carry_open;
-    // The lane reach is taken from the cached line alone, and a piece
-    // served from fill read data is taken to leave a carry, so that no
-    // context read data reaches the hold.
-    if (op_fire && op == OP_FLUSH) begin
-      carry_pending_next = 1'b0;
-    end else if (op_fire && op == OP_PIECE && p_data) begin
-      carry_pending_next = fill_pending[p_slot[0]] || (cached_reach != 7'd32);
-      carry_open_next = !cur_last;
-      carry_slot_next = p_slot;
-      carry_qid_next = cur_qid;
-      carry_offset_next = p_offset + {26'd0, p_count};
-    end
-    next_merges = carry_pending_next && carry_open_next && next_present && !next_hdr && next_data
-      && (next_slot == carry_slot_next) && (next_qid == carry_qid_next) && (next_offset == carry_offset_next);
-  end
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      cache_valid_next[b] = bank_read[b] || fill_pending[b] || cache_valid[b];
-      cache_index_next[b] = bank_read[b] ? read_index[b] : cache_index[b];
-    end
-    next_hit = cache_valid_next[next_slot[0]] && (cache_index_next[next_slot[0]] == next_slot[8:1]);
-  end
-
-  always_comb begin
-    next_sure = (next_count == 2'd1)
-      && (!next_needs_context || next_hit)
-      && (!carry_pending_next || next_merges)
-      && (entry_used <= 7'(ENTRIES - 3))
-      && !out_staged && !(out_blocked && beat_valid);
-    hold_next = clearing
-      || (command_held && !command_is_queue)
-      || rcl_request_valid
-      || !rcl_write_room
-      || ({1'b0, rcl_header_count} + {2'b00, header_pushes} > 5'(HEADERS - PIECES))
-      || !(next_count == 2'd0 || next_sure);
-  end
+  assign hold_next = clearing
+    || (command_held && !command_is_queue)
+    || !rcl_write_room
+    || ({1'b0, rcl_header_count} + {2'b00, header_pushes} > 5'(HEADERS - PIECES))
+    || ({1'b0, item_count} + {2'b00, take_real} >= 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1184,7 +1255,7 @@ module nrx_plc
     end
   end
 
-  assign wake = pb_valid || cur_valid || command_held || qcmd_valid || clearing
+  assign wake = pb_valid || cur_valid || (wait_valid != '0) || command_held || qcmd_valid || clearing
     || s6_valid || s7_valid || carry_pending || (carry_strb != 32'd0) || park_valid
     || (fill_pending != 2'b00) || out_busy || rcl_request_valid || rcl_busy || (ev != '0);
 

@@ -174,7 +174,7 @@ module nrx_rcl
   end
 
   // room for every write that placement may still number before it stops
-  assign write_room = (write_count <= 8'd116) && (run_count <= 6'(RUNS - 9));
+  assign write_room = (write_count <= 8'd100) && (run_count <= 6'(RUNS - 16));
 
   // ------------------------------------------------------------------
   // recall request and the marking of records of a failed command
@@ -296,13 +296,89 @@ module nrx_rcl
       q_header[q_tail] <= entry_header;
       q_free[q_tail] <= entry_free;
       q_marked[q_tail] <= entry_marked;
-      q_tag[q_tail] <= write_seq + {8'd0, write_valid};
+      q_tag[q_tail] <= entry_tag;
     end
     // header bytes arrive in piece order, up to one a piece
     for (int k = 0; k < PIECES; k++) begin
       if (header_push[k]) begin
         h_bytes[h_tail + h_offset[k]] <= header_bytes[k];
       end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // head record in flops
+  //
+  // A copy of the queue's head entry is kept in flops, so that the record
+  // port reads no 32-entry select. It loads the entry behind the head when the
+  // head leaves, or the entry that joins an empty queue, and it is marked
+  // like the queue.
+
+  logic hd_valid;
+  logic [63:0] hd_word;
+  logic [8:0] hd_tag;
+  logic [2:0] hd_gen;
+  logic hd_header;
+  logic hd_free;
+  logic hd_marked;
+  logic [4:0] q_next;
+  logic next_from_entry;
+  logic [8:0] entry_tag;
+  logic error_late;
+  logic [8:0] error_slot;
+  logic [2:0] error_gen;
+  logic [8:0] error_seq;
+
+
+  assign q_next = q_head + 5'd1;
+  assign next_from_entry = entry_valid && (q_tail == q_next);
+  assign entry_tag = write_seq + {8'd0, write_valid};
+  // The head copy is marked a cycle after the queue, from the error kept in
+  // flops, and the head does not leave in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_late <= 1'b0;
+    end else begin
+      error_late <= error_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_now) begin
+      error_slot <= answer_slot;
+      error_gen <= answer_gen;
+      error_seq <= answer_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hd_valid <= 1'b0;
+    end else if (q_pop) begin
+      hd_valid <= next_from_entry || q_valid[q_next];
+    end else if (entry_valid) begin
+      hd_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((q_pop && next_from_entry) || (!q_pop && !hd_valid && entry_valid)) begin
+      hd_word <= entry_word;
+      hd_tag <= entry_tag;
+      hd_gen <= entry_gen;
+      hd_header <= entry_header;
+      hd_free <= entry_free;
+      hd_marked <= entry_marked;
+    end else if (q_pop) begin
+      hd_word <= q_word[q_next];
+      hd_tag <= q_tag[q_next];
+      hd_gen <= q_gen[q_next];
+      hd_header <= q_header[q_next];
+      hd_free <= q_free[q_next];
+      hd_marked <= q_marked[q_next];
+    end else if (error_late && hd_valid && !answered(hd_tag, error_seq) && markable(hd_word)
+                 && hd_word[20:12] == error_slot && hd_gen == error_gen) begin
+      hd_marked <= 1'b1;
     end
   end
 
@@ -326,11 +402,11 @@ module nrx_rcl
   logic [63:0] free_word;
   logic [191:0] head_bytes;
 
-  assign head_word = q_word[q_head];
+  assign head_word = hd_word;
   assign head_kind = head_word[2:0];
-  assign head_marked = q_marked[q_head];
+  assign head_marked = hd_marked;
   assign head_final = head_word[3];
-  assign head_ready = q_valid[q_head] && answered(q_tag[q_head], answer_seq);
+  assign head_ready = hd_valid && !error_late && answered(hd_tag, answer_seq);
   assign head_bytes = h_bytes[h_head];
   assign retry_word = {28'd0, RETRY_WRITE_ERROR, head_word[27:12], head_word[11:4], 1'b0, REC_RETRY};
   assign free_word = {28'd0, 8'd0, head_word[27:12], head_word[11:4], 1'b0, REC_SLOT_FREE};
@@ -342,13 +418,13 @@ module nrx_rcl
     word_data[0] = retry_word;
     word_valid[1] = (head_kind != 3'd0) && !(head_marked && head_kind == REC_PLACED);
     word_data[1] = head_marked ? {head_word[63:4], 1'b0, head_word[2:0]} : head_word;
-    word_valid[2] = q_header[q_head];
+    word_valid[2] = hd_header;
     word_data[2] = head_bytes[63:0];
-    word_valid[3] = q_header[q_head];
+    word_valid[3] = hd_header;
     word_data[3] = head_bytes[127:64];
-    word_valid[4] = q_header[q_head];
+    word_valid[4] = hd_header;
     word_data[4] = head_bytes[191:128];
-    word_valid[5] = q_free[q_head] || (head_marked && head_final);
+    word_valid[5] = hd_free || (head_marked && head_final);
     word_data[5] = free_word;
   end
 
@@ -371,7 +447,7 @@ module nrx_rcl
 
   assign push = head_ready && step_found && push_skid_free;
   assign q_pop = head_ready && (!step_found || (push && step_last));
-  assign h_pop = q_pop && q_header[q_head];
+  assign h_pop = q_pop && hd_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,7 +1,7 @@
 # Placement and recall unit bench
 
 ROOT := ../../..
-BUILD := $(ROOT)/build/placement/bench
+BUILD ?= $(ROOT)/build/plcdbg/unit
 RTL := $(ROOT)/rtl/nrx_pkg.sv $(ROOT)/rtl/nrx_clock_gate.sv $(ROOT)/rtl/nrx_ram_256x128.sv \
 	$(ROOT)/rtl/nrx_ram_64x256.sv $(ROOT)/rtl/macros/fakeram_256x128.v $(ROOT)/rtl/macros/fakeram7_64x256.v \
 	$(ROOT)/tests/unit/infra/icg_model.sv $(ROOT)/rtl/nrx_plc_out.sv $(ROOT)/rtl/nrx_plc.sv $(ROOT)/rtl/nrx_rcl.sv
