@@ -91,14 +91,16 @@ module nrx_prs
   localparam logic [1:0] Q_OPEN = 2'd1;
   localparam logic [1:0] Q_STOPPED = 2'd2;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     M_CLEAR,
     M_RUN,
     M_DRAIN,
     M_FLUSH,
     M_APPLY,
     M_SWEEP_READ,
-    M_SWEEP_WRITE
+    M_SWEEP_WRITE,
+    M_SWEEP_FETCH,
+    M_SWEEP_APPLY
   } mode_t;
 
   // queue state of the gather stage
@@ -122,7 +124,8 @@ module nrx_prs
 
   // tracker entry layout
   typedef struct packed {
-    logic [22:0] spare;
+    logic [21:0] spare;
+    logic swept;
     logic [4:0] hleft;
     logic [31:0] next;
     logic [2:0] back;
@@ -226,6 +229,7 @@ module nrx_prs
                                         input logic [31:0] saved);
     entry_t e;
     e.spare = '0;
+    e.swept = 1'b0;
     e.hleft = l.hleft;
     // a pending header keeps its HLEN and PLEN bytes in place of the next start
     e.next = l.pend ? saved : l.next;
@@ -1014,6 +1018,19 @@ module nrx_prs
   assign crc_stage3_load = accept && switch_now;
 
   // ------------------------------------------------------------------
+  // sweep after a stream reset
+  // A queue command is applied between two sweep steps. One for a queue the sweep has yet to reach first stops
+  // the queue if it was open, then marks the entry so the sweep passes it by and only clears the mark.
+  logic apply_ahead;
+  logic sweep_stop;
+  logic sweep_advance;
+
+  assign apply_ahead = qcmd_qid >= sweep_address;
+  assign sweep_stop = (mode == M_SWEEP_WRITE || (mode == M_SWEEP_APPLY && apply_ahead)) &&
+                      track_rdata.qstate == Q_OPEN && !track_rdata.swept;
+  assign sweep_advance = !sweep_stop || !pb_hold;
+
+  // ------------------------------------------------------------------
   // memory port
   always_comb begin
     track_enable = 1'b0;
@@ -1065,11 +1082,26 @@ module nrx_prs
         track_address = sweep_address;
       end
       M_SWEEP_WRITE: begin
-        track_enable = (track_rdata.qstate == Q_OPEN) && !pb_hold;
+        track_enable = track_rdata.swept || (sweep_stop && !pb_hold);
         track_write = 1'b1;
         track_address = sweep_address;
         track_wdata = track_rdata;
-        track_wdata.qstate = Q_STOPPED;
+        track_wdata.swept = 1'b0;
+        track_wdata.qstate = track_rdata.swept ? track_rdata.qstate : Q_STOPPED;
+      end
+      M_SWEEP_FETCH: begin
+        track_enable = 1'b1;
+        track_address = qcmd_qid;
+      end
+      M_SWEEP_APPLY: begin
+        track_enable = sweep_advance;
+        track_write = 1'b1;
+        track_address = qcmd_qid;
+        track_wdata = '0;
+        track_wdata.qstate = qcmd_open ? Q_OPEN : Q_CLOSED;
+        track_wdata.hdgst = qcmd_open && qcmd_hdgst;
+        track_wdata.ddgst = qcmd_open && qcmd_ddgst;
+        track_wdata.swept = apply_ahead;
       end
       default: begin
         if (wb_valid) begin
@@ -1105,7 +1137,7 @@ module nrx_prs
   assign go = !pb_hold && !stop_pending;
   assign drained = !s3_valid && !s4_valid && !stop_pending && !wb_valid && !ra_pending;
   assign clear_busy = mode == M_CLEAR;
-  assign qcmd_ready = mode == M_APPLY;
+  assign qcmd_ready = mode == M_APPLY || (mode == M_SWEEP_APPLY && sweep_advance);
 
   always_comb begin
     for (int p = 0; p < PIECES; p++) begin
@@ -1126,11 +1158,17 @@ module nrx_prs
       M_FLUSH: mode_next = sweep_request ? M_SWEEP_READ : (qcmd_valid ? M_APPLY : M_RUN);
       M_APPLY: mode_next = M_RUN;
       M_SWEEP_READ: mode_next = M_SWEEP_WRITE;
-      default: begin
-        if (track_rdata.qstate != Q_OPEN || !pb_hold) begin
-          mode_next = (sweep_address == 8'd255) ? M_RUN : M_SWEEP_READ;
+      M_SWEEP_WRITE: begin
+        if (sweep_advance) begin
+          if (sweep_address == 8'd255) begin
+            mode_next = M_RUN;
+          end else begin
+            mode_next = qcmd_valid ? M_SWEEP_FETCH : M_SWEEP_READ;
+          end
         end
       end
+      M_SWEEP_FETCH: mode_next = M_SWEEP_APPLY;
+      default: mode_next = sweep_advance ? M_SWEEP_READ : M_SWEEP_APPLY;
     endcase
   end
 
@@ -1160,7 +1198,7 @@ module nrx_prs
         end
       end else if (mode == M_CLEAR) begin
         sweep_address <= sweep_address + 8'd1;
-      end else if (mode == M_SWEEP_WRITE && (track_rdata.qstate != Q_OPEN || !pb_hold)) begin
+      end else if (mode == M_SWEEP_WRITE && sweep_advance) begin
         sweep_address <= sweep_address + 8'd1;
       end
     end
@@ -1434,7 +1472,7 @@ module nrx_prs
     if (!rst_n) begin
       pb_valid <= 1'b0;
     end else if (!pb_hold) begin
-      pb_valid <= stop_pending || (mode == M_SWEEP_WRITE && track_rdata.qstate == Q_OPEN) || (go && emit);
+      pb_valid <= stop_pending || sweep_stop || (go && emit);
     end
   end
 
@@ -1483,10 +1521,14 @@ module nrx_prs
           end
         end
       end
-      if (stop_pending || mode == M_SWEEP_WRITE) begin
+      if (stop_pending || sweep_stop) begin
         pb_stop_valid <= 1'b1;
         pb_stop_code <= stop_pending ? {6'd0, stop_status} : STOP_STREAM_RESET;
-        pb_qid <= stop_pending ? stop_qid : sweep_address;
+        if (stop_pending) begin
+          pb_qid <= stop_qid;
+        end else begin
+          pb_qid <= (mode == M_SWEEP_APPLY) ? qcmd_qid : sweep_address;
+        end
         pb_first <= 1'b0;
         pb_last <= 1'b0;
         pb_piece_valid <= '0;

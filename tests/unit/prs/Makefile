@@ -1,7 +1,7 @@
 # Parser and data digest unit bench
 
 ROOT := ../../..
-BUILD ?= $(ROOT)/build/frontdbg/prs
+BUILD ?= $(ROOT)/build/prsfix/prs
 RTL := $(ROOT)/rtl
 SOURCES := $(RTL)/nrx_pkg.sv $(RTL)/nrx_prs_check.sv $(RTL)/nrx_prs.sv $(RTL)/nrx_crc_lane.sv \
   $(RTL)/nrx_crc.sv $(RTL)/nrx_ram_256x128.sv $(RTL)/nrx_ram_256x256.sv $(RTL)/nrx_ram_256x64.sv \

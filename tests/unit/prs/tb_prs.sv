@@ -188,6 +188,7 @@ module tb_prs;
   int stop_wait_q = -1;
   int stop_wait_code = 0;
   int sweep_expect[$];
+  int sweep_cycles = 0;
   bit sweeping = 1'b0;
   int errors = 0;
   int items = 0;
@@ -521,6 +522,7 @@ module tb_prs;
   endtask
 
   always @(posedge clk) begin
+    sweep_cycles++;
     if (rst_n) begin
       if (u_prs.go && u_prs.emit && u_prs.s4_pass_first) first_items++;
       if (u_prs.go && u_prs.s3_valid && u_prs.cut) cut_items++;
@@ -561,10 +563,12 @@ module tb_prs;
       end
       if (pb_stop_valid) begin
         if (sweeping) begin
-          if (sweep_expect.size() == 0 || sweep_expect[0] != q || pb_stop_code != STOP_STREAM_RESET) begin
+          int found[$];
+          found = sweep_expect.find_first_index(x) with (x == q);
+          if (found.size() == 0 || pb_stop_code != STOP_STREAM_RESET) begin
             fail($sformatf("unexpected sweep stop q%0d code %0d", q, pb_stop_code));
           end else begin
-            void'(sweep_expect.pop_front());
+            sweep_expect.delete(found[0]);
           end
         end else if (stop_wait_q != q || int'(pb_stop_code) != stop_wait_code) begin
           fail($sformatf("unexpected stop q%0d code %0d", q, pb_stop_code));
@@ -889,18 +893,33 @@ module tb_prs;
     mac_reset_seen = 1'b1;
     @(negedge clk);
     mac_reset_seen = 1'b0;
+    for (int q = 0; q < 256; q++) if (q_open[q] == 1) q_open[q] = 2;
+    // commands while the sweep runs: behind it, ahead of it on an open queue, ahead of it on a closed queue,
+    // and twice on one queue ahead of it
+    repeat (150) @(posedge clk);
+    sweep_cycles = 0;
+    queue_command(3, 1'b1, 1'b0, 1'b1);
+    queue_command(255, 1'b1, 1'b1, 1'b0);
+    queue_command(150, 1'b1, 1'b0, 1'b0);
+    queue_command(201, 1'b1, 1'b0, 1'b0);
+    queue_command(201, 1'b0, 1'b0, 1'b0);
+    $display("five queue commands during the sweep took %0d cycles", sweep_cycles);
+    if (sweep_cycles > 40) fail("queue commands held back by the sweep");
     repeat (700) @(posedge clk);
     wait_idle();
     sweeping = 1'b0;
     if (sweep_expect.size() != 0) fail($sformatf("%0d stop items missing after the stream reset", sweep_expect.size()));
-    for (int q = 0; q < 256; q++) if (q_open[q] == 1) q_open[q] = 2;
     for (int i = 0; i < 50; i++) qstream[7].push_back(8'(i));
-    qs = '{7};
+    for (int i = 0; i < 50; i++) qstream[201].push_back(8'(i));
+    qs = '{7, 201};
     make_beats(qs, 300);
     wait_idle();
     queue_command(7, 1'b1, 1'b1, 1'b0);
     fill(7, 20, -1, 0);
-    qs = '{7};
+    fill(3, 20, -1, 0);
+    fill(255, 20, -1, 0);
+    fill(150, 20, -1, 0);
+    qs = '{7, 3, 255, 150};
     make_beats(qs, 300);
     wait_idle();
     check_complete(qs, "phase 5 stream reset");
