@@ -107,8 +107,10 @@ foreach entry $macro_clocks {
 }
 
 # Bring each memory within a few ps of the mean of its branch's registers: a late one has its buffer fed from
-# one level further up, an early one gets delay cells ahead of its buffer. A change moves the other memories of
-# the branch a little, so the memories are visited again until none changes.
+# one level further up, an early one gets delay cells ahead of its buffer. The root net of a branch is never
+# used, and a lift that lands far early is taken back, since the upper levels of a tree drive long trunks and
+# one level there can be worth over 100 ps. A change moves the other memories of the branch a little, so the
+# memories are visited twice.
 estimate_parasitics -placement
 set register_means {}
 foreach entry $macro_buffers {
@@ -122,35 +124,45 @@ foreach entry $macro_buffers {
   }
   dict set register_means $branch [lindex [spread [insertions $registers]] 2]
 }
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set changes 0
+set settled {}
+for {set pass 1} {$pass <= 2} {incr pass} {
   foreach entry $macro_buffers {
     lassign $entry iterm buffer branch
     set mean [dict get $register_means $branch]
-    set offset [expr {[insertions [list $iterm]] - $mean}]
-    set input [$buffer getFirstInput]
-    set upper [net_driver [$input getNet]]
-    if {$offset > $clock_macro_window && $upper ne "" && [is_clock_repeater [$upper getInst]]
-        && ![string match *_delay* [[$upper getInst] getName]]} {
-      set upper_net [[[$upper getInst] getFirstInput] getNet]
-      $input disconnect
-      $input connect $upper_net
-      puts [format "cts: pass %d %s %+.1f ps from the mean of its registers, fed from %s" $pass \
-        [pin_name $iterm] $offset [$upper_net getName]]
-      incr changes
-    } elseif {$offset < -$clock_macro_window} {
-      set name [$buffer getName]
-      set box [$buffer getBBox]
-      insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $name/A] \
-        -buffer_name ${name}_delay -net_name ${name}_delay \
-        -location [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu)}]]
-      puts [format "cts: pass %d %s %+.1f ps from the mean of its registers, one more delay cell" $pass \
-        [pin_name $iterm] $offset]
-      incr changes
+    for {set step 0} {$step < 6} {incr step} {
+      set offset [expr {[insertions [list $iterm]] - $mean}]
+      set input [$buffer getFirstInput]
+      set net [$input getNet]
+      set upper [net_driver $net]
+      if {$offset > $clock_macro_window && $buffer ni $settled && $upper ne ""
+          && [is_clock_repeater [$upper getInst]]} {
+        set upper_net [[[$upper getInst] getFirstInput] getNet]
+        if {[$upper_net getName] eq $branch} {
+          lappend settled $buffer
+          continue
+        }
+        $input disconnect
+        $input connect $upper_net
+        estimate_parasitics -placement
+        if {[insertions [list $iterm]] - $mean < -$clock_macro_window} {
+          $input disconnect
+          $input connect $net
+          estimate_parasitics -placement
+          lappend settled $buffer
+        }
+      } elseif {$offset < -$clock_macro_window} {
+        set name [$buffer getName]
+        set box [$buffer getBBox]
+        insert_buffer -buffer_cell $clock_delay_cell -load_pins [list $name/A] \
+          -buffer_name ${name}_delay -net_name ${name}_delay \
+          -location [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu)}]]
+        estimate_parasitics -placement
+        lappend settled $buffer
+      } else {
+        break
+      }
     }
-    estimate_parasitics -placement
   }
-  if {!$changes} break
 }
 foreach entry $macro_buffers {
   lassign $entry iterm buffer branch

@@ -37,10 +37,10 @@ set place_density 0.60
 set thread_count 8
 
 # clock tree
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_branch_cell BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_branch_cell BUFx12f_ASAP7_75t_SL
 set clock_delay_cell BUFx2_ASAP7_75t_R
-set clock_macro_cell BUFx4f_ASAP7_75t_L
+set clock_macro_cell BUFx4f_ASAP7_75t_SL
 set clock_macro_window 12.0
 set clock_max_slew 60
 set clock_max_skew 40
