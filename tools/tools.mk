@@ -16,6 +16,10 @@ export DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DHLx*_ASAP7_75t_* DLL
 # synthesis: netlist, stages, constraints, sources
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
+# The router's own options to the tree builder: slew and skew bounds from the flow's settings, and a balance that
+# leaves the data paths alone, since skew spent on them made the latest branch later and every other with it.
+export CTS_OPTIONS := -no_timing -max_slew $$clock_max_slew -max_skew $$clock_max_skew
+
 # layout steps run one script each and exit
 PNR = $(PNR_TOOL) -exit -no_splash
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
