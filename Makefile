@@ -95,7 +95,7 @@ signoff: final
 cts: $(CTS_DEF) clock-report
 
 $(SUMS)/cts.sum: $(PLACE_DEF) FORCE
-	$(call content_sum,$(PLACE_DEF) $(FUNC_SDC) $(SETUP_TCL) $(CTS_TCL))
+	$(call content_sum,$(PLACE_DEF) $(FUNC_SDC) $(SETUP_TCL) $(CTS_TCL) tools/tools.mk)
 
 $(CTS_DEF): $(SUMS)/cts.sum
 	@mkdir -p $(@D)

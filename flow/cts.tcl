@@ -57,15 +57,13 @@ unset_clock_latency [get_clocks {clk_core clk_mac clk_fab}]
 unset_clock_latency -clock clk_core [get_pins -hierarchical *u_cg_*u_icg/CLK]
 unset_clock_latency -clock clk_core [get_pins -hierarchical *u_cg_*u_icg/GCLK]
 
-# Build each branch from its own root: the gates' outputs, the ungated buffer, and the other two clocks. The
-# builder balances without regard to the data paths, since skew on purpose there lengthened the latest branch
-# and, with it, every other one.
+# build each branch from its own root: the gates' outputs, the ungated buffer, and the other two clocks
 set branch_nets [list clk_core_free clk_mac clk_fab]
 foreach gate $gates {
   lappend branch_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $branch_nets -buf_list $clock_buffers -root_buf $clock_branch_cell \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none -no_timing
+  -apply_ndr none {*}[subst $::env(CTS_OPTIONS)]
 
 # time the built tree with propagated clocks, and the port budgets from its mean arrival
 estimate_parasitics -placement
