@@ -6,3 +6,14 @@ p4,full adder cell barred,global placement,62249,9170,8432,0.3,0,-6,,,met at pla
 f1,all units (placement and recall in progress),global placement,97060,17755,13592,-257,-98215,-6,,,placement hold path misses by 329 ps at synthesis and relaxes the whole clock
 f2,all units; record queue of 32 and bank spill table,global placement,112046,21258,15750,-239,-346262,-6,,,stitching needs 74 clk_core chains; placed with 80 in a build copy of the package
 f3,all units as committed; package with 64 chains,global placement,103141,18810,14442,-234,-344289,-6,,,clk_core chains at exactly 300 flops; the next synthesis of 18863 flops needs 65
+c1,f3 placed; balance target moving with each delay cell,clock tree,,18810,,,,,,,branches chased the latest one; clk_core 361 to 415 ps at SS and the clock report failed
+c2,f3; tree builder timing-driven,clock tree,,18810,,-231,-352716,5.4,,,builder spent skew on data paths; clk_core 299 to 341 ps with 43 ps of skew; hold at SS only
+c3,f3; tree builder without timing,clock tree,,18810,,-228,-348349,-14.5,,,clk_core 267 to 298 ps with 31 ps of skew; hold repaired at SS only and 337 ends fail at FF
+c4,f3; hold repaired at SS and FF,clock tree,,18810,,-231,-352172,3.1,,,clk_core 267 to 299 ps with 31 ps of skew
+g1,f3 as c4,global route,,18810,,-231,-352415,3.1,94,,94 gcell edges one track over the 30% reserve and none over the tracks
+c5,h (design as committed); memory buffer lifted to a branch root,clock tree,,16822,,-305,-80816,2.8,,,ungated branch 263 to 390 ps and the clock report failed
+c6,h; memory lifts bounded; LVT tree,clock tree,,16822,,-296,-77057,1.8,,,clk_core 298 to 347 ps with 49 ps of skew; hold -0.3 ps on the global-route estimate
+c7,h; SLVT tree,clock tree,110861,16822,16101,-328,-85586,1.8,,,clk_core 233 to 275 ps with 42 ps of skew; rst_fab_n to ahb_hreadyout misses its bound by 471 ps; cells in the layout without taps
+g2,h as c7,global route,110861,16822,16101,-328,-85563,1.8,107,,107 gcell edges one track over the 30% reserve and none over the tracks
+c8,f3; SLVT tree,clock tree,115971,18810,16960,-230,-335325,7.8,,,clk_core 231 to 274 ps with 43 ps of skew; cells in the layout without taps
+g3,f3 as c8,global route,115971,18810,16960,-230,-335209,5.3,106,,106 gcell edges one track over the 30% reserve and none over the tracks; setup 230 ps short so no detailed route
