@@ -358,13 +358,15 @@ module nrx_prs
   assign accept = ing_valid && ing_ready;
 
   // pick the queue whose entry must be read next
+  // The next queue's entry is not read over the entry that the beat at the port still waits on, since the two
+  // would evict each other while the port is closed.
   always_comb begin
     target_valid = 1'b0;
     target_qid = ing_next_qid;
     if (ing_valid && switch_now && !ra_hit) begin
       target_valid = 1'b1;
       target_qid = ing_qid;
-    end else if (ing_valid && ing_next_valid && (ing_next_qid != ing_qid)) begin
+    end else if (ing_valid && ing_next_valid && (ing_next_qid != ing_qid) && (!switch_now || port_open)) begin
       target_valid = !(ra_now_valid && (ra_now_qid == ing_next_qid));
       target_qid = ing_next_qid;
     end

@@ -211,7 +211,8 @@ module tb_prs;
   endtask
 
   // build one PDU into the queue stream
-  task automatic add_pdu(input int q, input int kind, input int err);
+  task automatic add_pdu(input int q, input int kind, input int err, input int fixed_hlen = -1,
+                         input int fixed_length = -1);
     int id;
     int hlen;
     int pdo;
@@ -241,6 +242,7 @@ module tb_prs;
           2: datal = $urandom_range(1, 300);
           default: datal = $urandom_range(200, 1500);
         endcase
+        if (fixed_length >= 0) datal = fixed_length;
         plen = pdo + datal + (q_dd[q] ? 4 : 0);
         h[0] = 8'h07;
         h[8] = cid[7:0];
@@ -264,6 +266,7 @@ module tb_prs;
         hlen = 24;
         pdo = 24 + (q_hd[q] ? 4 : 0);
         extra = $urandom_range(0, 40);
+        if (fixed_length >= 0) extra = fixed_length;
         plen = pdo + extra;
         h[0] = 8'h09;
         for (int i = 8; i < 24; i++) h[i] = 8'($urandom_range(0, 255));
@@ -272,6 +275,8 @@ module tb_prs;
         hlen = $urandom_range(8, 12);
         pdo = 0;
         extra = $urandom_range(0, 3);
+        if (fixed_hlen >= 0) hlen = fixed_hlen;
+        if (fixed_length >= 0) extra = fixed_length;
         plen = hlen + (q_hd[q] ? 4 : 0) + extra;
         h[0] = 8'h0A;
         for (int i = 8; i < hlen; i++) h[i] = 8'($urandom_range(0, 255));
@@ -350,7 +355,7 @@ module tb_prs;
   int hold_percent = 10;
 
   // cut the queue streams into segments and interleave them
-  task automatic make_beats(input int queues[$], input int max_segment);
+  task automatic make_beats(input int queues[$], input int max_segment, input int exact = 0);
     int left;
     int q;
     int len;
@@ -368,6 +373,7 @@ module tb_prs;
       q = live[pick];
       len = $urandom_range(1, max_segment);
       if ($urandom_range(0, 3) == 0) len = $urandom_range(1, 40);
+      if (exact > 0) len = exact;
       if (len > qstream[q].size()) len = qstream[q].size();
       seg_starts.push_back(b_data.size());
       seg_q.push_back(q);
@@ -400,6 +406,59 @@ module tb_prs;
       end
     end
     if (start_index < 0) $display("unreachable");
+  endtask
+
+  // one full beat per segment, never twice in a row on one queue, with the next queue always known
+  int switch_beats = 0;
+
+  task automatic make_switching(input int queues[$]);
+    int last;
+    int live[$];
+    last = -1;
+    forever begin
+      int q;
+      logic [255:0] w;
+      live.delete();
+      foreach (queues[i]) if (qstream[queues[i]].size() >= 32 && queues[i] != last) live.push_back(queues[i]);
+      if (live.size() == 0) break;
+      q = live[$urandom_range(0, live.size() - 1)];
+      for (int i = 0; i < 32; i++) w[8*i +: 8] = qstream[q].pop_front();
+      if (b_qid.size() != 0) begin
+        b_nextv[b_nextv.size() - 1] = 1'b1;
+        b_nextq[b_nextq.size() - 1] = q;
+      end
+      b_data.push_back(w);
+      b_count.push_back(32);
+      b_first.push_back(1'b1);
+      b_last.push_back(1'b1);
+      b_qid.push_back(q);
+      b_nextv.push_back(1'b0);
+      b_nextq.push_back(0);
+      last = q;
+      switch_beats++;
+    end
+    // the rest of each queue's stream in ordinary segments
+    make_beats(queues, 300);
+  endtask
+
+  // the whole stream of one queue as one segment
+  task automatic make_whole(input int q);
+    int len;
+    len = qstream[q].size();
+    while (qstream[q].size() > 0) begin
+      logic [255:0] w;
+      int n;
+      n = (qstream[q].size() > 32) ? 32 : qstream[q].size();
+      w = '0;
+      for (int i = 0; i < n; i++) w[8*i +: 8] = qstream[q].pop_front();
+      b_data.push_back(w);
+      b_count.push_back(n);
+      b_first.push_back(qstream[q].size() + n == len);
+      b_last.push_back(qstream[q].size() == 0);
+      b_qid.push_back(q);
+      b_nextv.push_back(1'b0);
+      b_nextq.push_back(0);
+    end
   endtask
 
   // drive beats with gaps, holding each until it is taken; a stream reset loses what is left
@@ -629,12 +688,13 @@ module tb_prs;
   int rate_beats = 0;
   int rate_cycles = 0;
   bit rate_on = 1'b0;
+  int rate_limit = 1 << 30;
   int stall_split = 0;
   int stall_switch = 0;
   int stall_other = 0;
 
   always @(posedge clk) begin
-    if (rate_on && b_data.size() != 0) begin
+    if (rate_on && b_data.size() != 0 && rate_beats < rate_limit) begin
       rate_cycles++;
       if (ing_valid && ing_ready) rate_beats++;
       if (ing_valid && !ing_ready) begin
@@ -840,6 +900,28 @@ module tb_prs;
     check_complete(qs, "phase 3b long segments");
     $display("full-rate run: %0d beats in %0d cycles; waits: %0d behind a possible split, %0d for a queue entry, %0d other",
              rate_beats, rate_cycles, stall_split, stall_switch, stall_other);
+
+    // phase 3d: one-beat segments over eight queues, each beat on another queue than the one before
+    qs = '{20, 21, 22, 23, 24, 25, 26, 27};
+    foreach (qs[i]) queue_command(qs[i], 1'b1, 1'(i % 2), 1'(i / 2 % 2));
+    foreach (qs[i]) fill(qs[i], 40, -1, 0);
+    make_switching(qs);
+    if (!$value$plusargs("switch_hold=%d", hold_percent)) hold_percent = 0;
+    rate_beats = 0;
+    rate_limit = switch_beats;
+    rate_cycles = 0;
+    stall_split = 0;
+    stall_switch = 0;
+    stall_other = 0;
+    rate_on = 1'b1;
+    wait_idle();
+    rate_on = 1'b0;
+    rate_limit = 1 << 30;
+    hold_percent = 0;
+    check_complete(qs, "phase 3d one-beat segments");
+    $display("one-beat segments: %0d beats in %0d cycles; waits: %0d behind a possible split, %0d for a queue entry, %0d other",
+             rate_beats, rate_cycles, stall_split, stall_switch, stall_other);
+    if (rate_cycles > 2 * rate_beats + rate_beats / 20 + 10) fail("one-beat segments slower than a beat per two cycles");
     gap_percent = 10;
     hold_percent = 10;
     // phase 3c: mostly PDUs of 8 to 15 bytes, so beats hold three or four starts
@@ -854,6 +936,24 @@ module tb_prs;
     check_complete(qs, "phase 3c short PDUs");
     $display("items cut so far: %0d", cut_items);
     tiny_percent = 12;
+
+    // phase 3e: a run of 8- and 12-byte headers after longer PDUs, one segment each, behind a growing lead
+    queue_command(9, 1'b1, 1'b0, 1'b0);
+    for (int lead = 0; lead < 40; lead++) begin
+      if (lead > 0) add_pdu(9, 3, 0, 8, lead - 1);
+      add_pdu(9, 0, 0, -1, 11);
+      add_pdu(9, 1, 0);
+      add_pdu(9, 0, 0, -1, 40);
+      add_pdu(9, 2, 0, -1, 0);
+      for (int i = 0; i < 12; i++) add_pdu(9, 3, 0, (i % 2) ? 8 : 12, 0);
+      add_pdu(9, 0, 0, -1, 9);
+      add_pdu(9, 2, 0, -1, 37);
+      add_pdu(9, 0, 0, -1, 200);
+      qs = '{9};
+      make_whole(9);
+      wait_idle();
+    end
+    check_complete(qs, "phase 3e header runs");
 
     // phase 4: close, traffic to a closed queue, reopen mid-PDU
     queue_command(200, 1'b0, 1'b0, 1'b0);
