@@ -95,11 +95,11 @@ signoff: final
 cts: $(CTS_DEF) clock-report
 
 $(SUMS)/cts.sum: $(PLACE_DEF) FORCE
-	$(call content_sum,$(PLACE_DEF) $(FUNC_SDC) $(SETUP_TCL) $(CTS_TCL) tools/tools.mk)
+	$(call content_sum,$(PLACE_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SETUP_TCL) $(CTS_TCL) tools/tools.mk)
 
 $(CTS_DEF): $(SUMS)/cts.sum
 	@mkdir -p $(@D)
-	DEF_IN=$(PLACE_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	DEF_IN=$(PLACE_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -30 $(@D)/cts.log; exit 1; }
 	@$(LOG_CHECK) $(@D)/cts.log
 	@grep -E "^cts:" $(@D)/cts.log | grep -v -E "own buffer|pass [0-9]" || true
@@ -115,11 +115,11 @@ $(BUILD)/cts/clock_%.rpt: $(CTS_DEF) scripts/clock_report.tcl flow/settings.tcl
 groute: $(GROUTE_DEF)
 
 $(SUMS)/groute.sum: $(CTS_DEF) FORCE
-	$(call content_sum,$(CTS_DEF) $(FUNC_SDC) $(SETUP_TCL) $(GROUTE_TCL))
+	$(call content_sum,$(CTS_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SETUP_TCL) $(GROUTE_TCL))
 
 $(GROUTE_DEF): $(SUMS)/groute.sum
 	@mkdir -p $(@D)
-	DEF_IN=$(CTS_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) $(PNR) flow/route.tcl > $(@D)/groute.log 2>&1 \
+	DEF_IN=$(CTS_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/route.tcl > $(@D)/groute.log 2>&1 \
 	  || { tail -30 $(@D)/groute.log; exit 1; }
 	@$(LOG_CHECK) $(@D)/groute.log
 	@grep -E "^groute:|GRT-0096|GRT-9010|GRT-9011|^Total " $(@D)/groute.log || true

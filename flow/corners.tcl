@@ -1,7 +1,8 @@
-# Slow and fast corners of nrx
+# Modes and corners of nrx behind the clock tree
 
-# Read the fast libraries beside the slow ones and time both, so that hold is repaired where it binds. The
-# memories have one view, which serves both corners.
+# Time both modes at both corners, so that hold is repaired wherever it binds. The fast libraries are read
+# beside the slow ones, and the memories' single view serves both. Each mode gets its scenes before its
+# constraints are read, because the port budgets are taken from the tree's mean arrival in every scene.
 set slow_libraries {}
 set fast_libraries {}
 foreach vt {RVT LVT SLVT} {
@@ -13,5 +14,12 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 set macro_libraries [lmap macro $::env(MACROS) {string cat $lib_dir/$macro.lib}]
-define_scene slow -liberty [concat $slow_libraries $macro_libraries]
-define_scene fast -liberty [concat $fast_libraries $macro_libraries]
+
+set ::clock_tree_built 1
+foreach {mode sdc} [list func $::env(SDC) shift $::env(SHIFT_SDC)] {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libraries $macro_libraries]
+  define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libraries $macro_libraries]
+  read_sdc -mode $mode $sdc
+}
+set_mode func

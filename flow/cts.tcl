@@ -2,7 +2,6 @@
 
 source [file dirname [info script]]/setup.tcl
 set flow_dir [file dirname [info script]]
-source $flow_dir/corners.tcl
 source $flow_dir/clock_branches.tcl
 
 read_def $::env(DEF_IN)
@@ -66,9 +65,8 @@ clock_tree_synthesis -clk_nets $branch_nets -buf_list $clock_buffers -root_buf $
   -apply_ndr none {*}[subst $::env(CTS_OPTIONS)]
 
 # time the built tree with propagated clocks, and the port budgets from its mean arrival
+source $flow_dir/corners.tcl
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 
 # Hang each memory clock pin on a buffer of its own beside it, fed from the net above the nearest leaf, so that
 # it sees about the leaves' arrival.
@@ -227,10 +225,34 @@ for {set round 1} {$round <= 12} {incr round} {
   estimate_parasitics -placement
 }
 
+# In shift mode one clock reaches all three ports, and the crossings between the domains are timed for hold.
+# Delay cells at the roots of clk_mac and clk_fab bring their middle arrival to clk_core's, which the functional
+# mode does not notice, since its port budgets follow each tree and its crossings ignore latency.
+set core_arrivals {}
+dict for {name net} [clk_core_branches] {
+  lappend core_arrivals {*}[insertions [branch_sinks $net]]
+}
+set core_middle [expr {([tcl::mathfunc::min {*}$core_arrivals] + [tcl::mathfunc::max {*}$core_arrivals]) / 2}]
+foreach clock {clk_mac clk_fab} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set tree_root [lindex [$port_net getITerms] 0]
+  for {set round 1} {$round <= 16} {incr round} {
+    set arrivals [insertions [branch_sinks $port_net]]
+    set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    if {$core_middle - $middle <= $clock_balance_step} break
+    set box [[$tree_root getInst] getBBox]
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [list [pin_name $tree_root]] \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay \
+      -location [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu)}]]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s middle arrival %.1f ps, clk_core's %.1f ps" $clock $middle $core_middle]
+}
+
 # legalize the new clock cells
 detailed_placement
 estimate_parasitics -placement
-report_clock_latency -scenes slow -digits 1
+report_clock_latency -scenes func_slow -digits 1
 
 # repair setup, then hold with a margin, on the propagated tree
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

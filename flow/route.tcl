@@ -2,12 +2,10 @@
 
 source [file dirname [info script]]/setup.tcl
 set flow_dir [file dirname [info script]]
-source $flow_dir/corners.tcl
 source $flow_dir/clock_branches.tcl
 
 read_def $::env(DEF_IN)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+source $flow_dir/corners.tcl
 set block [ord::get_db_block]
 set report_dir $::env(OUT_DIR)
 set_routing_layers -signal $signal_layers -clock $clock_layers
