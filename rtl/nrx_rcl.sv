@@ -91,49 +91,58 @@ module nrx_rcl
   // ------------------------------------------------------------------
   // slot and generation of every write not yet answered, as runs of
   // writes of one command
+  //
+  // Runs from run_free to run_head are answered, and the open_count runs
+  // from run_head to run_tail still await responses. A run that had a write error stays until
+  // its recall has reached the record queue, so responses are never held
+  // for a recall and the records ahead always drain.
 
   localparam int RUNS = 32;
 
   logic [RUNS-1:0][8:0] run_slot;
   logic [RUNS-1:0][2:0] run_gen;
   logic [RUNS-1:0][6:0] run_left;
+  logic [RUNS-1:0] run_failed;
+  logic [4:0] run_free;
   logic [4:0] run_head;
   logic [4:0] run_tail;
   logic [4:0] run_last;
   logic [5:0] run_count;
+  logic [5:0] open_count;
+  logic run_open;
   logic run_extend;
   logic run_done;
+  logic run_retire;
   logic [7:0] write_count;
   logic [8:0] write_seq;
   logic [8:0] answer_seq;
   logic [8:0] answer_slot;
   logic [2:0] answer_gen;
-
-  logic mark_valid;
-  logic [8:0] mark_slot;
-  logic [2:0] mark_gen;
   logic error_now;
+  logic recall_acked;
+  logic requested;
 
-  // An error of another command waits until the first one's recall has
-  // reached the queue. A further error of the same command only marks.
-  logic same_command;
-
-  assign same_command = (answer_slot == mark_slot) && (answer_gen == mark_gen);
-  assign b_take = b_held && !(b_error && mark_valid && !same_command);
+  assign b_take = b_held;
   assign error_now = b_take && b_error;
   assign answer_slot = run_slot[run_head];
   assign answer_gen = run_gen[run_head];
   assign run_last = run_tail - 5'd1;
-  assign run_extend = write_valid && (run_count != 6'd0) && (run_slot[run_last] == write_slot)
+  assign run_open = open_count != 6'd0;
+  assign run_extend = write_valid && run_open && (run_slot[run_last] == write_slot)
     && (run_gen[run_last] == write_gen) && (run_left[run_last] != 7'h7F)
     && !(b_take && run_head == run_last && run_left[run_head] == 7'd1);
   assign run_done = b_take && (run_left[run_head] == 7'd1) && !(run_extend && run_head == run_last);
+  assign recall_acked = entry_valid && entry_ack;
+  assign run_retire = run_count != open_count && !run_failed[run_free];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      run_free <= '0;
       run_head <= '0;
       run_tail <= '0;
       run_count <= '0;
+      open_count <= '0;
+      run_failed <= '0;
       write_count <= '0;
       write_seq <= '0;
       answer_seq <= '0;
@@ -150,11 +159,22 @@ module nrx_rcl
       if (run_done) begin
         run_head <= run_head + 5'd1;
       end
-      run_count <= run_count + {5'd0, write_valid && !run_extend} - {5'd0, run_done};
+      if (run_retire) begin
+        run_free <= run_free + 5'd1;
+      end
+      run_count <= run_count + {5'd0, write_valid && !run_extend} - {5'd0, run_retire};
+      open_count <= open_count + {5'd0, write_valid && !run_extend} - {5'd0, run_done};
       if (write_valid && !b_take) begin
         write_count <= write_count + 8'd1;
       end else if (!write_valid && b_take) begin
         write_count <= write_count - 8'd1;
+      end
+      // an error that comes with the ack of the same run keeps it failed
+      if (recall_acked) begin
+        run_failed[run_free] <= 1'b0;
+      end
+      if (error_now) begin
+        run_failed[run_head] <= 1'b1;
       end
     end
   end
@@ -177,32 +197,30 @@ module nrx_rcl
   assign write_room = (write_count <= 8'd100) && (run_count <= 6'(RUNS - 16));
 
   // ------------------------------------------------------------------
-  // recall request and the marking of records of a failed command
+  // recall requests, one failed run at a time in run order
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      mark_valid <= 1'b0;
+      requested <= 1'b0;
     end else begin
-      if (error_now && !mark_valid) begin
-        request_valid <= 1'b1;
-      end else if (request_take) begin
+      if (request_take) begin
         request_valid <= 1'b0;
+      end else if (!request_valid && !requested && run_count != 6'd0 && run_failed[run_free]) begin
+        request_valid <= 1'b1;
       end
-      if (error_now && !mark_valid) begin
-        mark_valid <= 1'b1;
-      end else if (entry_valid && entry_ack) begin
-        mark_valid <= 1'b0;
+      if (request_take) begin
+        requested <= 1'b1;
+      end else if (recall_acked) begin
+        requested <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (error_now && !mark_valid) begin
-      request_slot <= answer_slot;
-      request_gen <= answer_gen;
-      mark_slot <= answer_slot;
-      mark_gen <= answer_gen;
+    if (!request_valid) begin
+      request_slot <= run_slot[run_free];
+      request_gen <= run_gen[run_free];
     end
   end
 
@@ -247,8 +265,17 @@ module nrx_rcl
 
   logic entry_marked;
 
-  assign entry_marked = markable(entry_word) && (
-    (mark_valid && entry_slot == mark_slot && entry_gen == mark_gen)
+  // A record that joins after a write error of its command and before the
+  // recall has reached the queue is marked.
+  logic [RUNS-1:0] entry_failed;
+
+  always_comb begin
+    for (int i = 0; i < RUNS; i++) begin
+      entry_failed[i] = run_failed[i] && run_slot[i] == entry_slot && run_gen[i] == entry_gen;
+    end
+  end
+
+  assign entry_marked = markable(entry_word) && ((entry_failed != '0)
     || (error_now && entry_slot == answer_slot && entry_gen == answer_gen));
 
   always_ff @(posedge clk) begin
@@ -508,6 +535,6 @@ module nrx_rcl
   assign busy = write_count != 8'd0;
 
   assign wake = plc_feed || b_held || (entry_count != 6'd0) || (write_count != 8'd0)
-    || request_valid || mark_valid || (ev != '0);
+    || request_valid || (run_count != 6'd0) || (ev != '0);
 
 endmodule

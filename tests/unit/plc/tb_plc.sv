@@ -431,6 +431,7 @@ module tb_plc;
   int b_next = 0;
   int b_delay = 2;
   int b_error_at = -1;
+  bit b_error_set [int];
   bit b_hold = 1'b0;
   int aw_throttle = 0;
   int w_throttle = 0;
@@ -484,7 +485,7 @@ module tb_plc;
     #0.2;
     if (b_next < writes.size() && writes[b_next].due <= cycle && !b_hold) begin
       m_axi_bvalid = 1'b1;
-      m_axi_bresp = (b_next == b_error_at) ? 2'b10 : 2'b00;
+      m_axi_bresp = (b_next == b_error_at || b_error_set.exists(b_next)) ? 2'b10 : 2'b00;
     end else begin
       m_axi_bvalid = 1'b0;
     end

@@ -304,7 +304,7 @@ task automatic check_counters();
   if (ev_counts[EV_WRITES] != aw_count) fail($sformatf("WRITES %0d, AW %0d", ev_counts[EV_WRITES], aw_count));
   if (ev_counts[EV_RECORDS] != records_seen) fail($sformatf("RECORDS %0d, seen %0d", ev_counts[EV_RECORDS], records_seen));
   if (ev_counts[EV_PLACED] != placed_seen) fail($sformatf("PLACED %0d, seen %0d", ev_counts[EV_PLACED], placed_seen));
-  if (ev_counts[EV_WRITE_ERRORS] != 3) fail($sformatf("WRITE_ERRORS %0d", ev_counts[EV_WRITE_ERRORS]));
+  if (ev_counts[EV_WRITE_ERRORS] != 6) fail($sformatf("WRITE_ERRORS %0d", ev_counts[EV_WRITE_ERRORS]));
   $display("counters: writes %0d, records %0d, placed %0d, recalls %0d, commands %0d, command errors %0d, digest errors %0d",
            ev_counts[EV_WRITES], ev_counts[EV_RECORDS], ev_counts[EV_PLACED], ev_counts[EV_RECALLS],
            ev_counts[EV_COMMANDS], ev_counts[EV_COMMAND_ERRORS], ev_counts[EV_DDGST_ERRORS]);
@@ -357,6 +357,52 @@ task automatic test_reset();
   tests_run++;
 endtask
 
+// write errors on three commands at once, with the record queue full of
+// records behind the failed writes: every response and record still drains
+task automatic test_three_errors();
+  bit [15:0] cid [3];
+  longint base [3];
+  int first [3];
+  int retries;
+  start_test("errors on three commands");
+  cid = '{16'h0a31, 16'h0b32, 16'h0c34};
+  base = '{64'h20_0000, 64'h21_0000, 64'h22_0000};
+  for (int c = 0; c < 3; c++) install(20 + c, cid[c], 65536, base[c]);
+  // the first PDU of each command ends after the first writes of all three
+  for (int c = 0; c < 3; c++) begin
+    void'(add_c2h(20 + c, cid[c], 0, 64, 1'b0, 1'b1));
+    for (int n = 0; n < 12; n++) void'(add_c2h(20 + c, cid[c], 64 + 32 * n, 32, 1'b0, 1'b1));
+  end
+  b_hold = 1'b1;
+  for (int c = 0; c < 3; c++) segment(20 + c, 56);
+  for (int c = 0; c < 3; c++) segment(20 + c, 100000);
+  wait_cycles(400);
+  if (records.size() != 0) fail("record before the held responses");
+  for (int c = 0; c < 3; c++) begin
+    first[c] = -1;
+    for (int i = b_next; i < writes.size() && first[c] < 0; i++) begin
+      if (writes[i].addr >= base[c] && writes[i].addr < base[c] + 65536) first[c] = i;
+    end
+    if (first[c] < 0) fail("no write of a command");
+    else b_error_set[first[c]] = 1'b1;
+  end
+  $display("three errors: %0d writes held, failing %0d %0d %0d", writes.size() - b_next, first[0], first[1], first[2]);
+  b_hold = 1'b0;
+  wait_idle(20000);
+  if (items.size() != 0 || b_next != writes.size()) fail("responses or items left over");
+  retries = 0;
+  foreach (records[i]) begin
+    if (records[i].kind == REC_RETRY && records[i].reason == RETRY_WRITE_ERROR) retries++;
+    else fail($sformatf("record kind %0d reason %0d of cid %h", records[i].kind, records[i].reason, records[i].cid));
+  end
+  if (retries != 3) fail($sformatf("%0d write-error RETRY records, expected 3", retries));
+  b_error_set.delete();
+  for (int c = 0; c < 3; c++) command(simple_word(CMD_RELEASE, 20 + c, cid[c]));
+  wait_idle(2000);
+  if (records.size() != 6 || records[3].kind != REC_SLOT_FREE || records[5].kind != REC_SLOT_FREE) fail("SLOT_FREE after RELEASE");
+  tests_run++;
+endtask
+
 task automatic run_tests();
   test_basic();
   test_misaligned();
@@ -366,6 +412,7 @@ task automatic run_tests();
   test_write_error();
   test_error_before_resp();
   test_error_final_reinstall();
+  test_three_errors();
   test_refusals();
   test_stalls();
   test_idle_wake();
