@@ -88,6 +88,9 @@ module nrx_tb;
   int error_window = -1;
   int error_resp = 2;
   bit enable_written = 0;
+  bit [31:0] scratch_model = 0;
+  bit [31:0] scratch_other = 0;
+  bit clearing = 1;
   longint enable_change_ps = 0;
 
   // measurement
@@ -160,6 +163,9 @@ module nrx_tb;
     host_forget();
     enable_written = 0;
     enable_change_ps = stamp();
+    scratch_model = 0;
+    scratch_other = 0;
+    clearing = 1;
   endtask
 
   task automatic mac_reset_hooks();
@@ -510,6 +516,15 @@ module nrx_tb;
     if ($realtime > 10.0 && (!rst_mac_n || !rst_core_n) && s_axis_tready !== 0)
       fail("s_axis_tready is 1 in reset");
 
+  // no beat during the memory clear that follows rst_core_n, which ends as cmd_ready rises
+  always @(posedge clk_core)
+    if (rst_core_n && cmd_ready === 1)
+      clearing = 0;
+
+  always @(posedge clk_mac)
+    if ($realtime > 10.0 && clearing && rst_core_n && s_axis_tready === 1)
+      fail("s_axis_tready is 1 during the memory clear");
+
   // ENABLE crosses from the register side, so allow it a settling time
   always @(posedge clk_mac)
     if (rst_core_n && !enable_written && stamp() - enable_change_ps > 40000 && s_axis_tready === 1)
@@ -594,6 +609,10 @@ module nrx_tb;
     ahb(1, address, value, rdata, result);
     if (result != 0)
       fail($sformatf("register write 0x%03h ended with %0d", address, result));
+    if (address == 12'h00C) begin
+      scratch_model = value;
+      scratch_other = value;
+    end
     if (address == 12'h004 && !value[0]) begin
       enable_written = 0;
       enable_change_ps = stamp();

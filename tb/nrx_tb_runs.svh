@@ -976,10 +976,16 @@
 
   // After a reset: abort what stayed active, reopen the traffic queues.
   task automatic recover(bit core);
+    // ENABLE goes in during the memory clear, which must still hold the stream back
     if (core) begin
+      bit [31:0] ignored;
+      int result;
+      enable_written = 1;
+      result = 1;
+      while (result != 0)
+        ahb(1, 12'h004, 32'h1, ignored, result);
       while (!cmd_ready)
         @(posedge clk_core);
-      reg_write(12'h004, 32'h1);
       return;
     end
     settle(20000, "the stream reset");
@@ -1007,11 +1013,14 @@
       send_cmd(cmd_word(13, 222, 16'h0D0D));
     join_none
     stream.plan(222, other_pdu(rng, 8'h09, 24, 8, 0));
-    ahb(0, 12'h000, 0, value, result);
-    if (result == 0 && value != 32'h4E52_5801)
-      fail($sformatf("first register read after %s reads ID 0x%08h", what, value));
+    ahb(0, 12'h00C, 0, value, result);
+    if (result == 0 && value != scratch_model && value != scratch_other)
+      fail($sformatf("first register read after %s: SCRATCH 0x%08h, expected 0x%08h", what, value, scratch_model));
     if (result != 0 && !core)
       fail($sformatf("first register read after %s ended with %0d", what, result));
+    if (result == 0)
+      scratch_model = value;
+    scratch_other = scratch_model;
   endtask
 
   // Traffic without final PDUs runs dry, so give up once the stream has been idle a while.
@@ -1062,6 +1071,8 @@
     traffic_total_min = 1024;
     traffic_total_max = 8192;
 
+    reg_write(12'h00C, 32'hC3A5_F0FF);
+
     // rst_mac_n alone in mid-traffic; commands never final, so every slot stays active
     $display("resets: rst_mac_n alone in mid-traffic");
     traffic_start(6, 0);
@@ -1075,19 +1086,18 @@
 
     // rst_fab_n alone in mid-access, with stream traffic going on
     $display("resets: rst_fab_n alone in mid-access");
-    reg_write(12'h00C, 32'h0000_1111);
+    reg_write(12'h00C, 32'h5A5A_F0F1);
     traffic_start(4, 1);
+    scratch_other = 32'hA5A5_0F8E;
     fork
-      ahb(1, 12'h00C, 32'h0000_2222, value, result);
+      ahb(1, 12'h00C, 32'hA5A5_0F8E, value, result);
     join_none
     repeat (3)
       @(posedge clk_fab);
     #0.4;
     pulse_reset(0, 0, 1, 50.0);
     probe_ports(0, "rst_fab_n");
-    reg_read(12'h00C, value);
-    if (value != 32'h0000_1111 && value != 32'h0000_2222)
-      fail($sformatf("SCRATCH 0x%08h after a write cut by rst_fab_n", value));
+    reg_expect(12'h00C, scratch_model);
     while (beats_accepted < 3000)
       @(posedge clk_core);
     traffic_end();
@@ -1159,6 +1169,7 @@
       int which;
       int target;
       which = rng.range(1, 7);
+      reg_write(12'h00C, rng.next() | 32'h0000_0080);
       $display("resets: round %0d at %0.0f ns, core %0d mac %0d fab %0d at 40 ns", round, $realtime, which[0], which[1], which[2]);
       traffic_start(rng.range(2, 6), 0);
       target = beats_accepted + rng.range(100, 600);
@@ -1199,6 +1210,7 @@
       if (fork_outcome != 0 && k > 0 && value == next) begin
         landed++;
         scratch = next;
+        scratch_model = next;
       end
       if (value != scratch)
         fail($sformatf("rst_fab_n in cycle %0d of a write: SCRATCH 0x%08h, expected 0x%08h", k, value, scratch));
