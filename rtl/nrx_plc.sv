@@ -1255,7 +1255,9 @@ module nrx_plc
     end
   end
 
-  assign wake = pb_valid || cur_valid || (wait_valid != '0) || command_held || qcmd_valid || clearing
+  // The hold wakes the region too: it follows the recall unit's header
+  // count, and a hold left set in a stopped region would stall the parser.
+  assign wake = pb_valid || pb_hold || cur_valid || (wait_valid != '0) || command_held || qcmd_valid || clearing
     || s6_valid || s7_valid || carry_pending || (carry_strb != 32'd0) || park_valid
     || (fill_pending != 2'b00) || out_busy || rcl_request_valid || rcl_busy || (ev != '0);
 

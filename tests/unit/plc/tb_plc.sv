@@ -382,7 +382,8 @@ module tb_plc;
       void'(items.pop_front());
     end
     #0.1;
-    if (items.size() > 0 && !driver_gap) begin
+    // like the parser, advance nothing while the hold is set
+    if (items.size() > 0 && !driver_gap && !(pb_hold && !pb_valid)) begin
       present(items[0]);
       pb_valid = 1'b1;
     end else begin

@@ -403,6 +403,33 @@ task automatic test_three_errors();
   tests_run++;
 endtask
 
+// header records held back by the completion channel set the input hold
+// with no item presented: the hold must clear once they leave
+task automatic test_header_hold();
+  bit [2:0] kinds [];
+  bit finals [];
+  start_test("header hold in an idle region");
+  cpl_ready = 1'b0;
+  for (int i = 0; i < 10; i++) void'(add_resp(13, 16'h0d40 + 16'(i)));
+  segment(13, 100000);
+  // present one item in four cycles, as a parser with gaps would
+  for (int n = 0; n < 200; n++) begin
+    @(posedge clk);
+    #0.05;
+    driver_gap = n % 4 != 0;
+  end
+  driver_gap = 1'b0;
+  if (items.size() == 0) fail("no hold with the header records held back");
+  cpl_ready = 1'b1;
+  wait_idle(3000);
+  if (items.size() != 0) fail("items left behind the hold");
+  kinds = new[10];
+  finals = new[10];
+  foreach (kinds[i]) kinds[i] = REC_HEADER;
+  expect_records("header hold", kinds, finals);
+  tests_run++;
+endtask
+
 task automatic run_tests();
   test_basic();
   test_misaligned();
@@ -413,6 +440,7 @@ task automatic run_tests();
   test_error_before_resp();
   test_error_final_reinstall();
   test_three_errors();
+  test_header_hold();
   test_refusals();
   test_stalls();
   test_idle_wake();
