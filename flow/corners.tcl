@@ -1,8 +1,7 @@
 # Modes and corners of nrx behind the clock tree
 
-# Time both modes at both corners, so that hold is repaired wherever it binds. The fast libraries are read
-# beside the slow ones, and the memories' single view serves both. Each mode gets its scenes before its
-# constraints are read, because the port budgets are taken from the tree's mean arrival in every scene.
+# Time each mode at both corners, so that hold is repaired wherever it binds. The fast libraries are read
+# beside the slow ones, and the memories' single view serves both.
 set slow_libraries {}
 set fast_libraries {}
 foreach vt {RVT LVT SLVT} {
@@ -15,11 +14,15 @@ foreach vt {RVT LVT SLVT} {
 }
 set macro_libraries [lmap macro $::env(MACROS) {string cat $lib_dir/$macro.lib}]
 
-set ::clock_tree_built 1
-foreach {mode sdc} [list func $::env(SDC) shift $::env(SHIFT_SDC)] {
+# A mode gets its scenes before its constraints are read, because the port budgets are taken from the tree's
+# mean arrival in every scene.
+proc add_mode {mode sdc} {
   set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libraries $macro_libraries]
-  define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libraries $macro_libraries]
+  define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_libraries $::macro_libraries]
+  define_scene ${mode}_fast -mode $mode -liberty [concat $::fast_libraries $::macro_libraries]
   read_sdc -mode $mode $sdc
+  set_mode func
 }
-set_mode func
+
+set ::clock_tree_built 1
+add_mode func $::env(SDC)

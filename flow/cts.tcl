@@ -254,8 +254,11 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -scenes func_slow -digits 1
 
-# repair setup, then hold with a margin, on the propagated tree
+# Repair setup in the functional mode, then hold with a margin in both modes. The shift mode joins only for
+# hold, since its unmet bound from rst_fab_n to the AHB outputs made setup repair give up early elsewhere.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+add_mode shift $::env(SHIFT_SDC)
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

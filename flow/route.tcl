@@ -6,6 +6,7 @@ source $flow_dir/clock_branches.tcl
 
 read_def $::env(DEF_IN)
 source $flow_dir/corners.tcl
+add_mode shift $::env(SHIFT_SDC)
 set block [ord::get_db_block]
 set report_dir $::env(OUT_DIR)
 set_routing_layers -signal $signal_layers -clock $clock_layers
