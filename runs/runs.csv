@@ -17,3 +17,7 @@ c7,h; SLVT tree,clock tree,110861,16822,16101,-328,-85586,1.8,,,clk_core 233 to 
 g2,h as c7,global route,110861,16822,16101,-328,-85563,1.8,107,,107 gcell edges one track over the 30% reserve and none over the tracks
 c8,f3; SLVT tree,clock tree,115971,18810,16960,-230,-335325,7.8,,,clk_core 231 to 274 ps with 43 ps of skew; cells in the layout without taps
 g3,f3 as c8,global route,115971,18810,16960,-230,-335209,5.3,106,,106 gcell edges one track over the 30% reserve and none over the tracks; setup 230 ps short so no detailed route
+c9,f3; clk_mac and clk_fab at clk_core's arrival; hold repaired in both modes,clock tree,116921,18810,17018,-229,-335580,4.9,,,clk_core 231 to 274 ps with 43 ps of skew; hold at SS and FF in func and shift
+g4,f3 as c9,global route,116921,18810,17018,-229,-335580,4.9,88,,88 gcell edges one track over the 30% reserve and none over the tracks
+c10,h as c9,clock tree,111656,16822,16141,-303,-84273,2.5,,,clk_core 233 to 275 ps with 42 ps of skew; rst_fab_n to the AHB outputs misses by 474 ps (func) and 1712 ps (shift)
+g5,h as c10,global route,111656,16822,16141,-303,-84273,2.5,108,,108 gcell edges one track over the 30% reserve and none over the tracks
