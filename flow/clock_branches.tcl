@@ -108,5 +108,6 @@ proc spread {values} {
     return {0 0 0 0}
   }
   set sorted [lsort -real $values]
-  list [llength $values] [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  list [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]
 }

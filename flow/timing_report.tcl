@@ -60,7 +60,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-report_checks -path_delay min -to [get_pins $macro_inputs] -group_path_count 5 -digits 1 > $report_dir/hold_macros.rpt
+report_checks -path_delay min -to [get_pins $macro_inputs] -group_path_count 5 -digits 1 \
+  > $report_dir/hold_macros.rpt
 set paths [find_timing_paths -path_delay min -to [get_pins $macro_inputs] -sort_by_slack]
 if {[llength $paths]} {
   set worst [lindex $paths 0]
