@@ -19,7 +19,7 @@ foreach region {parse crc place recall} {
 set_dont_touch [get_cells [lmap inst [list $root {*}$gates] {$inst getName}]]
 
 # Take the memories' clock pins off their nets before the tree is built, so that the builder does not put
-# them on a macro tree of their own. Each is hung on a leaf of its own branch afterwards.
+# them on a macro tree of their own. Each gets a buffer on its own branch afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
