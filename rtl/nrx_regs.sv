@@ -67,8 +67,8 @@ module nrx_regs
   logic error_hold;
 
   // release the bridge
-  // ahb_fab_rst_n is the pin. Its synchronized copy resets the bridge, while
-  // the pin itself forces the bus outputs idle.
+  // ahb_fab_rst_n is the pin. Its synchronized copy resets the bridge, and
+  // the bus outputs stay registered, so no path runs from the pin to a port.
   nrx_reset_sync u_rst_bridge (
     .clk(clk_fab),
     .rst_in_n(ahb_fab_rst_n),
@@ -177,9 +177,9 @@ module nrx_regs
     end
   end
 
-  // hold ready high and the response OKAY from the start of a reset
-  assign ahb_hreadyout = ready_q || !ahb_fab_rst_n;
-  assign ahb_hresp = resp_q && ahb_fab_rst_n;
+  // drive the bus from the bridge's registers
+  assign ahb_hreadyout = ready_q;
+  assign ahb_hresp = resp_q;
   assign ahb_hrdata = rdata_q;
 
   // handshake half and registers, clk_core

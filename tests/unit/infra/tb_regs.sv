@@ -134,9 +134,11 @@ module tb_regs;
     end
   end
 
-  // reset response on the bus
+  // reset response on the bus, from the first edge after assertion
+  logic fab_reset_seen = 1'b0;
   always @(posedge clk_fab) begin
-    if (!rst_fab_n && (!ahb_hreadyout || ahb_hresp)) fail("bus not idle OKAY during rst_fab_n");
+    if (fab_reset_seen && !rst_fab_n && (!ahb_hreadyout || ahb_hresp)) fail("bus not idle OKAY during rst_fab_n");
+    fab_reset_seen <= !rst_fab_n;
   end
 
   // One access, address phase then data phase, abandoned if rst_fab_n cuts it.
