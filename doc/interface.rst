@@ -430,8 +430,10 @@ Each reset must be held for at least 40 ns with every clock running.
        assertion until both FIFO sides have left reset
    * - ``rst_fab_n``
      - The AHB bridge and both halves of its handshake
-     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0; an access cut by the
-       reset is lost, and no register changes because of it
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first
+       ``clk_fab`` edge after assertion; an access cut by the reset is
+       lost, and no register changes because of it. An access that starts
+       in the first edges after release is held with wait states and served.
 
 ``rst_core_n`` is also the reset of the peers on ``m_axi_*``, ``cmd_*`` and
 ``cpl_*``: a write or record that was under way is lost. Bytes held in the

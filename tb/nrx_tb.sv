@@ -530,9 +530,13 @@ module nrx_tb;
     if (rst_core_n && !enable_written && stamp() - enable_change_ps > 40000 && s_axis_tready === 1)
       fail("s_axis_tready is 1 while CONTROL.ENABLE is 0");
 
-  always @(posedge clk_fab)
-    if ($realtime > 10.0 && !rst_fab_n && (ahb_hreadyout !== 1 || ahb_hresp !== 0))
+  // the slave is idle from the first clk_fab edge after rst_fab_n asserts
+  bit fab_reset_edge = 0;
+  always @(posedge clk_fab) begin
+    if ($realtime > 10.0 && fab_reset_edge && !rst_fab_n && (ahb_hreadyout !== 1 || ahb_hresp !== 0))
       fail("AHB slave not idle in rst_fab_n");
+    fab_reset_edge <= !rst_fab_n;
+  end
 
   //-------------------------------------------------------------------------------------------------------------------
   // AHB master
