@@ -80,7 +80,8 @@
       "+test=segments",
       "+test=registers",
       "+test=reset_alone",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=soak +seed=7"
     ],
     "timescale": "1ns/1ps"
   },
