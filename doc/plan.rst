@@ -10,38 +10,53 @@ once its data digest has passed and every write of it has its response. A
 failed digest, a failed write or a bounds error recalls the command instead,
 and software retries it.
 
-The block is hardened flat as one level, ``nrx``, in ASAP7 at 1.0 GHz. It
-holds about 50,000 placed cells (estimated until the first synthesis) and 10
-SRAM macros. This page is the specification of its inside: units, pipeline,
-state machines, throughput, resets, clocks, scan, floorplan and budgets. What
-you see at the ports and registers is given in the Stannite-NRX interface,
-and this page refers to its sections by name rather than repeating them.
+The block is hardened flat as one level, ``nrx``, in ASAP7 at 1.0 GHz. After
+synthesis it holds about 103,000 to 112,000 cells (runs f3 and f2 of the run
+records, First syntheses and placements), about twice the 50,000 first
+estimated, and 10 SRAM macros. This page describes its inside: units,
+pipeline, state machines, throughput, resets, clocks, scan, floorplan and
+budgets. What you see at the ports and registers is given in the
+Stannite-NRX interface, and this page refers to its sections by name rather
+than repeating them.
 
 Data flow
 ---------
 
 Beats of 256 bits enter on the west edge in ``clk_mac`` and are written into
-a two-clock FIFO of 64 entries. The payload sits in four 64x64 two-port
-register files, and the sideband of each entry (queue ID, byte count, segment
-marks) sits in flops. The FIFO is read in ``clk_core``.
+a two-clock FIFO of 64 entries, of which at most 61 are used. The payload
+sits in four 64x64 two-port register files, and the sideband of each entry
+(queue ID, byte count, segment marks) sits in flops. The FIFO is read in
+``clk_core``, and the macros' read data goes straight to the parser.
 
 The parser follows the queue of the current segment. It finds the PDU
-boundaries in each beat (up to ``SLOTS`` PDU starts a beat, planned 2),
-gathers each header across beats and segments, checks the header digest and
-the header fields, and hands each beat on as an item of up to ``SLOTS + 1``
-pieces. The CRC unit runs one data-digest lane for each slot and carries each
-queue's partial digest across interleaved segments. The per-queue state
-(tracker entry, staged header bytes, CRC partial) lives in SRAM and is
-loaded into flops while that queue's segment runs.
+boundaries in each beat (up to ``SLOTS`` PDU starts a beat, with ``SLOTS =
+2``), gathers each header across beats and segments, checks the header
+digest and the header fields, and hands each beat on as an item of up to
+``SLOTS + 1`` pieces. A beat with more starts than the item can take is cut
+into several items that carry the same data. Only the first has
+``pb_first`` set and only the last ``pb_last``. The per-queue state (tracker
+entry, staged header bytes, CRC partial) lives in SRAM and is loaded into
+flops while that queue's segment runs. ``SLOTS`` stays 2, because ``SLOTS
+= 1`` halves the parser's rate and misses line rate, and ``SLOTS = 3`` is
+larger.
+
+The CRC unit runs two data-digest lanes for any ``SLOTS``, because a
+C2HData header of 24 bytes lets only pieces 0 and 1 of a beat carry data. It
+works with constant XOR matrices. A digest is never gathered, since each
+check compares against the CRC32C residue moved through the trailing zero
+bytes.
+The running partial is advanced by a matrix picked from a one-hot place
+register kept beside it, and a fresh run takes its initial term from a
+table, so the state loop is an AND and one 32-input XOR tree.
 
 Placement looks up the command context of each C2HData PDU, checks it, forms
 the host address, rotates the payload from stream lanes to host lanes and
-sends it on the AXI4 write master, one AW for each W beat. Recall pairs each
-PDU's digest verdict with the B response of its last write, recalls a command
-where needed and posts the records on the completion channel. Commands enter
-on the command channel, registers and counters sit on AHB-Lite in
-``clk_fab``, and the transmit engine's 288-bit host-read bus crosses the
-block through two flop stages.
+sends it on the AXI4 write master, one AW for each W beat. Recall numbers
+the writes, pairs each PDU's record with the B responses of every earlier
+write, recalls a command where needed and posts the records on the
+completion channel. Commands enter on the command channel, registers and
+counters sit on AHB-Lite in ``clk_fab``, and the transmit engine's 288-bit
+host-read bus crosses the block through two flop stages.
 
 Units
 -----
@@ -97,7 +112,7 @@ Pipeline
 --------
 
 Cycles count ``clk_core`` edges from the FIFO read, which is cycle 0, with
-no backpressure anywhere.
+no backpressure anywhere. The table gives the pipeline as built.
 
 .. list-table::
    :header-rows: 1
@@ -107,52 +122,61 @@ no backpressure anywhere.
      - Work
    * - 0
      - Ingress
-     - Read address to the four FIFO macros, sideband entry out of its flops
+     - FIFO read. The macros' output goes straight on ``ing_data``.
    * - 1
-     - Ingress, parser
-     - Macro data (218 ps access, estimated from the typical view)
-       registered with its sideband. Per-offset next starts, in-beat flags
-       and remainders are formed from the macro output.
-   * - 2
-     - Parser, CRC
-     - PDU boundaries of the beat: each slot's start from the queue's
-       remaining byte count and the PLEN of an earlier header in the beat.
-       The loop holds only selects. The CRC lanes tap the beat.
-   * - 3
      - Parser
-     - Header bytes of each slot gathered into a header register and joined
-       with bytes staged from earlier beats
+     - Port stage. A window of the 5 tail bytes of the last beat and the
+       new beat. For each of the 32 start offsets -7 to 24: PLEN, an 8-bit
+       low sum of the remainder (its high part is formed in cycle 3), the
+       in-beat next start, the header end, the ends of the data and digest
+       runs, and a possible-cut flag. Port ready and the read-ahead choice.
+   * - 2
+     - Parser
+     - Boundary loop. The start chain through the one-hot next starts, the
+       item cut, the loop state, the piece fields and the limits of the
+       digest lanes.
+   * - 3
+     - Parser, CRC
+     - Header gather (log shifters and the staged bytes), header digest and
+       field checks, data-digest lanes with their one-cycle state loop. The
+       item is registered into ``pb_*``.
    * - 4
-     - Parser, placement
-     - Header digest and field checks. Context read issued for the header's
-       command slot, and on the first beat of every segment that continues
-       an open PDU.
+     - Placement
+     - ``pb_*`` visible. The item is taken into a three-entry item queue
+       while ``pb_hold`` is 0 (``pb_hold`` comes from the queue's
+       registered count). HEADER bytes go to the recall unit. The first
+       piece's context is read ahead if its bank is free and its cached
+       line is clean.
    * - 5
      - Placement
-     - Context checked (state, queue, full CID, DATAO against bytes placed,
-       DATAO + DATAL within the length), host address formed
+     - One operation a cycle: a piece, a carry flush, a stop, a command or
+       a recall request. The context comes from the bank cache or the fill
+       read data. Checks, context update, record word and carry
+       bookkeeping.
    * - 6
-     - Placement
-     - Payload rotated from stream lanes to host lanes, strobes formed
+     - Placement, recall
+     - Stage register, 64-bit address add beside the byte rotation, merge
+       with the carry, strobes. At most one write beat goes to the AW and W
+       queues or to staging. Writes are numbered and records queued in the
+       recall unit.
    * - 7
      - Placement
-     - Staging. The beat bypasses the staging SRAM when it is empty and W is
-       free, else it is written into it.
+     - ``m_axi_awvalid``
    * - 8
      - Placement
-     - ``m_axi_awvalid`` and ``m_axi_wvalid`` from the output registers
+     - ``m_axi_wvalid``
 
 No AW or W beat of a PDU leaves before the PDU's header has passed its checks
 and its context has been checked. Every W beat gets its own AW (AWLEN 0,
 AWSIZE 5), so a write never waits for a segment that has not arrived and
 never crosses a 4 KB boundary.
 
-The data-digest verdict travels down the placement pipeline with the PDU's
-last beat. The CRC result joins the parsed item of the beat that holds the
-PDU's last byte, and the AW of that beat's last write is marked as the PDU's
-last. A PDU without data sends a marker down the same path. Recall releases
-the PDU's record on that AW's B response, which returns in AW order, so a
-record can never overtake a write of its own PDU.
+A record joins the record queue in cycle 6, where the writes are numbered,
+and leaves only once every write numbered before it has its response. A
+``PLACED`` record therefore follows the B of every write of its PDU, and a
+``RETRY`` or ``SLOT_FREE`` every write of its command that entered the
+pipeline before it, including beats still in staging. The data-digest
+verdict reaches placement with the item of the PDU's last byte.
 
 Per-queue state is read ahead. The FIFO sideband gives the queue ID of the
 next segment start while the current segment runs, the next queue's tracker
@@ -162,9 +186,13 @@ segments of one queue keep the state in flops, and the CRC state update is
 then a loop of one cycle.
 
 The write staging SRAM (64 entries) is single-port. It is written only while
-W or AW is blocked, and read only while it drains. During a drain the
-pipeline is held by a registered staging-occupied flag, so the macro never
-needs two accesses in one cycle.
+W or AW is blocked, and read only while it drains, one beat a cycle, with
+the pipeline frozen. AW has a three-entry queue of its own.
+
+Piece 0 of every item carries the tracker's next data offset in
+``pb_data_offset``, also when ``pb_data_valid`` is 0. Placement takes the
+DATAL of a ``PLACED`` record from it when a PDU ends in a piece without its
+header, so a change to the parser must keep this.
 
 Queue states
 ------------
@@ -213,12 +241,19 @@ running queue in flops and of all 256 queues in the tracker.
      - closed
      - Tracker, staging and partials cleared
 
-``OPEN`` and ``CLOSE`` take effect at a segment boundary. The parser applies
-them to the tracker entry and to any copy of that entry held in flops, and
-cancels any older write-back of that queue that is still pending, so a
-reopened queue always starts from fresh state. The window in which the order
-of a segment and the command is free is given in the Stannite-NRX interface,
-section Queues.
+``OPEN`` and ``CLOSE`` take effect at a segment boundary and cost about 8
+cycles there. The parser applies them to the tracker entry and to any copy
+of that entry held in flops, and cancels any older write-back of that queue
+that is still pending, so a reopened queue always starts from fresh state.
+The window in which the order of a segment and the command is free is given
+in the Stannite-NRX interface, section Queues.
+
+After ``rst_mac_n`` the parser sweeps all 256 queues in about 512 cycles
+(2 a queue) and stops every open one. Queue commands are applied between
+the steps of the sweep. A queue command accepted just before ``rst_mac_n``
+that reaches the parser during the sweep is applied as if it came after the
+reset: the queue gets its ``STOPPED`` record but is left in the command's
+new state. This is a known gap.
 
 Command slots
 -------------
@@ -249,18 +284,20 @@ the entry. Each context is one 128-bit word.
      - Queue ID
    * - 124:123
      - 2
-     - State: 0 free, 1 active, 2 recalled
+     - State: 0 free, 1 active, 2 recalled, 3 active with a PDU open
    * - 127:125
      - 3
      - Generation
 
 Commands enter the placement pipeline at cycle 4 in stream order, between
 two items, and the placement pipeline is the only writer of the contexts.
-Every beat checks its command's kill flag before its AW. The generation
-changes on every install and every kill, and a context write-back carries
-the generation that it read and is dropped if the slot has changed since.
-Each bank keeps its most recent context in flops and writes it back when
-another command of that bank arrives.
+Each bank keeps its most recent context in a one-line cache of flops, which
+is the only live copy of that context, so no stale write-back can exist. A
+miss costs one cycle when the cached line is clean and two when it must be
+written back first. The generation changes on every install. A recall
+request after a write error carries the generation of the failed write and
+is applied only if the context still holds it, so a late request never
+recalls the next command of the slot.
 
 .. list-table::
    :header-rows: 1
@@ -326,109 +363,146 @@ A ``RETRY`` and a ``SLOT_FREE`` wait until every write issued for the
 command has its response. Where the failing PDU is itself the final one,
 ``SLOT_FREE`` follows the ``RETRY`` at once. Refused commands leave the slot
 as it is and post ``CMD_ERROR`` as the Stannite-NRX interface, section
-Commands, gives. Three generation bits suffice, because a write-back lands a
-few cycles after its read, far fewer than the eight installs and kills that
-would wrap the count.
+Commands, gives.
+
+The protocol models (section Protocol model) settled the following rules.
+
+- A command has one ``RETRY``. Its reason is that of the first recall to
+  reach the context, and a later error of the command is only counted.
+- A CapsuleResp of a recalled command gives its ``HEADER`` record without
+  ``FINAL``, then ``SLOT_FREE``. A ``SUCCESS`` C2HData of a recalled command
+  frees the slot when its header is checked.
+- On a write error the recall unit marks every queued ``PLACED`` or final
+  ``HEADER`` record of the failed command, and every such record that joins
+  the queue while the recall request is pending. A marked ``PLACED`` is
+  dropped. A marked final ``PLACED`` becomes ``RETRY`` (reason 2) and then
+  ``SLOT_FREE``. A marked final ``HEADER`` becomes ``RETRY`` (reason 2), the
+  ``HEADER`` without ``FINAL``, and then ``SLOT_FREE``.
+- Write responses are never held for a recall. The run of writes that had
+  the error stays in the recall unit's write list until its request has
+  reached the record queue.
+- While a PDU is open, its context keeps bytes placed at DATAO, and the
+  PDU's end sets it to DATAO + DATAL. A PDU cut by ``CLOSE`` posts no record
+  and leaves bytes placed at its DATAO. Its writes are still awaited by the
+  command's ``RETRY``, and closing a queue frees no slot, so you abort and
+  release the commands of a closed queue.
+- Placement knows a PDU in progress by its slot alone. You must therefore
+  not send ``RELEASE``, or reuse a full CID on a slot, while a PDU of that
+  command can still arrive.
 
 Record order
 ------------
 
 Records follow the stream order of the PDUs and commands that cause them.
 The position of a command is the point at which it entered the placement
-pipeline. A record waits until every write issued before it has its
-response, and every later record waits behind it. A ``PLACED`` record
-therefore follows the B of every write of its PDU and the PDU's passed
-verdict. The ``STOPPED`` records of the sweep after ``rst_mac_n`` follow
-every record of the beats read before the reset, and their order among
-themselves is free. A ``HEADER`` record is four words and is never
-interleaved with another record.
+pipeline, and a record takes its place in cycle 6, where the writes are
+numbered. A record waits until every write numbered before it has its
+response, and every later record waits behind it. The ``STOPPED`` records of
+the sweep after ``rst_mac_n`` follow every record of the beats read before
+the reset, and their order among themselves is free. A ``HEADER`` record is
+four words and is never interleaved with another record. The record queue
+holds 32 entries and the header FIFO 8 headers of 192 bits, and cycle 4
+takes an item only while the queue has room for every operation already in
+the pipeline.
 
 Line rate
 ---------
 
 The stream brings ``clk_mac`` 781.25 MHz x 256 bits = 200 Gb/s, which is
-0.78125 beats for each ``clk_core`` cycle. With ``SLOTS = 2`` the engine
-takes one beat a cycle (256 Gb/s) whenever no beat holds more than two PDU
-starts, which holds for every PDU of 16 bytes or more. The engine may lose
-1 - 0.78125 = 0.21875 of every cycle, that is 0.28 lost cycles for each
-beat, and keep line rate on average. Line rate holds over a window when
-the cycles lost in the cases below add up to no more than 0.28 for each beat
-of the window, and the backlog that they build never exceeds the FIFO's 64
-entries. No other case loses a cycle.
+0.78125 beats for each ``clk_core`` cycle. The parser takes one beat a cycle
+(256 Gb/s) and placement one operation a cycle, so the engine may lose 0.28
+cycles for each beat and keep line rate on average. Line rate holds over a
+window when the cycles lost in the cases below add up to no more than 0.28
+a beat and the backlog they build stays within the FIFO's 61 usable
+entries. The bench's sustained workload meets this: segments of 1 to 48
+beats on 24 queues, PDUs of 256 to 4,096 bytes and B responses after 20 to
+100 cycles run at 200 Gb/s.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Cost
-     - Line rate holds while
-   * - A beat with ``s`` PDU starts, ``s`` above 2 (PDUs under 16 bytes)
-     - ceil(s / 2) - 1 cycles
-     - those cycles stay within 0.28 a beat
-   * - A one-beat segment whose queue differs from that of both its
-       neighbours (the single-port tracker, staging and partials cannot
-       write the old queue back and read the next one in one cycle)
+   * - Queue switch with no entry read ahead in time
+     - 1 to 2 cycles (none when the read-ahead is in time)
+   * - Switch back to a queue still in the pipeline (A B A within about 3
+       beats)
+     - waits for that queue's write-back
+   * - One-beat segments of different queues
+     - 2 cycles a beat in the parser (a tracker read and a write-back on a
+       single-port memory), 128 Gb/s at best
+   * - A start whose in-beat next start finishes a plausible header (HLEN 8
+       to 24), or has a third start, with ``SLOTS = 2``
+     - 1 cycle behind that beat (never with real PDUs of 24 bytes or more)
+   * - A beat cut into several items (3 or 4 starts)
      - 1 cycle
-     - at most 28% of beats are such segments. A stream of one-beat
-       segments that all switch queues runs at 0.5 beat a cycle (128 Gb/s).
-   * - A C2HData PDU of a command other than the one cached for its bank
-     - a read and a write-back on that bank
-     - the PDU is 50 bytes or longer, or consecutive PDUs alternate banks
-       (25 bytes or longer). See below.
-   * - A W or AW stall of ``n`` cycles
-     - ``n`` drain cycles after it, up to 64
-     - the stalls stay within 0.28 cycles a beat
-   * - A realignment carry flushed as a partial W beat in the same cycle
-       as the next beat's write
+   * - Header error
+     - 1 cycle for the stop item
+   * - ``OPEN`` or ``CLOSE``
+     - about 8 cycles at the next segment boundary
+   * - Stream-reset sweep after ``rst_mac_n``
+     - about 512 cycles
+   * - Each piece of a beat after the first, in placement
      - 1 cycle
-     - these cycles stay within 0.28 a beat together with the others
+   * - Carry flush at a PDU end that leaves a partial host block, at a
+       segment end, at a queue switch or at an input bubble
+     - 1 cycle
+   * - Context miss
+     - 1 cycle when the cached line is clean, 2 with a write-back
+   * - W or AW stall
+     - staging drains afterwards at one beat a cycle with the pipeline
+       frozen
+   * - Command or recall request
+     - 1 cycle
+   * - Record queue, header FIFO or outstanding-write tracking nearly full
+     - hold until it drains
 
-The context banks set the limit that the Stannite-NRX design review lists
-as R10. Each bank serves one access a cycle, and a C2HData PDU of a new
-command on a bank needs two (the read of its context and the write-back of
-the cached one). At line
-rate the stream brings 200 bits, 25 bytes, a cycle, so PDUs of ``P`` bytes on
-one bank arrive every ``P / 25`` cycles and need two cycles each. Line rate
-holds for ``P`` of 50 bytes or more. Below that such a stream runs at
-``4 x P`` Gb/s (128 Gb/s at 32 bytes, 160 at 40, 192 at 48). A run of PDUs
-of one command costs one read and one write in all, so it runs at line rate
-at every length.
+The bench measures the rates below at the top level. The parser's own
+bench measures 0.98 to 0.99 beats a cycle on its mixed run.
 
-**To be measured.** The rate of short C2HData PDUs of alternating commands
-on one bank is not measured yet. The planned bench run
-``line_rate_short_c2hdata`` measures it at 32, 40 and 48 bytes, one command
-and alternating commands, and asserts the figures above. Since these figures
-are below 200 Gb/s, the line-rate requirement for such streams must stand as
-a miss in the pending list until a design change removes it.
+.. list-table::
+   :header-rows: 1
 
-The write staging drain follows a stall of W or AW. During the stall the
-pipeline goes on and writes its beats into the staging SRAM. Once W is free,
-a full drain takes 64 cycles with the pipeline held, in which the stream
-brings 64 x 0.78125 = 50 beats, and the FIFO holds them. Of its 64 entries
-that leaves 14, of which the round trip of the pointer synchronizers takes
-about 4 (estimated), so the stream is not held back. After the drain the
-engine catches up at 0.21875 beats a cycle, so the 50 beats have left the
-FIFO about 229 cycles later. A stall longer than the staging SRAM can take
-(64 beats, about 82 cycles at line rate) holds the pipeline and then the
-stream. The planned bench run ``line_rate_write_stalls`` applies W and AW
-stalls of up to 80 cycles in mid-stream and measures the rate over the
-window.
+   * - Stream
+     - Measured
+     - Bench run
+   * - Sustained workload
+     - 200 Gb/s
+     - ``workload``
+   * - W and AW stalls of up to 80 cycles in mid-stream
+     - 199 Gb/s
+     - ``line_rate_write_stalls``
+   * - C2HData PDUs of one command, 32, 40 and 48 bytes
+     - 131, 130 and 157 Gb/s
+     - ``line_rate_short_c2hdata``
+   * - C2HData PDUs of two commands alternating on one bank, 32, 40 and 48
+       bytes
+     - 86, 92 and 111 Gb/s
+     - ``line_rate_short_c2hdata``
+   * - One-beat segments switching queues
+     - 91 to 93 Gb/s
+     - ``segments``
 
-The sustained workload of the sign-off bench reports ``FIGURE
-ingress_gbps`` and must reach 200. It has not been run yet.
+The last four rows are below the requirement's line rate for such streams.
+They are open and stand in the sign-off's pending list. Short C2HData PDUs
+lose cycles to carry flushes and context misses, since placement takes one
+operation a cycle. One-beat segments that switch queues are held by
+placement about two cycles in three, so they fall short even of the
+parser's 128 Gb/s. Under write stalls the staging drain holds the stream
+about 25 ``clk_mac`` cycles too long over the bench's window.
 
 Latency
 -------
 
-From the FIFO read (cycle 0) to ``m_axi_awvalid`` and ``m_axi_wvalid`` of
-the first write of that beat's data, the pipeline takes 8 cycles. A
-realignment carry waits at most one cycle for the same PDU's next beat, and
-is otherwise flushed as a partial W beat, as it is at every segment end and
-queue switch, so the worst case is 9 cycles. Against the bound of 10 cycles
-this leaves a margin of 2 cycles without a carry and 1 with it. A change
-that adds a stage ahead of placement must keep the worst case at 10. The
-planned latency testbench probes the FIFO read, uses misaligned buffers and
-input gaps, and fails above 10 cycles.
+From the FIFO read (cycle 0) the first W beat of a beat's data leaves in
+cycle 8 when nothing waits. A realignment carry waits at most one cycle for
+the same PDU's next beat and is otherwise flushed as a partial W beat, as it
+is at every segment end and queue switch. The bound is 10 cycles.
+
+The latency bench (``make latency``) probes the FIFO read, uses misaligned
+buffers and input gaps, and fails above 10 cycles. It fails today. Most
+beats take 7 to 9 cycles to the first W, but 58 of 5,442 beats take more
+than 10, the worst 12, and 32 of the 58 start a segment. This is open.
 
 Errors
 ------
@@ -440,10 +514,11 @@ Errors
      - Found in
      - Outcome (Stannite-NRX interface)
    * - Header digest mismatch
-     - Parser, cycle 4
+     - Parser, cycle 3
      - Queue stopped, section Queues
-   * - Header field error
-     - Parser, cycle 4
+   * - Header field error (including HLEN below 8, and a PDU that ends
+       before its header does)
+     - Parser, cycle 3
      - Queue stopped, sections PDUs and Queues
    * - C2HData PDU for a free slot, another queue or another CID
      - Placement, cycle 5
@@ -474,9 +549,9 @@ Errors
      - Parser, sweep
      - Queues stopped, section Resets
 
-A recalled command is never revived. Its later beats see the kill flag
-before their AW, and every write-back that read the old generation is
-dropped.
+A recalled command is never revived. Its later PDUs find the slot recalled
+in cycle 5 and are dropped before any AW, and the bank cache holds the only
+live copy of the context.
 
 Resets
 ------
@@ -502,54 +577,33 @@ and for a few cycles past its release.
        share this reset.
    * - ``rst_mac_n``
      - Resets both FIFO sides, and the bytes held in the FIFO are lost. The
-       parser gets one pulse (``mac_reset_seen``), stops every open queue
-       with a ``STOPPED`` record of reason 3, and no PDU cut by the reset
+       parser gets one pulse (``mac_reset_seen``), sweeps the queues
+       (section Queue states), stops every open one with a ``STOPPED``
+       record of reason 3, and no PDU cut by the reset
        is reported placed. Slots, commands and registers keep their state,
        so a command whose PDU was cut stays active until software aborts it.
    * - ``rst_fab_n``
      - Resets the AHB bridge and both halves of its handshake. An access
-       cut by it is lost and changes no register. ``CONTROL``, ``SCRATCH``
-       and the counters keep their values.
+       cut in its first cycle is lost and changes no register. A write cut
+       later may already have reached ``clk_core`` and can land.
+       ``CONTROL``, ``SCRATCH`` and the counters keep their values.
 
 Every reset must be held for at least 40 ns with every clock running. The
-length covers the longest chain below, that of ``rst_core_n``, which ends
-in ``clk_fab`` (2.5 ns), with a margin of two to one.
+logic needs far less. The minimum lengths derived from its synchronizer and
+handshake chains are below, and 40 ns covers each of them six times or
+more. In the bench, a core reset of 40 ns gave the gated flops 41 edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Cycles
-     - ns
-   * - Reset-active flag registered, gates open
-     - 2 ``clk_core``
-     - 2.0
-   * - Two gated edges in reset
-     - 2 ``clk_core``
-     - 2.0
-   * - Both FIFO sides see the reset and give their flops two edges in it
-     - 3 ``clk_mac``
-     - 3.8
-   * - The ``clk_fab`` half of the AHB handshake sees through its
-       synchronizer that the ``clk_core`` side is in reset
-     - 3 ``clk_fab``
-     - 7.5
-   * - A toggle launched before the reset settles in that half's
-       synchronizer while it is held
-     - 3 ``clk_fab``
-     - 7.5
-   * - An AHB access under way ends with its two-cycle ERROR
-     - 2 ``clk_fab``
-     - 5.0
-   * - Longest chain (the ``clk_fab`` steps, after the ``clk_core`` ones
-       run beside them)
-     -
-     - 20.0
-
-The chain of ``rst_mac_n`` (it reaches ``clk_core`` in 3 cycles, a pointer
-in flight settles in 3 more, and the return to ``clk_mac`` takes 3 cycles)
-is about 10 ns, and that of ``rst_fab_n`` (to ``clk_core`` and back) about
-14 ns.
+   * - Reset
+     - Derived minimum
+   * - ``rst_core_n``
+     - about 3 ns
+   * - ``rst_mac_n``
+     - about 1.3 ns
+   * - ``rst_fab_n``
+     - about 6.5 ns
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +641,9 @@ is about 10 ns, and that of ``rst_fab_n`` (to ``clk_core`` and back) about
      - An access while the ``clk_core`` side is in reset ends with ERROR.
        During the clear, accesses are served and ``STATUS`` bit 0 reads 1.
      - Accesses are served and ``STATUS`` bit 1 reads 1
-     - ``hreadyout`` 1 and ``hresp`` 0. The first access after release is
+     - ``hreadyout`` 1 and ``hresp`` 0 from the first ``clk_fab`` edge
+       after assertion, since both come from the bridge's registers. An
+       access that starts in the first edges after release is held and
        served.
    * - ``txrd_out``
      - ``txrd_in`` of two cycles earlier
@@ -595,7 +651,10 @@ is about 10 ns, and that of ``rst_fab_n`` (to ``clk_core`` and back) about
      - the same
 
 A transfer offered in the first cycle after a reset ends is therefore held
-off on ``s_axis`` and ``cmd``, and served on AHB.
+off on ``s_axis`` and ``cmd``, and served on AHB. The AHB outputs come from the
+bridge's registers alone, and ``rst_fab_n`` reaches the bridge raw and is
+synchronized inside ``u_regs``. An access takes 5 to 7 ``clk_fab`` cycles
+in the bench, within the 4 to 12 that the interface allows.
 
 Clocks and gating
 -----------------
@@ -629,29 +688,52 @@ that feeds the region, the region's own stage valids, the ungated port
 registers that hold a transfer for it, a registered writes-outstanding flag
 (AW count not equal to B count) for ``place`` and ``recall``, and the
 reset-active flag of ``u_crg``. The ``parse`` gate also opens for the
-one-cycle pulse that follows ``rst_mac_n``. The gate opens in the cycle before the
+one-cycle pulse that follows ``rst_mac_n``, and the ``place`` gate stays
+open while the parsed-beat hold is set. The gate opens in the cycle before the
 region's first capture, so a region wakes within one cycle. ``scan_en``
 drives every gate's test enable.
 
 The enable path is timed with propagated clocks and the gate's early clock
-counted. The enable flops switch at leaf arrival (about 280 ps, estimated)
-and the gate's clock pin sees the edge at about 60 ps (estimated), so the
-path has 1000 - 220 - 30 = 750 ps less the flop's clock-to-output and the
-gate's setup. From the kit's slow LVT tables these are about 90 ps and 50 ps
-(estimated at 40 ps slew), which leaves about 610 ps for the OR and the
-wire back to the root.
+counted. On the first clock trees the regional gates see the edge at 34 to
+115 ps, and their enables meet setup with 25 ps or more (run c9 of the run
+records, First clock trees and global routes).
 
 Each region's tree is built from its gate's output and the ungated branch
-from the root, and the branches are balanced at their roots to one insertion
-target by measured delay. Insertion must be at most 350 ps from the port to
-every ``clk_core`` flop and SRAM clock pin, and skew at most 80 ps across all
-of them. The estimated leaf arrival of 280 ps leaves 70 ps of the insertion
-target. At least 75% of ``clk_core`` flops must be gated. The ungated flops
-are about 1,700 against 6,000 to 8,000 gated ones (estimated), an ungated
-share of 18 to 22%, and they are counted at the first synthesis.
+from a buffer of its own beside the root, from SLVT buffers, and the
+branches are balanced at their roots by measured delay. Each memory clock
+pin gets a buffer of its own, fed from the tree near its registers.
+Insertion must be at most 350 ps from the port to every ``clk_core`` flop
+and SRAM clock pin, and skew at most 80 ps across all of them. At least 75%
+of ``clk_core`` flops must be gated, and 91.7% are (1,455 ungated).
+
+The first pass (runs c8 and c9) gives these figures for ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Insertion
+     - 231 to 275 ps
+     - 125 to 166 ps
+   * - Skew, all sinks
+     - 42 to 43 ps
+     - 31 to 41 ps
+   * - Skew by branch
+     - ``parse`` 22, ``crc`` 31, ``place`` 25, ``recall`` 9, ungated 20,
+       crossing-bus flops 14 ps
+     -
+
+Hold is met at SS and FF in both modes. Setup misses by 229 to 303 ps after
+the tree, on paths that placement already showed in the RTL (the placement
+unit's piece selection and bank cache, the parser and the CRC unit), so
+detailed routing waits for them.
 
 ``clk_mac`` (FIFO write side, input registers, sideband) and ``clk_fab``
-(AHB bridge) get small trees of their own near the west edge.
+(AHB bridge) get small trees of their own near the west edge. Delay cells
+at their roots bring their middle arrival to that of ``clk_core``, which
+keeps the crossings met for hold in shift mode.
 
 Clock-domain crossings
 ----------------------
@@ -696,12 +778,12 @@ Scan
 
 Every functional flop becomes an ASAP7 ``SDFH`` mux-D scan flop (inverted
 output, no reset). The flops of ``nrx_reset_sync`` keep their asynchronous
-reset and stay off the chains. There are 40 chains (``scan_in[39:0]``,
-``scan_out[39:0]``), each within one clock domain and of at most 300 flops,
+reset and stay off the chains. There are 80 chains (``scan_in[79:0]``,
+``scan_out[79:0]``), each within one clock domain and of at most 300 flops,
 and none ends on a synchronizer's first stage. They are stitched by location
-after the first global placement. The planned split is 34 chains in
-``clk_core``, 5 in ``clk_mac`` and 1 in ``clk_fab``, to be set from the
-first synthesis.
+after global placement. With about 18,800 flops the split is 73 chains in
+``clk_core``, 6 in ``clk_mac`` and 1 in ``clk_fab``. Each domain first gets
+the chains its length limit needs, and the rest are shared out.
 
 In shift mode the tester's 100 MHz shift clock is applied to all three clock
 ports together, so ``scan_clk`` is one SDC clock of 10 ns with three source
@@ -713,99 +795,89 @@ Floorplan
 ---------
 
 The outline is a rectangle with a height of 1.4 times its width. Its core
-area is the standard-cell area plus the macro area, divided by the starting
+area is the standard-cell area plus the macro area, divided by a starting
 utilization of 0.46. The 10 macros take 10,200 um2 (4 x 234, 3 x 1,404, 702,
-2,793 and 1,556 um2). With 7,500 um2 of cells (estimated until the first
-synthesis) the core is (7,500 + 10,200) / 0.46 = 38,500 um2, about 166 um
-wide and 232 um high. The outline is fixed at RTL freeze from that day's
-synthesis, and every coordinate below scales with it.
+2,793 and 1,556 um2). The first estimate of 7,500 um2 of cells gave a core of
+about 166 x 232 um. Synthesis gives about 14,500 um2 of cells, so the flow
+sizes the die at about 197.7 x 277.0 um with a core of 195.6 x 274.9 um, and
+the placed utilization is 49% with the scan flops and the tap cells (run f3).
+The flow takes the outline from the netlist it places, and every coordinate
+below scales with it.
 
 Data flows west to east in one band at mid-height, between rows of macros
-on the north and south edges. Ingress takes the west 34 um, the parser about
-x 22 to 70, CRC about x 52 to 84, the crossing-bus column x 84 to 112 and
-placement the rest to the east edge, with recall in the east part of the
-band and the registers in the lower west (all planned). Every macro has its pins on one long edge (M4),
-and each is oriented so that this edge faces its unit's logic, with a
-channel of standard cells at least 10 um wide there for hold buffers. The
-macros block M1 to M4 only, so M5 to M7 route over them.
+on the north and south edges. Every macro has its pins on one long edge
+(M4), on the west in R0 and on the east in MY, and is oriented so that this
+edge faces its unit's logic, with a channel of standard cells at least 10 um
+wide there for hold buffers. The macros block M1 to M4 only, so M5 to M7
+route over them. The floorplan script finds each macro by its master and
+the unit instance that owns it, and places it at a share of the core width.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Unit
-     - Place (x, y of the lower-left corner, um, planned)
+     - Place, as run
      - Orientation
-     - Pins face
    * - 4 x ``fakeregfile_64x64`` (8.4 x 28)
      - Ingress
-     - Column at x 14, y 60 to 172
-     - R0
-     - West, stream logic in the 14 um channel
+     - Column on the west edge at x 1.1, two above and two below the
+       ``clk_core`` entry
+     - MY, pins east to the read side
    * - ``fakeram_256x128`` tracker (16.7 x 84)
      - Parser
-     - South, x 34
-     - R0
-     - West
+     - North-west
+     - MY
    * - ``fakeram7_256x256`` header staging (33.3 x 84)
      - Parser
-     - North, x 34
-     - R0
-     - West
+     - South-west
+     - MY
    * - ``fakeram_256x64`` partials (16.7 x 42)
      - CRC
-     - South, x 52.7
+     - North, east of the tracker's channel
      - MY
-     - East, CRC logic
-   * - ``fakeram_256x128`` context bank 0 (16.7 x 84)
+   * - 2 x ``fakeram_256x128`` context banks (16.7 x 84)
      - Placement
-     - South, x 121.8
-     - R0
-     - West
-   * - ``fakeram_256x128`` context bank 1 (16.7 x 84)
-     - Placement
-     - South, x 138.5
-     - MY
-     - East
+     - North-east, east of the crossing-bus column, facing each other
+       across a shared channel
+     - MY and R0
    * - ``fakeram7_64x256`` write staging (33.3 x 46.8)
      - Placement
-     - North, x 118
+     - South-east, below the banks
      - MY
-     - East, W output registers
 
-The two context banks stand back to back, and the context logic of each sits
-in its own channel. The east edge keeps a strip of at least 10 um free of
-macros for the port registers, and the crossing-bus column is free of
-macros. The floorplan script finds each macro by its master and the unit
-instance that owns it.
+The east edge keeps a strip of at least 10 um free of macros for the port
+registers, and the crossing-bus column is free of macros.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins (planned layers)
-   * - West (M4, M6)
+     - Pins
+   * - West (M4)
      - ``clk_core`` at mid-height, ``s_axis_*`` around it, ``clk_mac`` and
        ``rst_mac_n`` beside them, ``ahb_*``, ``clk_fab`` and ``rst_fab_n``
        on the lower part, ``rst_core_n``
-   * - East (M4, M6)
+   * - East (M4)
      - ``m_axi_*`` on the upper two thirds, ``cmd_*`` and ``cpl_*`` below
    * - South (M5, M7)
-     - ``txrd_in[287:0]``, ``scan_en``, ``scan_in[39:0]`` west of the bus
+     - ``txrd_in[287:0]``, ``scan_en``, ``scan_in[79:0]`` spread on both
+       sides of the bus
    * - North (M5, M7)
-     - ``txrd_out[287:0]``, ``scan_out[39:0]`` west of the bus
+     - ``txrd_out[287:0]``, ``scan_out[79:0]`` spread on both sides of the
+       bus
 
-The crossing bus runs straight up through a column at about 60% of the
-width, between the CRC and placement regions, where the only east-west
+The crossing bus runs straight up through a column centred at 55% of the
+core width, between the CRC and placement regions, where the only east-west
 traffic is the placement datapath. Bit ``i`` is the ``i``-th pin from the
-west on both edges, which is the order of the neighbours' pins. Even bits are
-on M5 and odd bits on M7, 0.192 um apart on each layer (4 M5 and 3 M7
-tracks), so adjacent bits are 0.096 um apart and the span is 287 x 0.096 =
-27.6 um, planned at x 84.2 to 111.8. The bus then takes a quarter of the M5
-tracks and a third of the M7 tracks in the column. Its first flop stage sits
-within 15 um of the south pins and its second within 15 um of the north
-pins, both on the ungated branch. Each stage-to-stage wire is about 200 um
-long and has the whole cycle less uncertainty, clock-to-output and setup.
+west on both edges, which is the order of the neighbours' pins. Even bits
+are on M5 and odd bits on M7, in pairs 0.128 um apart, so adjacent bits are
+0.064 um apart and the 144 pairs span 18.4 um (about x 99.4 to 117.9 um on
+the current outline). The first flop stage is placed in the region
+``txrd_south`` (x 95.4 to 121.9 um, y 1.1 to 13.1 um) and the second in
+``txrd_north`` at the top edge, both on the ungated branch. Each
+stage-to-stage wire runs most of the block's height and has the whole cycle
+less uncertainty, clock-to-output and setup.
 
 Power grid
 ----------
@@ -865,17 +937,40 @@ target), so the tightest port, ``txrd_*``, keeps about 290 ps of margin
 before its wire (estimated). Hold uncertainty is 8 ps on every clock.
 Derates are 5% on cells and nets and 10% on the macros, which have a typical
 view only, so every macro figure is an estimate. LVT is the default
-threshold, SLVT goes only on paths that need it (at most 28% of cells) and
-RVT where slack allows.
+threshold, SLVT goes only on paths that need it (at most 28% of cells, and
+9.6% after synthesis) and RVT where slack allows.
 
 Protocol model
 --------------
 
 Placement, write responses, digest verdicts, recall and slot reuse form an
-ordering and replay protocol, so it is model-checked in Murphi before the
-placement and recall RTL is written. One model covers the messages (install,
-abort and release, PDUs, writes and responses, verdicts, records), and one
-covers the pipeline's reads and later writes of the contexts and the tracker,
-with the bank caches, the kill flags and the generation check. ``make
-model`` will run both outside CI. Neither model exists yet, and this section
-will list what they leave out.
+ordering and replay protocol, so it is model-checked in Murphi with Rumur.
+One model covers the messages (install, abort and release, PDUs, writes and
+responses, verdicts, records), and one covers the pipeline's reads and later
+writes of the contexts, with the bank cache, the write path and the record
+queue. ``make model`` runs both outside CI. The Placement and recall models
+notes give their sizes, properties, what they leave out and the variants
+that fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time (4 threads)
+     - Result
+   * - Messages
+     - 37,195,605
+     - 117 to 170 s
+     - pass
+   * - Pipeline
+     - 365,061
+     - 5 s
+     - pass
+
+The rules in sections Pipeline, Command slots and Record order come from
+these models. Each variant that leaves one rule out fails, and each
+counterexample is a bench case. The placement unit's bench covers the
+request without the generation check, both cases of unmarked records and
+the records queued too early, and the top-level bench's ``digests``,
+``write_errors`` and ``commands`` runs cover the recall cases.
