@@ -4,18 +4,23 @@ Stannite-NRX design review
 The plan was reviewed against the requirements alone, before any design
 work, by working concrete cases through it. Every finding below has a
 failing case, and the plan was changed for each one without easing a
-requirement. R11 to R13 came from a second reading of the changed plan. A
-row whose test or run does not exist yet says "planned".
+requirement. R11 to R13 came from a second reading of the changed plan.
+Each row names the bench run, model or run record that covers it, and
+whether that passes on the design as it stands. Bench runs are those of the sign-off bench list
+and run with ``make bench``, and the latency bench runs with ``make
+latency``. A run that fails here is an open item in the sign-off's pending
+list.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 32 25
+   :widths: 5 28 7 30 20 10
 
    * - Finding
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Today
    * - R1
      - After the post-reset clear every gate is closed. An install command
        completes its handshake on ``cmd_ready``, but the gated command
@@ -27,9 +32,8 @@ row whose test or run does not exist yet says "planned".
        ``m_axi_bready`` and ``cpl_ready``'s register are on the ungated
        branch. Their valids and a writes-outstanding flag join the ``place``
        and ``recall`` enables.
-     - planned: bench run with a first command after reset and after a long
-       idle, and B responses returning hundreds of cycles after the last W,
-       every gate closed in between
+     - ``commands``
+     - passes
    * - R2
      - A short ``m_axi_wready`` drop at line rate makes every later beat go
        through the single-port write staging SRAM, 1.56 accesses a cycle.
@@ -40,8 +44,9 @@ row whose test or run does not exist yet says "planned".
        only while it drains, with the pipeline held by a registered
        staging-occupied flag. The FIFO takes the 50 beats of a full
        64-cycle drain.
-     - planned: ``line_rate_write_stalls``, W and AW stalls of up to 80
-       cycles in mid-stream, rate measured over the window
+     - ``line_rate_write_stalls``, W and AW stalls of up to 80 cycles in
+       mid-stream, rate measured over the window
+     - fails at 199 Gb/s
    * - R3
      - A data digest fails on PDU 5 in the beat that holds PDU 6's header.
        PDU 6 reads the slot as active before the recall lands, and its
@@ -53,10 +58,12 @@ row whose test or run does not exist yet says "planned".
        abort and install enter it at cycle 4 in stream order, every beat
        checks the kill flag before its AW, write-backs carry a generation
        and are dropped when it is stale, and the retry record waits for the
-       B of every write of the command.
-     - planned: pipeline model, and a bench run with a failing non-final
-       PDU whose successor's header shares the beat, and an abort with
-       writes in flight
+       B of every write of the command. As built, the bank cache holds the
+       only live copy of a context, so no stale write-back exists, and the
+       generation guards recall requests instead (the plan, section Command
+       slots).
+     - ``digests`` and ``write_errors``, and the pipeline model
+     - passes
    * - R4
      - Traffic pauses with queue 5 mid-PDU in ``parse`` flops and every gate
        closed. After ``rst_core_n`` the clear zeroes the SRAMs, and the
@@ -67,9 +74,9 @@ row whose test or run does not exist yet says "planned".
        ``clk_core`` reset and a few cycles past it, the reset length gives
        the gated flops at least two edges in reset, and the clear also
        clears the in-flop queue state.
-     - planned: ``rst_core_n`` in an idle pause with all gates closed, then
-       reopened queues checked against the model, and resets from a random
-       start state
+     - ``reset_alone`` (``rst_core_n`` after an idle pause in mid-PDU) and
+       ``reset_min``
+     - passes
    * - R5
      - ``rst_fab_n`` alone leaves the ``clk_core`` half of the AHB toggles in
        its old phase, so every later access gets its predecessor's
@@ -83,8 +90,8 @@ row whose test or run does not exist yet says "planned".
        is the reset of the ``m_axi_*``, command and completion peers.
        Every ready output is low from the first edge after its reset
        asserts.
-     - planned: each reset alone in each cycle of an AHB transfer, and a
-       check that no port accepts a transfer at or after the asserting edge
+     - ``reset_min`` and ``reset_alone``
+     - passes
    * - R6
      - Queue 3's segment carries C2HData X's header and part of its data,
        queue 7's segment then loads PDU Y, and the next segment of queue 3
@@ -95,8 +102,9 @@ row whose test or run does not exist yet says "planned".
        offset, the first beat of every segment that continues a PDU reads
        the context, and the realignment carry is flushed at every queue
        switch.
-     - planned: interleaved segments X, Y, X of two commands on two queues
-       with misaligned buffers
+     - ``segments``
+     - the placement checks pass, the run fails on
+       the rate of one-beat segments
    * - R7
      - X's last 20 data bytes and its digest arrive in a later segment after
        every earlier B of X has returned. The verdict reaches recall about
@@ -105,9 +113,13 @@ row whose test or run does not exist yet says "planned".
      - high
      - The verdict travels down the placement pipeline with the PDU's last
        beat, whose AW is marked last (a PDU without data sends a marker),
-       and recall releases the record on that AW's B.
-     - planned: that case in the bench, with an assertion that every record
-       follows the B of each write of its PDU
+       and recall releases the record on that AW's B. As built, every
+       record joins the record queue where the writes are numbered and waits
+       for the B of every write numbered before it.
+     - ``segments`` (last bytes after every earlier B), and the reference
+       model's check that every record follows the B of each write of its
+       PDU, in every run
+     - the check passes in every run
    * - R8
      - Data at lane 28 goes to a buffer at rotation 4, so each beat's lanes
        wait for the next beat. With one idle ``clk_mac`` beat the W beat
@@ -116,8 +128,9 @@ row whose test or run does not exist yet says "planned".
      - A carry waits at most one cycle for the same PDU's next beat and is
        otherwise flushed as a partial W beat, as at every segment end and
        queue switch. The worst case is then 9 cycles.
-     - planned: latency testbench with misaligned buffers and input gaps,
-       failing above 10 cycles
+     - ``make latency``, misaligned buffers and input gaps, failing above
+       10 cycles
+     - fails, 58 of 5,442 beats above 10, worst 12
    * - R9
      - With two slots the PDU boundary loop (32:1 select of PLEN, an add,
        a second 32:1 select and a 32-bit add) takes about 1,310 ps in LVT
@@ -126,8 +139,10 @@ row whose test or run does not exist yet says "planned".
      - Per-offset next starts, in-beat flags and remainders are formed from
        the macro output in cycle 1, so the loop holds only two selects and
        a case select (about 850 ps in LVT, estimated).
-     - planned: placed timing at SS of the first trial netlist, with the
-       loop's worst path quoted in its run record
+     - Placed timing at SS in the run records, First syntheses and
+       placements
+     - met at placement for the front end (run p4). The
+       records do not quote the loop's own worst path.
    * - R10
      - 32-byte C2HData PDUs on one bank need a read and a write each, two
        accesses a beat on a single-port bank, so the stream runs at 128
@@ -138,10 +153,10 @@ row whose test or run does not exist yet says "planned".
        The limit left for short PDUs of different commands on one bank
        (under 50 bytes) is stated in the Stannite-NRX plan, section Line
        rate.
-     - planned: ``line_rate_short_c2hdata``, one command and then
-       alternating commands, printing the rate and asserting the plan's
-       figures. The line-rate requirement for such streams stands in the
-       pending list.
+     - ``line_rate_short_c2hdata``, one command and then alternating
+       commands on one bank
+     - fails at 131, 130 and 157 Gb/s, and 86, 92
+       and 111 Gb/s
    * - R11
      - After a recall, software cannot tell when every write of the command
        has its response and the slot may be installed again, so a new
@@ -151,8 +166,8 @@ row whose test or run does not exist yet says "planned".
        is posted once the slot is free and every write issued for the
        command has its response. Software installs a slot again only after
        it.
-     - planned: bench run that recalls a command with writes in flight,
-       releases it and installs the slot again at once
+     - ``digests``
+     - passes
    * - R12
      - Software closes and reopens a queue while its state is held in
        flops, and the next write-back of that copy restores the old partial
@@ -161,8 +176,8 @@ row whose test or run does not exist yet says "planned".
      - The parser is the only writer of queue state. It applies ``OPEN`` and
        ``CLOSE`` at a segment boundary to the SRAM entry and to every copy
        in flops, and cancels older write-backs of that queue.
-     - planned: bench run with ``CLOSE`` and ``OPEN`` of the running queue
-       between two of its segments, and while its write-back is pending
+     - ``queues``
+     - passes
    * - R13
      - ``rst_mac_n`` alone discards the bytes held in the FIFO while the
        parser goes on, so the next bytes of each queue are parsed as if
@@ -171,5 +186,5 @@ row whose test or run does not exist yet says "planned".
      - After ``rst_mac_n`` alone every open queue is stopped with a
        ``STOPPED`` record of reason 3, and no PDU cut by the reset is
        reported placed.
-     - planned: ``rst_mac_n`` alone in mid-PDU on several open queues, and
-       in each cycle of a FIFO pointer crossing
+     - ``reset_alone``
+     - passes
