@@ -11,7 +11,8 @@ plan.
 Ports by edge
 -------------
 
-Every port is registered next to its pin inside the block. The external
+Every port is registered next to its pin inside the block, and every output
+comes from a register, the AHB outputs included. The external
 budget is the share of the cycle that the chip may use outside the block,
 counted from the mean clock arrival at the block's port registers, for
 inputs and for outputs alike.
@@ -41,16 +42,17 @@ inputs and for outputs alike.
      - ``clk_core``
      - 450 ps
    * - South
-     - ``txrd_in[287:0]``, ``scan_en``, ``scan_in[39:0]``
+     - ``txrd_in[287:0]``, ``scan_en``, ``scan_in[79:0]``
      - ``clk_core`` for ``txrd_in``
      - 550 ps
    * - North
-     - ``txrd_out[287:0]``, ``scan_out[39:0]``
+     - ``txrd_out[287:0]``, ``scan_out[79:0]``
      - ``clk_core`` for ``txrd_out``
      - 550 ps
 
-Pins on the west and east edges are planned on M4 and M6, and on the south
-and north edges on M5 and M7. The LEF view gives every pin's place. Each
+Pins on the west and east edges are on M4, and on the south and north edges
+on M5, with the odd bits of the crossing bus on M7. The LEF view will give
+every pin's place. Each
 port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, so a
 driver or load far from these must be buffered at the chip level.
 
@@ -88,9 +90,12 @@ controller must apply the shift clock to ``clk_core``, ``clk_mac`` and
 ``clk_fab`` together.
 
 ``clk_core`` insertion is held to at most 350 ps from the port to every flop
-and SRAM clock pin, with at most 80 ps of skew (targets, not yet measured).
-The Liberty view gives the measured latency, and the chip balances its spine
-to it. The crossing-bus registers are on the block's ungated branch and lie
+and SRAM clock pin, with at most 80 ps of skew. The first clock trees give
+231 to 275 ps with 42 to 43 ps of skew at SS, and 125 to 166 ps with 31 to
+41 ps at FF, on placement and global-route estimates. ``clk_mac`` and
+``clk_fab`` are brought to the same middle arrival as ``clk_core``. The
+Liberty view will give the latency after extraction, and the chip balances
+its spine to it. The crossing-bus registers are on the block's ungated branch and lie
 within that skew, so the two neighbours on the bus see the same arrival.
 
 Resets
@@ -100,14 +105,22 @@ Resets
 asserted asynchronously and released through a synchronizer inside the block
 in its own clock, so the chip needs no synchronizer of its own. Each must be
 held for at least 40 ns with every clock running, and each may be asserted
-alone or together with the others.
+alone or together with the others. The logic itself needs about 3 ns of
+``rst_core_n``, 1.3 ns of ``rst_mac_n`` and 6.5 ns of ``rst_fab_n``, so the
+40 ns covers each of them six times or more.
 
 ``rst_core_n`` is also the reset of the peers on ``m_axi_*``, ``cmd_*`` and
 ``cpl_*``, so drive those peers from the same reset. After ``rst_core_n``
 the block clears its memories for up to 300 ``clk_core`` cycles, and it
-accepts no stream beat until software sets ``CONTROL.ENABLE``. What each
-reset does and what every port does during it is given in the Stannite-NRX
-interface, section Resets.
+accepts no stream beat until software sets ``CONTROL.ENABLE``.
+
+``rst_fab_n`` touches the AHB side alone. ``ahb_hreadyout`` is 1 and
+``ahb_hresp`` 0 from the first ``clk_fab`` edge after it asserts, and an
+access that starts in the first edges after its release is held and served.
+A write cut in its first cycle changes no register, but one cut later may
+already have reached ``clk_core`` and land. ``s_axis_tready`` does not
+follow ``rst_fab_n``. What each reset does and what every port does during
+it is given in the Stannite-NRX interface, section Resets.
 
 AXI tie-offs
 ------------
@@ -146,9 +159,9 @@ does not pass data then.
 
 Bit ``i`` of each bus is the ``i``-th pin from the west on its edge, which
 is the order of the neighbours' pins. Even bits are on M5 and odd bits on
-M7, 0.096 um apart, in one span of 27.6 um at about 60% of the block's width
-(planned at x 84.2 to 111.8 um in the estimated outline). Place the
-neighbours' pins at the same x positions so that the bus runs straight.
+M7, 0.064 um apart, in one span of 18.4 um centred at 55% of the core width
+(about x 99.4 to 117.9 um on the current outline of 197.7 x 277.0 um). Place
+the neighbours' pins at the same x positions so that the bus runs straight.
 
 Scan
 ----
@@ -160,14 +173,15 @@ Scan
      - Use
    * - ``scan_en``
      - 0 in functional mode, 1 in shift mode
-   * - ``scan_in[39:0]``
+   * - ``scan_in[79:0]``
      - Chain inputs, south edge
-   * - ``scan_out[39:0]``
-     - Chain outputs, north edge, tied low until the chains are stitched
+   * - ``scan_out[79:0]``
+     - Chain outputs, north edge
 
-Every functional flop is a mux-D scan flop. The 40 chains each stay within
-one clock domain and hold at most 300 flops (planned 34 in ``clk_core``, 5 in
-``clk_mac`` and 1 in ``clk_fab``, set after the first synthesis). ``scan_en``
+Every functional flop is a mux-D scan flop. The 80 chains are stitched by
+location after placement, and each stays within one clock domain and holds
+at most 300 flops. There are 73 chains in ``clk_core``, 6 in ``clk_mac``
+and 1 in ``clk_fab``. ``scan_en``
 also holds every regional clock gate open. The flops of the reset
 synchronizers keep their asynchronous reset and are not on the chains. The
 block has two timing modes, ``func`` and ``shift``, and an SDC for each.
@@ -175,16 +189,18 @@ block has two timing modes, ``func`` and ``shift``, and an SDC for each.
 Hand-off views
 --------------
 
-The flow ends at global placement today, so none of these views exists yet.
-The targets below are planned, and each will write into
-``build/flow/handoff/``.
+The flow runs today through placement, the clock trees (``make cts``) and
+global routing (``make groute``), and ``make clock-report`` reports the
+trees. Detailed routing waits for setup, which the clock trees still miss
+by 229 to 303 ps, so the views below are still planned, except the clock
+report. Each planned target will write into ``build/flow/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - Planned target
+     - Target
    * - GDS
      - Final layout with the macros merged
      - ``make gds``
@@ -204,9 +220,9 @@ The targets below are planned, and each will write into
      - Constraints for ``func`` and for ``shift``
      - ``make sdc``
    * - Clock report
-     - ``clk_core`` insertion and skew for each region and overall, at every
-       corner
-     - ``make clock-report``
+     - ``clk_core`` insertion and skew for each branch and overall, and
+       ``clk_mac`` and ``clk_fab``, at SS and at FF
+     - ``make clock-report`` (exists, into ``build/flow/cts/``)
 
 ``make handoff`` is planned to build them all. The Liberty views are written
 from an SDC without driving cells, so that the chip reads the block's own
