@@ -99,7 +99,8 @@ one queue, taken in order, are that queue's byte stream, and segments of
 different queues may interleave at segment boundaries. Other ``tkeep``
 patterns, and beats that break the segment marks, are outside this contract.
 
-``s_axis_tready`` is 0 while any reset is active, during the memory clear
+``s_axis_tready`` is 0 while ``rst_core_n`` or ``rst_mac_n`` is active
+(``rst_fab_n`` does not affect it), during the memory clear
 that follows ``rst_core_n`` (up to 300 ``clk_core`` cycles after its release,
 plus a few ``clk_mac`` cycles), while ``CONTROL.ENABLE`` is 0 and while the
 ingress FIFO is full.
@@ -432,8 +433,10 @@ Each reset must be held for at least 40 ns with every clock running.
      - The AHB bridge and both halves of its handshake
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first
        ``clk_fab`` edge after assertion; an access cut by the reset is
-       lost, and no register changes because of it. An access that starts
-       in the first edges after release is held with wait states and served.
+       lost. A write cut in its first cycle changes no register, and a
+       write cut later may already have reached ``clk_core`` and land. An
+       access that starts in the first edges after release is held with
+       wait states and served.
 
 ``rst_core_n`` is also the reset of the peers on ``m_axi_*``, ``cmd_*`` and
 ``cpl_*``: a write or record that was under way is lost. Bytes held in the
