@@ -414,9 +414,9 @@ The stream brings ``clk_mac`` 781.25 MHz x 256 bits = 200 Gb/s, which is
 cycles for each beat and keep line rate on average. Line rate holds over a
 window when the cycles lost in the cases below add up to no more than 0.28
 a beat and the backlog they build stays within the FIFO's 61 usable
-entries. The bench's sustained workload meets this: segments of 1 to 48
-beats on 24 queues, PDUs of 256 to 4,096 bytes and B responses after 20 to
-100 cycles run at 200 Gb/s.
+entries. The bench's sustained workload, with segments of 1 to 48 beats on
+24 queues, PDUs of 256 to 4,096 bytes and B responses after 20 to 100
+cycles, meets this and runs at 200 Gb/s.
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +579,7 @@ and for a few cycles past its release.
      - Resets both FIFO sides, and the bytes held in the FIFO are lost. The
        parser gets one pulse (``mac_reset_seen``), sweeps the queues
        (section Queue states), stops every open one with a ``STOPPED``
-       record of reason 3, and no PDU cut by the reset
-       is reported placed. Slots, commands and registers keep their state,
+       record of reason 3, and no PDU cut by the reset is reported placed. Slots, commands and registers keep their state,
        so a command whose PDU was cut stays active until software aborts it.
    * - ``rst_fab_n``
      - Resets the AHB bridge and both halves of its handshake. An access
@@ -589,9 +588,9 @@ and for a few cycles past its release.
        ``CONTROL``, ``SCRATCH`` and the counters keep their values.
 
 Every reset must be held for at least 40 ns with every clock running. The
-logic needs far less. The minimum lengths derived from its synchronizer and
-handshake chains are below, and 40 ns covers each of them six times or
-more. In the bench, a core reset of 40 ns gave the gated flops 41 edges.
+logic needs far less (the derived minimum lengths are below), so 40 ns
+covers each reset six times or more. In the bench, a core reset of 40 ns
+gave the gated flops 41 edges.
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +603,8 @@ more. In the bench, a core reset of 40 ns gave the gated flops 41 edges.
      - about 1.3 ns
    * - ``rst_fab_n``
      - about 6.5 ns
+
+The ports behave as follows during each reset and after it.
 
 .. list-table::
    :header-rows: 1
