@@ -471,6 +471,10 @@ module nrx_plc
   logic [1:0] cache_dirty;
   context_t cache [2];
   logic [1:0] fill_pending;
+  logic [1:0] ahead_pending;
+  logic [1:0] ahead_valid;
+  logic [1:0][7:0] ahead_index;
+  context_t ahead_line [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     nrx_ram_256x128 u_context (
@@ -545,6 +549,7 @@ module nrx_plc
   logic [5:0] p_count;
   logic p_needs_context;
   logic p_merges;
+  logic p_absorbs;
 
   always_comb begin
     p_hdr = psel.hdr;
@@ -560,6 +565,9 @@ module nrx_plc
     p_needs_context = psel.needs_context;
     p_merges = carry_pending && carry_open && piece_present && !p_hdr && p_data
       && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset);
+    // the end of the carry's own PDU, with no data of its own, takes the flush with it
+    p_absorbs = carry_pending && carry_open && piece_present && !p_hdr && !p_data && p_end
+      && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset);
   end
 
   // op selection
@@ -567,17 +575,27 @@ module nrx_plc
   logic [8:0] op_slot;
   logic op_needs_context;
 
+  // The op's slot comes from flops alone, so the context select does not
+  // wait for the op choice. A flush needs no context, so its slot is free.
+  always_comb begin
+    if (rcl_request_valid) begin
+      op_slot = rcl_request_slot;
+    end else if (piece_present || cur_stop) begin
+      op_slot = p_slot;
+    end else begin
+      op_slot = command_cid[8:0];
+    end
+  end
+
   always_comb begin
     op = OP_NONE;
-    op_slot = p_slot;
     op_needs_context = 1'b0;
     if (clearing || freeze || out_staging_high) begin
       op = OP_NONE;
-    end else if (carry_pending && (!p_merges || rcl_request_valid)) begin
+    end else if (carry_pending && (!(p_merges || p_absorbs) || rcl_request_valid)) begin
       op = OP_FLUSH;
     end else if (rcl_request_valid) begin
       op = OP_RECALL;
-      op_slot = rcl_request_slot;
       op_needs_context = 1'b1;
     end else if (piece_present) begin
       op = OP_PIECE;
@@ -586,7 +604,6 @@ module nrx_plc
       op = OP_STOP;
     end else if (command_held && !command_is_queue) begin
       op = OP_COMMAND;
-      op_slot = command_cid[8:0];
       op_needs_context = (command_opcode == CMD_INSTALL) || (command_opcode == CMD_ABORT) || (command_opcode == CMD_RELEASE);
     end
   end
@@ -594,13 +611,17 @@ module nrx_plc
   logic op_bank;
   logic [7:0] op_index;
   logic op_hit;
+  logic op_cached;
+  logic op_ahead;
   logic op_credit;
   logic op_fire;
 
   assign op_bank = op_slot[0];
   assign op_index = op_slot[8:1];
   // the read data of a fill serves the op in the cycle it arrives
-  assign op_hit = (cache_valid[op_bank] || fill_pending[op_bank]) && (cache_index[op_bank] == op_index);
+  assign op_cached = (cache_valid[op_bank] || fill_pending[op_bank]) && (cache_index[op_bank] == op_index);
+  assign op_ahead = (ahead_valid[op_bank] || ahead_pending[op_bank]) && (ahead_index[op_bank] == op_index);
+  assign op_hit = op_cached || op_ahead;
 
   // a recall has one entry of the record queue kept for it
   always_comb begin
@@ -644,7 +665,13 @@ module nrx_plc
   logic bounds_ok;
 
   always_comb begin
-    ctx = fill_pending[op_bank] ? context_t'(bank_read_data[op_bank]) : cache[op_bank];
+    if (fill_pending[op_bank] || (ahead_pending[op_bank] && op_ahead)) begin
+      ctx = context_t'(bank_read_data[op_bank]);
+    end else if (op_ahead) begin
+      ctx = ahead_line[op_bank];
+    end else begin
+      ctx = cache[op_bank];
+    end
     ctx_next = ctx;
     ctx_update = 1'b0;
     // The PLACED record's DATAL, the bytes placed less those before, is
@@ -811,18 +838,24 @@ module nrx_plc
 
   logic [4:0] lane_first;
   logic [6:0] lane_reach;
+  logic piece_closes;
+  logic carry_after;
 
+  // A write that ends its PDU or its segment leaves no carry when it fits
+  // in its block, because nothing can merge with it: it leaves at once.
   assign lane_first = ctx.address[4:0] + p_offset[4:0];
   assign lane_reach = {2'b00, lane_first} + {1'b0, p_count};
+  assign piece_closes = p_end || cur_last;
+  assign carry_after = out_write && ((lane_reach > 7'd32) || (lane_reach < 7'd32 && !piece_closes));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_pending <= 1'b0;
       carry_open <= 1'b0;
-    end else if (op_fire && op == OP_FLUSH) begin
+    end else if (op_fire && (op == OP_FLUSH || (op == OP_PIECE && p_absorbs))) begin
       carry_pending <= 1'b0;
     end else if (op_fire && op == OP_PIECE && out_write) begin
-      carry_pending <= lane_reach != 7'd32;
+      carry_pending <= carry_after;
       carry_open <= !cur_last;
     end
   end
@@ -836,23 +869,30 @@ module nrx_plc
   end
 
   // ------------------------------------------------------------------
-  // context bank port: fill, write-back, idle write-back, clear
+  // context bank port: fill, read-ahead, write-back, clear
+  //
+  // A taken item's first context is read into a read-ahead line beside the
+  // cache, so it needs neither a clean cache nor a write-back first. The op
+  // that uses it moves it into the cache and writes the old line back in the
+  // same cycle, when the port has no read to do.
 
   logic [1:0] miss_read;
   logic [1:0] miss_writeback;
+  logic [1:0] swap_writeback;
   logic [1:0] idle_writeback;
-  logic [1:0] prefetch;
+  logic [1:0] ahead_read;
   logic [1:0] bank_read;
   logic [1:0][7:0] read_index;
-  logic prefetch_want;
+  logic ahead_want;
+  logic [1:0] ahead_used;
 
-  // Read the context of a taken item's first piece at once when its bank's
-  // port is free and its cached line is clean, so the piece finds it in the
-  // read data, as after a queue switch. Only an item that is next in line
-  // reads ahead, so no line that the current item still needs is replaced.
-  assign prefetch_want = take_real && take_needs_context && !clearing && !wait_valid[0]
-    && (!cur_valid || cur_single)
-    && !((cache_valid[take_slot[0]] || fill_pending[take_slot[0]]) && cache_index[take_slot[0]] == take_slot[8:1]);
+  // An item reads ahead when the bank's read-ahead line is free, or when it
+  // is next in line, so the line of an item waiting before it is not
+  // replaced.
+  assign ahead_want = take_real && take_needs_context && !clearing
+    && ((!ahead_valid[take_slot[0]] && !ahead_pending[take_slot[0]]) || (!wait_valid[0] && (!cur_valid || cur_single)))
+    && !((cache_valid[take_slot[0]] || fill_pending[take_slot[0]]) && cache_index[take_slot[0]] == take_slot[8:1])
+    && !((ahead_valid[take_slot[0]] || ahead_pending[take_slot[0]]) && ahead_index[take_slot[0]] == take_slot[8:1]);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -865,13 +905,16 @@ module nrx_plc
           miss_read[b] = 1'b1;
         end
       end
-      prefetch[b] = prefetch_want && take_slot[0] == 1'(b) && !miss_read[b] && !miss_writeback[b] && !fill_pending[b]
-        && !cache_dirty[b] && !(op != OP_NONE && op_needs_context && op_bank == 1'(b));
-      bank_read[b] = miss_read[b] || prefetch[b];
+      ahead_used[b] = op_fire && op_needs_context && op_ahead && op_bank == 1'(b);
+      swap_writeback[b] = op != OP_NONE && op_needs_context && op_ahead && op_bank == 1'(b)
+        && cache_valid[b] && cache_dirty[b];
+      ahead_read[b] = ahead_want && take_slot[0] == 1'(b) && !miss_read[b] && !miss_writeback[b] && !swap_writeback[b];
+      bank_read[b] = miss_read[b] || ahead_read[b];
       read_index[b] = miss_read[b] ? op_index : take_slot[8:1];
-      idle_writeback[b] = !miss_read[b] && !miss_writeback[b] && !fill_pending[b] && cache_valid[b] && cache_dirty[b] && !clearing;
-      bank_enable[b] = clearing || bank_read[b] || miss_writeback[b] || idle_writeback[b];
-      bank_write[b] = clearing || miss_writeback[b] || idle_writeback[b];
+      idle_writeback[b] = !bank_read[b] && !miss_writeback[b] && !swap_writeback[b] && !fill_pending[b]
+        && cache_valid[b] && cache_dirty[b] && !clearing;
+      bank_enable[b] = clearing || bank_read[b] || miss_writeback[b] || swap_writeback[b] || idle_writeback[b];
+      bank_write[b] = clearing || miss_writeback[b] || swap_writeback[b] || idle_writeback[b];
       bank_address[b] = clearing ? clear_index : (bank_read[b] ? read_index[b] : cache_index[b]);
       bank_write_data[b] = clearing ? '0 : cache[b];
     end
@@ -882,17 +925,25 @@ module nrx_plc
       cache_valid <= '0;
       cache_dirty <= '0;
       fill_pending <= '0;
+      ahead_pending <= '0;
+      ahead_valid <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        fill_pending[b] <= bank_read[b];
-        if (bank_read[b]) begin
+        fill_pending[b] <= miss_read[b];
+        ahead_pending[b] <= ahead_read[b];
+        if (ahead_used[b] || ahead_read[b]) begin
+          ahead_valid[b] <= 1'b0;
+        end else if (ahead_pending[b]) begin
+          ahead_valid[b] <= 1'b1;
+        end
+        if (miss_read[b]) begin
           cache_valid[b] <= 1'b0;
-        end else if (fill_pending[b]) begin
+        end else if (fill_pending[b] || ahead_used[b]) begin
           cache_valid[b] <= 1'b1;
         end
         if (op_fire && ctx_update && op_bank == 1'(b)) begin
           cache_dirty[b] <= 1'b1;
-        end else if (miss_writeback[b] || idle_writeback[b] || fill_pending[b]) begin
+        end else if (miss_writeback[b] || swap_writeback[b] || idle_writeback[b] || fill_pending[b] || ahead_used[b]) begin
           cache_dirty[b] <= 1'b0;
         end
       end
@@ -901,13 +952,23 @@ module nrx_plc
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (bank_read[b]) begin
+      if (miss_read[b]) begin
         cache_index[b] <= read_index[b];
+      end else if (ahead_used[b]) begin
+        cache_index[b] <= ahead_index[b];
       end
-      if (op_fire && ctx_update && op_bank == 1'(b)) begin
+      // ctx_next equals the line read when the op changes nothing, so the
+      // load does not wait for the op's outcome
+      if (op_fire && op_needs_context && op_bank == 1'(b)) begin
         cache[b] <= ctx_next;
       end else if (fill_pending[b]) begin
         cache[b] <= bank_read_data[b];
+      end
+      if (ahead_read[b]) begin
+        ahead_index[b] <= read_index[b];
+      end
+      if (ahead_pending[b] && !ahead_used[b]) begin
+        ahead_line[b] <= bank_read_data[b];
       end
     end
   end
@@ -918,6 +979,7 @@ module nrx_plc
   logic s6_valid;
   logic s6_write;
   logic s6_flush;
+  logic s6_close;
   logic s6_merge;
   logic [63:0] s6_base;
   logic [21:0] s6_offset;
@@ -939,7 +1001,7 @@ module nrx_plc
       s6_entry <= 1'b0;
       s6_header <= 1'b0;
     end else if (!freeze) begin
-      s6_valid <= op_fire && (out_write || out_entry || op == OP_FLUSH);
+      s6_valid <= op_fire && (out_write || out_entry || op == OP_FLUSH || (op == OP_PIECE && p_absorbs));
       s6_entry <= op_fire && out_entry;
       s6_header <= op_fire && out_entry && out_header;
     end
@@ -948,7 +1010,8 @@ module nrx_plc
   always_ff @(posedge clk) begin
     if (!freeze && op_fire) begin
       s6_write <= out_write;
-      s6_flush <= op == OP_FLUSH;
+      s6_flush <= op == OP_FLUSH || (op == OP_PIECE && p_absorbs);
+      s6_close <= piece_closes;
       s6_merge <= p_merges;
       s6_base <= ctx.address;
       s6_offset <= p_offset[21:0];
@@ -962,7 +1025,7 @@ module nrx_plc
       s6_placed <= ctx.placed;
       s6_free <= out_free;
       s6_ack <= out_ack;
-      s6_carry_after <= out_write && (lane_reach != 7'd32);
+      s6_carry_after <= carry_after;
     end
   end
 
@@ -1101,6 +1164,10 @@ module nrx_plc
           carry_data_next = rotated;
           carry_block_next = s7_next_block;
           carry_first_next = 5'd0;
+        end else if (s6_close) begin
+          beat_valid = 1'b1;
+          beat_addr = {s7_addr[63:5], merged_first};
+          carry_strb_next = '0;
         end else begin
           carry_strb_next = merged_strb;
           carry_data_next = merged_data;
@@ -1259,6 +1326,6 @@ module nrx_plc
   // count, and a hold left set in a stopped region would stall the parser.
   assign wake = pb_valid || pb_hold || cur_valid || (wait_valid != '0) || command_held || qcmd_valid || clearing
     || s6_valid || s7_valid || carry_pending || (carry_strb != 32'd0) || park_valid
-    || (fill_pending != 2'b00) || out_busy || rcl_request_valid || rcl_busy || (ev != '0);
+    || (fill_pending != 2'b00) || (ahead_pending != 2'b00) || out_busy || rcl_request_valid || rcl_busy || (ev != '0);
 
 endmodule
