@@ -130,7 +130,7 @@ list.
        queue switch. The worst case is then 9 cycles.
      - ``make latency``, misaligned buffers and input gaps, failing above
        10 cycles
-     - fails, 58 of 5,442 beats above 10, worst 12
+     - fails, 4 of 5,442 beats have a W at 11 cycles (first W within 10)
    * - R9
      - With two slots the PDU boundary loop (32:1 select of PLEN, an add,
        a second 32:1 select and a 32-bit add) takes about 1,310 ps in LVT
@@ -155,8 +155,8 @@ list.
        rate.
      - ``line_rate_short_c2hdata``, one command and then alternating
        commands on one bank
-     - fails at 131, 130 and 157 Gb/s, and 86, 92
-       and 111 Gb/s
+     - fails at 187, 165 and 176 Gb/s for one command, and 86, 92
+       and 111 Gb/s alternating on one bank
    * - R11
      - After a recall, software cannot tell when every write of the command
        has its response and the slot may be installed again, so a new

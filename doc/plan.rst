@@ -457,7 +457,8 @@ cycles, meets this and runs at 200 Gb/s.
    * - Record queue, header FIFO or outstanding-write tracking nearly full
      - hold until it drains
 
-The bench measures the rates below at the top level. The parser's own
+The bench measures the rates below at the top level, on the RTL of
+commit 5f96e1e. The parser's own
 bench measures 0.98 to 0.99 beats a cycle on its mixed run.
 
 .. list-table::
@@ -473,22 +474,22 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
      - 199 Gb/s
      - ``line_rate_write_stalls``
    * - C2HData PDUs of one command, 32, 40 and 48 bytes
-     - 131, 130 and 157 Gb/s
+     - 187, 165 and 176 Gb/s
      - ``line_rate_short_c2hdata``
    * - C2HData PDUs of two commands alternating on one bank, 32, 40 and 48
        bytes
      - 86, 92 and 111 Gb/s
      - ``line_rate_short_c2hdata``
    * - One-beat segments switching queues
-     - 91 to 93 Gb/s
+     - 104 Gb/s
      - ``segments``
 
 The last four rows are below the requirement's line rate for such streams.
 They are open and stand in the sign-off's pending list. Short C2HData PDUs
 lose cycles to carry flushes and context misses, since placement takes one
 operation a cycle. One-beat segments that switch queues are held by
-placement about two cycles in three, so they fall short even of the
-parser's 128 Gb/s. Under write stalls the staging drain holds the stream
+placement part of the time, so they fall short even of the parser's
+128 Gb/s. Under write stalls the staging drain holds the stream
 about 25 ``clk_mac`` cycles too long over the bench's window.
 
 Latency
@@ -500,9 +501,12 @@ the same PDU's next beat and is otherwise flushed as a partial W beat, as it
 is at every segment end and queue switch. The bound is 10 cycles.
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
-buffers and input gaps, and fails above 10 cycles. It fails today. Most
-beats take 7 to 9 cycles to the first W, but 58 of 5,442 beats take more
-than 10, the worst 12, and 32 of the 58 start a segment. This is open.
+buffers and input gaps, and fails above 10 cycles. It fails today, on the RTL
+of commit 5f96e1e. Every beat's first W leaves within 10 cycles, and most
+within 7 to 9, but 4 of 5,442 beats have a later W of their data at 11
+cycles. Each is the first beat of a segment that follows a one-beat segment
+on the same bank and holds two PDU boundaries, so placement needs two flush
+operations for it. W also trails its AW by one cycle. This is open.
 
 Errors
 ------
