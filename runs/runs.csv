@@ -21,3 +21,6 @@ c9,f3; clk_mac and clk_fab at clk_core's arrival; hold repaired in both modes,cl
 g4,f3 as c9,global route,116921,18810,17018,-229,-335580,4.9,88,,88 gcell edges one track over the 30% reserve and none over the tracks
 c10,h as c9,clock tree,111656,16822,16141,-303,-84273,2.5,,,clk_core 233 to 275 ps with 42 ps of skew; rst_fab_n to the AHB outputs misses by 474 ps (func) and 1712 ps (shift)
 g5,h as c10,global route,111656,16822,16141,-303,-84273,2.5,108,,108 gcell edges one track over the 30% reserve and none over the tracks
+f4,commit 5f96e1e from a clean clone (the CI run),global placement,112272,19068,15394,-55,-1056,-6,,,boundary loop u_prs.p3 to u_prs.old3; 3 endpoints in u_plc at -6 ps; 130280 DEF components with taps and macros
+c11,f4,clock tree,112272,19068,,-47,-931,13.5,,,clk_core 251 to 288 ps at SS with 37 ps of skew and 138 to 179 ps at FF with 41 ps; clock report passes at both corners
+g6,f4 as c11,global route,112272,19068,,-47,-931,3.0,125,,125 gcell edges over the 30% reserve by 127 tracks and none over the tracks; 4 scan inputs of u_ing over the slew limit; setup 47 ps short so no detailed route
