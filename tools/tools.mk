@@ -29,3 +29,4 @@ EQUIV = tools/eqcheck.sh
 
 # log scan of a layout step: fails on constraints that matched nothing
 LOG_CHECK = tools/check_log.sh
+include tools/xprop.mk
