@@ -521,11 +521,8 @@ module nrx_prs
   logic [S+1:1][STARTS-1:0] shot;
   logic [S+1:1] sexists;
   logic [S:1][4:0] spos;
-  logic [S:1] s_pok;
-  logic [S:1][31:0] s_rem;
   logic [S:1][4:0] s_g;
   logic [S:1] s_hcmp;
-  logic [S:1][4:0] s_hrem;
   logic [S:1][5:0] s_hendc;
   logic [S:1][5:0] s_dendc;
   logic [S:1][5:0] s_rendc;
@@ -533,8 +530,6 @@ module nrx_prs
   logic [S:1] s_plausible;
   logic [4:0] s_extra_pos;
   logic [7:0] w0_hot;
-  logic w0_inb;
-  logic [4:0] w0_np;
   logic w0_pok;
   logic [31:0] w0_rem;
   logic [4:0] w0_g;
@@ -606,8 +601,6 @@ module nrx_prs
   always_comb begin
     w0_hot = '0;
     w0_hot[3'd7 - l_in.back] = 1'b1;
-    w0_inb = 1'b0;
-    w0_np = '0;
     w0_pok = 1'b0;
     w0_rem = '0;
     w0_g = '0;
@@ -619,8 +612,6 @@ module nrx_prs
     w0_endin = 1'b0;
     for (int w = 0; w < 7; w++) begin
       if (w0_hot[w]) begin
-        w0_inb = s3_inb[w];
-        w0_np = s3_np[w];
         w0_pok = s3_pok[w];
         w0_rem = s3_rem[w];
         w0_g = s3_g[w];
@@ -635,18 +626,34 @@ module nrx_prs
     w0_bk = 3'(c3c + 6'(l_in.back));
   end
 
-  // chain of starts
+  // first start of the item
+  // The start after a pending header is taken from the one-hot next start of each offset, chosen by the
+  // decoded back count, so no position is encoded and decoded again inside the loop.
+  logic [STARTS-1:0] first_hot;
+  logic first_any;
+
   always_comb begin
-    shot[1] = '0;
+    first_hot = '0;
+    first_any = 1'b0;
     if (s3_resume) begin
-      shot[1][s3_resume_pos] = 1'b1;
+      first_hot[s3_resume_pos] = 1'b1;
+      first_any = 1'b1;
     end else if (l_in.pend) begin
-      if (w0_inb) begin
-        shot[1][w0_np] = 1'b1;
+      for (int w = 0; w < 7; w++) begin
+        if (w0_hot[w]) begin
+          first_hot = first_hot | nhot[w];
+          first_any = first_any | s3_inb[w];
+        end
       end
     end else if (l_in.next < {26'd0, c3c}) begin
-      shot[1][l_in.next[4:0]] = 1'b1;
+      first_hot[l_in.next[4:0]] = 1'b1;
+      first_any = 1'b1;
     end
+  end
+
+  // chain of starts
+  always_comb begin
+    shot[1] = first_hot;
     for (int k = 1; k <= S; k++) begin
       shot[k+1] = '0;
       sexists[k+1] = 1'b0;
@@ -657,18 +664,16 @@ module nrx_prs
         end
       end
     end
-    sexists[1] = |shot[1];
+    sexists[1] = first_any;
   end
 
   // fields at each start
+  // The start vectors are one-hot, so the fields are gathered by AND-OR rather than by a priority chain.
   always_comb begin
     for (int k = 1; k <= S; k++) begin
       spos[k] = '0;
-      s_pok[k] = 1'b0;
-      s_rem[k] = '0;
       s_g[k] = '0;
       s_hcmp[k] = 1'b0;
-      s_hrem[k] = '0;
       s_hendc[k] = '0;
       s_dendc[k] = '0;
       s_rendc[k] = '0;
@@ -677,32 +682,25 @@ module nrx_prs
       for (int j = 0; j < STARTS; j++) begin
         int next_offset;
         next_offset = (j + 7 < STARTS) ? j + 7 : 0;
-        if (shot[k][j]) begin
-          spos[k] = 5'(j);
-          if (j + 7 < STARTS) begin
-            s_pok[k] = s3_pok[next_offset];
-            s_rem[k] = s3_rem[next_offset];
-            s_g[k] = s3_g[next_offset];
-            s_hcmp[k] = s3_hcmp[next_offset];
-            s_hrem[k] = s3_hrem[next_offset];
-            s_hendc[k] = s3_hendc[next_offset];
-            s_dendc[k] = s3_dendc[next_offset];
-            s_rendc[k] = s3_rendc[next_offset];
-            s_endin[k] = s3_endin[next_offset];
-            s_plausible[k] = s3_plausible[next_offset];
-          end else begin
-            s_hendc[k] = c3c;
-            s_dendc[k] = c3c;
-            s_rendc[k] = c3c;
-          end
+        spos[k] = spos[k] | (shot[k][j] ? 5'(j) : 5'd0);
+        if (j + 7 < STARTS) begin
+          s_g[k] = s_g[k] | (shot[k][j] ? s3_g[next_offset] : 5'd0);
+          s_hcmp[k] = s_hcmp[k] | (shot[k][j] && s3_hcmp[next_offset]);
+          s_hendc[k] = s_hendc[k] | (shot[k][j] ? s3_hendc[next_offset] : 6'd0);
+          s_dendc[k] = s_dendc[k] | (shot[k][j] ? s3_dendc[next_offset] : 6'd0);
+          s_rendc[k] = s_rendc[k] | (shot[k][j] ? s3_rendc[next_offset] : 6'd0);
+          s_endin[k] = s_endin[k] | (shot[k][j] && s3_endin[next_offset]);
+          s_plausible[k] = s_plausible[k] | (shot[k][j] && s3_plausible[next_offset]);
+        end else begin
+          s_hendc[k] = s_hendc[k] | (shot[k][j] ? c3c : 6'd0);
+          s_dendc[k] = s_dendc[k] | (shot[k][j] ? c3c : 6'd0);
+          s_rendc[k] = s_rendc[k] | (shot[k][j] ? c3c : 6'd0);
         end
       end
     end
     s_extra_pos = '0;
     for (int j = 0; j < STARTS; j++) begin
-      if (shot[S+1][j]) begin
-        s_extra_pos = 5'(j);
-      end
+      s_extra_pos = s_extra_pos | (shot[S+1][j] ? 5'(j) : 5'd0);
     end
   end
 
@@ -727,10 +725,52 @@ module nrx_prs
     end
   end
 
-  // loop state after the item
+  // loop state for every first start
+  // Each first start fixes the rest of the chain, so the state after the item is formed per start from the
+  // stage 3 registers alone, and the loop only selects one of them by the first start.
+  lstate_t [STARTS-1:0] l_start;
+
   always_comb begin
+    for (int j = 0; j < STARTS; j++) begin
+      l_start[j].pend = 1'b1;
+      l_start[j].back = 3'(c3c - 6'(j));
+      l_start[j].next = '0;
+      l_start[j].hleft = '0;
+      if (j + 7 < STARTS) begin
+        if (s3_inb[j+7]) begin
+          for (int m = j + 8; m < STARTS; m++) begin
+            if (s3_np[j+7] == 5'(m)) begin
+              l_start[j].back = 3'(c3c - 6'(m));
+              if (m + 7 < STARTS) begin
+                l_start[j].pend = !s3_pok[(m + 7 < STARTS) ? m + 7 : 0];
+                l_start[j].next = s3_rem[(m + 7 < STARTS) ? m + 7 : 0];
+                l_start[j].hleft = s3_hrem[(m + 7 < STARTS) ? m + 7 : 0];
+              end
+            end
+          end
+        end else begin
+          l_start[j].pend = !s3_pok[(j + 7 < STARTS) ? j + 7 : 0];
+          l_start[j].next = s3_rem[(j + 7 < STARTS) ? j + 7 : 0];
+          l_start[j].hleft = s3_hrem[(j + 7 < STARTS) ? j + 7 : 0];
+        end
+      end
+    end
+  end
+
+  // loop state after the item
+  lstate_t l_chain;
+
+  always_comb begin
+    l_chain = '0;
+    for (int j = 0; j < STARTS; j++) begin
+      if (first_hot[j]) begin
+        l_chain = l_chain | l_start[j];
+      end
+    end
     l_next = l_in;
-    if (l_in.pend) begin
+    if (first_any) begin
+      l_next = l_chain;
+    end else if (l_in.pend) begin
       l_next.pend = !w0_pok;
       l_next.back = w0_bk;
       l_next.next = w0_rem;
@@ -738,14 +778,6 @@ module nrx_prs
     end else begin
       l_next.next = l_in.next - {26'd0, c3c};
       l_next.hleft = ({1'b0, l_in.hleft} > c3c) ? 5'({1'b0, l_in.hleft} - c3c) : 5'd0;
-    end
-    for (int k = 1; k <= S; k++) begin
-      if (lastpiece == LPW'(k)) begin
-        l_next.pend = !s_pok[k];
-        l_next.back = 3'(c3c - 6'(spos[k]));
-        l_next.next = s_rem[k];
-        l_next.hleft = s_hrem[k];
-      end
     end
   end
 
