@@ -152,7 +152,7 @@ $(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
 	@echo "picture: $@"
 
 # the checks that every landing runs: sign-off's bench and lock, then the flow to global placement
-ci: bench-signoff place eqcheck early check-floorplan checks
+ci: bench-signoff xprop place eqcheck early check-floorplan checks
 
 bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
