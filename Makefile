@@ -32,7 +32,7 @@ CTS_TCL := flow/cts.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_rep
 GROUTE_TCL := flow/route.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_report.tcl
 
 
-.PHONY: signoff all synth floorplan place cts clock-report groute route final eqcheck early check-floorplan checks picture ci bench-signoff clean FORCE
+.PHONY: signoff all synth floorplan place cts clock-report groute route final eqcheck early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
 
 all: place
 
@@ -150,6 +150,39 @@ $(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
 	DEF_IN=$(PLACE_DEF) IMAGE=$(BUILD)/place/$(TOP)_full.png $(VIEW) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	convert $(BUILD)/place/$(TOP)_full.png -resize 60% -colors 16 PNG8:$@
 	@echo "picture: $@"
+
+# scan shift simulation
+SCAN_DIR := build/scan
+SCAN_NETLIST ?= $(PLACE_NETLIST)
+SCAN_REPORT ?= $(BUILD)/place/scan_chains.txt
+SCAN_RUN ?= $(SCAN_DIR)/flush
+SCAN_MODELS = $(SCAN_DIR)/cells.v tests/scan/clock_gate_cell.v $(foreach macro,$(MACROS),rtl/macros/$(macro).v)
+SCAN_SIM ?= verilator
+SCAN_VERILATOR = $(SCAN_SIM) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O1
+
+$(BUILD)/place/scan_chains.txt: $(PLACE_DEF)
+
+$(SCAN_DIR)/cells.v: tests/scan/cells.tcl
+	@mkdir -p $(@D)
+	CELLS_OUT=$@ yosys -q -c tests/scan/cells.tcl
+
+$(SCAN_RUN)/obj/scan_flush_tb: $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_MODELS) tests/scan/chains.py tests/scan/scan_flush_tb.sv
+	@mkdir -p $(SCAN_RUN)
+	python3 tests/scan/chains.py --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --svh $(SCAN_RUN)/chains.svh \
+	  --copy $(SCAN_RUN)/nrx.v > $(SCAN_RUN)/chains.log; cat $(SCAN_RUN)/chains.log
+	@echo "scan flush: building the simulation of $(SCAN_NETLIST)"
+	$(SCAN_VERILATOR) --top-module scan_flush_tb --Mdir $(SCAN_RUN)/obj -o scan_flush_tb -I$(SCAN_RUN) \
+	  $(SCAN_MODELS) $(SCAN_RUN)/nrx.v tests/scan/scan_flush_tb.sv > $(SCAN_RUN)/build.log 2>&1 \
+	  || { tail -30 $(SCAN_RUN)/build.log; exit 1; }
+
+# The bench must deliver every chain of the stitching report, with the report's count of flops.
+scan-flush: $(SCAN_RUN)/obj/scan_flush_tb
+	$< | tee $(SCAN_RUN)/run.log
+	@chains=$$(grep -vc '^#' $(SCAN_REPORT)); flops=$$(awk '!/^#/ {sum += $$4} END {print sum}' $(SCAN_REPORT)); \
+	  grep -q '^chains: PASS' $(SCAN_RUN)/chains.log \
+	  && grep -q "^scan flush: $$chains of $$chains chains delivered their pattern, $$flops flops" $(SCAN_RUN)/run.log \
+	  && echo "scan-flush: PASS, $$chains chains and $$flops flops as stitched" \
+	  || { echo "scan-flush: FAIL against $$chains chains and $$flops flops as stitched"; exit 1; }
 
 # the checks that every landing runs: sign-off's bench and lock, then the flow to global placement
 ci: bench-signoff xprop place eqcheck early check-floorplan checks
