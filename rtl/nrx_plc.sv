@@ -860,8 +860,11 @@ module nrx_plc
     end
   end
 
+  // Load on every data piece, not only on a write, to keep the context's
+  // verdict off the enable. A piece fires beside a carry only to merge, and
+  // a merging piece always writes, so a pending carry is never overwritten.
   always_ff @(posedge clk) begin
-    if (op_fire && op == OP_PIECE && out_write) begin
+    if (op_fire && op == OP_PIECE && p_data) begin
       carry_slot <= p_slot;
       carry_qid <= cur_qid;
       carry_offset <= p_offset + {26'd0, p_count};

@@ -29,14 +29,32 @@ module nrx_plc_out (
 );
 
   localparam int DEPTH = 8;
+  localparam int RING = 11;
+  localparam int SKID = RING + 1;
 
-  // address and write channel registers with their skids
-  logic [2:0] aw_valid;
-  logic [2:0][63:0] aw_addr;
-  logic [2:0] w_valid;
-  logic [2:0][255:0] w_data;
-  logic [2:0][31:0] w_strb;
-  logic [1:0] aw_ahead;
+  // Each channel has its port register and a ring of flops behind it. The
+  // rings take the first beats of a write stall and drain with the pipeline
+  // running; the staging memory takes the rest, and its drain freezes the
+  // pipeline. A push always writes the ring at its tail, so the ring's
+  // enables never wait for the ready inputs, and only the tail and count
+  // tell whether the beat went to the port register instead.
+  logic aw_valid;
+  logic [63:0] aw_addr;
+  logic [RING-1:0][63:0] aw_ring_addr;
+  logic [3:0] aw_head;
+  logic [3:0] aw_tail;
+  logic [3:0] aw_count;
+  logic w_valid;
+  logic [255:0] w_data;
+  logic [31:0] w_strb;
+  logic [RING-1:0][255:0] w_ring_data;
+  logic [RING-1:0][31:0] w_ring_strb;
+  logic [3:0] w_head;
+  logic [3:0] w_tail;
+  logic [3:0] w_count;
+  logic [4:0] aw_used;
+  logic [4:0] w_used;
+  logic [4:0] aw_ahead;
 
   // staging: data in the SRAM, address and strobes in flops
   logic [DEPTH-1:0][63:0] stage_addr;
@@ -57,26 +75,32 @@ module nrx_plc_out (
   logic aw_take;
   logic w_take;
 
-  assign blocked = aw_valid[2] || w_valid[2];
+  function automatic logic [3:0] ring_next(input logic [3:0] index);
+    ring_next = (index == 4'(RING - 1)) ? 4'd0 : index + 4'd1;
+  endfunction
+
+  assign aw_used = {4'd0, aw_valid} + {1'b0, aw_count};
+  assign w_used = {4'd0, w_valid} + {1'b0, w_count};
+  assign blocked = (aw_used == 5'(SKID)) || (w_used == 5'(SKID));
   assign staged = stage_count != 0;
   assign staging_high = stage_count >= 4'd4;
   assign drain = staged && !blocked;
-  assign busy = (aw_valid != 3'b000) || (w_valid != 3'b000) || staged || read_pending;
+  assign busy = aw_valid || w_valid || staged || read_pending;
 
   // port outputs, cut by the asserted reset at once since the peer is reset too
-  assign m_axi_awvalid = aw_valid[0] && rst_n;
-  assign m_axi_awaddr = aw_addr[0];
-  assign m_axi_wvalid = w_valid[0] && (aw_ahead != 2'd0) && rst_n;
-  assign m_axi_wdata = w_data[0];
-  assign m_axi_wstrb = w_strb[0];
+  assign m_axi_awvalid = aw_valid && rst_n;
+  assign m_axi_awaddr = aw_addr;
+  assign m_axi_wvalid = w_valid && (aw_ahead != '0) && rst_n;
+  assign m_axi_wdata = w_data;
+  assign m_axi_wstrb = w_strb;
   assign aw_take = m_axi_awvalid && m_axi_awready;
   assign w_take = m_axi_wvalid && m_axi_wready;
   assign aw_done = aw_take;
 
   // choose what enters the port registers: a drained entry or a new beat
   assign stage_write = beat_valid && (blocked || staged);
-  // a second read may follow at once while both queues hold one entry at most
-  assign stage_read = drain && !beat_valid && (!read_pending || (stage_count >= 4'd2 && !w_valid[1] && !aw_valid[1]));
+  // a second read may follow at once while each channel has room for both
+  assign stage_read = drain && !beat_valid && (!read_pending || (stage_count >= 4'd2 && w_used < 5'(SKID - 1) && aw_used < 5'(SKID - 1)));
   assign push_valid = read_pending || (beat_valid && !blocked && !staged);
   assign push_addr = read_pending ? stage_addr[read_slot] : beat_addr;
   assign push_data = read_pending ? ram_read_data : beat_data;
@@ -123,95 +147,86 @@ module nrx_plc_out (
     end
   end
 
-  // address channel, three entries in order, entry 0 on the port
-  logic [2:0] aw_shift_valid;
-  logic [2:0][63:0] aw_shift_addr;
-  logic [2:0] aw_next_valid;
-  logic [2:0][63:0] aw_next_addr;
+  // address channel: port register, then the ring
+  logic aw_free;
+  logic aw_to_ring;
 
-  always_comb begin
-    aw_shift_valid = aw_valid;
-    aw_shift_addr = aw_addr;
-    if (aw_take) begin
-      aw_shift_valid = {1'b0, aw_valid[2:1]};
-      aw_shift_addr = {aw_addr[2], aw_addr[2:1]};
-    end
-    aw_next_valid = aw_shift_valid;
-    aw_next_addr = aw_shift_addr;
-    if (push_valid) begin
-      if (!aw_shift_valid[0]) begin
-        aw_next_valid[0] = 1'b1;
-        aw_next_addr[0] = push_addr;
-      end else if (!aw_shift_valid[1]) begin
-        aw_next_valid[1] = 1'b1;
-        aw_next_addr[1] = push_addr;
-      end else begin
-        aw_next_valid[2] = 1'b1;
-        aw_next_addr[2] = push_addr;
+  assign aw_free = !aw_valid || aw_take;
+  assign aw_to_ring = push_valid && !(aw_free && aw_count == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_valid <= 1'b0;
+      aw_head <= '0;
+      aw_tail <= '0;
+      aw_count <= '0;
+    end else begin
+      if (aw_free) begin
+        aw_valid <= (aw_count != 4'd0) || push_valid;
+      end
+      if (aw_free && aw_count != 4'd0) begin
+        aw_head <= ring_next(aw_head);
+      end
+      if (aw_to_ring) begin
+        aw_tail <= ring_next(aw_tail);
+      end
+      if (aw_to_ring && !(aw_free && aw_count != 4'd0)) begin
+        aw_count <= aw_count + 4'd1;
+      end else if (!aw_to_ring && aw_free && aw_count != 4'd0) begin
+        aw_count <= aw_count - 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_valid <= '0;
-    end else begin
-      aw_valid <= aw_next_valid;
+    if (aw_free) begin
+      aw_addr <= (aw_count != 4'd0) ? aw_ring_addr[aw_head] : push_addr;
+    end
+    if (push_valid) begin
+      aw_ring_addr[aw_tail] <= push_addr;
     end
   end
+
+  // write channel: port register, then the ring
+  logic w_free;
+  logic w_to_ring;
+
+  assign w_free = !w_valid || w_take;
+  assign w_to_ring = push_valid && !(w_free && w_count == 4'd0);
 
   always_ff @(posedge clk) begin
-    aw_addr <= aw_next_addr;
-  end
-
-  // write channel, three entries in order, entry 0 on the port
-  logic [2:0] w_shift_valid;
-  logic [2:0][255:0] w_shift_data;
-  logic [2:0][31:0] w_shift_strb;
-  logic [2:0] w_next_valid;
-  logic [2:0][255:0] w_next_data;
-  logic [2:0][31:0] w_next_strb;
-
-  always_comb begin
-    w_shift_valid = w_valid;
-    w_shift_data = w_data;
-    w_shift_strb = w_strb;
-    if (w_take) begin
-      w_shift_valid = {1'b0, w_valid[2:1]};
-      w_shift_data = {w_data[2], w_data[2:1]};
-      w_shift_strb = {w_strb[2], w_strb[2:1]};
-    end
-    w_next_valid = w_shift_valid;
-    w_next_data = w_shift_data;
-    w_next_strb = w_shift_strb;
-    if (push_valid) begin
-      if (!w_shift_valid[0]) begin
-        w_next_valid[0] = 1'b1;
-        w_next_data[0] = push_data;
-        w_next_strb[0] = push_strb;
-      end else if (!w_shift_valid[1]) begin
-        w_next_valid[1] = 1'b1;
-        w_next_data[1] = push_data;
-        w_next_strb[1] = push_strb;
-      end else begin
-        w_next_valid[2] = 1'b1;
-        w_next_data[2] = push_data;
-        w_next_strb[2] = push_strb;
+    if (!rst_n) begin
+      w_valid <= 1'b0;
+      w_head <= '0;
+      w_tail <= '0;
+      w_count <= '0;
+    end else begin
+      if (w_free) begin
+        w_valid <= (w_count != 4'd0) || push_valid;
+      end
+      if (w_free && w_count != 4'd0) begin
+        w_head <= ring_next(w_head);
+      end
+      if (w_to_ring) begin
+        w_tail <= ring_next(w_tail);
+      end
+      if (w_to_ring && !(w_free && w_count != 4'd0)) begin
+        w_count <= w_count + 4'd1;
+      end else if (!w_to_ring && w_free && w_count != 4'd0) begin
+        w_count <= w_count - 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      w_valid <= '0;
-    end else begin
-      w_valid <= w_next_valid;
+    if (w_free) begin
+      w_data <= (w_count != 4'd0) ? w_ring_data[w_head] : push_data;
+      w_strb <= (w_count != 4'd0) ? w_ring_strb[w_head] : push_strb;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    w_data <= w_next_data;
-    w_strb <= w_next_strb;
+    if (push_valid) begin
+      w_ring_data[w_tail] <= push_data;
+      w_ring_strb[w_tail] <= push_strb;
+    end
   end
 
   // a W beat leaves only once its AW has left
@@ -219,9 +234,9 @@ module nrx_plc_out (
     if (!rst_n) begin
       aw_ahead <= '0;
     end else if (aw_take && !w_take) begin
-      aw_ahead <= aw_ahead + 2'd1;
+      aw_ahead <= aw_ahead + 5'd1;
     end else if (!aw_take && w_take) begin
-      aw_ahead <= aw_ahead - 2'd1;
+      aw_ahead <= aw_ahead - 5'd1;
     end
   end
 
