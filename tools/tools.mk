@@ -30,3 +30,6 @@ EQUIV = tools/eqcheck.sh
 # log scan of a layout step: fails on constraints that matched nothing
 LOG_CHECK = tools/check_log.sh
 include tools/xprop.mk
+
+# scan shift simulation of the placed netlist: the team simulator's Verilator-compatible front end
+SCAN_SIM := poppy verilate
