@@ -3,7 +3,7 @@
 # insert the root buffer behind the clk_core pin
 set entry_net [[$block findBTerm clk_core] getNet]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_cell] clk_core_root]
-set root_net [odb::dbNet_create $block clk_core_root]
+set root_net [odb::dbNet_create $block clk_core_trunk]
 $root_net setSigType CLOCK
 foreach iterm [$entry_net getITerms] {
   $iterm disconnect
