@@ -436,6 +436,8 @@ module tb_plc;
   bit b_hold = 1'b0;
   int aw_throttle = 0;
   int w_throttle = 0;
+  int aw_stall_left = 0;
+  int w_stall_left = 0;
   longint first_aw_cycle = -1;
 
   always @(posedge clk) begin
@@ -473,8 +475,10 @@ module tb_plc;
       writes.push_back(w);
     end
     #0.1;
-    m_axi_awready = ($urandom_range(0, 99) >= aw_throttle);
-    m_axi_wready = ($urandom_range(0, 99) >= w_throttle);
+    m_axi_awready = ($urandom_range(0, 99) >= aw_throttle) && aw_stall_left == 0;
+    m_axi_wready = ($urandom_range(0, 99) >= w_throttle) && w_stall_left == 0;
+    if (aw_stall_left > 0) aw_stall_left--;
+    if (w_stall_left > 0) w_stall_left--;
   end
 
   // B in AW order after the set delay, an error at the chosen index

@@ -182,6 +182,44 @@ task automatic test_refusals();
   tests_run++;
 endtask
 
+// long AW and W stalls in mid-stream, data checked byte by byte
+task automatic test_long_stalls();
+  int id [4];
+  int taken;
+  start_test("long stalls");
+  install(13, 16'h0c22, 16384, 64'hd_0011);
+  for (int i = 0; i < 4; i++) begin
+    id[i] = add_c2h(13, 16'h0c22, i * 3000, 3000, i == 3, 1'b1);
+  end
+  fork
+    segment(13, 100000);
+    begin
+      repeat (30) @(posedge clk);
+      for (int k = 0; k < 3; k++) begin
+        if (k == 0) aw_stall_left = 80;
+        if (k == 1) w_stall_left = 80;
+        if (k == 2) begin
+          aw_stall_left = 80;
+          w_stall_left = 50;
+        end
+        taken = 0;
+        repeat (80) begin
+          @(posedge clk);
+          if (pb_valid && !pb_hold) taken++;
+        end
+        $display("long stalls: stall %0d, %0d items taken in its 80 cycles", k, taken);
+        // check the first stall alone: the input keeps the later ones from a drained start
+        if (k == 0 && taken < 12) fail($sformatf("only %0d items taken during an 80-cycle write stall", taken));
+        repeat (40) @(posedge clk);
+      end
+    end
+  join
+  wait_idle(20000);
+  for (int i = 0; i < 4; i++) check_data(id[i], 64'hd_0011);
+  expect_records("long stalls", '{REC_PLACED, REC_PLACED, REC_PLACED, REC_PLACED}, '{1'b0, 1'b0, 1'b0, 1'b1});
+  tests_run++;
+endtask
+
 // W and AW stalls in mid-stream, data checked byte by byte
 task automatic test_stalls();
   int id [6];
@@ -443,6 +481,7 @@ task automatic run_tests();
   test_header_hold();
   test_refusals();
   test_stalls();
+  test_long_stalls();
   test_idle_wake();
   test_latency();
   rate("one command", 1'b0, 32, 16'h0c30, 16'h0d32);
