@@ -43,10 +43,11 @@ list.
      - The staging SRAM is written only while W or AW is blocked and read
        only while it drains, with the pipeline held by a registered
        staging-occupied flag. The FIFO takes the 50 beats of a full
-       64-cycle drain.
+       64-cycle drain. As built, the first beats of a stall wait in flop
+       rings behind the port registers, which drain without a freeze.
      - ``line_rate_write_stalls``, W and AW stalls of up to 80 cycles in
        mid-stream, rate measured over the window
-     - fails at 199 Gb/s
+     - passes, 200 Gb/s
    * - R3
      - A data digest fails on PDU 5 in the beat that holds PDU 6's header.
        PDU 6 reads the slot as active before the recall lands, and its

@@ -450,8 +450,9 @@ cycles, meets this and runs at 200 Gb/s.
    * - Context miss
      - 1 cycle when the cached line is clean, 2 with a write-back
    * - W or AW stall
-     - staging drains afterwards at one beat a cycle with the pipeline
-       frozen
+     - none for the first 12 beats a channel, which wait in flop rings;
+       beyond them the staging SRAM drains afterwards at one beat a cycle
+       with the pipeline frozen
    * - Command or recall request
      - 1 cycle
    * - Record queue, header FIFO or outstanding-write tracking nearly full
@@ -471,7 +472,7 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
      - 200 Gb/s
      - ``workload``
    * - W and AW stalls of up to 80 cycles in mid-stream
-     - 199 Gb/s
+     - 200 Gb/s
      - ``line_rate_write_stalls``
    * - C2HData PDUs of one command, 32, 40 and 48 bytes
      - 187, 165 and 176 Gb/s
@@ -484,13 +485,15 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
      - 104 Gb/s
      - ``segments``
 
-The last four rows are below the requirement's line rate for such streams.
+The last three rows are below the requirement's line rate for such streams.
 They are open and stand in the sign-off's pending list. Short C2HData PDUs
 lose cycles to carry flushes and context misses, since placement takes one
 operation a cycle. One-beat segments that switch queues are held by
 placement part of the time, so they fall short even of the parser's
-128 Gb/s. Under write stalls the staging drain holds the stream
-about 25 ``clk_mac`` cycles too long over the bench's window.
+128 Gb/s. Under write stalls the first beats of a stall (up to 12 a channel) wait in
+flop rings behind the AW and W port registers, which drain with the pipeline
+running, so only beats beyond them go through the staging SRAM and freeze
+the pipeline while it drains.
 
 Latency
 -------
