@@ -90,9 +90,9 @@ controller must apply the shift clock to ``clk_core``, ``clk_mac`` and
 ``clk_fab`` together.
 
 ``clk_core`` insertion is held to at most 350 ps from the port to every flop
-and SRAM clock pin, with at most 80 ps of skew. The first clock trees give
-231 to 275 ps with 42 to 43 ps of skew at SS, and 125 to 166 ps with 31 to
-41 ps at FF, on placement and global-route estimates. ``clk_mac`` and
+and SRAM clock pin, with at most 80 ps of skew. The clock trees of run c12 give
+264 to 304 ps with 40 ps of skew at SS, and 156 to 179 ps with 23 ps at FF,
+on placement and global-route estimates. ``clk_mac`` and
 ``clk_fab`` are brought to the same middle arrival as ``clk_core``. The
 Liberty view will give the latency after extraction, and the chip balances
 its spine to it. The crossing-bus registers are on the block's ungated branch and lie
@@ -191,8 +191,8 @@ Hand-off views
 
 The flow runs today through placement, the clock trees (``make cts``) and
 global routing (``make groute``), and ``make clock-report`` reports the
-trees. Detailed routing waits for setup, which the clock trees still miss
-by 229 to 303 ps, so the views below are still planned, except the clock
+trees. Detailed routing is the next stage (setup is met by 24 ps after global
+routing in run g7), so the views below are still planned, except the clock
 report. Each planned target will write into ``build/flow/handoff/``.
 
 .. list-table::

@@ -11,9 +11,8 @@ failed digest, a failed write or a bounds error recalls the command instead,
 and software retries it.
 
 The block is hardened flat as one level, ``nrx``, in ASAP7 at 1.0 GHz. After
-synthesis it holds about 103,000 to 112,000 cells (runs f3 and f2 of the run
-records, First syntheses and placements), about twice the 50,000 first
-estimated, and 10 SRAM macros. This page describes its inside: units,
+synthesis it holds 124,389 cells (run f5 of the run records), about two and
+a half times the 50,000 first estimated, and 10 SRAM macros. This page describes its inside: units,
 pipeline, state machines, throughput, resets, clocks, scan, floorplan and
 budgets. What you see at the ports and registers is given in the
 Stannite-NRX interface, and this page refers to its sections by name rather
@@ -712,9 +711,9 @@ branches are balanced at their roots by measured delay. Each memory clock
 pin gets a buffer of its own, fed from the tree near its registers.
 Insertion must be at most 350 ps from the port to every ``clk_core`` flop
 and SRAM clock pin, and skew at most 80 ps across all of them. At least 75%
-of ``clk_core`` flops must be gated, and 91.7% are (1,455 ungated).
+of ``clk_core`` flops must be gated, and 93.0% are in run f5 (1,455 ungated).
 
-The first pass (runs c8 and c9) gives these figures for ``clk_core``:
+Run c12, on the RTL of run f5, gives these figures for ``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -723,20 +722,16 @@ The first pass (runs c8 and c9) gives these figures for ``clk_core``:
      - SS
      - FF
    * - Insertion
-     - 231 to 275 ps
-     - 125 to 166 ps
+     - 264 to 304 ps
+     - 156 to 179 ps
    * - Skew, all sinks
-     - 42 to 43 ps
-     - 31 to 41 ps
-   * - Skew by branch
-     - ``parse`` 22, ``crc`` 31, ``place`` 25, ``recall`` 9, ungated 20,
-       crossing-bus flops 14 ps
-     -
+     - 40 ps
+     - 23 ps
 
-Hold is met at SS and FF in both modes. Setup misses by 229 to 303 ps after
-the tree, on paths that placement already showed in the RTL (the placement
-unit's piece selection and bank cache, the parser and the CRC unit), so
-detailed routing waits for them.
+Hold is met at SS and FF in both modes, by 15 ps at worst. Setup is met
+after the tree and after global routing, by 24 ps at SS (run g7). These
+figures rest on estimated parasitics; detailed routing and extraction are
+the next stage.
 
 ``clk_mac`` (FIFO write side, input registers, sideband) and ``clk_fab``
 (AHB bridge) get small trees of their own near the west edge. Delay cells
@@ -946,7 +941,7 @@ before its wire (estimated). Hold uncertainty is 8 ps on every clock.
 Derates are 5% on cells and nets and 10% on the macros, which have a typical
 view only, so every macro figure is an estimate. LVT is the default
 threshold, SLVT goes only on paths that need it (at most 28% of cells, and
-9.6% after synthesis) and RVT where slack allows.
+10.6% of the placed cells of run f5) and RVT where slack allows.
 
 Protocol model
 --------------

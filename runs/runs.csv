@@ -24,3 +24,6 @@ g5,h as c10,global route,111656,16822,16141,-303,-84273,2.5,108,,108 gcell edges
 f4,commit 5f96e1e from a clean clone (the CI run),global placement,112272,19068,15394,-55,-1056,-6,,,boundary loop u_prs.p3 to u_prs.old3; 3 endpoints in u_plc at -6 ps; 130280 DEF components with taps and macros
 c11,f4,clock tree,112272,19068,,-47,-931,13.5,,,clk_core 251 to 288 ps at SS with 37 ps of skew and 138 to 179 ps at FF with 41 ps; clock report passes at both corners
 g6,f4 as c11,global route,112272,19068,,-47,-931,3.0,125,,125 gcell edges over the 30% reserve by 127 tracks and none over the tracks; 4 scan inputs of u_ing over the slew limit; setup 47 ps short so no detailed route
+f5,commit 3342095 from a clean clone (the CI run),global placement,124389,22259,17154,20,0,-6,,,write port with flop rings and the shortened boundary loop; worst u_prs.u_tracker read to s3_might_split; 93.0% of clk_core flops gated; SLVT 10.6%
+c12,f5,clock tree,124389,22259,,24,0,15.0,,,clk_core 264 to 304 ps at SS with 40 ps of skew and 156 to 179 ps at FF with 23 ps; clock report passes at both corners
+g7,f5 as c12,global route,124389,22259,,24,0,15.0,129,,129 gcell edges over the 30% reserve by 131 tracks and none over the tracks; one scan input (u_regs.rdata_q[27]/SI) 53 ps over the slew limit
