@@ -142,8 +142,10 @@ list.
        a case select (about 850 ps in LVT, estimated).
      - Placed timing at SS in the run records, First syntheses and
        placements
-     - met at placement for the front end (run p4). The
-       records do not quote the loop's own worst path.
+     - passes at placement: clk_core has +20 ps in run f5, whose worst
+       path is the tracker read, not the loop (record "Setup met through
+       global routing"); before the loop was shortened it was the worst
+       path at -55 ps (run f4)
    * - R10
      - 32-byte C2HData PDUs on one bank need a read and a write each, two
        accesses a beat on a single-port bank, so the stream runs at 128

@@ -42,6 +42,12 @@ Lines from the logs::
   scan-flush: PASS, 80 chains and 22259 flops as stitched
   latency: 5442 beats measured, worst first W 10 cycles, worst byte 11 cycles, bound 10
 
+The boundary loop, worst in f4 at -55 ps (``u_prs.p3`` to ``u_prs.old3``),
+is no longer among the failing or worst paths: the placement's worst path is
+the tracker macro's read into ``u_prs.s3_might_split`` at +20 ps. In the
+parser's own placement run of the loop change, its worst loop endpoint
+(``u_prs.old3[20]``) read +33.3 ps.
+
 Not done
 --------
 
