@@ -32,7 +32,7 @@ CTS_TCL := flow/cts.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_rep
 GROUTE_TCL := flow/route.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_report.tcl
 
 
-.PHONY: signoff all synth floorplan place cts clock-report groute route final eqcheck early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
+.PHONY: signoff all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
 
 all: place
 
@@ -129,7 +129,7 @@ route final:
 	@echo "$@: not built yet; the flow ends at global routing"; exit 1
 
 # equivalence of the placed netlist with the RTL
-eqcheck: $(PLACE_NETLIST)
+equiv: $(PLACE_NETLIST)
 	$(EQUIV) $(PLACE_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL)
 
 # sign-off's early checks on the placed layout
@@ -185,7 +185,7 @@ scan-flush: $(SCAN_RUN)/obj/scan_flush_tb
 	  || { echo "scan-flush: FAIL against $$chains chains and $$flops flops as stitched"; exit 1; }
 
 # the checks that every landing runs: sign-off's bench and lock, then the flow to global placement
-ci: bench-signoff xprop place eqcheck early check-floorplan checks
+ci: bench-signoff xprop place equiv early check-floorplan checks
 
 bench-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
