@@ -502,6 +502,19 @@ module nrx_tb;
   end
 
   //-------------------------------------------------------------------------------------------------------------------
+  // scan inputs
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // Drive scan_in at random with scan_en at 0, from a generator of its own so the other streams keep their draws.
+  nrx_rng scan_rng;
+
+  always @(posedge clk_core) begin
+    #(DRIVE);
+    if (scan_rng != null)
+      scan_in = nrx_pkg::SCAN_CHAINS'({scan_rng.next(), scan_rng.next(), scan_rng.next()});
+  end
+
+  //-------------------------------------------------------------------------------------------------------------------
   // ports held off in reset
   //-------------------------------------------------------------------------------------------------------------------
 
@@ -914,6 +927,7 @@ module nrx_tb;
     core_half = core_period / 2.0;
     seed_value = 64'(seed) * 64'd7919 + 64'(test_name.len());
     rng = new(seed_value);
+    scan_rng = new(~seed_value);
     model = new();
     stream = new(rng);
     for (int s = 0; s < 512; s++) begin
