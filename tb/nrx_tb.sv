@@ -650,6 +650,63 @@ module nrx_tb;
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, seen, value, mask));
   endtask
 
+  // An INCR read burst of word beats: NONSEQ, then for each later beat a BUSY cycle and a SEQ, as a master that
+  // pauses inside its burst would issue them. The BUSY cycle must end at once with OKAY.
+  task automatic ahb_read_burst(bit [11:0] address, int beats, output bit [31:0] rdata[$]);
+    rdata = {};
+    while (!rst_fab_n)
+      @(posedge clk_fab);
+    #(DRIVE);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    @(posedge clk_fab);
+    for (int beat = 0; beat < beats; beat++) begin
+      int waits;
+      bit last;
+      last = beat == beats - 1;
+
+      // hold the next address phase through this beat's wait states
+      #(DRIVE);
+      ahb_htrans = last ? 2'b00 : 2'b01;
+      ahb_hsel = !last;
+      ahb_haddr = address + 12'(4 * (beat + 1));
+      waits = 0;
+      forever begin
+        @(posedge clk_fab);
+        if (ahb_hreadyout)
+          break;
+        waits++;
+        if (waits > 200) begin
+          fail($sformatf("AHB burst beat at 0x%03h never ends", address + 12'(4 * beat)));
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+          return;
+        end
+      end
+      if (ahb_hresp)
+        fail($sformatf("AHB burst beat at 0x%03h ended with ERROR", address + 12'(4 * beat)));
+      if (waits < 4 || waits > 12)
+        $display("[%0.3f ns] AHB burst beat 0x%03h served after %0d wait states", sim_ps / 1000.0,
+                 address + 12'(4 * beat), waits);
+      rdata.push_back(ahb_hrdata);
+      if (last)
+        break;
+
+      // the BUSY cycle's own data phase, then the SEQ beat
+      #(DRIVE);
+      ahb_htrans = 2'b11;
+      @(posedge clk_fab);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("AHB BUSY cycle before 0x%03h was not answered at once with OKAY",
+                       address + 12'(4 * (beat + 1))));
+    end
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endtask
+
   //-------------------------------------------------------------------------------------------------------------------
   // host software
   //-------------------------------------------------------------------------------------------------------------------

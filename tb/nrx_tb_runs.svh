@@ -885,7 +885,27 @@
     ahb(0, 12'h002, 0, value, result);
     if (result != 1)
       fail("misaligned word read was not refused");
+    for (int size = 3; size < 8; size++) begin
+      ahb(0, 12'h000, 0, value, result, 3'(size));
+      if (result != 1)
+        fail($sformatf("read of ID with hsize %0d was not refused", size));
+      ahb(1, 12'h00C, 32'h0BAD_0000 + 32'(size), value, result, 3'(size));
+      if (result != 1)
+        fail($sformatf("write of SCRATCH with hsize %0d was not refused", size));
+    end
     reg_expect(12'h00C, 32'hFFFF_FFFF);
+
+    // a burst with BUSY and SEQ cycles
+    $display("registers: read burst");
+    begin
+      bit [31:0] words[$];
+      bit [31:0] params;
+      reg_read(12'h010, params);
+      ahb_read_burst(12'h000, 5, words);
+      if (words.size() != 5 || words[0] != 32'h4E52_5801 || words[1][0] != 0 || words[2][1:0] != 0 ||
+          words[3] != 32'hFFFF_FFFF || words[4] != params)
+        fail($sformatf("read burst from ID gave %p", words));
+    end
 
     // the stream waits for ENABLE
     $display("registers: CONTROL.ENABLE");
@@ -932,6 +952,17 @@
     $display("registers: rst_fab_n keeps SCRATCH and CONTROL");
     reg_write(12'h00C, 32'h1357_9BDF);
     pulse_reset(0, 0, 1, 60.0);
+    reg_expect(12'h00C, 32'h1357_9BDF);
+
+    // a refused access in the first edges after rst_fab_n is held, then ends with ERROR
+    pulse_reset(0, 0, 1, 40.0);
+    ahb(1, 12'h00E, 32'h0246_8ACE, value, result);
+    if (result != 1)
+      fail($sformatf("misaligned write right after rst_fab_n ended with %0d", result));
+    pulse_reset(0, 0, 1, 40.0);
+    ahb(0, 12'h020, 0, value, result);
+    if (result != 1)
+      fail($sformatf("unmapped read right after rst_fab_n ended with %0d", result));
     reg_expect(12'h00C, 32'h1357_9BDF);
     reg_expect(12'h004, 32'h1, 32'h1);
 
