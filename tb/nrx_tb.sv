@@ -775,9 +775,13 @@ module nrx_tb;
     stream.not_before[qid] = stamp() + longint'(core_ns(120) * 1000.0);
   endtask
 
+  bit far_buffers = 0;
+  bit [3:0] install_unused = 0;
+
   // install a buffer for a command on a queue; slot -1 picks a free one
   task automatic install(output nrx_command command, input int qid, input longint length, input int slot = -1,
                          input int misalign = -1);
+    longint window;
     command = new();
     if (slot < 0)
       slot = free_slot();
@@ -785,14 +789,27 @@ module nrx_tb;
     command.qid = qid;
     generation[slot]++;
     command.cid = {7'(generation[slot]), 9'(slot)};
-    command.window = window_next++;
-    command.base = HOST_BASE + (longint'(command.window) << WINDOW_SHIFT) +
-                   ((misalign < 0) ? rng.range(0, 4095) : misalign);
+
+    // A far buffer's window sets address bits 62:23 at random, and the buffer lies anywhere inside it. The model
+    // keys a window by its low 32 bits, which are kept clear of the small numbers that near windows take.
+    if (far_buffers) begin
+      window = {8'(rng.range(1, 254)), rng.next() | 32'h0010_0000};
+      while (model.regions.exists(int'(window)))
+        window = {8'(rng.range(1, 254)), rng.next() | 32'h0010_0000};
+      misalign = rng.range(0, (1 << WINDOW_SHIFT) - 1 - int'(length));
+    end
+    else begin
+      window = window_next++;
+      if (misalign < 0)
+        misalign = rng.range(0, 4095);
+    end
+    command.window = int'(window);
+    command.base = HOST_BASE + (window << WINDOW_SHIFT) + misalign;
     command.length = length;
     slot_busy[slot] = 1;
     slot_queue[slot] = qid;
     queue_commands[qid]++;
-    send_cmd(cmd_word(OP_INSTALL, qid, command.cid, 0, 0, length, command.base));
+    send_cmd(cmd_word(OP_INSTALL, qid, command.cid, 0, 0, length, command.base) | {96'd0, install_unused, 28'd0});
   endtask
 
   // data PDUs of one command, ending with SUCCESS or with a CapsuleResp

@@ -630,6 +630,62 @@
     wait_core(100);
     stream.plan(other, c2h_run(m, 0, 1, 1200, 1));
     settle();
+
+    // buffers anywhere below 2^63
+    $display("commands: buffers high in the address space");
+    far_buffers = 1;
+    for (int k = 0; k < 8; k++) begin
+      install(m, other, 1 << 16);
+      wait_core(100);
+      stream.plan(other, c2h_run(m, 0, 2, 200 + 300 * k, 1));
+      settle();
+    end
+    far_buffers = 0;
+
+    // one C2HData PDU of 124 KB, whose DATAL reaches bit 16
+    $display("commands: a PDU of 124 KB");
+    install(m, other, 1 << 17);
+    wait_core(100);
+    stream.plan(other, c2h_run(m, 0, 1, 32'h1F005, 1));
+    settle();
+
+    // a CapsuleResp ends a recalled command
+    $display("commands: CapsuleResp of a recalled command");
+    install(m, other, 1 << 16);
+    wait_core(100);
+    stream.plan(other, c2h_run(m, 0, 1, 300, 0));
+    settle();
+    send_cmd(cmd_word(OP_ABORT, other, m.cid));
+    settle();
+    stream.plan(other, capsule_pdu(rng, m.cid, queue_hd[other]));
+    settle();
+
+    // bits that a command does not use carry junk
+    $display("commands: unused command bits set");
+    begin
+      bit [127:0] junk;
+      int spare;
+      spare = 46;
+      junk = {rng.next(), rng.next(), rng.next(), rng.next()};
+      send_cmd(cmd_word(OP_OPEN, spare, 0, 1, 1) | {junk[127:30], 30'd0});
+      queue_hd[spare] = 1;
+      queue_dd[spare] = 1;
+      stream.not_before[spare] = stamp() + longint'(core_ns(120) * 1000.0);
+      install_unused = 4'hF;
+      install(m, spare, 1 << 16);
+      install(d, spare, 1 << 16);
+      install_unused = 0;
+      wait_core(150);
+      stream.plan(spare, c2h_run(m, 0, 2, 640, 1));
+      stream.plan(spare, c2h_run(d, 0, 1, 100, 0));
+      settle();
+      junk = {rng.next(), rng.next(), rng.next(), rng.next()};
+      send_cmd(cmd_word(OP_ABORT, spare, d.cid) | {junk[127:28], 28'd0});
+      send_cmd(cmd_word(OP_RELEASE, spare, d.cid) | {junk[127:32] ^ 96'h1, 4'hC, 28'd0});
+      send_cmd(cmd_word(OP_CLOSE, spare, 0) | {~junk[127:28], 28'd0});
+      settle();
+    end
+
     finish();
   endtask
 
