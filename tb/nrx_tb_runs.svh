@@ -204,6 +204,7 @@
     nrx_command c2;
     nrx_command c3;
     nrx_command c4;
+    nrx_command c5;
     bytes_t data;
     bytes_t pdu;
     int qa;
@@ -304,9 +305,54 @@
     stream.plan(qc, other_pdu(rng, 8'h09, 24, 0, 0, DAMAGE_PLEN));
     settle();
 
-    // the last field-error command is still active
+    // Headers that finish in the beat where they start, after a PDU end at byte 4: reserved flag bits set,
+    // types past 0x0F, and then a C2HData whose PLEN is far off, which stops the queue
+    $display("digests: reserved flags, unknown types and a wild PLEN inside a beat");
+    open_queue(qc, 0, 0);
+    wait_core(150);
+    install(c5, qc, 1 << 16);
+    wait_core(100);
+    at = 0;
+    for (int k = 0; k < 8; k++) begin
+      data = c2h_pdu(rng, c5.cid, at, 12, 0, 0, 0, 0);
+      data[1][7:4] = 4'(rng.next());
+      at += 12;
+      pdu = other_pdu(rng, 8'(rng.range(16, 255)), rng.range(8, 24), rng.range(0, 40), 0);
+      pdu[1][7:4] = 4'(rng.next());
+      append(data, pdu);
+      stream.plan(qc, data);
+    end
+    settle();
+    for (int k = 0; k < 6; k++) begin
+      data = c2h_pdu(rng, c5.cid, at, 12, 0, 0, 0, 0);
+      at += 12;
+      pdu = c2h_pdu(rng, c5.cid, at, 20, 0, 0, 0, 0);
+      put_le(pdu, 4, 4, longint'(rng.next() | 32'h0000_2000));
+      append(data, pdu);
+      stream.plan(qc, data);
+      settle();
+      open_queue(qc, 0, 0);
+      wait_core(150);
+    end
+
+    // two data digests that end in one beat
+    $display("digests: two data digests ending in one beat");
+    open_queue(qc, 0, 1);
+    wait_core(150);
+    for (int k = 0; k < 3; k++) begin
+      data = c2h_pdu(rng, c5.cid, at, 7, 0, 0, 0, 1);
+      pdu = c2h_pdu(rng, c5.cid, at + 7, 1, 0, 0, 0, 1);
+      append(data, pdu);
+      at += 8;
+      stream.plan(qc, data);
+    end
+    settle();
+
+    // the last field-error commands are still active
     send_cmd(cmd_word(OP_ABORT, qa, c4.cid));
     send_cmd(cmd_word(OP_RELEASE, qa, c4.cid));
+    send_cmd(cmd_word(OP_ABORT, qc, c5.cid));
+    send_cmd(cmd_word(OP_RELEASE, qc, c5.cid));
     finish();
   endtask
 
