@@ -1280,6 +1280,58 @@
       stream.plan(6, c2h_run(c6, 100, 1, 100, 1));
       settle();
     end
+
+    // OPEN and CLOSE while rst_mac_n's sweep runs, some for queues it has yet to reach; held completions
+    // back the STOPPED records up into the sweep
+    $display("resets: OPEN and CLOSE during the stream reset's sweep");
+    for (int q = 100; q < 220; q++)
+      open_queue(q, q % 2, 0);
+    wait_core(150);
+    cpl_stall_percent = 90;
+    fork
+      pulse_reset(0, 1, 0, 60.0);
+    join_none
+    #20;
+    send_cmd(cmd_word(OP_CLOSE, 230, 0));
+    send_cmd(cmd_word(OP_OPEN, 2, 0, 1, 1));
+    send_cmd(cmd_word(OP_CLOSE, 150, 0));
+    send_cmd(cmd_word(OP_OPEN, 160, 0, 0, 1));
+    send_cmd(cmd_word(OP_OPEN, 240, 0, 1, 0));
+    send_cmd(cmd_word(OP_CLOSE, 219, 0));
+
+    // later ones meet the sweep while the records hold it
+    for (int k = 0; k < 6; k++) begin
+      #150;
+      send_cmd(cmd_word((k % 2) ? OP_OPEN : OP_CLOSE, 206 + 2 * k, 0));
+    end
+    queue_hd[2] = 1;
+    queue_dd[2] = 1;
+    queue_hd[160] = 0;
+    queue_dd[160] = 1;
+    queue_hd[240] = 1;
+    queue_dd[240] = 0;
+    #100;
+    settle(20000, "the sweep");
+    cpl_stall_percent = 0;
+    begin
+      nrx_command c2;
+      nrx_command c160;
+      nrx_command c240;
+      install(c2, 2, 1 << 16);
+      install(c160, 160, 1 << 16);
+      install(c240, 240, 1 << 16);
+      install(c, 150, 1 << 16);
+      wait_core(150);
+      stream.plan(2, c2h_run(c2, 0, 2, 300, 1));
+      stream.plan(160, c2h_run(c160, 0, 2, 300, 1));
+      stream.plan(240, c2h_run(c240, 0, 2, 300, 1));
+      stream.plan(150, c2h_run(c, 0, 1, 300, 0));
+      stream.plan(170, c2h_run(c, 0, 1, 300, 0));
+      settle();
+      send_cmd(cmd_word(OP_ABORT, 150, c.cid));
+      send_cmd(cmd_word(OP_RELEASE, 150, c.cid));
+      settle();
+    end
     finish();
   endtask
 
