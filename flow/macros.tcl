@@ -18,9 +18,20 @@ proc macro_size {inst} {
 }
 
 proc put_macro {inst x y orientation} {
-  # snap to the placement grid so that the rows beside it stay whole
+  # Snap to the placement grid, so that the rows beside it stay whole, and to a row edge on the M4 track grid,
+  # so that every pin on the west or east edge lies on a track. The pins stand 0.012 um above a multiple of the
+  # track pitch from the macro's origin, as the tracks do from the die's.
   set x [expr {$::core_llx + round(($x - $::core_llx) / 0.054) * 0.054}]
-  set y [expr {$::core_lly + floor(($y - $::core_lly) / 0.270 + 1e-6) * 0.270}]
+  set row [expr {int(floor(($y - $::core_lly) / 0.270 + 1e-6))}]
+  for {set step 0} {$step < 8} {incr step} {
+    set candidate [expr {$row - $step}]
+    if {$candidate < 0} {
+      set candidate [expr {$row + $step}]
+    }
+    set y [expr {$::core_lly + $candidate * 0.270}]
+    set tracks [expr {$y / 0.048}]
+    if {abs($tracks - round($tracks)) < 1e-6} break
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "floorplan: macro %s %s at %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]

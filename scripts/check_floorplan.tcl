@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_used [expr {$macro_used + $area}]
     lappend macros $inst
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -61,7 +61,8 @@ foreach inst $macros {
   }
   if {$right > $core_urx - $east_keepout + 1e-3} { lappend problems "in the east keep-out" }
   if {$right > $column_left && $left < $column_right} { lappend problems "in the crossing-bus column" }
-  if {$bottom - $core_lly > 0.3 && $core_ury - $top > 0.3 && $left - $core_llx > 0.3} { lappend problems "off the core edges" }
+  # A macro stands up to 8 rows (2.16 um) off its edge, where both the rows and its pins' M4 tracks line up.
+  if {$bottom - $core_lly > 2.2 && $core_ury - $top > 2.2 && $left - $core_llx > 0.3} { lappend problems "off the core edges" }
 
   # the pin edge is west in R0 and east in MY; no macro may stand in its channel
   if {$orient eq "R0"} {
