@@ -23,6 +23,9 @@ PLACE_DEF := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 CTS_DEF := $(BUILD)/cts/$(TOP).def
 GROUTE_DEF := $(BUILD)/groute/$(TOP).def
+ROUTE_DEF := $(BUILD)/route/$(TOP).def
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 SETUP_TCL := flow/setup.tcl flow/settings.tcl
 FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl \
@@ -30,9 +33,11 @@ FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl
 PLACE_TCL := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 CTS_TCL := flow/cts.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_report.tcl
 GROUTE_TCL := flow/route.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_report.tcl
+ROUTE_TCL := flow/detail_route.tcl flow/corners.tcl flow/clock_branches.tcl flow/timing_report.tcl
+STREAM := klayout -zz -r flow/stream.py
 
 
-.PHONY: signoff all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
+.PHONY: signoff final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
 
 all: place
 
@@ -87,9 +92,33 @@ $(PLACE_DEF): $(SUMS)/place.sum
 
 $(PLACE_NETLIST): $(PLACE_DEF)
 
-# whole sign-off: every stage to GDS, then the sign-off command and the target scripts
+# Whole sign-off: every stage to GDS, the sign-off command, then the project's own target scripts on the final
+# layout and netlist. Every part runs even when an earlier one fails, and the target fails unless all pass. Four
+# cores keep the sign-off run of this size within the machine's memory.
+SIGNOFF_JOBS ?= 4
 signoff: final
-	signoff run signoff/$(TOP).toml
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml | tee $(BUILD)/final/signoff.txt || status=1; \
+	tail -1 $(BUILD)/final/signoff.txt | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) -k final-checks || status=1; \
+	[ $$status -eq 0 ] && echo "make signoff: PASS" || { echo "make signoff: FAIL (see above)"; exit 1; }
+
+# the project's own targets on the final layout and netlist
+FINAL_CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/final/clock_$(mode)_$(corner).rpt))
+final-checks: $(FINAL_CLOCK_REPORTS) final-netlist-checks final-scan-flush latency
+
+$(BUILD)/final/clock_%.rpt: $(FINAL_GDS) scripts/clock_report.tcl flow/settings.tcl
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	  [ $$mode = func ] && sdc=$(FUNC_SDC) || sdc=$(SHIFT_SDC); \
+	  DEF_IN=$(FINAL_DEF) SDC=$$sdc MODE=$$mode CORNER=$$corner ROUTED=1 $(PNR) scripts/clock_report.tcl \
+	  > $@.log 2>&1; status=$$?; grep "^clock:" $@.log; [ $$status -eq 0 ] && grep "^clock:" $@.log > $@
+
+final-netlist-checks: $(FINAL_GDS)
+	DEF_IN=$(FINAL_DEF) $(PNR) scripts/check_floorplan.tcl
+	DEF_IN=$(FINAL_DEF) $(PNR) scripts/check_netlist.tcl
+
+final-scan-flush: $(FINAL_GDS)
+	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/$(TOP).v SCAN_RUN=$(SCAN_DIR)/final
 
 # clock trees, timing repair behind them, and the clk_core insertion report at both corners
 cts: $(CTS_DEF) clock-report
@@ -124,9 +153,33 @@ $(GROUTE_DEF): $(SUMS)/groute.sum
 	@$(LOG_CHECK) $(@D)/groute.log
 	@grep -E "^groute:|GRT-0096|GRT-9010|GRT-9011|^Total " $(@D)/groute.log || true
 
-# later stages
-route final:
-	@echo "$@: not built yet; the flow ends at global routing"; exit 1
+# detailed routing, repair on extracted parasitics, fill
+route: $(ROUTE_DEF)
+
+$(SUMS)/route.sum: $(GROUTE_DEF) FORCE
+	$(call content_sum,$(GROUTE_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SETUP_TCL) $(ROUTE_TCL))
+
+$(ROUTE_DEF): $(SUMS)/route.sum
+	@mkdir -p $(@D)
+	DEF_IN=$(GROUTE_DEF) OUT_DIR=$(@D) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/detail_route.tcl \
+	  > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	@$(LOG_CHECK) $(@D)/route.log
+	@grep -E "^route:|wiring faults|Total violations" $(@D)/route.log | grep -v "^route: groute" || true
+
+# final views: the routed DEF and netlist, and the GDS streamed with the cells' layouts
+final: $(FINAL_GDS)
+
+$(SUMS)/final.sum: $(ROUTE_DEF) FORCE
+	$(call content_sum,$(ROUTE_DEF) $(BUILD)/route/$(TOP).v flow/stream.py flow/settings.tcl)
+
+$(FINAL_GDS): $(SUMS)/final.sum
+	@mkdir -p $(@D)
+	cp $(ROUTE_DEF) $(FINAL_DEF)
+	cp $(BUILD)/route/$(TOP).v $(@D)/$(TOP).v
+	$(STREAM) -rd def_file=$(FINAL_DEF) -rd gds_file=$@.part -rd platform=$(PLATFORM_DIR) -rd macros="$(MACROS)" \
+	  > $(@D)/stream.log 2>&1 || { tail -30 $(@D)/stream.log; exit 1; }
+	@grep -E "^stream:" $(@D)/stream.log || true
+	mv $@.part $@
 
 # equivalence of the placed netlist with the RTL
 equiv: $(PLACE_NETLIST)

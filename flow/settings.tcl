@@ -57,3 +57,11 @@ set hold_margin 15
 # global routing
 set route_adjustment 0.3
 set route_iterations 60
+
+# detailed routing and fill
+set filler_cells {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavour {R L SL} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -29,9 +29,17 @@ read_def $::env(DEF_IN)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+
+# extracted wires on a routed layout, estimated ones before
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
-puts "clock: clk_core at $corner on $::env(DEF_IN)"
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+puts "clock: clk_core at $corner in mode $mode on $::env(DEF_IN), [expr {$routed ? "extracted" : "estimated"}] wires"
 
 proc is_repeater {inst} {
   set master [$inst getMaster]
@@ -80,7 +88,13 @@ foreach group {parse crc place recall ungated crossing} {
   set arrivals {}
   foreach name [expr {[dict exists $sinks $group] ? [dict get $sinks $group] : {}}] {
     set pin [get_pins $name]
-    lappend arrivals [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    # a sink that the clock does not reach has no arrival, and fails the report
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      puts "clock: FAIL, no clock arrival at $name"
+      exit 1
+    }
+    lappend arrivals $arrival
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
   }
   lappend all {*}$arrivals
