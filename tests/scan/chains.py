@@ -60,7 +60,7 @@ def endpoints(net, parity, cells, loads, outputs, depth=0):
             found.append(("flop", name, parity))
         elif pin == "A" and re.match(r"(BUF|HB)", cell):
             found += endpoints(outputs.get(name, ""), parity, cells, loads, outputs, depth + 1)
-        elif pin == "A" and cell.startswith("INV"):
+        elif pin == "A" and re.match(r"(INV|CKINV)", cell):
             found += endpoints(outputs.get(name, ""), parity ^ 1, cells, loads, outputs, depth + 1)
     return found
 
