@@ -35,6 +35,9 @@ repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_ma
 # Fill every gap in the rows, widest cells first. The decap cells' M1 can stand too close to the wires, so the
 # router goes over the filled layout once more and mends what they broke.
 filler_placement $filler_cells
+# The supply rules of the floorplan do not travel with the DEF, so the fillers' pins are tied by rules given again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 detailed_route -output_drc $report_dir/fill_drc.rpt -verbose 1
