@@ -44,3 +44,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# inputs that no function reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave starts a transfer on NONSEQ and SEQ alike and ignores IDLE and BUSY, so only HTRANS[1] is read"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[30]", "cmd_data[31]"]
+reason = "bits 31:30 of a command belong to no field and are ignored (interface page, section Commands)"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["u_regs.wdata_fab", "u_ing.side"]
+to = ["scan_out"]
+reason = "a scan output shows the last flop of its chain and has no function in this mode; it is read only in shift mode, where one clock drives every chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ing.wptr_gray", "u_ing.rptr_gray"]
+reason = "Gray-coded pointers of the ingress FIFO, one bit changing a write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ing.allow_core"]
+reason = "level flag from clk_core that lets the stream side accept beats; it changes only around resets and enable writes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "toggle handshake of the register bridge between clk_fab and clk_core; each side changes its level only after it has seen the other's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.word_fab", "u_regs.write_fab", "u_regs.wdata_fab"]
+to = ["u_regs.word_core", "u_regs.write_core", "u_regs.wdata_core"]
+reason = "the access is held in clk_fab from before the request toggles until the acknowledge returns, and clk_core takes it when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold", "u_regs.error_hold"]
+reason = "the response is held in clk_core from before the acknowledge toggles until the next request, and clk_fab takes it when the synchronized acknowledge matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ing.side"]
+reason = "sideband words of the ingress FIFO, read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mac_n", "rst_fab_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain it reaches"
