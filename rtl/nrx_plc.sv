@@ -88,7 +88,7 @@ module nrx_plc
   output logic [EVENTS-1:0] ev
 );
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 40;
   localparam int HEADERS = 8;
   localparam logic [1:0] CTX_PLACING = 2'd3;
   localparam logic [21:0] LENGTH_MAX = 22'h3FFFFF;

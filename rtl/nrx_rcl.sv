@@ -46,7 +46,7 @@ module nrx_rcl
   output logic [EVENTS-1:0] ev
 );
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 40;
   localparam int HEADERS = 8;
 
   // ------------------------------------------------------------------
@@ -97,18 +97,23 @@ module nrx_rcl
   // its recall has reached the record queue, so responses are never held
   // for a recall and the records ahead always drain.
 
-  localparam int RUNS = 32;
+  localparam int RUNS = 48;
 
   logic [RUNS-1:0][8:0] run_slot;
   logic [RUNS-1:0][2:0] run_gen;
   logic [RUNS-1:0][6:0] run_left;
   logic [RUNS-1:0] run_failed;
-  logic [4:0] run_free;
-  logic [4:0] run_head;
-  logic [4:0] run_tail;
-  logic [4:0] run_last;
-  logic [5:0] run_count;
-  logic [5:0] open_count;
+
+  function automatic logic [5:0] run_step(input logic [5:0] index);
+    run_step = (index == 6'(RUNS - 1)) ? 6'd0 : index + 6'd1;
+  endfunction
+
+  logic [5:0] run_free;
+  logic [5:0] run_head;
+  logic [5:0] run_tail;
+  logic [5:0] run_last;
+  logic [6:0] run_count;
+  logic [6:0] open_count;
   logic run_open;
   logic run_extend;
   logic run_done;
@@ -126,8 +131,7 @@ module nrx_rcl
   assign error_now = b_take && b_error;
   assign answer_slot = run_slot[run_head];
   assign answer_gen = run_gen[run_head];
-  assign run_last = run_tail - 5'd1;
-  assign run_open = open_count != 6'd0;
+  assign run_open = open_count != 7'd0;
   assign run_extend = write_valid && run_open && (run_slot[run_last] == write_slot)
     && (run_gen[run_last] == write_gen) && (run_left[run_last] != 7'h7F)
     && !(b_take && run_head == run_last && run_left[run_head] == 7'd1);
@@ -140,6 +144,7 @@ module nrx_rcl
       run_free <= '0;
       run_head <= '0;
       run_tail <= '0;
+      run_last <= 6'(RUNS - 1);
       run_count <= '0;
       open_count <= '0;
       run_failed <= '0;
@@ -151,19 +156,20 @@ module nrx_rcl
         write_seq <= write_seq + 9'd1;
       end
       if (write_valid && !run_extend) begin
-        run_tail <= run_tail + 5'd1;
+        run_tail <= run_step(run_tail);
+        run_last <= run_tail;
       end
       if (b_take) begin
         answer_seq <= answer_seq + 9'd1;
       end
       if (run_done) begin
-        run_head <= run_head + 5'd1;
+        run_head <= run_step(run_head);
       end
       if (run_retire) begin
-        run_free <= run_free + 5'd1;
+        run_free <= run_step(run_free);
       end
-      run_count <= run_count + {5'd0, write_valid && !run_extend} - {5'd0, run_retire};
-      open_count <= open_count + {5'd0, write_valid && !run_extend} - {5'd0, run_done};
+      run_count <= run_count + {6'd0, write_valid && !run_extend} - {6'd0, run_retire};
+      open_count <= open_count + {6'd0, write_valid && !run_extend} - {6'd0, run_done};
       if (write_valid && !b_take) begin
         write_count <= write_count + 8'd1;
       end else if (!write_valid && b_take) begin
@@ -194,7 +200,7 @@ module nrx_rcl
   end
 
   // room for every write that placement may still number before it stops
-  assign write_room = (write_count <= 8'd100) && (run_count <= 6'(RUNS - 16));
+  assign write_room = (write_count <= 8'd100) && (run_count <= 7'(RUNS - 16));
 
   // ------------------------------------------------------------------
   // recall requests, one failed run at a time in run order
@@ -206,7 +212,7 @@ module nrx_rcl
     end else begin
       if (request_take) begin
         request_valid <= 1'b0;
-      end else if (!request_valid && !requested && run_count != 6'd0 && run_failed[run_free]) begin
+      end else if (!request_valid && !requested && run_count != 7'd0 && run_failed[run_free]) begin
         request_valid <= 1'b1;
       end
       if (request_take) begin
@@ -234,8 +240,8 @@ module nrx_rcl
   logic [ENTRIES-1:0] q_marked;
   logic [ENTRIES-1:0][8:0] q_tag;
   logic [ENTRIES-1:0] q_valid;
-  logic [4:0] q_head;
-  logic [4:0] q_tail;
+  logic [5:0] q_head;
+  logic [5:0] q_tail;
   logic [HEADERS-1:0][191:0] h_bytes;
   logic [2:0] h_head;
   logic [2:0] h_tail;
@@ -251,6 +257,10 @@ module nrx_rcl
       h_pushes = h_pushes + {1'b0, header_push[k]};
     end
   end
+
+  function automatic logic [5:0] entry_step(input logic [5:0] index);
+    entry_step = (index == 6'(ENTRIES - 1)) ? 6'd0 : index + 6'd1;
+  endfunction
 
   function automatic logic markable(input logic [63:0] word);
     markable = (word[2:0] == REC_PLACED) || (word[2:0] == REC_HEADER && word[3]);
@@ -290,11 +300,11 @@ module nrx_rcl
     end else begin
       if (entry_valid) begin
         q_valid[q_tail] <= 1'b1;
-        q_tail <= q_tail + 5'd1;
+        q_tail <= entry_step(q_tail);
       end
       if (q_pop) begin
         q_valid[q_head] <= 1'b0;
-        q_head <= q_head + 5'd1;
+        q_head <= entry_step(q_head);
       end
       if (entry_valid && !q_pop) begin
         entry_count <= entry_count + 6'd1;
@@ -348,7 +358,7 @@ module nrx_rcl
   logic hd_header;
   logic hd_free;
   logic hd_marked;
-  logic [4:0] q_next;
+  logic [5:0] q_next;
   logic next_from_entry;
   logic [8:0] entry_tag;
   logic error_late;
@@ -357,7 +367,7 @@ module nrx_rcl
   logic [8:0] error_seq;
 
 
-  assign q_next = q_head + 5'd1;
+  assign q_next = entry_step(q_head);
   assign next_from_entry = entry_valid && (q_tail == q_next);
   assign entry_tag = write_seq + {8'd0, write_valid};
   // The head copy is marked a cycle after the queue, from the error kept in
@@ -535,6 +545,6 @@ module nrx_rcl
   assign busy = write_count != 8'd0;
 
   assign wake = plc_feed || b_held || (entry_count != 6'd0) || (write_count != 8'd0)
-    || request_valid || (run_count != 6'd0) || (ev != '0);
+    || request_valid || (run_count != 7'd0) || (ev != '0);
 
 endmodule
