@@ -473,6 +473,8 @@ module nrx_plc
   logic [1:0] fill_pending;
   logic [1:0] ahead_pending;
   logic [1:0] ahead_valid;
+  logic [1:0] ahead_dirty;
+  logic [1:0] ahead_fresh;
   logic [1:0][7:0] ahead_index;
   context_t ahead_line [2];
 
@@ -515,6 +517,8 @@ module nrx_plc
   logic [2:0] header_pushes;
 
   assign freeze = out_drain;
+
+  logic split_first;
 
   always_comb begin
     piece_index = 2'd0;
@@ -587,11 +591,34 @@ module nrx_plc
     end
   end
 
+  logic op_bank;
+  logic [7:0] op_index;
+  logic op_hit;
+  logic op_cached;
+  logic op_ahead;
+  logic op_flush_first;
+
+  assign op_bank = op_slot[0];
+  assign op_index = op_slot[8:1];
+  // the read data of a fill serves the op in the cycle it arrives
+  assign op_cached = (cache_valid[op_bank] || fill_pending[op_bank]) && (cache_index[op_bank] == op_index);
+  assign op_ahead = (ahead_valid[op_bank] || ahead_pending[op_bank]) && (ahead_index[op_bank] == op_index);
+  assign op_hit = op_cached || op_ahead;
+
+  // A piece takes the flush of another PDU's carry with it. When the piece
+  // cannot fire, the flush leaves alone while its context is read. Stage 7
+  // spends a second cycle on a joint op only when the piece leaves a beat or
+  // a record of its own.
   always_comb begin
     op = OP_NONE;
     op_needs_context = 1'b0;
+    op_flush_first = 1'b0;
     if (clearing || freeze || out_staging_high) begin
       op = OP_NONE;
+    end else if (carry_pending && piece_present && !(p_merges || p_absorbs) && !rcl_request_valid) begin
+      op = OP_PIECE;
+      op_needs_context = p_needs_context;
+      op_flush_first = !split_first;
     end else if (carry_pending && (!(p_merges || p_absorbs) || rcl_request_valid)) begin
       op = OP_FLUSH;
     end else if (rcl_request_valid) begin
@@ -608,20 +635,8 @@ module nrx_plc
     end
   end
 
-  logic op_bank;
-  logic [7:0] op_index;
-  logic op_hit;
-  logic op_cached;
-  logic op_ahead;
   logic op_credit;
   logic op_fire;
-
-  assign op_bank = op_slot[0];
-  assign op_index = op_slot[8:1];
-  // the read data of a fill serves the op in the cycle it arrives
-  assign op_cached = (cache_valid[op_bank] || fill_pending[op_bank]) && (cache_index[op_bank] == op_index);
-  assign op_ahead = (ahead_valid[op_bank] || ahead_pending[op_bank]) && (ahead_index[op_bank] == op_index);
-  assign op_hit = op_cached || op_ahead;
 
   // a recall has one entry of the record queue kept for it
   always_comb begin
@@ -632,7 +647,9 @@ module nrx_plc
     endcase
   end
 
-  assign op_fire = (op != OP_NONE) && op_credit && (!op_needs_context || op_hit);
+  // The second cycle of a split op fires nothing, but the next op's context
+  // read or write-back goes ahead in it.
+  assign op_fire = (op != OP_NONE) && op_credit && (!op_needs_context || op_hit) && !split_first;
 
   // ------------------------------------------------------------------
   // stage 5: the op's outcome
@@ -665,7 +682,7 @@ module nrx_plc
   logic bounds_ok;
 
   always_comb begin
-    if (fill_pending[op_bank] || (ahead_pending[op_bank] && op_ahead)) begin
+    if ((fill_pending[op_bank] && !op_ahead) || (ahead_pending[op_bank] && op_ahead)) begin
       ctx = context_t'(bank_read_data[op_bank]);
     end else if (op_ahead) begin
       ctx = ahead_line[op_bank];
@@ -857,12 +874,14 @@ module nrx_plc
     end else if (op_fire && op == OP_PIECE && out_write) begin
       carry_pending <= carry_after;
       carry_open <= !cur_last;
+    end else if (op_flush_first) begin
+      carry_pending <= 1'b0;
     end
   end
 
   // Load on every data piece, not only on a write, to keep the context's
-  // verdict off the enable. A piece fires beside a carry only to merge, and
-  // a merging piece always writes, so a pending carry is never overwritten.
+  // verdict off the enable. A piece fires beside a pending carry only to
+  // merge, and then always writes, or to flush it first.
   always_ff @(posedge clk) begin
     if (op_fire && op == OP_PIECE && p_data) begin
       carry_slot <= p_slot;
@@ -874,52 +893,66 @@ module nrx_plc
   // ------------------------------------------------------------------
   // context bank port: fill, read-ahead, write-back, clear
   //
-  // A taken item's first context is read into a read-ahead line beside the
-  // cache, so it needs neither a clean cache nor a write-back first. The op
-  // that uses it moves it into the cache and writes the old line back in the
-  // same cycle, when the port has no read to do.
+  // Each bank keeps two contexts in flops: the cache line, last used, and
+  // the read-ahead line. A taken item's first context is read into the
+  // read-ahead line, so it needs neither a clean cache nor a write-back
+  // first. The op that uses the read-ahead line exchanges the two lines, so
+  // two commands taking turns on one bank both hit. A line is written back
+  // when the port is idle, and a line that is still dirty is never replaced.
 
   logic [1:0] miss_read;
   logic [1:0] miss_writeback;
-  logic [1:0] swap_writeback;
+  logic [1:0] miss_shift;
   logic [1:0] idle_writeback;
+  logic [1:0] idle_ahead;
+  logic [1:0] cache_writeback;
   logic [1:0] ahead_read;
   logic [1:0] bank_read;
   logic [1:0][7:0] read_index;
   logic ahead_want;
   logic [1:0] ahead_used;
+  logic [1:0] swap_intent;
+  logic [1:0] shift_ok;
+  logic [1:0] victim_dirty;
+  logic [1:0] port_free;
 
-  // An item reads ahead when the bank's read-ahead line is free, or when it
-  // is next in line, so the line of an item waiting before it is not
-  // replaced.
+  // An item reads ahead when the bank's read-ahead line is not kept for an
+  // item, or when it is next in line, so the line of an item waiting before
+  // it is not replaced.
   assign ahead_want = take_real && take_needs_context && !clearing
-    && ((!ahead_valid[take_slot[0]] && !ahead_pending[take_slot[0]]) || (!wait_valid[0] && (!cur_valid || cur_single)))
+    && ((!ahead_fresh[take_slot[0]] && !ahead_pending[take_slot[0]]) || (!wait_valid[0] && (!cur_valid || cur_single)))
     && !((cache_valid[take_slot[0]] || fill_pending[take_slot[0]]) && cache_index[take_slot[0]] == take_slot[8:1])
     && !((ahead_valid[take_slot[0]] || ahead_pending[take_slot[0]]) && ahead_index[take_slot[0]] == take_slot[8:1]);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      // a miss moves the cache line into a free, clean read-ahead line
+      shift_ok[b] = !ahead_fresh[b] && !ahead_pending[b] && !(ahead_valid[b] && ahead_dirty[b]);
       miss_read[b] = 1'b0;
       miss_writeback[b] = 1'b0;
       if (op != OP_NONE && op_needs_context && !op_hit && op_bank == 1'(b) && !fill_pending[b]) begin
-        if (cache_valid[b] && cache_dirty[b]) begin
+        if (cache_valid[b] && cache_dirty[b] && !shift_ok[b]) begin
           miss_writeback[b] = 1'b1;
         end else begin
           miss_read[b] = 1'b1;
         end
       end
+      miss_shift[b] = miss_read[b] && cache_valid[b] && shift_ok[b];
       ahead_used[b] = op_fire && op_needs_context && op_ahead && op_bank == 1'(b);
-      swap_writeback[b] = op != OP_NONE && op_needs_context && op_ahead && op_bank == 1'(b)
-        && cache_valid[b] && cache_dirty[b];
-      ahead_read[b] = ahead_want && take_slot[0] == 1'(b) && !miss_read[b] && !miss_writeback[b] && !swap_writeback[b];
+      swap_intent[b] = op != OP_NONE && op_needs_context && op_ahead && op_bank == 1'(b);
+      // whichever line the read replaces must be clean, whether the op fires or not
+      victim_dirty[b] = (ahead_valid[b] && ahead_dirty[b]) || (swap_intent[b] && cache_valid[b] && cache_dirty[b]);
+      ahead_read[b] = ahead_want && take_slot[0] == 1'(b) && !miss_read[b] && !miss_writeback[b] && !victim_dirty[b];
       bank_read[b] = miss_read[b] || ahead_read[b];
       read_index[b] = miss_read[b] ? op_index : take_slot[8:1];
-      idle_writeback[b] = !bank_read[b] && !miss_writeback[b] && !swap_writeback[b] && !fill_pending[b]
-        && cache_valid[b] && cache_dirty[b] && !clearing;
-      bank_enable[b] = clearing || bank_read[b] || miss_writeback[b] || swap_writeback[b] || idle_writeback[b];
-      bank_write[b] = clearing || miss_writeback[b] || swap_writeback[b] || idle_writeback[b];
-      bank_address[b] = clearing ? clear_index : (bank_read[b] ? read_index[b] : cache_index[b]);
-      bank_write_data[b] = clearing ? '0 : cache[b];
+      port_free[b] = !bank_read[b] && !miss_writeback[b] && !fill_pending[b] && !clearing;
+      idle_ahead[b] = port_free[b] && ahead_valid[b] && ahead_dirty[b] && !ahead_pending[b];
+      idle_writeback[b] = idle_ahead[b] || (port_free[b] && cache_valid[b] && cache_dirty[b]);
+      cache_writeback[b] = miss_writeback[b] || (idle_writeback[b] && !idle_ahead[b]);
+      bank_enable[b] = clearing || bank_read[b] || miss_writeback[b] || idle_writeback[b];
+      bank_write[b] = clearing || miss_writeback[b] || idle_writeback[b];
+      bank_address[b] = clearing ? clear_index : (bank_read[b] ? read_index[b] : (idle_ahead[b] ? ahead_index[b] : cache_index[b]));
+      bank_write_data[b] = clearing ? '0 : (idle_ahead[b] ? ahead_line[b] : cache[b]);
     end
   end
 
@@ -930,15 +963,35 @@ module nrx_plc
       fill_pending <= '0;
       ahead_pending <= '0;
       ahead_valid <= '0;
+      ahead_dirty <= '0;
+      ahead_fresh <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         fill_pending[b] <= miss_read[b];
         ahead_pending[b] <= ahead_read[b];
-        if (ahead_used[b] || ahead_read[b]) begin
+
+        // read-ahead line: a new read, the cache line in exchange, or the line a miss moves out
+        if (ahead_read[b]) begin
           ahead_valid[b] <= 1'b0;
-        end else if (ahead_pending[b]) begin
+          ahead_dirty[b] <= 1'b0;
+          ahead_fresh[b] <= 1'b1;
+        end else if (ahead_used[b]) begin
+          ahead_valid[b] <= cache_valid[b] || fill_pending[b];
+          ahead_dirty[b] <= cache_dirty[b] && !cache_writeback[b];
+          ahead_fresh[b] <= 1'b0;
+        end else if (miss_shift[b]) begin
           ahead_valid[b] <= 1'b1;
+          ahead_dirty[b] <= cache_dirty[b];
+        end else begin
+          if (ahead_pending[b]) begin
+            ahead_valid[b] <= 1'b1;
+          end
+          if (idle_ahead[b]) begin
+            ahead_dirty[b] <= 1'b0;
+          end
         end
+
+        // cache line
         if (miss_read[b]) begin
           cache_valid[b] <= 1'b0;
         end else if (fill_pending[b] || ahead_used[b]) begin
@@ -946,7 +999,9 @@ module nrx_plc
         end
         if (op_fire && ctx_update && op_bank == 1'(b)) begin
           cache_dirty[b] <= 1'b1;
-        end else if (miss_writeback[b] || swap_writeback[b] || idle_writeback[b] || fill_pending[b] || ahead_used[b]) begin
+        end else if (ahead_used[b]) begin
+          cache_dirty[b] <= ahead_dirty[b] && !idle_ahead[b];
+        end else if (miss_read[b] || fill_pending[b] || cache_writeback[b]) begin
           cache_dirty[b] <= 1'b0;
         end
       end
@@ -969,8 +1024,12 @@ module nrx_plc
       end
       if (ahead_read[b]) begin
         ahead_index[b] <= read_index[b];
+      end else if (ahead_used[b] || miss_shift[b]) begin
+        ahead_index[b] <= cache_index[b];
       end
-      if (ahead_pending[b] && !ahead_used[b]) begin
+      if (ahead_used[b] || miss_shift[b]) begin
+        ahead_line[b] <= fill_pending[b] ? bank_read_data[b] : cache[b];
+      end else if (ahead_pending[b]) begin
         ahead_line[b] <= bank_read_data[b];
       end
     end
@@ -997,23 +1056,44 @@ module nrx_plc
   logic s6_free;
   logic s6_ack;
   logic s6_carry_after;
+  logic s6_flush_first;
+  logic s6_split;
+  logic split_done;
+  logic s7_flush_part;
+  logic s7_write_part;
+
+  // The first cycle of a split op flushes the old carry, the second places
+  // the piece. Both the hold and the op choice read flops alone.
+  assign split_first = s6_valid && s6_flush_first && (s6_split || s6_entry) && !split_done;
+  assign s7_flush_part = s6_flush || (s6_flush_first && !split_done);
+  assign s7_write_part = s6_write && !split_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_done <= 1'b0;
+    end else if (!freeze) begin
+      split_done <= split_first;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s6_valid <= 1'b0;
       s6_entry <= 1'b0;
       s6_header <= 1'b0;
-    end else if (!freeze) begin
-      s6_valid <= op_fire && (out_write || out_entry || op == OP_FLUSH || (op == OP_PIECE && p_absorbs));
+    end else if (!freeze && !split_first) begin
+      s6_valid <= op_flush_first || (op_fire && (out_write || out_entry || op == OP_FLUSH || (op == OP_PIECE && p_absorbs)));
       s6_entry <= op_fire && out_entry;
       s6_header <= op_fire && out_entry && out_header;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze && op_fire) begin
-      s6_write <= out_write;
-      s6_flush <= op == OP_FLUSH || (op == OP_PIECE && p_absorbs);
+    if (!freeze && (op_fire || op_flush_first)) begin
+      s6_write <= op_fire && out_write;
+      s6_flush <= op == OP_FLUSH || (op == OP_PIECE && p_absorbs) || (op_flush_first && !op_fire);
+      s6_flush_first <= op_flush_first && op_fire;
+      s6_split <= out_write && (lane_reach >= 7'd32 || piece_closes);
       s6_close <= piece_closes;
       s6_merge <= p_merges;
       s6_base <= ctx.address;
@@ -1151,16 +1231,26 @@ module nrx_plc
     carry_block_next = carry_block;
     carry_first_next = carry_first;
     if (s7_valid && !freeze) begin
-      if (s7_flush) begin
+      if (s7_flush_part && !s7_write_part) begin
         beat_valid = carry_strb != 32'd0;
         beat_addr = {carry_block, carry_first};
         beat_data = carry_data;
         beat_strb = carry_strb;
         carry_load = 1'b1;
         carry_strb_next = '0;
-      end else if (s7_write) begin
+      end else if (s7_write_part) begin
         carry_load = 1'b1;
-        if (reach >= 7'd32) begin
+        if (s7_flush_part) begin
+          // the old carry leaves and the piece, short of its block, takes its place
+          beat_valid = carry_strb != 32'd0;
+          beat_addr = {carry_block, carry_first};
+          beat_data = carry_data;
+          beat_strb = carry_strb;
+          carry_strb_next = merged_strb;
+          carry_data_next = merged_data;
+          carry_block_next = s7_addr[63:5];
+          carry_first_next = merged_first;
+        end else if (reach >= 7'd32) begin
           beat_valid = 1'b1;
           beat_addr = {s7_addr[63:5], merged_first};
           carry_strb_next = lanes_high;
@@ -1209,8 +1299,8 @@ module nrx_plc
   end
 
   assign rcl_write_valid = beat_valid;
-  assign rcl_write_slot = s7_flush ? write_slot : s7_slot;
-  assign rcl_write_gen = s7_flush ? write_gen : s7_gen;
+  assign rcl_write_slot = s7_flush_part ? write_slot : s7_slot;
+  assign rcl_write_gen = s7_flush_part ? write_gen : s7_gen;
 
   // A record of an op that leaves a carry waits for the flush that follows,
   // so that it is numbered behind the PDU's last write.
@@ -1222,8 +1312,8 @@ module nrx_plc
   logic entry_now;
   logic entry_park;
 
-  assign entry_now = s7_valid && !freeze && s7_entry && !s7_carry_after;
-  assign entry_park = s7_valid && !freeze && s7_entry && s7_carry_after;
+  assign entry_now = s7_valid && !freeze && !split_first && s7_entry && !s7_carry_after;
+  assign entry_park = s7_valid && !freeze && !split_first && s7_entry && s7_carry_after;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1232,7 +1322,7 @@ module nrx_plc
     end else if (entry_park) begin
       park_valid <= 1'b1;
       park_header <= s7_header;
-    end else if (s7_valid && !freeze && s7_flush) begin
+    end else if (s7_valid && !freeze && s7_flush_part) begin
       park_valid <= 1'b0;
       park_header <= 1'b0;
     end
@@ -1250,7 +1340,7 @@ module nrx_plc
 
   logic park_release;
 
-  assign park_release = park_valid && s7_valid && !freeze && s7_flush;
+  assign park_release = park_valid && s7_valid && !freeze && s7_flush_part;
   assign rcl_entry_valid = entry_now || park_release;
   assign rcl_entry_word = park_release ? park_word : s7_word;
   assign rcl_entry_slot = park_release ? park_slot : s7_slot;

@@ -287,8 +287,10 @@ task automatic test_latency();
 endtask
 
 // short C2HData PDUs: one command, then two commands on one bank
-task automatic rate(input string name, input bit alternate, input int datal, input bit [15:0] cid_a, input bit [15:0] cid_b);
+task automatic rate(input string name, input bit alternate, input int datal, input bit [15:0] cid_a, input bit [15:0] cid_b,
+                    input real floor);
   int n;
+  real measured;
   longint start;
   longint stop;
   int taken;
@@ -312,9 +314,11 @@ task automatic rate(input string name, input bit alternate, input int datal, inp
   wait (items.size() == 0);
   stop = cycle;
   wait_idle(5000);
+  measured = real'(items_sent - taken) / real'(stop - start);
   $display("rate %s: %0d items of %0d-byte PDUs in %0d cycles, %0.2f items a cycle",
-           name, items_sent - taken, datal, stop - start, real'(items_sent - taken) / real'(stop - start));
+           name, items_sent - taken, datal, stop - start, measured);
   if (records.size() != n) fail($sformatf("%s: %0d records", name, records.size()));
+  if (measured < floor) fail($sformatf("%s: %0.2f items a cycle, below %0.2f", name, measured, floor));
   tests_run++;
 endtask
 
@@ -484,12 +488,12 @@ task automatic run_tests();
   test_long_stalls();
   test_idle_wake();
   test_latency();
-  rate("one command", 1'b0, 32, 16'h0c30, 16'h0d32);
-  rate("alternating commands", 1'b1, 32, 16'h0c34, 16'h0d36);
-  rate("one command, 200-byte PDUs", 1'b0, 200, 16'h0c38, 16'h0d3a);
-  rate("commands alternating over both banks", 1'b1, 32, 16'h0c3c, 16'h0d3f);
-  rate("one command, 100-byte PDUs", 1'b0, 100, 16'h0c40, 16'h0d42);
-  rate("commands alternating on one bank, 100-byte PDUs", 1'b1, 100, 16'h0c44, 16'h0d46);
+  rate("one command", 1'b0, 32, 16'h0c30, 16'h0d32, 0.85);
+  rate("alternating commands", 1'b1, 32, 16'h0c34, 16'h0d36, 0.85);
+  rate("one command, 200-byte PDUs", 1'b0, 200, 16'h0c38, 16'h0d3a, 0.90);
+  rate("commands alternating over both banks", 1'b1, 32, 16'h0c3c, 16'h0d3f, 0.85);
+  rate("one command, 100-byte PDUs", 1'b0, 100, 16'h0c40, 16'h0d42, 0.90);
+  rate("commands alternating on one bank, 100-byte PDUs", 1'b1, 100, 16'h0c44, 16'h0d46, 0.90);
   check_counters();
   test_reset();
 endtask
