@@ -238,6 +238,7 @@ module nrx_plc
   typedef struct packed {
     logic [7:0] qid;
     logic [255:0] data;
+    logic first;
     logic last;
     logic [7:0] stop_code;
     logic [PIECES-1:0][8:0] slot;
@@ -333,6 +334,7 @@ module nrx_plc
   always_comb begin
     in_item.qid = pb_qid;
     in_item.data = pb_data;
+    in_item.first = pb_first;
     in_item.last = pb_last;
     in_item.stop_code = pb_stop_code;
     for (int k = 0; k < PIECES; k++) begin
@@ -419,14 +421,18 @@ module nrx_plc
   // from flops: the next piece of the current item, or the first piece of
   // the item that takes its place.
   piece_t psel;
+  logic psel_later;
 
   always_ff @(posedge clk) begin
     if (cur_open && wait_valid[0]) begin
       psel <= piece_of(wait_item[0], lowest(wait_todo[0]));
+      psel_later <= 1'b0;
     end else if (cur_open) begin
       psel <= piece_of(in_item, lowest(pb_active));
+      psel_later <= 1'b0;
     end else if (op_fire && op == OP_PIECE) begin
       psel <= piece_of(cur_item, lowest(cur_todo & (cur_todo - PIECES'(1))));
+      psel_later <= 1'b1;
     end
   end
 
@@ -862,7 +868,10 @@ module nrx_plc
   // in its block, because nothing can merge with it: it leaves at once.
   assign lane_first = ctx.address[4:0] + p_offset[4:0];
   assign lane_reach = {2'b00, lane_first} + {1'b0, p_count};
-  assign piece_closes = p_end || cur_last;
+  // The first beat of a segment comes late out of the parser after a queue
+  // switch, so a later piece of that beat leaves its partial block at once
+  // rather than wait a cycle in the carry for the next beat.
+  assign piece_closes = p_end || cur_last || (cur_item.first && psel_later);
   assign carry_after = out_write && ((lane_reach > 7'd32) || (lane_reach < 7'd32 && !piece_closes));
 
   always_ff @(posedge clk) begin
