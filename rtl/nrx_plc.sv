@@ -559,6 +559,7 @@ module nrx_plc
   logic [5:0] p_count;
   logic p_needs_context;
   logic p_merges;
+  logic p_merges_header;
   logic p_absorbs;
 
   always_comb begin
@@ -573,8 +574,11 @@ module nrx_plc
     p_count = psel.count;
     p_slot = psel.slot;
     p_needs_context = psel.needs_context;
-    p_merges = carry_pending && carry_open && piece_present && !p_hdr && p_data
+    // the next PDU of the carry's command merges too when its first piece does not end it
+    p_merges_header = carry_pending && carry_open && piece_present && p_hdr_ok && p_c2h && p_data && !p_end
       && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset);
+    p_merges = p_merges_header || (carry_pending && carry_open && piece_present && !p_hdr && p_data
+      && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset));
     // the end of the carry's own PDU, with no data of its own, takes the flush with it
     p_absorbs = carry_pending && carry_open && piece_present && !p_hdr && !p_data && p_end
       && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset);
@@ -874,6 +878,13 @@ module nrx_plc
   assign piece_closes = p_end || cur_last || (cur_item.first && psel_later);
   assign carry_after = out_write && ((lane_reach > 7'd32) || (lane_reach < 7'd32 && !piece_closes));
 
+  // A merging header piece whose beat would not leave at once, or that places
+  // nothing, takes the flush with it instead, so the carry of the PDU before
+  // does not wait longer and its parked record leaves with the flush.
+  logic header_joint;
+
+  assign header_joint = p_merges_header && !(out_write && (lane_reach >= 7'd32 || piece_closes));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_pending <= 1'b0;
@@ -883,14 +894,14 @@ module nrx_plc
     end else if (op_fire && op == OP_PIECE && out_write) begin
       carry_pending <= carry_after;
       carry_open <= !cur_last;
-    end else if (op_flush_first) begin
+    end else if (op_flush_first || (op_fire && op == OP_PIECE && p_merges_header)) begin
       carry_pending <= 1'b0;
     end
   end
 
   // Load on every data piece, not only on a write, to keep the context's
   // verdict off the enable. A piece fires beside a pending carry only to
-  // merge, and then always writes, or to flush it first.
+  // merge or to take the flush with it, so a pending carry is never lost.
   always_ff @(posedge clk) begin
     if (op_fire && op == OP_PIECE && p_data) begin
       carry_slot <= p_slot;
@@ -1091,7 +1102,8 @@ module nrx_plc
       s6_entry <= 1'b0;
       s6_header <= 1'b0;
     end else if (!freeze && !split_first) begin
-      s6_valid <= op_flush_first || (op_fire && (out_write || out_entry || op == OP_FLUSH || (op == OP_PIECE && p_absorbs)));
+      s6_valid <= op_flush_first || (op_fire && (out_write || out_entry || op == OP_FLUSH
+        || (op == OP_PIECE && (p_absorbs || p_merges_header))));
       s6_entry <= op_fire && out_entry;
       s6_header <= op_fire && out_entry && out_header;
     end
@@ -1101,10 +1113,10 @@ module nrx_plc
     if (!freeze && (op_fire || op_flush_first)) begin
       s6_write <= op_fire && out_write;
       s6_flush <= op == OP_FLUSH || (op == OP_PIECE && p_absorbs) || (op_flush_first && !op_fire);
-      s6_flush_first <= op_flush_first && op_fire;
+      s6_flush_first <= (op_flush_first || header_joint) && op_fire;
       s6_split <= out_write && (lane_reach >= 7'd32 || piece_closes);
       s6_close <= piece_closes;
-      s6_merge <= p_merges;
+      s6_merge <= p_merges && !header_joint;
       s6_base <= ctx.address;
       s6_offset <= p_offset[21:0];
       s6_start <= psel.start;
@@ -1321,8 +1333,12 @@ module nrx_plc
   logic entry_now;
   logic entry_park;
 
+  logic park_release;
+
   assign entry_now = s7_valid && !freeze && !split_first && s7_entry && !s7_carry_after;
   assign entry_park = s7_valid && !freeze && !split_first && s7_entry && s7_carry_after;
+  // the flush or a merged beat takes the parked record's last bytes
+  assign park_release = park_valid && s7_valid && !freeze && (s7_flush_part || (s7_merge && s7_write_part));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1331,7 +1347,7 @@ module nrx_plc
     end else if (entry_park) begin
       park_valid <= 1'b1;
       park_header <= s7_header;
-    end else if (s7_valid && !freeze && s7_flush_part) begin
+    end else if (park_release) begin
       park_valid <= 1'b0;
       park_header <= 1'b0;
     end
@@ -1347,9 +1363,6 @@ module nrx_plc
     end
   end
 
-  logic park_release;
-
-  assign park_release = park_valid && s7_valid && !freeze && s7_flush_part;
   assign rcl_entry_valid = entry_now || park_release;
   assign rcl_entry_word = park_release ? park_word : s7_word;
   assign rcl_entry_slot = park_release ? park_slot : s7_slot;
