@@ -37,7 +37,7 @@ ROUTE_TCL := flow/detail_route.tcl flow/corners.tcl flow/clock_branches.tcl flow
 STREAM := klayout -zz -r flow/stream.py
 
 
-.PHONY: signoff final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
+.PHONY: picture-final signoff final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
 
 all: place
 
@@ -202,6 +202,14 @@ picture: $(BUILD)/place/$(TOP).png
 $(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
 	DEF_IN=$(PLACE_DEF) IMAGE=$(BUILD)/place/$(TOP)_full.png $(VIEW) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	convert $(BUILD)/place/$(TOP)_full.png -resize 60% -colors 16 PNG8:$@
+	@echo "picture: $@"
+
+# picture of the final layout
+picture-final: $(BUILD)/final/$(TOP).png
+
+$(BUILD)/final/$(TOP).png: $(FINAL_GDS) flow/picture.tcl
+	DEF_IN=$(FINAL_DEF) IMAGE=$(BUILD)/final/$(TOP)_full.png $(VIEW) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/$(TOP)_full.png -resize 40% -colors 16 PNG8:$@
 	@echo "picture: $@"
 
 # scan shift simulation

@@ -1,4 +1,4 @@
-# Picture of the placed nrx
+# Picture of nrx
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,6 +9,13 @@ foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF_IN)
+
+# leave the fill out, so that the logic shows between the empty rows
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 # show cells and macros under the top straps only, since the rails hide the cells; at coarser steps
 # than 0.25 um a pixel the rows are not drawn
