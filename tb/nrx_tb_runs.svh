@@ -1303,6 +1303,8 @@
     for (int k = 0; k < 6; k++) begin
       #150;
       send_cmd(cmd_word((k % 2) ? OP_OPEN : OP_CLOSE, 206 + 2 * k, 0));
+      queue_hd[206 + 2 * k] = 0;
+      queue_dd[206 + 2 * k] = 0;
     end
     queue_hd[2] = 1;
     queue_dd[2] = 1;
@@ -1317,6 +1319,7 @@
       nrx_command c2;
       nrx_command c160;
       nrx_command c240;
+      int swept[] = '{206, 208, 210, 212, 214, 216, 219, 230};
       install(c2, 2, 1 << 16);
       install(c160, 160, 1 << 16);
       install(c240, 240, 1 << 16);
@@ -1331,6 +1334,19 @@
       send_cmd(cmd_word(OP_ABORT, 150, c.cid));
       send_cmd(cmd_word(OP_RELEASE, 150, c.cid));
       settle();
+
+      // the rest: 208, 212 and 216 were opened, the others closed
+      foreach (swept[i]) begin
+        install(c, swept[i], 1 << 16);
+        wait_core(100);
+        stream.plan(swept[i], c2h_run(c, 0, 1, 200, 1));
+        settle();
+        if (swept[i] % 4 != 0) begin
+          send_cmd(cmd_word(OP_ABORT, swept[i], c.cid));
+          send_cmd(cmd_word(OP_RELEASE, swept[i], c.cid));
+          settle();
+        end
+      end
     end
     finish();
   endtask
