@@ -12,6 +12,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density -skip_io
 source $flow_dir/scan_stitch.tcl
 
+# Put a buffer between every port that switches and its logic. The buffering command leaves out the ports held
+# by case analysis in this mode (the scan inputs), which switch in shift mode, so those get one by hand.
+buffer_ports -inputs -outputs
+set clock_ports {clk_core clk_mac clk_fab}
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      if {![regexp {^BUF} [$master getName]]} {
+        set bare 1
+      }
+    }
+  }
+  if {$bare} {
+    set name port_[string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $name -net_name $name
+    incr added
+  }
+}
+puts "place: $added ports buffered by hand"
+
 # repair slew, load and fan-out, buffer scan_en, then mend the worst setup paths
 estimate_parasitics -placement
 repair_design
