@@ -331,6 +331,11 @@ module nrx
   logic rcl_entry_header;
   logic rcl_entry_free;
   logic rcl_entry_ack;
+  logic rcl_second_valid;
+  logic [63:0] rcl_second_word;
+  logic [8:0] rcl_second_slot;
+  logic [2:0] rcl_second_gen;
+  logic rcl_second_free;
   logic [PIECES-1:0] rcl_header_push;
   logic [PIECES-1:0][191:0] rcl_header_bytes;
   logic [5:0] rcl_entry_count;
@@ -402,6 +407,11 @@ module nrx
     .rcl_entry_header(rcl_entry_header),
     .rcl_entry_free(rcl_entry_free),
     .rcl_entry_ack(rcl_entry_ack),
+    .rcl_second_valid(rcl_second_valid),
+    .rcl_second_word(rcl_second_word),
+    .rcl_second_slot(rcl_second_slot),
+    .rcl_second_gen(rcl_second_gen),
+    .rcl_second_free(rcl_second_free),
     .rcl_header_push(rcl_header_push),
     .rcl_header_bytes(rcl_header_bytes),
     .rcl_entry_count(rcl_entry_count),
@@ -437,6 +447,11 @@ module nrx
     .entry_header(rcl_entry_header),
     .entry_free(rcl_entry_free),
     .entry_ack(rcl_entry_ack),
+    .second_valid(rcl_second_valid),
+    .second_word(rcl_second_word),
+    .second_slot(rcl_second_slot),
+    .second_gen(rcl_second_gen),
+    .second_free(rcl_second_free),
     .header_push(rcl_header_push),
     .header_bytes(rcl_header_bytes),
     .entry_count(rcl_entry_count),

@@ -72,6 +72,11 @@ module nrx_plc
   output logic rcl_entry_header,
   output logic rcl_entry_free,
   output logic rcl_entry_ack,
+  output logic rcl_second_valid,
+  output logic [63:0] rcl_second_word,
+  output logic [8:0] rcl_second_slot,
+  output logic [2:0] rcl_second_gen,
+  output logic rcl_second_free,
   output logic [PIECES-1:0] rcl_header_push,
   output logic [PIECES-1:0][191:0] rcl_header_bytes,
   input  logic [5:0] rcl_entry_count,
@@ -574,8 +579,8 @@ module nrx_plc
     p_count = psel.count;
     p_slot = psel.slot;
     p_needs_context = psel.needs_context;
-    // the next PDU of the carry's command merges too when its first piece does not end it
-    p_merges_header = carry_pending && carry_open && piece_present && p_hdr_ok && p_c2h && p_data && !p_end
+    // the next PDU of the carry's command merges too, its end included
+    p_merges_header = carry_pending && carry_open && piece_present && p_hdr_ok && p_c2h && p_data
       && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset);
     p_merges = p_merges_header || (carry_pending && carry_open && piece_present && !p_hdr && p_data
       && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset));
@@ -880,7 +885,9 @@ module nrx_plc
 
   // A merging header piece whose beat would not leave at once, or that places
   // nothing, takes the flush with it instead, so the carry of the PDU before
-  // does not wait longer and its parked record leaves with the flush.
+  // does not wait longer and its parked record leaves with the flush. A
+  // merging piece that ends its PDU in the merged beat sends its record
+  // beside the parked one.
   logic header_joint;
 
   assign header_joint = p_merges_header && !(out_write && (lane_reach >= 7'd32 || piece_closes));
@@ -1370,6 +1377,15 @@ module nrx_plc
   assign rcl_entry_header = park_release ? park_header : s7_header;
   assign rcl_entry_free = park_release ? park_free : s7_free;
   assign rcl_entry_ack = park_release ? park_ack : s7_ack;
+
+  // A merged beat that ends the next PDU too sends both records at once,
+  // both numbered behind the beat. The second comes from a C2HData piece
+  // that writes, so it is never a HEADER record or a recall's.
+  assign rcl_second_valid = entry_now && park_release;
+  assign rcl_second_word = s7_word;
+  assign rcl_second_slot = s7_slot;
+  assign rcl_second_gen = s7_gen;
+  assign rcl_second_free = s7_free;
   assign rcl_feed = pb_valid || cur_valid || (wait_valid != '0) || s6_valid || s7_valid || park_valid;
 
   // ------------------------------------------------------------------

@@ -30,6 +30,11 @@ module nrx_rcl
   input  logic entry_header,
   input  logic entry_free,
   input  logic entry_ack,
+  input  logic second_valid,
+  input  logic [63:0] second_word,
+  input  logic [8:0] second_slot,
+  input  logic [2:0] second_gen,
+  input  logic second_free,
   input  logic [PIECES-1:0] header_push,
   input  logic [PIECES-1:0][191:0] header_bytes,
   output logic [5:0] entry_count,
@@ -274,19 +279,28 @@ module nrx_rcl
   endfunction
 
   logic entry_marked;
+  logic second_marked;
+  logic [5:0] second_tail;
 
   // A record that joins after a write error of its command and before the
   // recall has reached the queue is marked.
   logic [RUNS-1:0] entry_failed;
+  logic [RUNS-1:0] second_failed;
 
   always_comb begin
     for (int i = 0; i < RUNS; i++) begin
       entry_failed[i] = run_failed[i] && run_slot[i] == entry_slot && run_gen[i] == entry_gen;
+      second_failed[i] = run_failed[i] && run_slot[i] == second_slot && run_gen[i] == second_gen;
     end
   end
 
   assign entry_marked = markable(entry_word) && ((entry_failed != '0)
     || (error_now && entry_slot == answer_slot && entry_gen == answer_gen));
+  assign second_marked = markable(second_word) && ((second_failed != '0)
+    || (error_now && second_slot == answer_slot && second_gen == answer_gen));
+
+  // the second record of a cycle joins behind the first
+  assign second_tail = entry_step(q_tail);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,17 +314,16 @@ module nrx_rcl
     end else begin
       if (entry_valid) begin
         q_valid[q_tail] <= 1'b1;
-        q_tail <= entry_step(q_tail);
+        q_tail <= second_valid ? entry_step(second_tail) : second_tail;
+      end
+      if (second_valid) begin
+        q_valid[second_tail] <= 1'b1;
       end
       if (q_pop) begin
         q_valid[q_head] <= 1'b0;
         q_head <= entry_step(q_head);
       end
-      if (entry_valid && !q_pop) begin
-        entry_count <= entry_count + 6'd1;
-      end else if (!entry_valid && q_pop) begin
-        entry_count <= entry_count - 6'd1;
-      end
+      entry_count <= entry_count + {5'd0, entry_valid} + {5'd0, second_valid} - {5'd0, q_pop};
       h_tail <= h_tail + {1'b0, h_pushes};
       if (h_pop) begin
         h_head <= h_head + 3'd1;
@@ -334,6 +347,14 @@ module nrx_rcl
       q_free[q_tail] <= entry_free;
       q_marked[q_tail] <= entry_marked;
       q_tag[q_tail] <= entry_tag;
+    end
+    if (second_valid) begin
+      q_word[second_tail] <= second_word;
+      q_gen[second_tail] <= second_gen;
+      q_header[second_tail] <= 1'b0;
+      q_free[second_tail] <= second_free;
+      q_marked[second_tail] <= second_marked;
+      q_tag[second_tail] <= entry_tag;
     end
     // header bytes arrive in piece order, up to one a piece
     for (int k = 0; k < PIECES; k++) begin

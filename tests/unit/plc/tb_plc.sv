@@ -93,6 +93,11 @@ module tb_plc;
   logic rcl_entry_header;
   logic rcl_entry_free;
   logic rcl_entry_ack;
+  logic rcl_second_valid;
+  logic [63:0] rcl_second_word;
+  logic [8:0] rcl_second_slot;
+  logic [2:0] rcl_second_gen;
+  logic rcl_second_free;
   logic [PIECES-1:0] rcl_header_push;
   logic [PIECES-1:0][191:0] rcl_header_bytes;
   logic [5:0] rcl_entry_count;
@@ -122,7 +127,9 @@ module tb_plc;
     .rcl_feed(rcl_feed), .rcl_write_valid(rcl_write_valid), .rcl_write_slot(rcl_write_slot), .rcl_write_gen(rcl_write_gen),
     .rcl_entry_valid(rcl_entry_valid), .rcl_entry_word(rcl_entry_word), .rcl_entry_slot(rcl_entry_slot),
     .rcl_entry_gen(rcl_entry_gen), .rcl_entry_header(rcl_entry_header), .rcl_entry_free(rcl_entry_free),
-    .rcl_entry_ack(rcl_entry_ack), .rcl_header_push(rcl_header_push), .rcl_header_bytes(rcl_header_bytes), .rcl_entry_count(rcl_entry_count),
+    .rcl_entry_ack(rcl_entry_ack), .rcl_second_valid(rcl_second_valid), .rcl_second_word(rcl_second_word),
+    .rcl_second_slot(rcl_second_slot), .rcl_second_gen(rcl_second_gen), .rcl_second_free(rcl_second_free),
+    .rcl_header_push(rcl_header_push), .rcl_header_bytes(rcl_header_bytes), .rcl_entry_count(rcl_entry_count),
     .rcl_header_count(rcl_header_count), .rcl_write_room(rcl_write_room), .rcl_busy(rcl_busy),
     .rcl_request_valid(rcl_request_valid), .rcl_request_slot(rcl_request_slot), .rcl_request_gen(rcl_request_gen),
     .rcl_request_take(rcl_request_take), .ev(ev_plc)
@@ -135,6 +142,8 @@ module tb_plc;
     .plc_feed(rcl_feed), .write_valid(rcl_write_valid), .write_slot(rcl_write_slot), .write_gen(rcl_write_gen),
     .entry_valid(rcl_entry_valid), .entry_word(rcl_entry_word), .entry_slot(rcl_entry_slot), .entry_gen(rcl_entry_gen),
     .entry_header(rcl_entry_header), .entry_free(rcl_entry_free), .entry_ack(rcl_entry_ack),
+    .second_valid(rcl_second_valid), .second_word(rcl_second_word), .second_slot(rcl_second_slot),
+    .second_gen(rcl_second_gen), .second_free(rcl_second_free),
     .header_push(rcl_header_push), .header_bytes(rcl_header_bytes), .entry_count(rcl_entry_count), .header_count(rcl_header_count),
     .write_room(rcl_write_room), .busy(rcl_busy), .request_valid(rcl_request_valid),
     .request_slot(rcl_request_slot), .request_gen(rcl_request_gen), .request_take(rcl_request_take), .ev(ev_rcl)

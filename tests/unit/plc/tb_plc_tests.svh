@@ -286,6 +286,56 @@ task automatic test_latency();
   tests_run++;
 endtask
 
+// cycles with two records for the recall unit at once
+int second_entries = 0;
+
+always @(posedge clk) begin
+  if (rst_n && rcl_second_valid) second_entries++;
+end
+
+// 40-byte PDUs from a block offset of 16: the second PDU ends across a block
+// and the third, header, data and end in one piece, merges with its carry
+// into one write that takes both PLACED records with it. With error_at set,
+// that write or one before it fails, and every record from the failed write
+// on is withheld. A 160-byte PDU in front, one of five beats, moves the
+// failed write further ahead of the merged one.
+task automatic test_two_records(input string name, input int error_at, input int delay, input bit want_second,
+                                input bit prefix = 1'b0);
+  int id [4];
+  int seen;
+  int first;
+  longint base;
+  base = prefix ? 64'h30_000c : 64'h30_0010;
+  first = prefix ? 132 : 0;
+  start_test(name);
+  install(16, 16'h0e62, 4096, base);
+  wait_idle(100);
+  seen = second_entries;
+  if (prefix) void'(add_c2h(16, 16'h0e62, 0, first, 1'b0, 1'b1));
+  for (int i = 0; i < 4; i++) id[i] = add_c2h(16, 16'h0e62, first + 12 * i, 12, i == 3, 1'b1);
+  b_error_at = (error_at < 0) ? -1 : writes.size() + error_at;
+  b_delay = delay;
+  segment(16, 100000);
+  wait_idle(3000);
+  b_error_at = -1;
+  b_delay = 2;
+  $display("%s, responses after %0d cycles: %0d cycles with two records", name, delay, second_entries - seen);
+  if (want_second && second_entries == seen) fail($sformatf("%s: no cycle with two records", name));
+  check_data(id[0], base);
+  if (error_at < 0) begin
+    for (int i = 1; i < 4; i++) check_data(id[i], base);
+    expect_records(name, '{REC_PLACED, REC_PLACED, REC_PLACED, REC_PLACED}, '{1'b0, 1'b0, 1'b0, 1'b1});
+    foreach (records[i]) if (records[i].field != 28'd12) fail($sformatf("%s: PLACED %0d DATAL %0d", name, i, records[i].field));
+  end else if (error_at == 0) begin
+    expect_records(name, '{REC_RETRY, REC_SLOT_FREE}, '{1'b0, 1'b0});
+    if (records.size() > 0 && records[0].reason != RETRY_WRITE_ERROR) fail($sformatf("%s: RETRY reason", name));
+  end else begin
+    expect_records(name, '{REC_PLACED, REC_RETRY, REC_SLOT_FREE}, '{1'b0, 1'b0, 1'b0});
+    if (records.size() > 1 && records[1].reason != RETRY_WRITE_ERROR) fail($sformatf("%s: RETRY reason", name));
+  end
+  tests_run++;
+endtask
+
 // short C2HData PDUs: one command, then two commands on one bank
 task automatic rate(input string name, input bit alternate, input int datal, input bit [15:0] cid_a, input bit [15:0] cid_b,
                     input real floor);
@@ -346,7 +396,7 @@ task automatic check_counters();
   if (ev_counts[EV_WRITES] != aw_count) fail($sformatf("WRITES %0d, AW %0d", ev_counts[EV_WRITES], aw_count));
   if (ev_counts[EV_RECORDS] != records_seen) fail($sformatf("RECORDS %0d, seen %0d", ev_counts[EV_RECORDS], records_seen));
   if (ev_counts[EV_PLACED] != placed_seen) fail($sformatf("PLACED %0d, seen %0d", ev_counts[EV_PLACED], placed_seen));
-  if (ev_counts[EV_WRITE_ERRORS] != 6) fail($sformatf("WRITE_ERRORS %0d", ev_counts[EV_WRITE_ERRORS]));
+  if (ev_counts[EV_WRITE_ERRORS] != 17) fail($sformatf("WRITE_ERRORS %0d", ev_counts[EV_WRITE_ERRORS]));
   $display("counters: writes %0d, records %0d, placed %0d, recalls %0d, commands %0d, command errors %0d, digest errors %0d",
            ev_counts[EV_WRITES], ev_counts[EV_RECORDS], ev_counts[EV_PLACED], ev_counts[EV_RECALLS],
            ev_counts[EV_COMMANDS], ev_counts[EV_COMMAND_ERRORS], ev_counts[EV_DDGST_ERRORS]);
@@ -488,11 +538,17 @@ task automatic run_tests();
   test_long_stalls();
   test_idle_wake();
   test_latency();
+  test_two_records("two records in a cycle", -1, 2, 1'b1);
+  test_two_records("two records, error on their write", 2, 2, 1'b1);
+  test_two_records("two records, error on the write before", 1, 2, 1'b0);
+  // sweep the response delay so the error also lands as the two records join
+  for (int delay = 0; delay <= 8; delay++) test_two_records("two records, error on an earlier PDU", 0, delay, 1'b0, 1'b1);
   rate("one command", 1'b0, 32, 16'h0c30, 16'h0d32, 0.85);
   rate("alternating commands", 1'b1, 32, 16'h0c34, 16'h0d36, 0.85);
   rate("one command, 200-byte PDUs", 1'b0, 200, 16'h0c38, 16'h0d3a, 0.90);
   rate("commands alternating over both banks", 1'b1, 32, 16'h0c3c, 16'h0d3f, 0.85);
   rate("one command, 100-byte PDUs", 1'b0, 100, 16'h0c40, 16'h0d42, 0.90);
+  rate("one command, 40-byte PDUs", 1'b0, 12, 16'h0c48, 16'h0d4a, 0.80);
   rate("commands alternating on one bank, 100-byte PDUs", 1'b1, 100, 16'h0c44, 16'h0d46, 0.90);
   check_counters();
   test_reset();
