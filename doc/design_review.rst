@@ -104,8 +104,7 @@ list.
        the context, and the realignment carry is flushed at every queue
        switch.
      - ``segments``
-     - the placement checks pass, the run fails on
-       the rate of one-beat segments
+     - passes
    * - R7
      - X's last 20 data bytes and its digest arrive in a later segment after
        every earlier B of X has returned. The verdict reaches recall about
@@ -131,7 +130,7 @@ list.
        queue switch. The worst case is then 9 cycles.
      - ``make latency``, misaligned buffers and input gaps, failing above
        10 cycles
-     - fails, 4 of 5,442 beats have a W at 11 cycles (first W within 10)
+     - passes, first W within 9 cycles and every byte within 10
    * - R9
      - With two slots the PDU boundary loop (32:1 select of PLEN, an add,
        a second 32:1 select and a 32-bit add) takes about 1,310 ps in LVT
@@ -151,15 +150,17 @@ list.
        accesses a beat on a single-port bank, so the stream runs at 128
        Gb/s, and 40 to 48 bytes give 160 to 192 Gb/s.
      - medium
-     - Banks are chosen by ``cid[0]`` and each keeps its latest context in
-       flops, so a run of one command's PDUs costs one read and one write.
+     - Banks are chosen by ``cid[0]`` and each keeps its two latest
+       contexts in flops, so a run of one command's PDUs, or of two
+       commands taking turns, costs one read and one write a command.
        The limit left for short PDUs of different commands on one bank
        (under 50 bytes) is stated in the Stannite-NRX plan, section Line
        rate.
      - ``line_rate_short_c2hdata``, one command and then alternating
        commands on one bank
-     - fails at 187, 165 and 176 Gb/s for one command, and 86, 92
-       and 111 Gb/s alternating on one bank
+     - passes: 200 Gb/s for one command; alternating on one bank 195, 165
+       and 200 Gb/s, at or above the stated rates but below line rate for
+       32 and 40 bytes (pending)
    * - R11
      - After a recall, software cannot tell when every write of the command
        has its response and the slot may be installed again, so a new

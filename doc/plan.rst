@@ -171,7 +171,11 @@ AWSIZE 5), so a write never waits for a segment that has not arrived and
 never crosses a 4 KB boundary.
 
 A record joins the record queue in cycle 6, where the writes are numbered,
-and leaves only once every write numbered before it has its response. A
+and leaves only once every write numbered before it has its response. The
+queue takes up to two records a cycle: when the first piece of a PDU merges
+into the carry of the same command's previous PDU and ends its own PDU too,
+the merged write carries both PDUs' records, which enter side by side with
+the same write number. A
 ``PLACED`` record therefore follows the B of every write of its PDU, and a
 ``RETRY`` or ``SLOT_FREE`` every write of its command that entered the
 pipeline before it, including beats still in staging. The data-digest
@@ -290,10 +294,12 @@ the entry. Each context is one 128-bit word.
 
 Commands enter the placement pipeline at cycle 4 in stream order, between
 two items, and the placement pipeline is the only writer of the contexts.
-Each bank keeps its most recent context in a one-line cache of flops, which
-is the only live copy of that context, so no stale write-back can exist. A
-miss costs one cycle when the cached line is clean and two when it must be
-written back first. The generation changes on every install. A recall
+Each bank keeps its two most recent contexts in a two-line cache of flops,
+which holds the only live copy of each, so no stale write-back can exist.
+Two commands that take turns on one bank therefore both hit. A dirty line is
+written back while the bank's port is idle and is never replaced while
+dirty. A miss costs one cycle, or two when the line to be replaced and the
+read-ahead line are both held or dirty. The generation changes on every install. A recall
 request after a write error carries the generation of the failed write and
 is applied only if the context still holds it, so a late request never
 recalls the next command of the slot.
@@ -445,9 +451,10 @@ cycles, meets this and runs at 200 Gb/s.
      - 1 cycle
    * - Carry flush at a PDU end that leaves a partial host block, at a
        segment end, at a queue switch or at an input bubble
-     - 1 cycle
+     - none when the next piece takes the flush with it, else 1 cycle
    * - Context miss
-     - 1 cycle when the cached line is clean, 2 with a write-back
+     - 1 cycle, 2 when both the line to be replaced and the read-ahead line
+       are held or dirty
    * - W or AW stall
      - none for the first 12 beats a channel, which wait in flop rings;
        beyond them the staging SRAM drains afterwards at one beat a cycle
@@ -458,7 +465,7 @@ cycles, meets this and runs at 200 Gb/s.
      - hold until it drains
 
 The bench measures the rates below at the top level, on the RTL of
-commit 5f96e1e. The parser's own
+commit aa8403b. The parser's own
 bench measures 0.98 to 0.99 beats a cycle on its mixed run.
 
 .. list-table::
@@ -474,22 +481,25 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
      - 200 Gb/s
      - ``line_rate_write_stalls``
    * - C2HData PDUs of one command, 32, 40 and 48 bytes
-     - 187, 165 and 176 Gb/s
+     - 200, 200 and 200 Gb/s
      - ``line_rate_short_c2hdata``
    * - C2HData PDUs of two commands alternating on one bank, 32, 40 and 48
        bytes
-     - 86, 92 and 111 Gb/s
+     - 195, 165 and 200 Gb/s (stated: at least 128, 160 and 192)
      - ``line_rate_short_c2hdata``
    * - One-beat segments switching queues
-     - 104 Gb/s
+     - 129 Gb/s (stated: 128, the parser's limit)
      - ``segments``
 
-The last three rows are below the requirement's line rate for such streams.
-They are open and stand in the sign-off's pending list. Short C2HData PDUs
-lose cycles to carry flushes and context misses, since placement takes one
-operation a cycle. One-beat segments that switch queues are held by
-placement part of the time, so they fall short even of the parser's
-128 Gb/s. Under write stalls the first beats of a stall (up to 12 a channel) wait in
+Short C2HData PDUs of one command keep line rate. Two commands that alternate
+on one bank keep the rates stated above, which the bench asserts, but 32 and
+40-byte PDUs stay below the requirement's line rate, so that case is open in
+the sign-off's pending list. With 16 data bytes a PDU nearly every second PDU
+of each command crosses a 32-byte host block, and the other command's next
+PDU must flush that carry, which costs about 1.5 writes for each 1.25 beats
+(about 167 Gb/s). The figure moves with the buffer offsets that a run draws
+(165 or 190 Gb/s over seeds). One-beat segments that switch queues run at
+the parser's limit of one beat every two cycles. Under write stalls the first beats of a stall (up to 12 a channel) wait in
 flop rings behind the AW and W port registers, which drain with the pipeline
 running, so only beats beyond them go through the staging SRAM and freeze
 the pipeline while it drains.
@@ -503,12 +513,11 @@ the same PDU's next beat and is otherwise flushed as a partial W beat, as it
 is at every segment end and queue switch. The bound is 10 cycles.
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
-buffers and input gaps, and fails above 10 cycles. It fails today, on the RTL
-of commit 5f96e1e. Every beat's first W leaves within 10 cycles, and most
-within 7 to 9, but 4 of 5,442 beats have a later W of their data at 11
-cycles. Each is the first beat of a segment that follows a one-beat segment
-on the same bank and holds two PDU boundaries, so placement needs two flush
-operations for it. W also trails its AW by one cycle. This is open.
+buffers and input gaps, and fails above 10 cycles. On the RTL of commit
+aa8403b it passes over 5,442 beats: every first W leaves within 9 cycles and
+every byte within 10. When a segment's first beat comes late after a queue
+switch and holds a PDU end and the next PDU's start, the second piece writes
+its partial block at once instead of waiting in the carry.
 
 Errors
 ------
