@@ -27,3 +27,5 @@ g6,f4 as c11,global route,112272,19068,,-47,-931,3.0,125,,125 gcell edges over t
 f5,commit 3342095 from a clean clone (the CI run),global placement,124389,22259,17154,20,0,-6,,,write port with flop rings and the shortened boundary loop; worst u_prs.u_tracker read to s3_might_split; 93.0% of clk_core flops gated; SLVT 10.6%
 c12,f5,clock tree,124389,22259,,24,0,15.0,,,clk_core 264 to 304 ps at SS with 40 ps of skew and 156 to 179 ps at FF with 23 ps; clock report passes at both corners
 g7,f5 as c12,global route,124389,22259,,24,0,15.0,129,,129 gcell edges over the 30% reserve by 131 tracks and none over the tracks; one scan input (u_regs.rdata_q[27]/SI) 53 ps over the slew limit
+r1,RTL of commit 225318b,detailed routing,124389,22259,31351,14,0,11,0,0,first routed layout; 0 router violations and 0 wiring faults; 193654 fill cells
+s1,r1,sign-off (stopped),124389,22259,31351,,,-4,,,equiv lvs rtl power pass; structure grid crossings electrical fail; hold/shift/FF -4 ps at a scan input; stopped before the deck checks
