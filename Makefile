@@ -37,7 +37,7 @@ ROUTE_TCL := flow/detail_route.tcl flow/corners.tcl flow/clock_branches.tcl flow
 STREAM := klayout -zz -r flow/stream.py
 
 
-.PHONY: picture-final signoff final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
+.PHONY: views picture-final signoff final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
 
 all: place
 
@@ -203,6 +203,24 @@ $(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
 	DEF_IN=$(PLACE_DEF) IMAGE=$(BUILD)/place/$(TOP)_full.png $(VIEW) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	convert $(BUILD)/place/$(TOP)_full.png -resize 60% -colors 16 PNG8:$@
 	@echo "picture: $@"
+
+# Hand-off views: abstract, timing model of each corner, parasitics, constraints, netlist and GDS. A model is
+# written from the functional constraints without their port drivers, since a driver's delay would go into every
+# arc and the top would read hold from the block too well.
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+views: $(VIEWS)
+	cp $(FINAL_DEF:.def=.v) $(FINAL_GDS) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+$(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v "set_driving_cell" $(FUNC_SDC) > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl
+	DEF_IN=$(FINAL_DEF) SDC=$(VIEWS_DIR)/views.sdc CORNER=$* OUT_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl \
+	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@grep "^views:" $(VIEWS_DIR)/views_$*.log
 
 # picture of the final layout
 picture-final: $(BUILD)/final/$(TOP).png
