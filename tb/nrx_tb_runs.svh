@@ -462,6 +462,34 @@
     send_cmd(cmd_word(OP_RELEASE, qy, cz.cid));
     send_cmd(cmd_word(OP_CLOSE, qy, 0));
     send_cmd(cmd_word(OP_CLOSE, qx, 0));
+    settle();
+
+    // A CLOSE while an AW stall holds the pipeline full of one-beat segments. The segment of that queue that
+    // starts later waits behind the held beats, and must find the queue closed.
+    $display("queues: close while the write channel holds the pipeline");
+    begin
+      nrx_command held;
+      nrx_command late;
+      open_queue(9, 0, 0);
+      open_queue(10, 0, 1);
+      install(held, 9, 1 << 16);
+      install(late, 10, 1 << 16);
+      wait_core(150);
+      aw_stall_left = 1000000;
+      plan_cut(9, c2h_run(held, 0, 6, 500, 0), 32);
+      wait_core(400);
+      close_queue(10);
+      stream.plan(10, c2h_run(late, 0, 2, 200, 0));
+      plan_cut(9, c2h_run(held, 3000, 1, 300, 0), 32);
+      wait_core(600);
+      aw_stall_left = 0;
+      settle();
+      send_cmd(cmd_word(OP_ABORT, 9, held.cid));
+      send_cmd(cmd_word(OP_RELEASE, 9, held.cid));
+      send_cmd(cmd_word(OP_ABORT, 10, late.cid));
+      send_cmd(cmd_word(OP_RELEASE, 10, late.cid));
+      send_cmd(cmd_word(OP_CLOSE, 9, 0));
+    end
     finish();
   endtask
 
@@ -827,6 +855,28 @@
     stream.plan(qz, data);
     settle();
 
+    // Three starts in one beat from every lane: two short PDUs that end in the beat, then a header cut by the beat
+    // end. Only the first pair shows that the beat needs a second pass.
+    $display("segments: three starts in one beat from every lane");
+    install(c, qz, 1 << 16, -1, 3);
+    wait_core(100);
+    y_at = 0;
+    for (int lane = 0; lane < 32; lane++) begin
+      int filler;
+      filler = (lane + 8) % 32 + 32;
+      data = c2h_pdu(rng, c.cid, y_at, filler, 0, 0, 0, 0);
+      y_at += filler;
+      pdu = other_pdu(rng, 8'h0A, 8, 0, 0);
+      append(data, pdu);
+      pdu = other_pdu(rng, 8'h0B, 12, 0, 0);
+      append(data, pdu);
+      pdu = c2h_pdu(rng, c.cid, y_at, 50, 0, 0, 0, 0);
+      append(data, pdu);
+      y_at += 50;
+      stream.plan(qz, data);
+    end
+    settle();
+
     // X, Y, X: a PDU continued after another queue's segment, misaligned buffers
     $display("segments: interleaved X, Y, X");
     install(cx, qx, 1 << 16, -1, 13);
@@ -867,8 +917,67 @@
       stream.plan(qx, slice(data, k, data.size() - k));
       settle();
     end
+
+    // every PDU length up to 72 data bytes, so that starts, ends and digests fall on every lane, with each digest
+    // setting, in whole segments, in cut segments and on two queues taking turns
+    $display("segments: PDU ends on every lane");
+    for (int mode = 0; mode < 4; mode++) begin
+      nrx_command lane_command[2];
+      bytes_t stream_data[2];
+      longint lane_at[2];
+      for (int side = 0; side < 2; side++) begin
+        int q;
+        q = 20 + 2 * mode + side;
+        open_queue(q, mode[0], mode[1]);
+        install(lane_command[side], q, 1 << 20, -1, rng.range(0, 31));
+        stream_data[side] = {};
+        lane_at[side] = 0;
+      end
+      wait_core(150);
+      for (int datal = 1; datal <= 72; datal++)
+        for (int side = 0; side < 2; side++) begin
+          pdu = c2h_pdu(rng, lane_command[side].cid, lane_at[side], datal + side * 9, 0, 0, mode[0], mode[1]);
+          append(stream_data[side], pdu);
+          lane_at[side] += datal + side * 9;
+          if (datal % 9 == 4) begin
+            pdu = other_pdu(rng, 8'h09, 8 + (datal % 17), datal % 13, mode[0]);
+            append(stream_data[side], pdu);
+          end
+        end
+      begin
+        int at[2];
+        at[0] = 0;
+        at[1] = 0;
+        while (at[0] < stream_data[0].size() || at[1] < stream_data[1].size())
+          for (int side = 0; side < 2; side++) begin
+            int count;
+            count = (side == 0 && mode < 2) ? stream_data[0].size() : rng.range(1, 150);
+            if (count > stream_data[side].size() - at[side])
+              count = stream_data[side].size() - at[side];
+            if (count > 0)
+              stream.plan(20 + 2 * mode + side, slice(stream_data[side], at[side], count));
+            at[side] += count;
+          end
+      end
+      settle();
+    end
+
+    // long PDUs whose PLEN carries through the high bits
+    $display("segments: long PDUs");
+    open_queue(30, 0, 1);
+    install(c, 30, 1 << 20, -1, 7);
+    wait_core(150);
+    y_at = 0;
+    foreach (long_lengths[i]) begin
+      plan_cut(30, c2h_run(c, y_at, 1, long_lengths[i], 0), 4000);
+      y_at += long_lengths[i];
+    end
+    settle();
     finish();
   endtask
+
+  int long_lengths[] = '{36, 37, 63, 64, 65, 95, 96, 97, 127, 128, 129, 159, 160, 161, 255, 256, 257, 1023, 1024,
+                         1025, 4093, 4096, 4099, 16383, 16416, 65569};
 
   //-------------------------------------------------------------------------------------------------------------------
   // registers
@@ -1216,6 +1325,34 @@
     drain = 1;
     recover(0);
     traffic_check("traffic after rst_mac_n");
+
+    // The FIFO is held full of short segments by a long AW stall when rst_mac_n asserts. Segments of the queues
+    // that were open then arrive at once after the release, ahead of the sweep, and must be dropped.
+    $display("resets: rst_mac_n with the FIFO full, then segments of the queues it stopped");
+    begin
+      nrx_command held[6];
+      for (int i = 0; i < 6; i++) begin
+        open_queue(250 + i, 0, 0);
+        install(held[i], 250 + i, 1 << 16);
+      end
+      wait_core(150);
+      aw_stall_left = 1000000;
+      for (int i = 0; i < 6; i++)
+        plan_cut(250 + i, c2h_run(held[i], 0, 4, 300, 0), 70);
+      for (int i = 0; i < 6; i++)
+        plan_cut(255 - i, c2h_run(held[5 - i], 1200, 4, 300, 0), 70);
+      wait_core(600);
+      $display("stream %0s at the reset, %0d beats taken", (s_axis_tready === 1) ? "flowing" : "held", beats_accepted);
+      pulse_reset(0, 1, 0, 40.0);
+      aw_stall_left = 0;
+      for (int i = 0; i < 6; i++)
+        stream.plan(255 - i, c2h_run(held[5 - i], 2400, 1, 100 + 40 * i, 0));
+      recover(0);
+      traffic_start(6, 1);
+      wait_beats(beats_accepted + 800);
+      traffic_end();
+      settle();
+    end
 
     // rst_fab_n alone in mid-access, with stream traffic going on
     $display("resets: rst_fab_n alone in mid-access");
