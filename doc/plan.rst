@@ -810,11 +810,11 @@ The outline is a rectangle with a height of 1.4 times its width. Its core
 area is the standard-cell area plus the macro area, divided by a starting
 utilization of 0.46. The 10 macros take 10,200 um2 (4 x 234, 3 x 1,404, 702,
 2,793 and 1,556 um2). The first estimate of 7,500 um2 of cells gave a core of
-about 166 x 232 um. Synthesis gives about 14,500 um2 of cells, so the flow
-sizes the die at about 197.7 x 277.0 um with a core of 195.6 x 274.9 um, and
-the placed utilization is 49% with the scan flops and the tap cells (run f3).
-The flow takes the outline from the netlist it places, and every coordinate
-below scales with it.
+about 166 x 232 um. At RTL freeze synthesis gives 18,434 um2 of
+cells, so the die is 212.760 x 298.080 um with a core of 210.600 x 295.920
+um, and the floorplan's utilization is 49% with the scan flops and the tap
+cells. The outline is fixed from then on (section RTL freeze), and every
+coordinate below is a share of it.
 
 Data flows west to east in one band at mid-height, between rows of macros
 on the north and south edges. Every macro has its pins on one long edge
@@ -822,7 +822,9 @@ on the north and south edges. Every macro has its pins on one long edge
 edge faces its unit's logic, with a channel of standard cells at least 10 um
 wide there for hold buffers. The macros block M1 to M4 only, so M5 to M7
 route over them. The floorplan script finds each macro by its master and
-the unit instance that owns it, and places it at a share of the core width.
+the unit instance that owns it, and places it at a share of the core width,
+on the nearest row edge that also lies on the M4 track grid (every 2.16 um),
+so that every pin lies on a track.
 
 .. list-table::
    :header-rows: 1
@@ -906,6 +908,36 @@ standard cells at the activity of the sustained workload once that runs. The
 four FIFO macros (12 mW) stand in one column near the west edge, so the grid
 must be checked there first. The 2.5% is the block's own share, measured from
 its M9 pins. The chip grid's drop up to those pins comes on top of it.
+
+Routing and views
+-----------------
+
+Signals and clocks are routed on M2 to M7, with M1 for pin access, and M8 and
+M9 carry only the grid. The routing step routes globally once more, repairs
+slew and timing on the routed estimate, routes in detail, and repairs again on
+extracted wires with the same margins as after the clock tree (10 ps setup,
+15 ps hold). It then fills every gap in the rows, decap cells first and plain
+fillers last, and routes once more over the filled rows to mend what the
+decap cells' M1 broke. The GDS is streamed with KLayout from the final DEF,
+with the platform's layer map and the cells' own layouts. The memories have
+no layout of their own and stay black boxes.
+
+``make views`` writes what an integrator reads: the abstract LEF, a Liberty
+timing model for each corner (SS, TT and FF, each from a session that holds
+that corner alone and from the functional constraints without their port
+drivers), the SPEF of the final layout, the constraints as applied, the
+netlist and the GDS.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit aa8403b. Its synthesized standard cells take
+18,434 um2 (131,815 cells, 23,259 registers) and the macros 10,200 um2. At
+46% utilization and a height of 1.4 times the width this gives a die of
+212.760 x 298.080 um (63,420 um2) with a core of 210.600 x 295.920 um. The
+flow takes this outline from its settings from now on, so that a later
+netlist moves no edge, and every later RTL change names the report, review
+finding or failing test that asks for it.
 
 Port budgets
 ------------

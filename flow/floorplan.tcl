@@ -29,6 +29,12 @@ set site_width 0.054
 set row_height 0.270
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {ceil($die_width * $aspect / $row_height) * $row_height}]
+puts [format "floorplan: outline from this netlist %.3f x %.3f um" $die_width $die_height]
+
+# Take the outline fixed at RTL freeze, so that a later netlist moves no edge.
+if {[llength $frozen_outline]} {
+  lassign $frozen_outline die_width die_height
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -3,6 +3,8 @@
 # floorplan
 set utilization 0.46
 set aspect 1.4
+# die width and height in um, fixed at RTL freeze (commit aa8403b)
+set frozen_outline {212.760 298.080}
 set core_margin 1.08
 set macro_area 10200.0
 set macro_halo 1.0
