@@ -263,11 +263,12 @@ scan-flush: $(SCAN_RUN)/obj/scan_flush_tb
 	  && echo "scan-flush: PASS, $$chains chains and $$flops flops as stitched" \
 	  || { echo "scan-flush: FAIL against $$chains chains and $$flops flops as stitched"; exit 1; }
 
-# the checks that every landing runs: sign-off's bench and lock, then the flow to global placement
+# the checks that every landing runs: sign-off's source checks, then the flow to global placement
 ci: bench-signoff xprop place equiv early check-floorplan checks
 
+# Sign-off's lock, design, bench, coverage and mutant checks need only the sources.
 bench-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 clean:
 	rm -rf $(BUILD)
