@@ -158,8 +158,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set reads_port [llength [[[$inst findITerm D] getNet] getBTerms]]
-  set distance [expr {$reads_port ? $y : $die_height - $y}]
+  # The first stage takes txrd_in at the south edge and the second drives txrd_out at the north edge, each
+  # through a port buffer, so the stage is told by its name.
+  set first_stage [string match u_txrd.txrd_stage1* [$inst getName]]
+  set distance [expr {$first_stage ? $y : $die_height - $y}]
   if {$distance > 15.0 || $x < $column_center - $txrd_span / 2 - 15.0 || $x > $column_center + $txrd_span / 2 + 15.0} {
     incr far
   }
