@@ -98,7 +98,7 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 SIGNOFF_JOBS ?= 4
 signoff: final
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml | tee $(BUILD)/final/signoff.txt || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) --record signoff/$(TOP).toml | tee $(BUILD)/final/signoff.txt || status=1; \
 	tail -1 $(BUILD)/final/signoff.txt | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) -k final-checks || status=1; \
 	[ $$status -eq 0 ] && echo "make signoff: PASS" || { echo "make signoff: FAIL (see above)"; exit 1; }

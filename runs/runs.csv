@@ -30,3 +30,4 @@ g7,f5 as c12,global route,124389,22259,,24,0,15.0,129,,129 gcell edges over the 
 r1,RTL of commit 225318b,detailed routing,124389,22259,31351,14,0,11,0,0,first routed layout; 0 router violations and 0 wiring faults; 193654 fill cells
 s1,r1,sign-off (stopped),124389,22259,31351,,,-4,,,equiv lvs rtl power pass; structure grid crossings electrical fail; hold/shift/FF -4 ps at a scan input; stopped before the deck checks
 s2,commit 0759622 from a clean clone (RTL of commit aa8403b),sign-off (stopped),131815,23259,32798,33,0,14,0,,every check that reported passes but ir: 6.97% VDD and 6.07% VSS at the FIFO column; drc mutants and audits not reported
+s3,make signoff from a clean clone of commit 765c2a5 (RTL of commit aa8403b),sign-off,131815,23259,22335,44,0,13,0,0,SIGNOFF FAIL on record alone; ir 3.13% VDD and mutants 22/30 13/20 pending; all other checks pass
