@@ -100,3 +100,15 @@ fakeram7_64x256 = 2.5
 [[goal]]
 figure = "bench_ingress_gbps"
 min = 200.0
+
+# outline fixed at RTL freeze: 46% starting utilization, height 1.4 times width
+[[goal]]
+figure = "die_area_um2"
+min = 63400.0
+max = 63440.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.39
+max = 1.41
