@@ -37,7 +37,7 @@ ROUTE_TCL := flow/detail_route.tcl flow/corners.tcl flow/clock_branches.tcl flow
 STREAM := klayout -zz -r flow/stream.py
 
 
-.PHONY: views picture-final signoff final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
+.PHONY: views picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
 
 all: place
 
@@ -96,12 +96,18 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 # layout and netlist. Every part runs even when an earlier one fails, and the target fails unless all pass. Four
 # cores keep the sign-off run of this size within the machine's memory.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) --record signoff/$(TOP).toml | tee $(BUILD)/final/signoff.txt || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml | tee $(BUILD)/final/signoff.txt || status=1; \
 	tail -1 $(BUILD)/final/signoff.txt | grep -q "^SIGNOFF PASS" || status=1; \
 	$(MAKE) -k final-checks || status=1; \
 	[ $$status -eq 0 ] && echo "make signoff: PASS" || { echo "make signoff: FAIL (see above)"; exit 1; }
+
+# The one whole run after a change that moves the main figures: it writes the row that later runs are compared with,
+# so commit runs/signoff.csv from it.
+signoff-record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 # the project's own targets on the final layout and netlist
 FINAL_CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/final/clock_$(mode)_$(corner).rpt))
