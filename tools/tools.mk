@@ -24,6 +24,9 @@ export CTS_OPTIONS := -no_timing -max_slew $$clock_max_slew -max_skew $$clock_ma
 PNR = $(PNR_TOOL) -exit -no_splash
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
 
+# pictures: highlights need the window, which runs offscreen and is ended by the script or the time-out
+PICTURE = QT_QPA_PLATFORM=offscreen timeout 900 $(VIEW_TOOL) -gui -no_splash
+
 # equivalence: netlist, synthesis stages, work folder, sources
 EQUIV = tools/eqcheck.sh
 
