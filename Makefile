@@ -206,7 +206,7 @@ checks: check-floorplan
 picture: $(BUILD)/place/$(TOP).png
 
 $(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
-	DEF_IN=$(PLACE_DEF) IMAGE=$(BUILD)/place/$(TOP)_full.png $(VIEW) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	DEF_IN=$(PLACE_DEF) IMAGE=$(BUILD)/place/$(TOP)_full.png $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	convert $(BUILD)/place/$(TOP)_full.png -resize 60% -colors 16 PNG8:$@
 	@echo "picture: $@"
 
@@ -232,8 +232,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl
 picture-final: $(BUILD)/final/$(TOP).png
 
 $(BUILD)/final/$(TOP).png: $(FINAL_GDS) flow/picture.tcl
-	DEF_IN=$(FINAL_DEF) IMAGE=$(BUILD)/final/$(TOP)_full.png $(VIEW) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
-	convert $(BUILD)/final/$(TOP)_full.png -resize 40% -colors 16 PNG8:$@
+	DEF_IN=$(FINAL_DEF) IMAGE=$(BUILD)/final/$(TOP)_full.png $(PICTURE) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/$(TOP)_full.png -resize 60% -colors 64 PNG8:$@
 	@echo "picture: $@"
 
 # scan shift simulation
