@@ -11,8 +11,8 @@ failed digest, a failed write or a bounds error recalls the command instead,
 and software retries it.
 
 The block is hardened flat as one level, ``nrx``, in ASAP7 at 1.0 GHz. After
-synthesis it holds 124,389 cells (run f5 of the run records), about two and
-a half times the 50,000 first estimated, and 10 SRAM macros. This page describes its inside: units,
+synthesis it holds 131,815 cells (RTL at freeze, run s3 of the run records),
+about two and a half times the 50,000 first estimated, and 10 SRAM macros. This page describes its inside: units,
 pipeline, state machines, throughput, resets, clocks, scan, floorplan and
 budgets. What you see at the ports and registers is given in the
 Stannite-NRX interface, and this page refers to its sections by name rather
