@@ -5,7 +5,7 @@ lassign $argv netlist stages sdc
 set sources [lrange $argv 3 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-set_thread_count 8
+set_thread_count 4
 
 # read the slow corner, every flavour, macros last
 foreach vt {LVT RVT SLVT} {
