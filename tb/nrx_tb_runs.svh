@@ -1682,10 +1682,66 @@
       "reset_alone": run_reset_alone();
       "reset_min": run_reset_min();
       "soak": run_soak();
+      "line_rate_capsule_resp": run_capsule_resp();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL unknown run");
         $finish;
       end
     endcase
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // back-to-back 24-byte CapsuleResp PDUs, then the shortest C2HData PDUs of one command
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // Every CapsuleResp posts a HEADER record of four words, and the completion channel moves one word a cycle, so
+  // the stream can go no faster than 24 bytes in four cycles whatever the parser takes.
+  task automatic run_capsule_resp();
+    nrx_source source;
+    longint rate;
+    longint bound;
+    int qid;
+    int start;
+    watchdog_us = 200.0;
+    start_dut();
+    qid = 41;
+    open_queue(qid, 0, 0);
+    stream.full_beats = 1;
+    stream.min_beats = 48;
+    stream.max_beats = 48;
+    stream.stock = 4096;
+    b_delay_min = 10;
+    b_delay_max = 40;
+    wait_core(150);
+
+    // CapsuleResp PDUs of commands that were never installed, so each gives a HEADER record alone
+    source = new();
+    for (int i = 0; i < 2000; i++)
+      source.add(capsule_pdu(rng, 16'(rng.range(0, 65535)), 0));
+    source.ready_ps = stamp();
+    stream.add_source(qid, source);
+    start = beats_accepted + 100;
+    measure(start, 1200);
+    while (beats_accepted < start + 1200)
+      @(posedge clk_core);
+    rate = gbps();
+    bound = longint'(24.0 * 8.0 / (4.0 * core_period));
+    $display("CapsuleResp of 24 bytes back to back: %0d Gb/s (completion channel bound %0d)", rate, bound);
+    $display("FIGURE capsule_resp_24_gbps %0d", rate);
+    if (window_gaps > 0)
+      fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
+    if (rate * 100 < bound * 97)
+      fail($sformatf("24-byte CapsuleResp PDUs run at %0d Gb/s, below the completion channel's %0d", rate, bound));
+    drain = 1;
+    settle(200000, "the CapsuleResp stream");
+    drain = 0;
+
+    // C2HData of 25 and 28 bytes, whose beats often hold two starts
+    for (int size = 25; size <= 28; size += 3) begin
+      short_phase(qid, size, 0, 1100, rate);
+      $display("short C2HData of %0d bytes: one command %0d Gb/s", size, rate);
+      $display("FIGURE short_one_%0d_gbps %0d", size, rate);
+    end
+    finish();
   endtask
