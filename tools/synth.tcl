@@ -32,6 +32,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# keep the named modules apart, for the size of each unit only
+if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(KEEP_MODULES)
+}
+
 # read the design and its functional constraints
 # units whose submodules the file list lacks are found in the RTL folder
 read_rtl -top nrx -library_dir rtl $sources
