@@ -64,6 +64,19 @@ $(NETLIST): $(SUMS)/synth.sum
 	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042" $(BUILD)/synth/synth.log || true
 
+# Size of each unit: synthesis with the units kept apart, in a folder of its own, then the table in doc/. Its
+# constraints name the kept units' cells across the border (u_ing/side), where the flat netlist has u_ing.side.
+UNIT_BUILD := build/units
+UNIT_MODULES := nrx_crg nrx_txrd nrx_ing nrx_prs nrx_crc nrx_plc nrx_rcl nrx_regs \
+  nrx_ram_256x128 nrx_ram_256x64 nrx_ram_256x256 nrx_ram_64x256 nrx_regfile_64x64
+.PHONY: unit-size
+unit-size: $(NETLIST)
+	@mkdir -p $(UNIT_BUILD)
+	sed -E 's/([[{ ])u_(crg|txrd|ing|prs|crc|plc|rcl|regs)\./\1u_\2\//g' $(FUNC_SDC) > $(UNIT_BUILD)/func.sdc
+	$(MAKE) synth BUILD=$(UNIT_BUILD) FUNC_SDC=$(UNIT_BUILD)/func.sdc KEEP_MODULES="$(UNIT_MODULES)"
+	python3 scripts/unit_size.py --flat $(BUILD)/synth/synth.log --netlist $(NETLIST) \
+	  --units $(UNIT_BUILD)/synth/synth.log --out doc/unit_size.rst
+
 # floorplan, pins, macros, power grid and scan flops
 floorplan: $(FLOORPLAN_DEF)
 
