@@ -31,3 +31,7 @@ r1,RTL of commit 225318b,detailed routing,124389,22259,31351,14,0,11,0,0,first r
 s1,r1,sign-off (stopped),124389,22259,31351,,,-4,,,equiv lvs rtl power pass; structure grid crossings electrical fail; hold/shift/FF -4 ps at a scan input; stopped before the deck checks
 s2,commit 0759622 from a clean clone (RTL of commit aa8403b),sign-off (stopped),131815,23259,32798,33,0,14,0,,every check that reported passes but ir: 6.97% VDD and 6.07% VSS at the FIFO column; drc mutants and audits not reported
 s3,make signoff from a clean clone of commit 765c2a5 (RTL of commit aa8403b),sign-off,131815,23259,22335,44,0,13,0,0,SIGNOFF FAIL on record alone; ir 3.13% VDD and mutants 22/30 13/20 pending; all other checks pass
+sz1,RTL of commit aa8403b with SLOTS = 1 in a build copy,synthesis,123893,22302,17282,,,,,,6.0% fewer cells than sz2; bench at SLOTS = 1: workload 123 Gb/s; short C2HData 85 to 110 Gb/s; one-beat segments 117 Gb/s
+sz2,RTL of commit aa8403b (SLOTS = 2; make synth),synthesis,131815,23259,18434,,,,,,the planned size; bench: workload 200 Gb/s; 24-byte CapsuleResp 48 Gb/s at the completion channel's bound; 25-byte C2HData 188 Gb/s
+sz3,RTL of commit aa8403b with SLOTS = 3 in a build copy,synthesis,141331,24155,19773,,,,,,7.2% more cells than sz2; bench not run
+sz2u,sz2 with the units kept apart (make unit-size),synthesis,133549,23317,18557,,,,,,per-unit split; parser 45191 placement 38757 recall 29680 cells; 54 more registers in the parser and 4 in u_crg than sz2
