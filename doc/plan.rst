@@ -35,9 +35,10 @@ digest and the header fields, and hands each beat on as an item of up to
 into several items that carry the same data. Only the first has
 ``pb_first`` set and only the last ``pb_last``. The per-queue state (tracker
 entry, staged header bytes, CRC partial) lives in SRAM and is loaded into
-flops while that queue's segment runs. ``SLOTS`` stays 2, because ``SLOTS
-= 1`` halves the parser's rate and misses line rate, and ``SLOTS = 3`` is
-larger.
+flops while that queue's segment runs. ``SLOTS`` stays 2. With ``SLOTS =
+1`` the parser closes its input for a cycle behind nearly every beat, so even
+the sustained workload falls to 123 Gb/s, for only 6% fewer cells.
+``SLOTS = 3`` adds 7% (section Size).
 
 The CRC unit runs two data-digest lanes for any ``SLOTS``, because a
 C2HData header of 24 bytes lets only pieces 0 and 1 of a beat carry data. It
@@ -938,6 +939,53 @@ The RTL is frozen at commit aa8403b. Its synthesized standard cells take
 flow takes this outline from its settings from now on, so that a later
 netlist moves no edge, and every later RTL change names the report, review
 finding or failing test that asks for it.
+
+Size
+----
+
+The planned size is the size at RTL freeze: 131,815 cells after synthesis,
+23,259 of them registers, in 18,434 um2 of standard cells. It replaces the
+first estimate of 50,000 cells. The table below gives each unit's share. It
+comes from a synthesis of the same RTL with the units kept apart, which you
+regenerate with ``make unit-size``. Kept borders stop logic from merging
+across units, so that netlist is 1.3% larger than the flat one, and only the
+last column counts the registers of the flat netlist itself. The macro
+wrappers' area is the macros' own, from their timing views.
+
+.. include:: unit_size.rst
+
+The parser, placement and recall hold 85% of the cells. Each slot of
+``SLOTS`` adds about 5,800 cells to the parser, 2,500 to placement and 1,500
+to recall, and leaves the other units as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Sustained workload
+   * - 1
+     - 123,893
+     - 22,302
+     - 17,282
+     - 123 Gb/s
+   * - 2
+     - 131,815
+     - 23,259
+     - 18,434
+     - 200 Gb/s
+   * - 3
+     - 141,331
+     - 24,155
+     - 19,773
+     - not run
+
+``SLOTS = 1`` misses line rate on every stream the bench measures, short
+C2HData PDUs at 85 to 110 Gb/s and one-beat segments at 117 Gb/s among
+them, and saves only 7,922 cells. The figures come from the SLOTS size run
+of the run records (runs sz1, sz2, sz3 and sz2u).
 
 Port budgets
 ------------
