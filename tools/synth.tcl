@@ -5,7 +5,7 @@ lassign $argv netlist stages sdc
 set sources [lrange $argv 3 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-set_thread_count 8
+set_thread_count 4
 
 # read the slow corner, every flavour, macros last
 foreach vt {LVT RVT SLVT} {
@@ -31,6 +31,11 @@ set_dont_use $::env(DONT_USE)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# keep the named modules apart, for the size of each unit only
+if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(KEEP_MODULES)
+}
 
 # read the design and its functional constraints
 # units whose submodules the file list lacks are found in the RTL folder
