@@ -22,10 +22,79 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# sort the macros by master: the ingress FIFO's register files stand in one column and draw the most
+set fifo {}
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match u_ing.* [$inst getName]]} {
+    set fifo [lsort -unique [concat $fifo $master]]
+  } else {
+    set memories [lsort -unique [concat $memories $master]]
+  }
+}
+if {[llength $fifo] != 1 || $fifo in $memories} {
+  error "power: the FIFO's macros share a master with other memories: $fifo / $memories"
+}
+
 # memory grid: M5 straps across each macro's M4 supply pins, joined to the core's M6
-define_pdn_grid -macro -cells $::env(MACROS) -name memories -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
+define_pdn_grid -macro -cells $memories -name memories -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# The FIFO column joined the core only through the core's M6 and one M7 strap above it, and dropped 3.1%. Its
+# grid carries its own M6 and M7 straps down to the M5 straps, so that each macro's current spreads over
+# several V6 and V7 arrays to the M8 straps.
+define_pdn_grid -macro -cells $fifo -name fifo -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid fifo -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid fifo -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
+add_pdn_connect -grid fifo -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid fifo -layers {M7 M8}
+
 pdngen
+
+# report the share of M7 tracks that the supply straps take, over the core and over the FIFO column
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set tracks [$block findTrackGrid $m7]
+set first [lindex [$tracks getGridX] 0]
+set pitch [expr {[lindex [$tracks getGridX] 1] - $first}]
+set keep [expr {[$m7 getSpacing] + [$m7 getWidth] / 2}]
+set core [$block getCoreArea]
+set column_right 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fifo} {
+    set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
+  }
+}
+set taken 0
+set taken_column 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $m7 || [$box isVia]} {
+        continue
+      }
+      set low [expr {int(ceil(double([$box xMin] - $keep - $first) / $pitch))}]
+      set high [expr {int(floor(double([$box xMax] + $keep - $first) / $pitch))}]
+      set length [expr {[$box yMax] - [$box yMin]}]
+      set taken [expr {$taken + ($high - $low + 1) * $length}]
+      if {[$box xMin] < $column_right} {
+        set taken_column [expr {$taken_column + ($high - $low + 1) * $length}]
+      }
+    }
+  }
+}
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set core_tracks [expr {([$core xMax] - [$core xMin]) / $pitch}]
+set column_tracks [expr {($column_right - [$core xMin]) / $pitch}]
+puts [format "power: M7 tracks under supply straps: %.1f%% of the core, %.1f%% over the FIFO column" \
+  [expr {100.0 * $taken / ($core_tracks * $core_height)}] \
+  [expr {100.0 * $taken_column / ($column_tracks * $core_height)}]]
