@@ -910,6 +910,17 @@ four FIFO macros (12 mW) stand in one column near the west edge, so the grid
 must be checked there first. The 2.5% is the block's own share, measured from
 its M9 pins. The chip grid's drop up to those pins comes on top of it.
 
+The core grid has straps every 10.8 um on M5 to M9 (M7 0.544 um wide, M8 and
+M9 1.6 um). Every macro gets M5 straps every 2.16 um across its M4 pins. The
+FIFO column's grid also carries its own M6 straps every 2.16 um and M7 straps
+every 4.32 um, because with the core's M6 and a single M7 strap above it the
+column dropped 3.13% on VDD (run s3). With them the drop is 2.09% on VDD and
+1.98% on VSS, and the worst point is no longer at a macro (run i1). The
+supply straps take 12.2% of the M7 tracks over the core and 19.4% over the
+FIFO column (the floorplan step prints both). The crossing bus uses M5 and M7
+in the column away from the FIFO, so the column's straps take none of its
+tracks.
+
 Routing and views
 -----------------
 
