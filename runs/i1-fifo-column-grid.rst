@@ -25,7 +25,8 @@ tracks that supply straps take: 12.2% over the core and 19.4% over the FIFO
 column (the crossing bus runs in its own column at 55% of the core width and
 loses no track).
 
-Run i1 is ``make final`` with this grid on a clean clone of commit 297afcd
+Run i1 is ``make final`` on a clean clone of commit b8e2dc2 with this
+grid copied in
 (RTL of commit aa8403b) followed by ``signoff run --only ir`` in its own
 folder. The flow's own worst routed slack was +21.6 ps (s3: +7.5 ps).
 
