@@ -37,7 +37,7 @@ ROUTE_TCL := flow/detail_route.tcl flow/corners.tcl flow/clock_branches.tcl flow
 STREAM := klayout -zz -r flow/stream.py
 
 
-.PHONY: views picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci bench-signoff clean FORCE
+.PHONY: views picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci ci-layout bench-signoff clean FORCE
 
 all: place
 
@@ -283,7 +283,13 @@ scan-flush: $(SCAN_RUN)/obj/scan_flush_tb
 	  || { echo "scan-flush: FAIL against $$chains chains and $$flops flops as stitched"; exit 1; }
 
 # the checks that every landing runs: sign-off's source checks, then the flow to global placement
-ci: bench-signoff xprop place equiv early check-floorplan checks
+# CI runs the sources' sign-off checks beside the layout checks. The mutant draw is most of its time (23 minutes
+# at four cores), so that stream gets eight cores and the flow's stages keep their pinned four.
+CI_SIGNOFF_JOBS ?= 8
+ci:
+	$(MAKE) -j 2 --output-sync=line bench-signoff ci-layout SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+
+ci-layout: xprop place equiv early check-floorplan checks
 
 # Sign-off's lock, design, bench, coverage and mutant checks need only the sources.
 bench-signoff:
