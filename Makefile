@@ -26,6 +26,7 @@ GROUTE_DEF := $(BUILD)/groute/$(TOP).def
 ROUTE_DEF := $(BUILD)/route/$(TOP).def
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
+VIEWS_DIR := build/views
 
 SETUP_TCL := flow/setup.tcl flow/settings.tcl
 FLOORPLAN_TCL := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl \
@@ -223,23 +224,43 @@ $(BUILD)/place/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
 	convert $(BUILD)/place/$(TOP)_full.png -resize 60% -colors 16 PNG8:$@
 	@echo "picture: $@"
 
-# Hand-off views: abstract, timing model of each corner, parasitics, constraints, netlist and GDS. A model is
-# written from the functional constraints without their port drivers, since a driver's delay would go into every
-# arc and the top would read hold from the block too well.
-VIEWS_DIR := $(BUILD)/views
-VIEWS := $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-views: $(VIEWS)
-	cp $(FINAL_DEF:.def=.v) $(FINAL_GDS) $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+# Hand-off views: abstract, a timing model for each mode and corner, parasitics, constraints, netlist and GDS. A
+# model is written from its mode's constraints without their port drivers, since a driver's delay would go into
+# every arc and the top would read hold from the block too well. The written constraints get the drivers back.
+VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+views: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
+	@ls -l $(VIEWS_DIR) | grep -v -E "\.log$$|views_|drivers_"
 
-$(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
+$(VIEWS_DIR)/views_%.sdc $(VIEWS_DIR)/drivers_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	grep -v "set_driving_cell" $(FUNC_SDC) > $@
+	grep -v "set_driving_cell" $< > $(VIEWS_DIR)/views_$*.sdc
+	grep "set_driving_cell" $< > $(VIEWS_DIR)/drivers_$*.sdc
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/views.sdc flow/views.tcl
-	DEF_IN=$(FINAL_DEF) SDC=$(VIEWS_DIR)/views.sdc CORNER=$* OUT_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl \
-	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
-	@grep "^views:" $(VIEWS_DIR)/views_$*.log
+# Each session holds one corner. The functional one extracts and writes that corner's parasitics, which the
+# shift session then reads.
+define view_session
+	DEF_IN=$(FINAL_DEF) SDC=$(VIEWS_DIR)/views_$(1).sdc DRIVERS=$(VIEWS_DIR)/drivers_$(1).sdc MODE=$(1) CORNER=$(2) \
+	  OUT_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_$(1)_$(2).log; exit 1; }
+	@$(LOG_CHECK) $(VIEWS_DIR)/views_$(1)_$(2).log
+	@grep "^views:" $(VIEWS_DIR)/views_$(1)_$(2).log
+endef
+
+$(VIEWS_DIR)/$(TOP)_func_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/views_func.sdc flow/views.tcl
+	$(call view_session,func,$*)
+
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/views_shift.sdc $(VIEWS_DIR)/$(TOP)_%.spef flow/views.tcl
+	$(call view_session,shift,$*)
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_func_%.lib ;
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc: $(VIEWS_DIR)/$(TOP)_func_SS.lib ;
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)_shift_SS.lib ;
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_GDS)
+	cp $(FINAL_DEF:.def=.v) $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	cp $< $@
 
 # picture of the final layout
 picture-final: $(BUILD)/final/$(TOP).png
