@@ -39,7 +39,7 @@ ROUTE_TCL := flow/detail_route.tcl flow/corners.tcl flow/clock_branches.tcl flow
 STREAM := klayout -zz -r flow/stream.py
 
 
-.PHONY: views check-views clock-report-final picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci ci-layout bench-signoff clean FORCE
+.PHONY: views port-table check-views clock-report-final picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci ci-layout bench-signoff clean FORCE
 
 all: place
 
@@ -271,6 +271,11 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_GDS)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
+
+# the ports table of the integration notes, from the final DEF (RUN names the run)
+port-table: $(FINAL_GDS) scripts/port_table.py
+	python3 scripts/port_table.py --def $(FINAL_DEF) --run $(or $(RUN),$(error port-table: give RUN=NAME)) \
+	  --out doc/integration-ports.rst
 
 # Check of the views: the abstract and the slow functional model against the final layout, flat on the same
 # parasitics in a session of its own. VIEW_LEF and VIEW_LIB take other views, to see the check fail.

@@ -3,58 +3,105 @@ Stannite-NRX integration notes
 
 Stannite-NRX is the NVMe/TCP receive engine of one 200G port, delivered as
 the flat hard block ``nrx`` in ASAP7 at 1.0 GHz. The NIC holds one instance
-for each of its two ports. These notes give what you need to place, connect,
-time and power the block in the chip. Its function, ports and registers are
-specified in the Stannite-NRX interface, and its inside in the Stannite-NRX
-plan.
+for each of its two ports. The die is 212.760 x 298.080 um, fixed at RTL
+freeze. These notes give what you need to place, connect, time and power the
+block in the chip. Its function, ports and registers are specified in the
+Stannite-NRX interface, and its inside in the Stannite-NRX plan.
 
-Ports by edge
--------------
+Figures named with run v1 come from the final layout that ``make final``
+built from commit 3c8e8f2 (RTL of commit aa8403b), and from the views, clock
+reports and view check made on it. That layout is the one of sign-off run
+s3: on the flow's own extraction its clock report gives the same insertion
+as run s3's.
 
-Every port is registered next to its pin inside the block, and every output
-comes from a register, the AHB outputs included. The external
-budget is the share of the cycle that the chip may use outside the block,
-counted from the mean clock arrival at the block's port registers, for
-inputs and for outputs alike.
+Hand-off
+--------
+
+The flow runs from the RTL to a routed, filled and streamed layout:
+synthesis, floorplan with the power grid and the scan flops, placement with
+scan stitching, the clock trees, global and detailed routing with repair on
+extracted wires, fill, and the GDS stream. ``make final`` runs all of it
+(about 12 minutes on 4 threads in run v1), and ``make views`` writes the
+views below from its result into ``build/views/``. None of the views is
+committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Clock
-     - External budget
-   * - West, mid-height
-     - ``clk_core`` from the NIC clock spine, with ``s_axis_*`` around it,
-       ``clk_mac`` and ``rst_mac_n`` beside them
-     - ``clk_mac`` for ``s_axis_*``
-     - 576 ps
-   * - West, lower part
-     - ``ahb_*``, ``clk_fab``, ``rst_fab_n``, and ``rst_core_n``
-     - ``clk_fab`` for ``ahb_*``
-     - 1,250 ps
-   * - East, upper two thirds
-     - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
-     - ``clk_core``
-     - 500 ps
-   * - East, lower third
-     - ``cmd_*``, ``cpl_*``
-     - ``clk_core``
-     - 450 ps
-   * - South
-     - ``txrd_in[287:0]``, ``scan_en``, ``scan_in[79:0]``
-     - ``clk_core`` for ``txrd_in``
-     - 550 ps
-   * - North
-     - ``txrd_out[287:0]``, ``scan_out[79:0]``
-     - ``clk_core`` for ``txrd_out``
-     - 550 ps
+   * - View
+     - File
+     - Built by
+   * - GDS, the cells' layouts merged
+     - ``nrx.gds``
+     - ``make build/views/nrx.gds``
+   * - Abstract: outline, pins as placed with their layers, an obstruction
+       over the whole block on every layer from M1 to M9, and the VDD and
+       VSS pins on M9
+     - ``nrx.lef``
+     - ``make build/views/nrx.lef``
+   * - Timing model, one a mode and corner
+     - ``nrx_func_SS.lib``, ``nrx_func_TT.lib``, ``nrx_func_FF.lib``,
+       ``nrx_shift_SS.lib``, ``nrx_shift_TT.lib``, ``nrx_shift_FF.lib``
+     - ``make build/views/nrx_func_SS.lib`` and so on
+   * - Routed netlist, scan chains stitched, without taps and fill
+     - ``nrx.v``
+     - ``make build/views/nrx.v``
+   * - Parasitics, one a corner
+     - ``nrx_SS.spef``, ``nrx_TT.spef``, ``nrx_FF.spef``
+     - ``make build/views/nrx_SS.spef`` and so on
+   * - Constraints of each mode, as applied to the flat netlist
+     - ``nrx_func.sdc``, ``nrx_shift.sdc``
+     - ``make build/views/nrx_func.sdc`` and ``make build/views/nrx_shift.sdc``
+   * - Per-region clock report, every mode and corner
+     - ``build/flow/final/clock_report.txt``
+     - ``make clock-report-final``
 
-Pins on the west and east edges are on M4, and on the south and north edges
-on M5, with the odd bits of the crossing bus on M7. The LEF view will give
-every pin's place. Each
-port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, so a
-driver or load far from these must be buffered at the chip level.
+The ten memories are placed in the GDS as references to cells of their own
+names that hold no layout, because the kit's memories have none. Merge your
+memory layouts under those names. Each timing model is written in a session
+that holds its corner alone, from the mode's constraints without the port
+drivers, so that no driver delay goes into the model's arcs. The kit has one
+set of extraction rules, so the three SPEF files carry the same wires. The
+SDC files name the block's own register pins as references for the port
+budgets and are meant for timing the block flat.
+
+``make check-views`` checks the abstract and the slow functional model
+against the final layout (section View check).
+
+Ports by edge
+-------------
+
+Every port is registered next to its pin inside the block, behind a port
+buffer, and every output comes from a register. Pins on the west and east
+edges are on M4, and those on the south and north edges on M5, with the odd
+bits of the crossing bus on M7. The table gives each port's place as the
+centre of its pin along the edge, in um from the die's lower-left corner (y
+on the west and east edges, x on the south and north edges). It is generated
+by ``make port-table RUN=v1`` from the final DEF. Buses whose bits are not in
+bit order were placed by wire length, so take each pin from the LEF.
+
+.. include:: integration-ports.rst
+
+Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, so
+a driver or load far from these must be buffered at the chip level. The
+unread inputs ``ahb_htrans[0]``, ``cmd_data[30]`` and ``cmd_data[31]`` sit
+at the low ends of their edges, away from their buses.
+
+Crossing bus
+------------
+
+``txrd_out`` is ``txrd_in`` of exactly two ``clk_core`` cycles earlier, in
+functional mode and through every reset. The block holds two flop stages
+without reset, one within 15 um of the south pins and one within 15 um of
+the north pins, both on the ungated clock branch. In shift mode both stages
+are on the scan chains, so the bus passes no data then.
+
+Bit ``i`` of each bus is the ``i``-th pin from the west on its edge, which
+is the order of the neighbours' pins. Even bits are on M5 and odd bits on
+M7, each on a track of its layer, and ``txrd_in[i]`` and ``txrd_out[i]``
+stand at the same x. In run v1 the 288 pins of each edge span x 107.676 to
+126.032 um, 0.020 to 0.108 um apart. Place the neighbours' pins at the same x
+positions, taken from the LEF, so that the bus runs straight.
 
 Clocks
 ------
@@ -64,39 +111,132 @@ Clocks
 
    * - Clock
      - Frequency
+     - Entry, west edge
      - Source and relation
      - Setup uncertainty
    * - ``clk_core``
      - 1.0 GHz
+     - y 149.052 um, mid-height
      - NIC core PLL, the main clock
      - 30 ps
    * - ``clk_mac``
      - 781.25 MHz
+     - y 94.380 um
      - MAC PCS clock, asynchronous to the others
      - 30 ps
    * - ``clk_fab``
      - 400 MHz
+     - y 60.588 um
      - SoC fabric clock, asynchronous to the others
      - 75 ps
    * - ``scan_clk``
      - 100 MHz
+     - the three clock ports together
      - Tester shift clock, shift mode only
      - 100 ps
 
 Hold uncertainty is 8 ps on every clock. Timing is closed at SS (0.63 V,
-100 C) with OCV for setup and hold, and at FF for hold. The block drives no
-clock out and has no clock multiplexer. In shift mode the chip's clock
-controller must apply the shift clock to ``clk_core``, ``clk_mac`` and
-``clk_fab`` together.
+100 C), TT and FF, with 5% OCV derates on cells and nets and 10% on the
+memories, which have a typical view only. The block drives no clock out and
+has no clock multiplexer. In shift mode the chip's clock controller must
+apply the shift clock to ``clk_core``, ``clk_mac`` and ``clk_fab`` together.
 
-``clk_core`` insertion is held to at most 350 ps from the port to every flop
-and SRAM clock pin, with at most 80 ps of skew. The clock trees of run c12 give
-264 to 304 ps with 40 ps of skew at SS, and 156 to 179 ps with 23 ps at FF,
-on placement and global-route estimates. ``clk_mac`` and
-``clk_fab`` are brought to the same middle arrival as ``clk_core``. The
-Liberty view will give the latency after extraction, and the chip balances
-its spine to it. The crossing-bus registers are on the block's ungated branch and lie
-within that skew, so the two neighbours on the bus see the same arrival.
+``clk_core`` enters at a root buffer by its pin. Four regional gates
+(``u_cg_parse``, ``u_cg_crc``, ``u_cg_place``, ``u_cg_recall``) and the
+buffer of an ungated branch stand within about 10 um of it, and each heads a
+tree of its own. The ungated branch holds the crossing-bus flops, the FIFO
+read side, the register bridge's ``clk_core`` half and the ready and
+response registers of the ports. ``clk_mac`` and ``clk_fab`` have small trees
+near the west edge, brought to about the middle arrival of ``clk_core``.
+Insertion must stay at or below 350 ps and ``clk_core`` skew at or below
+80 ps, at every corner.
+
+Balance your clock spine against the mean arrival below. The port budgets
+count from it, and the crossing-bus neighbours see the block's bus registers
+at it, within the block's skew. The figures come from the per-region report
+of run v1, functional mode, on the hand-off parasitics. They count from each
+clock port with the port's ``BUFx4_ASAP7_75t_R`` driver and with OCV, so the
+mean is of the late (setup) arrival and the early mean of the early (hold)
+arrival. For ``clk_mac`` they are of the flops; the FIFO memories' write
+clocks span 274.8 to 307.7 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Early mean
+     - Mean
+     - Late range
+     - Skew
+   * - ``clk_core``
+     - SS
+     - 255.9 ps
+     - 300.2 ps
+     - 269.7 to 314.3 ps
+     - 44.6 ps
+   * - ``clk_core``
+     - TT
+     - 192.6 ps
+     - 224.5 ps
+     - 202.6 to 240.2 ps
+     - 37.6 ps
+   * - ``clk_core``
+     - FF
+     - 159.2 ps
+     - 184.7 ps
+     - 158.7 to 202.2 ps
+     - 43.5 ps
+   * - ``clk_mac``
+     - SS
+     - 247.0 ps
+     - 286.5 ps
+     - 282.9 to 292.9 ps
+     - 10.0 ps
+   * - ``clk_mac``
+     - TT
+     - 175.0 ps
+     - 202.0 ps
+     - 199.3 to 208.8 ps
+     - 9.5 ps
+   * - ``clk_mac``
+     - FF
+     - 135.4 ps
+     - 155.6 ps
+     - 152.9 to 162.6 ps
+     - 9.7 ps
+   * - ``clk_fab``
+     - SS
+     - 254.3 ps
+     - 293.8 ps
+     - 293.0 to 294.5 ps
+     - 1.5 ps
+   * - ``clk_fab``
+     - TT
+     - 185.8 ps
+     - 213.8 ps
+     - 212.9 to 214.6 ps
+     - 1.7 ps
+   * - ``clk_fab``
+     - FF
+     - 147.1 ps
+     - 168.5 ps
+     - 167.6 to 169.4 ps
+     - 1.8 ps
+
+The crossing-bus flops arrive at 287.0 ps on average at SS in the south
+stage and 279.1 ps in the north stage (218.0 and 209.7 ps at TT, 181.5 and
+172.0 ps at FF). The port driver itself accounts for 6.0 ps of every
+``clk_core`` figure at SS, and 37.5 ps of every ``clk_mac`` figure, because
+the ``clk_mac`` port net carries about 16 fF. The whole report, with each
+region and its gate, the ungated branch, both crossing-bus stages and both
+modes at every corner, is ``runs/v1-clock-report.txt``.
+
+Each timing model gives the insertion of each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the slew at
+the pin. Like the model's other delay arcs, these carry no derate, so your
+timing applies its own. The model's ``clk_mac`` insertion leaves out the
+FIFO memories' write clocks, which have no clock-to-output arc.
 
 Resets
 ------
@@ -107,7 +247,8 @@ in its own clock, so the chip needs no synchronizer of its own. Each must be
 held for at least 40 ns with every clock running, and each may be asserted
 alone or together with the others. The logic itself needs about 3 ns of
 ``rst_core_n``, 1.3 ns of ``rst_mac_n`` and 6.5 ns of ``rst_fab_n``, so the
-40 ns covers each of them six times or more.
+40 ns covers each of them six times or more. Their paths into the block are
+bounded to 1.0 ns from the pin and have no hold check, in both modes.
 
 ``rst_core_n`` is also the reset of the peers on ``m_axi_*``, ``cmd_*`` and
 ``cpl_*``, so drive those peers from the same reset. After ``rst_core_n``
@@ -121,6 +262,58 @@ A write cut in its first cycle changes no register, but one cut later may
 already have reached ``clk_core`` and land. ``s_axis_tready`` does not
 follow ``rst_fab_n``. What each reset does and what every port does during
 it is given in the Stannite-NRX interface, section Resets.
+
+Port budgets
+------------
+
+A port's budget is the share of its clock's cycle that the chip may use
+outside the block, counted from the mean clock arrival above, for inputs
+and outputs alike. In functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input / output delay
+     - Worst slack inside at SS, setup in / out
+     - Worst slack inside at SS, hold in / out
+   * - ``s_axis_*``
+     - ``clk_mac``, 1,280 ps
+     - 576 / 576 ps
+     - 229.9 / 438.9 ps
+     - 59.1 / 168.7 ps
+   * - ``ahb_*``
+     - ``clk_fab``, 2,500 ps
+     - 1,250 / 1,250 ps
+     - 622.3 / 740.2 ps
+     - 92.3 / 247.0 ps
+   * - ``m_axi_*``
+     - ``clk_core``, 1,000 ps
+     - 500 / 500 ps
+     - 45.5 / 132.5 ps
+     - 96.1 / 115.8 ps
+   * - ``cmd_*``, ``cpl_*``
+     - ``clk_core``, 1,000 ps
+     - 450 / 450 ps
+     - 50.0 / 178.7 ps
+     - 88.4 / 150.8 ps
+   * - ``txrd_*``
+     - ``clk_core``, 1,000 ps
+     - 550 / 550 ps
+     - 143.7 / 154.6 ps
+     - 84.4 / 116.0 ps
+
+The slack figures are flat timing of the final layout of run v1 at SS on
+its SPEF, with the port drivers and loads above, the mean arrival as the
+reference for setup and the early mean for hold (section View check). The
+inputs of ``m_axi_*`` and ``cmd_*``/``cpl_*`` keep only about 50 ps inside, so
+their budgets must be kept as given. The scan outputs get no budget in this
+mode, and their paths are bounded by a maximum delay of 1.0 ns instead.
+
+In shift mode every port, the scan ports included, has 2,500 ps, a quarter
+of the 10 ns shift period, on ``scan_clk``. The resets are bounded as in
+functional mode.
 
 AXI tie-offs
 ------------
@@ -148,20 +341,53 @@ signals at the interconnect as follows.
 take the values that the chip uses for writes into host memory. A write
 never crosses a 32-byte aligned block, so it never crosses a 4 KB boundary.
 
-Crossing bus
-------------
+Clock-domain crossings
+----------------------
 
-``txrd_out`` is ``txrd_in`` of exactly two ``clk_core`` cycles earlier, in
-functional mode and through every reset. The block holds two flop stages
-without reset, one within 15 um of the south pins and one within 15 um of
-the north pins. In shift mode both stages are on the scan chains, so the bus
-does not pass data then.
+Every crossing lies inside the block. Each port is synchronous to the one
+clock named for it above, so the chip adds no crossing at the block's
+edge. Inside, every crossing path is bounded with ``set_max_delay
+-ignore_clock_latency`` of 1.0 ns and has no hold check, and sign-off checks
+each against its scheme.
 
-Bit ``i`` of each bus is the ``i``-th pin from the west on its edge, which
-is the order of the neighbours' pins. Even bits are on M5 and odd bits on
-M7, 0.064 um apart, in one span of 18.4 um centred at 55% of the core width
-(about x 99.4 to 117.9 um on the current outline of 197.7 x 277.0 um). Place
-the neighbours' pins at the same x positions so that the bus runs straight.
+.. list-table::
+   :header-rows: 1
+
+   * - Scheme
+     - Signals
+     - Between
+   * - Synchronizer
+     - FIFO write and read pointers, Gray-coded (``u_ing.wptr_gray``,
+       ``u_ing.rptr_gray``)
+     - ``clk_mac`` and ``clk_core``
+   * - Synchronizer
+     - Stream permission flag (``u_ing.allow_core``)
+     - ``clk_core`` to ``clk_mac``
+   * - Synchronizer
+     - Request and acknowledge toggles of the register bridge
+       (``u_regs.request``, ``u_regs.acknowledge``)
+     - ``clk_fab`` and ``clk_core``
+   * - Qualified, data held
+     - AHB access: word, write flag and write data (``u_regs.word_fab``,
+       ``write_fab``, ``wdata_fab``), taken when the synchronized request
+       changes
+     - ``clk_fab`` to ``clk_core``
+   * - Qualified, data held
+     - Read data and response (``u_regs.rdata_hold``, ``error_hold``),
+       taken when the synchronized acknowledge matches the request
+     - ``clk_core`` to ``clk_fab``
+   * - Qualified, data held
+     - FIFO sideband words (``u_ing.side``), read only at entries that the
+       synchronized write pointer shows written
+     - ``clk_mac`` to ``clk_core``
+   * - Reset
+     - ``rst_core_n``, ``rst_mac_n``, ``rst_fab_n``, each through a two-stage
+       synchronizer in every domain it reaches
+     - all
+   * - Other
+     - Scan outputs, which show the last flop of a chain and are read only
+       in shift mode
+     - any to ``scan_out``
 
 Scan
 ----
@@ -176,71 +402,104 @@ Scan
    * - ``scan_in[79:0]``
      - Chain inputs, south edge
    * - ``scan_out[79:0]``
-     - Chain outputs, north edge
+     - Chain outputs, north edge, above their inputs
 
-Every functional flop is a mux-D scan flop. The 80 chains are stitched by
-location after placement, and each stays within one clock domain and holds
-at most 300 flops. There are 73 chains in ``clk_core``, 6 in ``clk_mac``
-and 1 in ``clk_fab``. ``scan_en``
-also holds every regional clock gate open. The flops of the reset
-synchronizers keep their asynchronous reset and are not on the chains. The
-block has two timing modes, ``func`` and ``shift``, and an SDC for each.
-
-Hand-off views
---------------
-
-The flow runs today through placement, the clock trees (``make cts``) and
-global routing (``make groute``), and ``make clock-report`` reports the
-trees. Detailed routing is the next stage (setup is met by 24 ps after global
-routing in run g7), so the views below are still planned, except the clock
-report. Each planned target will write into ``build/flow/handoff/``.
+Every functional flop is a mux-D scan flop, 23,247 in all. The 80 chains are
+stitched by location after placement, each within one clock domain and of
+at most 300 flops. The flops of the reset synchronizers keep their
+asynchronous reset and are not on the chains. In run v1 the chains are:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-     - Target
-   * - GDS
-     - Final layout with the macros merged
-     - ``make gds``
-   * - LEF
-     - Outline, pins, blockages on M1 to M7, supply pins on M9
-     - ``make lef``
-   * - Liberty
-     - Timing abstract at SS and at FF, one corner a file, functional mode
-     - ``make lib``
-   * - Netlist
-     - Routed Verilog netlist with the scan chains stitched
-     - ``make netlist``
-   * - SPEF
-     - Extracted parasitics at each corner
-     - ``make spef``
-   * - SDC
-     - Constraints for ``func`` and for ``shift``
-     - ``make sdc``
-   * - Clock report
-     - ``clk_core`` insertion and skew for each branch and overall, and
-       ``clk_mac`` and ``clk_fab``, at SS and at FF
-     - ``make clock-report`` (exists, into ``build/flow/cts/``)
+   * - Domain
+     - Chains
+     - Flops a chain
+   * - ``clk_core``
+     - 74: 3, 6, 7 and 9 to 79
+     - 294 or 295
+   * - ``clk_mac``
+     - 5: 0, 1, 2, 4 and 5
+     - 272 or 273
+   * - ``clk_fab``
+     - 1: 8
+     - 84
 
-``make handoff`` is planned to build them all. The Liberty views are written
-from an SDC without driving cells, so that the chip reads the block's own
-clock-to-output and hold. Every SRAM has a typical view only, so any timing
-figure that rests on one is an estimate.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Shift at 100 MHz on
+all three clock ports at once with ``scan_en`` at 1. ``scan_en`` drives the
+test enable of every regional clock gate, so it holds every gate open while
+it is 1, and each gate follows its own enable again once it is 0. The chain
+numbering follows the stitching, so it can change with the layout.
 
 Power
 -----
 
-The block's supply pins, VDD and VSS, are its stripes on M9. Signals use M1
-to M7, and M8 and M9 carry power only, so route no chip signal over the block
-on M8 or M9. Connect the chip grid to the M9 stripes along the whole height,
-and most closely over the column of four FIFO macros near the west edge,
-which draw 12 mW of the 27 mW counted for the macros.
+The block's supply pins, VDD and VSS, are its stripes on M9, which run the
+whole height of the core. In run v1 there are 19 VDD and 20 VSS stripes, each
+1.6 um wide, each net every 10.8 um; the LEF gives their shapes. Signals use
+M1 to M7, and M8 and M9 carry power only, so route no chip signal over the
+block on M8 or M9. Connect the chip grid to every M9 stripe along the whole
+height, and most closely over the column of four FIFO macros near the west
+edge, which draw 12 mW of the 27 mW counted for the memories.
 
 The block holds its own static IR drop to 2.5% of the supply on each rail,
 measured from its M9 pins (17.5 mV at the nominal 0.7 V). The drop of the
-chip grid up to those pins adds to it, so the chip's budget for each rail
-must leave 2.5% to the block and keep its own drop within the rest. The
-block's total power is not measured yet. It will come from the activity of
-the sustained workload.
+chip grid up to those pins adds to it, so budget the chip's drop on top of
+the block's: leave 2.5% to the block on each rail and keep the chip grid's
+drop within the rest. In sign-off run s3 the block drew 127.7 mW at the
+sustained workload's activity, and its drop was 3.13% on VDD (21.9 mV, at
+the FIFO macro ``u_ing.g_payload[3]``) and 2.39% on VSS. VDD is over the
+block's share and stands open in the sign-off's pending list, so take the
+figure from the latest sign-off run.
+
+Known limits
+------------
+
+These limits stand on the RTL of commit aa8403b and are open in the
+sign-off's pending list unless said otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Figure
+     - Source
+   * - Line rate of C2HData PDUs of two commands alternating on one bank
+     - 195 Gb/s at 32 bytes and 165 Gb/s at 40 bytes (200 Gb/s at 48);
+       the stated rates of 128 and 160 Gb/s are met
+     - bench run ``line_rate_short_c2hdata``
+   * - One-beat segments that switch queues
+     - 129 Gb/s, the parser's stated limit of one beat every two cycles
+       (met, not pending)
+     - bench run ``segments``
+   * - Static drop on VDD
+     - 3.13% against 2.5%
+     - sign-off run s3
+   * - Mutants caught by the bench
+     - 22 of 30 over all modules (73%, bar 85%) and 13 of 20 in control
+       logic (65%, bar 70%)
+     - sign-off run s3
+   * - Size
+     - 131,815 cells after synthesis, against the planned 50,000
+     - synthesis at RTL freeze
+
+The views have limits of their own. The timing models leave out exceptions
+that name ``-to`` or ``-through``, so the scan outputs carry their plain
+clock-to-output in functional mode without the 1.0 ns bound. Every path
+through a memory rests on its typical view and is an estimate.
+
+View check
+----------
+
+``make check-views`` reads ``nrx.lef`` and ``nrx_func_SS.lib`` in a session
+of their own, places the block in a top of one instance and times its ports
+with the budgets above, with the port drivers and loads and the 5% cell
+derate that your timing would apply. A second session times the final
+layout flat on ``nrx_SS.spef`` with the same budgets. The check fails unless
+each port group's setup and hold slack on the abstract lie within 10 ps of
+the flat figure, every pin's name, layer, side and shape in the LEF equal
+the final DEF's, and each clock's insertion in the model lies within 5 ps of
+the per-region report. In run v1 it passes: the groups lie 0.3 to 4.4 ps
+apart, and the insertion within 4.4 ps. ``VIEW_LEF`` and ``VIEW_LIB`` take
+other views. The run record Hand-off views and their check (v1) gives the
+figures and the failures seen on bad inputs.
