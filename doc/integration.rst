@@ -71,8 +71,12 @@ against the final layout (section View check).
 Ports by edge
 -------------
 
-Every port is registered next to its pin inside the block, behind a port
-buffer, and every output comes from a register. Pins on the west and east
+Every input is registered next to its pin inside the block, behind a port
+buffer, and every output comes from a register next to its pin. Six
+handshake outputs (``s_axis_tready``, ``cmd_ready``, ``cpl_valid``,
+``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``) pass one to three
+gates between their register and the port buffer, which the timing models
+count in their clock-to-output. Pins on the west and east
 edges are on M4, and those on the south and north edges on M5, with the odd
 bits of the crossing bus on M7. The table gives each port's place as the
 centre of its pin along the edge, in um from the die's lower-left corner (y
