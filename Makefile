@@ -39,7 +39,7 @@ ROUTE_TCL := flow/detail_route.tcl flow/corners.tcl flow/clock_branches.tcl flow
 STREAM := klayout -zz -r flow/stream.py
 
 
-.PHONY: views port-table check-views clock-report-final picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci ci-layout bench-signoff clean FORCE
+.PHONY: release views port-table check-views clock-report-final picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci ci-layout bench-signoff clean FORCE
 
 all: place
 
@@ -123,6 +123,15 @@ signoff: final
 # so commit runs/signoff.csv from it.
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
+
+# Release: the whole sign-off with the release bars, under which nothing may stand open, then the hand-off views
+# and their check, each run even when the sign-off fails.
+release: final
+	@status=0; \
+	signoff run -j $(SIGNOFF_JOBS) --release signoff/$(TOP).toml | tee $(BUILD)/final/release.txt || status=1; \
+	tail -1 $(BUILD)/final/release.txt | grep -q "^SIGNOFF PASS" || status=1; \
+	$(MAKE) -k views check-views || status=1; \
+	[ $$status -eq 0 ] && echo "make release: PASS" || { echo "make release: FAIL (see above)"; exit 1; }
 
 # the project's own targets on the final layout and netlist
 FINAL_CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/final/clock_$(mode)_$(corner).rpt))
