@@ -3,6 +3,9 @@
 include = "signoff/nrx.limits.toml"
 design = "design.json"
 
+# The clocks check of this layout ran past its time-out on a busy machine (132,000 cells, both modes, three corners).
+patience = 2
+
 [files]
 synth = "build/flow/synth/nrx.v"
 def = "build/flow/final/nrx.def"
