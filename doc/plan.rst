@@ -934,11 +934,14 @@ decap cells' M1 broke. The GDS is streamed with KLayout from the final DEF,
 with the platform's layer map and the cells' own layouts. The memories have
 no layout of their own and stay black boxes.
 
-``make views`` writes what an integrator reads: the abstract LEF, a Liberty
-timing model for each corner (SS, TT and FF, each from a session that holds
-that corner alone and from the functional constraints without their port
-drivers), the SPEF of the final layout, the constraints as applied, the
-netlist and the GDS.
+``make views`` writes what an integrator reads into ``build/views``: the
+abstract LEF, a Liberty timing model for each mode (func and shift) and
+corner (SS, TT and FF), each from a session that holds that corner alone and
+from the mode's constraints without their port drivers, the SPEF of each
+corner, the constraints of each mode, the netlist and the GDS. ``make
+check-views`` times the abstract and the slow functional model in a top of
+one instance against flat timing of the final layout (Stannite-NRX
+integration notes, sections Hand-off and View check).
 
 RTL freeze
 ----------
