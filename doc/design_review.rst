@@ -5,6 +5,8 @@ The plan was reviewed against the requirements alone, before any design
 work, by working concrete cases through it. Every finding below has a
 failing case, and the plan was changed for each one without easing a
 requirement. R11 to R13 came from a second reading of the changed plan.
+R14 to R16 were found later, between the frozen RTL, the testbench's reference
+model and the interface page, and each was fixed in the model or the page.
 Each row names the bench run, model or run record that covers it, and
 whether that passes on the design as it stands. Bench runs are those of the sign-off bench list
 and run with ``make bench``, and the latency bench runs with ``make
@@ -191,4 +193,51 @@ list.
        ``STOPPED`` record of reason 3, and no PDU cut by the reset is
        reported placed.
      - ``reset_alone``
+     - passes
+   * - R14
+     - An unknown opcode, an ``ABORT`` and a ``RELEASE`` are accepted while
+       PDUs of two other queues wait in the FIFO behind a write stall. The
+       engine posts the command records ahead of those PDUs' records, which
+       the interface leaves free, but the reference model expected every
+       PDU accepted before a command to come first, so ``reset_min`` with
+       seed 27 failed on the frozen RTL.
+     - medium
+     - A command's record may pass the record of every PDU still due when
+       the command was accepted, and a PDU whose first byte is accepted
+       within 64 ``clk_core`` cycles after a command may pass that
+       command's record. Commands keep their order among themselves, and
+       PDUs that start later must follow.
+     - ``reset_min``, records of commands against PDUs held in the FIFO,
+       then PDUs that start 100 cycles after the first command
+     - passes
+   * - R15
+     - One write carries the last bytes of PDU A and all of PDU B, both of
+       one command, and gets SLVERR. The engine posts neither ``PLACED``
+       record, as the interface requires for a failed write of each PDU,
+       but the reference model turned only A's record into ``RETRY`` and
+       still expected B's ``PLACED``.
+     - medium
+     - The model drops the ``PLACED`` of every PDU with a byte in the
+       failed write and of every later PDU of the command. Where one of
+       them is final, ``RETRY`` and ``SLOT_FREE`` take its place; otherwise
+       ``RETRY`` may leave after later records, since it waits for the
+       recall. The interface page, section Placement, says that a failed
+       write counts for both PDUs.
+     - ``write_errors``, a merged write of two PDUs failing, with the second
+       PDU non-final and then final
+     - passes
+   * - R16
+     - A ``CLOSE`` of an open queue is accepted inside a segment of that
+       queue, and ``rst_mac_n`` cuts the segment. The engine applies the
+       ``CLOSE`` during the sweep after the reset, so the queue is stopped
+       with its ``STOPPED`` record and then closed. The interface gave no
+       order, and the reference model applied the command first.
+     - medium
+     - The interface page, section Resets, states the design's order: a
+       queue command that the engine has not applied when the stream reset
+       reaches the queues takes effect after it. The model follows, and
+       lets a command taken shortly before the reset, or while a segment
+       that the reset cuts was open, fall on either side.
+     - ``reset_alone``, a ``CLOSE`` of an open queue and an ``OPEN`` of a
+       closed queue inside segments that ``rst_mac_n`` cuts
      - passes

@@ -305,9 +305,11 @@ address, in their host lanes (host address bits 4:0). AWLEN, AWSIZE, AWBURST
 and WLAST are not ports: every write has AWLEN 0, AWSIZE 5, burst INCR and
 WLAST 1, and the integrator ties them at the interconnect. AW and W beats
 leave in the same order, each write's W with or after its AW. How a PDU's
-data is cut into writes is free, and a byte is written once. No write of a
-PDU leaves before the PDU's header has passed its checks. B responses return
-in AW order.
+data is cut into writes is free, and a byte is written once. One write can
+carry the last bytes of a PDU and the first bytes of the next PDU of the same
+command, and an error response to it counts for both PDUs, so neither gets
+its ``PLACED`` record. No write of a PDU leaves before the PDU's header has
+passed its checks. B responses return in AW order.
 
 Records
 -------
@@ -442,3 +444,20 @@ Each reset must be held for at least 40 ns with every clock running.
 ``cpl_*``: a write or record that was under way is lost. Bytes held in the
 FIFO when ``rst_mac_n`` asserts are lost, so the queues that were open are
 stopped and no PDU cut by the reset is reported as placed.
+
+The stream reset acts on the queue states a few ``clk_core`` cycles after
+``rst_mac_n`` asserts. An ``OPEN`` or ``CLOSE`` that the engine has not
+applied by then takes effect after the stream reset, as if it had been
+accepted after the assertion: a queue that was open is stopped with its
+``STOPPED`` record, and then takes the command's state. This is what the
+design does, and it gives the following rule. A command accepted after
+``rst_mac_n`` asserts takes effect after the stream reset. So does a command
+that is still waiting for the end of a segment when the reset cuts that
+segment, because a queue command takes effect only between two segments. A
+command accepted earlier takes effect before the reset, unless it was
+accepted in the last few cycles before the assertion or while the engine
+was still working through a backlog of beats, in which case it can fall on
+either side. A ``CLOSE`` leaves the queue closed in both orders, but an
+``OPEN`` sent just before a stream reset can leave the queue open or
+stopped. After a stream reset, send ``OPEN`` again for every queue that you
+want open.

@@ -29,6 +29,7 @@ package nrx_ref_pkg;
   localparam int QUEUE_CLOSED = 0;
   localparam int QUEUE_OPEN = 1;
   localparam int QUEUE_STOPPED = 2;
+  localparam int QUEUE_UNKNOWN = 3;
 
   localparam longint MAX_LENGTH = 4194303;
 
@@ -290,6 +291,10 @@ package nrx_ref_pkg;
     longint datal;
     bit check_bytes;
     int frees_slot;
+    bit from_command;
+    bit late;
+    longint posted_ps;
+    longint first_ps;
 
     function new(bit [63:0] word);
       words[0] = word;
@@ -304,6 +309,10 @@ package nrx_ref_pkg;
       datal = 0;
       check_bytes = 0;
       frees_slot = -1;
+      from_command = 0;
+      late = 0;
+      posted_ps = 0;
+      first_ps = -1;
     endfunction
   endclass
 
@@ -363,12 +372,19 @@ package nrx_ref_pkg;
     longint datal;
     bit [31:0] crc;
     bytes_t digest;
+    longint start_ps;
+    longint command_due_ps;
+    int command_segment;
+    int prior_state;
+    bit prior_hd;
+    bit prior_dd;
 
     function new();
       state = QUEUE_CLOSED;
       hd = 0;
       dd = 0;
       in_segment = 0;
+      command_due_ps = -1;
       restart();
     endfunction
 
@@ -413,8 +429,18 @@ package nrx_ref_pkg;
     int group_count;
     int beats;
     int records_seen;
+    int records_passed;
     int placed_seen;
     bit [31:0] counters[12];
+
+    // free order of commands against the stream and the stream reset
+    longint command_window_ps;
+    longint cycle_ps;
+    bit in_command;
+    longint pdu_first_ps;
+    longint recent_beats[$];
+    int segment_serial;
+    bit segment_running;
 
     // writes by AW order
     nrx_region write_region[$];
@@ -430,17 +456,43 @@ package nrx_ref_pkg;
       group_count = 0;
       beats = 0;
       records_seen = 0;
+      records_passed = 0;
       placed_seen = 0;
       foreach (counters[i])
         counters[i] = 0;
+      command_window_ps = 64000;
+      cycle_ps = 1000;
+      in_command = 0;
+      pdu_first_ps = -1;
+      segment_serial = 0;
+      segment_running = 0;
     endfunction
 
     // expected records
     function nrx_record post(bit [63:0] word);
       nrx_record record;
       record = new(word);
+      record.from_command = in_command;
+      record.posted_ps = now_ps();
+      record.first_ps = in_command ? -1 : pdu_first_ps;
       expected.push_back(record);
       return record;
+    endfunction
+
+    // Whether a record may leave ahead of one expected before it. A command's record may pass the record of
+    // every PDU still inside the block at its acceptance, and a PDU whose first byte came within the window
+    // after a command may pass that command's record.
+    function bit may_pass(nrx_record later, nrx_record earlier, int group);
+      if (group != 0 && earlier.group == group)
+        return 1;
+      if (earlier.late)
+        return 1;
+      if (later.from_command && !earlier.from_command && earlier.group == 0)
+        return 1;
+      if (!later.from_command && later.group == 0 && earlier.from_command && later.first_ps >= 0 &&
+          later.first_ps <= earlier.posted_ps + command_window_ps)
+        return 1;
+      return 0;
     endfunction
 
     function int pending();
@@ -492,6 +544,7 @@ package nrx_ref_pkg;
       slot = cid[8:0];
       s = slots[slot];
       counters[EV_COMMANDS]++;
+      in_command = 1;
       case (op)
         OP_INSTALL: begin
           if (longint'(data[63:32]) > MAX_LENGTH)
@@ -535,11 +588,26 @@ package nrx_ref_pkg;
         default:
           post_cmd_error(data, 1);
       endcase
+      in_command = 0;
     endfunction
 
     function void queue_command(bit [127:0] data);
       nrx_queue q;
       q = queues[data[11:4]];
+
+      // Keep the state from before the commands that a stream reset may still overtake. The engine applies a
+      // command within about 16 cycles, and later behind beats it has yet to work through; the model allows
+      // 4 cycles for each beat taken in the 256 cycles before.
+      if (now_ps() > q.command_due_ps) begin
+        q.prior_state = q.state;
+        q.prior_hd = q.hd;
+        q.prior_dd = q.dd;
+      end
+      q.command_due_ps = now_ps() + 16 * cycle_ps;
+      foreach (recent_beats[i])
+        if (now_ps() - recent_beats[i] <= 256 * cycle_ps)
+          q.command_due_ps += 4 * cycle_ps;
+      q.command_segment = segment_running ? segment_serial : -1;
       q.restart();
       q.state = (data[3:0] == OP_OPEN) ? QUEUE_OPEN : QUEUE_CLOSED;
       q.hd = data[28];
@@ -551,8 +619,16 @@ package nrx_ref_pkg;
       nrx_queue q;
       q = queues[qid];
       counters[EV_BEATS]++;
-      if (first)
+      recent_beats.push_back(now_ps());
+      if (recent_beats.size() > 64)
+        void'(recent_beats.pop_front());
+      if (first) begin
         q.in_segment = 1;
+        segment_serial++;
+        segment_running = 1;
+      end
+      if (q.state == QUEUE_UNKNOWN)
+        fail($sformatf("beat of queue %0d, whose state after the stream reset is not known", qid));
       if (q.state != QUEUE_OPEN)
         counters[EV_BEATS_DROPPED]++;
       else
@@ -561,13 +637,18 @@ package nrx_ref_pkg;
             parse(q, qid, data[8 * i +: 8]);
       if (last) begin
         q.in_segment = 0;
+        segment_running = 0;
         while (q.deferred.size() > 0)
           queue_command(q.deferred.pop_front());
       end
+      pdu_first_ps = -1;
       beats++;
     endfunction
 
     function void parse(nrx_queue q, int qid, byte unsigned value);
+      if (!q.in_body && q.pos == 0)
+        q.start_ps = now_ps();
+      pdu_first_ps = q.start_ps;
       if (!q.in_body) begin
         q.header.push_back(value);
         q.pos++;
@@ -781,7 +862,10 @@ package nrx_ref_pkg;
         queues[i].state = QUEUE_CLOSED;
         queues[i].in_segment = 0;
         queues[i].deferred = {};
+        queues[i].command_due_ps = -1;
         queues[i].restart();
+        segment_running = 0;
+        recent_beats = {};
       end
       for (int s = 0; s < 512; s++)
         slots[s].state = SLOT_FREE;
@@ -803,17 +887,50 @@ package nrx_ref_pkg;
       foreach (expected[i])
         expected[i].optional = 1;
       for (int i = 0; i < 256; i++) begin
-        queues[i].in_segment = 0;
-        while (queues[i].deferred.size() > 0)
-          queue_command(queues[i].deferred.pop_front());
-        if (queues[i].state == QUEUE_OPEN) begin
-          nrx_record record;
-          queues[i].state = QUEUE_STOPPED;
-          queues[i].restart();
-          record = post(record_word(KIND_STOPPED, 0, i, 0, 8'd3, 0));
-          record.group = group_count;
+        nrx_queue q;
+        bit stopped_first;
+        bit stopped_after;
+        q = queues[i];
+        q.in_segment = 0;
+
+        // a command still waiting for the end of a segment comes after the reset
+        if (q.deferred.size() > 0) begin
+          if (q.state == QUEUE_OPEN) begin
+            q.state = QUEUE_STOPPED;
+            post_swept(i, 0);
+          end
+          while (q.deferred.size() > 0)
+            queue_command(q.deferred.pop_front());
+          continue;
+        end
+
+        // A command that the engine may not have applied yet falls on either side of the reset: one taken just
+        // before, one taken behind recent beats, and one taken while a segment that the reset cuts was open.
+        if (now_ps() <= q.command_due_ps || segment_running && q.command_segment == segment_serial) begin
+          stopped_first = q.state == QUEUE_OPEN;
+          stopped_after = q.prior_state == QUEUE_OPEN;
+          if (stopped_first || stopped_after)
+            post_swept(i, !(stopped_first && stopped_after));
+          q.restart();
+          if (q.state == QUEUE_OPEN)
+            q.state = QUEUE_UNKNOWN;
+          continue;
+        end
+        if (q.state == QUEUE_OPEN) begin
+          q.state = QUEUE_STOPPED;
+          q.restart();
+          post_swept(i, 0);
         end
       end
+      segment_running = 0;
+      recent_beats = {};
+    endfunction
+
+    function void post_swept(int qid, bit optional);
+      nrx_record record;
+      record = post(record_word(KIND_STOPPED, 0, qid, 0, 8'd3, 0));
+      record.group = group_count;
+      record.optional = optional;
     endfunction
 
     // writes in AW and W order
@@ -886,11 +1003,12 @@ package nrx_ref_pkg;
       end
     endfunction
 
-    // A failed write turns its PDU's PLACED into RETRY reason 2.
+    // A failed write recalls its command with reason 2. No PDU with a byte in that write gets its PLACED, and
+    // neither does any later PDU of the command, so a merged write costs both PDUs their records.
     function void write_error(int index, nrx_region region);
       longint offset;
       int found;
-      bit success;
+      int final_at;
       nrx_slot s;
       nrx_record record;
       nrx_record free_record;
@@ -918,24 +1036,62 @@ package nrx_ref_pkg;
             queues[q].pdu.write_error = 1;
         return;
       end
-      record = expected[found];
-      success = record.words[0][3];
-      counters[EV_PLACED]--;
       counters[EV_RECALLS]++;
-      record.words[0] = record_word(KIND_RETRY, 0, region.qid, region.cid, 8'd2, 0);
-      record.check_bytes = 0;
-      record.frees_slot = -1;
-      s = slots[region.cid[8:0]];
-      if (success) begin
-        // a function call as a constructor argument reads as zero in Verilator
-        word = record_word(KIND_SLOT_FREE, 0, region.qid, region.cid, 0, 0);
+
+      // the record that ends the command, PLACED or the HEADER of its CapsuleResp
+      final_at = -1;
+      for (int i = found; i < expected.size(); i++)
+        if (expected[i].region == region && expected[i].frees_slot >= 0 &&
+            (expected[i].check_bytes || expected[i].words[0][2:0] == KIND_HEADER))
+          final_at = i;
+
+      // drop the PLACED records, last first, keeping the one that stands for the RETRY
+      for (int i = expected.size() - 1; i >= found; i--)
+        if (expected[i].check_bytes && expected[i].region == region) begin
+          counters[EV_PLACED]--;
+          if (i == found && final_at < 0 || i == final_at)
+            continue;
+          expected.delete(i);
+          if (final_at > i)
+            final_at--;
+        end
+
+      // no final record: the RETRY comes once the recall reaches the record queue, so later records may pass it
+      word = record_word(KIND_RETRY, 0, region.qid, region.cid, 8'd2, 0);
+      if (final_at < 0) begin
+        record = expected[found];
+        record.words[0] = word;
+        record.check_bytes = 0;
+        record.frees_slot = -1;
+        record.late = 1;
+        s = slots[region.cid[8:0]];
+        if (s.state == SLOT_ACTIVE && s.region == region)
+          s.state = SLOT_RECALLED;
+        return;
+      end
+
+      // A final record becomes RETRY and SLOT_FREE, with a HEADER left between them. A function call as a
+      // constructor argument reads as zero in Verilator, so the words go through a variable.
+      record = expected[final_at];
+      if (record.check_bytes) begin
+        record.words[0] = word;
+        record.check_bytes = 0;
+      end
+      else begin
         free_record = new(word);
         free_record.region = region;
-        free_record.frees_slot = region.cid[8:0];
-        expected.insert(found + 1, free_record);
+        free_record.first_ps = record.first_ps;
+        expected.insert(final_at, free_record);
+        final_at++;
+        record.words[0][3] = 0;
       end
-      else if (s.state == SLOT_ACTIVE && s.region == region)
-        s.state = SLOT_RECALLED;
+      record.frees_slot = -1;
+      word = record_word(KIND_SLOT_FREE, 0, region.qid, region.cid, 0, 0);
+      free_record = new(word);
+      free_record.region = region;
+      free_record.frees_slot = region.cid[8:0];
+      free_record.first_ps = record.first_ps;
+      expected.insert(final_at + 1, free_record);
     endfunction
 
     // records as the completion channel delivers them
@@ -946,7 +1102,7 @@ package nrx_ref_pkg;
       records_seen++;
       found = -1;
       group = (expected.size() > 0) ? expected[0].group : 0;
-      for (int i = 0; i < expected.size(); i++) begin
+      for (int i = 0; i < expected.size() && found < 0; i++) begin
         bit same;
         same = (expected[i].count == count);
         for (int w = 0; w < count; w++)
@@ -954,10 +1110,12 @@ package nrx_ref_pkg;
             same = 0;
         if (same) begin
           found = i;
-          break;
+          for (int j = 0; j < i; j++)
+            if (!expected[j].optional && !may_pass(expected[i], expected[j], group)) begin
+              found = -1;
+              break;
+            end
         end
-        if (!(expected[i].optional || (group != 0 && expected[i].group == group)))
-          break;
       end
       // resynchronise on a record a little further on, so one fault does not hide the rest
       if (found < 0)
@@ -987,9 +1145,14 @@ package nrx_ref_pkg;
         return;
       end
       e = expected[found];
+      for (int j = 0; j < found; j++)
+        if (!expected[j].optional) begin
+          records_passed++;
+          break;
+        end
       expected.delete(found);
       for (int i = found - 1; i >= 0; i--)
-        if (expected[i].optional && !(group != 0 && expected[i].group == group))
+        if (expected[i].optional && expected[i].group == 0 && !may_pass(e, expected[i], group))
           expected.delete(i);
 
       // placement must be visible before its record

@@ -86,6 +86,7 @@ module nrx_tb;
   int b_delay_max = 40;
   int cpl_stall_percent = 0;
   int error_window = -1;
+  longint error_block = -1;
   int error_resp = 2;
   bit enable_written = 0;
   bit [31:0] scratch_model = 0;
@@ -402,8 +403,8 @@ module nrx_tb;
       last_b_due = due;
       b_index.push_back(index);
       b_due.push_back(due);
-      b_resp.push_back((error_window >= 0 && int'((address - HOST_BASE) >>> WINDOW_SHIFT) == error_window)
-                       ? error_resp : 0);
+      b_resp.push_back((error_window >= 0 && int'((address - HOST_BASE) >>> WINDOW_SHIFT) == error_window ||
+                        error_block >= 0 && address >>> 5 == error_block >>> 5) ? error_resp : 0);
     end
     if (b_fire) begin
       model.response(b_index.pop_front(), b_resp.pop_front());

@@ -550,6 +550,43 @@
     stream.plan(qid, c2h_run(e2, 700, 1, 333, 1));
     settle();
     error_window = -1;
+
+    // A write that holds the end of one PDU and the whole of the next, of one command. The first PDU's 44 data
+    // bytes end 4 lanes into a beat and spill past a block boundary, and the second PDU's 4 bytes follow in the
+    // same beat, so nothing can come between them. Only that block's write fails, yet neither PDU may get its
+    // PLACED: first with a final PDU later, then with the second PDU final. A header-only PDU of another type
+    // follows in the segment, because a PDU end in the segment's last beat leaves no carry to merge into.
+    $display("write errors: SLVERR on a write merged from two PDUs");
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    stream.gap_percent = 0;
+    open_queue(201, 0, 0);
+    wait_core(150);
+    for (int final_second = 0; final_second < 2; final_second++) begin
+      nrx_command m;
+      nrx_region region;
+      bytes_t data;
+      bytes_t pdu;
+      install(m, 201, 1 << 16, -1, 22);
+      wait_core(100);
+      error_block = m.base + 42;
+      error_resp = 2;
+      data = c2h_pdu(rng, m.cid, 0, 44, 0, 0, 0, 0);
+      pdu = c2h_pdu(rng, m.cid, 44, 4, final_second, final_second, 0, 0);
+      append(data, pdu);
+      pdu = other_pdu(rng, 8'h09, 24, 0, 0);
+      append(data, pdu);
+      stream.plan(201, data);
+      settle();
+      error_block = -1;
+      region = model.regions[m.window];
+      if (region.writer[43] < 0 || region.writer[43] != region.writer[44] || region.writer[41] == region.writer[42])
+        fail("the merged write case lost its merge: the block at data offset 42 was not one write of both PDUs");
+      if (!final_second) begin
+        stream.plan(201, c2h_pdu(rng, m.cid, 48, 100, 1, 1, 0, 0));
+        settle();
+      end
+    end
     finish();
   endtask
 
@@ -1485,7 +1522,52 @@
         end
       end
     end
+
+    // A CLOSE or OPEN that still waits for the end of a segment when rst_mac_n cuts it takes effect after the
+    // stream reset: an open queue is stopped with its record first, then takes the command's state.
+    $display("resets: CLOSE and OPEN waiting for a segment end at rst_mac_n");
+    begin
+      nrx_command c180;
+      nrx_command c181;
+      open_queue(180, 0, 0);
+      install(c180, 180, 1 << 16);
+      wait_core(150);
+      reset_in_segment(180, c2h_run(c180, 0, 4, 1000, 0), cmd_word(OP_CLOSE, 180, 0));
+      recover(0);
+      install(c180, 180, 1 << 16);
+      wait_core(100);
+      stream.plan(180, c2h_run(c180, 0, 2, 300, 1));
+      settle();
+      send_cmd(cmd_word(OP_ABORT, 180, c180.cid));
+      send_cmd(cmd_word(OP_RELEASE, 180, c180.cid));
+      settle();
+
+      close_queue(181);
+      wait_core(150);
+      reset_in_segment(181, other_pdu(rng, 8'h09, 24, 4000, 0), cmd_word(OP_OPEN, 181, 0, 1, 1));
+      queue_hd[181] = 1;
+      queue_dd[181] = 1;
+      recover(0);
+      install(c181, 181, 1 << 16);
+      wait_core(100);
+      stream.plan(181, c2h_run(c181, 0, 2, 300, 1));
+      settle();
+    end
     finish();
+  endtask
+
+  // a queue command taken inside a long segment of its queue, then rst_mac_n before the segment ends
+  task automatic reset_in_segment(int qid, bytes_t data, bit [127:0] command);
+    int seen;
+    seen = beats_accepted;
+    stream.plan(qid, data);
+    while (beats_accepted < seen + 16)
+      @(posedge clk_core);
+    send_cmd(command);
+    wait_core(4);
+    if (!(stream.segment_open && stream.segment_queue == qid))
+      fail($sformatf("the segment of queue %0d ended before rst_mac_n", qid));
+    pulse_reset(0, 1, 0, 40.0);
   endtask
 
   // minimum-length resets: random start states, together, and in every cycle of a crossing
@@ -1618,6 +1700,47 @@
       settle(20000, "the clk_core reset");
     end
 
+    // Records of commands while PDUs of two queues wait in the FIFO behind an AW stall. The engine may post
+    // them ahead of those PDUs' records, which the interface leaves free.
+    $display("resets: command records against PDUs held in the FIFO");
+    begin
+      nrx_command held[2];
+      nrx_command idle;
+      bytes_t data[2];
+      int passed;
+      for (int i = 0; i < 2; i++) begin
+        open_queue(90 + i, 0, 0);
+        install(held[i], 90 + i, 1 << 16);
+        data[i] = c2h_run(held[i], 0, 8, 100, 0);
+      end
+      install(idle, 92, 1 << 16);
+      wait_core(150);
+      aw_stall_left = 1000000;
+      for (int at = 0; at < data[0].size(); at += 32)
+        for (int i = 0; i < 2; i++)
+          stream.plan(90 + i, slice(data[i], at, 32));
+      wait_core(400);
+      passed = model.records_passed;
+      fork
+        begin
+          send_cmd(cmd_word(13, 92, 16'h0D0E));
+          send_cmd(cmd_word(OP_ABORT, 92, idle.cid));
+          send_cmd(cmd_word(OP_RELEASE, 92, idle.cid));
+        end
+      join_none
+
+      // PDUs that start more than 64 cycles after the first command must follow its record
+      wait_core(100);
+      for (int i = 0; i < 2; i++)
+        data[i] = c2h_run(held[i], 800, 8, 100, 1);
+      for (int at = 0; at < data[0].size(); at += 32)
+        for (int i = 0; i < 2; i++)
+          stream.plan(90 + i, slice(data[i], at, 32));
+      aw_stall_left = 0;
+      settle();
+      $display("records that left ahead of one expected before them: %0d", model.records_passed - passed);
+    end
+
     // all three together
     $display("resets: all three together at 40 ns");
     traffic_start(4, 0);
@@ -1669,6 +1792,8 @@
   endtask
 
   task automatic run_test();
+    model.command_window_ps = longint'(64.0 * core_period * 1000.0);
+    model.cycle_ps = longint'(core_period * 1000.0);
     case (test_name)
       "workload": run_workload(0, 12000);
       "line_rate_write_stalls": run_workload(1, 12000);
