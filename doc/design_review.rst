@@ -160,9 +160,9 @@ list.
        rate.
      - ``line_rate_short_c2hdata``, one command and then alternating
        commands on one bank
-     - passes: 200 Gb/s for one command; alternating on one bank 195, 165
-       and 200 Gb/s, at or above the stated rates but below line rate for
-       32 and 40 bytes (pending)
+     - passes: 200 Gb/s for one command; alternating on one bank 193, 165
+       and 200 Gb/s with the slowest buffer offsets, at or above the stated
+       rates but below line rate for 32 and 40 bytes (pending)
    * - R11
      - After a recall, software cannot tell when every write of the command
        has its response and the slot may be installed again, so a new

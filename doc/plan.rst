@@ -485,7 +485,8 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
      - ``line_rate_short_c2hdata``
    * - C2HData PDUs of two commands alternating on one bank, 32, 40 and 48
        bytes
-     - 195, 165 and 200 Gb/s (stated: at least 128, 160 and 192)
+     - 193, 165 and 200 Gb/s with the slowest buffer offsets (stated: at
+       least 128, 160 and 192)
      - ``line_rate_short_c2hdata``
    * - One-beat segments switching queues
      - 129 Gb/s (stated: 128, the parser's limit)
@@ -494,15 +495,32 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
 Short C2HData PDUs of one command keep line rate. Two commands that alternate
 on one bank keep the rates stated above, which the bench asserts, but 32 and
 40-byte PDUs stay below the requirement's line rate, so that case is open in
-the sign-off's pending list. With 16 data bytes a PDU nearly every second PDU
-of each command crosses a 32-byte host block, and the other command's next
-PDU must flush that carry, which costs about 1.5 writes for each 1.25 beats
-(about 167 Gb/s). The figure moves with the buffer offsets that a run draws
-(165 or 190 Gb/s over seeds). One-beat segments that switch queues run at
-the parser's limit of one beat every two cycles. Under write stalls the first beats of a stall (up to 12 a channel) wait in
-flop rings behind the AW and W port registers, which drain with the pipeline
-running, so only beats beyond them go through the staging SRAM and freeze
-the pipeline while it drains.
+the sign-off's pending list. The rate depends on where the two buffers start
+within a 32-byte block. In a sweep of that bench run over all 1,024 pairings,
+40-byte PDUs ran at 165 Gb/s when the first buffer starts 1 to 15 bytes into a
+block and the second 17 to 31, and at 190 or 200 Gb/s otherwise. The bench
+takes offsets 5 and 21, which are also the slowest pairing for 32-byte PDUs
+(193 Gb/s, against up to 200), and 48-byte PDUs keep line rate with every
+pairing.
+
+The AXI write port does not set this limit. Each PDU is written within the
+10-cycle bound, so the other command's next PDU flushes its partial block and
+writes of two PDUs never merge. With offsets 5 and 21 that takes 1.25 W beats
+an input beat at 32 bytes and 1.2 at 40 bytes, which one W beat a cycle would
+carry at 204.8 and 213.3 Gb/s. In the measured window the W port is busy in
+89% and 75% of the cycles, and the beats it carries stand for 183 and 160 Gb/s
+of stream. The limit is placement's one operation a cycle. At 40 bytes four
+PDUs span five beats in eight pieces, which gives 0.625 beats a cycle, or 160
+Gb/s. At 32 bytes placement spends 1.4 cycles a beat, which is not broken
+down here. The input rate over the window is higher than what the W port
+carries because the FIFO fills during the window. (Bench run
+``line_rate_short_c2hdata``, RTL of commit aa8403b.)
+
+One-beat segments that switch queues run at the parser's limit of one beat
+every two cycles. Under write stalls the first beats of a stall (up to 12 a
+channel) wait in flop rings behind the AW and W port registers, which drain
+with the pipeline running, so only beats beyond them go through the staging
+SRAM and freeze the pipeline while it drains.
 
 Latency
 -------

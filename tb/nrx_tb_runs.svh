@@ -117,6 +117,23 @@
   // short C2HData PDUs, one command and then two alternating commands on one bank
   //-------------------------------------------------------------------------------------------------------------------
 
+  // W beats and clk_core cycles inside the rate window
+  int window_w_beats = 0;
+  int window_cycles = 0;
+
+  always @(posedge clk_core)
+    if (window_start_beat >= 0 && window_first_ps >= 0 && beats_accepted < window_start_beat + window_beats) begin
+      window_cycles++;
+      if (m_axi_wvalid && m_axi_wready)
+        window_w_beats++;
+    end
+
+  // Host offsets of the two alternating commands' buffers, for 32, 40 and 48-byte PDUs. The first buffer starts
+  // 5 bytes into a 32-byte block and the second 21. Any pairing of 1 to 15 with 17 to 31 is the slowest at 40
+  // bytes (165 Gb/s, against 190 or 200 for the others), this one is also the slowest at 32 bytes, and 48 bytes
+  // keep line rate with every pairing.
+  int short_offsets[3][2] = '{'{5, 21}, '{5, 21}, '{5, 21}};
+
   task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate);
     nrx_command first;
     nrx_command second;
@@ -125,28 +142,45 @@
     longint datao_second;
     int start;
     int bank;
+    int data_size;
+    int writes_needed;
+    int writes_before;
+    int beats_before;
+    data_size = size - 24;
     bank = rng.range(0, 1);
-    install(first, qid, longint'(count) * size + 64, free_slot(bank));
-    if (alternate)
-      install(second, qid, longint'(count) * size + 64, free_slot(bank));
+    if (alternate) begin
+      install(first, qid, longint'(count) * size + 64, free_slot(bank), short_offsets[(size - 32) / 8][0]);
+      install(second, qid, longint'(count) * size + 64, free_slot(bank), short_offsets[(size - 32) / 8][1]);
+    end
+    else
+      install(first, qid, longint'(count) * size + 64, free_slot(bank));
     source = new();
     datao = 0;
     datao_second = 0;
+    writes_needed = 0;
+
+    // each PDU's data goes out on its own, one W beat for every 32-byte block it touches
     for (int i = 0; i < count; i++) begin
       bit last;
       last = alternate ? (i >= count - 2) : (i == count - 1);
       if (alternate && i % 2 == 1) begin
-        source.add(c2h_pdu(rng, second.cid, datao_second, size - 24, last, last, 0, 0));
-        datao_second += size - 24;
+        source.add(c2h_pdu(rng, second.cid, datao_second, data_size, last, last, 0, 0));
+        writes_needed += (int'((second.base + datao_second) % 32) + data_size + 31) / 32;
+        datao_second += data_size;
       end
       else begin
-        source.add(c2h_pdu(rng, first.cid, datao, size - 24, last, last, 0, 0));
-        datao += size - 24;
+        source.add(c2h_pdu(rng, first.cid, datao, data_size, last, last, 0, 0));
+        writes_needed += (int'((first.base + datao) % 32) + data_size + 31) / 32;
+        datao += data_size;
       end
     end
     source.ready_ps = stamp() + longint'(core_ns(150) * 1000.0);
+    writes_before = w_count;
+    beats_before = beats_accepted;
     stream.add_source(qid, source);
     start = beats_accepted + 100;
+    window_w_beats = 0;
+    window_cycles = 0;
     measure(start, count * size / 32 - 200);
     while (beats_accepted < start + count * size / 32 - 200)
       @(posedge clk_core);
@@ -157,6 +191,35 @@
     drain = 1;
     settle();
     drain = 0;
+
+    // W port: beats issued for the phase, the share of window cycles with a W beat, and the rate that one W beat
+    // a cycle allows for these offsets
+    if (alternate) begin
+      int writes;
+      real per_beat;
+      real busy;
+      real carried;
+      real bound;
+      writes = w_count - writes_before;
+      per_beat = real'(writes) / real'(beats_accepted - beats_before);
+      busy = 100.0 * real'(window_w_beats) / real'(window_cycles);
+      carried = 256.0 * real'(window_w_beats) / (real'(window_cycles) * per_beat * core_period);
+      bound = 8.0 * real'(size) * real'(count) / (real'(writes_needed) * core_period);
+      $display("short C2HData of %0d bytes, alternating, host offsets %0d and %0d: %0d W beats for %0d needed, %0.3f an input beat; W busy %0.1f%% of the window's %0d cycles, carrying %0.1f Gb/s",
+               size, first.base % 32, second.base % 32, writes, writes_needed, per_beat, busy, window_cycles, carried);
+      $display("short C2HData of %0d bytes, alternating: one W beat a cycle allows %0.1f Gb/s, measured %0d Gb/s is %0.1f%% of it, %0s 3%%",
+               size, bound, rate, 100.0 * real'(rate) / bound, (real'(rate) >= 0.97 * bound) ? "within" : "not within");
+      $display("FIGURE short_alternating_%0d_w_per_beat %0.3f", size, per_beat);
+      $display("FIGURE short_alternating_%0d_w_busy_percent %0.1f", size, busy);
+      $display("FIGURE short_alternating_%0d_w_carried_gbps %0.1f", size, carried);
+      $display("FIGURE short_alternating_%0d_w_bound_gbps %0.1f", size, bound);
+
+      // A PDU cut by a segment end, or by a gap in the stream, writes its partial block at once, which adds a
+      // write now and then; a write holding bytes of two PDUs would give fewer.
+      if (writes < writes_needed || writes > writes_needed * 103 / 100)
+        fail($sformatf("%0d-byte PDUs of alternating commands took %0d W beats, against %0d for one write a block of each PDU",
+                       size, writes, writes_needed));
+    end
   endtask
 
   task automatic run_short();
