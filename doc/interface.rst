@@ -448,9 +448,9 @@ stopped and no PDU cut by the reset is reported as placed.
 The stream reset acts on the queue states a few ``clk_core`` cycles after
 ``rst_mac_n`` asserts. An ``OPEN`` or ``CLOSE`` that the engine has not
 applied by then takes effect after the stream reset, as if it had been
-accepted after the assertion: a queue that was open is stopped with its
-``STOPPED`` record, and then takes the command's state. This is what the
-design does, and it gives the following rule. A command accepted after
+accepted after the assertion. A queue that was open is then stopped with its
+``STOPPED`` record first and takes the command's state after. This is what
+the design does, and it gives the following rule. A command accepted after
 ``rst_mac_n`` asserts takes effect after the stream reset. So does a command
 that is still waiting for the end of a segment when the reset cuts that
 segment, because a queue command takes effect only between two segments. A

@@ -17,7 +17,8 @@ on ``s_axis`` before the command. The engine posts it when placement takes
 the command, which can be ahead of PDUs still in the FIFO, and the interface
 page (section Commands) leaves that order free. On the unchanged bench
 ``reset_min`` passed with seeds 1 to 60 except 27, where the unknown opcode
-sent after a stream reset overtook two ``PLACED`` records::
+that the run sends after each reset, here ``rst_fab_n``, overtook a
+``PLACED`` record::
 
   [2044.713 ns] MISMATCH record 16: expected kind 1 final 0 queue 6 cid 0x8835 reason 0 upper 0x0000122, skipped
   [2054.713 ns] MISMATCH record 17 seen: kind 1 final 0 queue 6 cid 0x8835 reason 0 upper 0x0000122
@@ -155,7 +156,9 @@ Last ``make bench``
 -------------------
 
 All twelve runs pass in 12.6 s together, the longest 3.6 s
-(``workload``)::
+(``workload``). Sign-off's design and bench checks pass on the same tree
+(``signoff run --only design,bench``, 17 of 17 bench items, and the new
+figures read as numbers)::
 
   test=workload                       3.6 s  BENCH PASS   ingress_gbps 200, cycles 48187
   test=line_rate_write_stalls         3.1 s  BENCH PASS   ingress_gbps 200, cycles 46991

@@ -596,8 +596,8 @@ package nrx_ref_pkg;
       q = queues[data[11:4]];
 
       // Keep the state from before the commands that a stream reset may still overtake. The engine applies a
-      // command within about 16 cycles, and later behind beats it has yet to work through; the model allows
-      // 4 cycles for each beat taken in the 256 cycles before.
+      // command within about 16 cycles, or later behind beats it has yet to work through, so the model allows
+      // 4 more cycles for each beat taken in the 256 cycles before.
       if (now_ps() > q.command_due_ps) begin
         q.prior_state = q.state;
         q.prior_hd = q.hd;
