@@ -117,6 +117,23 @@
   // short C2HData PDUs, one command and then two alternating commands on one bank
   //-------------------------------------------------------------------------------------------------------------------
 
+  // W beats and clk_core cycles inside the rate window
+  int window_w_beats = 0;
+  int window_cycles = 0;
+
+  always @(posedge clk_core)
+    if (window_start_beat >= 0 && window_first_ps >= 0 && beats_accepted < window_start_beat + window_beats) begin
+      window_cycles++;
+      if (m_axi_wvalid && m_axi_wready)
+        window_w_beats++;
+    end
+
+  // Host offsets of the two alternating commands' buffers, for 32, 40 and 48-byte PDUs. The first buffer starts
+  // 5 bytes into a 32-byte block and the second 21. Any pairing of 1 to 15 with 17 to 31 is the slowest at 40
+  // bytes (165 Gb/s, against 190 or 200 for the others), this one is also the slowest at 32 bytes, and 48 bytes
+  // keep line rate with every pairing.
+  int short_offsets[3][2] = '{'{5, 21}, '{5, 21}, '{5, 21}};
+
   task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate);
     nrx_command first;
     nrx_command second;
@@ -125,28 +142,45 @@
     longint datao_second;
     int start;
     int bank;
+    int data_size;
+    int writes_needed;
+    int writes_before;
+    int beats_before;
+    data_size = size - 24;
     bank = rng.range(0, 1);
-    install(first, qid, longint'(count) * size + 64, free_slot(bank));
-    if (alternate)
-      install(second, qid, longint'(count) * size + 64, free_slot(bank));
+    if (alternate) begin
+      install(first, qid, longint'(count) * size + 64, free_slot(bank), short_offsets[(size - 32) / 8][0]);
+      install(second, qid, longint'(count) * size + 64, free_slot(bank), short_offsets[(size - 32) / 8][1]);
+    end
+    else
+      install(first, qid, longint'(count) * size + 64, free_slot(bank));
     source = new();
     datao = 0;
     datao_second = 0;
+    writes_needed = 0;
+
+    // each PDU's data goes out on its own, one W beat for every 32-byte block it touches
     for (int i = 0; i < count; i++) begin
       bit last;
       last = alternate ? (i >= count - 2) : (i == count - 1);
       if (alternate && i % 2 == 1) begin
-        source.add(c2h_pdu(rng, second.cid, datao_second, size - 24, last, last, 0, 0));
-        datao_second += size - 24;
+        source.add(c2h_pdu(rng, second.cid, datao_second, data_size, last, last, 0, 0));
+        writes_needed += (int'((second.base + datao_second) % 32) + data_size + 31) / 32;
+        datao_second += data_size;
       end
       else begin
-        source.add(c2h_pdu(rng, first.cid, datao, size - 24, last, last, 0, 0));
-        datao += size - 24;
+        source.add(c2h_pdu(rng, first.cid, datao, data_size, last, last, 0, 0));
+        writes_needed += (int'((first.base + datao) % 32) + data_size + 31) / 32;
+        datao += data_size;
       end
     end
     source.ready_ps = stamp() + longint'(core_ns(150) * 1000.0);
+    writes_before = w_count;
+    beats_before = beats_accepted;
     stream.add_source(qid, source);
     start = beats_accepted + 100;
+    window_w_beats = 0;
+    window_cycles = 0;
     measure(start, count * size / 32 - 200);
     while (beats_accepted < start + count * size / 32 - 200)
       @(posedge clk_core);
@@ -157,6 +191,35 @@
     drain = 1;
     settle();
     drain = 0;
+
+    // W port: beats issued for the phase, the share of window cycles with a W beat, and the rate that one W beat
+    // a cycle allows for these offsets
+    if (alternate) begin
+      int writes;
+      real per_beat;
+      real busy;
+      real carried;
+      real bound;
+      writes = w_count - writes_before;
+      per_beat = real'(writes) / real'(beats_accepted - beats_before);
+      busy = 100.0 * real'(window_w_beats) / real'(window_cycles);
+      carried = 256.0 * real'(window_w_beats) / (real'(window_cycles) * per_beat * core_period);
+      bound = 8.0 * real'(size) * real'(count) / (real'(writes_needed) * core_period);
+      $display("short C2HData of %0d bytes, alternating, host offsets %0d and %0d: %0d W beats for %0d needed, %0.3f an input beat; W busy %0.1f%% of the window's %0d cycles, carrying %0.1f Gb/s",
+               size, first.base % 32, second.base % 32, writes, writes_needed, per_beat, busy, window_cycles, carried);
+      $display("short C2HData of %0d bytes, alternating: one W beat a cycle allows %0.1f Gb/s, measured %0d Gb/s is %0.1f%% of it, %0s 3%%",
+               size, bound, rate, 100.0 * real'(rate) / bound, (real'(rate) >= 0.97 * bound) ? "within" : "not within");
+      $display("FIGURE short_alternating_%0d_w_per_beat %0.3f", size, per_beat);
+      $display("FIGURE short_alternating_%0d_w_busy_percent %0.1f", size, busy);
+      $display("FIGURE short_alternating_%0d_w_carried_gbps %0.1f", size, carried);
+      $display("FIGURE short_alternating_%0d_w_bound_gbps %0.1f", size, bound);
+
+      // A PDU cut by a segment end, or by a gap in the stream, writes its partial block at once, which adds a
+      // write now and then; a write holding bytes of two PDUs would give fewer.
+      if (writes < writes_needed || writes > writes_needed * 103 / 100)
+        fail($sformatf("%0d-byte PDUs of alternating commands took %0d W beats, against %0d for one write a block of each PDU",
+                       size, writes, writes_needed));
+    end
   endtask
 
   task automatic run_short();
@@ -550,6 +613,43 @@
     stream.plan(qid, c2h_run(e2, 700, 1, 333, 1));
     settle();
     error_window = -1;
+
+    // A write that holds the end of one PDU and the whole of the next, of one command. The first PDU's 44 data
+    // bytes end 4 lanes into a beat and spill past a block boundary, and the second PDU's 4 bytes follow in the
+    // same beat, so nothing can come between them. Only that block's write fails, yet neither PDU may get its
+    // PLACED: first with a final PDU later, then with the second PDU final. A header-only PDU of another type
+    // follows in the segment, because a PDU end in the segment's last beat leaves no carry to merge into.
+    $display("write errors: SLVERR on a write merged from two PDUs");
+    aw_stall_percent = 0;
+    w_stall_percent = 0;
+    stream.gap_percent = 0;
+    open_queue(201, 0, 0);
+    wait_core(150);
+    for (int final_second = 0; final_second < 2; final_second++) begin
+      nrx_command m;
+      nrx_region region;
+      bytes_t data;
+      bytes_t pdu;
+      install(m, 201, 1 << 16, -1, 22);
+      wait_core(100);
+      error_block = m.base + 42;
+      error_resp = 2;
+      data = c2h_pdu(rng, m.cid, 0, 44, 0, 0, 0, 0);
+      pdu = c2h_pdu(rng, m.cid, 44, 4, final_second, final_second, 0, 0);
+      append(data, pdu);
+      pdu = other_pdu(rng, 8'h09, 24, 0, 0);
+      append(data, pdu);
+      stream.plan(201, data);
+      settle();
+      error_block = -1;
+      region = model.regions[m.window];
+      if (region.writer[43] < 0 || region.writer[43] != region.writer[44] || region.writer[41] == region.writer[42])
+        fail("the merged write case lost its merge: the block at data offset 42 was not one write of both PDUs");
+      if (!final_second) begin
+        stream.plan(201, c2h_pdu(rng, m.cid, 48, 100, 1, 1, 0, 0));
+        settle();
+      end
+    end
     finish();
   endtask
 
@@ -1485,7 +1585,52 @@
         end
       end
     end
+
+    // A CLOSE or OPEN that still waits for the end of a segment when rst_mac_n cuts it takes effect after the
+    // stream reset: an open queue is stopped with its record first, then takes the command's state.
+    $display("resets: CLOSE and OPEN waiting for a segment end at rst_mac_n");
+    begin
+      nrx_command c180;
+      nrx_command c181;
+      open_queue(180, 0, 0);
+      install(c180, 180, 1 << 16);
+      wait_core(150);
+      reset_in_segment(180, c2h_run(c180, 0, 4, 1000, 0), cmd_word(OP_CLOSE, 180, 0));
+      recover(0);
+      install(c180, 180, 1 << 16);
+      wait_core(100);
+      stream.plan(180, c2h_run(c180, 0, 2, 300, 1));
+      settle();
+      send_cmd(cmd_word(OP_ABORT, 180, c180.cid));
+      send_cmd(cmd_word(OP_RELEASE, 180, c180.cid));
+      settle();
+
+      close_queue(181);
+      wait_core(150);
+      reset_in_segment(181, other_pdu(rng, 8'h09, 24, 4000, 0), cmd_word(OP_OPEN, 181, 0, 1, 1));
+      queue_hd[181] = 1;
+      queue_dd[181] = 1;
+      recover(0);
+      install(c181, 181, 1 << 16);
+      wait_core(100);
+      stream.plan(181, c2h_run(c181, 0, 2, 300, 1));
+      settle();
+    end
     finish();
+  endtask
+
+  // a queue command taken inside a long segment of its queue, then rst_mac_n before the segment ends
+  task automatic reset_in_segment(int qid, bytes_t data, bit [127:0] command);
+    int seen;
+    seen = beats_accepted;
+    stream.plan(qid, data);
+    while (beats_accepted < seen + 16)
+      @(posedge clk_core);
+    send_cmd(command);
+    wait_core(4);
+    if (!(stream.segment_open && stream.segment_queue == qid))
+      fail($sformatf("the segment of queue %0d ended before rst_mac_n", qid));
+    pulse_reset(0, 1, 0, 40.0);
   endtask
 
   // minimum-length resets: random start states, together, and in every cycle of a crossing
@@ -1618,6 +1763,47 @@
       settle(20000, "the clk_core reset");
     end
 
+    // Records of commands while PDUs of two queues wait in the FIFO behind an AW stall. The engine may post
+    // them ahead of those PDUs' records, which the interface leaves free.
+    $display("resets: command records against PDUs held in the FIFO");
+    begin
+      nrx_command held[2];
+      nrx_command idle;
+      bytes_t data[2];
+      int passed;
+      for (int i = 0; i < 2; i++) begin
+        open_queue(90 + i, 0, 0);
+        install(held[i], 90 + i, 1 << 16);
+        data[i] = c2h_run(held[i], 0, 8, 100, 0);
+      end
+      install(idle, 92, 1 << 16);
+      wait_core(150);
+      aw_stall_left = 1000000;
+      for (int at = 0; at < data[0].size(); at += 32)
+        for (int i = 0; i < 2; i++)
+          stream.plan(90 + i, slice(data[i], at, 32));
+      wait_core(400);
+      passed = model.records_passed;
+      fork
+        begin
+          send_cmd(cmd_word(13, 92, 16'h0D0E));
+          send_cmd(cmd_word(OP_ABORT, 92, idle.cid));
+          send_cmd(cmd_word(OP_RELEASE, 92, idle.cid));
+        end
+      join_none
+
+      // PDUs that start more than 64 cycles after the first command must follow its record
+      wait_core(100);
+      for (int i = 0; i < 2; i++)
+        data[i] = c2h_run(held[i], 800, 8, 100, 1);
+      for (int at = 0; at < data[0].size(); at += 32)
+        for (int i = 0; i < 2; i++)
+          stream.plan(90 + i, slice(data[i], at, 32));
+      aw_stall_left = 0;
+      settle();
+      $display("records that left ahead of one expected before them: %0d", model.records_passed - passed);
+    end
+
     // all three together
     $display("resets: all three together at 40 ns");
     traffic_start(4, 0);
@@ -1669,6 +1855,8 @@
   endtask
 
   task automatic run_test();
+    model.command_window_ps = longint'(64.0 * core_period * 1000.0);
+    model.cycle_ps = longint'(core_period * 1000.0);
     case (test_name)
       "workload": run_workload(0, 12000);
       "line_rate_write_stalls": run_workload(1, 12000);
