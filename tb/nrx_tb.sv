@@ -221,6 +221,8 @@ module nrx_tb;
     void'(stamp());
     if (s_axis_tvalid && s_axis_tready) begin
       model.beat(s_axis_tuser[7:0], s_axis_tuser[8], s_axis_tlast, s_axis_tdata, s_axis_tkeep);
+      beat_first.push_back(s_axis_tuser[8]);
+      beat_queue.push_back(s_axis_tuser[7:0]);
       if (window_start_beat >= 0 && beats_accepted >= window_start_beat &&
           beats_accepted < window_start_beat + window_beats) begin
         if (window_first_ps < 0)
@@ -324,6 +326,7 @@ module nrx_tb;
   int aw_pending_index[$];
   logic [255:0] w_pending_data[$];
   logic [31:0] w_pending_strobe[$];
+  longint w_pending_cycle[$];
   int aw_count = 0;
   int w_count = 0;
   int b_index[$];
@@ -342,6 +345,7 @@ module nrx_tb;
     aw_pending_index = {};
     w_pending_data = {};
     w_pending_strobe = {};
+    w_pending_cycle = {};
     b_index = {};
     b_due = {};
     b_resp = {};
@@ -385,6 +389,7 @@ module nrx_tb;
         fail($sformatf("W beat %0d taken before its AW", w_count));
       w_pending_data.push_back(m_axi_wdata);
       w_pending_strobe.push_back(m_axi_wstrb);
+      w_pending_cycle.push_back(core_cycles);
       w_count++;
     end
     while (aw_pending.size() > 0 && w_pending_data.size() > 0) begin
@@ -392,9 +397,12 @@ module nrx_tb;
       int index;
       int delay;
       longint due;
+      bit [31:0] strobe;
       address = aw_pending.pop_front();
       index = aw_pending_index.pop_front();
-      model.write_data(index, address, w_pending_data.pop_front(), w_pending_strobe.pop_front());
+      strobe = w_pending_strobe.pop_front();
+      model.write_data(index, address, w_pending_data.pop_front(), strobe);
+      note_write(index, address, strobe, w_pending_cycle.pop_front());
       delay = rng.range(b_delay_min, b_delay_max);
       due = core_cycles + delay;
       if (due < last_b_due)
@@ -433,6 +441,127 @@ module nrx_tb;
       m_axi_bresp = 0;
     end
   end
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // write cuts and engine timing
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // sideband of every accepted beat, in acceptance order, which is the model's beat numbering
+  bit beat_first[$];
+  int beat_queue[$];
+
+  // cycle of the first W beat that carries a byte of each stream beat
+  longint beat_written[int];
+
+  function automatic void note_write(int index, longint address, bit [31:0] strobe, longint cycle);
+    nrx_region region;
+    region = model.write_region[index];
+    if (region == null)
+      return;
+    for (int i = 0; i < 32; i++)
+      if (strobe[i]) begin
+        longint offset;
+        offset = {address[63:5], 5'(i)} - region.base;
+        if (offset >= 0 && offset < region.beat.size() && region.beat[offset] >= 0)
+          if (!beat_written.exists(region.beat[offset]) || beat_written[region.beat[offset]] > cycle)
+            beat_written[region.beat[offset]] = cycle;
+      end
+  endfunction
+
+  // cycles between the first W beats of two stream beats
+  function automatic longint written_span(int from, int to);
+    if (!beat_written.exists(from) || !beat_written.exists(to)) begin
+      fail($sformatf("stream beat %0d or %0d was never written", from, to));
+      return 0;
+    end
+    return beat_written[to] - beat_written[from];
+  endfunction
+
+  // What the first host block of a PDU must show where its bytes come from two stream beats
+  localparam int SEAM_WHOLE = 0;
+  localparam int SEAM_SPLIT = 1;
+  localparam int SEAM_FREE = 2;
+
+  // PDUs whose writes are checked, by their command's window
+  int cut_window[$];
+  longint cut_datao[$];
+  longint cut_datal[$];
+  int cut_first_seam[$];
+
+  function automatic void cut_expect(int window, longint datao, longint datal, int first_seam);
+    cut_window.push_back(window);
+    cut_datao.push_back(datao);
+    cut_datal.push_back(datal);
+    cut_first_seam.push_back(first_seam);
+  endfunction
+
+  // Check every host block of the listed PDUs whose bytes come from two beats of one segment, both taken from
+  // from_beat on. Such a block is written by one W beat, but for the first block of a PDU that starts as the second
+  // piece of a segment's first beat, which is written at once and so takes two.
+  task automatic check_cuts(string what, int from_beat);
+    int seams;
+    int splits;
+    int faults;
+    seams = 0;
+    splits = 0;
+    faults = 0;
+    foreach (cut_window[p]) begin
+      nrx_region region;
+      longint offset;
+      bit first_block;
+      region = model.regions[cut_window[p]];
+      offset = cut_datao[p];
+      first_block = 1;
+      while (offset < cut_datao[p] + cut_datal[p]) begin
+        longint block_end;
+        int low;
+        int high;
+        int writers[$];
+        block_end = ((region.base + offset) | 64'd31) + 1 - region.base;
+        if (block_end > cut_datao[p] + cut_datal[p])
+          block_end = cut_datao[p] + cut_datal[p];
+        low = region.beat[offset];
+        high = region.beat[block_end - 1];
+        for (longint o = offset; o < block_end; o++) begin
+          bit known;
+          known = 0;
+          foreach (writers[w])
+            if (writers[w] == region.writer[o])
+              known = 1;
+          if (!known)
+            writers.push_back(region.writer[o]);
+        end
+        if (low >= from_beat && high == low + 1 && !beat_first[high]) begin
+          int wanted;
+          wanted = first_block ? cut_first_seam[p] : SEAM_WHOLE;
+          if (wanted == SEAM_SPLIT && !(beat_first[low] && beat_queue[low - 1] != beat_queue[low]))
+            fail($sformatf("%s: PDU at DATAO %0d of window %0d does not start in a segment's first beat", what,
+                           cut_datao[p], cut_window[p]));
+          if (wanted != SEAM_FREE)
+            seams++;
+          if (wanted == SEAM_SPLIT)
+            splits++;
+          if ((wanted == SEAM_WHOLE && writers.size() != 1) || (wanted == SEAM_SPLIT && writers.size() != 2)) begin
+            faults++;
+            if (faults <= 5)
+              fail($sformatf("%s: block at 0x%016h (DATAO %0d + %0d, beats %0d and %0d) took %0d W beats, expected %0d",
+                             what, region.base + offset, cut_datao[p], offset - cut_datao[p], low, high, writers.size(),
+                             (wanted == SEAM_SPLIT) ? 2 : 1));
+          end
+        end
+        first_block = 0;
+        offset = block_end;
+      end
+    end
+    $display("%s: %0d blocks across two beats checked, %0d of them written at once in two W beats, %0d wrong", what,
+             seams, splits, faults);
+    if (seams == 0 || splits == 0)
+      fail($sformatf("%s: the stream gave no block to check", what));
+    cut_window = {};
+    cut_datao = {};
+    cut_datal = {};
+    cut_first_seam = {};
+  endtask
 
   //-------------------------------------------------------------------------------------------------------------------
   // completion sink

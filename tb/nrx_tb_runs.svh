@@ -191,6 +191,7 @@
         fail($sformatf("%0d-byte PDUs of alternating commands run at %0d Gb/s, below the stated %0d", size, two,
                        stated));
     end
+    digest_end_phase(34);
     finish();
   endtask
 
@@ -973,6 +974,8 @@
       y_at += long_lengths[i];
     end
     settle();
+    cut_phase();
+    readahead_phase();
     finish();
   endtask
 
@@ -1666,6 +1669,171 @@
     drain = 1;
     settle(200000, "the drain");
     finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // write cuts, the read-ahead and digest-only PDU ends, each where the plan fixes the engine's cycles
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // Segments of two and three beats on four queues in turn. A segment's first beat holds the last 3 bytes of its
+  // queue's previous PDU, then the next PDU's header and 5 data bytes, which stay inside one host block. These cost
+  // the engine more cycles than the source gives, so the FIFO keeps a backlog and no input bubble can flush a carry.
+  task automatic cut_phase();
+    nrx_command c[4];
+    bytes_t tail[4];
+    longint at[4];
+    int from_beat;
+    $display("segments: write cuts with a backlog in the FIFO");
+    for (int i = 0; i < 4; i++) begin
+      open_queue(40 + i, 0, 0);
+      install(c[i], 40 + i, 1 << 16, -1, 22 + 32 * rng.range(0, 100));
+      tail[i] = {};
+      at[i] = 0;
+    end
+    wait_core(150);
+    from_beat = beats_accepted + 16;
+    for (int n = 0; n < 280; n++) begin
+      int i;
+      int length;
+      int seam;
+      longint datal;
+      bytes_t data;
+      bytes_t pdu;
+      i = n % 4;
+      length = 2 + n % 2;
+
+      // a queue's first PDU starts its first segment and ends 3 bytes into the next
+      if (tail[i].size() == 0) begin
+        datal = 32 * length + 3 - 24;
+        seam = SEAM_WHOLE;
+      end
+      else begin
+        datal = 32 * length - 24;
+        seam = (((c[i].base + at[i]) & 31) + 5 < 32) ? SEAM_SPLIT : SEAM_FREE;
+      end
+      cut_expect(c[i].window, at[i], datal, seam);
+      data = tail[i];
+      pdu = c2h_pdu(rng, c[i].cid, at[i], int'(datal), 0, 0, 0, 0);
+      append(data, pdu);
+      at[i] += datal;
+      stream.plan(40 + i, slice(data, 0, 32 * length));
+      tail[i] = slice(data, 32 * length, data.size() - 32 * length);
+    end
+
+    // end each queue's last PDU and its command
+    for (int i = 0; i < 4; i++) begin
+      bytes_t pdu;
+      pdu = c2h_pdu(rng, c[i].cid, at[i], 40, 1, 1, 0, 0);
+      append(tail[i], pdu);
+      stream.plan(40 + i, tail[i]);
+    end
+    settle();
+    check_cuts("segments: write cuts", from_beat);
+  endtask
+
+  // Segments of two beats on four queues in turn, just after a stream reset. The reset comes once one-beat
+  // segments of a closed queue have filled the FIFO up to its middle entry, so that its pointers leave from far off.
+  // Header and data digests are on and every PDU runs from byte 4 of a segment's first beat to byte 4 of its
+  // queue's next segment, so a first beat holds a data digest and a header (two pieces) and a second beat fills one
+  // host block. That is 3 cycles a segment when each switch finds the next queue's entry read ahead, which is more
+  // than the source's 2.56, so the FIFO keeps the backlog that lets the read-ahead be in time. The four commands sit
+  // two on each context bank, so that every context stays cached.
+  task automatic readahead_phase();
+    nrx_command c[4];
+    bytes_t tail[4];
+    longint at[4];
+    int closed;
+    int first;
+    longint span;
+    $display("segments: read-ahead of two-beat segments after a stream reset");
+    closed = 199;
+    while (model.queues[closed].state != QUEUE_CLOSED)
+      closed++;
+    repeat (64 + (112 - beats_accepted % 64) % 64) begin
+      bytes_t junk;
+      for (int i = 0; i < 32; i++)
+        junk.push_back(rng.next() & 8'hFF);
+      stream.plan(closed, junk);
+    end
+    settle();
+    pulse_reset(0, 1, 0, 40.0);
+    settle(20000, "the stream reset");
+    for (int i = 0; i < 4; i++) begin
+      open_queue(120 + i, 1, 1);
+      install(c[i], 120 + i, 1 << 16, free_slot(i % 2), 28 + 32 * rng.range(0, 100));
+      tail[i] = {};
+      at[i] = 0;
+    end
+    wait_core(150);
+    first = beats_accepted;
+    for (int n = 0; n < 64; n++) begin
+      int i;
+      longint datal;
+      bytes_t data;
+      bytes_t pdu;
+      i = n % 4;
+      datal = (tail[i].size() == 0) ? 36 : 32;
+      data = tail[i];
+      pdu = c2h_pdu(rng, c[i].cid, at[i], int'(datal), 0, 0, 1, 1);
+      append(data, pdu);
+      at[i] += datal;
+      stream.plan(120 + i, slice(data, 0, 64));
+      tail[i] = slice(data, 64, data.size() - 64);
+    end
+    for (int i = 0; i < 4; i++) begin
+      bytes_t pdu;
+      pdu = c2h_pdu(rng, c[i].cid, at[i], 40, 1, 1, 1, 1);
+      append(tail[i], pdu);
+      stream.plan(120 + i, tail[i]);
+    end
+    settle();
+
+    // second beats of segments 4 and 24
+    span = written_span(first + 9, first + 49);
+    $display("two-beat segments after a stream reset: %0d cycles for 20 segments", span);
+    $display("FIGURE readahead_cycles_20_segments %0d", span);
+    if (span > 3 * 20 + 4)
+      fail($sformatf("two-beat segments after a stream reset took %0d cycles for 20, above 3 a segment", span));
+  endtask
+
+  // C2HData PDUs with data digests, each ending its data with a beat, so that its digest and the next PDU's header
+  // share the next beat. The digest-only piece takes the flush of the data's last partial block with it, and the
+  // header is a second piece: 6 cycles for 5 beats, within the 0.28 cycles a beat that line rate leaves.
+  task automatic digest_end_phase(int qid);
+    nrx_command c;
+    bytes_t data;
+    bytes_t pdu;
+    longint at;
+    longint rate;
+    int beats;
+    int start;
+    open_queue(qid, 0, 1);
+    install(c, qid, 1 << 20, -1, 1 + 2 * rng.range(0, 2000));
+    wait_core(150);
+    data = c2h_pdu(rng, c.cid, 0, 104, 0, 0, 0, 1);
+    at = 104;
+    for (int k = 0; k < 600; k++) begin
+      pdu = c2h_pdu(rng, c.cid, at, 132, k == 599, k == 599, 0, 1);
+      append(data, pdu);
+      at += 132;
+    end
+    stream.plan(qid, data);
+    beats = data.size() / 32;
+    start = beats_accepted + 100;
+    measure(start, beats - 200);
+    while (beats_accepted < start + beats - 200)
+      @(posedge clk_core);
+    rate = gbps();
+    if (window_gaps > 0)
+      fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
+    window_gaps = 0;
+    drain = 1;
+    settle();
+    drain = 0;
+    $display("C2HData PDUs of 160 bytes whose digest shares a beat with the next header: %0d Gb/s", rate);
+    $display("FIGURE digest_end_gbps %0d", rate);
+    if (rate < 200)
+      fail($sformatf("PDUs whose digest shares a beat with the next header run at %0d Gb/s, below line rate", rate));
   endtask
 
   task automatic run_test();
