@@ -490,6 +490,14 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
    * - One-beat segments switching queues
      - 129 Gb/s (stated: 128, the parser's limit)
      - ``segments``
+   * - C2HData PDUs of 160 bytes with data digests, each digest sharing a
+       beat with the next header
+     - 200 Gb/s
+     - ``line_rate_short_c2hdata``
+   * - Two-beat segments on four queues just after ``rst_mac_n``, two pieces
+       in each first beat
+     - 3 cycles a segment (60 for 20), the read-ahead in time at every switch
+     - ``segments``
 
 Short C2HData PDUs of one command keep line rate. Two commands that alternate
 on one bank keep the rates stated above, which the bench asserts, but 32 and

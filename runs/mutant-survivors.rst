@@ -1,0 +1,294 @@
+Mutant survivors
+================
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic from the RTL of commit aa8403b, with its default seed, and runs
+the twelve bench runs against each. On the bench of commit b8e2dc2 it caught
+22 of 30 and 13 of 20 (bars 85% and 70%). This record covers the fifteen
+survivors of that draw, the checks added to the main bench for them in
+commit 6bdb885, and the draw run again on that commit::
+
+    signoff run signoff/nrx.toml -j 4 --only mutants --out build/so-mutants-base   (commit b8e2dc2)
+    signoff run signoff/nrx.toml -j 4 --only mutants --out build/so-mutants        (commit 6bdb885)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Commit b8e2dc2
+     - Commit 6bdb885
+   * - All modules
+     - 85%
+     - 22 of 30 (73%)
+     - 24 of 30 (80%), open
+   * - Control logic
+     - 70%
+     - 13 of 20 (65%)
+     - 15 of 20 (75%), met
+
+The draw did not move: the same numbers stand at the same places in both
+reports, and 1, 27 and 90 were again proved equivalent and 15 and 17 set
+aside. The report of the second run ends::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 2 set aside)
+    note: survivor 0 (all): rtl/nrx_prs.sv:696: u_prs.shot[26] stuck at 0 ...
+
+The all-modules bar cannot be reached on this draw with the bench alone. Six
+of its survivors (0, 4, 10, 14, 16 and 26) change no port in a way that the
+Stannite-NRX interface defines, as the table gives, so at most 24 of 30 can
+be caught.
+
+How the survivors were analysed
+-------------------------------
+
+Each survivor was rebuilt by hand as a switch in a copy of the RTL in
+``build/mut/`` (never committed), and all twelve runs were simulated with
+each switch on and off, with a trace of every output port that prints a line
+whenever a port changes. Comparing the traces shows whether a mutant changes
+any output in any run and where it first does. Mutants 0, 10, 14, 16, 26,
+91, 96, 108 and 110 gave traces equal to the unmutated design in all twelve
+runs, mutant 4 differed only on ``ahb_hrdata`` after the end of each read,
+and mutants 9, 31, 95 and 105 changed the AXI outputs cycle by cycle in
+several runs while every run still passed. For 10, 26 and 96 the mutated
+instance (the value of the loop index) was read off the mutated netlist that
+the sign-off run writes. Mutant 98 was not simulated.
+
+An earlier commit, f0cdb65, says in its message that its new cases catch none
+of the survivors and that "those checked (0, 9, 10, 26, 31, 96, 91, 95, 105,
+108, 16, 110) change only how writes are cut, the read-ahead or logic that
+another term already covers". That claimed more than was checked. Survivors
+10 and 26 were in that list but had never been analysed, and the open item
+of the mutant score said so at the same time. Survivors 9, 31, 95 and 105 do
+change the write master's outputs, which the bench observes, and they are
+caught now by checks of those outputs. No run or trace behind the message's
+sentence was recorded.
+
+Checks added
+------------
+
+Every check is in the main bench, in runs that ``design.json`` and
+``tb/runs.txt`` already list. No run was added, since the bench may hold
+twelve runs at most and holds twelve. Each rule comes from the Stannite-NRX
+plan, because the interface leaves the cutting of writes free ("How a PDU's
+data is cut into writes is free"), and states neither the fewest W beats nor
+a cycle count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run)
+     - Rule and source
+     - On the unmutated RTL
+     - Seen to fail on
+   * - Write cuts (``segments``)
+     - Plan, Latency: a carry waits at most one cycle for the same PDU's next
+       beat, and the second piece of a segment's first beat after a queue
+       switch writes its partial block at once. On a stream that keeps a
+       backlog in the FIFO (no input bubble, no stall), every host block of a
+       PDU whose bytes come from two beats of one segment takes one W beat,
+       and that first block takes two
+     - 410 blocks checked, 273 of them split as required, 0 wrong
+     - 9 (4 blocks at FIFO entry 45 written in one W beat), 31 (273 wrong)
+   * - Read-ahead after a stream reset (``segments``)
+     - Plan, Line rate: a queue switch costs nothing when the read-ahead is
+       in time, and each piece of a beat after the first costs one cycle.
+       Two-beat segments on four queues whose first beat holds two pieces
+       take 3 cycles a segment, measured between the first W beats of
+       segments 4 and 24 after an ``rst_mac_n``
+     - 60 cycles for 20 segments (61 with seeds 2, 4, 9 and 11), bound 64
+     - 95 (80 cycles)
+   * - Digest-only PDU ends (``line_rate_short_c2hdata``)
+     - Plan, Line rate: a carry flush costs nothing when the next piece takes
+       it with it. 160-byte PDUs with data digests whose data ends with a
+       beat cost 6 cycles for 5 beats, within the 0.28 cycles a beat that
+       line rate leaves, so they must run at 200 Gb/s
+     - 200 Gb/s
+     - 105 (186 Gb/s)
+
+The bad inputs were the hand-built mutants in ``build/mut/``. Sign-off's
+second run confirms the same four as caught, 9, 31 and 95 by ``segments`` and
+105 by ``line_rate_short_c2hdata``. With ``make bench`` every run passes, and
+the twelve take about 13 s together (limit 40 s). Each new check also fails
+when it finds nothing to judge: the cut check when no block spans two beats,
+and the read-ahead check when a timed beat is never written.
+
+Survivors
+---------
+
+Places are given as file and line of the RTL, with the instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Place
+     - Change
+     - Output that would show it
+     - Test added
+     - Caught now
+   * - 0
+     - ``nrx_prs.sv:696``, ``u_prs``
+     - The data end of an item's first start at byte 26 reads 0 instead of
+       the byte count
+     - None. The data end is used only as ``dcount``, the data end less the
+       header end when larger, else 0. A start at byte 25 or later has the
+       byte count as its header end, so both values give 0. Equivalent
+     - None
+     - No, equivalent
+   * - 4
+     - ``nrx_regs.sv:176``, ``u_regs``
+     - Bit 7 of the read data register clears in every ``clk_fab`` cycle
+       that does not load it
+     - ``ahb_hrdata`` bit 7 in the cycles after a read has ended. The
+       register loads at the edge where ``ahb_hreadyout`` rises, and the
+       master samples at the next edge, before the clear. The interface
+       (and AHB-Lite) defines the read data only in the cycle that ends the
+       transfer, so no test derived from it can see this
+     - None
+     - No, outside the interface
+   * - 9
+     - ``nrx_ing.sv:165``, ``u_ing``
+     - FIFO entry 45 loses its segment-start mark, so a first beat there is
+       not marked first and the read-ahead skips it
+     - W cuts: the second piece of such a first beat waits in the carry and
+       shares its block's W beat with the next beat
+     - Write cuts
+     - Yes (``segments``)
+   * - 10
+     - ``nrx_crc_lane.sv:75``, ``u_crc.u_lane0``
+     - The expected digest residue is wrong when lane 0's run ends at byte 0
+     - None. Lane 0 ends at byte 0 only when piece 0 is absent, and its
+       limits are then forced to 32, or for a pending header whose PLEN is
+       below 8, a field error whose verdict placement never reads.
+       Equivalent on every input the interface allows
+     - None
+     - No, equivalent
+   * - 14
+     - ``nrx_clock_gate.sv:10``, ``u_crg.u_cg_recall``
+     - ``scan_en`` inverted at the recall gate's test pin, so with
+       ``scan_en`` at 0 the recall region is clocked in every cycle
+     - None in functional mode: every recall register keeps its value in
+       the cycles where its wake term is low, so the extra edges change only
+       power. In shift mode the region would be clocked only when woken, but
+       the RTL has no scan chains (``scan_out`` is tied to 0 until stitching),
+       so no RTL bench can see it. The scan flush test of the stitched
+       netlist is outside this check
+     - None
+     - No, power only in RTL
+   * - 16
+     - ``nrx.sv:470``, top
+     - ``core_ready`` ignores the placement unit's memory clear
+     - None. Both clears leave the same synchronized reset and count 256
+       cycles (``sweep_address`` and ``clear_index``), so the two terms fall
+       in the same cycle. Equivalent
+     - None
+     - No, equivalent
+   * - 26
+     - ``nrx_prs.sv:581``, ``u_prs``
+     - Bit 7 of the remainder's upper part, for the start 6 bytes before the
+       beat, flips when the 6-bit low sum carries
+     - None. The low sum carries only when PLEN[5:0] plus the start's offset
+       less the byte count reaches 64, and a start lies inside its beat, so
+       that sum is at most 62. The flipped term is never selected.
+       Equivalent for beats of at least one byte, which the interface
+       requires
+     - None
+     - No, equivalent
+   * - 31
+     - ``nrx_prs.sv:1426``, ``u_prs``
+     - The first-beat flag of every item is inverted
+     - W cuts: later pieces of other beats write at once and split their
+       block, later pieces of first beats wait in the carry
+     - Write cuts
+     - Yes (``segments``)
+   * - 91
+     - ``nrx_prs.sv:352``, ``u_prs``
+     - The parser forgets a held read-ahead entry and reads the next queue's
+       tracker entry again
+     - None seen: the second read returns the same entry, and the read-ahead
+       check still gives 60 cycles. Not proved equivalent
+     - Read-ahead after a stream reset (passes)
+     - No
+   * - 95
+     - ``nrx_ing.sv:278``, ``u_ing``
+     - The look-ahead pointer and its found flag are not reset with the FIFO
+       read side, so after a reset the next-queue hint is stale until the
+       reads reach the old pointer
+     - W timing: each switch costs 1 to 2 cycles while the hint is stale
+     - Read-ahead after a stream reset
+     - Yes (``segments``)
+   * - 96
+     - ``nrx_prs.sv:505``, ``u_prs``
+     - The port stays open for a beat that may need a second pass, where a
+       start at byte 6 has PLEN 6 and a start at byte 12 completes a
+       plausible header or has a next start
+     - Only on a PDU that ends inside its own header, a field error that
+       stops the queue; a following segment of another queue might then be
+       taken too early. No output difference was seen in any run, and no test
+       of that case was written
+     - None
+     - No, open
+   * - 98
+     - ``nrx_regs.sv:303``, ``u_regs``
+     - Bit 3 of the upper half of the ``PLACED`` counter reads 0 in its
+       increment
+     - ``PLACED`` after 524,288 placed PDUs, far beyond what a run of the
+       40-second bench places
+     - None
+     - No, long counter
+   * - 105
+     - ``nrx_plc.sv:588``, ``u_plc``
+     - A PDU's end piece with no data no longer takes the flush of its
+       carry, so the flush costs an op of its own
+     - W timing and line rate: one cycle more for each such PDU
+     - Digest-only PDU ends
+     - Yes (``line_rate_short_c2hdata``)
+   * - 108
+     - ``nrx_prs.sv:378``, ``u_prs``
+     - The parser reads ahead while a queue command or the stream-reset sweep
+       is pending
+     - None seen in any run: the queue command updates the copy it reads.
+       Not proved equivalent
+     - None
+     - No
+   * - 110
+     - ``nrx_prs.sv:1081``, ``u_prs``
+     - The memory clear after ``rst_core_n`` leaves the CRC partials
+       uncleared
+     - None seen: a partial is read only for a data run that goes on from
+       an earlier beat, and the switch that ended that beat wrote it. Not
+       proved equivalent
+     - None
+     - No
+
+Weaknesses found
+----------------
+
+The plan's sentence on a late first beat ("the second piece writes its partial
+block at once") does not say what happens when that piece's bytes run into
+the next host block. The RTL writes the first block and keeps the rest in the
+carry. The cut check's stream keeps such a piece inside one block and leaves
+the other case unchecked.
+
+The plan's line-rate table gives no cost for a flush that a piece takes with
+it, while the RTL's comment says stage 7 spends a second cycle on such a joint
+op when the piece leaves a beat or a record of its own. This was read, not
+measured. The read-ahead check's stream has no carry at a segment end so that
+the cost is left out of its bound.
+
+The cut check depends on the FIFO keeping a backlog, which holds because its
+stream costs the engine more cycles than the source gives (plan, Line rate).
+It skips the first 16 beats, while that backlog builds.
+
+Open
+----
+
+The all-modules bar stays open at 24 of 30. Of the six survivors that remain,
+0, 10, 16 and 26 are equivalent by the reasoning above, 14 changes only power
+in the RTL, and 4 changes ``ahb_hrdata`` only where the interface leaves it
+free. Catching 4 would need a rule that the read data holds until the next
+access, which the interface would first have to state. None of the six was
+proved equivalent by sign-off's prover, which gave up within its time.
+Survivors 91, 96, 108 and 110 in control logic stay uncaught, and 96 has no
+test yet.
