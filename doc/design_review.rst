@@ -7,6 +7,8 @@ failing case, and the plan was changed for each one without easing a
 requirement. R11 to R13 came from a second reading of the changed plan.
 R14 to R16 were found later, between the frozen RTL, the testbench's reference
 model and the interface page, and each was fixed in the model or the page.
+R17 to R20 came from reading the record and reports of sign-off run s3, and
+concern the repository rather than the design.
 Each row names the bench run, model or run record that covers it, and
 whether that passes on the design as it stands. Bench runs are those of the sign-off bench list
 and run with ``make bench``, and the latency bench runs with ``make
@@ -241,3 +243,40 @@ list.
      - ``reset_alone``, a ``CLOSE`` of an open queue and an ``OPEN`` of a
        closed queue inside segments that ``rst_mac_n`` cuts
      - passes
+   * - R17
+     - The README's layout picture shows mostly the M9 supply straps, so the
+       units and the data flow cannot be read from it.
+     - low
+     - ``make picture-final`` hides every routing and cut layer, colours the
+       standard cells by unit (logic takes the unit of the registers it
+       feeds) and labels the macros and units.
+     - ``runs/final.png`` from run S4RUN
+     - passes
+   * - R18
+     - CI took 36 minutes against an aim of 20, 23 of them in sign-off's
+       mutant draw at four cores.
+     - low
+     - ``make ci`` runs the sources' sign-off checks at eight cores beside
+       the layout checks, two streams at once, with the flow's stages still
+       pinned.
+     - CI on a clean clone of the closing commit, CITIME minutes
+     - CISTATE
+   * - R19
+     - The plan's opening gave 124,389 cells from run f5, and the integration
+       notes' hand-off section said the flow ran through placement and the
+       clock trees.
+     - low
+     - The plan gives the 131,815 cells of the RTL at freeze with its size
+       by unit (section Size), and the integration notes' hand-off section
+       describes the flow to the routed, filled and streamed GDS and every
+       view.
+     - Reading of both documents against run S4RUN
+     - passes
+   * - R20
+     - Sign-off's DRC judged 132 of the 660 windows of 10 um in run s3, and
+       no record said which windows and rules were judged.
+     - medium
+     - The closing run's record lists the rules and windows that sign-off's
+       DRC judged and the ones it did not.
+     - Run record of run S4RUN, section DRC
+     - R20STATE
