@@ -450,11 +450,11 @@ The block holds its own static IR drop to 2.5% of the supply on each rail,
 measured from its M9 pins (17.5 mV at the nominal 0.7 V). The drop of the
 chip grid up to those pins adds to it, so budget the chip's drop on top of
 the block's: leave 2.5% to the block on each rail and keep the chip grid's
-drop within the rest. In sign-off run s3 the block drew 127.7 mW at the
-sustained workload's activity, and its drop was 3.13% on VDD (21.9 mV, at
-the FIFO macro ``u_ing.g_payload[3]``) and 2.39% on VSS. VDD is over the
-block's share and stands open in the sign-off's pending list, so take the
-figure from the latest sign-off run.
+drop within the rest. In sign-off run s3 the block drew 127.7 mW
+at the sustained workload's activity. With the FIFO column's own M6 and M7
+straps the drop is 2.09% on VDD and 1.98% on VSS (run i1, worst point a
+standard cell in the south-east of the core), and sign-off's ir check
+passes on the closing run s4.
 
 Known limits
 ------------
@@ -469,22 +469,27 @@ sign-off's pending list unless said otherwise.
      - Figure
      - Source
    * - Line rate of C2HData PDUs of two commands alternating on one bank
-     - 195 Gb/s at 32 bytes and 165 Gb/s at 40 bytes (200 Gb/s at 48);
-       the stated rates of 128 and 160 Gb/s are met
+     - 193 Gb/s at 32 bytes and 165 Gb/s at 40 bytes with the slowest
+       buffer offsets (200 Gb/s at 48); the stated rates of 128 and 160
+       Gb/s are met
      - bench run ``line_rate_short_c2hdata``
    * - One-beat segments that switch queues
      - 129 Gb/s, the parser's stated limit of one beat every two cycles
        (met, not pending)
      - bench run ``segments``
-   * - Static drop on VDD
-     - 3.13% against 2.5%
-     - sign-off run s3
+   * - A write error on a command's final PDU while that PDU passes
+       placement
+     - the slot is recalled with ``RETRY`` but never freed, and
+       ``SLOT_FREE`` never comes; install a command in another slot
+     - ``write_errors`` with seeds 17, 23 and 30 (run record write_errors
+       seed 17)
    * - Mutants caught by the bench
-     - 22 of 30 over all modules (73%, bar 85%) and 13 of 20 in control
-       logic (65%, bar 70%)
-     - sign-off run s3
+     - 24 of 30 over all modules (80%, bar 85%) and 15 of 20 in control
+       logic (75%, bar 70%)
+     - run record Mutant survivors
    * - Size
-     - 131,815 cells after synthesis, against the planned 50,000
+     - 131,815 cells after synthesis, the planned size (plan, section
+       Size), 2.6 times the first estimate of 50,000
      - synthesis at RTL freeze
 
 The views have limits of their own. The timing models leave out exceptions

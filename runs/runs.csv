@@ -37,3 +37,5 @@ sz3,RTL of commit aa8403b with SLOTS = 3 in a build copy,synthesis,141331,24155,
 sz2u,sz2 with the units kept apart (make unit-size),synthesis,133549,23317,18557,,,,,,per-unit split; parser 45191 placement 38757 recall 29680 cells; 54 more registers in the parser and 4 in u_crg than sz2
 i1,commit b8e2dc2 with the FIFO column's own M6 and M7 straps (RTL of commit aa8403b),sign-off ir only,131815,23259,,22,0,17,0,,static drop 2.09% VDD and 1.98% VSS (s3 3.13% and 2.39%); M7 tracks under supply straps 12.2% of the core and 19.4% over the FIFO column
 v1,make final from commit 3c8e8f2 (RTL of commit aa8403b),hand-off views,131815,23259,,7.5,0,12.5,,0,layout of s3; make views and make check-views pass: port groups within 4.4 ps of flat timing and clock insertion within 4.4 ps of the report; clk_core 269.7 to 314.3 ps at SS on the hand-off SPEF
+s4,make signoff-record from a clean clone of commit 7a18fd5 (RTL of commit aa8403b),sign-off (in progress),131815,23259,32797,22,0,17,0,,flow's own routed slack; sign-off's checks to ir all pass; drc clocks mutants record still running when recorded
+rel1,make release from a clean clone of commit 7a18fd5,sign-off with release bars (stopped),131815,23259,,,,,,,stopped for memory after 88 minutes beside s4; 12 checks had passed
