@@ -20,11 +20,13 @@ minutes)::
   PASS  parasitics (3 of 3) electrical (13 of 13) slack (42 of 42) corners (11 of 11)
   PASS  bench (17 of 17) coverage (3 of 3) power (5 of 5)
   PASS  ir           2 of 2 items passed, 7161 s
+  PASS  routing (6 of 6) macros (23 of 23) exceptions (3 of 3) constrained (19 of 19)
+  PASS  clocks       16 of 16 items passed, 8695 s
+  PASS  sdc          24 of 24 items passed, 8698 s
   N/A   lock (no lock folder in a clone), rebuilt, frozen, antenna (the kit has no antenna rules)
 
-Still running: drc (47 of 132 windows written after 20 minutes), clocks
-(its timing sessions in both modes), gatesim, routing, macros, sdc,
-constrained, exceptions, mutants, goals, faults, levels and record. The
+Still running: drc (56 of 132 windows written after 30 minutes), gatesim,
+mutants, goals, faults, levels and record. The
 ``make signoff`` steps after sign-off (per-region clock reports, floorplan
 and netlist checks, scan flush, latency) had not started, so
 ``runs/signoff.csv`` holds no row yet and ``make signoff`` has no verdict
