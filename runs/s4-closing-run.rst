@@ -1,5 +1,5 @@
-Closing run (s4), in progress at the time of writing
-====================================================
+Closing run (s4), stopped before its verdict
+===========================================
 
 Run s4 is ``make signoff-record`` on a clean clone of commit 7a18fd5: the RTL
 frozen at commit aa8403b, the FIFO column's own M6 and M7 straps (run i1),
@@ -25,7 +25,8 @@ minutes)::
   PASS  sdc          24 of 24 items passed, 8698 s
   N/A   lock (no lock folder in a clone), rebuilt, frozen, antenna (the kit has no antenna rules)
 
-Still running: drc (56 of 132 windows written after 30 minutes), gatesim,
+Still running when the run was stopped at 19:55, to leave the machine to a
+last CI run: drc (56 of 132 windows written after 30 minutes), gatesim,
 mutants, goals, faults, levels and record. The
 ``make signoff`` steps after sign-off (per-region clock reports, floorplan
 and netlist checks, scan flush, latency) had not started, so
