@@ -348,6 +348,10 @@ recalls the next command of the slot.
      - PDU with ``SUCCESS``, or CapsuleResp
      - free
      - ``SLOT_FREE``
+   * - recalled while its PDU was open (write error or ``ABORT``)
+     - end of that PDU, with ``SUCCESS``
+     - free
+     - ``SLOT_FREE``
    * - recalled
      - ``RELEASE`` of this queue and CID
      - free
@@ -378,6 +382,15 @@ The protocol models (section Protocol model) settled the following rules.
 - A CapsuleResp of a recalled command gives its ``HEADER`` record without
   ``FINAL``, then ``SLOT_FREE``. A ``SUCCESS`` C2HData of a recalled command
   frees the slot when its header is checked.
+- A recall or an ``ABORT`` can reach a context while one of its PDUs is
+  open in placement, after that PDU's header was checked. The PDU's end then
+  frees the slot with ``SLOT_FREE`` if the PDU has ``SUCCESS``. The context
+  word fills its memory, so placement keeps this in one flop a queue (a queue
+  has at most one PDU open), set by the recall and cleared by the end of any
+  PDU of the queue, by a stream stop and by the memory clear after reset.
+  The pipeline model checks that a command whose final PDU has passed has
+  its slot back once the pipeline drains, and finds the missing
+  ``SLOT_FREE`` without this rule.
 - On a write error the recall unit marks every queued ``PLACED`` or final
   ``HEADER`` record of the failed command, and every such record that joins
   the queue while the recall request is pending. A marked ``PLACED`` is
@@ -1096,8 +1109,8 @@ that fail.
      - 117 to 170 s
      - pass
    * - Pipeline
-     - 365,061
-     - 5 s
+     - 488,585
+     - 9 s
      - pass
 
 The rules in sections Pipeline, Command slots and Record order come from

@@ -60,16 +60,19 @@ var
   open_valid: boolean;
   open_data: boolean;
   open_success: boolean;
+  open_gen: gen_t;
   error_left: 0..1;
   drain_cycles: 0..31;
 
   -- software view of each slot
   owned: array [slot_t] of boolean;
+  final_sent: array [slot_t] of boolean;
   retried: array [slot_t] of boolean;
   sw_gen: array [slot_t] of gen_t;
 
   -- the context as the stream order defines it
   truth: array [slot_t] of context_t;
+  truth_open_recalled: boolean;
 
   -- stage 4 register and the op being worked on in stage 5
   in_valid: boolean;
@@ -82,6 +85,7 @@ var
   cache_dirty: boolean;
   cache: context_t;
   filling: boolean;
+  open_recalled: boolean;
 
   -- stages 6 and 7
   stage6: item_t;
@@ -95,8 +99,9 @@ var
   recq: array [0..RECORDS-1] of entry_t;
   recq_count: 0..RECORDS;
 
--- the stream-order outcome of one op, applied to one context
-procedure apply(var c: context_t; op: op_t; var out: item_t);
+-- the stream-order outcome of one op, applied to one context; open_recalled
+-- is the queue's flag that its open PDU's command was recalled
+procedure apply(var c: context_t; var open_recalled: boolean; op: op_t; var out: item_t);
 begin
   out.valid := false;
   out.write := false;
@@ -110,12 +115,14 @@ begin
     c.gen := op.gen;
   case OP_ABORT:
     if (c.state = ACTIVE | c.state = PLACING) & c.gen = op.gen then
+      if c.state = PLACING then open_recalled := true; end;
       c.state := RECALLED;
       out.valid := true;
       out.kind := R_RETRY;
     end;
   case OP_RECALL:
     if (c.state = ACTIVE | c.state = PLACING) & c.gen = op.gen then
+      if c.state = PLACING then open_recalled := true; end;
       c.state := RECALLED;
       out.valid := true;
       out.kind := R_RETRY;
@@ -158,7 +165,15 @@ begin
           c.state := RECALLED;
         end;
       end;
+    elsif c.state = RECALLED & open_recalled then
+      -- the end of a PDU that was open when its command was recalled
+      if op.success then
+        c.state := FREE;
+        out.valid := true;
+        out.kind := R_SLOT_FREE;
+      end;
     end;
+    open_recalled := false;
   endswitch;
 end;
 
@@ -309,11 +324,12 @@ ruleset kind: op_kind_t; s: slot_t; good: boolean; success: boolean; answer: boo
       hit := cache_valid & cache_slot = in_op.slot;
       if hit then
         op := in_op;
-        apply(cache, op, out);
+        apply(cache, open_recalled, op, out);
         cache_dirty := true;
         -- the stream order outcome must be the same
-        apply(truth[op.slot], op, out);
-        assert cache.state = truth[op.slot].state & cache.gen = truth[op.slot].gen "pipeline context differs from stream order";
+        apply(truth[op.slot], truth_open_recalled, op, out);
+        assert cache.state = truth[op.slot].state & cache.gen = truth[op.slot].gen
+          & open_recalled = truth_open_recalled "pipeline context differs from stream order";
         stage6 := out;
         in_valid := false;
         undefine in_op;
@@ -356,11 +372,13 @@ ruleset kind: op_kind_t; s: slot_t; good: boolean; success: boolean; answer: boo
         in_op.gen := installs[s];
         owned[s] := true;
         retried[s] := false;
+        final_sent[s] := false;
         sw_gen[s] := installs[s];
       case OP_HEADER:
         -- the controller only sends PDUs of the command software runs,
         -- or a stray one that matches no context
         if owned[s] then in_op.gen := sw_gen[s]; else in_op.gen := 0; end;
+        open_gen := in_op.gen;
         open_valid := true;
         open_slot := s;
         open_data := false;
@@ -372,6 +390,8 @@ ruleset kind: op_kind_t; s: slot_t; good: boolean; success: boolean; answer: boo
       case OP_END:
         in_op.gen := 0;
         in_op.success := open_success;
+        -- the final PDU of the command that software runs
+        if owned[s] & open_gen != 0 & open_gen = sw_gen[s] & open_success then final_sent[s] := true; end;
         open_valid := false;
       else
         in_op.gen := sw_gen[s];
@@ -382,6 +402,8 @@ ruleset kind: op_kind_t; s: slot_t; good: boolean; success: boolean; answer: boo
     if ops_left = 0 then
       assert drain_cycles < 30 | (!in_valid & !stage6.valid & !stage7.valid & axi_count = 0 & recq_count = 0 & !request_valid) "pipeline does not drain";
       if drain_cycles < 31 then drain_cycles := drain_cycles + 1; end;
+      -- once drained, a command whose final PDU passed has its slot back
+      assert drain_cycles < 30 | !exists i: slot_t do final_sent[i] & owned[i] endexists "final PDU passed but the slot is not freed";
     end;
   end;
 end;
@@ -392,6 +414,7 @@ begin
   for s: slot_t do
     installs[s] := 0;
     owned[s] := false;
+    final_sent[s] := false;
     retried[s] := false;
     sw_gen[s] := 0;
     truth[s].state := FREE;
@@ -403,6 +426,7 @@ begin
   open_valid := false;
   open_data := false;
   open_success := false;
+  open_gen := 0;
   error_left := 1;
   drain_cycles := 0;
   in_valid := false;
@@ -412,6 +436,8 @@ begin
   cache_dirty := false;
   undefine cache;
   filling := false;
+  open_recalled := false;
+  truth_open_recalled := false;
   undefine stage6;
   stage6.valid := false;
   undefine stage7;
