@@ -281,6 +281,14 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_GDS)
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
+# The DRC windows and rules that a whole sign-off run judged, from its drc folder and report (RUN names the run;
+# SIGNOFF_OUT takes another run's folder). It fails on a run whose drc did not finish.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --drc $(SIGNOFF_OUT)/drc --report $(SIGNOFF_OUT)/report.json \
+	  --run $(or $(RUN),$(error drc-windows: give RUN=NAME)) --out runs/$(RUN)-drc-windows.rst
+
 # the ports table of the integration notes, from the final DEF (RUN names the run)
 port-table: $(FINAL_GDS) scripts/port_table.py
 	python3 scripts/port_table.py --def $(FINAL_DEF) --run $(or $(RUN),$(error port-table: give RUN=NAME)) \
