@@ -136,7 +136,8 @@ inside one.
 What a fix would touch
 ----------------------
 
-The RTL is frozen, so no fix was made or tried. A fix is confined to
+This section was written before the fix (see Fix below), on the RTL of
+commit aa8403b. A fix is confined to
 placement (``nrx_plc.sv``), with matching rows in the plan and in
 ``pipeline.m``. There are two ways to make it:
 
@@ -161,8 +162,8 @@ The bench needs no change. ``write_errors`` with seed 17 stays in ``make
 bench``'s list as a miss, and the row ``write_errors_seed17`` in
 ``signoff/pending`` now has a known cause.
 
-Not checked
------------
+Not checked before the fix
+--------------------------
 
 - No fix was written or simulated, so neither way above is shown to pass
   seeds 17, 23 and 30 or to keep the other runs passing.
@@ -176,3 +177,55 @@ Not checked
 - No new check was written, so there is nothing to show failing on a bad
   input. The failing bench run itself is the evidence.
 - The Murphi models were read, not run.
+
+Fix
+---
+
+Commit 6400ecc takes the first way. Placement (``nrx_plc.sv``) keeps
+``open_recalled``, one flop for each of the 256 queues, since a queue has at
+most one PDU open in placement and the context word has no free bit. A
+recall (``OP_RECALL``) or an ``ABORT`` that takes a context in state 3 sets
+the flag of the context's queue. The end of any PDU of a queue, a stream
+stop (``OP_STOP``) and the memory clear after reset clear it. The end piece
+of a PDU that finds its context recalled with its queue's flag set posts
+``SLOT_FREE`` and frees the slot if the PDU has ``SUCCESS``, as a
+``SUCCESS`` PDU reaching a recalled slot does at its header check. The
+``ABORT`` case follows the same rule, since the interface's Recall
+paragraph frees the slot once the final PDU has passed, whatever the cause
+of the recall.
+
+The plan's slot state table (section Command slots) has the new row, and
+``model/pipeline.m`` the same flag and a new property: once the pipeline
+drains, a command whose final PDU (taken while software ran the command)
+has passed has its slot back.
+
+What was run on commit 6400ecc:
+
+- ``make model-pipeline``: passes, 488,585 states in 9 s (4 threads). A
+  copy of ``pipeline.m`` without the new end-piece rule fails the new
+  property (``final PDU passed but the slot is not freed``), so the
+  property is not vacuous; before the flag was tied to the header's
+  generation, the property also failed on a stray PDU whose header came
+  before the install, which is why it names the header's generation.
+- ``make bench`` (Verilator, 4 threads): every run passes, including
+  ``write_errors`` with seed 17. ``write_errors`` passes seeds 1 to 40.
+  ``soak``, ``commands``, ``reset_min``, ``queues``, ``segments``,
+  ``digests`` and ``reset_alone`` pass seeds 1 to 25 (175 runs). The rate
+  figures are those of aa8403b: 193 and 165 Gb/s for the short
+  alternating C2HData PDUs, 129 Gb/s for one-beat segments, 48 Gb/s for
+  back-to-back CapsuleResp.
+- ``make final``: synthesis gives 133,657 cells, 23,515 registers and
+  28,682.6 um2 (131,815, 23,259 and 28,436.4 at aa8403b); the outline is
+  unchanged, utilization 53% after routing, worst setup slack +16.5 ps at
+  the routed layout (+21.6 ps at aa8403b), 0 wiring faults.
+
+Sign-off's bench list (``design.json``) now has ``+test=write_errors
++seed=17`` as its thirteenth run, so sign-off's bench, gate simulation,
+coverage and mutant checks run the case. The row ``write_errors_seed17`` is
+off ``signoff/pending``.
+
+Not checked after the fix: no bench run was traced to show an ``ABORT``
+arriving inside an open PDU (the pipeline model covers that order); the
+CapsuleResp case of a command whose last
+C2HData PDU is recalled mid-way has still no run, and the Murphi messages
+model was not changed (a PDU is one atomic step there).
