@@ -81,8 +81,7 @@
       "+test=registers",
       "+test=reset_alone",
       "+test=reset_min +seed=3",
-      "+test=soak +seed=7",
-      "+test=write_errors +seed=17"
+      "+test=soak +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,7 +62,7 @@ reason = "bits 31:30 of a command belong to no field and are ignored (interface 
 # clock-domain crossings
 [[crossing]]
 scheme = "other"
-from = ["u_regs.wdata_fab", "u_ing.side"]
+from = ["u_regs.word_fab", "u_ing.side"]
 to = ["scan_out"]
 reason = "a scan output shows the last flop of its chain and has no function in this mode; it is read only in shift mode, where one clock drives every chain"
 
