@@ -459,7 +459,7 @@ passes on the closing run s4.
 Known limits
 ------------
 
-These limits stand on the RTL of commit aa8403b and are open in the
+These limits stand on the RTL of commit 6400ecc and are open in the
 sign-off's pending list unless said otherwise.
 
 .. list-table::
@@ -477,20 +477,14 @@ sign-off's pending list unless said otherwise.
      - 129 Gb/s, the parser's stated limit of one beat every two cycles
        (met, not pending)
      - bench run ``segments``
-   * - A write error on a command's final PDU while that PDU passes
-       placement
-     - the slot is recalled with ``RETRY`` but never freed, and
-       ``SLOT_FREE`` never comes; install a command in another slot
-     - ``write_errors`` with seeds 17, 23 and 30 (run record write_errors
-       seed 17)
    * - Mutants caught by the bench
      - 24 of 30 over all modules (80%, bar 85%) and 15 of 20 in control
        logic (75%, bar 70%)
      - run record Mutant survivors
    * - Size
-     - 131,815 cells after synthesis, the planned size (plan, section
-       Size), 2.6 times the first estimate of 50,000
-     - synthesis at RTL freeze
+     - 133,657 cells after synthesis, the planned size (plan, section
+       Size), 2.7 times the first estimate of 50,000
+     - synthesis of commit 6400ecc
 
 The views have limits of their own. The timing models leave out exceptions
 that name ``-to`` or ``-through``, so the scan outputs carry their plain

@@ -11,8 +11,9 @@ failed digest, a failed write or a bounds error recalls the command instead,
 and software retries it.
 
 The block is hardened flat as one level, ``nrx``, in ASAP7 at 1.0 GHz. After
-synthesis it holds 131,815 cells (RTL at freeze, run s3 of the run records),
-about two and a half times the 50,000 first estimated, and 10 SRAM macros. This page describes its inside: units,
+synthesis it holds 133,657 cells (RTL of commit 6400ecc, the frozen RTL with
+one fix in placement; section RTL freeze), about 2.7 times the 50,000 first
+estimated, and 10 SRAM macros. This page describes its inside: units,
 pipeline, state machines, throughput, resets, clocks, scan, floorplan and
 budgets. What you see at the ports and registers is given in the
 Stannite-NRX interface, and this page refers to its sections by name rather
@@ -926,9 +927,9 @@ core width, between the CRC and placement regions, where the only east-west
 traffic is the placement datapath. Bit ``i`` is the ``i``-th pin from the
 west on both edges, which is the order of the neighbours' pins. Even bits
 are on M5 and odd bits on M7, in pairs 0.128 um apart, so adjacent bits are
-0.064 um apart and the 144 pairs span 18.4 um (about x 99.4 to 117.9 um on
-the current outline). The first flop stage is placed in the region
-``txrd_south`` (x 95.4 to 121.9 um, y 1.1 to 13.1 um) and the second in
+0.064 um apart and the 144 pairs span 18.4 um (x 107.7 to 126.0 um on the
+current outline). The first flop stage is placed in the region
+``txrd_south`` (x 103.7 to 130.1 um, y 1.1 to 13.1 um) and the second in
 ``txrd_north`` at the top edge, both on the ungated branch. Each
 stage-to-stage wire runs most of the block's height and has the whole cycle
 less uncertainty, clock-to-output and setup.
@@ -982,6 +983,45 @@ check-views`` times the abstract and the slow functional model in a top of
 one instance against flat timing of the final layout (Stannite-NRX
 integration notes, sections Hand-off and View check).
 
+Known risks
+-----------
+
+The hand-off sheet names four risks. The figures below come from the final
+layout of sign-off run s5 at SS, with the hand-off parasitics and propagated
+clocks, as ``make risk-report`` writes them (``runs/s5-risks.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Answer
+     - Figure (run s5)
+   * - The crossing bus takes tracks that the wide buses want, and its
+       ungated flops must land within skew
+     - The bus has its own column (x 103.7 to 130.1 um, 12.4% of the die's
+       width) and crosses only the placement datapath. Both stages sit on
+       the ungated branch in fixed regions at the edges.
+     - Global routing leaves 6 crowded gcell edges in the column (vertical,
+       one track over each) and 242 elsewhere; detailed routing ends with
+       no fault. The stages' clock arrives at 267.7 to 279.5 ps (south) and
+       281.6 to 286.1 ps (north), inside clk_core's 267.7 to 306.8 ps
+   * - The per-queue CRC32C update of back-to-back segments of one queue
+       takes one cycle
+     - The state stays in flops, and the loop is one 32-input XOR tree with
+       the state's place kept one-hot (section Data flow)
+     - Setup slack of the loop +103.5 ps, hold +56.3 ps
+   * - Regional enables lose the gap between gate and leaf arrival
+     - The gates sit near the trunk, so each gate's clock arrives early and
+       its enable must settle before that arrival
+     - The gates' clock arrives at 33.4 ps (place) to 163.3 ps (crc),
+       against leaf means of 287 to 300 ps. The enables keep setup slack of
+       +133.4 ps (place), +168.8 ps (recall), +219.0 ps (parse) and
+       +269.1 ps (crc)
+   * - The 10-cycle cut-through bound limits pipelining ahead of placement
+     - Section Latency gives the budget by stage
+     - Latency bench: 5,442 beats, first W beat at most 9 cycles after the
+       FIFO read, the last byte at most 10, none over the bound
+
 RTL freeze
 ----------
 
@@ -993,12 +1033,20 @@ flow takes this outline from its settings from now on, so that a later
 netlist moves no edge, and every later RTL change names the report, review
 finding or failing test that asks for it.
 
+One change followed. Commit 6400ecc, for the failing bench run
+``write_errors`` with seed 17, gives placement one flop a queue so that the
+end of a ``SUCCESS`` PDU that was open when its command was recalled frees
+the slot (section Command slots). Synthesis then gives 18,480 um2 of
+standard cells (133,657 cells, 23,515 registers), 1,842 cells and 256
+registers more, and the outline stays as it is.
+
 Size
 ----
 
-The planned size is the size at RTL freeze: 131,815 cells after synthesis,
-23,259 of them registers, in 18,434 um2 of standard cells. It replaces the
-first estimate of 50,000 cells. The table below gives each unit's share. It
+The planned size is the size of the RTL as it stands (commit 6400ecc):
+133,657 cells after synthesis, 23,515 of them registers, in 18,480 um2 of
+standard cells. At RTL freeze it was 131,815 cells (section RTL freeze). It
+replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
 comes from a synthesis of the same RTL with the units kept apart, which you
 regenerate with ``make unit-size``. Kept borders stop logic from merging
 across units, so that netlist is 1.3% larger than the flat one, and only the
@@ -1038,7 +1086,9 @@ to recall, and leaves the other units as they are.
 ``SLOTS = 1`` misses line rate on every stream the bench measures, short
 C2HData PDUs at 85 to 110 Gb/s and one-beat segments at 117 Gb/s among
 them, and saves only 7,922 cells. The figures come from the SLOTS size run
-of the run records (runs sz1, sz2, sz3 and sz2u).
+of the run records (runs sz1, sz2, sz3 and sz2u), on the RTL at freeze
+(commit aa8403b), before the placement fix of commit 6400ecc; the unit table
+above is regenerated on commit 6400ecc.
 
 Port budgets
 ------------
