@@ -6,13 +6,12 @@ the flat hard block ``nrx`` in ASAP7 at 1.0 GHz. The NIC holds one instance
 for each of its two ports. The die is 212.760 x 298.080 um, fixed at RTL
 freeze. These notes give what you need to place, connect, time and power the
 block in the chip. Its function, ports and registers are specified in the
-Stannite-NRX interface, and its inside in the Stannite-NRX plan.
-
-Figures named with run v1 come from the final layout that ``make final``
-built from commit 3c8e8f2 (RTL of commit aa8403b), and from the views, clock
-reports and view check made on it. That layout is the one of sign-off run
-s3: on the flow's own extraction its clock report gives the same insertion
-as run s3's.
+Stannite-NRX interface, and its inside in the Stannite-NRX plan. Figures
+named with run s5 come from the final layout that ``make final`` built from
+commit f03cdb8 (RTL of commit 6400ecc), and from the views, clock reports and
+view check made on it. That layout is bit-identical to the one that sign-off
+run s5 builds (the same DEF). Figures still named with run v1 come from the
+earlier final layout of commit 3c8e8f2 (RTL of commit aa8403b).
 
 Hand-off
 --------
@@ -21,7 +20,7 @@ The flow runs from the RTL to a routed, filled and streamed layout:
 synthesis, floorplan with the power grid and the scan flops, placement with
 scan stitching, the clock trees, global and detailed routing with repair on
 extracted wires, fill, and the GDS stream. ``make final`` runs all of it
-(about 12 minutes on 4 threads in run v1), and ``make views`` writes the
+(8.5 minutes on 8 threads in run s5), and ``make views`` writes the
 views below from its result into ``build/views/``. None of the views is
 committed.
 
@@ -81,7 +80,7 @@ edges are on M4, and those on the south and north edges on M5, with the odd
 bits of the crossing bus on M7. The table gives each port's place as the
 centre of its pin along the edge, in um from the die's lower-left corner (y
 on the west and east edges, x on the south and north edges). It is generated
-by ``make port-table RUN=v1`` from the final DEF. Buses whose bits are not in
+by ``make port-table RUN=s5`` from the final DEF. Buses whose bits are not in
 bit order were placed by wire length, so take each pin from the LEF.
 
 .. include:: integration-ports.rst
@@ -103,7 +102,7 @@ are on the scan chains, so the bus passes no data then.
 Bit ``i`` of each bus is the ``i``-th pin from the west on its edge, which
 is the order of the neighbours' pins. Even bits are on M5 and odd bits on
 M7, each on a track of its layer, and ``txrd_in[i]`` and ``txrd_out[i]``
-stand at the same x. In run v1 the 288 pins of each edge span x 107.676 to
+stand at the same x. In run s5 the 288 pins of each edge span x 107.676 to
 126.032 um, 0.020 to 0.108 um apart. Place the neighbours' pins at the same x
 positions, taken from the LEF, so that the bus runs straight.
 
@@ -115,7 +114,7 @@ Clocks
 
    * - Clock
      - Frequency
-     - Entry, west edge
+     - Entry, west edge (run s5)
      - Source and relation
      - Setup uncertainty
    * - ``clk_core``
@@ -125,12 +124,12 @@ Clocks
      - 30 ps
    * - ``clk_mac``
      - 781.25 MHz
-     - y 94.380 um
+     - y 94.188 um
      - MAC PCS clock, asynchronous to the others
      - 30 ps
    * - ``clk_fab``
      - 400 MHz
-     - y 60.588 um
+     - y 63.564 um
      - SoC fabric clock, asynchronous to the others
      - 75 ps
    * - ``scan_clk``
@@ -158,11 +157,11 @@ Insertion must stay at or below 350 ps and ``clk_core`` skew at or below
 Balance your clock spine against the mean arrival below. The port budgets
 count from it, and the crossing-bus neighbours see the block's bus registers
 at it, within the block's skew. The figures come from the per-region report
-of run v1, functional mode, on the hand-off parasitics. They count from each
+of run s5, functional mode, on the hand-off parasitics. They count from each
 clock port with the port's ``BUFx4_ASAP7_75t_R`` driver and with OCV, so the
 mean is of the late (setup) arrival and the early mean of the early (hold)
 arrival. For ``clk_mac`` they are of the flops; the FIFO memories' write
-clocks span 274.8 to 307.7 ps at SS.
+clocks span 266.6 to 297.7 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -175,66 +174,65 @@ clocks span 274.8 to 307.7 ps at SS.
      - Skew
    * - ``clk_core``
      - SS
-     - 255.9 ps
-     - 300.2 ps
-     - 269.7 to 314.3 ps
-     - 44.6 ps
+     - 248.8 ps
+     - 291.4 ps
+     - 267.7 to 306.8 ps
+     - 39.1 ps
    * - ``clk_core``
      - TT
-     - 192.6 ps
-     - 224.5 ps
-     - 202.6 to 240.2 ps
-     - 37.6 ps
+     - 187.4 ps
+     - 218.2 ps
+     - 203.5 to 234.4 ps
+     - 30.9 ps
    * - ``clk_core``
      - FF
-     - 159.2 ps
-     - 184.7 ps
-     - 158.7 to 202.2 ps
-     - 43.5 ps
+     - 154.8 ps
+     - 179.4 ps
+     - 162.6 to 195.6 ps
+     - 33.0 ps
    * - ``clk_mac``
      - SS
-     - 247.0 ps
-     - 286.5 ps
-     - 282.9 to 292.9 ps
-     - 10.0 ps
+     - 238.4 ps
+     - 278.0 ps
+     - 273.8 to 282.9 ps
+     - 9.0 ps
    * - ``clk_mac``
      - TT
-     - 175.0 ps
-     - 202.0 ps
-     - 199.3 to 208.8 ps
-     - 9.5 ps
+     - 176.3 ps
+     - 204.4 ps
+     - 200.0 to 209.1 ps
+     - 9.1 ps
    * - ``clk_mac``
      - FF
-     - 135.4 ps
-     - 155.6 ps
-     - 152.9 to 162.6 ps
-     - 9.7 ps
+     - 142.3 ps
+     - 164.3 ps
+     - 159.6 to 168.8 ps
+     - 9.2 ps
    * - ``clk_fab``
      - SS
-     - 254.3 ps
-     - 293.8 ps
-     - 293.0 to 294.5 ps
+     - 262.5 ps
+     - 302.5 ps
+     - 301.7 to 303.2 ps
      - 1.5 ps
    * - ``clk_fab``
      - TT
-     - 185.8 ps
-     - 213.8 ps
-     - 212.9 to 214.6 ps
-     - 1.7 ps
+     - 198.0 ps
+     - 227.0 ps
+     - 226.0 to 227.6 ps
+     - 1.6 ps
    * - ``clk_fab``
      - FF
-     - 147.1 ps
-     - 168.5 ps
-     - 167.6 to 169.4 ps
+     - 161.8 ps
+     - 184.8 ps
+     - 183.6 to 185.4 ps
      - 1.8 ps
 
-The crossing-bus flops arrive at 287.0 ps on average at SS in the south
-stage and 279.1 ps in the north stage (218.0 and 209.7 ps at TT, 181.5 and
-172.0 ps at FF). The port driver itself accounts for 6.0 ps of every
-``clk_core`` figure at SS, and 37.5 ps of every ``clk_mac`` figure, because
-the ``clk_mac`` port net carries about 16 fF. The whole report, with each
-region and its gate, the ungated branch, both crossing-bus stages and both
-modes at every corner, is ``runs/v1-clock-report.txt``.
+The crossing-bus flops arrive at 277.8 ps on average at SS in the south
+stage and 284.5 ps in the north stage (210.6 and 216.4 ps at TT, 174.7 and
+180.2 ps at FF). The port driver itself accounts for 5.8 ps of every
+``clk_core`` figure at SS and 6.7 ps of every ``clk_mac`` figure. The whole
+report, with each region and its gate, the ungated branch, both crossing-bus
+stages and both modes at every corner, is ``runs/s5-clock-report.txt``.
 
 Each timing model gives the insertion of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the slew at
@@ -285,35 +283,36 @@ and outputs alike. In functional mode:
    * - ``s_axis_*``
      - ``clk_mac``, 1,280 ps
      - 576 / 576 ps
-     - 229.9 / 438.9 ps
-     - 59.1 / 168.7 ps
+     - 240.8 / 421.0 ps
+     - 55.3 / 162.0 ps
    * - ``ahb_*``
      - ``clk_fab``, 2,500 ps
      - 1,250 / 1,250 ps
-     - 622.3 / 740.2 ps
-     - 92.3 / 247.0 ps
+     - 499.0 / 668.3 ps
+     - 165.1 / 300.3 ps
    * - ``m_axi_*``
      - ``clk_core``, 1,000 ps
      - 500 / 500 ps
-     - 45.5 / 132.5 ps
-     - 96.1 / 115.8 ps
+     - 34.0 / 126.3 ps
+     - 72.5 / 140.6 ps
    * - ``cmd_*``, ``cpl_*``
      - ``clk_core``, 1,000 ps
      - 450 / 450 ps
-     - 50.0 / 178.7 ps
-     - 88.4 / 150.8 ps
+     - 100.5 / 194.8 ps
+     - 77.6 / 154.5 ps
    * - ``txrd_*``
      - ``clk_core``, 1,000 ps
      - 550 / 550 ps
-     - 143.7 / 154.6 ps
-     - 84.4 / 116.0 ps
+     - 138.1 / 176.9 ps
+     - 69.4 / 128.3 ps
 
-The slack figures are flat timing of the final layout of run v1 at SS on
+The slack figures are flat timing of the final layout of run s5 at SS on
 its SPEF, with the port drivers and loads above, the mean arrival as the
 reference for setup and the early mean for hold (section View check). The
-inputs of ``m_axi_*`` and ``cmd_*``/``cpl_*`` keep only about 50 ps inside, so
-their budgets must be kept as given. The scan outputs get no budget in this
-mode, and their paths are bounded by a maximum delay of 1.0 ns instead.
+inputs of ``m_axi_*`` keep only 34 ps inside and those of ``cmd_*``/``cpl_*``
+about 100 ps, so their budgets must be kept as given. The scan outputs get
+no budget in this mode, and their paths are bounded by a maximum delay of
+1.0 ns instead.
 
 In shift mode every port, the scan ports included, has 2,500 ps, a quarter
 of the 10 ns shift period, on ``scan_clk``. The resets are bounded as in
@@ -408,10 +407,11 @@ Scan
    * - ``scan_out[79:0]``
      - Chain outputs, north edge, above their inputs
 
-Every functional flop is a mux-D scan flop, 23,247 in all. The 80 chains are
-stitched by location after placement, each within one clock domain and of
-at most 300 flops. The flops of the reset synchronizers keep their
-asynchronous reset and are not on the chains. In run v1 the chains are:
+Every functional flop is a mux-D scan flop, 23,503 in all in run s5. The 80
+chains are stitched by location after placement, each within one clock
+domain and of at most 300 flops. The flops of the reset synchronizers keep
+their asynchronous reset and are not on the chains. In run s5 the chains
+are:
 
 .. list-table::
    :header-rows: 1
@@ -420,13 +420,13 @@ asynchronous reset and are not on the chains. In run v1 the chains are:
      - Chains
      - Flops a chain
    * - ``clk_core``
-     - 74: 3, 6, 7 and 9 to 79
-     - 294 or 295
+     - 74: 2, 4, 5 and 8 to 78
+     - 298 or 299
    * - ``clk_mac``
-     - 5: 0, 1, 2, 4 and 5
+     - 5: 0, 1, 3, 6 and 7
      - 272 or 273
    * - ``clk_fab``
-     - 1: 8
+     - 1: 79
      - 84
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Shift at 100 MHz on
@@ -502,7 +502,7 @@ layout flat on ``nrx_SS.spef`` with the same budgets. The check fails unless
 each port group's setup and hold slack on the abstract lie within 10 ps of
 the flat figure, every pin's name, layer, side and shape in the LEF equal
 the final DEF's, and each clock's insertion in the model lies within 5 ps of
-the per-region report. In run v1 it passes: the groups lie 0.3 to 4.4 ps
-apart, and the insertion within 4.4 ps. ``VIEW_LEF`` and ``VIEW_LIB`` take
-other views. The run record Hand-off views and their check (v1) gives the
-figures and the failures seen on bad inputs.
+the per-region report. In run s5 it passes: the groups lie 0.3 to 0.7 ps
+apart, and the insertion within 0.7 ps. ``VIEW_LEF`` and ``VIEW_LIB`` take
+other views. The run record Hand-off views and their check (v1) describes
+the method on the earlier layout and the failures seen on bad inputs.
