@@ -266,8 +266,9 @@ list.
        notes' hand-off section said the flow ran through placement and the
        clock trees.
      - low
-     - The plan gives the 131,815 cells of the RTL at freeze with its size
-       by unit (section Size), and the integration notes' hand-off section
+     - The plan gives the cells of the RTL as it stands (131,815 at freeze,
+       133,657 after the placement fix of commit 6400ecc) with its size by
+       unit (section Size), and the integration notes' hand-off section
        describes the flow to the routed, filled and streamed GDS and every
        view.
      - Reading of both documents
@@ -276,7 +277,10 @@ list.
      - Sign-off's DRC judged 132 of the 660 windows of 10 um in run s3, and
        no record said which windows and rules were judged.
      - medium
-     - The closing run's record lists the rules and windows that sign-off's
-       DRC judged and the ones it did not.
-     - Run record of run s4, section DRC
-     - open: s4 judged 132 windows again, and the record names only their count
+     - ``make drc-windows`` reads sign-off's DRC folder and report of a
+       whole run and writes, for each window judged, its place on the die's
+       grid of 22 x 30 windows, a map of judged and unjudged windows, the
+       deck's rules and the markers over the judged windows by rule. It
+       fails on a run whose DRC did not finish (seen on run s4's folder).
+     - ``runs/s5-drc-windows.rst`` from the closing run s5
+     - see the run record of s5
