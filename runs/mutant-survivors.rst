@@ -292,3 +292,14 @@ access, which the interface would first have to state. None of the six was
 proved equivalent by sign-off's prover, which gave up within its time.
 Survivors 91, 96, 108 and 110 in control logic stay uncaught, and 96 has no
 test yet.
+
+On the RTL of commit 6400ecc
+----------------------------
+
+Commit 6400ecc added the placement flag of a recalled open PDU. Sign-off's
+mutant check in the CI run of commit 0197c66 (same bench) gives the same
+result: 24 of 30 over all modules with survivors 0, 4, 10, 14, 16 and 26 at
+the same lines, and 15 of 20 in control logic with survivors 91, 96, 98,
+107 and 109. Survivors 107 and 109 change ``nrx_prs.sv`` lines 378 and 1081
+as 108 and 110 did above, so the reasoning above holds for them. No mutant
+of the draw falls in the new placement lines.
