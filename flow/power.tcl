@@ -22,6 +22,51 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# A core M5 strap that falls on a macro's halo is cut there, so beside some macros the rows run up to 10.5 um
+# from the nearest M5 pair, against 5.4 um in the open core. The worst static drop sat in such gaps (runs s4 and
+# s5). Give every gap wider than half the pitch and a pair one more M5 pair, 1 um outside the halo.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set strap_pitch 10.8
+set strap_offset 2.0
+set pair_width [expr {0.12 + 0.072 + 0.12}]
+set halo 1.0
+set bus_left 1e9
+set bus_right -1e9
+foreach bterm [$block getBTerms] {
+  if {[string match txrd_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set bus_left [expr {min($bus_left, double([$box xMin]) / $dbu)}]
+    set bus_right [expr {max($bus_right, double([$box xMax]) / $dbu)}]
+  }
+}
+set extra_straps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu - $halo}]
+  set right [expr {double([$box xMax]) / $dbu + $halo}]
+  set west_end [expr {$core_left + $strap_offset + $strap_pitch * floor(($left - $pair_width - $core_left - $strap_offset) / $strap_pitch) + $pair_width}]
+  set east_start [expr {$core_left + $strap_offset + $strap_pitch * ceil(($right - $core_left - $strap_offset) / $strap_pitch)}]
+  if {$left - $west_end > $strap_pitch / 2 + $pair_width && $left - 1.0 - $pair_width > $core_left} {
+    lappend extra_straps [format %.3f [expr {$left - 1.0 - $pair_width}]]
+  }
+  if {$east_start - $right > $strap_pitch / 2 + $pair_width && $east_start < double([[$block getCoreArea] xMax]) / $dbu} {
+    lappend extra_straps [format %.3f [expr {$right + 1.0}]]
+  }
+}
+foreach x [lsort -unique -real $extra_straps] {
+  if {$x + $pair_width > $bus_left - 0.5 && $x < $bus_right + 0.5} {
+    error "power: an extra M5 pair at x $x um would cross the crossing bus (x $bus_left to $bus_right um)"
+  }
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr {$x - $core_left}] -number_of_straps 1
+  puts [format "power: extra M5 pair at x %.3f um beside a macro" $x]
+}
+
 # sort the macros by master: the ingress FIFO's register files stand in one column and draw the most
 set fifo {}
 set memories {}
