@@ -18,15 +18,15 @@ import json
 import math
 import os
 import re
-import statistics
 import sys
 import xml.etree.ElementTree as ET
 
 import klayout.db as kdb
 
 WINDOW_UM = 10.0
-# layers of the cells themselves; wires reach far outside a clip, cells do not
-CELL_LAYERS = [(1, 0), (2, 0), (7, 0), (10, 0), (12, 0), (13, 0), (16, 0), (100, 0)]
+# via layers: their shapes are short, so the clip of a window holds only those on or beside it, where cells and
+# rails reach far outside it (and a window over a macro may touch a single cell)
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 
 
 def fail(text):
@@ -35,26 +35,24 @@ def fail(text):
 
 
 def window_place(path):
-    """Die outline and the centre of the cells in a window's clip."""
+    """Die outline and the centre of the vias in a window's clip."""
     layout = kdb.Layout()
     layout.read(path)
     top = layout.top_cell()
     if top is None:
         fail(f"{path} has no top cell")
     die = top.dbbox()
-    xs, ys = [], []
-    for layer, datatype in CELL_LAYERS:
+    vias = kdb.DBox()
+    for layer, datatype in VIA_LAYERS:
         index = layout.find_layer(layer, datatype)
         if index is None:
             continue
         box = top.dbbox_per_layer(index)
-        if box.empty():
-            continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
-    if len(xs) < 3:
-        fail(f"{path}: fewer than three cell layers hold shapes, so the window cannot be placed")
-    return die, statistics.median(xs), statistics.median(ys)
+        if not box.empty():
+            vias += box
+    if vias.empty() or vias.width() > 14 or vias.height() > 14:
+        fail(f"{path}: the vias of the clip span {vias}, so the window cannot be placed")
+    return die, vias.center().x, vias.center().y
 
 
 def markers(path):
@@ -147,8 +145,8 @@ def main():
         f"{WINDOW_UM:.0f} um ({pitch_x:.3f} x {pitch_y:.3f} um), it has {columns} columns and {rows} rows,",
         f"{columns * rows} windows. Sign-off ran the deck on",
         f"{len(judged)} of them ({100.0 * len(judged) / (columns * rows):.0f}%). A window's grid cell is found from the",
-        "centre of the cells in its clip, since each clip holds whole cells and",
-        "the wires that cross it.",
+        "centre of the vias in its clip, since each clip also holds whole cells and",
+        "the rails and straps that cross it.",
         "",
         "Map of the die, north at the top: ``#`` a window judged, ``.`` one not",
         "judged. Column 0 is the west edge.",
