@@ -10,8 +10,10 @@ Stannite-NRX interface, and its inside in the Stannite-NRX plan. Figures
 named with run s5 come from the final layout that ``make final`` built from
 commit f03cdb8 (RTL of commit 6400ecc), and from the views, clock reports and
 view check made on it. That layout is bit-identical to the one that sign-off
-run s5 builds (the same DEF). Figures still named with run v1 come from the
-earlier final layout of commit 3c8e8f2 (RTL of commit aa8403b).
+run s5 builds (the same DEF). The power grid of commit b45eb55 adds four M5
+pairs beside macros after that run (section Power). It moves no pin and
+leaves the outline as it is, but the views of the release must be written
+again from its layout, and the figures here then follow it.
 
 Hand-off
 --------
@@ -439,7 +441,7 @@ Power
 -----
 
 The block's supply pins, VDD and VSS, are its stripes on M9, which run the
-whole height of the core. In run v1 there are 19 VDD and 20 VSS stripes, each
+whole height of the core. In run s5 there are 19 VDD and 20 VSS stripes, each
 1.6 um wide, each net every 10.8 um; the LEF gives their shapes. Signals use
 M1 to M7, and M8 and M9 carry power only, so route no chip signal over the
 block on M8 or M9. Connect the chip grid to every M9 stripe along the whole
@@ -450,11 +452,13 @@ The block holds its own static IR drop to 2.5% of the supply on each rail,
 measured from its M9 pins (17.5 mV at the nominal 0.7 V). The drop of the
 chip grid up to those pins adds to it, so budget the chip's drop on top of
 the block's: leave 2.5% to the block on each rail and keep the chip grid's
-drop within the rest. In sign-off run s3 the block drew 127.7 mW
-at the sustained workload's activity. With the FIFO column's own M6 and M7
-straps the drop is 2.09% on VDD and 1.98% on VSS (run i1, worst point a
-standard cell in the south-east of the core), and sign-off's ir check
-passes on the closing run s4.
+drop within the rest. In sign-off run s5 the block drew 129.0 mW at the
+sustained workload's activity (TT). On that run's grid the drop was 2.55%
+on VDD and 2.71% on VSS, in rows beside the output staging macro where a
+macro's halo had cut the core's M5 straps. With an M5 pair added in each
+such gap (the grid of commit b45eb55) it is 1.49% on VDD and 1.50% on VSS
+(run i2, sign-off's ir check alone), and the worst point is a standard
+cell in the crossing bus's south stage.
 
 Known limits
 ------------

@@ -39,3 +39,5 @@ i1,commit b8e2dc2 with the FIFO column's own M6 and M7 straps (RTL of commit aa8
 v1,make final from commit 3c8e8f2 (RTL of commit aa8403b),hand-off views,131815,23259,,7.5,0,12.5,,0,layout of s3; make views and make check-views pass: port groups within 4.4 ps of flat timing and clock insertion within 4.4 ps of the report; clk_core 269.7 to 314.3 ps at SS on the hand-off SPEF
 s4,make signoff-record from a clean clone of commit 7a18fd5 (RTL of commit aa8403b),sign-off (in progress),131815,23259,32797,22,0,17,0,,flow's own routed slack; sign-off's checks to ir all pass; drc clocks mutants record still running when recorded
 rel1,make release from a clean clone of commit 7a18fd5,sign-off with release bars (stopped),131815,23259,,,,,,,stopped for memory after 88 minutes beside s4; 12 checks had passed
+s5,make signoff-record from a clean clone of commit f03cdb8 (RTL of commit 6400ecc),whole sign-off,133657,23515,,34.4,0,12.6,0,0,SIGNOFF FAIL on ir (VDD 2.55% and VSS 2.71% beside the output staging macro) with mutants open (24/30 15/20); 25 checks pass; DRC 0 violations on 132 of 660 windows; every target script passes; views and check-views on the same DEF pass within 0.7 ps
+i2,make final of commit b45eb55 (M5 pairs beside four macros; RTL of commit 6400ecc),sign-off ir only,133657,23515,,10.2,0,15.1,0,,static drop 1.49% VDD and 1.50% VSS (s5 2.55% and 2.71%); flow's own routed slack
