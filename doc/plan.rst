@@ -955,7 +955,15 @@ M9 1.6 um). Every macro gets M5 straps every 2.16 um across its M4 pins. The
 FIFO column's grid also carries its own M6 straps every 2.16 um and M7 straps
 every 4.32 um, because with the core's M6 and a single M7 strap above it the
 column dropped 3.13% on VDD (run s3). With them the drop is 2.09% on VDD and
-1.98% on VSS, and the worst point is no longer at a macro (run i1). The
+1.98% on VSS, and the worst point is no longer at a macro (run i1).
+
+A core M5 pair that falls on a macro's halo is cut there, so beside four
+macros the rows ran up to 10.5 um from M5, against 5.4 um in the open core,
+and the drop rose to 2.55% on VDD and 2.71% on VSS there (run s5). The grid
+therefore adds one M5 pair 1 um outside each halo whose gap to the core's
+pairs is wider than half the pitch plus a pair, and never inside the
+crossing bus's column. With those four pairs the drop is 1.49% on VDD and
+1.50% on VSS (run i2). The
 supply straps take 12.2% of the M7 tracks over the core and 19.4% over the
 FIFO column (the floorplan step prints both). The crossing bus uses M5 and M7
 in the column away from the FIFO, so the column's straps take none of its
