@@ -91,6 +91,10 @@ Flow's routed setup slack              +16.5 ps      +10.2 ps
 M7 tracks under supply straps          12.2%         12.2%
 =====================================  ============  ============
 
+``make views`` and ``make check-views`` on the i2 layout pass: every port
+group within 0.7 ps of flat timing and the models' clock insertion within
+0.7 ps of the per-region report (clk_core 235.4 to 307.3 ps at SS).
+
 The grid change moves the layout, so the whole sign-off of run s5 does not
 stand for the grid of commit b45eb55. Its ``grid``, ``routing``, ``lvs``,
 ``drc``, ``parasitics``, ``slack``, ``electrical``, ``clocks`` and
@@ -103,8 +107,9 @@ Not checked
 
 - The whole sign-off was not run on the grid of commit b45eb55; the
   ``--only`` checks below are what stands for it.
-- The views, the view check, the clock report and the risk report of the
-  integration notes and the plan were made on the layout of run s5, not i2.
+- The figures of the integration notes and the plan (clock report, view
+  check, risk report) are those of the layout of run s5, not i2; only the
+  view check was repeated on i2.
 - The flow's floorplan step still warns that one M2 rail above the parser's
   staging macro has no via up (PDN-0257), as it did before; the static drop
   there is not the worst.
