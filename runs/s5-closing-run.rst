@@ -102,6 +102,28 @@ stand for the grid of commit b45eb55. Its ``grid``, ``routing``, ``lvs``,
 The next whole run must be ``make signoff-record``, since the static drop
 and the slack move.
 
+Checks on the i2 layout
+-----------------------
+
+``signoff run --only grid,routing,lvs,drc,parasitics,slack,electrical,clocks,macros``
+in its own folder, on the i2 layout, beside a CI run::
+
+  PASS  grid         7 of 7 items passed, 177 s
+  PASS  lvs          7 of 7 items passed, 1184 s
+  PASS  macros       23 of 23 items passed, 1869 s
+  PASS  electrical   13 of 13 items passed, 1874 s
+  PASS  parasitics   3 of 3 items passed, 1895 s
+  PASS  slack        42 of 42 items passed, 1900 s
+  PASS  routing      6 of 6 items passed, 3744 s
+  PASS  drc          3 of 3 items passed, 4812 s
+
+Its worst slacks, read from the timing tables it wrote, are setup
++31.2 ps at func SS (s5: +34.4 ps) and hold +11.8 ps at shift FF (s5:
++12.6 ps). Its ``clocks`` check had not reported after 95 minutes and was
+stopped with the run, so the clock checks on the i2 layout are only the
+project's per-region report, which ``make check-views`` rebuilt and which
+passes (clk_core 235.4 to 307.3 ps, 35.2 ps of skew at SS).
+
 Not checked
 -----------
 
