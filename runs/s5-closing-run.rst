@@ -10,6 +10,21 @@ FAIL, on ``ir`` alone, with ``mutants`` open on its pending row. Every
 project target script of ``make signoff`` passed on its layout, and
 ``runs/signoff.csv`` holds the row that it wrote.
 
+A first start of the run on commit 6400ecc was stopped after its first
+checks::
+
+  FAIL  design       13 of 14 items passed, 255 s
+          fail bench/runs: 13 runs (at most 12)
+  FAIL  crossings    8 of 10 items passed, 431 s
+          fail unlisted/func: 1 crossings with no [[crossing]] entry: u_regs.word_fab[9] (clk_fab)
+            to scan_out[79] (clk_core)
+
+Commit f03cdb8 took ``write_errors`` with seed 17 back out of sign-off's
+bench list (it stays in ``make bench``) and named ``u_regs.word_fab`` in the
+scan-output crossing, since the new flops moved the stitch so that a chain
+ends there. Both checks then passed with ``--only`` on the layout before
+run s5 started.
+
 Sign-off
 --------
 
