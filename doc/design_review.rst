@@ -260,7 +260,7 @@ list.
        the layout checks, two streams at once, with the flow's stages still
        pinned.
      - CI on clean clones: 21 minutes at commit dbb80d1 and 27 at commit cb09444, each with other whole runs on the machine
-     - passes; time not yet measured on an idle machine
+     - open: CI on a clean clone of commit 34a6546 with nothing else running took 24.7 minutes, above the aim of 20
    * - R19
      - The plan's opening gave 124,389 cells from run f5, and the integration
        notes' hand-off section said the flow ran through placement and the
