@@ -41,8 +41,27 @@ $(BENCH_DIR)/latency/nrx_latency_tb: $(BENCH_RTL) $(LATENCY_FILES)
 		$(BENCH_MODELS) $(BENCH_RTL) $(LATENCY_FILES) > $(BENCH_DIR)/latency/build.log 2>&1 || \
 		(tail -30 $(BENCH_DIR)/latency/build.log; false)
 
-# FIFO read to first W beat, with misaligned buffers and input gaps
-latency: $(BENCH_DIR)/latency/nrx_latency_tb
-	$(BENCH_DIR)/latency/nrx_latency_tb +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/latency/run.log | \
-		grep -E 'latency|first W|BENCH'
-	@grep -q '^BENCH PASS' $(BENCH_DIR)/latency/run.log
+# FIFO read to first W beat, with misaligned buffers and input gaps, over several seeds of the stimulus. The sweep
+# records every seed's verdict and fails only on a run that gives none; the latency target fails on any miss.
+LATENCY_SEEDS ?= $(shell seq 1 20)
+
+$(BENCH_DIR)/latency/sweep.txt: $(BENCH_DIR)/latency/nrx_latency_tb
+	@rm -f $@.part; \
+	for seed in $(LATENCY_SEEDS); do \
+	  $(BENCH_DIR)/latency/nrx_latency_tb +period_ns=$(BENCH_PERIOD) +seed=$$seed > $(BENCH_DIR)/latency/seed$$seed.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/latency/seed$$seed.log | tail -1); \
+	  [ -n "$$verdict" ] || { echo "latency: seed $$seed gave no verdict" >&2; exit 1; }; \
+	  worst=$$(sed -n 's/^FIGURE latency_cycles //p' $(BENCH_DIR)/latency/seed$$seed.log); \
+	  over=$$(sed -n 's/^latency: \([0-9]*\) beats over the bound.*/\1/p' $(BENCH_DIR)/latency/seed$$seed.log); \
+	  printf 'latency: seed %2d  worst byte %s cycles  %s beats over the bound  %s\n' \
+	    $$seed "$${worst:-?}" "$${over:-?}" "$${verdict#BENCH }" >> $@.part; \
+	done; \
+	passed=$$(grep -c ' PASS$$' $@.part); \
+	echo "latency: $$passed of $(words $(LATENCY_SEEDS)) seeds within the bound of 10 cycles" >> $@.part; \
+	cp $(BENCH_DIR)/latency/seed1.log $(BENCH_DIR)/latency/run.log; \
+	mv $@.part $@
+
+latency: $(BENCH_DIR)/latency/sweep.txt
+	@grep -E 'latency|first W|BENCH' $(BENCH_DIR)/latency/run.log
+	@cat $<
+	@! grep -q ' FAIL' $<
