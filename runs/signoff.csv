@@ -22,17 +22,17 @@ nrx,bench_short_alternating_48_w_per_beat,1.19
 nrx,bench_short_one_32_gbps,200
 nrx,bench_short_one_40_gbps,200
 nrx,bench_short_one_48_gbps,200
-nrx,cell_area_um2,22579.8
+nrx,cell_area_um2,22597.6
 nrx,core_area_um2,62320.8
 nrx,die_area_um2,63419.5
 nrx,die_aspect,1.40102
 nrx,excepted_endpoints,476
 nrx,exceptions,25
-nrx,hold_slack_ns,0.012608
+nrx,hold_slack_ns,0.011796
 nrx,max_delays_ns,1
 nrx,period_ns,1
-nrx,power_mw,128.998
-nrx,setup_slack_ns,0.034417
+nrx,power_mw,129.029
+nrx,setup_slack_ns,0.031167
 nrx,synth_cells,133647
 nrx,timed_endpoints,98066
-nrx,wire_length_um,1.36607e+06
+nrx,wire_length_um,1.36548e+06
