@@ -7,13 +7,10 @@ for each of its two ports. The die is 212.760 x 298.080 um, fixed at RTL
 freeze. These notes give what you need to place, connect, time and power the
 block in the chip. Its function, ports and registers are specified in the
 Stannite-NRX interface, and its inside in the Stannite-NRX plan. Figures
-named with run s5 come from the final layout that ``make final`` built from
-commit f03cdb8 (RTL of commit 6400ecc), and from the views, clock reports and
-view check made on it. That layout is bit-identical to the one that sign-off
-run s5 builds (the same DEF). The power grid of commit b45eb55 adds four M5
-pairs beside macros after that run (section Power). It moves no pin and
-leaves the outline as it is, but the views of the release must be written
-again from its layout, and the figures here then follow it.
+named with run rel2 come from the final layout of the release run rel2
+(commit 80cf258, RTL of commit 6400ecc, power grid of commit b45eb55), and from
+the views, clock reports and view check made on it. That layout is
+bit-identical to the one of the closing sign-off run s6 (the same DEF).
 
 Hand-off
 --------
@@ -22,7 +19,7 @@ The flow runs from the RTL to a routed, filled and streamed layout:
 synthesis, floorplan with the power grid and the scan flops, placement with
 scan stitching, the clock trees, global and detailed routing with repair on
 extracted wires, fill, and the GDS stream. ``make final`` runs all of it
-(8.5 minutes on 8 threads in run s5), and ``make views`` writes the
+(about 4 minutes on 8 threads in run rel2), and ``make views`` writes the
 views below from its result into ``build/views/``. None of the views is
 committed.
 
@@ -82,7 +79,7 @@ edges are on M4, and those on the south and north edges on M5, with the odd
 bits of the crossing bus on M7. The table gives each port's place as the
 centre of its pin along the edge, in um from the die's lower-left corner (y
 on the west and east edges, x on the south and north edges). It is generated
-by ``make port-table RUN=s5`` from the final DEF. Buses whose bits are not in
+by ``make port-table RUN=rel2`` from the final DEF. Buses whose bits are not in
 bit order were placed by wire length, so take each pin from the LEF.
 
 .. include:: integration-ports.rst
@@ -104,7 +101,7 @@ are on the scan chains, so the bus passes no data then.
 Bit ``i`` of each bus is the ``i``-th pin from the west on its edge, which
 is the order of the neighbours' pins. Even bits are on M5 and odd bits on
 M7, each on a track of its layer, and ``txrd_in[i]`` and ``txrd_out[i]``
-stand at the same x. In run s5 the 288 pins of each edge span x 107.676 to
+stand at the same x. In run rel2 the 288 pins of each edge span x 107.676 to
 126.032 um, 0.020 to 0.108 um apart. Place the neighbours' pins at the same x
 positions, taken from the LEF, so that the bus runs straight.
 
@@ -116,7 +113,7 @@ Clocks
 
    * - Clock
      - Frequency
-     - Entry, west edge (run s5)
+     - Entry, west edge (run rel2)
      - Source and relation
      - Setup uncertainty
    * - ``clk_core``
@@ -159,11 +156,11 @@ Insertion must stay at or below 350 ps and ``clk_core`` skew at or below
 Balance your clock spine against the mean arrival below. The port budgets
 count from it, and the crossing-bus neighbours see the block's bus registers
 at it, within the block's skew. The figures come from the per-region report
-of run s5, functional mode, on the hand-off parasitics. They count from each
+of run rel2, functional mode, on the hand-off parasitics. They count from each
 clock port with the port's ``BUFx4_ASAP7_75t_R`` driver and with OCV, so the
 mean is of the late (setup) arrival and the early mean of the early (hold)
 arrival. For ``clk_mac`` they are of the flops; the FIFO memories' write
-clocks span 266.6 to 297.7 ps at SS.
+clocks span 264.5 to 295.9 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -176,65 +173,65 @@ clocks span 266.6 to 297.7 ps at SS.
      - Skew
    * - ``clk_core``
      - SS
-     - 248.8 ps
-     - 291.4 ps
-     - 267.7 to 306.8 ps
-     - 39.1 ps
+     - 249.2 ps
+     - 291.8 ps
+     - 272.0 to 307.3 ps
+     - 35.2 ps
    * - ``clk_core``
      - TT
-     - 187.4 ps
-     - 218.2 ps
-     - 203.5 to 234.4 ps
-     - 30.9 ps
+     - 187.6 ps
+     - 218.4 ps
+     - 204.1 to 234.5 ps
+     - 30.5 ps
    * - ``clk_core``
      - FF
-     - 154.8 ps
-     - 179.4 ps
-     - 162.6 to 195.6 ps
-     - 33.0 ps
+     - 154.9 ps
+     - 179.5 ps
+     - 163.1 to 195.4 ps
+     - 32.3 ps
    * - ``clk_mac``
      - SS
-     - 238.4 ps
-     - 278.0 ps
-     - 273.8 to 282.9 ps
-     - 9.0 ps
+     - 236.9 ps
+     - 276.4 ps
+     - 272.4 to 281.7 ps
+     - 9.3 ps
    * - ``clk_mac``
      - TT
-     - 176.3 ps
-     - 204.4 ps
-     - 200.0 to 209.1 ps
-     - 9.1 ps
+     - 174.8 ps
+     - 202.9 ps
+     - 198.6 to 208.0 ps
+     - 9.4 ps
    * - ``clk_mac``
      - FF
-     - 142.3 ps
-     - 164.3 ps
-     - 159.6 to 168.8 ps
-     - 9.2 ps
+     - 140.9 ps
+     - 162.8 ps
+     - 158.2 to 167.8 ps
+     - 9.6 ps
    * - ``clk_fab``
      - SS
-     - 262.5 ps
-     - 302.5 ps
-     - 301.7 to 303.2 ps
-     - 1.5 ps
+     - 261.3 ps
+     - 301.1 ps
+     - 300.3 to 301.7 ps
+     - 1.4 ps
    * - ``clk_fab``
      - TT
-     - 198.0 ps
-     - 227.0 ps
-     - 226.0 to 227.6 ps
+     - 196.8 ps
+     - 225.7 ps
+     - 224.6 to 226.2 ps
      - 1.6 ps
    * - ``clk_fab``
      - FF
-     - 161.8 ps
-     - 184.8 ps
-     - 183.6 to 185.4 ps
-     - 1.8 ps
+     - 160.7 ps
+     - 183.5 ps
+     - 182.3 to 184.0 ps
+     - 1.7 ps
 
-The crossing-bus flops arrive at 277.8 ps on average at SS in the south
-stage and 284.5 ps in the north stage (210.6 and 216.4 ps at TT, 174.7 and
-180.2 ps at FF). The port driver itself accounts for 5.8 ps of every
+The crossing-bus flops arrive at 282.6 ps on average at SS in the south
+stage and 286.2 ps in the north stage (215.0 and 217.7 ps at TT, 179.0 and
+181.3 ps at FF). The port driver itself accounts for 5.8 ps of every
 ``clk_core`` figure at SS and 6.7 ps of every ``clk_mac`` figure. The whole
 report, with each region and its gate, the ungated branch, both crossing-bus
-stages and both modes at every corner, is ``runs/s5-clock-report.txt``.
+stages and both modes at every corner, is ``runs/rel2-clock-report.txt``.
 
 Each timing model gives the insertion of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the slew at
@@ -285,34 +282,34 @@ and outputs alike. In functional mode:
    * - ``s_axis_*``
      - ``clk_mac``, 1,280 ps
      - 576 / 576 ps
-     - 240.8 / 421.0 ps
-     - 55.3 / 162.0 ps
+     - 242.4 / 421.7 ps
+     - 55.4 / 161.8 ps
    * - ``ahb_*``
      - ``clk_fab``, 2,500 ps
      - 1,250 / 1,250 ps
-     - 499.0 / 668.3 ps
-     - 165.1 / 300.3 ps
+     - 491.0 / 693.3 ps
+     - 176.9 / 300.7 ps
    * - ``m_axi_*``
      - ``clk_core``, 1,000 ps
      - 500 / 500 ps
-     - 34.0 / 126.3 ps
-     - 72.5 / 140.6 ps
+     - 39.7 / 135.1 ps
+     - 72.5 / 142.3 ps
    * - ``cmd_*``, ``cpl_*``
      - ``clk_core``, 1,000 ps
      - 450 / 450 ps
-     - 100.5 / 194.8 ps
-     - 77.6 / 154.5 ps
+     - 105.8 / 195.9 ps
+     - 65.2 / 157.1 ps
    * - ``txrd_*``
      - ``clk_core``, 1,000 ps
      - 550 / 550 ps
-     - 138.1 / 176.9 ps
-     - 69.4 / 128.3 ps
+     - 138.8 / 172.9 ps
+     - 68.8 / 128.3 ps
 
-The slack figures are flat timing of the final layout of run s5 at SS on
+The slack figures are flat timing of the final layout of run rel2 at SS on
 its SPEF, with the port drivers and loads above, the mean arrival as the
 reference for setup and the early mean for hold (section View check). The
-inputs of ``m_axi_*`` keep only 34 ps inside and those of ``cmd_*``/``cpl_*``
-about 100 ps, so their budgets must be kept as given. The scan outputs get
+inputs of ``m_axi_*`` keep only 40 ps inside and those of ``cmd_*``/``cpl_*``
+about 106 ps, so their budgets must be kept as given. The scan outputs get
 no budget in this mode, and their paths are bounded by a maximum delay of
 1.0 ns instead.
 
@@ -409,10 +406,10 @@ Scan
    * - ``scan_out[79:0]``
      - Chain outputs, north edge, above their inputs
 
-Every functional flop is a mux-D scan flop, 23,503 in all in run s5. The 80
+Every functional flop is a mux-D scan flop, 23,503 in all in run rel2. The 80
 chains are stitched by location after placement, each within one clock
 domain and of at most 300 flops. The flops of the reset synchronizers keep
-their asynchronous reset and are not on the chains. In run s5 the chains
+their asynchronous reset and are not on the chains. In run rel2 the chains
 are:
 
 .. list-table::
@@ -441,7 +438,7 @@ Power
 -----
 
 The block's supply pins, VDD and VSS, are its stripes on M9, which run the
-whole height of the core. In run s5 there are 19 VDD and 20 VSS stripes, each
+whole height of the core. In run rel2 there are 19 VDD and 20 VSS stripes, each
 1.6 um wide, each net every 10.8 um; the LEF gives their shapes. Signals use
 M1 to M7, and M8 and M9 carry power only, so route no chip signal over the
 block on M8 or M9. Connect the chip grid to every M9 stripe along the whole
@@ -506,7 +503,7 @@ layout flat on ``nrx_SS.spef`` with the same budgets. The check fails unless
 each port group's setup and hold slack on the abstract lie within 10 ps of
 the flat figure, every pin's name, layer, side and shape in the LEF equal
 the final DEF's, and each clock's insertion in the model lies within 5 ps of
-the per-region report. In run s5 it passes: the groups lie 0.3 to 0.7 ps
+the per-region report. In run rel2 it passes: the groups lie 0.5 to 0.7 ps
 apart, and the insertion within 0.7 ps. ``VIEW_LEF`` and ``VIEW_LIB`` take
 other views. The run record Hand-off views and their check (v1) describes
 the method on the earlier layout and the failures seen on bad inputs.

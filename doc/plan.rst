@@ -995,36 +995,37 @@ Known risks
 -----------
 
 The hand-off sheet names four risks. The figures below come from the final
-layout of sign-off run s5 at SS, with the hand-off parasitics and propagated
-clocks, as ``make risk-report`` writes them (``runs/s5-risks.txt``).
+layout of the release run rel2 (the same layout as sign-off run s6) at SS,
+with the hand-off parasitics and propagated clocks, as ``make risk-report``
+writes them (``runs/rel2-risks.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Risk
      - Answer
-     - Figure (run s5)
+     - Figure (run rel2)
    * - The crossing bus takes tracks that the wide buses want, and its
        ungated flops must land within skew
      - The bus has its own column (x 103.7 to 130.1 um, 12.4% of the die's
        width) and crosses only the placement datapath. Both stages sit on
        the ungated branch in fixed regions at the edges.
-     - Global routing leaves 6 crowded gcell edges in the column (vertical,
-       one track over each) and 242 elsewhere; detailed routing ends with
-       no fault. The stages' clock arrives at 267.7 to 279.5 ps (south) and
-       281.6 to 286.1 ps (north), inside clk_core's 267.7 to 306.8 ps
+     - Global routing leaves 7 crowded gcell edges in the column (vertical,
+       5 tracks over in all) and 236 elsewhere; detailed routing ends with
+       no fault. The stages' clock arrives at 272.0 to 286.1 ps (south) and
+       282.3 to 287.5 ps (north), inside clk_core's 272.0 to 307.3 ps
    * - The per-queue CRC32C update of back-to-back segments of one queue
        takes one cycle
      - The state stays in flops, and the loop is one 32-input XOR tree with
        the state's place kept one-hot (section Data flow)
-     - Setup slack of the loop +103.5 ps, hold +56.3 ps
+     - Setup slack of the loop +101.7 ps, hold +55.6 ps
    * - Regional enables lose the gap between gate and leaf arrival
      - The gates sit near the trunk, so each gate's clock arrives early and
        its enable must settle before that arrival
-     - The gates' clock arrives at 33.4 ps (place) to 163.3 ps (crc),
-       against leaf means of 287 to 300 ps. The enables keep setup slack of
-       +133.4 ps (place), +168.8 ps (recall), +219.0 ps (parse) and
-       +269.1 ps (crc)
+     - The gates' clock arrives at 33.5 ps (place) to 163.3 ps (crc),
+       against leaf means of 287 to 302 ps. The enables keep setup slack of
+       +120.4 ps (place), +160.1 ps (recall), +214.0 ps (parse) and
+       +262.0 ps (crc)
    * - The 10-cycle cut-through bound limits pipelining ahead of placement
      - Section Latency gives the budget by stage
      - Latency bench: 5,442 beats, first W beat at most 9 cycles after the
