@@ -449,13 +449,13 @@ The block holds its own static IR drop to 2.5% of the supply on each rail,
 measured from its M9 pins (17.5 mV at the nominal 0.7 V). The drop of the
 chip grid up to those pins adds to it, so budget the chip's drop on top of
 the block's: leave 2.5% to the block on each rail and keep the chip grid's
-drop within the rest. In sign-off run s5 the block drew 129.0 mW at the
-sustained workload's activity (TT). On that run's grid the drop was 2.55%
-on VDD and 2.71% on VSS, in rows beside the output staging macro where a
-macro's halo had cut the core's M5 straps. With an M5 pair added in each
-such gap (the grid of commit b45eb55) it is 1.49% on VDD and 1.50% on VSS
-(run i2, sign-off's ir check alone), and the worst point is a standard
-cell in the crossing bus's south stage.
+drop within the rest. In sign-off run s6 the block drew 129.0 mW at the
+sustained workload's activity (TT), and its static drop was 1.49% on VDD
+and 1.50% on VSS (10.5 mV). The grid adds an M5 pair in each gap that a
+macro's halo cuts into the core's M5 straps, since without them the rows
+beside the output staging macro dropped 2.55% on VDD and 2.71% on VSS (run
+s5). The worst points lie among the crossing bus's stages, at the south
+edge on VDD and the north edge on VSS.
 
 Known limits
 ------------
@@ -474,6 +474,10 @@ sign-off's pending list unless said otherwise.
        buffer offsets (200 Gb/s at 48); the stated rates of 128 and 160
        Gb/s are met
      - bench run ``line_rate_short_c2hdata``
+   * - FIFO read to the last byte's W beat, without backpressure
+     - 11 cycles, against the bound of 10, for 1 to 6 beats in 15 of 20
+       seeds of the latency bench's stimulus (seed 1: at most 10)
+     - ``make latency``
    * - One-beat segments that switch queues
      - 129 Gb/s, the parser's stated limit of one beat every two cycles
        (met, not pending)

@@ -554,9 +554,11 @@ the same PDU's next beat and is otherwise flushed as a partial W beat, as it
 is at every segment end and queue switch. The bound is 10 cycles.
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
-buffers and input gaps, and fails above 10 cycles. On the RTL of commit
-aa8403b it passes over 5,442 beats: every first W leaves within 9 cycles and
-every byte within 10. When a segment's first beat comes late after a queue
+buffers and input gaps, and fails above 10 cycles. It runs seeds 1 to 20 of
+its stimulus. With seed 1 every first W leaves within 9 cycles and every
+byte within 10, over 5,442 beats. On the RTL of commit 6400ecc 15 of the 20
+seeds give 1 to 6 beats whose last byte leaves at 11 cycles, so the bound is
+not met and stands open in the sign-off's pending list. When a segment's first beat comes late after a queue
 switch and holds a PDU end and the next PDU's start, the second piece writes
 its partial block at once instead of waiting in the carry.
 
@@ -963,9 +965,9 @@ and the drop rose to 2.55% on VDD and 2.71% on VSS there (run s5). The grid
 therefore adds one M5 pair 1 um outside each halo whose gap to the core's
 pairs is wider than half the pitch plus a pair, and never inside the
 crossing bus's column. With those four pairs the drop is 1.49% on VDD and
-1.50% on VSS (run i2). The
-supply straps take 12.2% of the M7 tracks over the core and 19.4% over the
-FIFO column (the floorplan step prints both). The crossing bus uses M5 and M7
+1.50% on VSS (run i2, and the whole sign-off run s6). The supply straps
+take 12.2% of the M7 tracks over the core and 19.4% over the FIFO column
+(the floorplan step prints both, run rel2). The crossing bus uses M5 and M7
 in the column away from the FIFO, so the column's straps take none of its
 tracks.
 
@@ -1028,8 +1030,10 @@ writes them (``runs/rel2-risks.txt``).
        +262.0 ps (crc)
    * - The 10-cycle cut-through bound limits pipelining ahead of placement
      - Section Latency gives the budget by stage
-     - Latency bench: 5,442 beats, first W beat at most 9 cycles after the
-       FIFO read, the last byte at most 10, none over the bound
+     - Latency bench, seed 1: 5,442 beats, first W beat at most 9 cycles
+       after the FIFO read, the last byte at most 10. Seeds 1 to 20 (``make
+       latency`` of commit 06f82c9, same RTL): 15 seeds give 1 to 6 beats
+       whose last byte leaves at 11 cycles, so the bound is open
 
 RTL freeze
 ----------
