@@ -95,8 +95,12 @@ module nrx_latency_tb;
 
   longint cycle = 0;
 
+  // cycle count
+  // The count takes a nonblocking update, so that the read probe and the write
+  // slave see the same number at an edge. A blocking increment raced them and
+  // made every latency one cycle short.
   always @(posedge clk_core)
-    cycle++;
+    cycle <= cycle + 1;
 
   // FIFO reads, one for each beat in stream order
   longint read_cycle[$];
