@@ -134,7 +134,11 @@ list.
        queue switch. The worst case is then 9 cycles.
      - ``make latency``, misaligned buffers and input gaps, failing above
        10 cycles
-     - passes, first W within 9 cycles and every byte within 10
+     - open: with the bench's cycle count corrected (commit ff8db13) and
+       seeds 1 to 20, every seed gives 45 to 78 beats at 11 or 12 cycles at
+       queue switches (run record Latency bench over seeds 1 to 20); the
+       earlier figure of 9 and 10 cycles came from seed 1 and a count one
+       cycle short
    * - R9
      - With two slots the PDU boundary loop (32:1 select of PLEN, an add,
        a second 32:1 select and a 32-bit add) takes about 1,310 ps in LVT

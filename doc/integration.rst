@@ -475,8 +475,8 @@ sign-off's pending list unless said otherwise.
        Gb/s are met
      - bench run ``line_rate_short_c2hdata``
    * - FIFO read to the last byte's W beat, without backpressure
-     - 11 cycles, against the bound of 10, for 1 to 6 beats in 15 of 20
-       seeds of the latency bench's stimulus (seed 1: at most 10)
+     - 11 and 12 cycles, against the bound of 10, for 45 to 78 beats in
+       each of 20 seeds of the latency bench's stimulus, at queue switches
      - ``make latency``
    * - One-beat segments that switch queues
      - 129 Gb/s, the parser's stated limit of one beat every two cycles

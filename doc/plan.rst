@@ -555,12 +555,18 @@ is at every segment end and queue switch. The bound is 10 cycles.
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
 buffers and input gaps, and fails above 10 cycles. It runs seeds 1 to 20 of
-its stimulus. With seed 1 every first W leaves within 9 cycles and every
-byte within 10, over 5,442 beats. On the RTL of commit 6400ecc 15 of the 20
-seeds give 1 to 6 beats whose last byte leaves at 11 cycles, so the bound is
-not met and stands open in the sign-off's pending list. When a segment's first beat comes late after a queue
-switch and holds a PDU end and the next PDU's start, the second piece writes
-its partial block at once instead of waiting in the carry.
+its stimulus. On the RTL of commit 6400ecc the first W of a beat with
+nothing to wait for leaves in cycle 8, as above, but every seed gives 45 to
+78 beats whose last byte leaves at 11 or 12 cycles. These are first beats of
+segments that meet the costs of a queue switch in the parser (tracker
+write-backs ahead of the next queue's read) and in placement (a carry flush
+that takes its own cycle), which this budget does not count. The bound is
+therefore not met and stands open in the sign-off's pending list (run
+record Latency bench over seeds 1 to 20).
+
+When a segment's first beat comes late after a queue switch and holds a PDU
+end and the next PDU's start, the second piece writes its partial block at
+once instead of waiting in the carry.
 
 Errors
 ------
@@ -1030,10 +1036,9 @@ writes them (``runs/rel2-risks.txt``).
        +262.0 ps (crc)
    * - The 10-cycle cut-through bound limits pipelining ahead of placement
      - Section Latency gives the budget by stage
-     - Latency bench, seed 1: 5,442 beats, first W beat at most 9 cycles
-       after the FIFO read, the last byte at most 10. Seeds 1 to 20 (``make
-       latency`` of commit 06f82c9, same RTL): 15 seeds give 1 to 6 beats
-       whose last byte leaves at 11 cycles, so the bound is open
+     - Latency bench, seeds 1 to 20 (``make latency``, commit ff8db13, RTL
+       of commit 6400ecc): first W at 8 cycles when nothing waits, but 45
+       to 78 beats a seed at 11 or 12 cycles, so the bound is open
 
 RTL freeze
 ----------
