@@ -88,6 +88,7 @@ module nrx_tb;
   int error_window = -1;
   longint error_block = -1;
   int error_resp = 2;
+  bit aw_waits_for_w = 0;
   bit enable_written = 0;
   bit [31:0] scratch_model = 0;
   bit [31:0] scratch_other = 0;
@@ -427,6 +428,8 @@ module nrx_tb;
     end
     else
       m_axi_awready = !rng.chance(aw_stall_percent);
+    if (aw_waits_for_w)
+      m_axi_awready = m_axi_awready && (m_axi_wvalid || w_pending_data.size() > 0);
     if (w_stall_left > 0) begin
       w_stall_left--;
       m_axi_wready = 0;
@@ -1128,6 +1131,8 @@ module nrx_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
+    // An AXI4 slave may hold AWREADY until it sees WVALID
+    aw_waits_for_w = $test$plusargs("aw_waits_for_w");
     core_half = core_period / 2.0;
     seed_value = 64'(seed) * 64'd7919 + 64'(test_name.len());
     rng = new(seed_value);
