@@ -478,6 +478,12 @@ sign-off's pending list unless said otherwise.
      - 11 and 12 cycles, against the bound of 10, for 45 to 78 beats in
        each of 20 seeds of the latency bench's stimulus, at queue switches
      - ``make latency``
+   * - Order of the AXI write channels
+     - W is offered only after its AW has been taken, so a slave that holds
+       AWREADY until it sees WVALID stops the block. Connect the block to an
+       interconnect port that accepts AW without waiting for W
+     - ``make bench`` run ``workload`` with ``aw_waits_for_w`` (fails at
+       its watchdog)
    * - One-beat segments that switch queues
      - 129 Gb/s, the parser's stated limit of one beat every two cycles
        (met, not pending)

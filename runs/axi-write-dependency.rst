@@ -1,0 +1,62 @@
+AXI write channels: W waits for its AW to be taken
+===================================================
+
+The write master raises ``m_axi_wvalid`` for a write only once the write's
+AW has been taken (``nrx_plc_out``: W is valid while ``aw_ahead``, the count
+of AWs taken ahead of their W, is above zero). AXI4 forbids a master to wait
+for AWREADY before it asserts WVALID, and allows a slave to wait for WVALID
+before it asserts AWREADY. Against such a slave the block stops: AW waits
+for AWREADY, the slave waits for WVALID, and W waits for the AW. The
+Stannite-NRX interface states "each write's W with or after its AW", which
+an integrator can read as the same-cycle case that AXI4 allows, but the RTL
+does not offer W before the AW is taken.
+
+Test
+----
+
+The main bench takes ``+aw_waits_for_w``, with which its write slave raises
+AWREADY only while ``m_axi_wvalid`` is 1 or a W beat waits for its AW. The
+run ``+test=workload +aw_waits_for_w`` is in ``tb/runs.txt``, so ``make
+bench`` runs it. It is not among the twelve sign-off runs, which are at
+their limit. On the RTL of commit 6400ecc it fails (``make bench``, commit
+23a3c47)::
+
+  watchdog: run workload still going after 200 us
+  BENCH FAIL workload: watchdog
+
+Seen passing on a changed master
+--------------------------------
+
+To show that the run can pass, a copy of the RTL (not committed) let W be
+valid while its AW is at the port::
+
+  assign m_axi_wvalid = w_valid && ((aw_ahead != '0) || aw_valid) && rst_n;
+
+With it, ``+test=workload +aw_waits_for_w`` passes. The same copy fails
+seven other runs of ``make bench`` (``line_rate_write_stalls``, ``queues``,
+``write_errors``, ``reset_alone``, ``reset_min``, ``soak`` and
+``write_errors`` with seed 17), with lines such as
+``MISMATCH W beat 1033 taken before its AW``: when AWREADY stalls and WREADY
+does not, W is taken first and ``aw_ahead``, which is unsigned, wraps. The
+change is therefore not a fix.
+
+Fix, not yet in the RTL
+-----------------------
+
+A W may be offered once its AW has been offered. The count of AWs taken
+less W beats taken must then be allowed to fall to -1, and W is valid while
+that count plus ``aw_valid`` is above zero. The bench's check "W beat taken
+before its AW" must then accept a W that is taken while its AW waits at the
+port, and the interface must say that W can be taken before its AW. The
+change touches the write port's output logic, so it needs a layout run and
+sign-off, and the RTL stays as it is until then.
+
+Until it is fixed, connect the block only to an interconnect whose slave
+port accepts AW without waiting for W. The item stands open in
+``signoff/pending`` and in the integration notes, section Known limits.
+
+Not checked
+-----------
+
+- The fix above was not written or simulated.
+- The other eleven sign-off runs were not repeated with the waiting slave.
