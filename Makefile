@@ -375,7 +375,7 @@ scan-flush: $(SCAN_RUN)/obj/scan_flush_tb
 # the checks that every landing runs: sign-off's source checks, then the flow to global placement
 # CI runs the sources' sign-off checks beside the layout checks. The mutant draw is most of its time (23 minutes
 # at four cores), so that stream gets eight cores and the flow's stages keep their pinned four.
-CI_SIGNOFF_JOBS ?= 8
+CI_SIGNOFF_JOBS ?= 11
 ci:
 	$(MAKE) -j 2 --output-sync=line bench-signoff ci-layout SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
