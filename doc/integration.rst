@@ -11,6 +11,10 @@ named with run rel2 come from the final layout of the release run rel2
 (commit 80cf258, RTL of commit 6400ecc, power grid of commit b45eb55), and from
 the views, clock reports and view check made on it. That layout is
 bit-identical to the one of the closing sign-off run s6 (the same DEF).
+The block is not signed off: the release run failed on the mutant score
+under the release bars, and the line rate, latency and write-order limits
+in section Known limits stand open. The views are built from this routed
+layout, the best there is, and are not a release.
 
 Hand-off
 --------
