@@ -260,11 +260,11 @@ list.
      - CI took 36 minutes against an aim of 20, 23 of them in sign-off's
        mutant draw at four cores.
      - low
-     - ``make ci`` runs the sources' sign-off checks at eight cores beside
+     - ``make ci`` runs the sources' sign-off checks at eleven cores beside
        the layout checks, two streams at once, with the flow's stages still
        pinned.
-     - CI on clean clones: 21 minutes at commit dbb80d1 and 27 at commit cb09444, each with other whole runs on the machine
-     - open: CI on a clean clone of commit 34a6546 with nothing else running took 24.7 minutes, above the aim of 20
+     - CI on clean clones: 21 minutes at commit dbb80d1 and 27 at commit cb09444, each with other whole runs on the machine; 24.7 minutes at commit 34a6546 at eight cores with nothing else running
+     - passes: CI on a clean clone of commit fd9a47d, eleven cores, nothing else running, took 12 minutes. That machine also ran sign-off faster than the earlier one (1 h 44 min for run s6 against 2 h 31 min for s5), so not all of the gain is the core count
    * - R19
      - The plan's opening gave 124,389 cells from run f5, and the integration
        notes' hand-off section said the flow ran through placement and the
