@@ -43,13 +43,34 @@ change is therefore not a fix.
 Fix, not yet in the RTL
 -----------------------
 
-A W may be offered once its AW has been offered. The count of AWs taken
-less W beats taken must then be allowed to fall to -1, and W is valid while
-that count plus ``aw_valid`` is above zero. The bench's check "W beat taken
-before its AW" must then accept a W that is taken while its AW waits at the
-port, and the interface must say that W can be taken before its AW. The
-change touches the write port's output logic, so it needs a layout run and
-sign-off, and the RTL stays as it is until then.
+A W may be offered once its AW has been offered. ``aw_ahead`` then counts
+AWs taken less W beats taken and may fall to -1, and W is valid while that
+count is above zero, or zero with the AW at the port::
+
+  assign m_axi_wvalid = w_valid && !aw_ahead[4] && (aw_ahead != '0 || aw_valid) && rst_n;
+
+The bench's check then accepts a W that is taken while no AW waits for a
+W and the AW is offered. ``runs/axi-write-dependency/fix.patch`` is the
+``git diff`` of both changes on commit 8828638. With it, every run of
+``make bench`` passes, the run with the waiting slave among them. The W of
+a write can now leave with its AW, so the figures move:
+
+=========================================  ==========  =========
+Figure (``make bench``)                    RTL 6400ecc  With fix
+=========================================  ==========  =========
+``workload`` cycles                        48,187      44,879
+Short PDUs, two commands, 32 bytes         193 Gb/s    198 Gb/s
+Short PDUs, two commands, 40 bytes         165 Gb/s    165 Gb/s
+One-beat segments switching queues         129 Gb/s    126 Gb/s
+Short PDUs of one command, 25 bytes        188 Gb/s    192 Gb/s
+Latency bench, seeds within the bound      0 of 20     5 of 20
+Latency bench, late beats over 20 seeds    1,162       36
+=========================================  ==========  =========
+
+One-beat segments fall to 126 Gb/s, below the 128 Gb/s that the plan
+states as the parser's limit, and this was not traced. The change touches
+the write port's output logic, so it also needs synthesis, layout,
+equivalence and the whole sign-off before it can enter the RTL.
 
 Until it is fixed, connect the block only to an interconnect whose slave
 port accepts AW without waiting for W. The item stands open in
@@ -58,5 +79,6 @@ port accepts AW without waiting for W. The item stands open in
 Not checked
 -----------
 
-- The fix above was not written or simulated.
+- The fix was simulated with ``make bench`` and ``make latency`` alone.
+  Mutants, the four-state reset run, synthesis and layout were not run on it.
 - The other eleven sign-off runs were not repeated with the waiting slave.
