@@ -55,17 +55,17 @@ W and the AW is offered. ``runs/axi-write-dependency/fix.patch`` is the
 ``make bench`` passes, the run with the waiting slave among them. The W of
 a write can now leave with its AW, so the figures move:
 
-=========================================  ==========  =========
-Figure (``make bench``)                    RTL 6400ecc  With fix
-=========================================  ==========  =========
-``workload`` cycles                        48,187      44,879
-Short PDUs, two commands, 32 bytes         193 Gb/s    198 Gb/s
-Short PDUs, two commands, 40 bytes         165 Gb/s    165 Gb/s
-One-beat segments switching queues         129 Gb/s    126 Gb/s
-Short PDUs of one command, 25 bytes        188 Gb/s    192 Gb/s
-Latency bench, seeds within the bound      0 of 20     5 of 20
-Latency bench, late beats over 20 seeds    1,162       36
-=========================================  ==========  =========
+=========================================  ============  =========
+Figure (``make bench``)                    RTL 6400ecc   With fix
+=========================================  ============  =========
+``workload`` cycles                        48,187        44,879
+Short PDUs, two commands, 32 bytes         193 Gb/s      198 Gb/s
+Short PDUs, two commands, 40 bytes         165 Gb/s      165 Gb/s
+One-beat segments switching queues         129 Gb/s      126 Gb/s
+Short PDUs of one command, 25 bytes        188 Gb/s      192 Gb/s
+Latency bench, seeds within the bound      0 of 20       5 of 20
+Latency bench, late beats over 20 seeds    1,162         36
+=========================================  ============  =========
 
 One-beat segments fall to 126 Gb/s, below the 128 Gb/s that the plan
 states as the parser's limit, and this was not traced. The change touches
