@@ -69,8 +69,45 @@ Latency bench, late beats over 20 seeds    1,162         36
 
 One-beat segments fall to 126 Gb/s, below the 128 Gb/s that the plan
 states as the parser's limit, and this was not traced. The change touches
-the write port's output logic, so it also needs synthesis, layout,
-equivalence and the whole sign-off before it can enter the RTL.
+the write port's output logic, so it was taken through layout and sign-off
+in run i3 below before any decision to take it into the RTL.
+
+Run i3: the fix through layout and sign-off
+-------------------------------------------
+
+Run i3 is ``make signoff SIGNOFF_JOBS=8`` on a clean clone of commit
+2f305b1 with ``fix.patch`` applied, alone on the machine, as evidence for
+the change and not as a sign-off of the project. The flow's routed setup
+slack is +14.0 ps (+10.2 ps without the fix). Sign-off ended in SIGNOFF
+FAIL::
+
+  FAIL  crossings    8 of 10 items passed
+          fail unlisted/func: 2 crossings with no [[crossing]] entry: u_ing.in_keep[0] (clk_mac)
+            to scan_out[0] (clk_core), u_regs.bridge_state[0] (clk_fab) to scan_out[6] (clk_core)
+  FAIL  ir           1 of 2 items passed
+          fail drop/VDD: 2.804 % (at most 2.5), 19.6 mV at clkbuf_3_3__f__024734_ (40.014, 87.21)
+  OPEN  mutants      1 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught
+  FAIL  record       33 of 39 items passed
+          fail bench_cycles: 44879, recorded as 48187 (within 964)
+  SIGNOFF FAIL nrx (not signed off): 24 passed; failed: crossings, ir, record; open: mutants
+
+Slack passes at every corner (setup +43.4 ps, hold +11.0 ps), and so do
+DRC, LVS, equivalence, the bench and gate simulation. The three failures
+each need work before the fix can enter the RTL:
+
+- The scan chains are stitched by location, so the new placement moves
+  the chain ends that the crossing entries of the sign-off configuration
+  name, as after commit 6400ecc.
+- The VDD drop rises to 2.80% at a clock buffer beside the FIFO column
+  (x 40, y 87 um), where the new placement put more of the clock tree.
+  VSS stays at 1.49%.
+- The record check fails because the bench figures move (cycles, and the
+  one-beat segment rate falls from 129 to 126 Gb/s), so the change needs
+  ``make signoff-record`` once the rest passes.
+
+The project's target scripts of ``make signoff`` passed on its layout but
+the latency bench, which gives 5 of 20 seeds within the bound.
 
 Until it is fixed, connect the block only to an interconnect whose slave
 port accepts AW without waiting for W. The item stands open in
@@ -79,6 +116,6 @@ port accepts AW without waiting for W. The item stands open in
 Not checked
 -----------
 
-- The fix was simulated with ``make bench`` and ``make latency`` alone.
-  Mutants, the four-state reset run, synthesis and layout were not run on it.
+- The fix was run through ``make bench``, ``make latency`` and the whole
+  sign-off of run i3. The four-state reset run was not run on it.
 - The other eleven sign-off runs were not repeated with the waiting slave.
