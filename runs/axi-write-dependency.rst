@@ -109,6 +109,11 @@ each need work before the fix can enter the RTL:
 The project's target scripts of ``make signoff`` passed on its layout but
 the latency bench, which gives 5 of 20 seeds within the bound.
 
+``runs/i3-axi-fix.png`` is ``make picture-final`` of the i3 layout. Beside
+the rel2 layout (``runs/final.png``) the register unit (REGS) moved from the
+east edge to the north-west, beside the FIFO column, which is where the
+VDD drop rose.
+
 Until it is fixed, connect the block only to an interconnect whose slave
 port accepts AW without waiting for W. The item stands open in
 ``signoff/pending`` and in the integration notes, section Known limits.
