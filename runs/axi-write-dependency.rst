@@ -111,8 +111,9 @@ the latency bench, which gives 5 of 20 seeds within the bound.
 
 ``runs/i3-axi-fix.png`` is ``make picture-final`` of the i3 layout. Beside
 the rel2 layout (``runs/final.png``) the register unit (REGS) moved from the
-east edge to the north-west, beside the FIFO column, which is where the
-VDD drop rose.
+east edge to the north-west, above the FIFO column. The worst VDD point
+(x 40, y 87 um) lies lower, beside the fourth FIFO macro, and why the drop
+rose there was not traced.
 
 Until it is fixed, connect the block only to an interconnect whose slave
 port accepts AW without waiting for W. The item stands open in
