@@ -100,8 +100,7 @@ each need work before the fix can enter the RTL:
   the chain ends that the crossing entries of the sign-off configuration
   name, as after commit 6400ecc.
 - The VDD drop rises to 2.80% at a clock buffer beside the FIFO column
-  (x 40, y 87 um), where the new placement put more of the clock tree.
-  VSS stays at 1.49%.
+  (x 40, y 87 um), in a placement that moved. VSS stays at 1.49%.
 - The record check fails because the bench figures move (cycles, and the
   one-beat segment rate falls from 129 to 126 Gb/s), so the change needs
   ``make signoff-record`` once the rest passes.
