@@ -358,6 +358,11 @@ cycles. An access to an unmapped address, of another size, or while the
 ``clk_core`` side is in reset, ends with the two-cycle ERROR response.
 Writes to read-only registers are ignored and end with OKAY.
 
+``ahb_hrdata`` keeps the data of a read that ended with OKAY from the edge
+that ends it until the edge that ends the next access: through idle and
+BUSY cycles and through that access's wait states. After a write or an
+ERROR response its value is not defined until the next read ends.
+
 .. list-table::
    :header-rows: 1
 

@@ -768,6 +768,14 @@ open while the parsed-beat hold is set. The gate opens in the cycle before the
 region's first capture, so a region wakes within one cycle. ``scan_en``
 drives every gate's test enable.
 
+The top-level bench ends every run, once it has settled, with two windows
+judged at each gate cell's output: 32 ``clk_core`` cycles with the engine
+idle, in which no gate may pass an edge, then 16 cycles with ``scan_en`` at
+1, in which every gate must pass every edge. The checker is bound to the
+gate cell, so it finds the four gates in the RTL and in a flattened copy of
+it alike; a netlist without the cell (gate-level runs on a flattened
+netlist) prints that the gates were not judged.
+
 The enable path is timed with propagated clocks and the gate's early clock
 counted. On the first clock trees the regional gates see the edge at 34 to
 115 ps, and their enables meet setup with 25 ps or more (run c9 of the run

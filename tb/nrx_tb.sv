@@ -684,6 +684,41 @@ module nrx_tb;
     fab_reset_edge <= !rst_fab_n;
   end
 
+  // The read data holds from the edge that ends a read with OKAY until the edge that ends the next access, through
+  // idle and BUSY cycles and that access's wait states (interface, Registers). The monitor follows the bus itself:
+  // a data phase opens at an edge where HREADY is high with a NONSEQ or SEQ address and ends at the next edge where
+  // HREADYOUT is high. Edges with HRESP high belong to an ERROR response, which ends the hold.
+  bit hrdata_open = 0;
+  bit hrdata_open_write = 0;
+  bit hrdata_holds = 0;
+  bit [31:0] hrdata_held = '0;
+  int hrdata_checked = 0;
+  always @(posedge clk_fab) begin
+    bit ending;
+    ending = hrdata_open && ahb_hreadyout === 1;
+    if (!rst_fab_n) begin
+      hrdata_open = 0;
+      hrdata_holds = 0;
+    end else begin
+      if (hrdata_holds && !ending && ahb_hresp === 0) begin
+        hrdata_checked++;
+        if (ahb_hrdata !== hrdata_held)
+          fail($sformatf("ahb_hrdata changed to 0x%08h after a read of 0x%08h, before the next access ended",
+                         ahb_hrdata, hrdata_held));
+      end
+      if (ending) begin
+        hrdata_holds = !hrdata_open_write && ahb_hresp === 0;
+        hrdata_held = ahb_hrdata;
+      end else if (ahb_hresp !== 0) begin
+        hrdata_holds = 0;
+      end
+      if (ahb_hreadyout === 1) begin
+        hrdata_open = ahb_hsel && ahb_htrans[1];
+        hrdata_open_write = ahb_hwrite;
+      end
+    end
+  end
+
   //-------------------------------------------------------------------------------------------------------------------
   // AHB master
   //-------------------------------------------------------------------------------------------------------------------
@@ -1105,8 +1140,53 @@ module nrx_tb;
     reg_write(12'h004, 32'h1);
   endtask
 
+  // Judge the clock gates once the run has settled: closed through an idle window, then open through a shift window
+  // with scan_en at 1. Without gate cells (a flattened netlist) the check is not run, and the log says so.
+  localparam int GATE_IDLE_CYCLES = 32;
+  localparam int GATE_SHIFT_CYCLES = 16;
+
+  task automatic gate_windows();
+    int gates;
+    gates = nrx_gate_pkg::gates;
+    if (gates == 0) begin
+      $display("clock gates: not judged, the design under test has no ICGx4_ASAP7_75t_L cell (a flattened netlist)");
+      return;
+    end
+    if (gates != 4)
+      fail($sformatf("%0d clock gate cells found, the plan gives 4", gates));
+    wait_core(16);
+    #(DRIVE);
+    nrx_gate_pkg::idle_window = 1;
+    wait_core(GATE_IDLE_CYCLES);
+    #(DRIVE);
+    nrx_gate_pkg::idle_window = 0;
+    scan_en = 1;
+    wait_core(2);
+    #(DRIVE);
+    nrx_gate_pkg::shift_window = 1;
+    wait_core(GATE_SHIFT_CYCLES);
+    #(DRIVE);
+    nrx_gate_pkg::shift_window = 0;
+    wait_core(2);
+    #(DRIVE);
+    scan_en = 0;
+    wait_core(2);
+    $display("clock gates: %0d gates, %0d gate edges judged idle (%0d passed), %0d judged in shift (%0d held back)",
+             gates, nrx_gate_pkg::idle_checked, nrx_gate_pkg::idle_passed, nrx_gate_pkg::shift_checked,
+             nrx_gate_pkg::shift_held);
+    if (nrx_gate_pkg::idle_checked < gates * (GATE_IDLE_CYCLES - 1) ||
+        nrx_gate_pkg::shift_checked < gates * (GATE_SHIFT_CYCLES - 1))
+      fail("the clock gate windows judged fewer edges than they span");
+    if (nrx_gate_pkg::idle_passed != 0)
+      fail($sformatf("clock gates passed %0d edges while the engine was idle", nrx_gate_pkg::idle_passed));
+    if (nrx_gate_pkg::shift_held != 0)
+      fail($sformatf("clock gates held back %0d edges with scan_en at 1", nrx_gate_pkg::shift_held));
+  endtask
+
   task automatic finish();
     settle(200000, "the end of the run");
+    gate_windows();
+    $display("AHB read data judged held at %0d clk_fab edges", hrdata_checked);
     if (txrd_edges < 10)
       fail("the crossing bus was never checked");
     $display("run %s: %0d beats, %0d records, %0d placed, %0d recalls, %0d writes, %0d core cycles", test_name,
@@ -1174,3 +1254,61 @@ module nrx_tb;
   end
 
 endmodule
+
+//---------------------------------------------------------------------------------------------------------------------
+// regional clock gates
+//---------------------------------------------------------------------------------------------------------------------
+
+// A checker sits on every clock gate cell of the design (plan, Clocks: four regional gates, each an ICG cell behind the
+// gate wrapper), so it finds them in the RTL and in a flattened copy alike. In an idle window every gate must pass
+// no edge, since each enable is an OR of valid flags that are all low once the engine is idle. In a shift window,
+// with scan_en at 1, every gate must pass every edge (hand-off sheet: scan shift holds every gate open).
+package nrx_gate_pkg;
+  int gates = 0;
+  bit idle_window = 0;
+  bit shift_window = 0;
+  int idle_checked = 0;
+  int idle_passed = 0;
+  int shift_checked = 0;
+  int shift_held = 0;
+endpackage
+
+module nrx_gate_check (
+  input wire CLK,
+  input wire GCLK
+);
+  bit passed = 0;
+  bit idle_armed = 0;
+  bit shift_armed = 0;
+  int reported = 0;
+
+  initial nrx_gate_pkg::gates++;
+
+  always @(posedge GCLK)
+    passed = 1;
+
+  // judged at the falling edge, half a cycle after the rising edge that the gate passed or held
+  always @(negedge CLK) begin
+    if (idle_armed) begin
+      nrx_gate_pkg::idle_checked++;
+      if (passed) begin
+        nrx_gate_pkg::idle_passed++;
+        if (reported++ < 3)
+          $display("[%0.3f ns] clock gate %m passed an edge in an idle window", $realtime);
+      end
+    end
+    if (shift_armed) begin
+      nrx_gate_pkg::shift_checked++;
+      if (!passed) begin
+        nrx_gate_pkg::shift_held++;
+        if (reported++ < 3)
+          $display("[%0.3f ns] clock gate %m held an edge back with scan_en at 1", $realtime);
+      end
+    end
+    passed = 0;
+    idle_armed = nrx_gate_pkg::idle_window;
+    shift_armed = nrx_gate_pkg::shift_window;
+  end
+endmodule
+
+bind ICGx4_ASAP7_75t_L nrx_gate_check u_gate_check (.CLK(CLK), .GCLK(GCLK));

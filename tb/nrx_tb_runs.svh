@@ -1312,6 +1312,8 @@
     $display("AHB wait states of served accesses: %0d to %0d", ahb_waits_min, ahb_waits_max);
     if (core_period == 1.0 && (ahb_waits_min < 4 || ahb_waits_max > 12))
       fail($sformatf("AHB accesses took %0d to %0d wait states", ahb_waits_min, ahb_waits_max));
+    if (hrdata_checked == 0)
+      fail("the hold of the AHB read data was never judged");
     finish();
   endtask
 
