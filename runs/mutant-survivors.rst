@@ -34,10 +34,12 @@ aside. The report of the second run ends::
     fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 2 set aside)
     note: survivor 0 (all): rtl/nrx_prs.sv:696: u_prs.shot[26] stuck at 0 ...
 
-The all-modules bar cannot be reached on this draw with the bench alone. Six
-of its survivors (0, 4, 10, 14, 16 and 26) change no port in a way that the
-Stannite-NRX interface defines, as the table gives, so at most 24 of 30 can
-be caught.
+At the time of commit 6bdb885 this record said that the all-modules bar
+could not be reached on this draw, since six survivors (0, 4, 10, 14, 16 and
+26) change no port in a way that the Stannite-NRX interface defined. That
+held only for tests of the ports as the interface then stated them: two of
+the six, 4 and 14, are caught by the checks of section Survivors 4 and 14
+below, and the draw then reaches 26 of 30.
 
 How the survivors were analysed
 -------------------------------
@@ -142,11 +144,11 @@ Places are given as file and line of the RTL, with the instance.
        that does not load it
      - ``ahb_hrdata`` bit 7 in the cycles after a read has ended. The
        register loads at the edge where ``ahb_hreadyout`` rises, and the
-       master samples at the next edge, before the clear. The interface
-       (and AHB-Lite) defines the read data only in the cycle that ends the
-       transfer, so no test derived from it can see this
-     - None
-     - No, outside the interface
+       master samples at the next edge, before the clear. AHB-Lite defines
+       the read data only in the cycle that ends the transfer; the design
+       holds it until the next access ends, which the interface now states
+     - Read data held after a read (every run)
+     - Yes (``registers``)
    * - 9
      - ``nrx_ing.sv:165``, ``u_ing``
      - FIFO entry 45 loses its segment-start mark, so a first beat there is
@@ -172,10 +174,9 @@ Places are given as file and line of the RTL, with the instance.
        the cycles where its wake term is low, so the extra edges change only
        power. In shift mode the region would be clocked only when woken, but
        the RTL has no scan chains (``scan_out`` is tied to 0 until stitching),
-       so no RTL bench can see it. The scan flush test of the stitched
-       netlist is outside this check
-     - None
-     - No, power only in RTL
+       so no port shows it. The gate cell's output shows it in both modes
+     - Clock gates closed while idle and open in shift (every run)
+     - Yes (``queues``)
    * - 16
      - ``nrx.sv:470``, top
      - ``core_ready`` ignores the placement unit's memory clear
@@ -284,14 +285,11 @@ It skips the first 16 beats, while that backlog builds.
 Open
 ----
 
-The all-modules bar stays open at 24 of 30. Of the six survivors that remain,
-0, 10, 16 and 26 are equivalent by the reasoning above, 14 changes only power
-in the RTL, and 4 changes ``ahb_hrdata`` only where the interface leaves it
-free. Catching 4 would need a rule that the read data holds until the next
-access, which the interface would first have to state. None of the six was
-proved equivalent by sign-off's prover, which gave up within its time.
-Survivors 91, 96, 108 and 110 in control logic stay uncaught, and 96 has no
-test yet.
+Of the survivors over all modules, 0, 10, 16 and 26 stay: they are
+equivalent by the reasoning above, and sign-off's prover gave up on each
+within its time. Survivors 91, 96, 108 and 110 in control logic stay
+uncaught, and 96 has no test yet. Survivors 4 and 14 are caught since the
+checks of section Survivors 4 and 14 below.
 
 On the RTL of commit 6400ecc
 ----------------------------
@@ -303,3 +301,51 @@ the same lines, and 15 of 20 in control logic with survivors 91, 96, 98,
 107 and 109. Survivors 107 and 109 change ``nrx_prs.sv`` lines 378 and 1081
 as 108 and 110 did above, so the reasoning above holds for them. No mutant
 of the draw falls in the new placement lines.
+
+Survivors 4 and 14
+------------------
+
+Sign-off's own rule for mutants counts an output in every cycle, valid or
+not, and asks for a test where an output holds. Two checks were added to the
+main bench for the two survivors that change no port in a way the interface
+stated before:
+
+- ``ahb_hrdata`` hold. A monitor follows the AHB bus in every run: from the
+  edge that ends a read with OKAY until the edge that ends the next access it
+  compares ``ahb_hrdata`` with the data read, at every ``clk_fab`` edge that
+  is not part of an ERROR response. The interface page, section Registers,
+  now states this hold; the RTL already had it. Run ``registers`` fails if the
+  monitor never judged an edge (it judges about 1,400 to 3,300 edges in the
+  runs that read registers).
+- Clock gates. A checker is bound to the gate cell (``ICGx4_ASAP7_75t_L``),
+  so it sits on the four regional gates in the RTL and in sign-off's
+  flattened mutant netlist alike. Every run ends, once settled, with 32
+  ``clk_core`` cycles in which no gate may pass an edge (each enable is an OR
+  of valid flags, all low when the engine is idle) and 16 cycles with
+  ``scan_en`` at 1 in which every gate must pass every edge (hand-off sheet,
+  Clock trunk: scan shift holds every gate open). A run fails unless exactly
+  four gates were found and both windows were judged in full. On a flattened
+  gate-level netlist, which has no gate cell, the run prints that the gates
+  were not judged.
+
+Both checks were seen failing on a bad input: survivors 4 and 14 were built
+by hand as switches in a copy of the RTL outside the repository. Mutant 4
+failed run ``registers`` (71 mismatches, the first ``ahb_hrdata changed to
+0x5a5aa525 after a read of 0x5a5aa5a5``) and passed run ``queues``, which
+reads no register; mutant 14 failed runs ``registers`` and ``queues`` (the
+recall gate passed edges in the idle window). With no mutant on, all fifteen
+runs of ``make bench`` pass, each gate window judging 128 idle and 64 shift
+gate edges.
+
+Sign-off's mutants check on the RTL of commit 938751c with this bench::
+
+    signoff run signoff/nrx.toml -j 8 --only mutants --out build/so-mut      (783 s)
+
+    pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 2 set aside)
+    pass control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+    fail pending/*: nothing fails under the pending row nrx:mutants: remove the row
+
+Mutant 4 is caught by run ``registers`` and mutant 14 by run ``queues``; the
+survivors are 0, 10, 16 and 26 over all modules and 91, 96, 98, 107 and 109
+in control logic, at the same lines as before. The pending row
+``nrx:mutants`` is removed.
