@@ -140,9 +140,9 @@ foreach net {VDD VSS} {
     }
   }
 }
-set core_height [expr {[$core yMax] - [$core yMin]}]
+set core_height_dbu [expr {[$core yMax] - [$core yMin]}]
 set core_tracks [expr {([$core xMax] - [$core xMin]) / $pitch}]
 set column_tracks [expr {($column_right - [$core xMin]) / $pitch}]
 puts [format "power: M7 tracks under supply straps: %.1f%% of the core, %.1f%% over the FIFO column" \
-  [expr {100.0 * $taken / ($core_tracks * $core_height)}] \
-  [expr {100.0 * $taken_column / ($column_tracks * $core_height)}]]
+  [expr {100.0 * $taken / ($core_tracks * $core_height_dbu)}] \
+  [expr {100.0 * $taken_column / ($column_tracks * $core_height_dbu)}]]
