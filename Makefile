@@ -373,11 +373,12 @@ scan-flush: $(SCAN_RUN)/obj/scan_flush_tb
 	  || { echo "scan-flush: FAIL against $$chains chains and $$flops flops as stitched"; exit 1; }
 
 # the checks that every landing runs: sign-off's source checks, then the flow to global placement
-# CI runs the sources' sign-off checks beside the layout checks. The mutant draw is most of its time (23 minutes
-# at four cores), so that stream gets eight cores and the flow's stages keep their pinned four.
+# CI runs the sources' sign-off checks beside the layout checks and the clock-gate runs (make gates). The mutant
+# draw is most of its time (23 minutes at four cores), so that stream gets eight cores and the flow's stages keep
+# their pinned four.
 CI_SIGNOFF_JOBS ?= 11
 ci:
-	$(MAKE) -j 2 --output-sync=line bench-signoff ci-layout SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	$(MAKE) -j 3 --output-sync=line bench-signoff ci-layout gates SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 
 ci-layout: xprop place equiv early check-floorplan checks
 

@@ -12,7 +12,7 @@ BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 	-Wno-TIMESCALEMOD -Wno-UNOPTFLAT -j 4 --x-initial unique --x-assign unique -Itb \
 	-CFLAGS -O1 $(BENCH_VERILATOR_FLAGS)
 
-.PHONY: bench latency
+.PHONY: bench latency gates gates-bad
 
 $(BENCH_DIR)/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh
 	mkdir -p $(BENCH_DIR)
@@ -65,3 +65,48 @@ latency: $(BENCH_DIR)/latency/sweep.txt
 	@grep -E 'latency|first W|BENCH' $(BENCH_DIR)/latency/run.log
 	@cat $<
 	@! grep -q ' FAIL' $<
+
+# The regional clock gates, judged by a checker bound to the gate cells (tests/gates): closed while the engine is
+# idle, open in every cycle with scan_en at 1. Every run of the bench list ends with both windows, and a run passes
+# only with BENCH PASS and all four gates judged.
+GATES_FILES = tests/gates/nrx_gate_bind.sv
+GATES_CASE = tests/cases/gates/recall_test_enable_inverted.patch
+
+$(BENCH_DIR)/gates/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh $(GATES_FILES)
+	mkdir -p $(BENCH_DIR)/gates
+	$(BENCH_VERILATOR) --top-module nrx_tb --Mdir $(BENCH_DIR)/gates/obj -o nrx_tb \
+		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(GATES_FILES) > $(BENCH_DIR)/gates/build.log 2>&1 || \
+		(tail -30 $(BENCH_DIR)/gates/build.log; false)
+
+gates: $(BENCH_DIR)/gates/obj/nrx_tb
+	@failed=0; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/gates/$$name.log; \
+	  $(BENCH_DIR)/gates/obj/nrx_tb +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  judged=$$(grep '^clock gates: 4 gates' $$log); \
+	  if [ "$$verdict" = "BENCH PASS" ] && [ -n "$$judged" ]; then state=PASS; else state=FAIL; failed=1; fi; \
+	  printf 'gates: %-32s %s  %s\n' "$$name" $$state "$${judged:-the gates were not judged} ($${verdict:-no verdict})"; \
+	done < $(BENCH_RUNS); \
+	[ $$failed -eq 0 ] && echo "gates: PASS" || { echo "gates: FAIL"; exit 1; }
+
+# The same check on a copy of the RTL with the recall gate's test enable inverted: it must fail every run it makes.
+gates-bad: $(GATES_CASE) $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh $(GATES_FILES)
+	rm -rf $(BENCH_DIR)/gates-bad && mkdir -p $(BENCH_DIR)/gates-bad
+	cp -r rtl $(BENCH_DIR)/gates-bad/rtl
+	patch -d $(BENCH_DIR)/gates-bad -p1 < $(GATES_CASE)
+	$(BENCH_VERILATOR) --top-module nrx_tb --Mdir $(BENCH_DIR)/gates-bad/obj -o nrx_tb \
+		$(BENCH_MODELS) $(addprefix $(BENCH_DIR)/gates-bad/,$(BENCH_RTL)) $(BENCH_FILES) $(GATES_FILES) \
+		> $(BENCH_DIR)/gates-bad/build.log 2>&1 || (tail -30 $(BENCH_DIR)/gates-bad/build.log; false)
+	@caught=0; \
+	for args in "+test=queues" "+test=registers"; do \
+	  name=$$(echo "$$args" | tr -d '+'); \
+	  log=$(BENCH_DIR)/gates-bad/$$name.log; \
+	  $(BENCH_DIR)/gates-bad/obj/nrx_tb +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  grep -m1 'clock gate .* passed an edge\|clock gate .* held an edge' $$log | sed "s/^/gates-bad: $$name: /"; \
+	  grep -q '^BENCH FAIL' $$log && grep -q 'clock gates passed\|clock gates held' $$log && caught=$$((caught + 1)); \
+	done; \
+	[ $$caught -eq 2 ] && echo "gates-bad: PASS (the check failed both runs on the bad input)" || \
+	  { echo "gates-bad: FAIL (the check missed the bad input in $$((2 - caught)) runs)"; exit 1; }

@@ -2,6 +2,18 @@
 
 `timescale 1ns/1ps
 
+// Counts of the clock-gate checker that make gates binds to the gate cells (tests/gates). The bench itself never
+// reaches inside the design: without that checker the counts stay 0 and the gates are not judged.
+package nrx_gate_pkg;
+  int gates = 0;
+  bit idle_window = 0;
+  bit shift_window = 0;
+  int idle_checked = 0;
+  int idle_passed = 0;
+  int shift_checked = 0;
+  int shift_held = 0;
+endpackage
+
 module nrx_tb;
   import nrx_ref_pkg::*;
 
@@ -1141,7 +1153,8 @@ module nrx_tb;
   endtask
 
   // Judge the clock gates once the run has settled: closed through an idle window, then open through a shift window
-  // with scan_en at 1. Without gate cells (a flattened netlist) the check is not run, and the log says so.
+  // with scan_en at 1. Only the build of make gates has the checker on the gate cells; every other build (sign-off's
+  // bench, gate simulation and mutants, make bench) says that the gates were not judged, and leaves scan_en at 0.
   localparam int GATE_IDLE_CYCLES = 32;
   localparam int GATE_SHIFT_CYCLES = 16;
 
@@ -1149,7 +1162,7 @@ module nrx_tb;
     int gates;
     gates = nrx_gate_pkg::gates;
     if (gates == 0) begin
-      $display("clock gates: not judged, the design under test has no ICGx4_ASAP7_75t_L cell (a flattened netlist)");
+      $display("clock gates: not judged in this build (make gates binds the checker)");
       return;
     end
     if (gates != 4)
@@ -1255,60 +1268,3 @@ module nrx_tb;
 
 endmodule
 
-//---------------------------------------------------------------------------------------------------------------------
-// regional clock gates
-//---------------------------------------------------------------------------------------------------------------------
-
-// A checker sits on every clock gate cell of the design (plan, Clocks: four regional gates, each an ICG cell behind the
-// gate wrapper), so it finds them in the RTL and in a flattened copy alike. In an idle window every gate must pass
-// no edge, since each enable is an OR of valid flags that are all low once the engine is idle. In a shift window,
-// with scan_en at 1, every gate must pass every edge (hand-off sheet: scan shift holds every gate open).
-package nrx_gate_pkg;
-  int gates = 0;
-  bit idle_window = 0;
-  bit shift_window = 0;
-  int idle_checked = 0;
-  int idle_passed = 0;
-  int shift_checked = 0;
-  int shift_held = 0;
-endpackage
-
-module nrx_gate_check (
-  input wire CLK,
-  input wire GCLK
-);
-  bit passed = 0;
-  bit idle_armed = 0;
-  bit shift_armed = 0;
-  int reported = 0;
-
-  initial nrx_gate_pkg::gates++;
-
-  always @(posedge GCLK)
-    passed = 1;
-
-  // judged at the falling edge, half a cycle after the rising edge that the gate passed or held
-  always @(negedge CLK) begin
-    if (idle_armed) begin
-      nrx_gate_pkg::idle_checked++;
-      if (passed) begin
-        nrx_gate_pkg::idle_passed++;
-        if (reported++ < 3)
-          $display("[%0.3f ns] clock gate %m passed an edge in an idle window", $realtime);
-      end
-    end
-    if (shift_armed) begin
-      nrx_gate_pkg::shift_checked++;
-      if (!passed) begin
-        nrx_gate_pkg::shift_held++;
-        if (reported++ < 3)
-          $display("[%0.3f ns] clock gate %m held an edge back with scan_en at 1", $realtime);
-      end
-    end
-    passed = 0;
-    idle_armed = nrx_gate_pkg::idle_window;
-    shift_armed = nrx_gate_pkg::shift_window;
-  end
-endmodule
-
-bind ICGx4_ASAP7_75t_L nrx_gate_check u_gate_check (.CLK(CLK), .GCLK(GCLK));
