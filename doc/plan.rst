@@ -768,13 +768,14 @@ open while the parsed-beat hold is set. The gate opens in the cycle before the
 region's first capture, so a region wakes within one cycle. ``scan_en``
 drives every gate's test enable.
 
-The top-level bench ends every run, once it has settled, with two windows
-judged at each gate cell's output: 32 ``clk_core`` cycles with the engine
-idle, in which no gate may pass an edge, then 16 cycles with ``scan_en`` at
-1, in which every gate must pass every edge. The checker is bound to the
-gate cell, so it finds the four gates in the RTL and in a flattened copy of
-it alike; a netlist without the cell (gate-level runs on a flattened
-netlist) prints that the gates were not judged.
+``make gates`` judges the gates at each gate cell's output in every run of
+the top-level bench: once the run has settled, 32 ``clk_core`` cycles with
+the engine idle, in which no gate may pass an edge, then 16 cycles with
+``scan_en`` at 1, in which every gate must pass every edge. Its checker
+(``tests/gates``) is bound to the gate cell. The bench itself does not
+reach inside the design, so sign-off's bench, gate simulation and mutant
+runs, and ``make bench``, print that the gates were not judged and leave
+``scan_en`` at 0.
 
 The enable path is timed with propagated clocks and the gate's early clock
 counted. On the first clock trees the regional gates see the edge at 34 to
@@ -860,8 +861,10 @@ output, no reset). The flops of ``nrx_reset_sync`` keep their asynchronous
 reset and stay off the chains. There are 80 chains (``scan_in[79:0]``,
 ``scan_out[79:0]``), each within one clock domain and of at most 300 flops,
 and none ends on a synchronizer's first stage. They are stitched by location
-after global placement. With about 18,800 flops the split is 73 chains in
-``clk_core``, 6 in ``clk_mac`` and 1 in ``clk_fab``. Each domain first gets
+after global placement. With the 23,503 scan flops of run s7 the split is
+74 chains in ``clk_core``, 5 in ``clk_mac`` and 1 in ``clk_fab``, with no
+chain to spare: each domain already holds the fewest chains of at most 300
+flops that its flops need. Each domain first gets
 the chains its length limit needs, and the rest are shared out.
 
 In shift mode the tester's 100 MHz shift clock is applied to all three clock
