@@ -39,7 +39,8 @@ could not be reached on this draw, since six survivors (0, 4, 10, 14, 16 and
 26) change no port in a way that the Stannite-NRX interface defined. That
 held only for tests of the ports as the interface then stated them: two of
 the six, 4 and 14, are caught by the checks of section Survivors 4 and 14
-below, and the draw then reaches 26 of 30.
+below, but only 4 by the main bench, which sign-off runs: the draw reaches
+25 of 30 there.
 
 How the survivors were analysed
 -------------------------------
@@ -175,8 +176,9 @@ Places are given as file and line of the RTL, with the instance.
        power. In shift mode the region would be clocked only when woken, but
        the RTL has no scan chains (``scan_out`` is tied to 0 until stitching),
        so no port shows it. The gate cell's output shows it in both modes
-     - Clock gates closed while idle and open in shift (every run)
-     - Yes (``queues``)
+     - Clock gates closed while idle and open in shift (``make gates``,
+       outside sign-off's bench)
+     - By ``make gates`` only; a survivor in sign-off's check
    * - 16
      - ``nrx.sv:470``, top
      - ``core_ready`` ignores the placement unit's memory clear
@@ -287,9 +289,10 @@ Open
 
 Of the survivors over all modules, 0, 10, 16 and 26 stay: they are
 equivalent by the reasoning above, and sign-off's prover gave up on each
-within its time. Survivors 91, 96, 108 and 110 in control logic stay
-uncaught, and 96 has no test yet. Survivors 4 and 14 are caught since the
-checks of section Survivors 4 and 14 below.
+within its time. Survivor 14 stays in sign-off's check, caught only by
+``make gates``, and survivor 4 is caught by the main bench (section
+Survivors 4 and 14 below). Survivors 91, 96, 108 and 110 in control logic
+stay uncaught, and 96 has no test yet.
 
 On the RTL of commit 6400ecc
 ----------------------------
@@ -306,46 +309,65 @@ Survivors 4 and 14
 ------------------
 
 Sign-off's own rule for mutants counts an output in every cycle, valid or
-not, and asks for a test where an output holds. Two checks were added to the
-main bench for the two survivors that change no port in a way the interface
-stated before:
+not, and asks for a test where an output holds. Two checks were written for
+the two survivors that change no port in a way the interface stated before:
 
-- ``ahb_hrdata`` hold. A monitor follows the AHB bus in every run: from the
-  edge that ends a read with OKAY until the edge that ends the next access it
-  compares ``ahb_hrdata`` with the data read, at every ``clk_fab`` edge that
-  is not part of an ERROR response. The interface page, section Registers,
-  now states this hold; the RTL already had it. Run ``registers`` fails if the
-  monitor never judged an edge (it judges about 1,400 to 3,300 edges in the
-  runs that read registers).
-- Clock gates. A checker is bound to the gate cell (``ICGx4_ASAP7_75t_L``),
-  so it sits on the four regional gates in the RTL and in sign-off's
-  flattened mutant netlist alike. Every run ends, once settled, with 32
-  ``clk_core`` cycles in which no gate may pass an edge (each enable is an OR
-  of valid flags, all low when the engine is idle) and 16 cycles with
-  ``scan_en`` at 1 in which every gate must pass every edge (hand-off sheet,
-  Clock trunk: scan shift holds every gate open). A run fails unless exactly
-  four gates were found and both windows were judged in full. On a flattened
-  gate-level netlist, which has no gate cell, the run prints that the gates
-  were not judged.
+- ``ahb_hrdata`` hold, in the main bench. A monitor follows the AHB bus in
+  every run: from the edge that ends a read with OKAY until the edge that
+  ends the next access it compares ``ahb_hrdata`` with the data read, at
+  every ``clk_fab`` edge that is not part of an ERROR response. The
+  interface page, section Registers, now states this hold; the RTL already
+  had it. Run ``registers`` fails if the monitor never judged an edge (it
+  judges about 1,400 to 3,300 edges in the runs that read registers).
+- Clock gates, in ``make gates``. A checker is bound to the gate cell
+  (``ICGx4_ASAP7_75t_L``), so it sits on the four regional gates. Every run
+  of the bench ends, once settled, with 32 ``clk_core`` cycles in which no
+  gate may pass an edge (each enable is an OR of valid flags, all low when
+  the engine is idle) and 16 cycles with ``scan_en`` at 1 in which every
+  gate must pass every edge (hand-off sheet, Clock trunk: scan shift holds
+  every gate open). A run fails unless exactly four gates were found and
+  both windows were judged in full.
 
-Both checks were seen failing on a bad input: survivors 4 and 14 were built
-by hand as switches in a copy of the RTL outside the repository. Mutant 4
-failed run ``registers`` (71 mismatches, the first ``ahb_hrdata changed to
-0x5a5aa525 after a read of 0x5a5aa5a5``) and passed run ``queues``, which
-reads no register; mutant 14 failed runs ``registers`` and ``queues`` (the
-recall gate passed edges in the idle window). With no mutant on, all fifteen
-runs of ``make bench`` pass, each gate window judging 128 idle and 64 shift
-gate edges.
+The gate checker was first bound in the main bench. Sign-off's mutants check
+then caught survivor 14 as well (26 of 30), but its design check failed the
+bench, which may not reach inside the design::
 
-Sign-off's mutants check on the RTL of commit 938751c with this bench::
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/nrx_tb.sv:1314 bind ICGx4_ASAP7_75t_L
 
-    signoff run signoff/nrx.toml -j 8 --only mutants --out build/so-mut      (783 s)
+(whole runs s8 and rel4 on clean clones of commit fe3b47f, stopped after
+that result). The checker therefore moved to ``tests/gates`` and runs in its
+own build, ``make gates``, which CI runs; the main bench keeps only the
+counts and the two windows, which it skips, and says so, when no checker is
+bound. Sign-off's mutants check does not run ``make gates``, so survivor 14
+stays a survivor there. No check at the ports can see it: in functional
+mode its extra edges load values that the registers already hold, and in
+shift mode the RTL has no chains. Sign-off's rule that sets aside a mutant
+which shows only when a clock gate's test pin rises, where ``[[inserted]]``
+holds that input at 0, did not settle it on this design.
 
-    pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 2 set aside)
+Both checks were seen failing on a bad input. Survivor 4 was built by hand
+as a switch in a copy of the RTL outside the repository: it failed run
+``registers`` (71 mismatches, the first ``ahb_hrdata changed to 0x5a5aa525
+after a read of 0x5a5aa5a5``) and passed run ``queues``, which reads no
+register. Survivor 14 is the committed case
+``tests/cases/gates/recall_test_enable_inverted.patch``, which ``make
+gates-bad`` applies to a copy of the RTL and runs under the gate checker.
+
+``make gates`` passes all fifteen bench runs (each judging 128 idle and 64
+shift gate edges), and ``make gates-bad`` fails both of its runs on the
+case, at the recall gate in the idle window.
+
+Sign-off's design and mutants checks on the RTL of commit 938751c with the
+final bench (the checker in ``tests/gates``)::
+
+    signoff run signoff/nrx.toml -j 7 --only design,mutants --out build/so-mut2      (856 s)
+
+    PASS  design       14 of 14 items passed
+    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
     pass control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
-    fail pending/*: nothing fails under the pending row nrx:mutants: remove the row
 
-Mutant 4 is caught by run ``registers`` and mutant 14 by run ``queues``; the
-survivors are 0, 10, 16 and 26 over all modules and 91, 96, 98, 107 and 109
-in control logic, at the same lines as before. The pending row
-``nrx:mutants`` is removed.
+The run started before the pending row was restored, so it reads FAIL
+rather than OPEN. Mutant 4 is caught by run ``registers``; the survivors are
+0, 10, 14, 16 and 26 over all modules and 91, 96, 98, 107 and 109 in
+control logic. The all-modules bar stays open on the pending row
+``nrx:mutants``.
