@@ -492,8 +492,10 @@ sign-off's pending list unless said otherwise.
        pending)
      - bench run ``segments``
    * - Mutants caught by the bench
-     - 24 of 30 over all modules (80%, bar 85%) and 15 of 20 in control
-       logic (75%, bar 70%)
+     - 25 of 30 over all modules (83.3%, bar 85%) and 15 of 20 in control
+       logic (75%, bar 70%); of the five survivors over all modules four
+       are equivalent and one, the recall gate's test enable inverted,
+       changes no port (``make gates`` catches it)
      - run record Mutant survivors
    * - Size
      - 133,979 cells after synthesis, 322 more than the planned size

@@ -371,3 +371,20 @@ rather than OPEN. Mutant 4 is caught by run ``registers``; the survivors are
 0, 10, 14, 16 and 26 over all modules and 91, 96, 98, 107 and 109 in
 control logic. The all-modules bar stays open on the pending row
 ``nrx:mutants``.
+
+Survivor 14 and sign-off's own rules
+------------------------------------
+
+Sign-off's help for the mutants check says that its proof replaces a
+mutant of a power-saving enable whose extra loads nothing uses, and that a
+mutant which shows only when a clock gate's test pin rises, where
+``[[inserted]]`` holds that input at 0, is set aside. Survivor 14 is both:
+with ``scan_en`` at 0 the recall gate passes every edge and the extra edges
+load values that the recall registers already hold (traced over all twelve
+runs, section How the survivors were analysed), and with ``scan_en`` at 1,
+which the configuration's ``[[inserted]]`` table holds at 0, the gate
+passes only woken edges. Sign-off nevertheless kept it as a survivor in
+every draw on this design. The pending row therefore begins with ``tool:``,
+and ``make gates`` stands in: it catches 14 (``make gates-bad``) and runs in
+CI. With 14 replaced by the tool's rules, the bar would still depend on
+the mutant drawn in its place, which no run has shown.
