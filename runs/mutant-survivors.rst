@@ -171,11 +171,12 @@ Places are given as file and line of the RTL, with the instance.
      - ``nrx_clock_gate.sv:10``, ``u_crg.u_cg_recall``
      - ``scan_en`` inverted at the recall gate's test pin, so with
        ``scan_en`` at 0 the recall region is clocked in every cycle
-     - None in functional mode: every recall register keeps its value in
-       the cycles where its wake term is low, so the extra edges change only
-       power. In shift mode the region would be clocked only when woken, but
-       the RTL has no scan chains (``scan_out`` is tied to 0 until stitching),
-       so no port shows it. The gate cell's output shows it in both modes
+     - None at the ports in functional mode: the extra edges only let the
+       synchronous reset act one edge earlier inside each reset (section
+       Survivor 14 traced inside the recall unit). In shift mode the
+       region would be clocked only when woken, but the RTL has no scan
+       chains (``scan_out`` is tied to 0 until stitching), so no port shows
+       it. The gate cell's output shows it in both modes
      - Clock gates closed while idle and open in shift (``make gates``,
        outside sign-off's bench)
      - By ``make gates`` only; a survivor in sign-off's check
@@ -372,19 +373,32 @@ rather than OPEN. Mutant 4 is caught by run ``registers``; the survivors are
 control logic. The all-modules bar stays open on the pending row
 ``nrx:mutants``.
 
-Survivor 14 and sign-off's own rules
-------------------------------------
+Survivor 14 traced inside the recall unit
+-----------------------------------------
 
-Sign-off's help for the mutants check says that its proof replaces a
-mutant of a power-saving enable whose extra loads nothing uses, and that a
-mutant which shows only when a clock gate's test pin rises, where
-``[[inserted]]`` holds that input at 0, is set aside. Survivor 14 is both:
-with ``scan_en`` at 0 the recall gate passes every edge and the extra edges
-load values that the recall registers already hold (traced over all twelve
-runs, section How the survivors were analysed), and with ``scan_en`` at 1,
-which the configuration's ``[[inserted]]`` table holds at 0, the gate
-passes only woken edges. Sign-off nevertheless kept it as a survivor in
-every draw on this design. The pending row therefore begins with ``tool:``,
-and ``make gates`` stands in: it catches 14 (``make gates-bad``) and runs in
-CI. With 14 replaced by the tool's rules, the bar would still depend on
-the mutant drawn in its place, which no run has shown.
+Sign-off's help says that its proof replaces a mutant of a power-saving
+enable whose extra loads nothing uses, and sets aside one that shows only
+when a clock gate's test pin rises where ``[[inserted]]`` holds that input at
+0. To see whether survivor 14 is such a case, every signal of ``u_rcl`` was
+dumped in runs ``queues``, ``registers``, ``write_errors``, ``commands``,
+``reset_min`` (seed 3) and ``segments`` of the main bench, built once from
+the RTL and once with ``tests/cases/gates/recall_test_enable_inverted.patch``
+applied (a throwaway build outside the repository), and the value changes
+of each signal were compared by name.
+
+Every run passed on both builds. In each run some recall registers differ
+(``run_last`` in all six; ``answer_seq``, ``q_head``, ``run_free`` and up to
+ten more in ``registers`` and ``reset_min``), and each difference read
+(``run_last`` in ``queues``; ``answer_seq``, ``q_head`` and ``run_free`` in
+``reset_min``; ``answer_seq`` in ``registers``) is the synchronous reset
+acting one ``clk_core`` edge earlier: with the gate held open, the first
+edge of the synchronized reset reaches the region, while the design opens
+the gate through its reset-active flag one edge later. The values agree
+again from the next edge. So the earlier sentence of this record, that every
+recall register keeps its value while its wake term is low, is wrong for
+the first edge of a reset; the ports still show no difference, since each
+reset holds for longer than that (interface, section Resets). Whether sign-off
+should replace or set aside this mutant is not argued here: its prover left
+it undecided, and by its rules an undecided mutant stays a survivor. The
+pending row stays a plain open item, and ``make gates`` catches the mutant
+outside sign-off.
