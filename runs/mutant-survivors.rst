@@ -340,11 +340,10 @@ that result). The checker therefore moved to ``tests/gates`` and runs in its
 own build, ``make gates``, which CI runs; the main bench keeps only the
 counts and the two windows, which it skips, and says so, when no checker is
 bound. Sign-off's mutants check does not run ``make gates``, so survivor 14
-stays a survivor there. No check at the ports can see it: in functional
-mode its extra edges load values that the registers already hold, and in
-shift mode the RTL has no chains. Sign-off's rule that sets aside a mutant
-which shows only when a clock gate's test pin rises, where ``[[inserted]]``
-holds that input at 0, did not settle it on this design.
+stays a survivor there. No port showed it in any run: in functional mode
+its extra edges only let the synchronous reset act one edge earlier in each
+reset (section Survivor 14 traced inside the recall unit), and in shift mode
+the RTL has no chains.
 
 Both checks were seen failing on a bad input. Survivor 4 was built by hand
 as a switch in a copy of the RTL outside the repository: it failed run
