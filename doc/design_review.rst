@@ -266,7 +266,7 @@ list.
        the layout checks, two streams at once, with the flow's stages still
        pinned.
      - CI on clean clones: 21 minutes at commit dbb80d1 and 27 at commit cb09444, each with other whole runs on the machine; 24.7 minutes at commit 34a6546 at eight cores with nothing else running
-     - passes: CI on a clean clone of commit fd9a47d, eleven cores, nothing else running, took 12 minutes. That machine also ran sign-off faster than the earlier one (1 h 44 min for run s6 against 2 h 31 min for s5), so not all of the gain is the core count
+     - passes: CI on a clean clone of commit fd9a47d, eleven cores, nothing else running, took 12 minutes. That machine also ran sign-off faster than the earlier one (1 h 44 min for run s6 against 2 h 31 min for s5), so not all of the gain is the core count. With ``make gates`` as a third stream, CI on a clean clone of commit a79e94e took 12.5 minutes
    * - R19
      - The plan's opening gave 124,389 cells from run f5, and the integration
        notes' hand-off section said the flow ran through placement and the

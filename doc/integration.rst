@@ -9,10 +9,11 @@ block in the chip. Its function, ports and registers are specified in the
 Stannite-NRX interface, and its inside in the Stannite-NRX plan. Figures
 named with run s7 come from the final layout of the closing sign-off run s7
 (commit 938751c), and from the views, clock reports and view check made on
-it. The release run rel3 (commit b969e40) built the same DEF and made the
-views from it. The block is not signed off: the mutant score stays below
-its bar, and the line rate and latency limits in section Known limits stand
-open. The views are built from this routed layout, the best there is, and
+it. The release run rel3 (commit b969e40) and the closing run s9 (commit
+a79e94e, a later bench on the same RTL) built the same DEF, and rel3 made
+the views from it. The block is not signed off: the mutant score stays
+below its bar (25 of 30 in run s9), and the line rate and latency limits in
+section Known limits stand open. The views are built from this routed layout, the best there is, and
 are not a release.
 
 Hand-off
