@@ -46,6 +46,6 @@ rel2,make release from a clean clone of commit 80cf258 (flow built at 6a5ebf3 in
 i3,make signoff on a clean clone of commit 2f305b1 with runs/axi-write-dependency/fix.patch applied (not in the RTL),whole sign-off,,,,43.4,0,11.0,0,0,SIGNOFF FAIL on crossings (scan chain ends moved) ir (VDD 2.80% beside the FIFO column) and record (bench figures move) with mutants open (24/30 15/20); slack passes; latency 5 of 20 seeds
 s7,make signoff-record from a clean clone of commit 938751c (write-order fix; memory-grid halo of commit 29568bd),whole sign-off,133979,23515,,42.6,0,13.7,0,0,SIGNOFF OPEN on mutants alone (24/30 15/20); 26 checks pass; static drop 1.56% VDD and 1.50% VSS; DRC 0 violations on 132 of 660 windows; target scripts pass but the latency bench (5 of 20 seeds); 1 h 20 min of sign-off at eight jobs
 rel3,make release from a clean clone of commit b969e40 (same DEF as s7),sign-off with release bars,133979,23515,,42.6,0,13.7,0,0,SIGNOFF FAIL on mutants alone under the release bars; 27 checks pass including record against s7; make views and check-views pass within 1.5 ps; 1 h 22 min of sign-off at eight jobs
-s8,make signoff-record from a clean clone of commit fe3b47f (bench with the ahb_hrdata hold and a clock-gate checker bound to the gate cells; RTL and layout of s7),whole sign-off (stopped),133979,23515,,,,,,,design fails: the bench reaches inside the design (bind to the gate cell); mutants 26/30 15/20 in an earlier --only run with that bench; stopped after 50 minutes with 18 checks passed
-rel4,make release from a clean clone of commit fe3b47f (same as s8),sign-off with release bars (stopped),133979,23515,,,,,,,design fails as in s8; stopped after 50 minutes; the clock-gate checker moved to make gates (commit c09eadb)
+s8,make signoff-record from a clean clone of commit fe3b47f (bench with the ahb_hrdata hold and a clock-gate checker bound to the gate cells; RTL and layout of s7),whole sign-off (stopped),133979,23515,,,,,,,design fails: the bench reaches inside the design (bind to the gate cell); mutants 26/30 15/20 in an earlier --only run with that bench; stopped after about an hour with 17 checks passed
+rel4,make release from a clean clone of commit fe3b47f (same as s8),sign-off with release bars (stopped),133979,23515,,,,,,,design fails as in s8; stopped after about an hour with 13 checks passed; the clock-gate checker moved to make gates (commit c09eadb)
 s9,make signoff from a clean clone of commit a79e94e (RTL of commit 938751c; bench with the ahb_hrdata hold; same DEF as s7),whole sign-off,133979,23515,,42.6,0,13.7,0,0,SIGNOFF OPEN on mutants alone (25/30 15/20); 27 checks pass including record against s7; target scripts pass but the latency bench (5 of 20 seeds); 64 min of sign-off at eight jobs

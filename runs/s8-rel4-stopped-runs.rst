@@ -15,9 +15,9 @@ sign-off's design check failed within three minutes::
           fail bench/inside: 1 places where the bench reaches inside the design: tb/nrx_tb.sv:1314 bind ICGx4_ASAP7_75t_L
 
 Sign-off's bench may not reach inside the design, so neither run could end
-better than SIGNOFF FAIL. Both were stopped about 50 minutes in, after 18
+better than SIGNOFF FAIL. Both were stopped about an hour in, after 17
 checks of s8 (slack 42 of 42, ir 2 of 2, gatesim 24 of 24 among them) and
-14 of rel4 had passed; no row was recorded and no views were built.
+13 of rel4 had passed; no row was recorded and no views were built.
 
 What followed: the checker moved to ``tests/gates`` and ``make gates``
 (commit c09eadb), outside sign-off's bench, and the 26 of 30 of the earlier
