@@ -324,6 +324,9 @@ module nrx
   logic rcl_write_valid;
   logic [8:0] rcl_write_slot;
   logic [2:0] rcl_write_gen;
+  logic rcl_pair_valid;
+  logic [8:0] rcl_pair_slot;
+  logic [2:0] rcl_pair_gen;
   logic rcl_entry_valid;
   logic [63:0] rcl_entry_word;
   logic [8:0] rcl_entry_slot;
@@ -400,6 +403,9 @@ module nrx
     .rcl_write_valid(rcl_write_valid),
     .rcl_write_slot(rcl_write_slot),
     .rcl_write_gen(rcl_write_gen),
+    .rcl_pair_valid(rcl_pair_valid),
+    .rcl_pair_slot(rcl_pair_slot),
+    .rcl_pair_gen(rcl_pair_gen),
     .rcl_entry_valid(rcl_entry_valid),
     .rcl_entry_word(rcl_entry_word),
     .rcl_entry_slot(rcl_entry_slot),
@@ -440,6 +446,9 @@ module nrx
     .write_valid(rcl_write_valid),
     .write_slot(rcl_write_slot),
     .write_gen(rcl_write_gen),
+    .pair_valid(rcl_pair_valid),
+    .pair_slot(rcl_pair_slot),
+    .pair_gen(rcl_pair_gen),
     .entry_valid(rcl_entry_valid),
     .entry_word(rcl_entry_word),
     .entry_slot(rcl_entry_slot),

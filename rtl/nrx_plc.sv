@@ -65,6 +65,9 @@ module nrx_plc
   output logic rcl_write_valid,
   output logic [8:0] rcl_write_slot,
   output logic [2:0] rcl_write_gen,
+  output logic rcl_pair_valid,
+  output logic [8:0] rcl_pair_slot,
+  output logic [2:0] rcl_pair_gen,
   output logic rcl_entry_valid,
   output logic [63:0] rcl_entry_word,
   output logic [8:0] rcl_entry_slot,
@@ -504,6 +507,7 @@ module nrx_plc
   // stage 5: choose one op a cycle
 
   logic out_blocked;
+  logic out_pair_room;
   logic out_staged;
   logic out_staging_high;
   logic out_drain;
@@ -1124,8 +1128,13 @@ module nrx_plc
   logic s7_write_part;
 
   // The first cycle of a split op flushes the old carry, the second places
-  // the piece. Both the hold and the op choice read flops alone.
-  assign split_first = s6_valid && s6_flush_first && (s6_split || s6_entry) && !split_done;
+  // the piece. A piece with a beat of its own sends it beside the flush
+  // instead while the write port has room for two beats, so only a piece
+  // that leaves a record alone, or a full port, splits.
+  logic pair_now;
+
+  assign pair_now = s6_split && out_pair_room && (carry_strb != 32'd0);
+  assign split_first = s6_valid && s6_flush_first && (s6_split || s6_entry) && !split_done && !pair_now;
   assign s7_flush_part = s6_flush || (s6_flush_first && !split_done);
   assign s7_write_part = s6_write && !split_first;
 
@@ -1247,6 +1256,8 @@ module nrx_plc
   logic [63:0] beat_addr;
   logic [255:0] beat_data;
   logic [31:0] beat_strb;
+  logic pair_valid;
+  logic [63:0] pair_addr;
 
   logic carry_load;
   logic [31:0] carry_strb_next;
@@ -1287,6 +1298,8 @@ module nrx_plc
     beat_addr = '0;
     beat_data = merged_data;
     beat_strb = merged_strb;
+    pair_valid = 1'b0;
+    pair_addr = {s7_addr[63:5], merged_first};
     carry_load = 1'b0;
     carry_strb_next = carry_strb;
     carry_data_next = carry_data;
@@ -1302,7 +1315,7 @@ module nrx_plc
         carry_strb_next = '0;
       end else if (s7_write_part) begin
         carry_load = 1'b1;
-        if (s7_flush_part) begin
+        if (s7_flush_part && !s6_split) begin
           // the old carry leaves and the piece, short of its block, takes its place
           beat_valid = carry_strb != 32'd0;
           beat_addr = {carry_block, carry_first};
@@ -1312,6 +1325,21 @@ module nrx_plc
           carry_data_next = merged_data;
           carry_block_next = s7_addr[63:5];
           carry_first_next = merged_first;
+        end else if (s7_flush_part) begin
+          // the old carry leaves first and the piece's own beat goes beside it
+          beat_valid = 1'b1;
+          beat_addr = {carry_block, carry_first};
+          beat_data = carry_data;
+          beat_strb = carry_strb;
+          pair_valid = 1'b1;
+          if (reach >= 7'd32) begin
+            carry_strb_next = lanes_high;
+            carry_data_next = rotated;
+            carry_block_next = s7_next_block;
+            carry_first_next = 5'd0;
+          end else begin
+            carry_strb_next = '0;
+          end
         end else if (reach >= 7'd32) begin
           beat_valid = 1'b1;
           beat_addr = {s7_addr[63:5], merged_first};
@@ -1363,6 +1391,9 @@ module nrx_plc
   assign rcl_write_valid = beat_valid;
   assign rcl_write_slot = s7_flush_part ? write_slot : s7_slot;
   assign rcl_write_gen = s7_flush_part ? write_gen : s7_gen;
+  assign rcl_pair_valid = pair_valid;
+  assign rcl_pair_slot = s7_slot;
+  assign rcl_pair_gen = s7_gen;
 
   // A record of an op that leaves a carry waits for the flush that follows,
   // so that it is numbered behind the PDU's last write.
@@ -1434,7 +1465,12 @@ module nrx_plc
     .beat_addr(beat_addr),
     .beat_data(beat_data),
     .beat_strb(beat_strb),
+    .pair_valid(pair_valid),
+    .pair_addr(pair_addr),
+    .pair_data(merged_data),
+    .pair_strb(merged_strb),
     .blocked(out_blocked),
+    .pair_room(out_pair_room),
     .staged(out_staged),
     .staging_high(out_staging_high),
     .drain(out_drain),

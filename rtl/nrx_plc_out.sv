@@ -9,9 +9,14 @@ module nrx_plc_out (
   input  logic [63:0] beat_addr,
   input  logic [255:0] beat_data,
   input  logic [31:0] beat_strb,
+  input  logic pair_valid,
+  input  logic [63:0] pair_addr,
+  input  logic [255:0] pair_data,
+  input  logic [31:0] pair_strb,
 
   // state seen by the pipeline
   output logic blocked,
+  output logic pair_room,
   output logic staged,
   output logic staging_high,
   output logic drain,
@@ -37,7 +42,9 @@ module nrx_plc_out (
   // running; the staging memory takes the rest, and its drain freezes the
   // pipeline. A push always writes the ring at its tail, so the ring's
   // enables never wait for the ready inputs, and only the tail and count
-  // tell whether the beat went to the port register instead.
+  // tell whether the beat went to the port register instead. A second beat
+  // of the same cycle (a pair) is written behind the first and is taken
+  // only while both rings have room for two and nothing is staged.
   logic aw_valid;
   logic [63:0] aw_addr;
   logic [RING-1:0][63:0] aw_ring_addr;
@@ -67,6 +74,7 @@ module nrx_plc_out (
   logic [255:0] ram_read_data;
 
   logic push_valid;
+  logic pair_push;
   logic [63:0] push_addr;
   logic [255:0] push_data;
   logic [31:0] push_strb;
@@ -79,9 +87,19 @@ module nrx_plc_out (
     ring_next = (index == 4'(RING - 1)) ? 4'd0 : index + 4'd1;
   endfunction
 
+  function automatic logic [3:0] ring_after(input logic [3:0] index, input logic [1:0] steps);
+    ring_after = index;
+    for (int i = 0; i < 2; i++) begin
+      if (2'(i) < steps) begin
+        ring_after = ring_next(ring_after);
+      end
+    end
+  endfunction
+
   assign aw_used = {4'd0, aw_valid} + {1'b0, aw_count};
   assign w_used = {4'd0, w_valid} + {1'b0, w_count};
   assign blocked = (aw_used == 5'(SKID)) || (w_used == 5'(SKID));
+  assign pair_room = (aw_used <= 5'(SKID - 2)) && (w_used <= 5'(SKID - 2)) && !staged;
   assign staged = stage_count != 0;
   assign staging_high = stage_count >= 4'd4;
   assign drain = staged && !blocked;
@@ -102,6 +120,7 @@ module nrx_plc_out (
   // a second read may follow at once while each channel has room for both
   assign stage_read = drain && !beat_valid && (!read_pending || (stage_count >= 4'd2 && w_used < 5'(SKID - 1) && aw_used < 5'(SKID - 1)));
   assign push_valid = read_pending || (beat_valid && !blocked && !staged);
+  assign pair_push = pair_valid && beat_valid && pair_room;
   assign push_addr = read_pending ? stage_addr[read_slot] : beat_addr;
   assign push_data = read_pending ? ram_read_data : beat_data;
   assign push_strb = read_pending ? stage_strb[read_slot] : beat_strb;
@@ -148,11 +167,18 @@ module nrx_plc_out (
   end
 
   // address channel: port register, then the ring
+  //
+  // When the port register takes the first beat of a pair straight, the
+  // ring entry written with it is skipped, so the second beat is the head.
   logic aw_free;
-  logic aw_to_ring;
+  logic aw_direct;
+  logic aw_pop;
+  logic [1:0] aw_in;
 
   assign aw_free = !aw_valid || aw_take;
-  assign aw_to_ring = push_valid && !(aw_free && aw_count == 4'd0);
+  assign aw_direct = push_valid && aw_free && aw_count == 4'd0;
+  assign aw_pop = aw_free && aw_count != 4'd0;
+  assign aw_in = {1'b0, push_valid} + {1'b0, pair_push};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,17 +190,13 @@ module nrx_plc_out (
       if (aw_free) begin
         aw_valid <= (aw_count != 4'd0) || push_valid;
       end
-      if (aw_free && aw_count != 4'd0) begin
+      if (aw_pop || (aw_direct && pair_push)) begin
         aw_head <= ring_next(aw_head);
       end
-      if (aw_to_ring) begin
-        aw_tail <= ring_next(aw_tail);
+      if (!aw_direct || pair_push) begin
+        aw_tail <= ring_after(aw_tail, aw_in);
       end
-      if (aw_to_ring && !(aw_free && aw_count != 4'd0)) begin
-        aw_count <= aw_count + 4'd1;
-      end else if (!aw_to_ring && aw_free && aw_count != 4'd0) begin
-        aw_count <= aw_count - 4'd1;
-      end
+      aw_count <= aw_count + {2'b00, aw_in} - {3'd0, aw_pop} - {3'd0, aw_direct};
     end
   end
 
@@ -185,14 +207,21 @@ module nrx_plc_out (
     if (push_valid) begin
       aw_ring_addr[aw_tail] <= push_addr;
     end
+    if (pair_push) begin
+      aw_ring_addr[ring_next(aw_tail)] <= pair_addr;
+    end
   end
 
-  // write channel: port register, then the ring
+  // write channel: port register, then the ring, as the address channel
   logic w_free;
-  logic w_to_ring;
+  logic w_direct;
+  logic w_pop;
+  logic [1:0] w_in;
 
   assign w_free = !w_valid || w_take;
-  assign w_to_ring = push_valid && !(w_free && w_count == 4'd0);
+  assign w_direct = push_valid && w_free && w_count == 4'd0;
+  assign w_pop = w_free && w_count != 4'd0;
+  assign w_in = {1'b0, push_valid} + {1'b0, pair_push};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,17 +233,13 @@ module nrx_plc_out (
       if (w_free) begin
         w_valid <= (w_count != 4'd0) || push_valid;
       end
-      if (w_free && w_count != 4'd0) begin
+      if (w_pop || (w_direct && pair_push)) begin
         w_head <= ring_next(w_head);
       end
-      if (w_to_ring) begin
-        w_tail <= ring_next(w_tail);
+      if (!w_direct || pair_push) begin
+        w_tail <= ring_after(w_tail, w_in);
       end
-      if (w_to_ring && !(w_free && w_count != 4'd0)) begin
-        w_count <= w_count + 4'd1;
-      end else if (!w_to_ring && w_free && w_count != 4'd0) begin
-        w_count <= w_count - 4'd1;
-      end
+      w_count <= w_count + {2'b00, w_in} - {3'd0, w_pop} - {3'd0, w_direct};
     end
   end
 
@@ -226,6 +251,10 @@ module nrx_plc_out (
     if (push_valid) begin
       w_ring_data[w_tail] <= push_data;
       w_ring_strb[w_tail] <= push_strb;
+    end
+    if (pair_push) begin
+      w_ring_data[ring_next(w_tail)] <= pair_data;
+      w_ring_strb[ring_next(w_tail)] <= pair_strb;
     end
   end
 

@@ -23,6 +23,9 @@ module nrx_rcl
   input  logic write_valid,
   input  logic [8:0] write_slot,
   input  logic [2:0] write_gen,
+  input  logic pair_valid,
+  input  logic [8:0] pair_slot,
+  input  logic [2:0] pair_gen,
   input  logic entry_valid,
   input  logic [63:0] entry_word,
   input  logic [8:0] entry_slot,
@@ -121,6 +124,9 @@ module nrx_rcl
   logic [6:0] open_count;
   logic run_open;
   logic run_extend;
+  logic run_new;
+  logic [5:0] pair_run;
+  logic [1:0] writes_now;
   logic run_done;
   logic run_retire;
   logic [7:0] write_count;
@@ -141,6 +147,10 @@ module nrx_rcl
     && (run_gen[run_last] == write_gen) && (run_left[run_last] != 7'h7F)
     && !(b_take && run_head == run_last && run_left[run_head] == 7'd1);
   assign run_done = b_take && (run_left[run_head] == 7'd1) && !(run_extend && run_head == run_last);
+  // The second write of a pair always opens a run of its own, behind the first.
+  assign run_new = write_valid && !run_extend;
+  assign pair_run = run_new ? run_step(run_tail) : run_tail;
+  assign writes_now = {1'b0, write_valid} + {1'b0, pair_valid};
   assign recall_acked = entry_valid && entry_ack;
   assign run_retire = run_count != open_count && !run_failed[run_free];
 
@@ -157,10 +167,11 @@ module nrx_rcl
       write_seq <= '0;
       answer_seq <= '0;
     end else begin
-      if (write_valid) begin
-        write_seq <= write_seq + 9'd1;
-      end
-      if (write_valid && !run_extend) begin
+      write_seq <= write_seq + {7'd0, writes_now};
+      if (pair_valid) begin
+        run_tail <= run_step(pair_run);
+        run_last <= pair_run;
+      end else if (run_new) begin
         run_tail <= run_step(run_tail);
         run_last <= run_tail;
       end
@@ -173,13 +184,9 @@ module nrx_rcl
       if (run_retire) begin
         run_free <= run_step(run_free);
       end
-      run_count <= run_count + {6'd0, write_valid && !run_extend} - {6'd0, run_retire};
-      open_count <= open_count + {6'd0, write_valid && !run_extend} - {6'd0, run_done};
-      if (write_valid && !b_take) begin
-        write_count <= write_count + 8'd1;
-      end else if (!write_valid && b_take) begin
-        write_count <= write_count - 8'd1;
-      end
+      run_count <= run_count + {6'd0, run_new} + {6'd0, pair_valid} - {6'd0, run_retire};
+      open_count <= open_count + {6'd0, run_new} + {6'd0, pair_valid} - {6'd0, run_done};
+      write_count <= write_count + {6'd0, writes_now} - {7'd0, b_take};
       // an error that comes with the ack of the same run keeps it failed
       if (recall_acked) begin
         run_failed[run_free] <= 1'b0;
@@ -197,10 +204,15 @@ module nrx_rcl
     if (run_extend && !(b_take && run_head == run_last)) begin
       run_left[run_last] <= run_left[run_last] + 7'd1;
     end
-    if (write_valid && !run_extend) begin
+    if (run_new) begin
       run_slot[run_tail] <= write_slot;
       run_gen[run_tail] <= write_gen;
       run_left[run_tail] <= 7'd1;
+    end
+    if (pair_valid) begin
+      run_slot[pair_run] <= pair_slot;
+      run_gen[pair_run] <= pair_gen;
+      run_left[pair_run] <= 7'd1;
     end
   end
 
@@ -390,7 +402,7 @@ module nrx_rcl
 
   assign q_next = entry_step(q_head);
   assign next_from_entry = entry_valid && (q_tail == q_next);
-  assign entry_tag = write_seq + {8'd0, write_valid};
+  assign entry_tag = write_seq + {7'd0, writes_now};
   // The head copy is marked a cycle after the queue, from the error kept in
   // flops, and the head does not leave in that cycle.
   always_ff @(posedge clk) begin

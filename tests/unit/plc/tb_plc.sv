@@ -86,6 +86,9 @@ module tb_plc;
   logic rcl_write_valid;
   logic [8:0] rcl_write_slot;
   logic [2:0] rcl_write_gen;
+  logic rcl_pair_valid;
+  logic [8:0] rcl_pair_slot;
+  logic [2:0] rcl_pair_gen;
   logic rcl_entry_valid;
   logic [63:0] rcl_entry_word;
   logic [8:0] rcl_entry_slot;
@@ -125,6 +128,7 @@ module tb_plc;
     .m_axi_awvalid(m_axi_awvalid), .m_axi_awready(m_axi_awready), .m_axi_awaddr(m_axi_awaddr),
     .m_axi_wvalid(m_axi_wvalid), .m_axi_wready(m_axi_wready), .m_axi_wdata(m_axi_wdata), .m_axi_wstrb(m_axi_wstrb),
     .rcl_feed(rcl_feed), .rcl_write_valid(rcl_write_valid), .rcl_write_slot(rcl_write_slot), .rcl_write_gen(rcl_write_gen),
+    .rcl_pair_valid(rcl_pair_valid), .rcl_pair_slot(rcl_pair_slot), .rcl_pair_gen(rcl_pair_gen),
     .rcl_entry_valid(rcl_entry_valid), .rcl_entry_word(rcl_entry_word), .rcl_entry_slot(rcl_entry_slot),
     .rcl_entry_gen(rcl_entry_gen), .rcl_entry_header(rcl_entry_header), .rcl_entry_free(rcl_entry_free),
     .rcl_entry_ack(rcl_entry_ack), .rcl_second_valid(rcl_second_valid), .rcl_second_word(rcl_second_word),
@@ -140,6 +144,7 @@ module tb_plc;
     .m_axi_bvalid(m_axi_bvalid), .m_axi_bready(m_axi_bready), .m_axi_bresp(m_axi_bresp),
     .cpl_valid(cpl_valid), .cpl_ready(cpl_ready), .cpl_data(cpl_data),
     .plc_feed(rcl_feed), .write_valid(rcl_write_valid), .write_slot(rcl_write_slot), .write_gen(rcl_write_gen),
+    .pair_valid(rcl_pair_valid), .pair_slot(rcl_pair_slot), .pair_gen(rcl_pair_gen),
     .entry_valid(rcl_entry_valid), .entry_word(rcl_entry_word), .entry_slot(rcl_entry_slot), .entry_gen(rcl_entry_gen),
     .entry_header(rcl_entry_header), .entry_free(rcl_entry_free), .entry_ack(rcl_entry_ack),
     .second_valid(rcl_second_valid), .second_word(rcl_second_word), .second_slot(rcl_second_slot),
