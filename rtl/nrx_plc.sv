@@ -519,6 +519,8 @@ module nrx_plc
   logic [7:0] carry_qid;
   logic [31:0] carry_offset;
   logic carry_open;
+  logic carry_fresh;
+  logic carry_wait;
 
   logic [1:0] piece_index;
   logic piece_present;
@@ -632,7 +634,7 @@ module nrx_plc
     op = OP_NONE;
     op_needs_context = 1'b0;
     op_flush_first = 1'b0;
-    if (clearing || freeze || out_staging_high) begin
+    if (clearing || freeze || out_staging_high || carry_wait) begin
       op = OP_NONE;
     end else if (carry_pending && piece_present && !(p_merges || p_absorbs) && !rcl_request_valid) begin
       op = OP_PIECE;
@@ -932,6 +934,14 @@ module nrx_plc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      carry_fresh <= 1'b0;
+    end else begin
+      carry_fresh <= op_fire && op == OP_PIECE && out_write && carry_after && !psel_later && !cur_item.first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       carry_pending <= 1'b0;
       carry_open <= 1'b0;
     end else if (op_fire && (op == OP_FLUSH || (op == OP_PIECE && p_absorbs))) begin
@@ -1126,6 +1136,15 @@ module nrx_plc
   logic split_done;
   logic s7_flush_part;
   logic s7_write_part;
+
+  // A carry left by the first piece of an item waits one more cycle when
+  // the item at the port continues the same PDU, so that a gap in the input
+  // costs no extra write. Such a carry is a cycle early against the latency
+  // bound, so the merged write still leaves within it. Any other item takes
+  // the flush at once, because a flush beside its piece would hold that
+  // piece's own beat back a cycle in the write port.
+  assign carry_wait = carry_pending && carry_fresh && !piece_present && !cur_stop && !rcl_request_valid
+    && !wait_valid[0] && take_real && !take_hdr && (take_slot == carry_slot) && (pb_qid == carry_qid);
 
   // The first cycle of a split op flushes the old carry, the second places
   // the piece. A piece with a beat of its own sends it beside the flush
