@@ -105,7 +105,7 @@ module nrx_rcl
   // its recall has reached the record queue, so responses are never held
   // for a recall and the records ahead always drain.
 
-  localparam int RUNS = 48;
+  localparam int RUNS = 52;
 
   logic [RUNS-1:0][8:0] run_slot;
   logic [RUNS-1:0][2:0] run_gen;
