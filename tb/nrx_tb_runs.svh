@@ -239,20 +239,18 @@
       int size;
       longint one;
       longint two;
-      longint stated;
       size = 32 + 8 * k;
       short_phase(qid, size, 0, 1100, one);
       short_phase(qid, size, 1, 1100, two);
-      stated = (4 * size < 200) ? 4 * size : 200;
-      $display("short C2HData of %0d bytes: one command %0d Gb/s, alternating commands on one bank %0d Gb/s (stated %0d)",
-               size, one, two, stated);
+      $display("short C2HData of %0d bytes: one command %0d Gb/s, alternating commands on one bank %0d Gb/s (line rate 200)",
+               size, one, two);
       $display("FIGURE short_one_%0d_gbps %0d", size, one);
       $display("FIGURE short_alternating_%0d_gbps %0d", size, two);
       if (one < 200)
         fail($sformatf("%0d-byte PDUs of one command run at %0d Gb/s, below line rate", size, one));
-      if (two * 100 < stated * 97)
-        fail($sformatf("%0d-byte PDUs of alternating commands run at %0d Gb/s, below the stated %0d", size, two,
-                       stated));
+      if (two < 200)
+        fail($sformatf("%0d-byte PDUs of alternating commands on one bank run at %0d Gb/s, below line rate", size,
+                       two));
     end
     digest_end_phase(34);
     finish();
