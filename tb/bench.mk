@@ -12,7 +12,7 @@ BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 	-Wno-TIMESCALEMOD -Wno-UNOPTFLAT -j 4 --x-initial unique --x-assign unique -Itb \
 	-CFLAGS -O1 $(BENCH_VERILATOR_FLAGS)
 
-.PHONY: bench latency gates gates-bad
+.PHONY: bench latency latency-short gates gates-bad
 
 $(BENCH_DIR)/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh
 	mkdir -p $(BENCH_DIR)
@@ -65,6 +65,24 @@ latency: $(BENCH_DIR)/latency/sweep.txt
 	@grep -E 'latency|first W|BENCH' $(BENCH_DIR)/latency/run.log
 	@cat $<
 	@! grep -q ' FAIL' $<
+
+# The same bench with short C2HData PDUs of two commands taking turns on each of four queues (32, 40 and 48 bytes,
+# seed 1): a stream that keeps placement busy. It prints each size's verdict and fails on any beat over the bound.
+LATENCY_SHORT_SIZES ?= 32 40 48
+
+latency-short: $(BENCH_DIR)/latency/nrx_latency_tb
+	@failed=0; \
+	for size in $(LATENCY_SHORT_SIZES); do \
+	  $(BENCH_DIR)/latency/nrx_latency_tb +period_ns=$(BENCH_PERIOD) +seed=1 +short=$$size \
+	    > $(BENCH_DIR)/latency/short$$size.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/latency/short$$size.log | tail -1); \
+	  [ -n "$$verdict" ] || { echo "latency-short: $$size bytes gave no verdict" >&2; exit 1; }; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  printf 'latency-short: %s bytes  %s  %s\n' $$size \
+	    "$$(sed -n 's/^latency: \([0-9]*\) beats measured, worst first W \([0-9]*\) cycles, worst byte \([0-9]*\).*/\1 beats, worst first W \2, worst byte \3 cycles/p' $(BENCH_DIR)/latency/short$$size.log)" \
+	    "$$(sed -n 's/^latency: \([0-9]*\) beats over the bound.*/\1 over the bound/p' $(BENCH_DIR)/latency/short$$size.log)"; \
+	done; \
+	exit $$failed
 
 # The regional clock gates, judged by a checker bound to the gate cells (tests/gates): closed while the engine is
 # idle, open in every cycle with scan_en at 1. Every run of the bench list ends with both windows, and a run passes

@@ -12,6 +12,7 @@ module nrx_latency_tb;
   localparam real DRIVE = 0.1;
 
   real core_period;
+  int short_size;
   int seed;
   bit [63:0] seed_value;
   nrx_rng rng;
@@ -285,6 +286,37 @@ module nrx_latency_tb;
     stream.add_source(qid, source);
   endtask
 
+
+  // short C2HData PDUs of two commands taking turns on one queue, both on bank 0, with the buffers 5 and 21
+  // bytes into a 32-byte block (make latency-short)
+  task automatic load_short(int qid, int size, int count);
+    nrx_source source;
+    bit [15:0] cid[2];
+    longint datao[2];
+    int slot[2];
+    int rotation[2];
+    slot[0] = 8 * qid;
+    slot[1] = 8 * qid + 2;
+    rotation[0] = 5;
+    rotation[1] = 21;
+    commands.push_back(command_word(OP_OPEN, qid, 0, 0, 0, 0, 0));
+    for (int j = 0; j < 2; j++) begin
+      cid[j] = {7'(rotation[j] + 1), 9'(slot[j])};
+      commands.push_back(command_word(OP_INSTALL, qid, cid[j], 0, 0, 1 << 20,
+                                      HOST_BASE + (longint'(slot[j] + 1) << WINDOW_SHIFT) + rotation[j]));
+      datao[j] = 0;
+    end
+    source = new();
+    for (int i = 0; i < count; i++) begin
+      bit last;
+      last = i >= count - 2;
+      source.add(c2h_pdu(rng, cid[i % 2], datao[i % 2], size, last, last, 0, 0));
+      datao[i % 2] += size;
+    end
+    source.ready_ps = sim_ps + 300000;
+    stream.add_source(qid, source);
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
@@ -306,8 +338,16 @@ module nrx_latency_tb;
     while (!cmd_ready)
       @(posedge clk_core);
     ahb_write(12'h004, 32'h1);
-    for (int k = 0; k < 32; k++)
-      load(k, 2 * k + (k % 2), k, k % 3 == 0, k % 2 == 0);
+    // +short=SIZE: 300 PDUs of SIZE bytes on each of four queues, in segments of 1 to 10 beats with no gaps;
+    // otherwise long PDUs of one command on each of 32 queues
+    if ($value$plusargs("short=%d", short_size)) begin
+      stream.gap_percent = 0;
+      for (int k = 0; k < 4; k++)
+        load_short(k, short_size, 300);
+    end
+    else
+      for (int k = 0; k < 32; k++)
+        load(k, 2 * k + (k % 2), k, k % 3 == 0, k % 2 == 0);
     #100;
     while (!stream.idle() || s_axis_tvalid || model.pending() > 0 || due.size() > 0) begin
       #100;
