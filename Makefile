@@ -24,6 +24,7 @@ PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 CTS_DEF := $(BUILD)/cts/$(TOP).def
 GROUTE_DEF := $(BUILD)/groute/$(TOP).def
 ROUTE_DEF := $(BUILD)/route/$(TOP).def
+ECO_DEF := $(BUILD)/eco/$(TOP).def
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 VIEWS_DIR := build/views
@@ -39,7 +40,7 @@ ROUTE_TCL := flow/detail_route.tcl flow/corners.tcl flow/clock_branches.tcl flow
 STREAM := klayout -zz -r flow/stream.py
 
 
-.PHONY: release views port-table check-views clock-report-final picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci ci-layout bench-signoff clean FORCE
+.PHONY: eco release views port-table check-views clock-report-final picture-final signoff signoff-record final-checks final-netlist-checks final-scan-flush all synth floorplan place cts clock-report groute route final equiv early check-floorplan checks picture scan-flush ci ci-layout bench-signoff clean FORCE
 
 all: place
 
@@ -205,16 +206,29 @@ $(ROUTE_DEF): $(SUMS)/route.sum
 	@$(LOG_CHECK) $(@D)/route.log
 	@grep -E "^route:|wiring faults|Total violations" $(@D)/route.log | grep -v "^route: groute" || true
 
-# final views: the routed DEF and netlist, and the GDS streamed with the cells' layouts
+# ECO on the routed layout: hold of shift mode at the fast corner alone, as sign-off times it
+eco: $(ECO_DEF)
+
+$(SUMS)/eco.sum: $(ROUTE_DEF) FORCE
+	$(call content_sum,$(ROUTE_DEF) $(SHIFT_SDC) $(SETUP_TCL) flow/eco_hold.tcl)
+
+$(ECO_DEF): $(SUMS)/eco.sum
+	@mkdir -p $(@D)
+	DEF_IN=$(ROUTE_DEF) OUT_DIR=$(@D) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/eco_hold.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -30 $(@D)/eco.log; exit 1; }
+	@$(LOG_CHECK) $(@D)/eco.log
+	@grep -E "^eco:" $(@D)/eco.log || true
+
+# final views: the DEF and netlist after the ECO, and the GDS streamed with the cells' layouts
 final: $(FINAL_GDS)
 
-$(SUMS)/final.sum: $(ROUTE_DEF) FORCE
-	$(call content_sum,$(ROUTE_DEF) $(BUILD)/route/$(TOP).v flow/stream.py flow/settings.tcl)
+$(SUMS)/final.sum: $(ECO_DEF) FORCE
+	$(call content_sum,$(ECO_DEF) $(BUILD)/eco/$(TOP).v flow/stream.py flow/settings.tcl)
 
 $(FINAL_GDS): $(SUMS)/final.sum
 	@mkdir -p $(@D)
-	cp $(ROUTE_DEF) $(FINAL_DEF)
-	cp $(BUILD)/route/$(TOP).v $(@D)/$(TOP).v
+	cp $(ECO_DEF) $(FINAL_DEF)
+	cp $(BUILD)/eco/$(TOP).v $(@D)/$(TOP).v
 	$(STREAM) -rd def_file=$(FINAL_DEF) -rd gds_file=$@.part -rd platform=$(PLATFORM_DIR) -rd macros="$(MACROS)" \
 	  > $(@D)/stream.log 2>&1 || { tail -30 $(@D)/stream.log; exit 1; }
 	@grep -E "^stream:" $(@D)/stream.log || true
