@@ -132,7 +132,7 @@
   // 5 bytes into a 32-byte block and the second 21. Before the placement unit paired a carry's flush with the
   // next piece, this pairing was the slowest at 32 and 40 bytes (any pairing of 1 to 15 with 17 to 31 ran at
   // 165 Gb/s at 40 bytes). Since then a sweep of all 1,024 pairings ran every size at 200 Gb/s (run record
-  // Closing run s10, section Line rate).
+  // Line rate in the RTL, runs s10 and s11).
   int short_offsets[3][2] = '{'{5, 21}, '{5, 21}, '{5, 21}};
 
   task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate);
