@@ -9,7 +9,11 @@ R14 to R16 were found later, between the frozen RTL, the testbench's reference
 model and the interface page, and each was fixed in the model or the page.
 R17 to R20 came from reading the record and reports of sign-off run s3, and
 concern the repository rather than the design. R21 and R22 were found later
-by bench runs and probes of the built design.
+by bench runs and probes of the built design. R23 to R26 concern the
+line-rate changes of commits 783aa64, f22e5ee and b520c68: R23 came from
+probes of the built design, and R24 to R26 from a review of the changed plan
+against the requirements, which worked cases through it on paper; R24's
+cases were then run as ``make latency-short``.
 Each row names the bench run, model or run record that covers it, and
 whether that passes on the design as it stands. Bench runs are those of the sign-off bench list
 and run with ``make bench``, and the latency bench runs with ``make
@@ -168,9 +172,10 @@ list.
        rate.
      - ``line_rate_short_c2hdata``, one command and then alternating
        commands on one bank
-     - passes: 200 Gb/s for one command; alternating on one bank 193, 165
-       and 200 Gb/s with the slowest buffer offsets, at or above the stated
-       rates but below line rate for 32 and 40 bytes (pending)
+     - passes: 200 Gb/s for one command and for two alternating on one
+       bank at 32, 40 and 48 bytes, with every pairing of buffer offsets,
+       since the line-rate changes of commit b520c68 (run s10; before them
+       193 to 198 and 165 Gb/s at 32 and 40 bytes, pending until then)
    * - R11
      - After a recall, software cannot tell when every write of the command
        has its response and the slot may be installed again, so a new
@@ -316,3 +321,53 @@ list.
        the bench's own stimulus repeats queues and does not make such a
        stream
      - open: listed, not tested by a bench run
+   * - R23
+     - The recall unit's 52 runs of outstanding writes, and its count of
+       outstanding writes, bound the rate of short PDUs when B responses
+       come late. With answers after 10 to 100 cycles, 32-byte PDUs run at
+       107 Gb/s for one command and 101 Gb/s for two alternating.
+     - low
+     - None in the RTL. The plan's section Line rate gives the rates by
+       response delay, and the integration notes list the limit.
+     - Probe runs of the bench run ``line_rate_short_c2hdata`` with longer
+       response delays in run record Line rate in the RTL,
+       runs s10 and s11; the bench's own runs
+       answer short PDUs within 40 cycles
+     - open: listed, not tested by a bench run
+   * - R24
+     - A piece that sends a carry's flush and its own beat as a pair makes
+       two writes in one cycle, while the W port takes one, so when the
+       FIFO holds a backlog the surplus waits in the AW and W rings, after
+       the FIFO read, and counts against the 10-cycle bound. Before the
+       change it waited in the item queue, ahead of the FIFO read.
+     - medium
+     - None in the RTL. The bound is already missed for such streams
+       without the change: short PDUs of two commands taking turns on four
+       queues keep placement busy, and their beats wait for it after the
+       FIFO read. The pending latency row gives both figures.
+     - ``make latency-short`` (32, 40 and 48-byte PDUs, seed 1), on the RTL
+       of commit b520c68 and, in a throwaway build, of commit 938751c
+     - fails on both: 1,075, 1,444 and 1,299 beats over the bound (worst
+       21, 18 and 18 cycles) against 1,498, 1,240 and 1,179 (worst 21, 16
+       and 18) without the change; listed, open
+   * - R25
+     - A carry left by an item's first piece waits one cycle more on the
+       claim that it is a cycle early against the bound, but the wait does
+       not check that the piece ran in its earliest cycle. Behind a beat
+       of two pieces, with the next beat of the same PDU a cycle late, the
+       merged write leaves in cycle 11.
+     - low
+     - None in the RTL; the plan's section Latency states the condition.
+     - No bench run makes this case on purpose. The latency bench over
+       seeds 1 to 20 gives 33 late beats with the change against 36
+       without it
+     - open: shown on paper, not tested
+   * - R26
+     - The plan's pipeline table put ``m_axi_wvalid`` in cycle 8, while
+       the section Latency, since commit 938751c, has the first W leave in
+       cycle 7 with its AW.
+     - low
+     - The table now gives W with its AW in cycle 7.
+     - Reading of the plan
+     - passes
+

@@ -11,9 +11,9 @@ failed digest, a failed write or a bounds error recalls the command instead,
 and software retries it.
 
 The block is hardened flat as one level, ``nrx``, in ASAP7 at 1.0 GHz. After
-synthesis it holds 133,979 cells (RTL of commit 938751c, the frozen RTL with
-one fix in placement and one in the write port; section RTL freeze), about
-2.7 times the 50,000 first
+synthesis it holds 136,216 cells (RTL of commit b520c68, the frozen RTL with
+one fix in placement, one in the write port and three line-rate changes in
+placement and recall; section RTL freeze), about 2.7 times the 50,000 first
 estimated, and 10 SRAM macros. This page describes its inside: units,
 pipeline, state machines, throughput, resets, clocks, scan, floorplan and
 budgets. What you see at the ports and registers is given in the
@@ -159,14 +159,15 @@ no backpressure anywhere. The table gives the pipeline as built.
      - Placement, recall
      - Stage register, 64-bit address add beside the byte rotation, merge
        with the carry, strobes. At most one write beat goes to the AW and W
-       queues or to staging. Writes are numbered and records queued in the
+       queues or to staging, or two when a carry's flush and the piece's own
+       beat leave as a pair (section Line rate). Writes are numbered and records queued in the
        recall unit.
    * - 7
      - Placement
-     - ``m_axi_awvalid``
-   * - 8
-     - Placement
-     - ``m_axi_wvalid``
+     - ``m_axi_awvalid``, and ``m_axi_wvalid`` from the same cycle (until
+       commit 938751c W followed in cycle 8). A beat queued behind others
+       in the AW and W rings leaves one cycle later for each beat ahead of
+       it.
 
 No AW or W beat of a PDU leaves before the PDU's header has passed its checks
 and its context has been checked. Every W beat gets its own AW (AWLEN 0,
@@ -470,7 +471,8 @@ cycles, meets this and runs at 200 Gb/s.
      - 1 cycle
    * - Carry flush at a PDU end that leaves a partial host block, at a
        segment end, at a queue switch or at an input bubble
-     - none when the next piece takes the flush with it, else 1 cycle
+     - none when the next piece takes the flush with it or sends its own
+       beat beside it, else 1 cycle
    * - Context miss
      - 1 cycle, 2 when both the line to be replaced and the read-ahead line
        are held or dirty
@@ -504,8 +506,8 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
      - ``line_rate_short_c2hdata``
    * - C2HData PDUs of two commands alternating on one bank, 32, 40 and 48
        bytes
-     - 198, 165 and 200 Gb/s with the slowest buffer offsets (stated: at
-       least 128, 160 and 192; run s7)
+     - 200, 200 and 200 Gb/s with every pairing of buffer offsets (run
+       s10; 198, 165 and 200 in run s7)
      - ``line_rate_short_c2hdata``
    * - One-beat segments switching queues
      - 126 Gb/s in run s7, 125 to 130 Gb/s over seeds 1 to 5 (stated: 128,
@@ -520,30 +522,59 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
      - 3 cycles a segment (60 for 20), the read-ahead in time at every switch
      - ``segments``
 
-Short C2HData PDUs of one command keep line rate. Two commands that alternate
-on one bank keep the rates stated above, which the bench asserts, but 32 and
-40-byte PDUs stay below the requirement's line rate, so that case is open in
-the sign-off's pending list. The rate depends on where the two buffers start
-within a 32-byte block. In a sweep of that bench run over all 1,024 pairings,
-40-byte PDUs ran at 165 Gb/s when the first buffer starts 1 to 15 bytes into a
-block and the second 17 to 31, and at 190 or 200 Gb/s otherwise. The bench
-takes offsets 5 and 21, which are also the slowest pairing for 32-byte PDUs
-(193 Gb/s on the RTL of commit 6400ecc, against up to 200, and 198 Gb/s with
-the write-order fix in run s7), and 48-byte PDUs keep line rate with every
-pairing. The sweep ran on the RTL of commit 6400ecc.
+Short C2HData PDUs keep line rate at 32, 40 and 48 bytes, of one command
+and of two commands that alternate on one bank, and the bench run fails
+below 200 Gb/s in every phase. Its buffer offsets, 5 and 21 bytes into a
+32-byte block, were the slowest pairing before the changes below, and a
+sweep of the bench run over all 1,024 pairings ran every size at 200 Gb/s
+(run record Line rate in the RTL, runs s10 and s11). Three changes took the
+alternating case from 198 and 165 Gb/s at 32 and 40 bytes (run s7) to line
+rate:
 
-The AXI write port does not set this limit. Each PDU is written within the
-10-cycle bound, so the other command's next PDU flushes its partial block and
-writes of two PDUs never merge. With offsets 5 and 21 that takes 1.25 W beats
-an input beat at 32 bytes and 1.2 at 40 bytes, which one W beat a cycle would
-carry at 204.8 and 213.3 Gb/s. In the measured window the W port is busy in
-89% and 75% of the cycles, and the beats it carries stand for 183 and 160 Gb/s
-of stream. The limit is placement's one operation a cycle. At 40 bytes four
-PDUs span five beats in eight pieces, which gives 0.625 beats a cycle, or 160
-Gb/s. At 32 bytes placement spends 1.4 cycles a beat, which is not broken
-down here. The input rate over the window is higher than what the W port
-carries because the FIFO fills during the window. (Bench run
-``line_rate_short_c2hdata``, RTL of commit aa8403b.)
+- A piece whose operation also flushes the old carry sends the flush and
+  its own beat in one cycle, as a pair, while both write rings have room for
+  two beats and nothing is staged. The recall unit numbers both writes in
+  that cycle, and the second opens a run of its own. Only a piece that
+  leaves a record alone, or meets a full port, still takes a second cycle.
+- A carry left by the first piece of an item, other than a segment's first
+  beat, waits one more cycle while the item at the port continues the same
+  PDU and nothing else is due, so that the merged write replaces a partial
+  one. Such a carry is a cycle early against the latency bound.
+- The recall unit tracks 52 runs of outstanding writes instead of 48 and
+  holds the input at 36 open runs. Alternating PDUs open a run each, and 48
+  runs held the input at 32 bytes; from 49 runs on every size keeps line
+  rate in the bench.
+
+Each PDU is still written within the 10-cycle bound, so writes of two
+commands' PDUs never merge: at 32 bytes with offsets 5 and 21 the W port
+carries 1.25 W beats an input beat and is busy in 97.7% of the cycles (204.8
+Gb/s at one W beat a cycle).
+
+The outstanding writes bound the rate of short PDUs when B responses come
+late. The bench answers after 10 to 40 cycles. With later answers, in builds
+of the bench made for this and not kept, 32, 40 and 48-byte PDUs ran at the
+rates below (run record Line rate in the RTL, runs s10 and s11). The RTL of
+commit 938751c gave the same rates for one command but 128 Gb/s at 40 bytes
+after 10 to 100 cycles, and lower ones for two (142 and 92 Gb/s at 32 bytes
+after 10 to 60 and 10 to 100 cycles). The
+sustained workload, with PDUs of 256 bytes or more, keeps line rate with
+answers after 20 to 100 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B response after
+     - One command (Gb/s)
+     - Two commands alternating (Gb/s)
+   * - 10 to 40 cycles
+     - 200, 200, 200
+     - 200, 200, 200
+   * - 10 to 60 cycles
+     - 170, 200, 200
+     - 159, 190, 200
+   * - 10 to 100 cycles
+     - 107, 130, 155
+     - 101, 121, 144
 
 One-beat segments that switch queues run near the parser's rate of one beat
 every two cycles. The bench's figure moves between 125 and 130 Gb/s with its
@@ -559,7 +590,10 @@ Latency
 From the FIFO read (cycle 0) the first W beat of a beat's data leaves in
 cycle 7 when nothing waits, with its AW. A realignment carry waits at most one
 cycle for the same PDU's next beat and is otherwise flushed as a partial W
-beat, as it is at every segment end and queue switch. The bound is 10 cycles.
+beat, as it is at every segment end and queue switch. A carry left by the
+first piece of an item, other than a segment's first beat, is a cycle early
+against the bound and waits one cycle more while the item at the port
+continues its PDU. The bound is 10 cycles.
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
 buffers and input gaps, and fails above 10 cycles. It runs seeds 1 to 20 of
@@ -861,10 +895,10 @@ output, no reset). The flops of ``nrx_reset_sync`` keep their asynchronous
 reset and stay off the chains. There are 80 chains (``scan_in[79:0]``,
 ``scan_out[79:0]``), each within one clock domain and of at most 300 flops,
 and none ends on a synchronizer's first stage. They are stitched by location
-after global placement. With the 23,503 scan flops of run s7 the split is
-74 chains in ``clk_core``, 5 in ``clk_mac`` and 1 in ``clk_fab``, with no
-chain to spare: each domain already holds the fewest chains of at most 300
-flops that its flops need. Each domain first gets
+after global placement. With the 23,584 scan flops of run s10 the split is
+74 chains in ``clk_core`` (22,139 flops, room for 61 more), 5 in ``clk_mac``
+(1,361) and 1 in ``clk_fab`` (84), with no chain to spare: each domain
+already holds the fewest chains of at most 300 flops that its flops need. Each domain first gets
 the chains its length limit needs, and the rest are shared out.
 
 In shift mode the tester's 100 MHz shift clock is applied to all three clock
@@ -1014,7 +1048,15 @@ slew and timing on the routed estimate, routes in detail, and repairs again on
 extracted wires with the same margins as after the clock tree (10 ps setup,
 15 ps hold). It then fills every gap in the rows, decap cells first and plain
 fillers last, and routes once more over the filled rows to mend what the
-decap cells' M1 broke. The GDS is streamed with KLayout from the final DEF,
+decap cells' M1 broke. An ECO stage on the routed layout (``make eco``) then
+reads the fast libraries alone and times shift mode as sign-off does, one
+corner a session, since with both corners in one session the port budgets'
+reference pin stood 13 ps late at the fast corner and a scan input missed
+hold at sign-off by 3 ps (run s10). It repairs hold there with a margin of
+20 ps, which covers the 9.8 ps that its view still differs from sign-off's,
+routes each round's buffers, and fills and routes again. Only shift-mode
+paths are judged, the chains and the ports. The GDS is streamed with KLayout
+from the final DEF,
 with the platform's layer map and the cells' own layouts. The memories have
 no layout of their own and stay black boxes.
 
@@ -1079,7 +1121,7 @@ flow takes this outline from its settings from now on, so that a later
 netlist moves no edge, and every later RTL change names the report, review
 finding or failing test that asks for it.
 
-Two changes followed. Commit 6400ecc, for the failing bench run
+Five changes followed. Commit 6400ecc, for the failing bench run
 ``write_errors`` with seed 17, gives placement one flop a queue so that the
 end of a ``SUCCESS`` PDU that was open when its command was recalled frees
 the slot (section Command slots). Synthesis then gives 18,480 um2 of
@@ -1088,6 +1130,13 @@ registers more, and the outline stays as it is. Commit 938751c, for the
 failing bench run ``workload`` with a slave that waits for WVALID before
 AWREADY, lets the write port offer W with its AW. Synthesis then gives
 133,979 cells in 18,520 um2 (run s7), and the outline stays as it is.
+Commits 783aa64, f22e5ee and b520c68, for the bench run
+``line_rate_short_c2hdata`` of run s7 (198 and 165 Gb/s for 32 and 40-byte
+PDUs of two alternating commands), pair a carry's flush with the piece's own
+beat, let a fresh carry wait a cycle for its PDU's next beat, and track 52
+runs of outstanding writes instead of 48 (section Line rate). Synthesis then
+gives 136,216 cells, 23,596 registers and 18,937 um2 of standard cells (run
+s10), and the outline stays as it is.
 
 Size
 ----
@@ -1095,8 +1144,9 @@ Size
 The planned size is the size of the RTL as it stands (commit 6400ecc):
 133,657 cells after synthesis, 23,515 of them registers, in 18,480 um2 of
 standard cells. At RTL freeze it was 131,815 cells (section RTL freeze), and
-with the write-order fix of commit 938751c it is 133,979 cells in 18,520 um2
-(run s7). It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
+with the write-order fix of commit 938751c it was 133,979 cells in 18,520 um2
+(run s7). With the line-rate changes of commit b520c68 it is 136,216 cells,
+23,596 of them registers, in 18,937 um2 (run s10). It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
 comes from a synthesis of the same RTL with the units kept apart, which you
 regenerate with ``make unit-size``. Kept borders stop logic from merging
 across units, so that netlist is 1.3% larger than the flat one, and only the
