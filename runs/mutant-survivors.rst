@@ -306,6 +306,19 @@ the same lines, and 15 of 20 in control logic with survivors 91, 96, 98,
 as 108 and 110 did above, so the reasoning above holds for them. No mutant
 of the draw falls in the new placement lines.
 
+On the RTL of commit b520c68
+----------------------------
+
+The line-rate changes of commits 783aa64, f22e5ee and b520c68 did not move
+the draw. Sign-off's mutant check in run s10 (``make signoff-record`` on a
+clean clone of commit f3522c2, the same RTL and bench as run s11) gives 25 of
+30 over all modules and 15 of 20 in control logic, with survivors 0, 10, 14,
+16 and 26 and 91, 96, 98, 107 and 109 at the same lines as above (survivor 16
+now at ``nrx.sv:479``). Compared by text with the draw of the run
+``so-mut2`` above, every mutant is the same but for line numbers, numbers 7
+and 8 trade places, and mutant 24 is now caught first by ``write_errors``
+rather than ``soak``.
+
 Survivors 4 and 14
 ------------------
 
