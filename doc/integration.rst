@@ -7,14 +7,12 @@ for each of its two ports. The die is 212.760 x 298.080 um, fixed at RTL
 freeze. These notes give what you need to place, connect, time and power the
 block in the chip. Its function, ports and registers are specified in the
 Stannite-NRX interface, and its inside in the Stannite-NRX plan. Figures
-named with run s7 come from the final layout of the closing sign-off run s7
-(commit 938751c), and from the views, clock reports and view check made on
-it. The release run rel3 (commit b969e40) and the closing run s9 (commit
-a79e94e, a later bench on the same RTL) built the same DEF, and rel3 made
-the views from it. The block is not signed off: the mutant score stays
-below its bar (25 of 30 in run s9), and the line rate and latency limits in
-section Known limits stand open. The views are built from this routed layout, the best there is, and
-are not a release.
+named with run s11 come from the final layout of the closing sign-off run
+s11 (commit 2b6f00a, RTL of commit b520c68), and from the views, clock
+reports and view check made on that layout. The block is not signed off:
+the mutant score stays below its bar (25 of 30 in run s11), and the latency
+limit in section Known limits stands open. No release was made; the views
+are built from this routed layout, the best there is, and are not a release.
 
 Hand-off
 --------
@@ -22,8 +20,10 @@ Hand-off
 The flow runs from the RTL to a routed, filled and streamed layout:
 synthesis, floorplan with the power grid and the scan flops, placement with
 scan stitching, the clock trees, global and detailed routing with repair on
-extracted wires, fill, and the GDS stream. ``make final`` runs all of it
-(about 4 minutes on 8 threads in run s7), and ``make views`` writes the
+extracted wires, fill, an ECO stage that repairs hold of shift mode at the
+fast corner alone as sign-off times it, and the GDS stream. ``make final``
+runs all of it
+(about 4.5 minutes on 8 threads in run s11), and ``make views`` writes the
 views below from its result into ``build/views/``. None of the views is
 committed.
 
@@ -83,7 +83,7 @@ edges are on M4, and those on the south and north edges on M5, with the odd
 bits of the crossing bus on M7. The table gives each port's place as the
 centre of its pin along the edge, in um from the die's lower-left corner (y
 on the west and east edges, x on the south and north edges). It is generated
-by ``make port-table RUN=s7`` from the final DEF. Buses whose bits are not in
+by ``make port-table RUN=s11`` from the final DEF. Buses whose bits are not in
 bit order were placed by wire length, so take each pin from the LEF.
 
 .. include:: integration-ports.rst
@@ -105,7 +105,7 @@ are on the scan chains, so the bus passes no data then.
 Bit ``i`` of each bus is the ``i``-th pin from the west on its edge, which
 is the order of the neighbours' pins. Even bits are on M5 and odd bits on
 M7, each on a track of its layer, and ``txrd_in[i]`` and ``txrd_out[i]``
-stand at the same x. In run s7 the 288 pins of each edge span x 107.676 to
+stand at the same x. In run s11 the 288 pins of each edge span x 107.676 to
 126.032 um, 0.020 to 0.108 um apart. Place the neighbours' pins at the same x
 positions, taken from the LEF, so that the bus runs straight.
 
@@ -117,7 +117,7 @@ Clocks
 
    * - Clock
      - Frequency
-     - Entry, west edge (run s7)
+     - Entry, west edge (run s11)
      - Source and relation
      - Setup uncertainty
    * - ``clk_core``
@@ -127,12 +127,12 @@ Clocks
      - 30 ps
    * - ``clk_mac``
      - 781.25 MHz
-     - y 146.604 um
+     - y 94.188 um
      - MAC PCS clock, asynchronous to the others
      - 30 ps
    * - ``clk_fab``
      - 400 MHz
-     - y 72.972 um
+     - y 51.372 um
      - SoC fabric clock, asynchronous to the others
      - 75 ps
    * - ``scan_clk``
@@ -160,11 +160,11 @@ Insertion must stay at or below 350 ps and ``clk_core`` skew at or below
 Balance your clock spine against the mean arrival below. The port budgets
 count from it, and the crossing-bus neighbours see the block's bus registers
 at it, within the block's skew. The figures come from the per-region report
-of run s7, functional mode, on the hand-off parasitics. They count from each
+of run s11, functional mode, on the hand-off parasitics. They count from each
 clock port with the port's ``BUFx4_ASAP7_75t_R`` driver and with OCV, so the
 mean is of the late (setup) arrival and the early mean of the early (hold)
 arrival. For ``clk_mac`` they are of the flops; the FIFO memories' write
-clocks span 258.0 to 261.3 ps at SS.
+clocks span 315.6 to 320.7 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -177,65 +177,66 @@ clocks span 258.0 to 261.3 ps at SS.
      - Skew
    * - ``clk_core``
      - SS
-     - 244.1 ps
-     - 286.5 ps
-     - 261.1 to 304.1 ps
-     - 43.0 ps
+     - 258.8 ps
+     - 302.7 ps
+     - 289.1 to 324.7 ps
+     - 35.5 ps
    * - ``clk_core``
      - TT
+     - 193.7 ps
+     - 225.3 ps
+     - 206.5 to 245.4 ps
+     - 38.9 ps
+   * - ``clk_core``
+     - FF
+     - 158.9 ps
      - 184.0 ps
-     - 214.6 ps
-     - 190.6 to 229.2 ps
-     - 38.6 ps
-   * - ``clk_core``
-     - FF
-     - 152.3 ps
-     - 176.8 ps
-     - 148.9 to 193.6 ps
-     - 44.7 ps
+     - 159.5 to 207.2 ps
+     - 47.7 ps
    * - ``clk_mac``
      - SS
-     - 229.4 ps
-     - 266.8 ps
-     - 260.5 to 275.0 ps
-     - 14.5 ps
+     - 279.5 ps
+     - 324.1 ps
+     - 320.5 to 329.7 ps
+     - 9.2 ps
    * - ``clk_mac``
      - TT
-     - 164.8 ps
-     - 190.6 ps
-     - 186.0 to 197.2 ps
-     - 11.2 ps
+     - 207.3 ps
+     - 239.2 ps
+     - 235.6 to 243.7 ps
+     - 8.2 ps
    * - ``clk_mac``
      - FF
-     - 129.1 ps
-     - 148.6 ps
-     - 144.2 to 154.7 ps
-     - 10.5 ps
+     - 167.3 ps
+     - 192.1 ps
+     - 188.6 to 196.5 ps
+     - 7.9 ps
    * - ``clk_fab``
      - SS
-     - 244.3 ps
-     - 282.4 ps
-     - 281.2 to 282.9 ps
-     - 1.7 ps
+     - 267.9 ps
+     - 309.1 ps
+     - 308.2 to 310.0 ps
+     - 1.8 ps
    * - ``clk_fab``
      - TT
-     - 177.6 ps
-     - 204.3 ps
-     - 203.0 to 204.9 ps
-     - 1.9 ps
+     - 198.3 ps
+     - 227.8 ps
+     - 226.7 to 228.7 ps
+     - 2.0 ps
    * - ``clk_fab``
      - FF
-     - 139.9 ps
-     - 160.2 ps
-     - 158.8 to 161.0 ps
-     - 2.2 ps
+     - 159.1 ps
+     - 181.9 ps
+     - 180.9 to 182.9 ps
+     - 2.1 ps
 
-The crossing-bus flops arrive at 272.2 ps on average at SS in the south
-stage and 268.4 ps in the north stage (207.6 and 203.3 ps at TT, 173.3 and
-168.6 ps at FF). The port driver itself accounts for 6.0 ps of every
-``clk_core`` figure at SS and 15.2 ps of every ``clk_mac`` figure. The whole
-report, with each region and its gate, the ungated branch, both crossing-bus
-stages and both modes at every corner, is ``runs/s7-clock-report.txt``.
+The crossing-bus flops arrive at 297.8 ps on average at SS in the south
+stage and 317.7 ps in the north stage (227.1 and 243.1 ps at TT, 189.1 and
+203.0 ps at FF). The port driver and the wire to the first buffer account
+for 5.8 ps of every ``clk_core`` figure at SS, 4.6 ps of every ``clk_mac``
+figure and 2.0 ps of every ``clk_fab`` figure. The whole report, with each
+region and its gate, the ungated branch, both crossing-bus stages and both
+modes at every corner, is ``runs/s11-clock-report.txt``.
 
 Each timing model gives the insertion of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the slew at
@@ -286,34 +287,34 @@ and outputs alike. In functional mode:
    * - ``s_axis_*``
      - ``clk_mac``, 1,280 ps
      - 576 / 576 ps
-     - 276.9 / 439.9 ps
-     - 53.2 / 162.2 ps
+     - 216.0 / 387.6 ps
+     - 68.4 / 227.7 ps
    * - ``ahb_*``
      - ``clk_fab``, 2,500 ps
      - 1,250 / 1,250 ps
-     - 602.5 / 809.9 ps
-     - 110.1 / 243.5 ps
+     - 528.7 / 730.8 ps
+     - 102.8 / 293.8 ps
    * - ``m_axi_*``
      - ``clk_core``, 1,000 ps
      - 500 / 500 ps
-     - 69.7 / 107.1 ps
-     - 77.8 / 136.2 ps
+     - 42.1 / 131.2 ps
+     - 54.5 / 143.5 ps
    * - ``cmd_*``, ``cpl_*``
      - ``clk_core``, 1,000 ps
      - 450 / 450 ps
-     - 137.2 / 158.3 ps
-     - 73.2 / 155.8 ps
+     - 147.2 / 184.6 ps
+     - 62.0 / 163.6 ps
    * - ``txrd_*``
      - ``clk_core``, 1,000 ps
      - 550 / 550 ps
-     - 139.7 / 174.6 ps
-     - 73.7 / 127.5 ps
+     - 155.1 / 160.5 ps
+     - 71.9 / 146.1 ps
 
-The slack figures are flat timing of the final layout of run s7 at SS on
-its SPEF, with the port drivers and loads above, the mean arrival as the
+The slack figures are flat timing of the final layout of run s11 at SS on
+its SPEF (``make check-views``), with the port drivers and loads above, the mean arrival as the
 reference for setup and the early mean for hold (section View check). The
-inputs of ``m_axi_*`` keep only 70 ps inside and those of ``cmd_*``/``cpl_*``
-about 137 ps, so their budgets must be kept as given. The scan outputs get
+inputs of ``m_axi_*`` keep only 42 ps inside and those of ``cmd_*``/``cpl_*``
+about 147 ps, so their budgets must be kept as given. The scan outputs get
 no budget in this mode, and their paths are bounded by a maximum delay of
 1.0 ns instead.
 
@@ -410,10 +411,10 @@ Scan
    * - ``scan_out[79:0]``
      - Chain outputs, north edge, above their inputs
 
-Every functional flop is a mux-D scan flop, 23,503 in all in run s7. The 80
+Every functional flop is a mux-D scan flop, 23,584 in all in run s11. The 80
 chains are stitched by location after placement, each within one clock
 domain and of at most 300 flops. The flops of the reset synchronizers keep
-their asynchronous reset and are not on the chains. In run s7 the chains
+their asynchronous reset and are not on the chains. In run s11 the chains
 are:
 
 .. list-table::
@@ -423,13 +424,13 @@ are:
      - Chains
      - Flops a chain
    * - ``clk_core``
-     - 74: 2, 5, 7 and 9 to 79
-     - 298 or 299
+     - 74: 2 to 9, 11, 13 to 17 and 19 to 78
+     - 299 or 300
    * - ``clk_mac``
-     - 5: 0, 1, 3, 4 and 8
+     - 5: 0, 1, 10, 12 and 18
      - 272 or 273
    * - ``clk_fab``
-     - 1: 6
+     - 1: 79
      - 84
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Shift at 100 MHz on
@@ -442,7 +443,7 @@ Power
 -----
 
 The block's supply pins, VDD and VSS, are its stripes on M9, which run the
-whole height of the core. In run s7 there are 19 VDD and 20 VSS stripes, each
+whole height of the core. In run s11 there are 19 VDD and 20 VSS stripes, each
 1.6 um wide, each net every 10.8 um; the LEF gives their shapes. Signals use
 M1 to M7, and M8 and M9 carry power only, so route no chip signal over the
 block on M8 or M9. Connect the chip grid to every M9 stripe along the whole
@@ -453,21 +454,22 @@ The block holds its own static IR drop to 2.5% of the supply on each rail,
 measured from its M9 pins (17.5 mV at the nominal 0.7 V). The drop of the
 chip grid up to those pins adds to it, so budget the chip's drop on top of
 the block's: leave 2.5% to the block on each rail and keep the chip grid's
-drop within the rest. In sign-off run s7 the block drew 128.1 mW at the
-sustained workload's activity (TT), and its static drop was 1.56% on VDD
-(10.9 mV) and 1.50% on VSS (10.5 mV). The grid adds an M5 pair in each gap
+drop within the rest. In sign-off run s11 the block drew 128.0 mW at the
+sustained workload's activity (TT), and its static drop was 1.41% on VDD
+(9.8 mV) and 1.52% on VSS (10.7 mV). The grid adds an M5 pair in each gap
 that a macro's halo cuts into the core's M5 straps, since without them the
 rows beside the output staging macro dropped 2.55% on VDD and 2.71% on VSS
 (run s5), and it keeps the memories' grid 0.5 um clear of the rows above and
 below each macro, since at 1 um the first row above the header staging macro
 had no via up and dropped 2.80% on VDD (run i3). The worst points of both
-rails lie at a clock buffer of the ungated branch near the south edge, above
-the crossing bus's south stages.
+rails lie at clock buffers of the ungated branch, for VDD at 149.5, 213.0 um
+and for VSS near the south edge at 116.0, 13.5 um, above the crossing bus's
+south stages.
 
 Known limits
 ------------
 
-These limits stand on the RTL of commit 938751c (run s7) and are open in the
+These limits stand on the RTL of commit b520c68 (run s11) and are open in the
 sign-off's pending list unless said otherwise.
 
 .. list-table::
@@ -476,15 +478,23 @@ sign-off's pending list unless said otherwise.
    * - Limit
      - Figure
      - Source
-   * - Line rate of C2HData PDUs of two commands alternating on one bank
-     - 198 Gb/s at 32 bytes and 165 Gb/s at 40 bytes with the slowest
-       buffer offsets (200 Gb/s at 48); the stated rates of 128 and 160
-       Gb/s are met
-     - bench run ``line_rate_short_c2hdata``
+   * - Line rate of short C2HData PDUs (32 to 48 bytes) when B responses
+       come late
+     - 200 Gb/s with responses within 40 cycles, of one command or two
+       alternating on one bank, with any buffer offsets; with responses
+       after 10 to 60 cycles, 32-byte PDUs run at 170 Gb/s for one command
+       and 159 Gb/s for two, and after 10 to 100 cycles at 107 and 101 Gb/s
+       (plan, section Line rate; not pending, design review R23). Keep the
+       write path's B latency within 40 ``clk_core`` cycles for line rate
+       with such PDUs
+     - bench run ``line_rate_short_c2hdata`` and throwaway builds with
+       later responses (run record Line rate in the RTL, runs s10 and s11)
    * - FIFO read to the last byte's W beat, without backpressure
-     - 11 cycles, against the bound of 10, for 36 beats in 15 of 20 seeds
-       of the latency bench's stimulus, at queue switches
-     - ``make latency``
+     - 11 cycles, against the bound of 10, for 33 beats in 15 of 20 seeds
+       of the latency bench's stimulus, at queue switches; up to 21 cycles,
+       for 1,075 to 1,444 beats of about 2,200 to 2,800, with short PDUs of
+       two commands taking turns, which keep placement busy
+     - ``make latency``, ``make latency-short``
    * - One-beat segments that switch queues
      - 126 Gb/s (125 to 130 over seeds 1 to 5), near the parser's stated
        rate of one beat every two cycles; 123 to 127 Gb/s when every beat
@@ -494,14 +504,14 @@ sign-off's pending list unless said otherwise.
      - bench run ``segments``
    * - Mutants caught by the bench
      - 25 of 30 over all modules (83.3%, bar 85%) and 15 of 20 in control
-       logic (75%, bar 70%); of the five survivors over all modules four
+       logic (75%, bar 70%) in run s11; of the five survivors over all modules four
        are equivalent and one, the recall gate's test enable inverted,
        changes no port (``make gates`` catches it)
      - run record Mutant survivors
    * - Size
-     - 133,979 cells after synthesis, 322 more than the planned size
-       (plan, section Size), 2.7 times the first estimate of 50,000
-     - synthesis of commit 938751c (run s7)
+     - 136,216 cells after synthesis (plan, section Size), 2.7 times the
+       first estimate of 50,000; sign-off's size bar of 150,000 is met
+     - synthesis of commit b520c68 (run s11)
 
 The views have limits of their own. The timing models leave out exceptions
 that name ``-to`` or ``-through``, so the scan outputs carry their plain
@@ -519,7 +529,7 @@ layout flat on ``nrx_SS.spef`` with the same budgets. The check fails unless
 each port group's setup and hold slack on the abstract lie within 10 ps of
 the flat figure, every pin's name, layer, side and shape in the LEF equal
 the final DEF's, and each clock's insertion in the model lies within 5 ps of
-the per-region report. On the layout of run s7 it passes: the groups lie
-0.5 to 1.5 ps apart, and the insertion within 1.5 ps (runs s7 and rel3). ``VIEW_LEF`` and ``VIEW_LIB`` take
+the per-region report. On the layout of run s11 it passes: the groups lie
+0.4 to 1.0 ps apart, and the insertion within 0.5 ps. ``VIEW_LEF`` and ``VIEW_LIB`` take
 other views. The run record Hand-off views and their check (v1) describes
 the method on the earlier layout and the failures seen on bad inputs.
