@@ -142,9 +142,11 @@ list.
      - open: with the bench's cycle count corrected (commit ff8db13) and
        seeds 1 to 20, the RTL of commit 6400ecc gave 45 to 78 beats a seed
        at 11 or 12 cycles at queue switches (run record Latency bench over
-       seeds 1 to 20), and that of commit 938751c gives 36 beats at 11
-       cycles in 15 seeds (run s7); the earlier figure of 9 and 10 cycles
-       came from seed 1 and a count one cycle short
+       seeds 1 to 20), that of commit 938751c gives 36 beats at 11 cycles
+       in 15 seeds (run s7), and that of commit b520c68 33 beats (run s11);
+       the earlier figure of 9 and 10 cycles came from seed 1 and a count
+       one cycle short. The fresh carry's extra wait of commit f22e5ee
+       relaxes the one-cycle rule for a carry that is a cycle early (R25)
    * - R9
      - With two slots the PDU boundary loop (32:1 select of PLEN, an add,
        a second 32:1 select and a 32-bit add) takes about 1,310 ps in LVT

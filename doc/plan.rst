@@ -510,8 +510,9 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
        s10; 198, 165 and 200 in run s7)
      - ``line_rate_short_c2hdata``
    * - One-beat segments switching queues
-     - 126 Gb/s in run s7, 125 to 130 Gb/s over seeds 1 to 5 (stated: 128,
-       two tracker cycles a beat)
+     - 135 Gb/s in runs s10 and s11 (126 in run s7, and 125 to 130 Gb/s
+       over seeds 1 to 5 on the RTL of run s7; stated: 128, two tracker
+       cycles a beat)
      - ``segments``
    * - C2HData PDUs of 160 bytes with data digests, each digest sharing a
        beat with the next header
@@ -599,13 +600,18 @@ The latency bench (``make latency``) probes the FIFO read, uses misaligned
 buffers and input gaps, and fails above 10 cycles. It runs seeds 1 to 20 of
 its stimulus. On the RTL of commit 938751c (run s7) the first W of a beat with
 nothing to wait for leaves in cycle 7, as above, but 15 of the 20 seeds give
-1 to 6 beats whose last byte leaves at 11 cycles (36 in all). These are first
+1 to 6 beats whose last byte leaves at 11 cycles (36 in all), and on that of
+commit b520c68 (runs s10 and s11) the same 15 seeds give 33. These are first
 beats of segments that meet the costs of a queue switch in the parser
 (tracker write-backs ahead of the next queue's read) and in placement (a
 carry flush that takes its own cycle), which this budget does not count. On
 the RTL of commit 6400ecc, whose W left a cycle after its AW, every seed gave
-45 to 78 such beats at 11 or 12 cycles. The bound is therefore not met and
-stands open in the sign-off's pending list (run records Latency bench over
+45 to 78 such beats at 11 or 12 cycles. Short PDUs of two commands taking
+turns on four queues keep placement busy, so that their beats wait for it
+after the FIFO read: ``make latency-short`` gives 1,075 to 1,444 beats over
+the bound, up to 21 cycles, on the RTL of commit b520c68, and 1,179 to 1,498
+on that of commit 938751c (design review R24). The bound is therefore not
+met and stands open in the sign-off's pending list (run records Latency bench over
 seeds 1 to 20 and Latency bench, third attempt).
 
 When a segment's first beat comes late after a queue switch and holds a PDU
@@ -1034,8 +1040,9 @@ rail of the first row above the parser's header staging macro, which then
 had no via up over its 32 um and was fed only from its ends (the floorplan
 step's PDN-0257). That row dropped 2.80% on VDD in run i3. With the narrower
 halo it drops at most 5.8 mV, and the block's drop is 1.56% on VDD and 1.50%
-on VSS (run s7). The supply straps take 12.2% of the M7 tracks over the core
-and 19.4% over the FIFO column (the floorplan step prints both, run s7). The crossing bus uses M5 and M7
+on VSS (run s7), and 1.41% and 1.52% (run s11). The supply straps take 12.2%
+of the M7 tracks over the core and 19.4% over the FIFO column (the floorplan
+step prints both, runs s7 and s11). The crossing bus uses M5 and M7
 in the column away from the FIFO, so the column's straps take none of its
 tracks.
 
@@ -1073,42 +1080,43 @@ Known risks
 -----------
 
 The hand-off sheet names four risks. The figures below come from the final
-layout of the closing run s7 at SS, with the hand-off parasitics and
+layout of the closing run s11 at SS, with the hand-off parasitics and
 propagated clocks, as ``make risk-report`` writes them
-(``runs/s7-risks.txt``).
+(``runs/s11-risks.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Risk
      - Answer
-     - Figure (run s7)
+     - Figure (run s11)
    * - The crossing bus takes tracks that the wide buses want, and its
        ungated flops must land within skew
      - The bus has its own column (x 103.7 to 130.1 um, 12.4% of the die's
        width) and crosses only the placement datapath. Both stages sit on
        the ungated branch in fixed regions at the edges.
-     - Global routing leaves 4 crowded gcell edges in the column (vertical,
-       4 tracks over in all) and 160 elsewhere; detailed routing ends with
-       no fault. The stages' clock arrives at 268.7 to 274.5 ps (south) and
-       261.1 to 291.6 ps (north), inside clk_core's 261.1 to 304.1 ps
+     - Global routing leaves 5 crowded gcell edges in the column (vertical,
+       5 tracks over in all) and 276 elsewhere; detailed routing ends with
+       no fault. The stages' clock arrives at 289.7 to 300.4 ps (south) and
+       309.6 to 320.0 ps (north), inside clk_core's 289.1 to 324.7 ps
    * - The per-queue CRC32C update of back-to-back segments of one queue
        takes one cycle
      - The state stays in flops, and the loop is one 32-input XOR tree with
        the state's place kept one-hot (section Data flow)
-     - Setup slack of the loop +79.4 ps, hold +44.3 ps
+     - Setup slack of the loop +89.9 ps, hold +64.7 ps
    * - Regional enables lose the gap between gate and leaf arrival
      - The gates sit near the trunk, so each gate's clock arrives early and
        its enable must settle before that arrival
-     - The gates' clock arrives at 33.8 ps (place) to 139.1 ps (crc),
-       against leaf means of 270 to 287 ps. The enables keep setup slack of
-       +125.7 ps (parse), +137.9 ps (place), +187.8 ps (recall) and
-       +344.0 ps (crc)
+     - The gates' clock arrives at 33.4 ps (place) to 163.5 ps (crc),
+       against leaf means of 293 to 307 ps. The enables keep setup slack of
+       +161.7 ps (parse), +129.7 ps (place), +140.5 ps (recall) and
+       +246.9 ps (crc)
    * - The 10-cycle cut-through bound limits pipelining ahead of placement
      - Section Latency gives the budget by stage
-     - Latency bench, seeds 1 to 20 (``make latency`` in run s7): first W
-       at 7 cycles when nothing waits, but 36 beats in 15 seeds at 11
-       cycles, so the bound is open
+     - Latency bench, seeds 1 to 20 (``make latency`` in run s11): first W
+       at 7 cycles when nothing waits, but 33 beats in 15 seeds at 11
+       cycles; short PDUs that keep placement busy reach 21 cycles (``make
+       latency-short``). The bound is open
 
 RTL freeze
 ----------
