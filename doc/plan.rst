@@ -546,8 +546,9 @@ rate:
   runs held the input at 32 bytes; from 49 runs on every size keeps line
   rate in the bench.
 
-Each PDU is still written within the 10-cycle bound, so writes of two
-commands' PDUs never merge: at 32 bytes with offsets 5 and 21 the W port
+A PDU's data is still written as it comes, under the latency budget of
+section Latency, and never waits to share a write with the next PDU, so
+writes of two commands' PDUs never merge: at 32 bytes with offsets 5 and 21 the W port
 carries 1.25 W beats an input beat and is busy in 97.7% of the cycles (204.8
 Gb/s at one W beat a cycle).
 
