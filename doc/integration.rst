@@ -11,8 +11,10 @@ named with run s11 come from the final layout of the closing sign-off run
 s11 (commit 2b6f00a, RTL of commit b520c68), and from the views, clock
 reports and view check made on that layout. The block is not signed off:
 the mutant score stays below its bar (25 of 30 in run s11), and the latency
-limit in section Known limits stands open. No release was made; the views
-are built from this routed layout, the best there is, and are not a release.
+limit in section Known limits stands open. The release run rel5 on the same
+layout failed the release bars on the mutant score alone (run record Release
+run rel5); the views are built from this routed layout, the best there is,
+and are not a release.
 
 Hand-off
 --------

@@ -272,8 +272,9 @@ within 0.5 ps of the per-region report::
 Not run
 -------
 
-- No release run was made on this RTL. Under the release bars nothing may
-  stand open, and the mutant score stands open (as in run rel3).
+- The release run on this layout is rel5 (run record Release run rel5),
+  made after this record; it failed the release bars on the mutant score
+  alone.
 - The 528 DRC windows that sign-off did not draw were not judged.
 - The equivalence check of CI (``make equiv``, placed netlist) and the
   four-state reset run were not run by hand on these commits; CI runs them.
