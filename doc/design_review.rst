@@ -335,7 +335,7 @@ list.
        response delays in run record Line rate in the RTL,
        runs s10 and s11; the bench's own runs
        answer short PDUs within 40 cycles
-     - open: listed, not tested by a bench run
+     - open: pending as ``line_rate_late_b``, not tested by a bench run
    * - R24
      - A piece that sends a carry's flush and its own beat as a pair makes
        two writes in one cycle, while the W port takes one, so when the

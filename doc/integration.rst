@@ -486,7 +486,7 @@ sign-off's pending list unless said otherwise.
        alternating on one bank, with any buffer offsets; with responses
        after 10 to 60 cycles, 32-byte PDUs run at 170 Gb/s for one command
        and 159 Gb/s for two, and after 10 to 100 cycles at 107 and 101 Gb/s
-       (plan, section Line rate; not pending, design review R23). Keep the
+       (plan, section Line rate; pending as ``line_rate_late_b``, design review R23). Keep the
        write path's B latency within 40 ``clk_core`` cycles for line rate
        with such PDUs
      - bench run ``line_rate_short_c2hdata`` and throwaway builds with
