@@ -46,6 +46,8 @@ insertion within 0.5 ps of the per-region report::
 Release
 -------
 
-Release 1.0 is not made: the release bars fail on the mutant score, which
-cannot reach its bar with this draw (run record Mutant survivors), and the
-latency target stands open in ``signoff/pending``.
+When this run was recorded, release 1.0 was not made: the release bars fail
+on the mutant score, which cannot reach its bar with this draw (run record
+Mutant survivors), and the latency target stands open in
+``signoff/pending``. Release 1.0 was then made from this layout with its
+misses listed, and this run stands for it (run record Release 1.0).
