@@ -169,6 +169,76 @@ no backpressure anywhere. The table gives the pipeline as built.
        in the AW and W rings leaves one cycle later for each beat ahead of
        it.
 
+Read admission
+~~~~~~~~~~~~~~
+
+The latency bound runs from the FIFO read, so the engine reads a beat only
+when it can write it within the bound, and every wait falls ahead of cycle
+0, in the FIFO's 61 usable entries. ``s_axis_tready`` falls only once those
+fill. The read of the head of the FIFO waits while any of the following
+holds. Admission looks at the sideband flops of the head (queue ID and
+segment mark) and at the engine's own state, never at the payload of a beat
+still in the FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Why the read waits
+   * - The head's queue is neither the queue at the parser's port in the next
+       cycle nor the queue whose tracker entry, staged header bytes and CRC
+       partial the read-ahead register will hold then
+     - A queue switch would hold the beat at the port. The parser reads the
+       head's entry ahead through the sideband while the FIFO holds the
+       beat, or forwards it from a pending write-back when a queue comes
+       back (A B A). The old queue's write-back takes the port in the cycle
+       after the switch, and a read-ahead behind it waits that cycle.
+   * - A queue command (``OPEN``, ``CLOSE``) at a segment boundary, or the
+       sweep after ``rst_mac_n``
+     - The command takes the read slot. A beat already read is taken into
+       the parser before the port closes for the command.
+   * - A command for placement or a recall request is pending
+     - Both take an op slot only when no piece or stop of a beat already
+       read is waiting, and the read waits until they have fired, so that
+       no op is put ahead of a beat after its read.
+   * - The item input of placement will be held in the next cycle, the
+       record queue or header FIFO is near full, or the outstanding-write
+       tracking has no room (``read_room``)
+     - These holds stop the read instead of an item at cycle 4. The item
+       hold stays behind them for the beats already read.
+   * - A beat is staged after a write stall
+     - The staging drain freezes the pipeline for up to about 47 cycles.
+   * - The work ahead of the beat exceeds ``READ_LIMIT`` (10)
+     - The beat's last W beat would leave after cycle 10.
+
+The work ahead is a count, in cycles of the write port, of everything that
+the beat would wait behind: one for each piece and stop in placement's item
+queue and at its input, one for a pending carry, one for a beat in stage 6,
+one for each beat in the AW or W port register and ring (the larger of the
+two), ``READ_CHARGE`` (1) for the beat to be read and for each beat read
+but not yet parsed (the ingress output stage and parser stages 3 and 4),
+and one more for each segment's first beat among those, for the flush of
+the carry that it ends. A stream of single-piece beats at one a cycle counts
+9 with the beat to be read: four beats in the parser, one item, the carry,
+stage 6 and the W port register. Its first W leaves in cycle 7 and its
+carried bytes in cycle 8. Each unit above 9 is about one cycle of wait.
+``READ_LIMIT = 10`` keeps the last byte within cycle 10; with 11, two beats of the latency
+bench's seed 4 reached 11 cycles, behind short segments that filled the W
+port with partial blocks.
+
+A beat's W-beat count is known only once placement has its pieces, so each
+beat in the parser is charged one W beat. That is exact for the beats of
+long PDUs, which leave one W beat each and a carry. A beat of short PDUs
+can leave two or three W beats (a carry flush beside its own beat, a second
+PDU's partial block), so the charge of one lets such beats wait after their
+read. A charge that holds for every beat is the largest W-beat count of one
+beat, 4, which allows one read in four cycles when the port is busy (64
+Gb/s), and a charge of 2 allows three reads in four cycles (192 Gb/s) on
+32-byte PDUs of two commands, whose W port is 97.7% busy at line rate.
+Line rate is stated for every PDU of 16 bytes or more, so the charge stays
+1, and short PDUs that keep the write port nearly full miss the bound by the
+figure of section Latency.
+
 No AW or W beat of a PDU leaves before the PDU's header has passed its checks
 and its context has been checked. Every W beat gets its own AW (AWLEN 0,
 AWSIZE 5), so a write never waits for a segment that has not arrived and
@@ -590,30 +660,32 @@ Latency
 -------
 
 From the FIFO read (cycle 0) the first W beat of a beat's data leaves in
-cycle 7 when nothing waits, with its AW. A realignment carry waits at most one
+cycle 7 when nothing waits, with its AW. The bound is 10 cycles. The read
+admission of section Pipeline keeps every wait ahead of the read: the parser
+takes an admitted beat in cycle 1, and the work ahead of it in placement and
+the write port is at most one cycle above that of a stream that flows at one
+beat a cycle. A realignment carry waits at most one
 cycle for the same PDU's next beat and is otherwise flushed as a partial W
 beat, as it is at every segment end and queue switch. A carry left by the
 first piece of an item, other than a segment's first beat, is a cycle early
 against the bound and waits one cycle more while the item at the port
-continues its PDU. The bound is 10 cycles.
+continues its PDU. A carry left by a piece that merged an older carry never
+waits, because its oldest bytes may have waited already.
+
+The admitted beat can still wait after its read in three rare cases, each
+for one cycle: the stop item of a header error, a beat with three or four
+starts, which closes the parser's port for a cycle behind it, and a context
+miss in placement.
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
 buffers and input gaps, and fails above 10 cycles. It runs seeds 1 to 20 of
-its stimulus. On the RTL of commit 938751c (run s7) the first W of a beat with
-nothing to wait for leaves in cycle 7, as above, but 15 of the 20 seeds give
-1 to 6 beats whose last byte leaves at 11 cycles (36 in all), and on that of
-commit b520c68 (runs s10 and s11) the same 15 seeds give 33. These are first
-beats of segments that meet the costs of a queue switch in the parser
-(tracker write-backs ahead of the next queue's read) and in placement (a
-carry flush that takes its own cycle), which this budget does not count. On
-the RTL of commit 6400ecc, whose W left a cycle after its AW, every seed gave
-45 to 78 such beats at 11 or 12 cycles. Short PDUs of two commands taking
-turns on four queues keep placement busy, so that their beats wait for it
-after the FIFO read: ``make latency-short`` gives 1,075 to 1,444 beats over
-the bound, up to 21 cycles, on the RTL of commit b520c68, and 1,179 to 1,498
-on that of commit 938751c (design review R24). The bound is therefore not
-met and stands open in the sign-off's pending list (run records Latency bench over
-seeds 1 to 20 and Latency bench, third attempt).
+its stimulus, and every seed passes with the read admission. Short PDUs of
+two commands taking turns on four queues (``make latency-short``) keep the
+write port nearly full, and each beat is charged one W beat at its read
+while it leaves up to three, so these beats wait in the write port after
+their read and miss the bound, as section Pipeline derives. Before the read
+admission 15 of the 20 seeds gave 33 beats at 11 cycles (runs s10 and s11),
+and short PDUs up to 21 cycles.
 
 When a segment's first beat comes late after a queue switch and holds a PDU
 end and the next PDU's start, the second piece writes its partial block at
