@@ -89,6 +89,17 @@ module nrx
   logic [7:0] ing_qid;
   logic ing_next_valid;
   logic [7:0] ing_next_qid;
+  logic head_valid;
+  logic [7:0] head_qid;
+  logic read_allow;
+  logic prs_read_ready;
+  logic plc_read_ready;
+  logic [1:0] prs_inner_beats;
+  logic [2:0] parse_beats;
+  logic [2:0] parse_firsts;
+  logic head_first;
+  logic [1:0] prs_inner_firsts;
+  logic rcl_read_room;
   logic core_ready;
 
   // parsed beats to placement
@@ -196,6 +207,10 @@ module nrx
     .ing_qid(ing_qid),
     .ing_next_valid(ing_next_valid),
     .ing_next_qid(ing_next_qid),
+    .head_valid(head_valid),
+    .head_qid(head_qid),
+    .head_first(head_first),
+    .read_allow(read_allow),
     .ev(ev_ing)
   );
 
@@ -237,6 +252,11 @@ module nrx
     .ing_qid(ing_qid),
     .ing_next_valid(ing_next_valid),
     .ing_next_qid(ing_next_qid),
+    .head_valid(head_valid),
+    .head_qid(head_qid),
+    .read_ready(prs_read_ready),
+    .inner_beats(prs_inner_beats),
+    .inner_firsts(prs_inner_firsts),
     .qcmd_valid(qcmd_valid),
     .qcmd_ready(qcmd_ready),
     .qcmd_open(qcmd_open),
@@ -368,6 +388,10 @@ module nrx
     .qcmd_ddgst(qcmd_ddgst),
     .pb_valid(pb_valid),
     .pb_hold(pb_hold),
+    .parse_beats(parse_beats),
+    .parse_firsts(parse_firsts),
+    .rcl_read_room(rcl_read_room),
+    .read_ready(plc_read_ready),
     .pb_qid(pb_qid),
     .pb_data(pb_data),
     .pb_first(pb_first),
@@ -466,6 +490,7 @@ module nrx
     .entry_count(rcl_entry_count),
     .header_count(rcl_header_count),
     .write_room(rcl_write_room),
+    .read_room(rcl_read_room),
     .busy(rcl_busy),
     .request_valid(rcl_request_valid),
     .request_slot(rcl_request_slot),
@@ -474,6 +499,13 @@ module nrx
     .ev(ev_rcl)
   );
   // END placement and recall
+
+  // read admission
+  // The FIFO reads a beat only when the parser will take it in the next cycle and placement can write it
+  // within the latency bound.
+  assign parse_beats = 3'(ing_valid) + 3'(prs_inner_beats);
+  assign parse_firsts = 3'(ing_valid && ing_first) + 3'(prs_inner_firsts) + 3'(head_first);
+  assign read_allow = prs_read_ready && plc_read_ready;
 
   // registers and counters
   assign core_ready = !prs_clear_busy && !plc_clear_busy;

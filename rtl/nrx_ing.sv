@@ -24,6 +24,10 @@ module nrx_ing
   output logic [7:0] ing_qid,
   output logic ing_next_valid,
   output logic [7:0] ing_next_qid,
+  output logic head_valid,
+  output logic [7:0] head_qid,
+  output logic head_first,
+  input  logic read_allow,
   output logic [EVENTS-1:0] ev
 );
 
@@ -226,11 +230,15 @@ module nrx_ing
     end
   end
 
-  // read when the output stage is free or being taken
+  // read when the output stage is free or being taken, and the engine admits the beat
   // The macros hold their read data while read is low, so the macro output
-  // is the output stage and no further buffer is needed.
+  // is the output stage and no further buffer is needed. The admission looks
+  // at the head's sideband only, never at its payload.
   assign fifo_avail = rptr != wptr_core;
-  assign read_now = fifo_avail && (!out_valid || ing_ready);
+  assign read_now = fifo_avail && (!out_valid || ing_ready) && read_allow;
+  assign head_valid = fifo_avail;
+  assign head_qid = side[rptr[ADDR_BITS-1:0]].qid;
+  assign head_first = side[rptr[ADDR_BITS-1:0]].first;
 
   always_ff @(posedge clk_core) begin
     if (!fifo_rd_rst_n) begin

@@ -19,6 +19,11 @@ module nrx_prs
   input  logic [7:0] ing_qid,
   input  logic ing_next_valid,
   input  logic [7:0] ing_next_qid,
+  input  logic head_valid,
+  input  logic [7:0] head_qid,
+  output logic read_ready,
+  output logic [1:0] inner_beats,
+  output logic [1:0] inner_firsts,
 
   // queue commands
   input  logic qcmd_valid,
@@ -346,7 +351,11 @@ module nrx_prs
   logic read_bypass;
   logic read_sram;
 
-  assign quiesce_request = sweep_request || (qcmd_valid && !in_segment);
+  // A beat already read is taken before a command or sweep closes the port, since its bound runs from the read.
+  logic quiesce_due;
+
+  assign quiesce_due = sweep_request || (qcmd_valid && !in_segment);
+  assign quiesce_request = quiesce_due && !ing_valid;
   assign port_open = (mode == M_RUN) && !quiesce_request && go && !(s3_valid && s3_might_split);
   assign switch_now = !p2_valid || (ing_qid != p2_qid);
   assign ra_now_valid = ra_pending || ra_valid;
@@ -357,6 +366,44 @@ module nrx_prs
   assign ing_ready = port_open && (!switch_now || ra_hit);
   assign accept = ing_valid && ing_ready;
 
+  // The FIFO head is read only once its queue's entry will be at the port in the next cycle: the same queue
+  // continues, or the read-ahead register will hold its entry. The terms below repeat the next-cycle values
+  // of the stage 2 owner and of the read-ahead register.
+  logic head_switch;
+  logic owner_next_valid;
+  logic [7:0] owner_next_qid;
+  logic ra_next_pending;
+  logic [7:0] ra_next_pending_qid;
+  logic ra_next_valid;
+  logic [7:0] ra_next_qid;
+  logic ra_next_hit;
+
+  assign head_switch = !p2_valid || (head_qid != p2_qid);
+  assign owner_next_valid = (mode != M_FLUSH) && (accept || p2_valid);
+  assign owner_next_qid = accept ? ing_qid : p2_qid;
+  assign ra_next_pending = read_sram;
+  assign ra_next_pending_qid = read_sram ? target_qid : ra_pending_qid;
+
+  always_comb begin
+    ra_next_valid = ra_valid;
+    ra_next_qid = ra_qid;
+    if (mode == M_FLUSH) begin
+      ra_next_valid = 1'b0;
+    end else if (read_bypass) begin
+      ra_next_valid = 1'b1;
+      ra_next_qid = target_qid;
+    end else if (accept && switch_now) begin
+      ra_next_valid = 1'b0;
+    end else if (ra_pending) begin
+      ra_next_valid = 1'b1;
+      ra_next_qid = ra_pending_qid;
+    end
+  end
+
+  assign ra_next_hit = ra_next_pending ? (ra_next_pending_qid == head_qid) : (ra_next_valid && ra_next_qid == head_qid);
+  assign read_ready = (mode == M_RUN) && !quiesce_due &&
+                      ((owner_next_valid && head_qid == owner_next_qid) || ra_next_hit);
+
   // pick the queue whose entry must be read next
   // The next queue's entry is not read over the entry that the beat at the port still waits on, since the two
   // would evict each other while the port is closed.
@@ -366,6 +413,9 @@ module nrx_prs
     if (ing_valid && switch_now && !ra_hit) begin
       target_valid = 1'b1;
       target_qid = ing_qid;
+    end else if (!ing_valid && head_valid && head_switch) begin
+      target_valid = !(ra_now_valid && (ra_now_qid == head_qid));
+      target_qid = head_qid;
     end else if (ing_valid && ing_next_valid && (ing_next_qid != ing_qid) && (!switch_now || port_open)) begin
       target_valid = !(ra_now_valid && (ra_now_qid == ing_next_qid));
       target_qid = ing_next_qid;
@@ -1607,8 +1657,10 @@ module nrx_prs
   end
 
   // clock requests
-  assign wake = ing_valid | qcmd_valid | mac_reset_seen | sweep_request | s3_valid | s4_valid | pb_valid |
+  assign inner_beats = 2'(s3_valid) + 2'(s4_valid);
+  assign inner_firsts = 2'(s3_valid && s3_first) + 2'(s4_valid && s4_first);
+  assign wake = ing_valid | head_valid | qcmd_valid | mac_reset_seen | sweep_request | s3_valid | s4_valid | pb_valid |
                 stop_pending | wb_valid | ra_pending | mode_busy | (|ev) | (|pdu_backlog);
-  assign crc_feed = ing_valid | s3_valid | s4_valid | wb_valid | ra_pending | mode_busy;
+  assign crc_feed = ing_valid | head_valid | s3_valid | s4_valid | wb_valid | ra_pending | mode_busy;
 
 endmodule
