@@ -26,6 +26,10 @@ module nrx_plc
   // parsed beats
   input  logic pb_valid,
   output logic pb_hold,
+  input  logic [2:0] parse_beats,
+  input  logic [2:0] parse_firsts,
+  input  logic rcl_read_room,
+  output logic read_ready,
   input  logic [7:0] pb_qid,
   input  logic [255:0] pb_data,
   input  logic pb_first,
@@ -512,6 +516,7 @@ module nrx_plc
   logic out_staging_high;
   logic out_drain;
   logic out_busy;
+  logic [4:0] port_used;
   logic freeze;
 
   logic carry_pending;
@@ -636,20 +641,20 @@ module nrx_plc
     op_flush_first = 1'b0;
     if (clearing || freeze || out_staging_high || carry_wait) begin
       op = OP_NONE;
-    end else if (carry_pending && piece_present && !(p_merges || p_absorbs) && !rcl_request_valid) begin
+    end else if (carry_pending && piece_present && !(p_merges || p_absorbs)) begin
       op = OP_PIECE;
       op_needs_context = p_needs_context;
       op_flush_first = !split_first;
-    end else if (carry_pending && (!(p_merges || p_absorbs) || rcl_request_valid)) begin
+    end else if (carry_pending && !(p_merges || p_absorbs)) begin
       op = OP_FLUSH;
-    end else if (rcl_request_valid) begin
-      op = OP_RECALL;
-      op_needs_context = 1'b1;
     end else if (piece_present) begin
       op = OP_PIECE;
       op_needs_context = p_needs_context;
     end else if (cur_stop) begin
       op = OP_STOP;
+    end else if (rcl_request_valid) begin
+      op = OP_RECALL;
+      op_needs_context = 1'b1;
     end else if (command_held && !command_is_queue) begin
       op = OP_COMMAND;
       op_needs_context = (command_opcode == CMD_INSTALL) || (command_opcode == CMD_ABORT) || (command_opcode == CMD_RELEASE);
@@ -936,7 +941,8 @@ module nrx_plc
     if (!rst_n) begin
       carry_fresh <= 1'b0;
     end else begin
-      carry_fresh <= op_fire && op == OP_PIECE && out_write && carry_after && !psel_later && !cur_item.first;
+      carry_fresh <= op_fire && op == OP_PIECE && out_write && carry_after && !psel_later && !cur_item.first
+        && !p_merges;
     end
   end
 
@@ -1142,7 +1148,9 @@ module nrx_plc
   // costs no extra write. Such a carry is a cycle early against the latency
   // bound, so the merged write still leaves within it. Any other item takes
   // the flush at once, because a flush beside its piece would hold that
-  // piece's own beat back a cycle in the write port.
+  // piece's own beat back a cycle in the write port. A carry left by a
+  // merging piece can hold bytes that have waited once already, so it never
+  // waits.
   assign carry_wait = carry_pending && carry_fresh && !piece_present && !cur_stop && !rcl_request_valid
     && !wait_valid[0] && take_real && !take_hdr && (take_slot == carry_slot) && (pb_qid == carry_qid);
 
@@ -1494,6 +1502,7 @@ module nrx_plc
     .staging_high(out_staging_high),
     .drain(out_drain),
     .busy(out_busy),
+    .port_used(port_used),
     .m_axi_awvalid(m_axi_awvalid),
     .m_axi_awready(m_axi_awready),
     .m_axi_awaddr(m_axi_awaddr),
@@ -1514,7 +1523,6 @@ module nrx_plc
   logic hold_next;
 
   assign hold_next = clearing
-    || (command_held && !command_is_queue)
     || !rcl_write_room
     || ({1'b0, rcl_header_count} + {2'b00, header_pushes} > 5'(HEADERS - PIECES))
     || ({1'b0, item_count} + {2'b00, take_real} >= 3'd3);
@@ -1526,6 +1534,39 @@ module nrx_plc
       pb_hold <= hold_next;
     end
   end
+
+  // ------------------------------------------------------------------
+  // read admission
+  //
+  // The FIFO reads a beat only when its last W beat can leave within the
+  // latency bound. The work ahead of it counts one unit for each piece or
+  // stop in the item queue and at the input, the pending carry, the beat in
+  // stage 6 and each beat in the write port, and READ_CHARGE for each beat
+  // still in the parser and for the beat to be read. A segment's first beat
+  // counts one more for the flush of the carry that it ends. A command, a recall
+  // request and a staged beat take the read slot instead, so that no op is
+  // put ahead of a beat after its read.
+  localparam int READ_CHARGE = 1;
+  localparam int READ_LIMIT = 10;
+
+  logic [5:0] work_ahead;
+
+  always_comb begin
+    work_ahead = 6'(READ_CHARGE) * ({3'd0, parse_beats} + 6'd1);
+    for (int k = 0; k < PIECES; k++) begin
+      work_ahead = work_ahead + 6'(cur_todo[k]) + 6'(pb_valid && pb_active[k])
+        + 6'(wait_valid[0] && wait_todo[0][k]) + 6'(wait_valid[1] && wait_todo[1][k]);
+    end
+    work_ahead = work_ahead + 6'(cur_stop) + 6'(pb_valid && pb_stop_valid)
+      + 6'(wait_valid[0] && wait_stop[0]) + 6'(wait_valid[1] && wait_stop[1])
+      + 6'(carry_pending) + 6'(s6_valid) + {1'b0, port_used}
+      + {3'd0, parse_firsts} + 6'(pb_valid && pb_first) + 6'(wait_valid[0] && wait_item[0].first)
+      + 6'(wait_valid[1] && wait_item[1].first);
+  end
+
+  assign read_ready = !hold_next && rcl_read_room && !out_staged && !clearing
+    && !(command_held && !command_is_queue) && !rcl_request_valid
+    && (work_ahead <= 6'(READ_LIMIT));
 
   // ------------------------------------------------------------------
   // counters and wake

@@ -21,6 +21,7 @@ module nrx_plc_out (
   output logic staging_high,
   output logic drain,
   output logic busy,
+  output logic [4:0] port_used,
 
   // write master
   output logic m_axi_awvalid,
@@ -104,6 +105,7 @@ module nrx_plc_out (
   assign staging_high = stage_count >= 4'd4;
   assign drain = staged && !blocked;
   assign busy = aw_valid || w_valid || staged || read_pending;
+  assign port_used = (aw_used > w_used) ? aw_used : w_used;
 
   // port outputs, cut by the asserted reset at once since the peer is reset too
   assign m_axi_awvalid = aw_valid && rst_n;

@@ -43,6 +43,7 @@ module nrx_rcl
   output logic [5:0] entry_count,
   output logic [3:0] header_count,
   output logic write_room,
+  output logic read_room,
   output logic busy,
 
   // recall request after a write error
@@ -218,6 +219,12 @@ module nrx_rcl
 
   // room for every write that placement may still number before it stops
   assign write_room = (write_count <= 8'd100) && (run_count <= 7'(RUNS - 16));
+
+  // The FIFO read stops earlier than the item input, with room for the
+  // writes and runs that the beats already read can open.
+  localparam int READ_MARGIN = 0;
+
+  assign read_room = (write_count <= 8'(100 - 2 * READ_MARGIN)) && (run_count <= 7'(RUNS - 16 - READ_MARGIN));
 
   // ------------------------------------------------------------------
   // recall requests, one failed run at a time in run order
