@@ -41,24 +41,33 @@ $(BENCH_DIR)/latency/nrx_latency_tb: $(BENCH_RTL) $(LATENCY_FILES)
 		$(BENCH_MODELS) $(BENCH_RTL) $(LATENCY_FILES) > $(BENCH_DIR)/latency/build.log 2>&1 || \
 		(tail -30 $(BENCH_DIR)/latency/build.log; false)
 
-# FIFO read to first W beat, with misaligned buffers and input gaps, over several seeds of the stimulus. The sweep
-# records every seed's verdict and fails only on a run that gives none; the latency target fails on any miss.
+# FIFO read to first W beat, with misaligned buffers and input gaps, over several seeds of the stimulus, in three
+# phases: the stream alone, the stream with commands and write errors, and the stream with W and AW stalls, whose
+# beats read under a stall are not judged. The sweep records every run's verdict and fails only on a run that gives
+# none; the latency target fails on any miss.
 LATENCY_SEEDS ?= $(shell seq 1 20)
+LATENCY_PHASES ?= stream commands stalls
 
 $(BENCH_DIR)/latency/sweep.txt: $(BENCH_DIR)/latency/nrx_latency_tb
 	@rm -f $@.part; \
-	for seed in $(LATENCY_SEEDS); do \
-	  $(BENCH_DIR)/latency/nrx_latency_tb +period_ns=$(BENCH_PERIOD) +seed=$$seed > $(BENCH_DIR)/latency/seed$$seed.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/latency/seed$$seed.log | tail -1); \
-	  [ -n "$$verdict" ] || { echo "latency: seed $$seed gave no verdict" >&2; exit 1; }; \
-	  worst=$$(sed -n 's/^FIGURE latency_cycles //p' $(BENCH_DIR)/latency/seed$$seed.log); \
-	  over=$$(sed -n 's/^latency: \([0-9]*\) beats over the bound.*/\1/p' $(BENCH_DIR)/latency/seed$$seed.log); \
-	  printf 'latency: seed %2d  worst byte %s cycles  %s beats over the bound  %s\n' \
-	    $$seed "$${worst:-?}" "$${over:-?}" "$${verdict#BENCH }" >> $@.part; \
+	for phase in $(LATENCY_PHASES); do \
+	  echo "latency: $$phase phase, seeds $(firstword $(LATENCY_SEEDS)) to $(lastword $(LATENCY_SEEDS))"; \
+	  for seed in $(LATENCY_SEEDS); do \
+	    log=$(BENCH_DIR)/latency/$$phase$$seed.log; \
+	    $(BENCH_DIR)/latency/nrx_latency_tb +period_ns=$(BENCH_PERIOD) +seed=$$seed +phase=$$phase > $$log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    [ -n "$$verdict" ] || { echo "latency: $$phase seed $$seed gave no verdict" >&2; exit 1; }; \
+	    judged=$$(sed -n 's/^latency: \([0-9]*\) beats judged.*/\1/p' $$log); \
+	    excluded=$$(sed -n 's/^latency: \([0-9]*\) beats excluded by stalls.*/\1/p' $$log); \
+	    worst=$$(sed -n 's/^FIGURE latency_cycles //p' $$log); \
+	    over=$$(sed -n 's/^latency: \([0-9]*\) beats over the bound.*/\1/p' $$log); \
+	    printf 'latency: seed %2d  %-8s  %5s judged  %4s excluded  worst byte %s cycles  %s beats over the bound  %s\n' \
+	      $$seed $$phase "$${judged:-?}" "$${excluded:-?}" "$${worst:-?}" "$${over:-?}" "$${verdict#BENCH }" >> $@.part; \
+	  done; \
+	  passed=$$(grep -c " $$phase .* PASS$$" $@.part); \
+	  echo "latency: $$passed of $(words $(LATENCY_SEEDS)) seeds within the bound of 10 cycles ($$phase)" >> $@.part; \
 	done; \
-	passed=$$(grep -c ' PASS$$' $@.part); \
-	echo "latency: $$passed of $(words $(LATENCY_SEEDS)) seeds within the bound of 10 cycles" >> $@.part; \
-	cp $(BENCH_DIR)/latency/seed1.log $(BENCH_DIR)/latency/run.log; \
+	cp $(BENCH_DIR)/latency/$(firstword $(LATENCY_PHASES))$(firstword $(LATENCY_SEEDS)).log $(BENCH_DIR)/latency/run.log; \
 	mv $@.part $@
 
 latency: $(BENCH_DIR)/latency/sweep.txt
@@ -79,7 +88,7 @@ latency-short: $(BENCH_DIR)/latency/nrx_latency_tb
 	  [ -n "$$verdict" ] || { echo "latency-short: $$size bytes gave no verdict" >&2; exit 1; }; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	  printf 'latency-short: %s bytes  %s  %s\n' $$size \
-	    "$$(sed -n 's/^latency: \([0-9]*\) beats measured, worst first W \([0-9]*\) cycles, worst byte \([0-9]*\).*/\1 beats, worst first W \2, worst byte \3 cycles/p' $(BENCH_DIR)/latency/short$$size.log)" \
+	    "$$(sed -n 's/^latency: \([0-9]*\) beats judged, worst first W \([0-9]*\) cycles, worst byte \([0-9]*\).*/\1 beats, worst first W \2, worst byte \3 cycles/p' $(BENCH_DIR)/latency/short$$size.log)" \
 	    "$$(sed -n 's/^latency: \([0-9]*\) beats over the bound.*/\1 over the bound/p' $(BENCH_DIR)/latency/short$$size.log)"; \
 	done; \
 	exit $$failed

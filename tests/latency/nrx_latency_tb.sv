@@ -8,14 +8,19 @@
 module nrx_latency_tb;
   import nrx_ref_pkg::*;
 
-  localparam int BOUND = 10;
   localparam real DRIVE = 0.1;
 
+  // reads this soon after a stall count as read while staged beats drain
+  localparam int AFTER_STALL = 128;
+
   real core_period;
+  int bound;
+  string phase;
   int short_size;
   int seed;
   bit [63:0] seed_value;
   nrx_rng rng;
+  nrx_rng events;
   nrx_model model;
   nrx_stream stream;
 
@@ -106,9 +111,21 @@ module nrx_latency_tb;
   // FIFO reads, one for each beat in stream order
   longint read_cycle[$];
 
-  always @(posedge clk_core)
-    if (rst_core_n && `NRX_FIFO_READ)
+  always @(posedge clk_core) begin
+    if (rst_core_n && `NRX_FIFO_READ) begin
       read_cycle.push_back(cycle);
+      if (phase == "commands")
+        aim_command(read_cycle.size() - 1);
+    end
+    if (aim_push == cycle) begin
+      send(pick_command(), aim_read, aim_beat);
+      aim_push = -1;
+    end
+  end
+
+  function automatic bit streaming();
+    return read_cycle.size() > 0 && !stream.idle();
+  endfunction
 
   // stream
   bit hold = 0;
@@ -137,14 +154,20 @@ module nrx_latency_tb;
     end
   end
 
-  // commands
+  // commands, each with the FIFO read and beat it is aimed at (-1 for none)
   bit [127:0] commands[$];
+  longint command_aim[$];
+  int command_beat[$];
   int commands_taken = 0;
 
   always @(posedge clk_core) begin
     if (cmd_valid && cmd_ready) begin
       model.command(cmd_data);
+      if (command_aim[0] >= 0)
+        note_command(cmd_data[3:0], cycle - command_aim[0], command_beat[0]);
       void'(commands.pop_front());
+      void'(command_aim.pop_front());
+      void'(command_beat.pop_front());
       commands_taken++;
     end
     #(DRIVE);
@@ -153,77 +176,342 @@ module nrx_latency_tb;
       cmd_data = commands[0];
   end
 
-  // write slave, always ready, with the latency of every beat
-  int writes = 0;
-  int responses = 0;
-  longint due[$];
-  int index[$];
-  longint first_write[int];
-  int worst_first = 0;
-  int histogram[32];
-  bit late[int];
-  int late_first = 0;
-  int worst_byte = 0;
-  int measured = 0;
+  function automatic void send(bit [127:0] word, longint aim = -1, int beat = -1);
+    commands.push_back(word);
+    command_aim.push_back(aim);
+    command_beat.push_back(beat);
+  endfunction
 
-  longint addresses[$];
-  int addressed = 0;
+  // mid-stream commands (+phase=commands)
+  // A chosen FIFO read gets a command accepted 1 to 3 cycles after it: a
+  // segment's first beat in 40% of its reads, any other beat in 5%. Slots
+  // from 64 up are never used by the stream, and are installed, aborted,
+  // released and installed again.
+  int free_slots[$];
+  int idle_slots[$];
+  int recalled_slots[$];
+  int slot_queue[int];
+  bit [15:0] slot_cid[int];
+  int install_serial = 0;
+  longint aim_read = -1;
+  longint aim_push = -1;
+  int aim_beat = 0;
+  bit aimed_near_beat[int];
+  longint command_cycle[$];
+  int sent_install = 0;
+  int sent_refused = 0;
+  int sent_abort = 0;
+  int sent_release = 0;
+  int sent_queue = 0;
+  int aimed_taken = 0;
+  int aimed_near = 0;
+  int install_near = 0;
+  int install_near_first = 0;
+
+  function automatic void aim_command(int beat);
+    if (aim_push >= 0 || commands.size() > 0 || !streaming())
+      return;
+    if (!events.chance(beat_first[beat] ? 40 : 5))
+      return;
+    aim_read = cycle;
+    aim_beat = beat;
+    aim_push = cycle + events.range(0, 2);
+  endfunction
+
+  function automatic bit [127:0] pick_command();
+    int choice;
+    int at;
+    int slot;
+    while (model.freed_slots.size() > 0) begin
+      slot = model.freed_slots.pop_front();
+      if (slot >= 64)
+        free_slots.push_back(slot);
+    end
+    choice = events.range(0, 99);
+
+    // RELEASE of an aborted command
+    if (choice >= 70 && choice < 85 && recalled_slots.size() > 0) begin
+      at = events.range(0, recalled_slots.size() - 1);
+      slot = recalled_slots[at];
+      recalled_slots.delete(at);
+      sent_release++;
+      return command_word(OP_RELEASE, slot_queue[slot], slot_cid[slot], 0, 0, 0, 0);
+    end
+
+    // ABORT of a command that gets no PDU
+    if (choice >= 55 && choice < 70 && idle_slots.size() > 0) begin
+      at = events.range(0, idle_slots.size() - 1);
+      slot = idle_slots[at];
+      idle_slots.delete(at);
+      recalled_slots.push_back(slot);
+      sent_abort++;
+      return command_word(OP_ABORT, slot_queue[slot], slot_cid[slot], 0, 0, 0, 0);
+    end
+
+    // INSTALL on an active slot, refused
+    if (choice >= 45 && choice < 55 && idle_slots.size() > 0) begin
+      slot = idle_slots[events.range(0, idle_slots.size() - 1)];
+      sent_refused++;
+      return command_word(OP_INSTALL, events.range(0, 255), {7'(events.range(0, 127)), 9'(slot)}, 0, 0, 4096,
+                          HOST_BASE + (longint'(600 + install_serial) << WINDOW_SHIFT));
+    end
+
+    // INSTALL of a free slot, in a window of its own
+    if (choice < 85 && free_slots.size() > 0) begin
+      at = events.range(0, free_slots.size() - 1);
+      slot = free_slots[at];
+      free_slots.delete(at);
+      idle_slots.push_back(slot);
+      slot_queue[slot] = events.range(0, 255);
+      slot_cid[slot] = {7'(events.range(0, 127)), 9'(slot)};
+      install_serial++;
+      sent_install++;
+      return command_word(OP_INSTALL, slot_queue[slot], slot_cid[slot], 0, 0, events.range(1, 1 << 20),
+                          HOST_BASE + (longint'(600 + install_serial) << WINDOW_SHIFT) + events.range(0, 31));
+    end
+
+    // OPEN or CLOSE of a queue that carries no stream
+    sent_queue++;
+    return command_word(events.chance(50) ? OP_OPEN : OP_CLOSE, events.range(32, 255), 0, events.chance(50),
+                        events.chance(50), 0, 0);
+  endfunction
+
+  function automatic void note_command(int op, longint offset, int beat);
+    command_cycle.push_back(cycle);
+    aimed_taken++;
+    if (offset < 1 || offset > 3)
+      return;
+    aimed_near++;
+    aimed_near_beat[beat] = 1;
+    if (op == OP_INSTALL) begin
+      install_near++;
+      if (beat_first[beat])
+        install_near_first++;
+    end
+  endfunction
+
+  // W and AW stalls (+phase=stalls): one every 100 to 400 cycles while the
+  // stream runs, 1 to 80 cycles long, on W, AW or both
+  longint stall_start[$];
+  longint stall_end[$];
+  longint next_stall = -1;
+  int stall_left = 0;
+  int stall_kind = 0;
+  int stalls[3] = '{0, 0, 0};
+
+  function automatic void note_stall();
+    if (stall_end.size() > 0 && stall_end[$] == cycle - 1)
+      stall_end[$] = cycle;
+    else begin
+      stall_start.push_back(cycle);
+      stall_end.push_back(cycle);
+    end
+  endfunction
+
+  // A beat whose bound ends in a stall, or which is read while one holds,
+  // meets backpressure and is not judged.
+  function automatic bit stalled(longint read);
+    foreach (stall_start[n])
+      if (stall_start[n] <= read + bound && stall_end[n] >= read)
+        return 1;
+    return 0;
+  endfunction
+
+  // cycles from the end of the last stall before a read, or -1
+  function automatic longint since_stall(longint read);
+    for (int n = stall_end.size() - 1; n >= 0; n--)
+      if (stall_end[n] < read)
+        return read - stall_end[n];
+    return -1;
+  endfunction
+
+  task automatic drive_ready();
+    if (phase == "stalls" && streaming()) begin
+      if (next_stall < 0)
+        next_stall = cycle + events.range(100, 400);
+      if (stall_left == 0 && cycle >= next_stall) begin
+        stall_left = events.range(1, 80);
+        stall_kind = events.range(0, 2);
+        stalls[stall_kind]++;
+      end
+    end
+    m_axi_wready = !(stall_left > 0 && stall_kind != 1);
+    m_axi_awready = !(stall_left > 0 && stall_kind != 0);
+    if (stall_left > 0) begin
+      stall_left--;
+      if (stall_left == 0)
+        next_stall = cycle + events.range(100, 400);
+    end
+  endtask
+
+  // write errors (+phase=commands): the write of the last data byte of three
+  // stream commands without data digests gets SLVERR, so recall requests
+  // enter placement mid-stream. An earlier write, or a PDU whose digest comes
+  // after its last write, would race a PDU end that the engine may take
+  // before or after the recall, and the model follows only one order.
+  bit error_window[int];
+  bit error_given[int];
+  longint recall_cycle[$];
+  int recalls = 0;
+
+  function automatic int write_response(int write, longint address, bit [31:0] strobe);
+    nrx_region region;
+    nrx_slot slot;
+    longint last;
+    region = model.write_region[write];
+    if (region == null || !error_window.exists(region.index) || error_given.exists(region.index))
+      return 0;
+    slot = model.slots[region.cid[8:0]];
+    last = region.base + region.allowed.size() - 1;
+    if (slot.state == SLOT_ACTIVE && slot.region == region || address >>> 5 != last >>> 5 || !strobe[last[4:0]])
+      return 0;
+    error_given[region.index] = 1;
+    recalls++;
+    return 2;
+  endfunction
+
+  // write slave
+  int aw_count = 0;
+  int w_count = 0;
+  int responses = 0;
+  longint aw_address[$];
+  int aw_index[$];
+  logic [255:0] w_data[$];
+  bit [31:0] w_strobe[$];
+  longint w_cycle[$];
+  longint b_due[$];
+  int b_index[$];
+  int b_resp[$];
+  bit aw_waiting = 0;
+  bit w_waiting = 0;
+  logic [63:0] aw_last;
+  logic [255:0] w_last_data;
+  logic [31:0] w_last_strobe;
 
   always @(posedge clk_core) begin
-    if (m_axi_awvalid) begin
-      model.write_address(addressed, m_axi_awaddr);
-      addresses.push_back(m_axi_awaddr);
-      addressed++;
+    bit aw_fire;
+    bit w_fire;
+    aw_fire = m_axi_awvalid && m_axi_awready;
+    w_fire = m_axi_wvalid && m_axi_wready;
+    if (rst_core_n && (!m_axi_awready || !m_axi_wready))
+      note_stall();
+
+    // valid held and payload stable until taken
+    if (aw_waiting && (!m_axi_awvalid || m_axi_awaddr !== aw_last))
+      fail("AW withdrawn or changed before AWREADY");
+    if (w_waiting && (!m_axi_wvalid || m_axi_wdata !== w_last_data || m_axi_wstrb !== w_last_strobe))
+      fail("W withdrawn or changed before WREADY");
+    aw_waiting = rst_core_n && m_axi_awvalid && !m_axi_awready;
+    w_waiting = rst_core_n && m_axi_wvalid && !m_axi_wready;
+    aw_last = m_axi_awaddr;
+    w_last_data = m_axi_wdata;
+    w_last_strobe = m_axi_wstrb;
+
+    if (aw_fire) begin
+      model.write_address(aw_count, m_axi_awaddr);
+      aw_address.push_back(m_axi_awaddr);
+      aw_index.push_back(aw_count);
+      aw_count++;
     end
-    if (m_axi_wvalid && addresses.size() == 0)
-      fail("W beat before its AW");
-    else if (m_axi_wvalid) begin
-      nrx_region region;
+    if (w_fire) begin
+      if (aw_address.size() == 0 && !(w_data.size() == 0 && m_axi_awvalid))
+        fail($sformatf("W beat %0d taken before its AW was offered", w_count));
+      w_data.push_back(m_axi_wdata);
+      w_strobe.push_back(m_axi_wstrb);
+      w_cycle.push_back(cycle);
+      w_count++;
+    end
+
+    // pair each W with its AW
+    while (aw_address.size() > 0 && w_data.size() > 0) begin
       longint address;
-      address = addresses.pop_front();
-      region = model.write_region[writes];
-      model.write_data(writes, address, m_axi_wdata, m_axi_wstrb);
-      if (region != null)
-        for (int i = 0; i < 32; i++)
-          if (m_axi_wstrb[i]) begin
-            longint offset;
-            int beat;
-            int latency;
-            offset = {address[63:5], 5'(i)} - region.base;
-            beat = (offset >= 0 && offset < region.beat.size()) ? region.beat[offset] : -1;
-            if (beat >= 0 && beat < read_cycle.size()) begin
-              latency = int'(cycle - read_cycle[beat]);
-              if (!first_write.exists(beat)) begin
-                first_write[beat] = cycle;
-                measured++;
-                histogram[latency > 31 ? 31 : latency]++;
-                if (latency > worst_first)
-                  worst_first = latency;
-              end
-              if (latency > worst_byte)
-                worst_byte = latency;
-              if (latency > BOUND && !late.exists(beat)) begin
-                late[beat] = 1;
-                if (beat_first[beat])
-                  late_first++;
-                fail($sformatf("data of beat %0d reaches W %0d cycles after its FIFO read", beat, latency));
-              end
-            end
-            else if (beat >= 0)
-              fail($sformatf("byte of beat %0d written before its FIFO read", beat));
-          end
-      due.push_back(cycle + 4);
-      index.push_back(writes);
-      writes++;
+      int write;
+      bit [31:0] strobe;
+      address = aw_address.pop_front();
+      write = aw_index.pop_front();
+      strobe = w_strobe.pop_front();
+      model.write_data(write, address, w_data.pop_front(), strobe);
+      measure(write, address, strobe, w_cycle.pop_front());
+      b_due.push_back(cycle + 4);
+      b_index.push_back(write);
+      b_resp.push_back(write_response(write, address, strobe));
     end
+
     if (m_axi_bvalid && m_axi_bready) begin
-      model.response(index.pop_front(), 0);
-      void'(due.pop_front());
+      if (b_resp[0] != 0)
+        recall_cycle.push_back(cycle);
+      model.response(b_index.pop_front(), b_resp.pop_front());
+      void'(b_due.pop_front());
       responses++;
     end
     #(DRIVE);
-    m_axi_bvalid = due.size() > 0 && due[0] <= cycle;
+    m_axi_bvalid = b_due.size() > 0 && b_due[0] <= cycle;
+    m_axi_bresp = m_axi_bvalid ? 2'(b_resp[0]) : 2'b00;
+    drive_ready();
   end
+
+  // latency of every beat: its first W, and the W of its last byte
+  int first_latency[int];
+  int byte_latency[int];
+  bit late[int];
+  int late_first = 0;
+  int late_aimed = 0;
+
+  function automatic void measure(int write, longint address, bit [31:0] strobe, longint written);
+    nrx_region region;
+    region = model.write_region[write];
+    if (region == null)
+      return;
+    for (int i = 0; i < 32; i++)
+      if (strobe[i]) begin
+        longint offset;
+        int beat;
+        int latency;
+        offset = {address[63:5], 5'(i)} - region.base;
+        beat = (offset >= 0 && offset < region.beat.size()) ? region.beat[offset] : -1;
+        if (beat >= read_cycle.size())
+          fail($sformatf("byte of beat %0d written before its FIFO read", beat));
+        if (beat < 0 || beat >= read_cycle.size())
+          continue;
+        latency = int'(written - read_cycle[beat]);
+        if (!first_latency.exists(beat)) begin
+          first_latency[beat] = latency;
+          byte_latency[beat] = latency;
+        end
+        else if (latency > byte_latency[beat])
+          byte_latency[beat] = latency;
+        if (latency > bound && !late.exists(beat) && !stalled(read_cycle[beat])) begin
+          late[beat] = 1;
+          if (beat_first[beat])
+            late_first++;
+          if (aimed_near_beat.exists(beat))
+            late_aimed++;
+          fail($sformatf("data of beat %0d reaches W %0d cycles after its FIFO read%s", beat, latency,
+                         cause(read_cycle[beat], written)));
+        end
+      end
+  endfunction
+
+  // name a command, write error or stall near a late beat
+  function automatic string cause(longint read, longint written);
+    longint since;
+    for (int n = command_cycle.size() - 1; n >= 0; n--)
+      if (command_cycle[n] >= read - 8 && command_cycle[n] <= written)
+        return $sformatf(" (command accepted %0d cycles after the read)", command_cycle[n] - read);
+    for (int n = recall_cycle.size() - 1; n >= 0; n--)
+      if (recall_cycle[n] >= read - 8 && recall_cycle[n] <= written)
+        return $sformatf(" (write error %0d cycles after the read)", recall_cycle[n] - read);
+    since = since_stall(read);
+    if (since >= 0 && since <= AFTER_STALL)
+      return $sformatf(" (read %0d cycles after a stall)", since);
+    return "";
+  endfunction
+
+  // report a failed end-of-run check even after the first 40 mismatches
+  function automatic void miss(string text);
+    errors++;
+    $display("[%0.3f ns] MISMATCH %s", sim_ps / 1000.0, text);
+  endfunction
 
   // completions
   bit [63:0] words[4];
@@ -272,8 +560,8 @@ module nrx_latency_tb;
     longint datao;
     cid = {7'(rotation + 1), 9'(slot)};
     base = HOST_BASE + (longint'(slot + 1) << WINDOW_SHIFT) + rotation;
-    commands.push_back(command_word(OP_OPEN, qid, 0, hd, dd, 0, 0));
-    commands.push_back(command_word(OP_INSTALL, qid, cid, 0, 0, 1 << 20, base));
+    send(command_word(OP_OPEN, qid, 0, hd, dd, 0, 0));
+    send(command_word(OP_INSTALL, qid, cid, 0, 0, 1 << 20, base));
     source = new();
     datao = 0;
     for (int i = 0; i < 6; i++) begin
@@ -299,11 +587,11 @@ module nrx_latency_tb;
     slot[1] = 8 * qid + 2;
     rotation[0] = 5;
     rotation[1] = 21;
-    commands.push_back(command_word(OP_OPEN, qid, 0, 0, 0, 0, 0));
+    send(command_word(OP_OPEN, qid, 0, 0, 0, 0, 0));
     for (int j = 0; j < 2; j++) begin
       cid[j] = {7'(rotation[j] + 1), 9'(slot[j])};
-      commands.push_back(command_word(OP_INSTALL, qid, cid[j], 0, 0, 1 << 20,
-                                      HOST_BASE + (longint'(slot[j] + 1) << WINDOW_SHIFT) + rotation[j]));
+      send(command_word(OP_INSTALL, qid, cid[j], 0, 0, 1 << 20,
+                        HOST_BASE + (longint'(slot[j] + 1) << WINDOW_SHIFT) + rotation[j]));
       datao[j] = 0;
     end
     source = new();
@@ -318,19 +606,35 @@ module nrx_latency_tb;
   endtask
 
   initial begin
+    int judged;
+    int excluded;
+    int worst_first;
+    int worst_byte;
+    int worst_excluded;
+    int excluded_late;
+    int after_stall;
+    int histogram[32];
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("bound=%d", bound))
+      bound = 10;
+    if (!$value$plusargs("phase=%s", phase))
+      phase = "stream";
     seed_value = seed;
     rng = new(seed_value);
-    foreach (histogram[n])
-      histogram[n] = 0;
+    events = new(seed_value + 64'd1000);
     model = new();
     stream = new(rng);
     stream.min_beats = 1;
     stream.max_beats = 10;
     stream.gap_percent = 30;
+    if (phase != "stream" && phase != "commands" && phase != "stalls")
+      fail($sformatf("unknown phase %s", phase));
+    $display("latency: phase %s, seed %0d, bound %0d cycles", phase, seed, bound);
+    for (int s = 64; s < 512; s++)
+      free_slots.push_back(s);
     #50.001;
     rst_fab_n = 1;
     rst_mac_n = 1;
@@ -348,8 +652,17 @@ module nrx_latency_tb;
     else
       for (int k = 0; k < 32; k++)
         load(k, 2 * k + (k % 2), k, k % 3 == 0, k % 2 == 0);
+
+    // pick the commands whose write gets SLVERR, by buffer window
+    if (phase == "commands")
+      while (error_window.num() < 3) begin
+        int k;
+        k = 2 * events.range(0, 15) + 1;
+        error_window[2 * k + 2] = 1;
+      end
+
     #100;
-    while (!stream.idle() || s_axis_tvalid || model.pending() > 0 || due.size() > 0) begin
+    while (!stream.idle() || s_axis_tvalid || model.pending() > 0 || b_due.size() > 0 || commands.size() > 0) begin
       #100;
       if ($realtime > 200000.0) begin
         fail("traffic did not finish");
@@ -357,15 +670,76 @@ module nrx_latency_tb;
         break;
       end
     end
-    $display("latency: %0d beats measured, worst first W %0d cycles, worst byte %0d cycles, bound %0d", measured,
-             worst_first, worst_byte, BOUND);
+
+    // judge every beat that reached W, leaving out those that met a stall
+    judged = 0;
+    excluded = 0;
+    worst_first = 0;
+    worst_byte = 0;
+    worst_excluded = 0;
+    excluded_late = 0;
+    after_stall = 0;
+    foreach (histogram[n])
+      histogram[n] = 0;
+    foreach (first_latency[beat]) begin
+      longint since;
+      if (stalled(read_cycle[beat])) begin
+        excluded++;
+        if (byte_latency[beat] > bound)
+          excluded_late++;
+        if (byte_latency[beat] > worst_excluded)
+          worst_excluded = byte_latency[beat];
+        continue;
+      end
+      judged++;
+      histogram[first_latency[beat] > 31 ? 31 : first_latency[beat]]++;
+      if (first_latency[beat] > worst_first)
+        worst_first = first_latency[beat];
+      if (byte_latency[beat] > worst_byte)
+        worst_byte = byte_latency[beat];
+      since = since_stall(read_cycle[beat]);
+      if (since >= 0 && since <= AFTER_STALL)
+        after_stall++;
+    end
+
+    $display("latency: %0d beats judged, worst first W %0d cycles, worst byte %0d cycles, bound %0d", judged,
+             worst_first, worst_byte, bound);
     for (int n = 0; n < 32; n++)
       if (histogram[n] > 0)
         $display("  first W after %0d cycles: %0d beats", n, histogram[n]);
-    $display("latency: %0d beats over the bound, %0d of them first in their segment", late.num(), late_first);
+    $display("latency: %0d beats excluded by stalls, %0d of them over the bound, worst byte %0d cycles", excluded,
+             excluded_late, worst_excluded);
+
+    // check that each phase reached what it is for
+    if (phase == "commands") begin
+      $display("latency: %0d commands mid-stream (%0d INSTALL, %0d refused INSTALL, %0d ABORT, %0d RELEASE, %0d %s)",
+               aimed_taken, sent_install, sent_refused, sent_abort, sent_release, sent_queue, "OPEN or CLOSE");
+      $display("latency: %0d commands accepted 1 to 3 cycles after their FIFO read, %0d of them INSTALL, %0d %s",
+               aimed_near, install_near, install_near_first, "of these after a segment's first beat");
+      $display("latency: %0d recall requests from write errors", recalls);
+      if (install_near < 50)
+        miss($sformatf("only %0d INSTALLs accepted 1 to 3 cycles after their FIFO read", install_near));
+      if (recalls < error_window.num())
+        miss($sformatf("%0d of %0d write errors given", recalls, error_window.num()));
+    end
+    if (phase == "stalls") begin
+      $display("latency: %0d stalls of 1 to 80 cycles (%0d W, %0d AW, %0d both)", stalls[0] + stalls[1] + stalls[2],
+               stalls[0], stalls[1], stalls[2]);
+      $display("latency: %0d judged beats read within %0d cycles after a stall", after_stall, AFTER_STALL);
+      if (stall_start.size() < 10)
+        miss($sformatf("only %0d stalls seen at the ports", stall_start.size()));
+      if (after_stall < 100)
+        miss($sformatf("only %0d judged beats read after a stall", after_stall));
+    end
+
+    if (phase == "commands")
+      $display("latency: %0d beats over the bound, %0d of them first in their segment, %0d %s", late.num(),
+               late_first, late_aimed, "with a command accepted 1 to 3 cycles after their read");
+    else
+      $display("latency: %0d beats over the bound, %0d of them first in their segment", late.num(), late_first);
     $display("FIGURE latency_cycles %0d", worst_byte);
-    if (measured < 500)
-      fail($sformatf("only %0d beats measured", measured));
+    if (judged < 500)
+      miss($sformatf("only %0d beats judged", judged));
     if (errors == 0)
       $display("BENCH PASS");
     else
