@@ -599,20 +599,33 @@ continues its PDU. The bound is 10 cycles.
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
 buffers and input gaps, and fails above 10 cycles. It runs seeds 1 to 20 of
-its stimulus. On the RTL of commit 938751c (run s7) the first W of a beat with
-nothing to wait for leaves in cycle 7, as above, but 15 of the 20 seeds give
-1 to 6 beats whose last byte leaves at 11 cycles (36 in all), and on that of
-commit b520c68 (runs s10 and s11) the same 15 seeds give 33. These are first
-beats of segments that meet the costs of a queue switch in the parser
-(tracker write-backs ahead of the next queue's read) and in placement (a
-carry flush that takes its own cycle), which this budget does not count. On
+its stimulus in three phases: the stream alone, the stream with commands, and
+the stream with write stalls. In the commands phase, INSTALL, ABORT, RELEASE,
+OPEN and CLOSE on slots and queues that the stream does not use are each
+accepted 1 to 3 cycles after a chosen FIFO read, and the write of the last
+data byte of three stream commands gets SLVERR, so that recall requests enter
+placement mid-stream. In the stalls phase, ``m_axi_wready``, ``m_axi_awready``
+or both are held at 0 for 1 to 80 cycles in mid-stream, and a beat read from
+10 cycles before a stall until its end is not judged, while every beat read
+after it is, including those read while staged beats drain. On the RTL of
+commit b520c68 (bench of commit 8a89b41) the commands phase gives 1,261 to
+1,541 beats over the bound in every seed, up to 31 cycles, and the stalls
+phase 1,074 to 1,606, up to 98 cycles.
+
+In the stream phase, on the RTL of commit 938751c (run s7) the first W of a
+beat with nothing to wait for leaves in cycle 7, as above, but 15 of the 20
+seeds give 1 to 6 beats whose last byte leaves at 11 cycles (36 in all), and
+on that of commit b520c68 (runs s10 and s11) the same 15 seeds give 33. These
+are first beats of segments that meet the costs of a queue switch in the
+parser (tracker write-backs ahead of the next queue's read) and in placement
+(a carry flush that takes its own cycle), which this budget does not count. On
 the RTL of commit 6400ecc, whose W left a cycle after its AW, every seed gave
 45 to 78 such beats at 11 or 12 cycles. Short PDUs of two commands taking
 turns on four queues keep placement busy, so that their beats wait for it
 after the FIFO read: ``make latency-short`` gives 1,075 to 1,444 beats over
 the bound, up to 21 cycles, on the RTL of commit b520c68, and 1,179 to 1,498
-on that of commit 938751c (design review R24). The bound is therefore not
-met and stands open in the sign-off's pending list (run records Latency bench over
+on that of commit 938751c (design review R24). The bound is therefore not met
+and stands open in the sign-off's pending list (run records Latency bench over
 seeds 1 to 20 and Latency bench, third attempt).
 
 When a segment's first beat comes late after a queue switch and holds a PDU
