@@ -679,13 +679,27 @@ miss in placement.
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
 buffers and input gaps, and fails above 10 cycles. It runs seeds 1 to 20 of
-its stimulus, and every seed passes with the read admission. Short PDUs of
-two commands taking turns on four queues (``make latency-short``) keep the
-write port nearly full, and each beat is charged one W beat at its read
-while it leaves up to three, so these beats wait in the write port after
-their read and miss the bound, as section Pipeline derives. Before the read
-admission 15 of the 20 seeds gave 33 beats at 11 cycles (runs s10 and s11),
-and short PDUs up to 21 cycles.
+its stimulus in three phases: the stream alone, the stream with commands, and
+the stream with write stalls. In the commands phase, INSTALL, ABORT, RELEASE,
+OPEN and CLOSE on slots and queues that the stream does not use are each
+accepted 1 to 3 cycles after a chosen FIFO read, and the write of the last
+data byte of three stream commands gets SLVERR, so that recall requests enter
+placement mid-stream. In the stalls phase, ``m_axi_wready``, ``m_axi_awready``
+or both are held at 0 for 1 to 80 cycles in mid-stream, and a beat read from
+10 cycles before a stall until its end is not judged, while every beat read
+after it is, including those read while staged beats drain.
+
+Short PDUs of two commands taking turns on four queues (``make
+latency-short``) keep the write port nearly full, and each beat is charged
+one W beat at its read while it leaves up to three, so these beats wait in
+the write port after their read and miss the bound, as section Pipeline
+derives. Before the read admission, on the RTL of commit b520c68 (runs s10
+and s11), 15 of the 20 seeds gave 33 beats at 11 cycles in the stream phase,
+the commands phase gave 1,261 to 1,541 beats over the bound in every seed,
+up to 31 cycles, the stalls phase 1,074 to 1,606, and short PDUs up to 21
+cycles (bench of commit 8a89b41). These were first beats of segments that
+met a queue switch in the parser and a carry flush in placement, and beats
+that waited for placement after their read.
 
 When a segment's first beat comes late after a queue switch and holds a PDU
 end and the next PDU's start, the second piece writes its partial block at
