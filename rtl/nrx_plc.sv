@@ -600,6 +600,9 @@ module nrx_plc
       && (p_slot == carry_slot) && (cur_qid == carry_qid) && (p_offset == carry_offset);
   end
 
+  // A command holds the read and fires in the first op slot that no piece or
+  // stop needs. A recall request holds the read too, but fires at once, since
+  // the recall unit pairs it with the writes numbered so far.
   // op selection
   op_t op;
   logic [8:0] op_slot;
@@ -641,20 +644,20 @@ module nrx_plc
     op_flush_first = 1'b0;
     if (clearing || freeze || out_staging_high || carry_wait) begin
       op = OP_NONE;
-    end else if (carry_pending && piece_present && !(p_merges || p_absorbs)) begin
+    end else if (carry_pending && piece_present && !(p_merges || p_absorbs) && !rcl_request_valid) begin
       op = OP_PIECE;
       op_needs_context = p_needs_context;
       op_flush_first = !split_first;
-    end else if (carry_pending && !(p_merges || p_absorbs)) begin
+    end else if (carry_pending && (!(p_merges || p_absorbs) || rcl_request_valid)) begin
       op = OP_FLUSH;
+    end else if (rcl_request_valid) begin
+      op = OP_RECALL;
+      op_needs_context = 1'b1;
     end else if (piece_present) begin
       op = OP_PIECE;
       op_needs_context = p_needs_context;
     end else if (cur_stop) begin
       op = OP_STOP;
-    end else if (rcl_request_valid) begin
-      op = OP_RECALL;
-      op_needs_context = 1'b1;
     end else if (command_held && !command_is_queue) begin
       op = OP_COMMAND;
       op_needs_context = (command_opcode == CMD_INSTALL) || (command_opcode == CMD_ABORT) || (command_opcode == CMD_RELEASE);
@@ -1540,14 +1543,14 @@ module nrx_plc
   //
   // The FIFO reads a beat only when its last W beat can leave within the
   // latency bound. The work ahead of it counts one unit for each piece or
-  // stop in the item queue and at the input, the pending carry, the beat in
-  // stage 6 and each beat in the write port, and READ_CHARGE for each beat
+  // stop in the item queue and at the input, the pending carry, each beat in
+  // stage 6 (two when it flushes the old carry first) and in the write port, and READ_CHARGE for each beat
   // still in the parser and for the beat to be read. A segment's first beat
-  // counts one more for the flush of the carry that it ends. A command, a recall
-  // request and a staged beat take the read slot instead, so that no op is
-  // put ahead of a beat after its read.
+  // counts one more for the flush of the carry that it ends. A staged beat
+  // holds the read, since its drain freezes the pipeline, and so does a
+  // pending command or recall request.
   localparam int READ_CHARGE = 1;
-  localparam int READ_LIMIT = 10;
+  localparam int READ_LIMIT = 11;
 
   logic [5:0] work_ahead;
 
@@ -1559,13 +1562,17 @@ module nrx_plc
     end
     work_ahead = work_ahead + 6'(cur_stop) + 6'(pb_valid && pb_stop_valid)
       + 6'(wait_valid[0] && wait_stop[0]) + 6'(wait_valid[1] && wait_stop[1])
-      + 6'(carry_pending) + 6'(s6_valid) + {1'b0, port_used}
+      + 6'(carry_pending) + 6'(s6_valid) + 6'(s6_valid && s6_flush_first && !split_done) + {1'b0, port_used}
       + {3'd0, parse_firsts} + 6'(pb_valid && pb_first) + 6'(wait_valid[0] && wait_item[0].first)
       + 6'(wait_valid[1] && wait_item[1].first);
   end
 
+  logic op_due;
+
+  assign op_due = (command_held && !command_is_queue) || rcl_request_valid;
+
   assign read_ready = !hold_next && rcl_read_room && !out_staged && !clearing
-    && !(command_held && !command_is_queue) && !rcl_request_valid
+    && !op_due
     && (work_ahead <= 6'(READ_LIMIT));
 
   // ------------------------------------------------------------------
