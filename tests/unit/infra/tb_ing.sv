@@ -108,6 +108,10 @@ module tb_ing;
     .ing_qid(ing_qid),
     .ing_next_valid(ing_next_valid),
     .ing_next_qid(ing_next_qid),
+    .head_valid(),
+    .head_qid(),
+    .head_first(),
+    .read_allow(1'b1),
     .ev(ev)
   );
 
