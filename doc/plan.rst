@@ -516,10 +516,10 @@ cycles, meets this and runs at 200 Gb/s.
    * - Case
      - Cost
    * - Queue switch with no entry read ahead in time
-     - 1 to 2 cycles (none when the read-ahead is in time)
+     - the read waits 1 to 2 cycles (none when the read-ahead is in time)
    * - Switch back to a queue still in the pipeline (A B A within about 3
        beats)
-     - waits for that queue's write-back
+     - the read waits for that queue's write-back
    * - One-beat segments of different queues
      - 2 cycles a beat in the parser (a tracker read and a write-back on a
        single-port memory), 128 Gb/s; 123 to 127 Gb/s when every beat
@@ -551,9 +551,12 @@ cycles, meets this and runs at 200 Gb/s.
        beyond them the staging SRAM drains afterwards at one beat a cycle
        with the pipeline frozen
    * - Command or recall request
-     - 1 cycle
+     - the read waits until it has fired: a command takes the first op slot
+       that no piece needs, a recall request the next one
    * - Record queue, header FIFO or outstanding-write tracking nearly full
-     - hold until it drains
+     - the read waits until it drains
+   * - Work ahead of the head above ``READ_LIMIT``
+     - the read waits one cycle for each unit over
 
 The bench measures the rates below at the top level, on the RTL of
 commit aa8403b. The parser's own
