@@ -37,7 +37,7 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 
 # placement
 set place_density 0.60
 set port_buffer_cell BUFx2_ASAP7_75t_R
-set thread_count 8
+set thread_count 4
 
 # clock tree
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
