@@ -197,7 +197,7 @@ $(GROUTE_DEF): $(SUMS)/groute.sum
 route: $(ROUTE_DEF)
 
 $(SUMS)/route.sum: $(GROUTE_DEF) FORCE
-	$(call content_sum,$(GROUTE_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SETUP_TCL) $(ROUTE_TCL))
+	$(call content_sum,$(GROUTE_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SETUP_TCL) $(ROUTE_TCL) $(LAYOUT_HOOKS))
 
 $(ROUTE_DEF): $(SUMS)/route.sum
 	@mkdir -p $(@D)
@@ -210,7 +210,7 @@ $(ROUTE_DEF): $(SUMS)/route.sum
 eco: $(ECO_DEF)
 
 $(SUMS)/eco.sum: $(ROUTE_DEF) FORCE
-	$(call content_sum,$(ROUTE_DEF) $(SHIFT_SDC) $(SETUP_TCL) flow/eco_hold.tcl)
+	$(call content_sum,$(ROUTE_DEF) $(SHIFT_SDC) $(SETUP_TCL) flow/eco_hold.tcl $(LAYOUT_HOOKS))
 
 $(ECO_DEF): $(SUMS)/eco.sum
 	@mkdir -p $(@D)

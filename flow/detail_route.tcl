@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 set flow_dir [file dirname [info script]]
 source $flow_dir/clock_branches.tcl
+source $::env(LAYOUT_HOOKS)
 
 read_def $::env(DEF_IN)
 source $flow_dir/corners.tcl
@@ -28,9 +29,7 @@ check_placement -verbose
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # Repair on extracted parasitics, routing each round's edits, with the same margins as before the tree.
-repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -repair_args {-skip_pin_swap}
+repair_routed $platform/rcx_patterns.rules $setup_margin $hold_margin
 
 # Fill every gap in the rows, widest cells first. The decap cells' M1 can stand too close to the wires, so the
 # router goes over the filled layout once more and mends what they broke.
@@ -43,14 +42,13 @@ check_placement -verbose
 detailed_route -output_drc $report_dir/fill_drc.rpt -verbose 1
 
 # check the wiring and the router's own markers
-set faults [check_wiring]
+set faults [check_routed $report_dir/route_check.rpt]
 puts "route: $faults wiring faults"
-detailed_route -check_only -output_drc $report_dir/route_check.rpt
 write_def $report_dir/nrx.def
 write_verilog -remove_cells [list TAPCELL* {*}$filler_cells] $report_dir/nrx.v
 
 # time the routed layout on extracted parasitics
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 set stage route
 source $flow_dir/timing_report.tcl
 

@@ -18,6 +18,7 @@ set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set report_dir $::env(OUT_DIR)
 set_thread_count $thread_count
+source $::env(LAYOUT_HOOKS)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -44,9 +45,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 
-set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set rules $platform/rcx_patterns.rules
 proc worst_hold {} {
-  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  extract_for_timing $::rules
   return [sta::worst_slack -min]
 }
 
@@ -57,7 +58,7 @@ puts [format "eco: shift mode, fast corner: worst hold slack %.1f ps before, mar
 if {$before < $eco_hold_margin} {
   # room for the new cells, then repair and route round by round, then fill as the routing stage does
   remove_fillers
-  repair_routed_timing -rounds 2 -hold_margin $eco_hold_margin -extract_args $extract_args -skip_design
+  repair_routed_hold $rules $eco_hold_margin
   filler_placement $filler_cells
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -66,9 +67,8 @@ if {$before < $eco_hold_margin} {
   detailed_route -output_drc $report_dir/fill_drc.rpt -verbose 1
 }
 
-set faults [check_wiring]
+set faults [check_routed $report_dir/eco_check.rpt]
 puts "eco: $faults wiring faults"
-detailed_route -check_only -output_drc $report_dir/eco_check.rpt
 set after [worst_hold]
 puts [format "eco: shift mode, fast corner: worst hold slack %.1f ps after, %d cells added with fill" $after \
   [expr {[llength [$block getInsts]] - $cells_before}]]

@@ -37,7 +37,8 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set wires "wires of $::env(SPEF)"
 } elseif {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  source $::env(LAYOUT_HOOKS)
+  extract_for_timing $platform/rcx_patterns.rules
   set wires "extracted wires"
 } else {
   estimate_parasitics -placement

@@ -20,6 +20,9 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # leaves the data paths alone, since skew spent on them made the latest branch later and every other with it.
 export CTS_OPTIONS := -no_timing -max_slew $$clock_max_slew -max_skew $$clock_max_skew
 
+# the router's own commands behind the flow's steps on the routed layout
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # layout steps run one script each and exit
 PNR = $(PNR_TOOL) -exit -no_splash
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
