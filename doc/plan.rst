@@ -1047,6 +1047,12 @@ step prints both, runs s7 and s11). The crossing bus uses M5 and M7
 in the column away from the FIFO, so the column's straps take none of its
 tracks.
 
+The floorplan step warns of one missing via (PDN-0110) where the core's
+M7 VDD strap at x 5.5 um starts above the FIFO column. The FIFO grid's halo
+cuts that strap 8 nm below the top edge of an M8 VDD strap, which leaves no
+room for a via, but the strap joins the next M8 VDD strap 9.2 um higher and
+every one above it, so no part of the grid is left unfed (commit 6efbacc).
+
 Routing and views
 -----------------
 
