@@ -1004,6 +1004,16 @@ current outline). The first flop stage is placed in the region
 stage-to-stage wire runs most of the block's height and has the whole cycle
 less uncertainty, clock-to-output and setup.
 
+The placer does not weigh the pins, so the flops of the register bridge,
+those of ``u_regs`` on ``clk_fab``, are held in the region ``ahb_bridge``
+beside the AHB pins. It is 12 um wide from the core's west edge and reaches
+from 5 um below the lowest AHB pin to 5 um above the highest (y 41.5 to
+76.7 um on the current outline). Its 86 flops take 31 um2, 7% of the
+region. Without it the whole unit lay on the east edge, and the nets from
+an AHB pin to its first logic cell spanned 210 um on average after
+placement (half-perimeter, commit 4744de2). With it the unit lies below
+the FIFO column and the mean is 37 um.
+
 Power grid
 ----------
 

@@ -1,4 +1,4 @@
-# Crossing-bus regions of nrx
+# Placement regions of nrx
 
 # Each stage of the crossing bus gets a region over the pin span at its edge, which other cells may share.
 
@@ -32,3 +32,27 @@ set region_left [expr {$txrd_left - 4.0}]
 set region_right [expr {$txrd_left + $txrd_span + 4.0}]
 make_region txrd_south $region_left $core_lly $region_right [expr {$core_lly + $txrd_band}] $first_stage
 make_region txrd_north $region_left [expr {$core_ury - $txrd_band}] $region_right $core_ury $second_stage
+
+# The placer ignores the pins, so the register bridge's clk_fab flops followed the clk_core half of u_regs to the
+# east edge, some 250 um from their AHB pins. Hold them in a region beside those pins.
+set bridge_flops {}
+foreach iterm [[[$block findBTerm clk_fab] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match "u_regs.*" [$inst getName]]} {
+    lappend bridge_flops $inst
+  }
+}
+set ahb_low 1e9
+set ahb_high -1e9
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match ahb_* [$bterm getName]] || $net eq "NULL" || ![llength [$net getITerms]]} continue
+  set box [$bterm getBBox]
+  set ahb_low [expr {min($ahb_low, [$box yMin] / double($dbu))}]
+  set ahb_high [expr {max($ahb_high, [$box yMax] / double($dbu))}]
+}
+if {![llength $bridge_flops] || $ahb_low > $ahb_high} {
+  error "floorplan: no clk_fab flops in u_regs ([llength $bridge_flops]) or no AHB pin"
+}
+make_region ahb_bridge $core_llx [expr {max($core_lly, $ahb_low - $bridge_margin)}] \
+  [expr {$core_llx + $bridge_width}] [expr {$ahb_high + $bridge_margin}] $bridge_flops

@@ -17,6 +17,10 @@ set txrd_pair_pitch 0.128
 set txrd_band 12.0
 set txrd_margin 3.0
 
+# register bridge region beside the AHB pins
+set bridge_width 12.0
+set bridge_margin 5.0
+
 # clock root at the west entry
 set clock_root_cell BUFx12f_ASAP7_75t_R
 set clock_root_reach 10.0
