@@ -1093,6 +1093,16 @@ current outline). The first flop stage is placed in the region
 stage-to-stage wire runs most of the block's height and has the whole cycle
 less uncertainty, clock-to-output and setup.
 
+The placer does not weigh the pins, so the flops of the register bridge,
+those of ``u_regs`` on ``clk_fab``, are held in the region ``ahb_bridge``
+beside the AHB pins. It is 12 um wide from the core's west edge and reaches
+from 5 um below the lowest AHB pin to 5 um above the highest (y 41.5 to
+76.7 um on the current outline). Its 86 flops take 31 um2, 7% of the
+region. Without it the whole unit lay on the east edge, and the nets from
+an AHB pin to its first logic cell spanned 210 um on average after
+placement (half-perimeter, commit 4744de2). With it the unit lies below
+the FIFO column and the mean is 37 um.
+
 Power grid
 ----------
 
@@ -1136,6 +1146,12 @@ step prints both, runs s7 and s11). The crossing bus uses M5 and M7
 in the column away from the FIFO, so the column's straps take none of its
 tracks.
 
+The floorplan step warns of one missing via (PDN-0110) where the core's
+M7 VDD strap at x 5.5 um starts above the FIFO column. The FIFO grid's halo
+cuts that strap 8 nm below the top edge of an M8 VDD strap, which leaves no
+room for a via, but the strap joins the next M8 VDD strap 9.2 um higher and
+every one above it, so no part of the grid is left unfed (commit 6efbacc).
+
 Routing and views
 -----------------
 
@@ -1146,14 +1162,18 @@ extracted wires with the same margins as after the clock tree (10 ps setup,
 15 ps hold). It then fills every gap in the rows, decap cells first and plain
 fillers last, and routes once more over the filled rows to mend what the
 decap cells' M1 broke. An ECO stage on the routed layout (``make eco``) then
-reads the fast libraries alone and times shift mode as sign-off does, one
+reads the fast libraries alone and times both modes as sign-off does, one
 corner a session, since with both corners in one session the port budgets'
 reference pin stood 13 ps late at the fast corner and a scan input missed
-hold at sign-off by 3 ps (run s10). It repairs hold there with a margin of
-20 ps, which covers the 9.8 ps that its view still differs from sign-off's,
-routes each round's buffers, and fills and routes again. Only shift-mode
-paths are judged, the chains and the ports. The GDS is streamed with KLayout
-from the final DEF,
+hold at sign-off by 3 ps (run s10). It repairs hold in both modes with a
+margin of 20 ps, which covers the 9.8 ps that its view of shift mode differed
+from sign-off's (run s10), routes each round's buffers, and fills and routes
+again. On the routed layout of commit 8b787c5 it added 2,772 cells, and
+sign-off's slack check then read hold at FF of +18.1 ps in the functional
+mode and +17.7 ps in shift mode, against +16.2 and +16.7 ps after a stage
+that repaired shift mode alone. The stage times no setup, because the slow corner
+is not loaded, so setup after it is judged by sign-off (+44.6 ps at func SS
+on that layout). The GDS is streamed with KLayout from the final DEF,
 with the platform's layer map and the cells' own layouts. The memories have
 no layout of their own and stay black boxes.
 

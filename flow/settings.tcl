@@ -17,6 +17,10 @@ set txrd_pair_pitch 0.128
 set txrd_band 12.0
 set txrd_margin 3.0
 
+# register bridge region beside the AHB pins
+set bridge_width 12.0
+set bridge_margin 5.0
+
 # clock root at the west entry
 set clock_root_cell BUFx12f_ASAP7_75t_R
 set clock_root_reach 10.0
@@ -37,7 +41,7 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 
 # placement
 set place_density 0.60
 set port_buffer_cell BUFx2_ASAP7_75t_R
-set thread_count 8
+set thread_count 4
 
 # clock tree
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
