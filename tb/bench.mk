@@ -76,13 +76,15 @@ latency: $(BENCH_DIR)/latency/sweep.txt
 	@! grep -q ' FAIL' $<
 
 # The same bench with short C2HData PDUs of two commands taking turns on each of four queues (32, 40 and 48 bytes,
-# seed 1): a stream that keeps placement busy. It prints each size's verdict and fails on any beat over the bound.
+# seed 1): a stream that keeps placement busy and misses the 10-cycle bound. It prints each size's figures and
+# fails on any beat later than LATENCY_SHORT_BOUND, the worst figure that the plan gives for it (section Latency).
 LATENCY_SHORT_SIZES ?= 32 40 48
+LATENCY_SHORT_BOUND ?= 20
 
 latency-short: $(BENCH_DIR)/latency/nrx_latency_tb
 	@failed=0; \
 	for size in $(LATENCY_SHORT_SIZES); do \
-	  $(BENCH_DIR)/latency/nrx_latency_tb +period_ns=$(BENCH_PERIOD) +seed=1 +short=$$size \
+	  $(BENCH_DIR)/latency/nrx_latency_tb +period_ns=$(BENCH_PERIOD) +seed=1 +short=$$size +bound=$(LATENCY_SHORT_BOUND) \
 	    > $(BENCH_DIR)/latency/short$$size.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/latency/short$$size.log | tail -1); \
 	  [ -n "$$verdict" ] || { echo "latency-short: $$size bytes gave no verdict" >&2; exit 1; }; \
