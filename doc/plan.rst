@@ -208,23 +208,28 @@ still in the FIFO.
        hold stays behind them for the beats already read.
    * - A beat is staged after a write stall
      - The staging drain freezes the pipeline for up to about 47 cycles.
-   * - The work ahead of the beat exceeds ``READ_LIMIT`` (10)
+   * - The work ahead of the beat exceeds ``READ_LIMIT`` (11)
      - The beat's last W beat would leave after cycle 10.
 
 The work ahead is a count, in cycles of the write port, of everything that
 the beat would wait behind: one for each piece and stop in placement's item
-queue and at its input, one for a pending carry, one for a beat in stage 6,
-one for each beat in the AW or W port register and ring (the larger of the
+queue and at its input, one for a pending carry, one for a beat in stage 6
+(two when it flushes the old carry beside its own beat), one for each beat in the AW or W port register and ring (the larger of the
 two), ``READ_CHARGE`` (1) for the beat to be read and for each beat read
 but not yet parsed (the ingress output stage and parser stages 3 and 4),
 and one more for each segment's first beat among those, for the flush of
 the carry that it ends. A stream of single-piece beats at one a cycle counts
 9 with the beat to be read: four beats in the parser, one item, the carry,
 stage 6 and the W port register. Its first W leaves in cycle 7 and its
-carried bytes in cycle 8. Each unit above 9 is about one cycle of wait.
-``READ_LIMIT = 10`` keeps the last byte within cycle 10; with 11, two beats of the latency
-bench's seed 4 reached 11 cycles, behind short segments that filled the W
-port with partial blocks.
+carried bytes in cycle 8. Each unit above 9 is about one cycle of wait, so
+``READ_LIMIT = 11`` would keep the last byte within cycle 10 if the count
+were exact. It is not: context misses, second pieces of a beat and the
+flush at a PDU end inside a beat not yet parsed cost cycles that the count
+does not see (design review R31). ``READ_LIMIT = 10`` took the latency
+bench's stream phase to no late beat, but 40-byte PDUs of two commands ran at
+190 Gb/s, write stalls at 199 Gb/s and one-beat segments at 126 Gb/s. Line
+rate is stated for every PDU of 16 bytes or more, so the limit is 11, which
+keeps every rate, and the misses of section Latency stand.
 
 A beat's W-beat count is known only once placement has its pieces, so each
 beat in the parser is charged one W beat. That is exact for the beats of
@@ -232,12 +237,13 @@ long PDUs, which leave one W beat each and a carry. A beat of short PDUs
 can leave two or three W beats (a carry flush beside its own beat, a second
 PDU's partial block), so the charge of one lets such beats wait after their
 read. A charge that holds for every beat is the largest W-beat count of one
-beat, 4, which allows one read in four cycles when the port is busy (64
-Gb/s), and a charge of 2 allows three reads in four cycles (192 Gb/s) on
-32-byte PDUs of two commands, whose W port is 97.7% busy at line rate.
-Line rate is stated for every PDU of 16 bytes or more, so the charge stays
-1, and short PDUs that keep the write port nearly full miss the bound by the
-figure of section Latency.
+beat, 4. A flowing stream then counts 4 for each of the beats between the
+read and placement and 4 for the rest, so ``READ_LIMIT`` leaves room for one
+such beat, one read in four cycles (64 Gb/s). A charge of 2 leaves room for
+three, three reads in four cycles (192 Gb/s), below line rate, and 32-byte
+PDUs of two commands keep the W port 97.7% busy at line rate. The charge
+therefore stays 1, and short PDUs that keep the write port nearly full miss
+the bound by the figures of section Latency.
 
 No AW or W beat of a PDU leaves before the PDU's header has passed its checks
 and its context has been checked. Every W beat gets its own AW (AWLEN 0,
@@ -664,10 +670,10 @@ Latency
 
 From the FIFO read (cycle 0) the first W beat of a beat's data leaves in
 cycle 7 when nothing waits, with its AW. The bound is 10 cycles. The read
-admission of section Pipeline keeps every wait ahead of the read: the parser
+admission of section Pipeline keeps most waits ahead of the read: the parser
 takes an admitted beat in cycle 1, and the work ahead of it in placement and
-the write port is at most one cycle above that of a stream that flows at one
-beat a cycle. A realignment carry waits at most one
+the write port is at most two cycles above that of a stream that flows at
+one beat a cycle, as far as the count sees it. A realignment carry waits at most one
 cycle for the same PDU's next beat and is otherwise flushed as a partial W
 beat, as it is at every segment end and queue switch. A carry left by the
 first piece of an item, other than a segment's first beat, is a cycle early
@@ -675,10 +681,12 @@ against the bound and waits one cycle more while the item at the port
 continues its PDU. A carry left by a piece that merged an older carry never
 waits, because its oldest bytes may have waited already.
 
-The admitted beat can still wait after its read in three rare cases, each
-for one cycle: the stop item of a header error, a beat with three or four
-starts, which closes the parser's port for a cycle behind it, and a context
-miss in placement.
+The admitted beat can still wait after its read: one cycle behind the stop
+item of a header error, and behind a beat with three or four starts, which
+closes the parser's port for a cycle, and for the cycles that the count does
+not see (context misses of one or two cycles, second pieces, the flush at a
+PDU end in a beat not yet parsed, and a recall request, which fires at once
+because the recall unit pairs it with the writes numbered so far).
 
 The latency bench (``make latency``) probes the FIFO read, uses misaligned
 buffers and input gaps, and fails above 10 cycles. It runs seeds 1 to 20 of
@@ -693,16 +701,42 @@ or both are held at 0 for 1 to 80 cycles in mid-stream, and a beat read from
 after it is, including those read while staged beats drain.
 
 Short PDUs of two commands taking turns on four queues (``make
-latency-short``) keep the write port nearly full, and each beat is charged
-one W beat at its read while it leaves up to three, so these beats wait in
-the write port after their read and miss the bound, as section Pipeline
-derives. Before the read admission, on the RTL of commit b520c68 (runs s10
-and s11), 15 of the 20 seeds gave 33 beats at 11 cycles in the stream phase,
-the commands phase gave 1,261 to 1,541 beats over the bound in every seed,
-up to 31 cycles, the stalls phase 1,074 to 1,606, and short PDUs up to 21
-cycles (bench of commit 8a89b41). These were first beats of segments that
-met a queue switch in the parser and a carry flush in placement, and beats
-that waited for placement after their read.
+latency-short``) keep the write port nearly full and thrash the context
+cache of one bank, and each beat is charged one W beat at its read while it
+leaves up to three, so these beats wait after their read and miss the bound.
+``make latency-short`` fails above 20 cycles, the worst figure below.
+
+The table gives the beats over the bound with the read admission (RTL of
+commit 347bdf3) and before it (RTL of commit b520c68, runs s10 and s11, bench
+of commit 8a89b41). The bound is therefore not met and stands open in the
+sign-off's pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Read admission: late beats, worst
+     - Before: late beats, worst
+   * - ``make latency``, stream phase, seeds 1 to 20
+     - 2 (seed 4), 11 cycles
+     - 33 in 15 seeds, 11 cycles
+   * - ``make latency``, commands phase
+     - 853 in 20 seeds, 12 cycles
+     - 28,647 in 20 seeds, 31 cycles
+   * - ``make latency``, stalls phase
+     - 5,517 in 20 seeds, 60 cycles
+     - 26,757 in 20 seeds, 98 cycles
+   * - ``make latency-short``, 32, 40 and 48 bytes
+     - 642, 663 and 551; 20, 17 and 16 cycles
+     - 1,075, 1,444 and 1,299; 21, 18 and 18 cycles
+
+The late beats of the stream phase follow a PDU end in a beat not yet
+parsed, whose flush the count does not see. Most late beats of the stalls
+phase are read within a few cycles after a stall, while the W rings still
+drain. In the commands phase the bench's notes put most late beats near a command
+or write error, which names a neighbour and not a proven cause. The held
+reads build a FIFO backlog there, so the engine reads at the limit of its
+count for long stretches, where the count's misses show.
 
 When a segment's first beat comes late after a queue switch and holds a PDU
 end and the next PDU's start, the second piece writes its partial block at
