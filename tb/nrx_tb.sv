@@ -115,6 +115,8 @@ module nrx_tb;
   longint window_bits = 0;
   longint window_first_ps = -1;
   longint window_last_ps = -1;
+  int window_mac_cycles = 0;
+  int window_tready_low = 0;
 
   localparam real MAC_HALF = 0.64;
   localparam real FAB_HALF = 1.25;
@@ -233,6 +235,16 @@ module nrx_tb;
 
   always @(posedge clk_mac) begin
     void'(stamp());
+
+    // count the window's clk_mac cycles, from the edge that takes its first beat to the one that takes its last
+    if (window_start_beat >= 0 && beats_accepted >= window_start_beat &&
+        beats_accepted < window_start_beat + window_beats &&
+        (window_first_ps >= 0 || s_axis_tvalid && s_axis_tready)) begin
+      window_mac_cycles++;
+      if (!s_axis_tready)
+        window_tready_low++;
+    end
+
     if (s_axis_tvalid && s_axis_tready) begin
       model.beat(s_axis_tuser[7:0], s_axis_tuser[8], s_axis_tlast, s_axis_tdata, s_axis_tkeep);
       beat_first.push_back(s_axis_tuser[8]);
@@ -286,7 +298,18 @@ module nrx_tb;
     window_bits = 0;
     window_first_ps = -1;
     window_last_ps = -1;
+    window_mac_cycles = 0;
+    window_tready_low = 0;
   endtask
+
+  // share of the window's clk_mac cycles with s_axis_tready low
+  function automatic real tready_low_percent();
+    if (window_mac_cycles == 0) begin
+      fail("the rate window counted no clk_mac cycle");
+      return 0.0;
+    end
+    return 100.0 * real'(window_tready_low) / real'(window_mac_cycles);
+  endfunction
 
   //-------------------------------------------------------------------------------------------------------------------
   // command source

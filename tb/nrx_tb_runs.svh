@@ -104,6 +104,7 @@
     $display("window of %0d beats: %0d bits in %0d ps, %0d source gaps, %0d commands", beats, window_bits,
              window_last_ps - window_first_ps + 1280, window_gaps, traffic_commands);
     $display("FIGURE ingress_gbps %0d", rate);
+    $display("FIGURE ingress_tready_low_percent %0.1f", tready_low_percent());
     if (rate < 200)
       fail($sformatf("ingress rate %0d Gb/s is below line rate", rate));
     if (window_gaps > 0)
@@ -135,7 +136,8 @@
   // Line rate in the RTL, runs s10 and s11).
   int short_offsets[3][2] = '{'{5, 21}, '{5, 21}, '{5, 21}};
 
-  task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate);
+  task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate,
+                             output real tready_low);
     nrx_command first;
     nrx_command second;
     nrx_source source;
@@ -186,6 +188,7 @@
     while (beats_accepted < start + count * size / 32 - 200)
       @(posedge clk_core);
     rate = gbps();
+    tready_low = tready_low_percent();
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     window_gaps = 0;
@@ -240,13 +243,17 @@
       int size;
       longint one;
       longint two;
+      real one_low;
+      real two_low;
       size = 32 + 8 * k;
-      short_phase(qid, size, 0, 1100, one);
-      short_phase(qid, size, 1, 1100, two);
+      short_phase(qid, size, 0, 1100, one, one_low);
+      short_phase(qid, size, 1, 1100, two, two_low);
       $display("short C2HData of %0d bytes: one command %0d Gb/s, alternating commands on one bank %0d Gb/s (line rate 200)",
                size, one, two);
       $display("FIGURE short_one_%0d_gbps %0d", size, one);
+      $display("FIGURE short_one_%0d_tready_low_percent %0.1f", size, one_low);
       $display("FIGURE short_alternating_%0d_gbps %0d", size, two);
+      $display("FIGURE short_alternating_%0d_tready_low_percent %0.1f", size, two_low);
       if (one < 200)
         fail($sformatf("%0d-byte PDUs of one command run at %0d Gb/s, below line rate", size, one));
       if (two < 200)
@@ -909,6 +916,7 @@
       @(posedge clk_core);
     rate = gbps();
     $display("FIGURE one_beat_segments_gbps %0d", rate);
+    $display("FIGURE one_beat_segments_tready_low_percent %0.1f", tready_low_percent());
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     if (rate * 100 < 128 * 97)
@@ -1992,6 +2000,7 @@
     bytes_t pdu;
     longint at;
     longint rate;
+    real tready_low;
     int beats;
     int start;
     open_queue(qid, 0, 1);
@@ -2011,6 +2020,7 @@
     while (beats_accepted < start + beats - 200)
       @(posedge clk_core);
     rate = gbps();
+    tready_low = tready_low_percent();
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     window_gaps = 0;
@@ -2019,6 +2029,7 @@
     drain = 0;
     $display("C2HData PDUs of 160 bytes whose digest shares a beat with the next header: %0d Gb/s", rate);
     $display("FIGURE digest_end_gbps %0d", rate);
+    $display("FIGURE digest_end_tready_low_percent %0.1f", tready_low);
     if (rate < 200)
       fail($sformatf("PDUs whose digest shares a beat with the next header run at %0d Gb/s, below line rate", rate));
   endtask
@@ -2086,6 +2097,7 @@
     bound = longint'(24.0 * 8.0 / (4.0 * core_period));
     $display("CapsuleResp of 24 bytes back to back: %0d Gb/s (completion channel bound %0d)", rate, bound);
     $display("FIGURE capsule_resp_24_gbps %0d", rate);
+    $display("FIGURE capsule_resp_24_tready_low_percent %0.1f", tready_low_percent());
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     if (rate * 100 < bound * 97)
@@ -2096,9 +2108,11 @@
 
     // C2HData of 25 and 28 bytes, whose beats often hold two starts
     for (int size = 25; size <= 28; size += 3) begin
-      short_phase(qid, size, 0, 1100, rate);
+      real tready_low;
+      short_phase(qid, size, 0, 1100, rate, tready_low);
       $display("short C2HData of %0d bytes: one command %0d Gb/s", size, rate);
       $display("FIGURE short_one_%0d_gbps %0d", size, rate);
+      $display("FIGURE short_one_%0d_tready_low_percent %0.1f", size, tready_low);
     end
     finish();
   endtask
