@@ -673,7 +673,7 @@ package nrx_ref_pkg;
         if (q.hlen != 24)
           return 1;
       end
-      else if (q.hlen > 24)
+      else if (q.hlen < 8 || q.hlen > 24)
         return 1;
       if (q.flags[0] != q.hd)
         return 1;
