@@ -564,6 +564,111 @@
   endtask
 
   //-------------------------------------------------------------------------------------------------------------------
+  // PDUs whose length ends inside their own header
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // A header whose PLEN ends before its HLEN bytes and digest are through. From byte PLEN on it holds a chain of
+  // 8-byte headers, so that a parser which moved on by PLEN would find plausible PDUs in the same beat. An HLEN
+  // below 8 still has the 8 bytes of the common header.
+  function automatic bytes_t plen_in_header_pdu(byte unsigned kind, int hlen, int plen, bit hd);
+    bytes_t pdu;
+    bit [31:0] crc;
+    for (int i = 0; i < ((hlen < 8) ? 8 : hlen); i++)
+      pdu.push_back((i < 8) ? 8'h00 : (rng.next() & 8'hFF));
+    pdu[0] = kind;
+    pdu[1] = {7'h0, hd};
+    pdu[2] = 8'(hlen);
+    pdu[3] = (kind == 8'h07) ? 8'(hlen + (hd ? 4 : 0)) : 8'h00;
+    put_le(pdu, 4, 4, plen);
+    for (int at = plen; at < hlen; at += 8)
+      for (int i = 0; i < 8; i++)
+        if (at + i >= 8 && at + i < hlen)
+          pdu[at + i] = (i == 0) ? 8'h0A : ((i == 2 || i == 4) ? 8'd8 : 8'h00);
+    if (hd) begin
+      crc = crc32c(pdu, 0, hlen);
+      for (int i = 0; i < 4; i++)
+        pdu.push_back(crc[8 * i +: 8]);
+    end
+    return pdu;
+  endfunction
+
+  // Each case is a segment whose second PDU starts at one byte of a beat and ends inside its own header, planned
+  // right ahead of a one-PDU segment of another queue. Every offset of a beat is taken once, with offset 6 at PLEN
+  // 6, and the cases of a group use eight queues so that one OPEN each serves the group. Without header digests,
+  // some of type 0x0C also have an HLEN below 8, the other field error of their type.
+  task automatic plen_in_header_phase(bit hd);
+    nrx_command command;
+    longint datao;
+    int other;
+    int cases;
+    int placed_before;
+    $display("plen_in_header: %0s header digests", hd ? "with" : "without");
+    other = 70 + hd;
+    open_queue(other, hd, hd);
+    install(command, other, 1 << 16);
+    datao = 0;
+    cases = 0;
+    placed_before = model.placed_seen;
+    for (int group = 0; group < 4; group++) begin
+      for (int j = 0; j < 8; j++)
+        open_queue(60 + j, hd, 0);
+      wait_core(150);
+      for (int j = 0; j < 8; j++) begin
+        byte unsigned kind;
+        int offset;
+        int hlen;
+        int plen;
+        int datal;
+        bytes_t data;
+        bytes_t pdu;
+        offset = 8 * group + j;
+        kind = (j % 3 == 0) ? 8'h07 : ((j % 3 == 1) ? 8'h09 : 8'h0C);
+        hlen = 24;
+        if (kind == 8'h0C)
+          hlen = (!hd && group % 2 == 0) ? rng.range(0, 7) : rng.range(8, 24);
+        plen = (offset == 6) ? 6 : rng.range(0, ((hlen < 8) ? 8 : hlen) + (hd ? 4 : 0) - 1);
+
+        // a whole PDU of 32 + offset bytes, then the short one and a few bytes that the stop drops
+        data = other_pdu(rng, 8'h09, 24, 8 + offset - (hd ? 4 : 0), hd);
+        pdu = plen_in_header_pdu(kind, hlen, plen, hd);
+        append(data, pdu);
+        repeat (rng.range(1, 40))
+          data.push_back(rng.next() & 8'hFF);
+        stream.plan(60 + j, data);
+
+        datal = rng.range(1, 80);
+        stream.plan(other, c2h_run(command, datao, 1, datal, 0));
+        datao += datal;
+        cases++;
+      end
+      settle();
+
+      // check that every case stopped its queue in the model, so the records judged a stop
+      for (int j = 0; j < 8; j++)
+        if (model.queues[60 + j].state != QUEUE_STOPPED)
+          fail($sformatf("plen_in_header: queue %0d was not stopped by its PDU", 60 + j));
+    end
+
+    // end the command, then count the other queue's PDUs placed
+    stream.plan(other, c2h_run(command, datao, 1, 16, 1));
+    settle();
+    $display("plen_in_header: %0d cases, each stopping its queue; %0d PDUs of queue %0d placed", cases,
+             model.placed_seen - placed_before, other);
+    if (model.placed_seen - placed_before != cases + 1)
+      fail($sformatf("plen_in_header: %0d PDUs of queue %0d placed, %0d sent", model.placed_seen - placed_before,
+                     other, cases + 1));
+  endtask
+
+  task automatic run_plen_in_header();
+    watchdog_us = 100.0;
+    start_dut();
+    wait_core(150);
+    plen_in_header_phase(0);
+    plen_in_header_phase(1);
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
   // write backpressure, late responses and write errors
   //-------------------------------------------------------------------------------------------------------------------
 
@@ -2051,6 +2156,7 @@
       "reset_min": run_reset_min();
       "soak": run_soak();
       "line_rate_capsule_resp": run_capsule_resp();
+      "plen_in_header": run_plen_in_header();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL unknown run");
