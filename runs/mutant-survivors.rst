@@ -225,14 +225,15 @@ Places are given as file and line of the RTL, with the instance.
    * - 96
      - ``nrx_prs.sv:505``, ``u_prs``
      - The port stays open for a beat that may need a second pass, where a
-       start at byte 6 has PLEN 6 and a start at byte 12 completes a
-       plausible header or has a next start
-     - Only on a PDU that ends inside its own header, a field error that
-       stops the queue; a following segment of another queue might then be
-       taken too early. No output difference was seen in any run, and no test
-       of that case was written
-     - None
-     - No, open
+       start at byte 6 ends inside the beat with the low five bits of its
+       PLEN at 6, and a start at byte 12 completes a plausible header or
+       has a next start
+     - None. Only a PLEN of 38 meets both, and it ends inside a beat only
+       with a byte count of 45 or more (section Longer prover time, and
+       survivors 91, 96, 107 and 109). Equivalent for beats of at most 32
+       bytes
+     - PDUs that end inside their own header (``plen_in_header``, passes)
+     - No, equivalent
    * - 98
      - ``nrx_regs.sv:303``, ``u_regs``
      - Bit 3 of the upper half of the ``PLACED`` counter reads 0 in its
@@ -290,10 +291,12 @@ Open
 
 Of the survivors over all modules, 0, 10, 16 and 26 stay: they are
 equivalent by the reasoning above, and sign-off's prover gave up on each
-within its time. Survivor 14 stays in sign-off's check, caught only by
-``make gates``, and survivor 4 is caught by the main bench (section
-Survivors 4 and 14 below). Survivors 91, 96, 108 and 110 in control logic
-stay uncaught, and 96 has no test yet.
+within its time, also at patience 8. Survivor 14 stays in sign-off's check,
+caught only by ``make gates``, and survivor 4 is caught by the main bench
+(section Survivors 4 and 14 below). In control logic, 91, 107 and 109 (108
+and 110 above) change no port in any run, 96 is equivalent for beats of at
+most 32 bytes, and 98 is the long counter (section Longer prover time, and
+survivors 91, 96, 107 and 109).
 
 On the RTL of commit 6400ecc
 ----------------------------
@@ -414,3 +417,162 @@ should replace or set aside this mutant is not argued here: its prover left
 it undecided, and by its rules an undecided mutant stays a survivor. The
 pending row stays a plain open item, and ``make gates`` catches the mutant
 outside sign-off.
+
+Longer prover time, and survivors 91, 96, 107 and 109
+-----------------------------------------------------
+
+Sign-off's prover had left survivors 0, 10, 16 and 26 undecided, and its
+help gives ``patience`` as a factor on every tool's time-out. The mutants
+check was therefore run alone on commit b0a5ab1 (the RTL of commit b520c68)
+from ``build/nrx-p8.toml``, a copy of ``signoff/nrx.toml`` with ``patience =
+8`` in place of 2 and ``name = "nrx"``, with ``-j 4``, ``--only mutants``
+and a report folder of its own. It took 1,096 s (3,068 s of CPU)::
+
+    OPEN  mutants      1 of 2 items passed, 1096 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
+
+The prover decided none of the survivors, so the draw put nothing in their
+place: the 50 mutants, their places and their verdicts are those of runs
+s10 and s11, with 1, 27 and 90 proved equivalent and 15 and 17 set aside.
+The proof commands that the check writes beside its logs hold the same CPU
+limits as those of run s11 at patience 2, 20 s for the first proof of a
+mutant and 58 s for the second (``prlimit --cpu=20`` and ``--cpu=58``). Both
+logs stay empty for survivors 0, 10, 26, 91, 96 and 107, and for 16 the
+first holds only a satisfiable check of the combinational miter. For 109 the
+second proof finds a difference in its first frame, at the enable pin of the
+partials memory, which the proof cuts out. A larger patience gives the
+prover no more time, so ``signoff/nrx.toml`` keeps ``patience = 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Run s11 (patience 2)
+     - Commit b0a5ab1 (patience 8)
+   * - All modules
+     - 85%
+     - 25 of 30 (83.3%), open
+     - 25 of 30 (83.3%), open
+   * - Control logic
+     - 70%
+     - 15 of 20 (75%), met
+     - 15 of 20 (75%), met
+
+Each of the four survivors in control logic was rebuilt by hand in a copy of
+the RTL outside the repository and run with all sixteen runs of ``make
+bench`` on commit a365144, with two probes bound into that build only: a
+trace of every output port, logged at each edge of the three clocks where
+any of them changed, and counts of the parser's tracker reads and of the
+writes of the partials memory while it is cleared. The traces were compared
+by content with those of the unmutated RTL. The trace shows a difference
+when one is there: with the PLEN check of the field checks removed, the
+traces of ``digests`` and ``plen_in_header`` differ from line 3,185 and 535.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Change
+     - Runs and port traces
+     - Verdict
+   * - 91
+     - ``nrx_prs.sv:352``: while the next segment's queue is read ahead and
+       held, the parser reads that tracker entry again every other cycle
+     - 16 of 16 pass, traces equal in all 16. The mutant is active: 8 to
+       6,546 more tracker reads in nine runs (875 to 7,421 in ``soak``)
+     - No port difference. The held entry is a copy of what the memory
+       holds, and nothing writes it before the switch that uses it: a queue
+       still in the pipeline is never read ahead, and the flush that starts
+       every queue command and stream reset drops the held entry. So the
+       second read returns the same entry. Recorded, no test
+   * - 96
+     - ``nrx_prs.sv:505``: the fine-split term of a start at beat byte 6
+       whose next start is at byte 12 is never set
+     - 16 of 16 pass, traces equal in all 16, ``plen_in_header`` included
+     - Equivalent for beats of at most 32 bytes. The term needs the start
+       to end inside its beat with a PLEN from 8 to 25, and a PLEN whose
+       low five bits are 6. Only 38 has the second with a start that ends
+       in its beat, and that needs a byte count of 45
+   * - 107
+     - ``nrx_prs.sv:378``: the parser may start a tracker read in the one
+       ``M_RUN`` cycle in which a queue command or stream reset asks to
+       quiesce
+     - 16 of 16 pass, traces equal; tracker reads equal in every run, so
+       no run started such a read
+     - No port difference. Every quiesce passes ``M_FLUSH``, which drops
+       the entry read ahead, and the drain already waits longer for the
+       stages behind the segment's last beat. Recorded, no test
+   * - 109
+     - ``nrx_prs.sv:1081``: the memory clear after ``rst_core_n`` leaves
+       the CRC partials as they were
+     - 16 of 16 pass, traces equal in all 16, also with every memory and
+       register started at random (``+verilator+rand+reset+2``); no clear
+       write against 308 to 8,317 on the RTL as it is
+     - No port difference. A partial is used only for a run that goes on
+       from an earlier beat, and the write-back that recorded that run in
+       the tracker entry wrote the partial in the same cycle. The design
+       relies on the same after every ``OPEN``, which writes the entry and
+       leaves the partial. Recorded, no test
+
+The first reading of survivor 96, a PDU at byte 6 with a PLEN of 6, was
+wrong, since a PLEN below 8 never sets that term. The table of section
+Survivors now gives this one. Survivor 98 stays the long counter.
+
+PDUs that end inside their own header
+-------------------------------------
+
+The run ``plen_in_header`` of ``make bench`` sends 64 cases, all 32 byte
+offsets of a beat with and without header digests. In each, a queue's
+segment holds a whole PDU and then one that starts at that offset with a
+PLEN that ends before its header and digest (PLEN 6 at offset 6). Its bytes
+from PLEN on hold 8-byte headers, so that a parser which took PLEN as the
+next start would find plausible PDUs in the same beat. A segment of another
+queue with a C2HData PDU follows at once. By the interface, section PDUs,
+this is a field error: the queue stops with a ``STOPPED`` record of reason
+2, and the other queue's PDU is placed. Types 0x07, 0x09 and 0x0C take
+turns, and four cases of type 0x0C without digests have an HLEN below 8,
+which is also a field error. The reference model had checked only the upper
+bound of HLEN for such types, and now checks both (commit 6a3f9c6).
+
+The run checks that every case stopped its queue in the model and that all
+66 PDUs of the other queue were placed. It is in ``make bench`` and ``make
+gates`` alone, since sign-off's list holds its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``plen_in_header``
+     - Other runs
+   * - As it is (commit a365144)
+     - pass, 194 records, 66 placed
+     - 15 of 15 pass
+   * - PLEN below HLEN not a field error
+     - fail, 164 mismatches (first: a ``HEADER`` record of queue 61 where
+       ``STOPPED`` reason 2 was due)
+     - ``digests`` fails (6)
+   * - HLEN below 8 not a field error
+     - fail, 15 mismatches (first: a ``HEADER`` record of queue 62 for a
+       PDU of type 0x0C)
+     - 15 of 15 pass
+   * - Survivor 96
+     - pass
+     - 15 of 15 pass
+
+Every rate window of the bench now also gives the share of its ``clk_mac``
+cycles with ``s_axis_tready`` low, as a ``FIGURE`` line next to its rate
+(commit 2ca533a). With ``make bench`` on commit a365144 it is 0.0% in every
+window at 200 Gb/s, 32.1% for one-beat segments (135 Gb/s), 76.0% for
+24-byte CapsuleResp PDUs (48 Gb/s) and 3.5% for 25-byte C2HData PDUs
+(192 Gb/s). All sixteen runs pass, and ``make bench`` takes 6 minutes 24 s
+with its build and 8 s without. ``make gates`` passes all sixteen, and
+sign-off's design and bench checks pass on the same commit (14 of 14 and 17
+of 17, ``--only design,bench``). Sign-off now also reports the new figures,
+as ``bench_ingress_tready_low_percent`` and the like, which the committed
+row of ``runs/signoff.csv`` does not hold yet.
+
+Left open: the all-modules bar, since survivors 0, 10, 14, 16 and 26 stay,
+and no test can reach 91, 96, 107 or 109 at the ports. ``plen_in_header``
+is not in sign-off's bench, and the scores above are those of the bench
+before it.
