@@ -104,6 +104,7 @@
     $display("window of %0d beats: %0d bits in %0d ps, %0d source gaps, %0d commands", beats, window_bits,
              window_last_ps - window_first_ps + 1280, window_gaps, traffic_commands);
     $display("FIGURE ingress_gbps %0d", rate);
+    $display("FIGURE ingress_tready_low_percent %0.1f", tready_low_percent());
     if (rate < 200)
       fail($sformatf("ingress rate %0d Gb/s is below line rate", rate));
     if (window_gaps > 0)
@@ -135,7 +136,8 @@
   // Line rate in the RTL, runs s10 and s11).
   int short_offsets[3][2] = '{'{5, 21}, '{5, 21}, '{5, 21}};
 
-  task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate);
+  task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate,
+                             output real tready_low);
     nrx_command first;
     nrx_command second;
     nrx_source source;
@@ -186,6 +188,7 @@
     while (beats_accepted < start + count * size / 32 - 200)
       @(posedge clk_core);
     rate = gbps();
+    tready_low = tready_low_percent();
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     window_gaps = 0;
@@ -240,13 +243,17 @@
       int size;
       longint one;
       longint two;
+      real one_low;
+      real two_low;
       size = 32 + 8 * k;
-      short_phase(qid, size, 0, 1100, one);
-      short_phase(qid, size, 1, 1100, two);
+      short_phase(qid, size, 0, 1100, one, one_low);
+      short_phase(qid, size, 1, 1100, two, two_low);
       $display("short C2HData of %0d bytes: one command %0d Gb/s, alternating commands on one bank %0d Gb/s (line rate 200)",
                size, one, two);
       $display("FIGURE short_one_%0d_gbps %0d", size, one);
+      $display("FIGURE short_one_%0d_tready_low_percent %0.1f", size, one_low);
       $display("FIGURE short_alternating_%0d_gbps %0d", size, two);
+      $display("FIGURE short_alternating_%0d_tready_low_percent %0.1f", size, two_low);
       if (one < 200)
         fail($sformatf("%0d-byte PDUs of one command run at %0d Gb/s, below line rate", size, one));
       if (two < 200)
@@ -553,6 +560,111 @@
       send_cmd(cmd_word(OP_RELEASE, 10, late.cid));
       send_cmd(cmd_word(OP_CLOSE, 9, 0));
     end
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // PDUs whose length ends inside their own header
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // A header whose PLEN ends before its HLEN bytes and digest are through. From byte PLEN on it holds a chain of
+  // 8-byte headers, so that a parser which moved on by PLEN would find plausible PDUs in the same beat. An HLEN
+  // below 8 still has the 8 bytes of the common header.
+  function automatic bytes_t plen_in_header_pdu(byte unsigned kind, int hlen, int plen, bit hd);
+    bytes_t pdu;
+    bit [31:0] crc;
+    for (int i = 0; i < ((hlen < 8) ? 8 : hlen); i++)
+      pdu.push_back((i < 8) ? 8'h00 : (rng.next() & 8'hFF));
+    pdu[0] = kind;
+    pdu[1] = {7'h0, hd};
+    pdu[2] = 8'(hlen);
+    pdu[3] = (kind == 8'h07) ? 8'(hlen + (hd ? 4 : 0)) : 8'h00;
+    put_le(pdu, 4, 4, plen);
+    for (int at = plen; at < hlen; at += 8)
+      for (int i = 0; i < 8; i++)
+        if (at + i >= 8 && at + i < hlen)
+          pdu[at + i] = (i == 0) ? 8'h0A : ((i == 2 || i == 4) ? 8'd8 : 8'h00);
+    if (hd) begin
+      crc = crc32c(pdu, 0, hlen);
+      for (int i = 0; i < 4; i++)
+        pdu.push_back(crc[8 * i +: 8]);
+    end
+    return pdu;
+  endfunction
+
+  // Each case is a segment whose second PDU starts at one byte of a beat and ends inside its own header, planned
+  // right ahead of a one-PDU segment of another queue. Every offset of a beat is taken once, with offset 6 at PLEN
+  // 6, and the cases of a group use eight queues so that one OPEN each serves the group. Without header digests,
+  // some of type 0x0C also have an HLEN below 8, the other field error of their type.
+  task automatic plen_in_header_phase(bit hd);
+    nrx_command command;
+    longint datao;
+    int other;
+    int cases;
+    int placed_before;
+    $display("plen_in_header: %0s header digests", hd ? "with" : "without");
+    other = 70 + hd;
+    open_queue(other, hd, hd);
+    install(command, other, 1 << 16);
+    datao = 0;
+    cases = 0;
+    placed_before = model.placed_seen;
+    for (int group = 0; group < 4; group++) begin
+      for (int j = 0; j < 8; j++)
+        open_queue(60 + j, hd, 0);
+      wait_core(150);
+      for (int j = 0; j < 8; j++) begin
+        byte unsigned kind;
+        int offset;
+        int hlen;
+        int plen;
+        int datal;
+        bytes_t data;
+        bytes_t pdu;
+        offset = 8 * group + j;
+        kind = (j % 3 == 0) ? 8'h07 : ((j % 3 == 1) ? 8'h09 : 8'h0C);
+        hlen = 24;
+        if (kind == 8'h0C)
+          hlen = (!hd && group % 2 == 0) ? rng.range(0, 7) : rng.range(8, 24);
+        plen = (offset == 6) ? 6 : rng.range(0, ((hlen < 8) ? 8 : hlen) + (hd ? 4 : 0) - 1);
+
+        // a whole PDU of 32 + offset bytes, then the short one and a few bytes that the stop drops
+        data = other_pdu(rng, 8'h09, 24, 8 + offset - (hd ? 4 : 0), hd);
+        pdu = plen_in_header_pdu(kind, hlen, plen, hd);
+        append(data, pdu);
+        repeat (rng.range(1, 40))
+          data.push_back(rng.next() & 8'hFF);
+        stream.plan(60 + j, data);
+
+        datal = rng.range(1, 80);
+        stream.plan(other, c2h_run(command, datao, 1, datal, 0));
+        datao += datal;
+        cases++;
+      end
+      settle();
+
+      // check that every case stopped its queue in the model, so the records judged a stop
+      for (int j = 0; j < 8; j++)
+        if (model.queues[60 + j].state != QUEUE_STOPPED)
+          fail($sformatf("plen_in_header: queue %0d was not stopped by its PDU", 60 + j));
+    end
+
+    // end the command, then count the other queue's PDUs placed
+    stream.plan(other, c2h_run(command, datao, 1, 16, 1));
+    settle();
+    $display("plen_in_header: %0d cases, each stopping its queue; %0d PDUs of queue %0d placed", cases,
+             model.placed_seen - placed_before, other);
+    if (model.placed_seen - placed_before != cases + 1)
+      fail($sformatf("plen_in_header: %0d PDUs of queue %0d placed, %0d sent", model.placed_seen - placed_before,
+                     other, cases + 1));
+  endtask
+
+  task automatic run_plen_in_header();
+    watchdog_us = 100.0;
+    start_dut();
+    wait_core(150);
+    plen_in_header_phase(0);
+    plen_in_header_phase(1);
     finish();
   endtask
 
@@ -909,6 +1021,7 @@
       @(posedge clk_core);
     rate = gbps();
     $display("FIGURE one_beat_segments_gbps %0d", rate);
+    $display("FIGURE one_beat_segments_tready_low_percent %0.1f", tready_low_percent());
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     if (rate * 100 < 128 * 97)
@@ -1992,6 +2105,7 @@
     bytes_t pdu;
     longint at;
     longint rate;
+    real tready_low;
     int beats;
     int start;
     open_queue(qid, 0, 1);
@@ -2011,6 +2125,7 @@
     while (beats_accepted < start + beats - 200)
       @(posedge clk_core);
     rate = gbps();
+    tready_low = tready_low_percent();
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     window_gaps = 0;
@@ -2019,6 +2134,7 @@
     drain = 0;
     $display("C2HData PDUs of 160 bytes whose digest shares a beat with the next header: %0d Gb/s", rate);
     $display("FIGURE digest_end_gbps %0d", rate);
+    $display("FIGURE digest_end_tready_low_percent %0.1f", tready_low);
     if (rate < 200)
       fail($sformatf("PDUs whose digest shares a beat with the next header run at %0d Gb/s, below line rate", rate));
   endtask
@@ -2040,6 +2156,7 @@
       "reset_min": run_reset_min();
       "soak": run_soak();
       "line_rate_capsule_resp": run_capsule_resp();
+      "plen_in_header": run_plen_in_header();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL unknown run");
@@ -2086,6 +2203,7 @@
     bound = longint'(24.0 * 8.0 / (4.0 * core_period));
     $display("CapsuleResp of 24 bytes back to back: %0d Gb/s (completion channel bound %0d)", rate, bound);
     $display("FIGURE capsule_resp_24_gbps %0d", rate);
+    $display("FIGURE capsule_resp_24_tready_low_percent %0.1f", tready_low_percent());
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     if (rate * 100 < bound * 97)
@@ -2096,9 +2214,11 @@
 
     // C2HData of 25 and 28 bytes, whose beats often hold two starts
     for (int size = 25; size <= 28; size += 3) begin
-      short_phase(qid, size, 0, 1100, rate);
+      real tready_low;
+      short_phase(qid, size, 0, 1100, rate, tready_low);
       $display("short C2HData of %0d bytes: one command %0d Gb/s", size, rate);
       $display("FIGURE short_one_%0d_gbps %0d", size, rate);
+      $display("FIGURE short_one_%0d_tready_low_percent %0.1f", size, tready_low);
     end
     finish();
   endtask
