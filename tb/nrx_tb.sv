@@ -101,6 +101,7 @@ module nrx_tb;
   longint error_block = -1;
   int error_resp = 2;
   bit aw_waits_for_w = 0;
+  int short_b_delay_max = 40;
   bit enable_written = 0;
   bit [31:0] scratch_model = 0;
   bit [31:0] scratch_other = 0;
@@ -1249,6 +1250,8 @@ module nrx_tb;
       core_period = 1.0;
     // An AXI4 slave may hold AWREADY until it sees WVALID
     aw_waits_for_w = $test$plusargs("aw_waits_for_w");
+    // Short PDUs may take later B responses than the 40 cycles of their own run
+    void'($value$plusargs("b_delay_max=%d", short_b_delay_max));
     core_half = core_period / 2.0;
     seed_value = 64'(seed) * 64'd7919 + 64'(test_name.len());
     rng = new(seed_value);

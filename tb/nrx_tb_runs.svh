@@ -237,7 +237,8 @@
     stream.max_beats = 48;
     stream.stock = 4096;
     b_delay_min = 10;
-    b_delay_max = 40;
+    b_delay_max = short_b_delay_max;
+    $display("short C2HData: B responses after %0d to %0d cycles", b_delay_min, b_delay_max);
     wait_core(150);
     for (int k = 0; k < 3; k++) begin
       int size;
@@ -255,10 +256,11 @@
       $display("FIGURE short_alternating_%0d_gbps %0d", size, two);
       $display("FIGURE short_alternating_%0d_tready_low_percent %0.1f", size, two_low);
       if (one < 200)
-        fail($sformatf("%0d-byte PDUs of one command run at %0d Gb/s, below line rate", size, one));
+        fail($sformatf("%0d-byte PDUs of one command run at %0d Gb/s with B after %0d to %0d cycles, below line rate",
+                       size, one, b_delay_min, b_delay_max));
       if (two < 200)
-        fail($sformatf("%0d-byte PDUs of alternating commands on one bank run at %0d Gb/s, below line rate", size,
-                       two));
+        fail($sformatf("%0d-byte PDUs of alternating commands on one bank run at %0d Gb/s with B after %0d to %0d cycles, below line rate",
+                       size, two, b_delay_min, b_delay_max));
     end
     digest_end_phase(34);
     finish();
