@@ -13,7 +13,12 @@ by bench runs and probes of the built design. R23 to R26 concern the
 line-rate changes of commits 783aa64, f22e5ee and b520c68: R23 came from
 probes of the built design, and R24 to R26 from a review of the changed plan
 against the requirements, which worked cases through it on paper; R24's
-cases were then run as ``make latency-short``.
+cases were then run as ``make latency-short``. R27 to R30 came from reading
+the record and layout picture of run s11. L1 to L5 are the faults that a
+reading of the read-admission direction against the plan of run s11 found,
+and R31 to R35 came from a review of the changed plan against the
+requirements, by a reader with no part in the change, which worked cases
+through it on paper.
 Each row names the bench run, model or run record that covers it, and
 whether that passes on the design as it stands. Bench runs are those of the sign-off bench list
 and run with ``make bench``, and the latency bench runs with ``make
@@ -348,10 +353,11 @@ list.
        queues keep placement busy, and their beats wait for it after the
        FIFO read. The pending latency row gives both figures.
      - ``make latency-short`` (32, 40 and 48-byte PDUs, seed 1), on the RTL
-       of commit b520c68 and, in a throwaway build, of commit 938751c
-     - fails on both: 1,075, 1,444 and 1,299 beats over the bound (worst
-       21, 18 and 18 cycles) against 1,498, 1,240 and 1,179 (worst 21, 16
-       and 18) without the change; listed, open
+       of commit b520c68 and, in a throwaway build, of commit 938751c; with
+       the read admission (L1), which counts a pair in stage 6 twice
+     - fails: 642, 663 and 551 beats over 10 cycles, worst 20, 17 and 16,
+       with the read admission (1,075, 1,444 and 1,299, worst 21, 18 and
+       18, before it); listed, open
    * - R25
      - A carry left by an item's first piece waits one cycle more on the
        claim that it is a cycle early against the bound, but the wait does
@@ -359,10 +365,10 @@ list.
        of two pieces, with the next beat of the same PDU a cycle late, the
        merged write leaves in cycle 11.
      - low
-     - None in the RTL; the plan's section Latency states the condition.
-     - No bench run makes this case on purpose. The latency bench over
-       seeds 1 to 20 gives 33 late beats with the change against 36
-       without it
+     - A carry left by a piece that merged an older carry no longer waits,
+       which mended a late beat of seed 7 of the latency bench in a probe. The
+       earliest-cycle condition itself is still not checked.
+     - No bench run makes this case on purpose
      - open: shown on paper, not tested
    * - R26
      - The plan's pipeline table put ``m_axi_wvalid`` in cycle 8, while
@@ -372,4 +378,141 @@ list.
      - The table now gives W with its AW in cycle 7.
      - Reading of the plan
      - passes
-
+   * - R27
+     - ``flow/detail_route.tcl`` and ``flow/eco_hold.tcl`` called the layout
+       tool's own repair and wiring-check commands, while the flow's scripts
+       keep to OpenROAD's commands.
+     - low
+     - Those calls moved into ``tools/layout_hooks.tcl``, which the flow
+       sources through a variable that ``tools/tools.mk`` sets.
+     - The routed and ECO layouts came out byte-identical before and after
+     - passes
+   * - R28
+     - The placement put the register unit on the east side, about 210 um
+       from its AHB pins on the west edge.
+     - low
+     - A region beside the AHB pins holds the 86 ``clk_fab`` flops of the
+       register bridge. The mean AHB pin-to-first-cell length after
+       placement fell from 210 to 37 um.
+     - ``make place`` and ``make check-floorplan``
+     - passes
+   * - R29
+     - The floorplan log gives PDN-0110.
+     - low
+     - Explained in the plan's section Power grid: one via is missing at the
+       end of an M7 strap that the FIFO grid's halo cuts short, and the
+       strap reaches M8 at every other crossing.
+     - Reading of the floorplan log; sign-off's IR check
+     - passes
+   * - R30
+     - The ECO stage judged hold in shift mode alone, while the routing
+       stage's fast-corner reference pin also differed in functional mode.
+     - low
+     - The ECO stage times both modes at the fast corner alone and repairs
+       hold with a 20 ps margin in each.
+     - ``make eco``; sign-off's slack check
+     - passes
+   * - L1
+     - The write port's share of a beat is known only after placement, so a
+       beat read while the port is nearly full can wait there after its
+       read.
+     - high
+     - The read admission counts the work ahead of the head in write-port
+       cycles and charges each beat not yet parsed one W beat, a segment's
+       first beat one more and a flush pair in stage 6 two; the read waits
+       above ``READ_LIMIT`` (11). A charge of 2 or more would cost line rate
+       (plan, section Pipeline).
+     - ``make latency``, ``make latency-short``, ``make bench`` rates
+     - open: rates held; short PDUs miss the bound (20, 17 and 16 cycles),
+       listed
+   * - L2
+     - A segment's first beat waits at the parser's port for its queue's
+       tracker entry after its read.
+     - high
+     - The head's queue ID from the sideband flops chooses the read-ahead,
+       and the read waits until the entry will be at the port (or is
+       forwarded from a pending write-back, A B A).
+     - ``make latency`` stream phase; ``segments`` (one-beat segments)
+     - passes in 19 of 20 seeds (2 late beats in seed 4, R31); one-beat
+       segments 131 Gb/s
+   * - L3
+     - The record queue, header FIFO and outstanding-write holds stop an
+       item at cycle 4, after the read.
+     - medium
+     - The same holds now also stop the read, and the item hold stays
+       behind them for the beats already read. The read holds carry no
+       margin: a margin of 8 runs and 8 records needs about 560 more flops,
+       which the 74 scan chains of ``clk_core`` (61 flops of room) cannot
+       take, and without more entries it takes line rate.
+     - ``line_rate_short_c2hdata`` with B after 10 to 44 cycles
+     - open: beats already read can still meet the item hold
+   * - L4
+     - A command, recall request, ``OPEN`` or ``CLOSE`` accepted just after
+       a beat's read delays that beat.
+     - high
+     - Each takes the read slot: the read waits while one is pending. A
+       queue command closes the port only once the beat already read has
+       been taken. A command fires in the first op slot that no piece or
+       stop needs. A recall request fires at once, because taken behind the
+       pieces it let ``PLACED`` records of other commands overtake their
+       writes in the latency bench.
+     - ``make latency`` commands phase
+     - fails: 853 late beats over 20 seeds, worst 12 cycles
+   * - L5
+     - A beat read while staged beats drain waits out the drain.
+     - medium
+     - The read waits while a beat is staged.
+     - ``make latency`` stalls phase
+     - fails: 5,517 late beats over 20 seeds, worst 60 cycles, most read
+       within a few cycles after a stall while the rings drain
+   * - R31
+     - Cycles that the count does not see: a context miss of one or two
+       cycles, the second piece of a beat, the flush at a PDU end inside a
+       beat not yet parsed. With a FIFO backlog the engine reads at the
+       count's limit, and these push beats to 11 cycles.
+     - high
+     - None kept. ``READ_LIMIT`` 10 held the stream phase but cost line
+       rate (190 Gb/s at 40 bytes, 199 Gb/s with write stalls, 126 Gb/s on
+       one-beat segments); counting a pending carry as zero held it too and
+       cost the same way.
+     - ``make latency``, ``make latency-short`` (context-cache thrash of
+       eight commands on one bank)
+     - open: listed with the latency row
+   * - R32
+     - The header FIFO's 8 entries cannot hold a margin for the headers of
+       the beats between the read and placement.
+     - medium
+     - None in the RTL; the read hold uses the item hold's threshold.
+     - No bench run makes this case on purpose
+     - open: shown on paper, not tested
+   * - R33
+     - ``OPEN`` or ``CLOSE`` applies at the parser's next segment boundary,
+       which can come before older segments still in the FIFO, while the
+       interface gives those the old state. The FIFO now holds a backlog
+       more often.
+     - medium
+     - None kept. Applying the command only after the FIFO has been read
+       past its acceptance was tried on a copy of the RTL and gave record
+       mismatches at start-up in the latency bench's commands phase that
+       were not traced.
+     - No bench run makes this case on purpose
+     - open: shown on paper, not tested
+   * - R34
+     - The sweep after ``rst_mac_n`` could leave the read-ahead register and
+       the running queue's flops open.
+     - medium
+     - None needed: the parser's flush step ahead of the sweep writes back
+       the running queue and drops the read-ahead register (plan, section
+       Queue states).
+     - ``reset_alone``, ``reset_min``
+     - passes
+   * - R35
+     - A pending command holds the read until every piece already queued
+       has fired, several cycles, so commands at a high rate cost line rate
+       (256-byte commands with one INSTALL each fall below 200 Gb/s on
+       paper).
+     - medium
+     - None in the RTL. The sustained workload, write stalls and the other
+       rate runs hold 200 Gb/s with their commands.
+     - ``workload``, ``line_rate_write_stalls``
+     - open: the reviewer's stream is not run
