@@ -482,20 +482,24 @@ sign-off's pending list unless said otherwise.
      - Source
    * - Line rate of short C2HData PDUs (32 to 48 bytes) when B responses
        come late
-     - 200 Gb/s with responses within 40 cycles, of one command or two
+     - 200 Gb/s with responses within 44 cycles, of one command or two
        alternating on one bank, with any buffer offsets; with responses
-       after 10 to 60 cycles, 32-byte PDUs run at 170 Gb/s for one command
-       and 159 Gb/s for two, and after 10 to 100 cycles at 107 and 101 Gb/s
-       (plan, section Line rate; pending as ``line_rate_late_b``, design review R23). Keep the
-       write path's B latency within 40 ``clk_core`` cycles for line rate
-       with such PDUs
-     - bench run ``line_rate_short_c2hdata`` and throwaway builds with
-       later responses (run record Line rate in the RTL, runs s10 and s11)
+       after 10 to 100 cycles 32-byte PDUs run at 107 Gb/s for one command
+       and 101 Gb/s for two (plan, section Line rate; pending as
+       ``line_rate_late_b``, design review R23). The record queue bounds one
+       command (B within about 48 cycles) and the run table two (about 45).
+       Keep the write path's B latency within 44 ``clk_core`` cycles for
+       line rate with such PDUs
+     - bench run ``line_rate_short_c2hdata`` with B after 10 to 44 cycles,
+       and throwaway builds with later responses (run record Line rate in
+       the RTL, runs s10 and s11)
    * - FIFO read to the last byte's W beat, without backpressure
-     - 11 cycles, against the bound of 10, for 33 beats in 15 of 20 seeds
-       of the latency bench's stimulus, at queue switches; up to 21 cycles,
-       for 1,075 to 1,444 beats of about 2,200 to 2,800, with short PDUs of
-       two commands taking turns, which keep placement busy
+     - With the read admission, 11 cycles for 2 beats of 20 seeds of the
+       latency bench's stream alone, up to 12 cycles for 853 beats with
+       commands and write errors mid-stream, and up to 60 cycles for 5,517
+       beats read soon after W or AW stalls; with short PDUs of two commands
+       taking turns on four queues, 642 to 663 beats of about 2,200 to 2,800
+       over the bound, up to 20 cycles (plan, section Latency)
      - ``make latency``, ``make latency-short``
    * - One-beat segments that switch queues
      - 126 Gb/s (125 to 130 over seeds 1 to 5), near the parser's stated
