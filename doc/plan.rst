@@ -1196,18 +1196,14 @@ extracted wires with the same margins as after the clock tree (10 ps setup,
 15 ps hold). It then fills every gap in the rows, decap cells first and plain
 fillers last, and routes once more over the filled rows to mend what the
 decap cells' M1 broke. An ECO stage on the routed layout (``make eco``) then
-reads the fast libraries alone and times both modes as sign-off does, one
+reads the fast libraries alone and times shift mode as sign-off does, one
 corner a session, since with both corners in one session the port budgets'
 reference pin stood 13 ps late at the fast corner and a scan input missed
-hold at sign-off by 3 ps (run s10). It repairs hold in both modes with a
-margin of 20 ps, which covers the 9.8 ps that its view of shift mode differed
-from sign-off's (run s10), routes each round's buffers, and fills and routes
-again. On the routed layout of commit 8b787c5 it added 2,772 cells, and
-sign-off's slack check then read hold at FF of +18.1 ps in the functional
-mode and +17.7 ps in shift mode, against +16.2 and +16.7 ps after a stage
-that repaired shift mode alone. The stage times no setup, because the slow corner
-is not loaded, so setup after it is judged by sign-off (+44.6 ps at func SS
-on that layout). The GDS is streamed with KLayout from the final DEF,
+hold at sign-off by 3 ps (run s10). It repairs hold there with a margin of
+20 ps, which covers the 9.8 ps that its view still differs from sign-off's,
+routes each round's buffers, and fills and routes again. Only shift-mode
+paths are judged, the chains and the ports. The GDS is streamed with KLayout
+from the final DEF,
 with the platform's layer map and the cells' own layouts. The memories have
 no layout of their own and stay black boxes.
 

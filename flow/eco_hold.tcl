@@ -1,6 +1,19 @@
-# Hold ECO on the routed layout of nrx
+# ECO on the routed layout of nrx: hold in shift mode at the fast corner alone
+#
+# The routing stage times both corners in one session, where the port budgets of shift mode take their reference
+# pin from a single scene. At the fast corner that pin's clock arrives about 13 ps after the mean arrival that
+# sign-off counts from, one corner at a time, so a port path that the routing stage left with 15 ps of hold
+# slack read -3 ps at sign-off (run s10: scan_in[39] to the first flop of its chain). This stage reads the fast
+# libraries alone, as sign-off does, times the shift-mode SDC on extracted wires, and repairs hold with the
+# stage's margin, which also covers the rest of the difference from sign-off's view. Each round's new cells are placed and routed before the next. Only shift-mode paths are
+# judged: with scan_en at 1 they are the chains and the ports, so no functional path gets a cell on it.
 
 source [file dirname [info script]]/settings.tcl
+
+# Hold margin of this stage, in ps. On the same port path this stage read 9.8 ps more hold slack than sign-off
+# (run s10's layout: +6.8 against -3.0 ps from scan_in[39]), since sign-off extracts on its own and takes
+# another register as the mean arrival; the margin covers that and leaves about 10 ps.
+set eco_hold_margin 20
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set report_dir $::env(OUT_DIR)
@@ -14,21 +27,13 @@ foreach vt {R L SL} {
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-
-# The fast corner is read alone, as sign-off times one corner a session. With both corners loaded the port
-# budgets took their reference pin from one scene, whose clock at the fast corner came 13 ps after sign-off's
-# mean arrival, and a scan input missed hold at sign-off by 3 ps (run s10).
-set fast_libraries {}
 foreach vt {RVT LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    set library [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*] 0]
-    read_liberty $library
-    lappend fast_libraries $library
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*] 0]
   }
 }
 foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib
-  lappend fast_libraries $lib_dir/$macro.lib
 }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -37,43 +42,18 @@ set_dont_use $::env(DONT_USE)
 read_def $::env(DEF_IN)
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# one fast scene for each mode, made before the mode's constraints
 set ::clock_tree_built 1
-set modes [dict create func $::env(SDC) shift $::env(SHIFT_SDC)]
-dict for {mode sdc} $modes {
-  set_mode $mode
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
-  read_sdc -mode $mode $sdc
-}
-set_mode func
+read_sdc $::env(SHIFT_SDC)
 
-# Hold margin in ps, the same in both modes. On scan_in[39] of run s10's layout this stage read 9.8 ps more
-# than sign-off (+6.8 against -3.0 ps), since sign-off extracts on its own and counts from another register.
-set eco_hold_margin 20
 set rules $platform/rcx_patterns.rules
-
-proc report_hold {when} {
+proc worst_hold {} {
   extract_for_timing $::rules
-  foreach mode [dict keys $::modes] {
-    puts [format "eco: %s mode, fast corner: worst hold slack %.1f ps %s" $mode \
-      [sta::worst_slack -min -scene ${mode}_fast] $when]
-  }
   return [sta::worst_slack -min]
 }
 
-proc logic_cells {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $::filler_cells} {
-      incr count
-    }
-  }
-  return $count
-}
-
-set before [report_hold before]
-set cells_before [logic_cells]
+set before [worst_hold]
+set cells_before [llength [$block getInsts]]
+puts [format "eco: shift mode, fast corner: worst hold slack %.1f ps before, margin %s ps" $before $eco_hold_margin]
 
 if {$before < $eco_hold_margin} {
   # room for the new cells, then repair and route round by round, then fill as the routing stage does
@@ -89,12 +69,10 @@ if {$before < $eco_hold_margin} {
 
 set faults [check_routed $report_dir/eco_check.rpt]
 puts "eco: $faults wiring faults"
-report_hold after
-puts "eco: [expr {[logic_cells] - $cells_before}] cells added, margin $eco_hold_margin ps in both modes"
-dict for {mode sdc} $modes {
-  report_checks -path_delay min -scenes ${mode}_fast -group_path_count 5 -format full_clock_expanded \
-    > $report_dir/hold_${mode}_FF.rpt
-}
+set after [worst_hold]
+puts [format "eco: shift mode, fast corner: worst hold slack %.1f ps after, %d cells added with fill" $after \
+  [expr {[llength [$block getInsts]] - $cells_before}]]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/hold_shift_FF.rpt
 
 write_def $report_dir/nrx.def
 write_verilog -remove_cells [list TAPCELL* {*}$filler_cells] $report_dir/nrx.v
