@@ -11,10 +11,10 @@ failed digest, a failed write or a bounds error recalls the command instead,
 and software retries it.
 
 The block is hardened flat as one level, ``nrx``, in ASAP7 at 1.0 GHz. After
-synthesis it holds 136,216 cells (RTL of commit b520c68, the frozen RTL with
-one fix in placement, one in the write port and three line-rate changes in
-placement and recall; section RTL freeze), about 2.7 times the 50,000 first
-estimated, and 10 SRAM macros. This page describes its inside: units,
+synthesis it holds 137,625 cells (RTL of commit 347bdf3, the frozen RTL with
+one fix in placement, one in the write port, three line-rate changes in
+placement and recall and the read admission; section RTL freeze), about 2.8
+times the 50,000 first estimated, and 10 SRAM macros. This page describes its inside: units,
 pipeline, state machines, throughput, resets, clocks, scan, floorplan and
 budgets. What you see at the ports and registers is given in the
 Stannite-NRX interface, and this page refers to its sections by name rather
@@ -589,9 +589,9 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
        s10; 198, 165 and 200 in run s7)
      - ``line_rate_short_c2hdata``
    * - One-beat segments switching queues
-     - 135 Gb/s in runs s10 and s11 (126 in run s7, and 125 to 130 Gb/s
-       over seeds 1 to 5 on the RTL of run s7; stated: 128, two tracker
-       cycles a beat)
+     - 131 Gb/s with the read admission (commit 347bdf3), with
+       ``s_axis_tready`` low in 34% of the cycles; 135 Gb/s in runs s10 and
+       s11 (stated: 128, two tracker cycles a beat)
      - ``segments``
    * - C2HData PDUs of 160 bytes with data digests, each digest sharing a
        beat with the next header
@@ -601,6 +601,11 @@ bench measures 0.98 to 0.99 beats a cycle on its mixed run.
        in each first beat
      - 3 cycles a segment (60 for 20), the read-ahead in time at every switch
      - ``segments``
+
+Each rate window of the bench also gives the share of its ``clk_mac`` cycles
+with ``s_axis_tready`` low. With the read admission (commit 347bdf3) every
+window at line rate keeps it high throughout, and the read admission's waits
+stay inside the FIFO's 61 entries.
 
 Short C2HData PDUs keep line rate at 32, 40 and 48 bytes, of one command
 and of two commands that alternate on one bank, and the bench run fails
@@ -1284,7 +1289,9 @@ PDUs of two alternating commands), pair a carry's flush with the piece's own
 beat, let a fresh carry wait a cycle for its PDU's next beat, and track 52
 runs of outstanding writes instead of 48 (section Line rate). Synthesis then
 gives 136,216 cells, 23,596 registers and 18,937 um2 of standard cells (run
-s10), and the outline stays as it is.
+s10), and the outline stays as it is. The read admission of commits 7e4b136,
+afde05f and 347bdf3, for ``make latency`` and ``make latency-short``, adds no
+register and takes synthesis to 137,625 cells (section Size).
 
 Size
 ----
@@ -1294,7 +1301,9 @@ The planned size is the size of the RTL as it stands (commit 6400ecc):
 standard cells. At RTL freeze it was 131,815 cells (section RTL freeze), and
 with the write-order fix of commit 938751c it was 133,979 cells in 18,520 um2
 (run s7). With the line-rate changes of commit b520c68 it is 136,216 cells,
-23,596 of them registers, in 18,937 um2 (run s10). It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
+23,596 of them registers, in 18,937 um2 (run s10), and with the read
+admission of commit 347bdf3 137,625 cells with the same registers, in 29,199
+um2 with the macros. It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
 comes from a synthesis of the same RTL with the units kept apart, which you
 regenerate with ``make unit-size``. Kept borders stop logic from merging
 across units, so that netlist is 1.3% larger than the flat one, and only the
