@@ -236,9 +236,27 @@ module nrx_ing
   // at the head's sideband only, never at its payload.
   assign fifo_avail = rptr != wptr_core;
   assign read_now = fifo_avail && (!out_valid || ing_ready) && read_allow;
+  // keep a copy of the head's sideband in flops
+  // The copy follows the read pointer, so that the admission starts from flops
+  // and not from the sideband's 64-entry select. It is sampled in every cycle
+  // and used only while the synchronized write pointer shows the head written,
+  // which it does at least two cycles after the entry was written.
+  logic [7:0] head_copy_qid;
+  logic head_copy_first;
+
+  always_ff @(posedge clk_core) begin
+    if (read_now) begin
+      head_copy_qid <= side[rptr_next[ADDR_BITS-1:0]].qid;
+      head_copy_first <= side[rptr_next[ADDR_BITS-1:0]].first;
+    end else begin
+      head_copy_qid <= side[rptr[ADDR_BITS-1:0]].qid;
+      head_copy_first <= side[rptr[ADDR_BITS-1:0]].first;
+    end
+  end
+
   assign head_valid = fifo_avail;
-  assign head_qid = side[rptr[ADDR_BITS-1:0]].qid;
-  assign head_first = side[rptr[ADDR_BITS-1:0]].first;
+  assign head_qid = head_copy_qid;
+  assign head_first = head_copy_first;
 
   always_ff @(posedge clk_core) begin
     if (!fifo_rd_rst_n) begin
