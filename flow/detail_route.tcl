@@ -14,12 +14,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # The global stage ends with a few pins over the slew limit and some hold slack spent by the routed estimate.
-# Mend both on the routed estimate before the wires are drawn, then route the touched nets again. Slew keeps 5%
-# in hand, since sign-off's extraction read 12 pins of one net 1.1% over the limit in run s12.
+# Mend both on the routed estimate before the wires are drawn, then route the touched nets again. Slew keeps 10%
+# in hand, since sign-off's extraction read pins up to 3.6% over the limit where the flow's saw none.
 global_route -congestion_iterations $route_iterations
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 5
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

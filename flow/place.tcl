@@ -38,8 +38,9 @@ foreach bterm [$block getBTerms] {
 puts "place: $added ports buffered by hand"
 
 # repair slew, load and fan-out, buffer scan_en, then mend the worst setup paths
+# Slew keeps 10% in hand: sign-off's extraction read the scan enable's branches 3.6% over the limit at SS.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
