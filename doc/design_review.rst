@@ -408,10 +408,16 @@ list.
      - The ECO stage judged hold in shift mode alone, while the routing
        stage's fast-corner reference pin also differed in functional mode.
      - low
-     - The ECO stage times both modes at the fast corner alone and repairs
-       hold with a 20 ps margin in each.
-     - ``make eco``; sign-off's slack check
-     - passes
+     - Recorded why functional mode needs no ECO margin. The ECO stage
+       timed and repaired both modes at the fast corner alone for a while,
+       but, blind to setup at SS there, it put about 125 ps of hold buffers
+       on a setup path to a context memory, which sign-off then read at
+       -17.8 ps (run s12, stopped). The stage is back in shift mode alone,
+       and functional hold rests on the routing stage's two-corner repair
+       with its 15 ps margin, which sign-off reads positive at FF (runs s11
+       and s14).
+     - Sign-off's slack check in run s14
+     - passes if run s14's slack check does
    * - L1
      - The write port's share of a beat is known only after placement, so a
        beat read while the port is nearly full can wait there after its
