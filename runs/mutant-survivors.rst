@@ -576,3 +576,37 @@ Left open: the all-modules bar, since survivors 0, 10, 14, 16 and 26 stay,
 and no test can reach 91, 96, 107 or 109 at the ports. ``plen_in_header``
 is not in sign-off's bench, and the scores above are those of the bench
 before it.
+
+On the RTL of commit df95b2a
+----------------------------
+
+The read admission moved lines and added logic, so the draw moved with it.
+The mutants check in the CI run of commit 86cf803 (``signoff run --only
+lock,design,bench,coverage,mutants`` on a clean clone, RTL of commit
+df95b2a) caught 26 of 30 mutants over all modules (86.7%, bar 85%) and 15 of
+20 in control logic (75%, bar 70%), with mutants 23 and 27 and mutant 90
+proved equivalent and 16 and 17 set aside by rule. Both bars pass, so the
+check then failed only on the pending row for the mutant score, which it
+asked to remove, and the row is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+   * - 0
+     - ``u_prs.shot[26]`` stuck at 0 in the logic of ``u_prs.s_dendc``
+   * - 11
+     - ``int'(run_end) == e`` inverted in the logic of
+       ``u_crc.u_lane0.expect_state``
+   * - 15
+     - the recall gate's test enable inverted (``make gates`` catches it,
+       as it caught survivor 14 of the earlier draw)
+   * - 26
+     - ``~|(~high & ...)`` stuck at 1 in the logic of ``u_prs.s3_rem``
+   * - 91, 96, 98, 107, 109 (control)
+     - as in the earlier draw, with the reasons of section Longer prover
+       time, and survivors 91, 96, 107 and 109
+
+Survivors 0 and 26 are the earlier draw's 0 and 26. Survivor 11 was not read
+for equivalence; it is listed as a survivor, not as equivalent.
