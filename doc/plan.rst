@@ -612,7 +612,9 @@ and of two commands that alternate on one bank, and the bench run fails
 below 200 Gb/s in every phase. Its buffer offsets, 5 and 21 bytes into a
 32-byte block, were the slowest pairing before the changes below, and a
 sweep of the bench run over all 1,024 pairings ran every size at 200 Gb/s
-(run record Line rate in the RTL, runs s10 and s11). Three changes took the
+(run record Line rate in the RTL, runs s10 and s11), and again with the
+read admission (RTL of commit df95b2a, run record Read admission at the FIFO
+read). Three changes took the
 alternating case from 198 and 165 Gb/s at 32 and 40 bytes (run s7) to line
 rate:
 

@@ -111,6 +111,19 @@ recall unit pairs it with the writes numbered so far. Applying ``OPEN`` and
 review R33, gave record mismatches at start-up in the commands phase that
 were not traced.
 
+Offsets
+-------
+
+A throwaway build of the bench on the RTL of commit df95b2a took both
+buffer offsets of the short-PDU run from plusargs, and the run went through
+all 1,024 pairings of 0 to 31 bytes into a block, four at a time. Every
+pairing passed and gave 200 Gb/s at 32, 40 and 48 bytes, for one command and
+for two alternating::
+
+  1024 short_alternating_32_gbps 200
+  1024 short_alternating_40_gbps 200
+  1024 short_alternating_48_gbps 200
+
 Not checked
 -----------
 
