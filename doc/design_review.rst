@@ -415,9 +415,9 @@ list.
        -17.8 ps (run s12, stopped). The stage is back in shift mode alone,
        and functional hold rests on the routing stage's two-corner repair
        with its 15 ps margin, which sign-off reads positive at FF (runs s11
-       and s14).
-     - Sign-off's slack check in run s14
-     - passes if run s14's slack check does
+       and s15).
+     - Sign-off's slack check in run s15
+     - passes (hold +13.0 ps at func FF in run s15)
    * - L1
      - The write port's share of a beat is known only after placement, so a
        beat read while the port is nearly full can wait there after its

@@ -7,14 +7,12 @@ for each of its two ports. The die is 212.760 x 298.080 um, fixed at RTL
 freeze. These notes give what you need to place, connect, time and power the
 block in the chip. Its function, ports and registers are specified in the
 Stannite-NRX interface, and its inside in the Stannite-NRX plan. Figures
-named with run s11 come from the final layout of the closing sign-off run
-s11 (commit 2b6f00a, RTL of commit b520c68), and from the views, clock
-reports and view check made on that layout. The block is not signed off:
-the mutant score stays below its bar (25 of 30 in run s11), and the latency
-limit in section Known limits stands open. The release run rel5 on the same
-layout failed the release bars on the mutant score alone (run record Release
-run rel5); the views are built from this routed layout, the best there is,
-and are not a release.
+named with run s15 come from the final layout of the closing sign-off run
+s15 (commit fc6cea1, RTL of commit df95b2a), which is release 1.1's, and
+figures named with run s11 from the layout of release 1.0 (commit 2b6f00a),
+where they were not measured again. The pin table is s15's. The block is not
+signed off: sign-off passes (run s15), but the latency limit in section Known
+limits stands open.
 
 Hand-off
 --------
@@ -502,22 +500,22 @@ sign-off's pending list unless said otherwise.
        over the bound, up to 20 cycles (plan, section Latency)
      - ``make latency``, ``make latency-short``
    * - One-beat segments that switch queues
-     - 126 Gb/s (125 to 130 over seeds 1 to 5), near the parser's stated
-       rate of one beat every two cycles; 123 to 127 Gb/s when every beat
-       switches among five or more queues and 84 Gb/s for two queues in
-       turn (run record One-beat segments with the write-order fix; not
-       pending)
+     - 131 Gb/s with the read admission (RTL of commit df95b2a), near the
+       parser's stated rate of one beat every two cycles; 123 to 127 Gb/s
+       when every beat switches among five or more queues and 84 Gb/s for
+       two queues in turn before it (run record One-beat segments with the
+       write-order fix; not pending)
      - bench run ``segments``
    * - Mutants caught by the bench
-     - 25 of 30 over all modules (83.3%, bar 85%) and 15 of 20 in control
-       logic (75%, bar 70%) in run s11; of the five survivors over all modules four
-       are equivalent and one, the recall gate's test enable inverted,
-       changes no port (``make gates`` catches it)
+     - 26 of 30 over all modules (86.7%, bar 85%) and 15 of 20 in control
+       logic (75%, bar 70%) with the draw of the RTL of commit df95b2a; of
+       the survivors, one inverts the recall gate's test enable and changes
+       no port (``make gates`` catches it)
      - run record Mutant survivors
    * - Size
-     - 136,216 cells after synthesis (plan, section Size), 2.7 times the
+     - 137,625 cells after synthesis (plan, section Size), 2.8 times the
        first estimate of 50,000; sign-off's size bar of 150,000 is met
-     - synthesis of commit b520c68 (run s11)
+     - synthesis of commit df95b2a
 
 The views have limits of their own. The timing models leave out exceptions
 that name ``-to`` or ``-through``, so the scan outputs carry their plain

@@ -1181,7 +1181,7 @@ rail of the first row above the parser's header staging macro, which then
 had no via up over its 32 um and was fed only from its ends (the floorplan
 step's PDN-0257). That row dropped 2.80% on VDD in run i3. With the narrower
 halo it drops at most 5.8 mV, and the block's drop is 1.56% on VDD and 1.50%
-on VSS (run s7), and 1.41% and 1.52% (run s11). The supply straps take 12.2%
+on VSS (run s7), 1.41% and 1.52% (run s11), and 1.44% and 1.38% (run s15). The supply straps take 12.2%
 of the M7 tracks over the core and 19.4% over the FIFO column (the floorplan
 step prints both, runs s7 and s11). The crossing bus uses M5 and M7
 in the column away from the FIFO, so the column's straps take none of its
@@ -1227,42 +1227,44 @@ Known risks
 -----------
 
 The hand-off sheet names four risks. The figures below come from the final
-layout of the closing run s11 at SS, with the hand-off parasitics and
+layout of the closing run s15 at SS, with the hand-off parasitics and
 propagated clocks, as ``make risk-report`` writes them
-(``runs/s11-risks.txt``).
+(``runs/s15-risks.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Risk
      - Answer
-     - Figure (run s11)
+     - Figure (run s15)
    * - The crossing bus takes tracks that the wide buses want, and its
        ungated flops must land within skew
      - The bus has its own column (x 103.7 to 130.1 um, 12.4% of the die's
        width) and crosses only the placement datapath. Both stages sit on
        the ungated branch in fixed regions at the edges.
-     - Global routing leaves 5 crowded gcell edges in the column (vertical,
-       5 tracks over in all) and 276 elsewhere; detailed routing ends with
-       no fault. The stages' clock arrives at 289.7 to 300.4 ps (south) and
-       309.6 to 320.0 ps (north), inside clk_core's 289.1 to 324.7 ps
+     - Global routing leaves 1 crowded gcell edge in the column (vertical,
+       1 track over) and 131 elsewhere; detailed routing ends with no
+       fault. The stages' clock arrives at 262.2 to 274.0 ps (south) and
+       271.5 to 276.8 ps (north), inside clk_core's 257.7 to 292.7 ps
    * - The per-queue CRC32C update of back-to-back segments of one queue
        takes one cycle
      - The state stays in flops, and the loop is one 32-input XOR tree with
        the state's place kept one-hot (section Data flow)
-     - Setup slack of the loop +89.9 ps, hold +64.7 ps
+     - Setup slack of the loop +85.8 ps, hold +56.7 ps
    * - Regional enables lose the gap between gate and leaf arrival
      - The gates sit near the trunk, so each gate's clock arrives early and
        its enable must settle before that arrival
-     - The gates' clock arrives at 33.4 ps (place) to 163.5 ps (crc),
-       against leaf means of 293 to 307 ps. The enables keep setup slack of
-       +161.7 ps (parse), +129.7 ps (place), +140.5 ps (recall) and
-       +246.9 ps (crc)
+     - The gates' clock arrives at 34.7 ps (place) to 116.1 ps (crc),
+       against leaf means of 264 to 283 ps. The enables keep setup slack of
+       +188.7 ps (parse), +142.3 ps (place), +142.5 ps (recall) and
+       +172.5 ps (crc)
    * - The 10-cycle cut-through bound limits pipelining ahead of placement
-     - Section Latency gives the budget by stage
-     - Latency bench, seeds 1 to 20 (``make latency`` in run s11): first W
-       at 7 cycles when nothing waits, but 33 beats in 15 seeds at 11
-       cycles; short PDUs that keep placement busy reach 21 cycles (``make
+     - The read admission keeps most waits ahead of the FIFO read (sections
+       Pipeline and Latency)
+     - Latency bench, seeds 1 to 20 (``make latency`` in run s15): first W
+       at 7 cycles when nothing waits; 2 beats at 11 cycles in the stream
+       phase, 853 up to 12 cycles with commands and write errors, 5,517 up
+       to 60 cycles after write stalls; short PDUs reach 20 cycles (``make
        latency-short``). The bound is open
 
 RTL freeze

@@ -52,3 +52,7 @@ s9,make signoff from a clean clone of commit a79e94e (RTL of commit 938751c; ben
 s10,make signoff-record from a clean clone of commit f3522c2 (line-rate changes of commits 783aa64 f22e5ee b520c68),whole sign-off,136216,23596,,39.5,0,-3.0,0,0,SIGNOFF FAIL on slack alone: hold -3.0 ps at shift FF from scan_in[39] and scan_in[38]; mutants 25/30 15/20 on the pending row; static drop 1.52%; short alternating PDUs at 200 Gb/s; 77 min; led to the ECO stage of commit d8a6502
 s11,make signoff-record from a clean clone of commit 2b6f00a (RTL of commit b520c68; ECO stage for shift-mode hold at FF),whole sign-off,136216,23596,,39.1,0,12.0,0,0,SIGNOFF OPEN on mutants alone (25/30 15/20); 26 checks pass; static drop 1.41% VDD and 1.52% VSS; DRC 0 violations on 132 of 660 windows; short alternating PDUs at 200 Gb/s; target scripts pass but the latency bench (5 of 20 seeds; 33 late beats); 70 min of sign-off at eight jobs
 rel5,make release from a clean clone of commit 2dc37f3 (same DEF as s11),sign-off with release bars,136216,23596,,39.1,0,12.0,0,0,SIGNOFF FAIL on mutants alone under the release bars (25/30 15/20); 27 checks pass including record against s11; make views and check-views pass within 1.0 ps; 72 min of sign-off at eight jobs
+s12,make signoff-record from a clean clone of commit 9004708 (read admission; AHB bridge region; ECO in both modes),whole sign-off (stopped),137625,23596,,-17.8,0,,0,,stopped after mutants: setup -17.8 ps at func SS from ECO hold buffers; slew 12 pins over 320 ps
+s13,make signoff-record from a clean clone of commit df95b2a (head copy in flops; ECO in shift mode),whole sign-off (stopped),137625,23596,,,,,,,stopped: a check in the working tree read 45 pins over the slew limit on this layout
+s14,make signoff-record from a clean clone of commit fa586d9 (slew margin 10%),whole sign-off (stopped),137625,23596,,,,,,,stopped: the mutants check would fail on the stale pending row
+s15,make signoff-record from a clean clone of commit fc6cea1 (RTL of commit df95b2a),whole sign-off,137794,23605,,45.4,0,9.8,0,0,SIGNOFF PASS (27 checks); make signoff fails on make latency alone; mutants 26/30 15/20; IR 1.44/1.38%; 128.3 mW
