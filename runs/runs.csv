@@ -56,3 +56,4 @@ s12,make signoff-record from a clean clone of commit 9004708 (read admission; AH
 s13,make signoff-record from a clean clone of commit df95b2a (head copy in flops; ECO in shift mode),whole sign-off (stopped),137625,23596,,,,,,,stopped: a check in the working tree read 45 pins over the slew limit on this layout
 s14,make signoff-record from a clean clone of commit fa586d9 (slew margin 10%),whole sign-off (stopped),137625,23596,,,,,,,stopped: the mutants check would fail on the stale pending row
 s15,make signoff-record from a clean clone of commit fc6cea1 (RTL of commit df95b2a),whole sign-off,137794,23605,,45.4,0,9.8,0,0,SIGNOFF PASS (27 checks); make signoff fails on make latency alone; mutants 26/30 15/20; IR 1.44/1.38%; 128.3 mW
+rel6,make release from a clean clone of commit 2437e84 (same layout as s15),sign-off with release bars,137794,23605,,45.4,0,9.8,0,0,SIGNOFF PASS under the release bars (28 checks incl. record vs s15); views and check-views pass; make latency not run by the release
