@@ -137,6 +137,9 @@ module nrx
   logic [7:0] qcmd_qid;
   logic qcmd_hdgst;
   logic qcmd_ddgst;
+  logic qcmd_reached;
+  logic [6:0] unread_beats;
+  logic beat_read;
 
   // registers and counters
   logic cfg_enable;
@@ -210,6 +213,8 @@ module nrx
     .head_valid(head_valid),
     .head_qid(head_qid),
     .head_first(head_first),
+    .unread_beats(unread_beats),
+    .beat_read(beat_read),
     .read_allow(read_allow),
     .ev(ev_ing)
   );
@@ -254,6 +259,7 @@ module nrx
     .ing_next_qid(ing_next_qid),
     .head_valid(head_valid),
     .head_qid(head_qid),
+    .head_first(head_first),
     .read_ready(prs_read_ready),
     .inner_beats(prs_inner_beats),
     .inner_firsts(prs_inner_firsts),
@@ -263,6 +269,7 @@ module nrx
     .qcmd_qid(qcmd_qid),
     .qcmd_hdgst(qcmd_hdgst),
     .qcmd_ddgst(qcmd_ddgst),
+    .qcmd_reached(qcmd_reached),
     .pb_valid(pb_valid),
     .pb_hold(pb_hold),
     .pb_qid(pb_qid),
@@ -386,6 +393,9 @@ module nrx
     .qcmd_qid(qcmd_qid),
     .qcmd_hdgst(qcmd_hdgst),
     .qcmd_ddgst(qcmd_ddgst),
+    .qcmd_reached(qcmd_reached),
+    .unread_beats(unread_beats),
+    .beat_read(beat_read),
     .pb_valid(pb_valid),
     .pb_hold(pb_hold),
     .parse_beats(parse_beats),

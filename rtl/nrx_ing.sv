@@ -27,6 +27,8 @@ module nrx_ing
   output logic head_valid,
   output logic [7:0] head_qid,
   output logic head_first,
+  output logic [6:0] unread_beats,
+  output logic beat_read,
   input  logic read_allow,
   output logic [EVENTS-1:0] ev
 );
@@ -113,7 +115,6 @@ module nrx_ing
   logic restart_avail;
   logic restart_found;
   ptr_t restart_ptr;
-  logic beat_read;
 
   nrx_sync #(
     .WIDTH(1)
@@ -318,6 +319,9 @@ module nrx_ing
       look_qid <= restart ? next_mark[7:0] : look_mark[7:0];
     end
   end
+
+  // count the beats written and not yet read
+  assign unread_beats = wptr_core - rptr;
 
   // count the beats read
   always_ff @(posedge clk_core) begin

@@ -22,6 +22,9 @@ module nrx_plc
   output logic [7:0] qcmd_qid,
   output logic qcmd_hdgst,
   output logic qcmd_ddgst,
+  output logic qcmd_reached,
+  input  logic [6:0] unread_beats,
+  input  logic beat_read,
 
   // parsed beats
   input  logic pb_valid,
@@ -166,11 +169,43 @@ module nrx_plc
   assign command_is_queue = (command_opcode == CMD_OPEN) || (command_opcode == CMD_CLOSE);
 
   // ------------------------------------------------------------------
+  // stream mark of the held command
+  // The backlog counts the beats that entered the FIFO before the command
+  // was accepted and were still unread at the previous edge, so that it runs
+  // off the registered read. It follows the FIFO fill for MARK_CYCLES edges,
+  // which covers the FIFO input register and the write pointer synchronizer
+  // with a cycle to spare. An empty FIFO clears it, as does a stream reset.
+  localparam logic [2:0] MARK_CYCLES = 3'd7;
+
+  logic [2:0] command_age;
+  logic [6:0] command_backlog;
+  logic [6:0] qcmd_backlog;
+
+  function automatic logic [6:0] count_down(input logic [6:0] backlog, input logic read, input logic [6:0] unread);
+    if (unread == '0 || backlog == '0) begin
+      return '0;
+    end
+    return backlog - 7'(read);
+  endfunction
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      command_age <= MARK_CYCLES;
+      command_backlog <= '0;
+    end else if ((cmd_valid && cmd_ready) || command_age != MARK_CYCLES) begin
+      command_age <= (cmd_valid && cmd_ready) ? 3'd0 : command_age + 3'd1;
+      command_backlog <= unread_beats;
+    end else begin
+      command_backlog <= count_down(command_backlog, beat_read, unread_beats);
+    end
+  end
+
+  // ------------------------------------------------------------------
   // queue commands
 
   logic qcmd_load;
 
-  assign qcmd_load = command_held && command_is_queue && !qcmd_valid && !clear_busy;
+  assign qcmd_load = command_held && command_is_queue && command_age == MARK_CYCLES && !qcmd_valid && !clear_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,6 +225,20 @@ module nrx_plc
       qcmd_ddgst <= command_word[29];
     end
   end
+
+  // carry the mark with the command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qcmd_backlog <= '0;
+    end else if (qcmd_load) begin
+      qcmd_backlog <= count_down(command_backlog, beat_read, unread_beats);
+    end else begin
+      qcmd_backlog <= count_down(qcmd_backlog, beat_read, unread_beats);
+    end
+  end
+
+  // flag the FIFO head past the mark
+  assign qcmd_reached = (qcmd_backlog[6:1] == '0) && (!qcmd_backlog[0] || beat_read);
 
   // ------------------------------------------------------------------
   // context memory clear after reset

@@ -21,6 +21,7 @@ module nrx_prs
   input  logic [7:0] ing_next_qid,
   input  logic head_valid,
   input  logic [7:0] head_qid,
+  input  logic head_first,
   output logic read_ready,
   output logic [1:0] inner_beats,
   output logic [1:0] inner_firsts,
@@ -32,6 +33,7 @@ module nrx_prs
   input  logic [7:0] qcmd_qid,
   input  logic qcmd_hdgst,
   input  logic qcmd_ddgst,
+  input  logic qcmd_reached,
 
   // parsed beats
   output logic pb_valid,
@@ -352,9 +354,14 @@ module nrx_prs
   logic read_sram;
 
   // A beat already read is taken before a command or sweep closes the port, since its bound runs from the read.
+  // A queue command is due once every beat ahead of its mark has been read, and it then waits for the end of
+  // the segment at the port.
   logic quiesce_due;
+  logic command_due;
+  logic hold_first;
 
-  assign quiesce_due = sweep_request || (qcmd_valid && !in_segment);
+  assign command_due = qcmd_valid && qcmd_reached;
+  assign quiesce_due = sweep_request || (command_due && !in_segment);
   assign quiesce_request = quiesce_due && !ing_valid;
   assign port_open = (mode == M_RUN) && !quiesce_request && go && !(s3_valid && s3_might_split);
   assign switch_now = !p2_valid || (ing_qid != p2_qid);
@@ -401,7 +408,11 @@ module nrx_prs
   end
 
   assign ra_next_hit = ra_next_pending ? (ra_next_pending_qid == head_qid) : (ra_next_valid && ra_next_qid == head_qid);
-  assign read_ready = (mode == M_RUN) && !quiesce_due &&
+  // keep the next segment's first beat in the FIFO behind a due command
+  // The hold needs the current segment's last beat at the port. A first beat behind a segment without its
+  // last beat breaks the segment marks and is read anyway, so that the stream never hangs on it.
+  assign hold_first = command_due && head_first && ing_valid;
+  assign read_ready = (mode == M_RUN) && !quiesce_due && !hold_first &&
                       ((owner_next_valid && head_qid == owner_next_qid) || ra_next_hit);
 
   // pick the queue whose entry must be read next
