@@ -29,7 +29,8 @@ package nrx_pkg;
   localparam logic [7:0] RETRY_BOUNDS = 8'd3;
   localparam logic [7:0] RETRY_ABORT = 8'd4;
 
-  // STOPPED reasons
+  // STOPPED reasons, none for a stop item that only cuts its queue's PDU
+  localparam logic [7:0] STOP_NONE = 8'd0;
   localparam logic [7:0] STOP_HEADER_DIGEST = 8'd1;
   localparam logic [7:0] STOP_FIELD = 8'd2;
   localparam logic [7:0] STOP_STREAM_RESET = 8'd3;

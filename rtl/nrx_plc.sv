@@ -658,6 +658,7 @@ module nrx_plc
       op_needs_context = p_needs_context;
     end else if (cur_stop) begin
       op = OP_STOP;
+      op_needs_context = p_end;
     end else if (command_held && !command_is_queue) begin
       op = OP_COMMAND;
       op_needs_context = (command_opcode == CMD_INSTALL) || (command_opcode == CMD_ABORT) || (command_opcode == CMD_RELEASE);
@@ -753,6 +754,8 @@ module nrx_plc
     case (op)
       OP_PIECE: begin
         cid_match = queue_match && (ctx.cid_high == p_cid[15:9]);
+        // A piece is placed only while its slot holds the queue's open PDU. Every PDU that the parser forgets
+        // is closed by a stop item, so a later PDU that failed its header check never finds the context open.
         placing = !p_hdr && (ctx.state == CTX_PLACING) && queue_match;
 
         // header check
@@ -828,8 +831,14 @@ module nrx_plc
       end
 
       OP_STOP: begin
-        out_entry = 1'b1;
+        out_entry = cur_stop_code != STOP_NONE;
         out_word = record(REC_STOPPED, 1'b0, cur_qid, 16'd0, cur_stop_code, 28'd0);
+
+        // close the PDU that the stop cut, with no record of its own
+        if (p_end && ctx.state == CTX_PLACING && queue_match) begin
+          ctx_next.state = CTX_ACTIVE;
+          ctx_update = 1'b1;
+        end
       end
 
       OP_RECALL: begin
@@ -898,7 +907,7 @@ module nrx_plc
     endcase
   end
 
-  // A stream stop or the memory clear ends every open PDU of its queues.
+  // A stop item or the memory clear ends every open PDU of its queues.
   always_ff @(posedge clk) begin
     if (!rst_n || clearing) begin
       open_recalled <= '0;

@@ -105,7 +105,8 @@ module nrx_prs
     M_SWEEP_READ,
     M_SWEEP_WRITE,
     M_SWEEP_FETCH,
-    M_SWEEP_APPLY
+    M_SWEEP_APPLY,
+    M_FETCH
   } mode_t;
 
   // queue state of the gather stage
@@ -1114,6 +1115,15 @@ module nrx_prs
                       track_rdata.qstate == Q_OPEN && !track_rdata.swept;
   assign sweep_advance = !sweep_stop || !pb_hold;
 
+  // cut the PDU of an open queue at a queue command
+  // The command forgets the queue's partial PDU. A stop item with no record tells placement, and its piece 0 ends
+  // the queue's last C2HData PDU, which placement closes only if it is still open there.
+  logic apply_cut;
+  logic apply_advance;
+
+  assign apply_cut = mode == M_APPLY && track_rdata.qstate == Q_OPEN && track_rdata.c2h_ok;
+  assign apply_advance = !apply_cut || !pb_hold;
+
   // ------------------------------------------------------------------
   // memory port
   always_comb begin
@@ -1152,8 +1162,12 @@ module nrx_prs
         crc_mem_write = 1'b1;
         crc_mem_source = 2'd2;
       end
-      M_APPLY: begin
+      M_FETCH: begin
         track_enable = 1'b1;
+        track_address = qcmd_qid;
+      end
+      M_APPLY: begin
+        track_enable = apply_advance;
         track_write = 1'b1;
         track_address = qcmd_qid;
         track_wdata = '0;
@@ -1221,7 +1235,7 @@ module nrx_prs
   assign go = !pb_hold && !stop_pending;
   assign drained = !s3_valid && !s4_valid && !stop_pending && !wb_valid && !ra_pending;
   assign clear_busy = mode == M_CLEAR;
-  assign qcmd_ready = mode == M_APPLY || (mode == M_SWEEP_APPLY && sweep_advance);
+  assign qcmd_ready = (mode == M_APPLY && apply_advance) || (mode == M_SWEEP_APPLY && sweep_advance);
 
   always_comb begin
     for (int p = 0; p < PIECES; p++) begin
@@ -1239,8 +1253,9 @@ module nrx_prs
       M_CLEAR: mode_next = (sweep_address == 8'd255) ? M_RUN : M_CLEAR;
       M_RUN: mode_next = quiesce_request ? M_DRAIN : M_RUN;
       M_DRAIN: mode_next = drained ? M_FLUSH : M_DRAIN;
-      M_FLUSH: mode_next = sweep_request ? M_SWEEP_READ : (qcmd_valid ? M_APPLY : M_RUN);
-      M_APPLY: mode_next = M_RUN;
+      M_FLUSH: mode_next = sweep_request ? M_SWEEP_READ : (qcmd_valid ? M_FETCH : M_RUN);
+      M_FETCH: mode_next = M_APPLY;
+      M_APPLY: mode_next = apply_advance ? M_RUN : M_APPLY;
       M_SWEEP_READ: mode_next = M_SWEEP_WRITE;
       M_SWEEP_WRITE: begin
         if (sweep_advance) begin
@@ -1556,7 +1571,7 @@ module nrx_prs
     if (!rst_n) begin
       pb_valid <= 1'b0;
     end else if (!pb_hold) begin
-      pb_valid <= stop_pending || sweep_stop || (go && emit);
+      pb_valid <= stop_pending || sweep_stop || apply_cut || (go && emit);
     end
   end
 
@@ -1605,13 +1620,13 @@ module nrx_prs
           end
         end
       end
-      if (stop_pending || sweep_stop) begin
+      if (stop_pending || sweep_stop || apply_cut) begin
         pb_stop_valid <= 1'b1;
-        pb_stop_code <= stop_pending ? {6'd0, stop_status} : STOP_STREAM_RESET;
+        pb_stop_code <= stop_pending ? {6'd0, stop_status} : (apply_cut ? STOP_NONE : STOP_STREAM_RESET);
         if (stop_pending) begin
           pb_qid <= stop_qid;
         end else begin
-          pb_qid <= (mode == M_SWEEP_APPLY) ? qcmd_qid : sweep_address;
+          pb_qid <= (mode == M_SWEEP_APPLY || mode == M_APPLY) ? qcmd_qid : sweep_address;
         end
         pb_first <= 1'b0;
         pb_last <= 1'b0;
@@ -1619,6 +1634,9 @@ module nrx_prs
         pb_hdr_valid <= '0;
         pb_data_valid <= '0;
         pb_end_valid <= '0;
+        // end the queue's last C2HData PDU in placement
+        pb_piece_slot[0] <= track_rdata.slot;
+        pb_end_valid[0] <= !stop_pending && track_rdata.c2h_ok;
       end
     end
   end
