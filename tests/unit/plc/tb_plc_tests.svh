@@ -522,6 +522,96 @@ task automatic test_header_hold();
   tests_run++;
 endtask
 
+// stop item that ends the queue's last C2HData PDU, as the parser sends it
+// when a queue command or the reset sweep forgets a partial PDU
+task automatic cut_item(input int qid, input bit [8:0] slot, input int code);
+  item_t it;
+  it = '{default: '0};
+  it.qid = 8'(qid);
+  it.stop = 1'b1;
+  it.stop_code = 8'(code);
+  it.piece[0].slot = slot;
+  it.piece[0].end_valid = 1'b1;
+  items.push_back(it);
+endtask
+
+// drop the rest of the queue's partial PDU from the stream
+task automatic forget_partial(input int qid);
+  void'(queue_pdus[qid].pop_front());
+endtask
+
+// a PDU cut in placement, then a PDU of another CID for its slot, which is
+// dropped unwritten and frees nothing, and a RELEASE with a PDU still open
+task automatic test_cut();
+  int a;
+  int b;
+  int c;
+  int d;
+  start_test("cut PDU, then another CID at DATAO 700 and 20");
+  install(30, 16'h21e0, 500, 64'h30_0000);
+  a = add_c2h(30, 16'h21e0, 0, 300, 1'b1, 1'b1);
+  segment(30, 120);
+  forget_partial(30);
+  cut_item(30, 9'h1e0, STOP_NONE);
+  b = add_c2h(30, 16'h41e0, 700, 60, 1'b1, 1'b1);
+  c = add_c2h(30, 16'h41e0, 20, 60, 1'b1, 1'b1);
+  segment(30, 1000);
+  wait_idle(3000);
+  for (int n = 0; n < 96; n++) begin
+    if (!memory.exists(64'h30_0000 + n) || memory[64'h30_0000 + n] != data_byte(pdus[a].seed, n)) begin
+      fail($sformatf("byte %0d of the cut PDU overwritten", n));
+      break;
+    end
+  end
+  check_absent(64'h30_0000 + 96, 1000);
+  expect_records("cut by a queue command", '{REC_DROPPED, REC_DROPPED}, '{1'b0, 1'b0});
+  foreach (records[i]) begin
+    if (records[i].reason != DROP_NO_CONTEXT) fail("DROPPED reason");
+  end
+  command(simple_word(CMD_ABORT, 30, 16'h21e0));
+  command(simple_word(CMD_RELEASE, 30, 16'h21e0));
+  wait_idle(2000);
+  tests_run++;
+
+  start_test("final PDU cut by a stream reset, ABORT, then another CID with SUCCESS");
+  install(31, 16'h21e3, 500, 64'h31_0000);
+  a = add_c2h(31, 16'h21e3, 0, 300, 1'b1, 1'b1);
+  segment(31, 120);
+  forget_partial(31);
+  cut_item(31, 9'h1e3, STOP_STREAM_RESET);
+  wait_idle(2000);
+  command(simple_word(CMD_ABORT, 31, 16'h21e3));
+  wait_idle(2000);
+  b = add_c2h(31, 16'h41e3, 0, 60, 1'b1, 1'b1);
+  segment(31, 1000);
+  wait_idle(3000);
+  command(simple_word(CMD_RELEASE, 31, 16'h21e3));
+  wait_idle(2000);
+  expect_records("cut by a stream reset", '{REC_STOPPED, REC_RETRY, REC_DROPPED, REC_SLOT_FREE},
+                 '{1'b0, 1'b0, 1'b0, 1'b0});
+  if (records.size() > 1 && records[1].reason != RETRY_ABORT) fail("RETRY reason");
+  check_absent(64'h31_0000 + 96, 1000);
+  tests_run++;
+
+  start_test("RELEASE with a PDU open, then the same CID again");
+  install(32, 16'h21e5, 4096, 64'h32_0000);
+  a = add_c2h(32, 16'h21e5, 0, 300, 1'b0, 1'b1);
+  segment(32, 120);
+  wait_idle(2000);
+  command(simple_word(CMD_ABORT, 32, 16'h21e5));
+  command(simple_word(CMD_RELEASE, 32, 16'h21e5));
+  install(32, 16'h21e5, 4096, 64'h32_0000);
+  segment(32, 1000);
+  wait_idle(2000);
+  check_absent(64'h32_0000 + 96, 1000);
+  d = add_c2h(32, 16'h21e5, 0, 100, 1'b1, 1'b1);
+  segment(32, 1000);
+  wait_idle(3000);
+  check_data(d, 64'h32_0000);
+  expect_records("RELEASE with a PDU open", '{REC_RETRY, REC_SLOT_FREE, REC_PLACED}, '{1'b0, 1'b0, 1'b1});
+  tests_run++;
+endtask
+
 task automatic run_tests();
   test_basic();
   test_misaligned();
@@ -533,6 +623,7 @@ task automatic run_tests();
   test_error_final_reinstall();
   test_three_errors();
   test_header_hold();
+  test_cut();
   test_refusals();
   test_stalls();
   test_long_stalls();
