@@ -354,6 +354,7 @@ module nrx
   logic rcl_entry_header;
   logic rcl_entry_free;
   logic rcl_entry_ack;
+  logic rcl_entry_parked;
   logic rcl_second_valid;
   logic [63:0] rcl_second_word;
   logic [8:0] rcl_second_slot;
@@ -437,6 +438,7 @@ module nrx
     .rcl_entry_header(rcl_entry_header),
     .rcl_entry_free(rcl_entry_free),
     .rcl_entry_ack(rcl_entry_ack),
+    .rcl_entry_parked(rcl_entry_parked),
     .rcl_second_valid(rcl_second_valid),
     .rcl_second_word(rcl_second_word),
     .rcl_second_slot(rcl_second_slot),
@@ -480,6 +482,7 @@ module nrx
     .entry_header(rcl_entry_header),
     .entry_free(rcl_entry_free),
     .entry_ack(rcl_entry_ack),
+    .entry_parked(rcl_entry_parked),
     .second_valid(rcl_second_valid),
     .second_word(rcl_second_word),
     .second_slot(rcl_second_slot),

@@ -79,6 +79,7 @@ module nrx_plc
   output logic rcl_entry_header,
   output logic rcl_entry_free,
   output logic rcl_entry_ack,
+  output logic rcl_entry_parked,
   output logic rcl_second_valid,
   output logic [63:0] rcl_second_word,
   output logic [8:0] rcl_second_slot,
@@ -1472,6 +1473,7 @@ module nrx_plc
   assign rcl_entry_header = park_release ? park_header : s7_header;
   assign rcl_entry_free = park_release ? park_free : s7_free;
   assign rcl_entry_ack = park_release ? park_ack : s7_ack;
+  assign rcl_entry_parked = park_release;
 
   // A merged beat that ends the next PDU too sends both records at once,
   // both numbered behind the beat. The second comes from a C2HData piece

@@ -33,6 +33,7 @@ module nrx_rcl
   input  logic entry_header,
   input  logic entry_free,
   input  logic entry_ack,
+  input  logic entry_parked,
   input  logic second_valid,
   input  logic [63:0] second_word,
   input  logic [8:0] second_slot,
@@ -373,7 +374,7 @@ module nrx_rcl
       q_header[second_tail] <= 1'b0;
       q_free[second_tail] <= second_free;
       q_marked[second_tail] <= second_marked;
-      q_tag[second_tail] <= entry_tag;
+      q_tag[second_tail] <= second_tag;
     end
     // header bytes arrive in piece order, up to one a piece
     for (int k = 0; k < PIECES; k++) begin
@@ -401,6 +402,7 @@ module nrx_rcl
   logic [5:0] q_next;
   logic next_from_entry;
   logic [8:0] entry_tag;
+  logic [8:0] second_tag;
   logic error_late;
   logic [8:0] error_slot;
   logic [2:0] error_gen;
@@ -409,7 +411,11 @@ module nrx_rcl
 
   assign q_next = entry_step(q_head);
   assign next_from_entry = entry_valid && (q_tail == q_next);
-  assign entry_tag = write_seq + {7'd0, writes_now};
+  // A parked record's last bytes leave in the first write of the cycle, so
+  // it does not wait for the second write of a pair, which belongs to the
+  // next PDU.
+  assign entry_tag = write_seq + (entry_parked ? {8'd0, write_valid} : {7'd0, writes_now});
+  assign second_tag = write_seq + {7'd0, writes_now};
   // The head copy is marked a cycle after the queue, from the error kept in
   // flops, and the head does not leave in that cycle.
   always_ff @(posedge clk) begin

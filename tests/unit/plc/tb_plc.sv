@@ -96,6 +96,7 @@ module tb_plc;
   logic rcl_entry_header;
   logic rcl_entry_free;
   logic rcl_entry_ack;
+  logic rcl_entry_parked;
   logic rcl_second_valid;
   logic [63:0] rcl_second_word;
   logic [8:0] rcl_second_slot;
@@ -132,7 +133,7 @@ module tb_plc;
     .rcl_pair_valid(rcl_pair_valid), .rcl_pair_slot(rcl_pair_slot), .rcl_pair_gen(rcl_pair_gen),
     .rcl_entry_valid(rcl_entry_valid), .rcl_entry_word(rcl_entry_word), .rcl_entry_slot(rcl_entry_slot),
     .rcl_entry_gen(rcl_entry_gen), .rcl_entry_header(rcl_entry_header), .rcl_entry_free(rcl_entry_free),
-    .rcl_entry_ack(rcl_entry_ack), .rcl_second_valid(rcl_second_valid), .rcl_second_word(rcl_second_word),
+    .rcl_entry_ack(rcl_entry_ack), .rcl_entry_parked(rcl_entry_parked), .rcl_second_valid(rcl_second_valid), .rcl_second_word(rcl_second_word),
     .rcl_second_slot(rcl_second_slot), .rcl_second_gen(rcl_second_gen), .rcl_second_free(rcl_second_free),
     .rcl_header_push(rcl_header_push), .rcl_header_bytes(rcl_header_bytes), .rcl_entry_count(rcl_entry_count),
     .rcl_header_count(rcl_header_count), .rcl_write_room(rcl_write_room), .rcl_busy(rcl_busy),
@@ -148,6 +149,7 @@ module tb_plc;
     .pair_valid(rcl_pair_valid), .pair_slot(rcl_pair_slot), .pair_gen(rcl_pair_gen),
     .entry_valid(rcl_entry_valid), .entry_word(rcl_entry_word), .entry_slot(rcl_entry_slot), .entry_gen(rcl_entry_gen),
     .entry_header(rcl_entry_header), .entry_free(rcl_entry_free), .entry_ack(rcl_entry_ack),
+    .entry_parked(rcl_entry_parked),
     .second_valid(rcl_second_valid), .second_word(rcl_second_word), .second_slot(rcl_second_slot),
     .second_gen(rcl_second_gen), .second_free(rcl_second_free),
     .header_push(rcl_header_push), .header_bytes(rcl_header_bytes), .entry_count(rcl_entry_count), .header_count(rcl_header_count),
