@@ -291,7 +291,9 @@ module nrx_rcl
     markable = (word[2:0] == REC_PLACED) || (word[2:0] == REC_HEADER && word[3]);
   endfunction
 
-  // a record waits for every write numbered before it
+  // A record waits for every write numbered before it. The numbers wrap at
+  // 512, so the compare holds only while the record still waits, when its
+  // distance to answer_seq is bounded by the writes in flight.
   function automatic logic answered(input logic [8:0] tag, input logic [8:0] seq);
     logic [8:0] distance;
     distance = tag - seq;
@@ -352,10 +354,52 @@ module nrx_rcl
     end
   end
 
+  // ------------------------------------------------------------------
+  // answered records
+  //
+  // Records from q_head up to q_wait have every earlier write answered and
+  // are not compared again, because answer_seq can run more than 256 writes
+  // past a record held by cpl_ready. The pointer passes one record a cycle,
+  // so a record it has not passed is never far behind answer_seq.
+  // q_wait_end tells a full queue with every record passed from one with
+  // none passed.
+
+  logic [5:0] q_wait;
+  logic q_wait_end;
+  logic wait_step;
+  logic [5:0] wait_next;
+  logic head_known;
+  logic [ENTRIES-1:0] q_known;
+
+  assign wait_step = !q_wait_end && q_valid[q_wait] && answered(q_tag[q_wait], answer_seq);
+  assign wait_next = wait_step ? entry_step(q_wait) : q_wait;
+  assign head_known = q_wait_end || (q_wait != q_head);
+
   always_ff @(posedge clk) begin
-    // mark the queued records behind the failed write
+    if (!rst_n) begin
+      q_wait <= '0;
+      q_wait_end <= 1'b1;
+    end else begin
+      q_wait <= wait_next;
+      q_wait_end <= !entry_valid && (wait_next == q_tail);
+    end
+  end
+
+  // passed records, from q_head up to q_wait
+  always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (error_now && q_valid[i] && !answered(q_tag[i], answer_seq) && markable(q_word[i])
+      if (q_wait >= q_head) begin
+        q_known[i] = q_wait_end || (6'(i) >= q_head && 6'(i) < q_wait);
+      end else begin
+        q_known[i] = q_wait_end || 6'(i) >= q_head || 6'(i) < q_wait;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // mark the queued records that wait for the failed write
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (error_now && q_valid[i] && !q_known[i] && !answered(q_tag[i], answer_seq) && markable(q_word[i])
           && q_word[i][20:12] == answer_slot && q_gen[i] == answer_gen) begin
         q_marked[i] <= 1'b1;
       end
@@ -459,7 +503,7 @@ module nrx_rcl
       hd_header <= q_header[q_next];
       hd_free <= q_free[q_next];
       hd_marked <= q_marked[q_next];
-    end else if (error_late && hd_valid && !answered(hd_tag, error_seq) && markable(hd_word)
+    end else if (error_late && hd_valid && !head_known && !answered(hd_tag, error_seq) && markable(hd_word)
                  && hd_word[20:12] == error_slot && hd_gen == error_gen) begin
       hd_marked <= 1'b1;
     end
@@ -489,7 +533,7 @@ module nrx_rcl
   assign head_kind = head_word[2:0];
   assign head_marked = hd_marked;
   assign head_final = head_word[3];
-  assign head_ready = hd_valid && !error_late && answered(hd_tag, answer_seq);
+  assign head_ready = hd_valid && !error_late && (head_known || answered(hd_tag, answer_seq));
   assign head_bytes = h_bytes[h_head];
   assign retry_word = {28'd0, RETRY_WRITE_ERROR, head_word[27:12], head_word[11:4], 1'b0, REC_RETRY};
   assign free_word = {28'd0, 8'd0, head_word[27:12], head_word[11:4], 1'b0, REC_SLOT_FREE};
