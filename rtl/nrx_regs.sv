@@ -37,7 +37,6 @@ module nrx_regs
   typedef enum logic [2:0] {
     BRIDGE_IDLE,
     BRIDGE_HELD,
-    BRIDGE_HELD_LATE,
     BRIDGE_DATA,
     BRIDGE_WAIT,
     BRIDGE_ERROR,
@@ -60,6 +59,7 @@ module nrx_regs
   logic take;
   logic held_ok;
   logic bridge_rst_n;
+  logic bridge_awake;
 
   // clk_core half, read by the bridge
   logic acknowledge;
@@ -74,6 +74,19 @@ module nrx_regs
     .rst_in_n(ahb_fab_rst_n),
     .rst_out_n(bridge_rst_n)
   );
+
+  // mark the edges after the pin's release
+  // This flop is the bridge synchronizer's first stage over again, and it is
+  // read by the bridge's logic only on the one edge that decides whether an
+  // access taken in reset is kept. It has a clk_fab cycle to settle before
+  // that edge, as a first stage has.
+  always_ff @(posedge clk_fab or negedge ahb_fab_rst_n) begin
+    if (!ahb_fab_rst_n) begin
+      bridge_awake <= 1'b0;
+    end else begin
+      bridge_awake <= 1'b1;
+    end
+  end
 
   nrx_sync #(
     .WIDTH(1)
@@ -91,21 +104,21 @@ module nrx_regs
                          || ((ahb_haddr[11:2] >= WORD_COUNTERS)
                              && (ahb_haddr[11:2] < WORD_COUNTERS + 10'(EVENTS))));
 
-  assign take = access && (bridge_state == BRIDGE_IDLE || bridge_state == BRIDGE_ERROR_END);
+  assign take = access
+                && (!bridge_rst_n || bridge_state == BRIDGE_IDLE || bridge_state == BRIDGE_ERROR_END);
 
   // step the bridge
   // A master may start an access in the first clk_fab edges after rst_fab_n
   // is released, while the bridge's own reset is still synchronizing. Such an
   // access is held with wait states and served once the bridge is out of
-  // reset. One still held two edges into the reset was taken while the pin
-  // was low, so it is dropped as cut by the reset.
+  // reset. While the pin is low, the next state depends on the bus alone, so
+  // that a random or unknown state is cleared at the first edge. An access
+  // taken then is dropped at the next edge as cut by the reset.
   always_ff @(posedge clk_fab) begin
     if (!bridge_rst_n) begin
       resp_q <= 1'b0;
       request <= 1'b0;
-      if (bridge_state == BRIDGE_HELD) begin
-        bridge_state <= BRIDGE_HELD_LATE;
-      end else if (take) begin
+      if (access || (bridge_awake && bridge_state == BRIDGE_HELD)) begin
         ready_q <= 1'b0;
         bridge_state <= BRIDGE_HELD;
       end else begin
@@ -114,7 +127,7 @@ module nrx_regs
       end
     end else begin
       case (bridge_state)
-        BRIDGE_HELD, BRIDGE_HELD_LATE: begin
+        BRIDGE_HELD: begin
           if (held_ok) begin
             bridge_state <= BRIDGE_DATA;
           end else begin
