@@ -29,10 +29,12 @@ module nrx_crg (
   localparam int HOLD_CYCLES = 8;
 
   // combine the resets
-  // Either reset asserts both FIFO sides and the clk_core half of the
-  // register handshake at once. Each side releases through its own
-  // synchronizer, and the ingress keeps the stream stalled until it has seen
-  // both sides out of reset.
+  // Either reset asserts the FIFO's read side and the clk_core half of the
+  // register handshake at once. The write side's reset asserts at once too,
+  // but the ingress brings it into clk_mac and acts on it a few edges later,
+  // after ready has fallen. Each side releases through its own synchronizer,
+  // and the ingress keeps the stream stalled until it has seen both sides
+  // out of reset.
   logic fifo_rst_in_n;
   logic ahb_rst_in_n;
 

@@ -76,6 +76,8 @@ module nrx_ing
 
   // input register and write side, clk_mac
 
+  logic write_run;
+  logic write_rst_n;
   logic allow_mac;
   logic tready_q;
   logic in_valid;
@@ -115,11 +117,31 @@ module nrx_ing
   ptr_t restart_ptr;
   logic beat_read;
 
+  // stop the stream ahead of the write side's reset
+  // fifo_wr_rst_n asserts asynchronously, so ready would fall between clk_mac
+  // edges if it followed that reset. The assertion is brought into clk_mac
+  // first, ready falls on the synchronized copy, and the write side is reset
+  // from the edge after. A beat taken at the last edge with ready high is
+  // then written at the old pointer as the pointer clears, and is lost with
+  // the rest of the FIFO.
+  nrx_sync #(
+    .WIDTH(1)
+  ) u_sync_write_run (
+    .clk(clk_mac),
+    .rst_n(1'b1),
+    .d(fifo_wr_rst_n),
+    .q(write_run)
+  );
+
+  always_ff @(posedge clk_mac) begin
+    write_rst_n <= write_run;
+  end
+
   nrx_sync #(
     .WIDTH(1)
   ) u_sync_allow (
     .clk(clk_mac),
-    .rst_n(fifo_wr_rst_n),
+    .rst_n(write_rst_n),
     .d(allow_core),
     .q(allow_mac)
   );
@@ -128,13 +150,12 @@ module nrx_ing
     .WIDTH(PTR_BITS)
   ) u_sync_rptr (
     .clk(clk_mac),
-    .rst_n(fifo_wr_rst_n),
+    .rst_n(write_rst_n),
     .d(rptr_gray),
     .q(rptr_gray_mac)
   );
 
-  // drop ready at once when the write side enters reset
-  assign s_axis_tready = tready_q && fifo_wr_rst_n;
+  assign s_axis_tready = tready_q;
 
   // capture the beat at the pins
   always_ff @(posedge clk_mac) begin
@@ -148,7 +169,7 @@ module nrx_ing
   end
 
   always_ff @(posedge clk_mac) begin
-    if (!fifo_wr_rst_n) begin
+    if (!write_rst_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= s_axis_tvalid && s_axis_tready;
@@ -174,7 +195,7 @@ module nrx_ing
 
   // advance the write pointer
   always_ff @(posedge clk_mac) begin
-    if (!fifo_wr_rst_n) begin
+    if (!write_rst_n) begin
       wptr <= '0;
       wptr_gray <= '0;
     end else if (in_valid) begin
@@ -185,12 +206,12 @@ module nrx_ing
 
   // decode the read pointer and form ready
   always_ff @(posedge clk_mac) begin
-    if (!fifo_wr_rst_n) begin
+    if (!write_rst_n) begin
       rptr_mac <= '0;
       tready_q <= 1'b0;
     end else begin
       rptr_mac <= from_gray(rptr_gray_mac);
-      tready_q <= allow_mac && (used <= ptr_t'(USED_LIMIT));
+      tready_q <= write_run && allow_mac && (used <= ptr_t'(USED_LIMIT));
     end
   end
 
