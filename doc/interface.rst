@@ -430,23 +430,28 @@ Each reset must be held for at least 40 ns with every clock running.
    * - ``rst_core_n``
      - Everything in ``clk_core``: queue states (all closed), slots (all
        free), counters, ``CONTROL``, the pipeline, both FIFO sides
-     - ``cmd_ready``, ``s_axis_tready``, ``m_axi_awvalid``,
-       ``m_axi_wvalid``, ``m_axi_bready`` and ``cpl_valid`` are 0 from the
-       first rising edge after assertion. AHB accesses end with ERROR.
+     - ``cmd_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+       ``m_axi_bready`` and ``cpl_valid`` are 0 from the first rising edge
+       after assertion, and ``s_axis_tready`` as for ``rst_mac_n``. AHB
+       accesses end with ERROR.
        After release the memories are cleared, with ``cmd_ready`` and
        ``s_axis_tready`` 0, for up to 300 cycles.
    * - ``rst_mac_n``
      - Both FIFO sides; every open queue becomes stopped
-     - ``s_axis_tready`` is 0 from the first ``clk_mac`` edge after
-       assertion until both FIFO sides have left reset
+     - ``s_axis_tready`` is 0 from the third ``clk_mac`` edge after
+       assertion (the fourth when the assertion falls within a flop's setup
+       window), so a beat can still be taken at that edge. It stays 0 until
+       both FIFO sides have left reset.
    * - ``rst_fab_n``
      - The AHB bridge and both halves of its handshake
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first
-       ``clk_fab`` edge after assertion; an access cut by the reset is
-       lost. A write cut in its first cycle changes no register, and a
-       write cut later may already have reached ``clk_core`` and land. An
-       access that starts in the first edges after release is held with
-       wait states and served.
+       ``clk_fab`` edge after assertion, whatever the bridge's state. An
+       access that starts while the reset is asserted gets one wait state
+       and then ends with OKAY and no effect, and an access cut by the
+       reset is lost. A write cut in its first cycle changes no register,
+       and a write cut later may already have reached ``clk_core`` and
+       land. An access that starts in the first edges after release is
+       held with wait states and served.
 
 ``rst_core_n`` is also the reset of the peers on ``m_axi_*``, ``cmd_*`` and
 ``cpl_*``: a write or record that was under way is lost. Bytes held in the

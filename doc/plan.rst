@@ -859,9 +859,9 @@ The ports behave as follows during each reset and after it.
      - ``rst_mac_n``
      - ``rst_fab_n``
    * - ``s_axis_tready``
-     - 0 from the first ``clk_mac`` edge after assertion, through the
+     - 0 from the third ``clk_mac`` edge after assertion, through the
        memory clear, and until software sets ``CONTROL.ENABLE``
-     - 0 from the first ``clk_mac`` edge after assertion until both FIFO
+     - 0 from the third ``clk_mac`` edge after assertion until both FIFO
        sides have left reset, a few ``clk_mac`` cycles after release
      - no effect
    * - ``cmd_ready``
