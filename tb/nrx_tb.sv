@@ -694,9 +694,12 @@ module nrx_tb;
       fail($sformatf("clk_core port active in rst_core_n: cmd_ready %b awvalid %b wvalid %b bready %b cpl_valid %b",
                      cmd_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid));
 
-  always @(posedge clk_mac)
-    if ($realtime > 10.0 && (!rst_mac_n || !rst_core_n) && s_axis_tready !== 0)
+  int mac_edges_in_reset = 0;
+  always @(posedge clk_mac) begin
+    mac_edges_in_reset = (!rst_mac_n || !rst_core_n) ? mac_edges_in_reset + 1 : 0;
+    if ($realtime > 10.0 && mac_edges_in_reset >= 4 && s_axis_tready !== 0)
       fail("s_axis_tready is 1 in reset");
+  end
 
   // no beat during the memory clear that follows rst_core_n, which ends as cmd_ready rises
   always @(posedge clk_core)

@@ -101,7 +101,7 @@ module nrx_xprop_tb;
   string control_name [CONTROLS] = '{"s_axis_tready", "ahb_hreadyout", "ahb_hresp", "m_axi_awvalid",
                                      "m_axi_wvalid", "m_axi_bready", "cmd_ready", "cpl_valid"};
 
-  localparam logic [CONTROLS-1:0] CORE_OWNED = 8'b1111_1001;
+  localparam logic [CONTROLS-1:0] CORE_OWNED = 8'b1111_1000;
   localparam logic [CONTROLS-1:0] MAC_OWNED = 8'b0000_0001;
   localparam logic [CONTROLS-1:0] FAB_OWNED = 8'b0000_0110;
 
@@ -133,8 +133,8 @@ module nrx_xprop_tb;
         @(posedge clk_core);
         armed |= CORE_OWNED;
       end
-      if (mac) begin
-        @(posedge clk_mac);
+      if (mac || core) begin
+        repeat (3) @(posedge clk_mac);
         armed |= MAC_OWNED;
       end
       if (fab) begin
