@@ -177,8 +177,10 @@ module nrx_plc
   // with a cycle to spare. An empty FIFO clears it, as does a stream reset.
   localparam logic [2:0] MARK_CYCLES = 3'd7;
 
+  logic command_accept;
   logic [2:0] command_age;
   logic [6:0] command_backlog;
+  logic [6:0] command_backlog_next;
   logic [6:0] qcmd_backlog;
 
   function automatic logic [6:0] count_down(input logic [6:0] backlog, input logic read, input logic [6:0] unread);
@@ -188,24 +190,35 @@ module nrx_plc
     return backlog - 7'(read);
   endfunction
 
+  assign command_accept = cmd_valid && cmd_ready;
+  assign command_backlog_next = (command_accept || command_age != MARK_CYCLES) ?
+                                unread_beats : count_down(command_backlog, beat_read, unread_beats);
+
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       command_age <= MARK_CYCLES;
       command_backlog <= '0;
-    end else if ((cmd_valid && cmd_ready) || command_age != MARK_CYCLES) begin
-      command_age <= (cmd_valid && cmd_ready) ? 3'd0 : command_age + 3'd1;
-      command_backlog <= unread_beats;
     end else begin
-      command_backlog <= count_down(command_backlog, beat_read, unread_beats);
+      command_backlog <= command_backlog_next;
+      if (command_accept) begin
+        command_age <= '0;
+      end else if (command_age != MARK_CYCLES) begin
+        command_age <= command_age + 3'd1;
+      end
     end
   end
 
   // ------------------------------------------------------------------
   // queue commands
+  // A command moves to the parser with the edge that takes its final mark,
+  // or behind another one with the edge that applies that one. The parser
+  // then sees it in every cycle in which its mark can be reached, so no
+  // first beat past the mark is read before the command is applied.
 
   logic qcmd_load;
 
-  assign qcmd_load = command_held && command_is_queue && command_age == MARK_CYCLES && !qcmd_valid && !clear_busy;
+  assign qcmd_load = command_held && command_is_queue && command_age >= MARK_CYCLES - 3'd1 &&
+                     (!qcmd_valid || qcmd_ready) && !clear_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,7 +244,7 @@ module nrx_plc
     if (!rst_n) begin
       qcmd_backlog <= '0;
     end else if (qcmd_load) begin
-      qcmd_backlog <= count_down(command_backlog, beat_read, unread_beats);
+      qcmd_backlog <= command_backlog_next;
     end else begin
       qcmd_backlog <= count_down(qcmd_backlog, beat_read, unread_beats);
     end
