@@ -1151,9 +1151,10 @@ module nrx_prs
         crc_mem_source = 2'd0;
       end
       M_FLUSH: begin
-        track_enable = p4_valid;
-        track_write = 1'b1;
-        track_address = p4_qid;
+        // read the queue command's entry when no write-back needs the port
+        track_enable = p4_valid || qcmd_valid;
+        track_write = p4_valid;
+        track_address = p4_valid ? p4_qid : qcmd_qid;
         track_wdata = pack_entry(p4, p3, p4_hdgst, p4_ddgst, p4_saved);
         stage_enable = p4_valid;
         stage_write = 1'b1;
@@ -1253,7 +1254,7 @@ module nrx_prs
       M_CLEAR: mode_next = (sweep_address == 8'd255) ? M_RUN : M_CLEAR;
       M_RUN: mode_next = quiesce_request ? M_DRAIN : M_RUN;
       M_DRAIN: mode_next = drained ? M_FLUSH : M_DRAIN;
-      M_FLUSH: mode_next = sweep_request ? M_SWEEP_READ : (qcmd_valid ? M_FETCH : M_RUN);
+      M_FLUSH: mode_next = sweep_request ? M_SWEEP_READ : (qcmd_valid ? (p4_valid ? M_FETCH : M_APPLY) : M_RUN);
       M_FETCH: mode_next = M_APPLY;
       M_APPLY: mode_next = apply_advance ? M_RUN : M_APPLY;
       M_SWEEP_READ: mode_next = M_SWEEP_WRITE;
