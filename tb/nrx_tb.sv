@@ -1240,6 +1240,7 @@ module nrx_tb;
   //-------------------------------------------------------------------------------------------------------------------
 
   `include "nrx_tb_runs.svh"
+  `include "nrx_tb_runs_order.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))

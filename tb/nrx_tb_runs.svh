@@ -2159,6 +2159,7 @@
       "soak": run_soak();
       "line_rate_capsule_resp": run_capsule_resp();
       "plen_in_header": run_plen_in_header();
+      "command_order": run_command_order();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL unknown run");

@@ -1,0 +1,521 @@
+// Stannite-NRX queue command order runs
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // port logs
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // segment starts and ends on s_axis, by queue
+  longint mac_rise_ps = 0;
+  longint segment_start_ps[256];
+  longint segment_end_ps[256];
+  int segments_started[256];
+  int segments_ended[256];
+
+  always @(posedge clk_mac) begin
+    mac_rise_ps = mac_ps;
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tuser[8]) begin
+        segment_start_ps[s_axis_tuser[7:0]] = mac_ps;
+        segments_started[s_axis_tuser[7:0]]++;
+      end
+      if (s_axis_tlast) begin
+        segment_end_ps[s_axis_tuser[7:0]] = mac_ps;
+        segments_ended[s_axis_tuser[7:0]]++;
+      end
+    end
+  end
+
+  // first words of the records, and the accepted commands
+  bit [63:0] seen_records[$];
+  longint seen_record_ps[$];
+  int record_words_left = 0;
+  bit [127:0] taken_words[$];
+  longint taken_ps[$];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && cpl_valid && cpl_ready) begin
+      if (record_words_left > 0)
+        record_words_left--;
+      else begin
+        seen_records.push_back(cpl_data);
+        seen_record_ps.push_back(core_ps);
+        record_words_left = (cpl_data[2:0] == KIND_HEADER) ? 3 : 0;
+      end
+    end
+    if (cmd_valid && cmd_ready) begin
+      taken_words.push_back(cmd_data);
+      taken_ps.push_back(core_ps);
+    end
+  end
+
+  function automatic int records_of(int from, int kind, int qid, int cid = -1, int reason = -1, int tag = -1);
+    int count;
+    bit [63:0] word;
+    count = 0;
+    for (int i = from; i < seen_records.size(); i++) begin
+      word = seen_records[i];
+      if (word[2:0] == kind && word[11:4] == qid && (cid < 0 || word[27:12] == cid) &&
+          (reason < 0 || word[35:28] == reason) && (tag < 0 || word[27:24] == tag))
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int stop_reason(int from, int qid);
+    for (int i = from; i < seen_records.size(); i++)
+      if (seen_records[i][2:0] == KIND_STOPPED && seen_records[i][11:4] == qid)
+        return seen_records[i][35:28];
+    return -1;
+  endfunction
+
+  function automatic longint accepted_at(bit [127:0] word);
+    for (int i = taken_words.size() - 1; i >= 0; i--)
+      if (taken_words[i] == word)
+        return taken_ps[i];
+    return -1;
+  endfunction
+
+  // clk_core edges strictly between two times
+  function automatic int edges_between(longint from_ps, longint to_ps);
+    return int'((to_ps - from_ps + model.cycle_ps - 1) / model.cycle_ps) - 1;
+  endfunction
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // shared steps
+  //-------------------------------------------------------------------------------------------------------------------
+
+  int phases_run = 0;
+  int phases_missed = 0;
+  int phase_errors = 0;
+
+  // Print every broken rule, since the model's own mismatches can use up the printed ones.
+  function automatic void fail_always(string text);
+    errors++;
+    $display("[%0.3f ns] MISMATCH %s", sim_ps / 1000.0, text);
+  endfunction
+
+  task automatic phase_begin();
+    phases_run++;
+    phase_errors = errors;
+  endtask
+
+  task automatic phase_end();
+    if (errors != phase_errors) begin
+      phases_missed++;
+      $display("%s: phase %0d failed", test_name, phases_run);
+    end
+  endtask
+
+  // A phase that misses records would leave them due for the next one, so they are dropped once reported.
+  task automatic phase_settle(string what);
+    settle(6000, what);
+    if (model.pending() > 0)
+      model.expected = {};
+  endtask
+
+  // push a command without waiting, and wait for it later by its serial number
+  function automatic int post_cmd(bit [127:0] word);
+    cmd_queue.push_back(word);
+    return cmd_posted++;
+  endfunction
+
+  task automatic wait_taken(int serial);
+    while (cmd_finished <= serial)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_segment_sent();
+    while (!stream.idle() || s_axis_tvalid)
+      @(posedge clk_core);
+  endtask
+
+  // Relayed PDUs without data whose CID field (header bytes 8 to 9) carries a tag in bits 15:12, so that each
+  // HEADER record tells which segment it came from.
+  function automatic bytes_t tagged_pdus(bit [3:0] tag, int count, bit hd);
+    bytes_t data;
+    bytes_t pdu;
+    bit [31:0] crc;
+    for (int i = 0; i < count; i++) begin
+      pdu = other_pdu(rng, 8'h09, 24, 0, 0);
+      pdu[1] = {7'h0, hd};
+      put_le(pdu, 4, 4, hd ? 28 : 24);
+      put_le(pdu, 8, 2, {tag, 12'(rng.range(0, 4095))});
+      if (hd) begin
+        crc = crc32c(pdu, 0, 24);
+        for (int k = 0; k < 4; k++)
+          pdu.push_back(crc[8 * k +: 8]);
+      end
+      append(data, pdu);
+    end
+    return data;
+  endfunction
+
+  // one segment of one to three relayed PDUs with data, for a queue without digests
+  function automatic bytes_t relayed_segment(int length);
+    bytes_t data;
+    bytes_t pdu;
+    int count;
+    int spare;
+    int extra;
+    count = rng.range(1, 3);
+    if (count > length / 24)
+      count = length / 24;
+    spare = length - 24 * count;
+    for (int i = 0; i < count; i++) begin
+      extra = (i == count - 1) ? spare : rng.range(0, spare);
+      spare -= extra;
+      pdu = other_pdu(rng, 8'h09, 24, extra, 0);
+      append(data, pdu);
+    end
+    return data;
+  endfunction
+
+  // Have a command accepted at the given clk_core edge after the last beat of the queue's next segment is taken,
+  // counting the first edge after that beat as 0. For edge 0 the command must be pushed before that beat is
+  // taken, so the beat is foreseen from the port while it waits there with s_axis_tready high.
+  task automatic command_after_segment(int qid, int cycles, bit [127:0] word, output longint accept_ps,
+                                       output int delay);
+    int ended;
+    int serial;
+    longint beat_ps;
+    ended = segments_ended[qid];
+    forever begin
+      @(posedge clk_core);
+      beat_ps = -1;
+      if (segments_ended[qid] > ended)
+        beat_ps = segment_end_ps[qid];
+      else if (s_axis_tvalid && s_axis_tready && s_axis_tlast && s_axis_tuser[7:0] == qid)
+        beat_ps = mac_rise_ps + longint'(2.0 * MAC_HALF * 1000.0);
+      if (beat_ps >= 0 && edges_between(beat_ps, core_ps + model.cycle_ps) >= cycles)
+        break;
+    end
+    serial = post_cmd(word);
+    wait_taken(serial);
+    accept_ps = accepted_at(word);
+    delay = edges_between(segment_end_ps[qid], accept_ps);
+  endtask
+
+  function automatic string command_name(bit [127:0] word);
+    if (word[3:0] == OP_OPEN)
+      return $sformatf("OPEN %0d (HDGST %0d, DDGST %0d)", word[11:4], word[28], word[29]);
+    return $sformatf("CLOSE %0d", word[11:4]);
+  endfunction
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // queue commands against the stream
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // A segment of the queue ends, and CLOSE, or OPEN with the other header digest setting, is accepted shortly
+  // after, with or without a backlog of another queue in front. The segment must be parsed with the old state, and
+  // a segment that starts 120 cycles after the acceptance with the new one.
+  task automatic order_old_segment(bit reopen, bit backlog);
+    int other;
+    int qid;
+    bit hd_old;
+    bit hd_new;
+    bit [127:0] word;
+    int old_count;
+    int new_count;
+    int wanted;
+    int delay;
+    int from;
+    int seen_old;
+    int seen_new;
+    int stops;
+    longint old_start_ps;
+    longint accept_ps;
+    string what;
+    other = 20;
+    qid = 21;
+    phase_begin();
+    hd_old = rng.chance(50);
+    hd_new = !hd_old;
+    word = reopen ? cmd_word(OP_OPEN, qid, 0, hd_new, rng.chance(50)) : cmd_word(OP_CLOSE, qid, 0);
+    open_queue(other, 0, 0);
+    open_queue(qid, hd_old, rng.chance(50));
+    wait_core(150);
+    from = seen_records.size();
+
+    // backlog of relayed PDUs on the other queue
+    if (backlog)
+      for (int i = 0; i < 30; i++)
+        stream.plan(other, relayed_segment(rng.range(64, 200)));
+
+    // the old segment, then the command
+    old_count = rng.range(1, 3);
+    stream.plan(qid, tagged_pdus(4'hA, old_count, hd_old));
+    wanted = backlog ? rng.range(16, 20) : rng.range(0, 2);
+    command_after_segment(qid, wanted, word, accept_ps, delay);
+    old_start_ps = segment_start_ps[qid];
+    what = $sformatf("%s, accepted %0d cycles after the last beat of the queue's segment", command_name(word), delay);
+    if (backlog)
+      what = {what, " behind 30 segments of another queue"};
+    $display("command_order: %s", what);
+    if (old_start_ps >= accept_ps)
+      fail_always($sformatf("command_order: the old segment of queue %0d started after the command", qid));
+
+    // a segment of the new state, well after the window
+    stream.not_before[qid] = accept_ps + 120 * model.cycle_ps;
+    new_count = rng.range(1, 3);
+    stream.plan(qid, tagged_pdus(4'hB, new_count, reopen ? hd_new : hd_old));
+    phase_settle(what);
+    if (segment_start_ps[qid] < accept_ps + 64 * model.cycle_ps)
+      fail_always($sformatf("command_order: the new segment of queue %0d started inside the 64-cycle window", qid));
+
+    // judge both segments by the rule
+    seen_old = records_of(from, KIND_HEADER, qid, -1, -1, 4'hA);
+    seen_new = records_of(from, KIND_HEADER, qid, -1, -1, 4'hB);
+    stops = records_of(from, KIND_STOPPED, qid);
+    $display("command_order:   old segment %0d of %0d HEADER records, new segment %0d of %0d, %0d STOPPED", seen_old,
+             old_count, seen_new, reopen ? new_count : 0, stops);
+    if (seen_old != old_count)
+      fail_always($sformatf("Queues: %0d of %0d HEADER records of queue %0d's segment that started before the %s; every beat of that segment must see the old state",
+                     seen_old, old_count, qid, what));
+    if (seen_new != (reopen ? new_count : 0))
+      fail_always($sformatf("Queues: %0d HEADER records of queue %0d's segment that started 120 cycles after the %s, expected %0d under the new state",
+                     seen_new, qid, command_name(word), reopen ? new_count : 0));
+    if (stops != 0)
+      fail_always($sformatf("Queues: queue %0d stopped (reason %0d) after the %s; its old segment was checked under the new state",
+                     qid, stop_reason(from, qid), what));
+    phase_end();
+  endtask
+
+  // Two queue commands, the second 0 to 8 cycles after the first, while another queue carries a backlog of 40
+  // one-PDU segments of 68 bytes. Each queue that a command names gets a segment 70 cycles after the last
+  // acceptance, behind the backlog, which must see the new state. The pairs are CLOSE A and OPEN A, CLOSE A and
+  // CLOSE B, OPEN A and OPEN B, OPEN A and CLOSE A.
+  task automatic order_new_segment(int pair, bit idle_start);
+    int carrier;
+    int first_qid;
+    int second_qid;
+    bit hd_old;
+    bit hd_new;
+    bit [127:0] first_word;
+    bit [127:0] second_word;
+    bit first_open;
+    bit second_open;
+    int serial;
+    int into;
+    int gap;
+    int from;
+    int started;
+    int backlog_left;
+    int seen_first;
+    int seen_second;
+    int stops;
+    longint first_ps;
+    longint last_ps;
+    string what;
+    carrier = 30;
+    first_qid = 31;
+    second_qid = (pair == 1 || pair == 2) ? 32 : 31;
+    phase_begin();
+    hd_old = rng.chance(50);
+    hd_new = rng.chance(50);
+
+    // states before, the commands, and the states after
+    open_queue(carrier, 0, 0);
+    case (pair)
+      0: begin
+        // reopen with the other header digest setting, so that the old state would stop the queue
+        open_queue(first_qid, hd_old, 0);
+        first_word = cmd_word(OP_CLOSE, first_qid, 0);
+        second_word = cmd_word(OP_OPEN, first_qid, 0, !hd_old, rng.chance(50));
+        first_open = 1;
+        second_open = 1;
+      end
+      1: begin
+        open_queue(first_qid, hd_old, 0);
+        open_queue(second_qid, hd_old, 0);
+        first_word = cmd_word(OP_CLOSE, first_qid, 0);
+        second_word = cmd_word(OP_CLOSE, second_qid, 0);
+        first_open = 0;
+        second_open = 0;
+      end
+      2: begin
+        close_queue(first_qid);
+        close_queue(second_qid);
+        first_word = cmd_word(OP_OPEN, first_qid, 0, hd_new, 0);
+        second_word = cmd_word(OP_OPEN, second_qid, 0, hd_new, rng.chance(50));
+        first_open = 1;
+        second_open = 1;
+      end
+      default: begin
+        open_queue(first_qid, hd_old, 0);
+        first_word = cmd_word(OP_OPEN, first_qid, 0, !hd_old, 0);
+        second_word = cmd_word(OP_CLOSE, first_qid, 0);
+        first_open = 0;
+        second_open = 0;
+      end
+    endcase
+    wait_core(150);
+    from = seen_records.size();
+    started = segments_started[carrier];
+
+    // the commands, during the backlog or the first one just before it
+    if (idle_start) begin
+      serial = post_cmd(first_word);
+      wait_taken(serial);
+    end
+    for (int i = 0; i < 40; i++)
+      stream.plan(carrier, other_pdu(rng, 8'h09, 24, 44, 0));
+    into = 0;
+    if (!idle_start) begin
+      while (segments_started[carrier] == started)
+        @(posedge clk_core);
+      into = rng.range(2, 20);
+      wait_core(into);
+      serial = post_cmd(first_word);
+      wait_taken(serial);
+    end
+    first_ps = accepted_at(first_word);
+    wait_core(rng.range(0, 7));
+    serial = post_cmd(second_word);
+    wait_taken(serial);
+    last_ps = accepted_at(second_word);
+    gap = edges_between(first_ps, last_ps) + 1;
+    backlog_left = started + 40 - segments_ended[carrier];
+    what = $sformatf("%s then %s %0d cycles later", command_name(first_word), command_name(second_word), gap);
+    if (idle_start)
+      what = {what, ", the first while the stream was idle"};
+    else
+      what = {what, $sformatf(", %0d cycles into a backlog of queue %0d", into, carrier)};
+    $display("command_order: %s (%0d backlog segments still to be taken)", what, backlog_left);
+    if (backlog_left <= 0)
+      fail_always("command_order: the backlog ended before the second command");
+
+    // the segments that must see the new state
+    wait_core(70);
+    stream.plan(first_qid, tagged_pdus(4'hC, 1, first_open ? queue_hd_after(first_qid, first_word, second_word) : hd_old));
+    if (second_qid != first_qid)
+      stream.plan(second_qid, tagged_pdus(4'hD, 1, second_open ? queue_hd_after(second_qid, first_word, second_word) : hd_old));
+    phase_settle(what);
+    if (segment_start_ps[first_qid] < last_ps + 64 * model.cycle_ps ||
+        segment_start_ps[second_qid] < last_ps + 64 * model.cycle_ps)
+      fail_always("command_order: a segment under test started inside the 64-cycle window");
+
+    // judge the new state
+    seen_first = records_of(from, KIND_HEADER, first_qid, -1, -1, 4'hC);
+    seen_second = (second_qid != first_qid) ? records_of(from, KIND_HEADER, second_qid, -1, -1, 4'hD) : 0;
+    stops = records_of(from, KIND_STOPPED, first_qid) + ((second_qid != first_qid) ? records_of(from, KIND_STOPPED, second_qid) : 0);
+    $display("command_order:   queue %0d %0d HEADER records of %0d, queue %0d %0d of %0d, %0d STOPPED", first_qid,
+             seen_first, first_open, second_qid, seen_second, (second_qid != first_qid) ? second_open : 0, stops);
+    if (seen_first != first_open)
+      fail_always($sformatf("Queues: queue %0d's segment that started 70 cycles after %s gave %0d HEADER records, expected %0d under the new state",
+                     first_qid, what, seen_first, first_open));
+    if (second_qid != first_qid && seen_second != second_open)
+      fail_always($sformatf("Queues: queue %0d's segment that started 70 cycles after %s gave %0d HEADER records, expected %0d under the new state",
+                     second_qid, what, seen_second, second_open));
+    if (stops != 0)
+      fail_always($sformatf("Queues: a queue stopped after %s; its new segment was checked under an old state", what));
+    phase_end();
+  endtask
+
+  // header digest setting that a queue holds after two commands
+  function automatic bit queue_hd_after(int qid, bit [127:0] first_word, bit [127:0] second_word);
+    if (second_word[11:4] == qid && second_word[3:0] == OP_OPEN)
+      return second_word[28];
+    return first_word[28];
+  endfunction
+
+  // A single OPEN held up by write stalls: the carrier queue sends one C2HData segment of 1,536 bytes, AWREADY and
+  // WREADY fall 2 to 30 cycles into it, the OPEN is accepted 10 cycles later, the opened queue's segment is pushed
+  // 70 cycles after that and the slave is released 20 to 200 cycles later.
+  task automatic order_stalled_open();
+    int carrier;
+    int qid;
+    int started;
+    int into;
+    int release_after;
+    int from;
+    int seen;
+    int stops;
+    bit hd;
+    bit [127:0] word;
+    longint accept_ps;
+    longint release_ps;
+    longint record_ps;
+    nrx_command command;
+    string what;
+    carrier = 30;
+    qid = 31;
+    record_ps = -1;
+    phase_begin();
+    hd = rng.chance(50);
+    word = cmd_word(OP_OPEN, qid, 0, hd, rng.chance(50));
+    open_queue(carrier, 0, 0);
+    close_queue(qid);
+    install(command, carrier, 4096);
+    wait_core(150);
+    from = seen_records.size();
+
+    // the carrier's segment, then the stall
+    started = segments_started[carrier];
+    stream.plan(carrier, c2h_run(command, 0, 1, 1512, 1));
+    while (segments_started[carrier] == started)
+      @(posedge clk_core);
+    into = rng.range(2, 30);
+    wait_core(into);
+    aw_stall_left = 1000000;
+    w_stall_left = 1000000;
+
+    // the OPEN, the opened queue's segment, and the release
+    wait_core(10);
+    send_cmd(word);
+    accept_ps = accepted_at(word);
+    wait_core(70);
+    stream.plan(qid, tagged_pdus(4'hC, 1, hd));
+    release_after = rng.range(20, 200);
+    wait_core(release_after);
+    aw_stall_left = 0;
+    w_stall_left = 0;
+    release_ps = core_ps;
+    what = $sformatf("%s accepted 10 cycles into a write stall that began %0d cycles into a 1,536-byte segment of queue %0d, released %0d cycles after the opened queue's segment was pushed",
+                     command_name(word), into, carrier, release_after);
+    $display("command_order: %s", what);
+    phase_settle(what);
+    if (segment_start_ps[qid] < accept_ps + 64 * model.cycle_ps)
+      fail_always("command_order: the opened queue's segment started inside the 64-cycle window");
+
+    // times against the OPEN
+    for (int i = from; i < seen_records.size(); i++)
+      if (seen_records[i][2:0] == KIND_HEADER && seen_records[i][11:4] == qid)
+        record_ps = seen_record_ps[i];
+    $display("command_order:   from the OPEN: carrier's last beat %0d cycles, release %0d, opened queue's segment %0d, its record %0d",
+             (segment_end_ps[carrier] - accept_ps) / model.cycle_ps, (release_ps - accept_ps) / model.cycle_ps,
+             (segment_start_ps[qid] - accept_ps) / model.cycle_ps,
+             (record_ps < 0) ? -1 : (record_ps - accept_ps) / model.cycle_ps);
+
+    // judge the new state
+    seen = records_of(from, KIND_HEADER, qid, -1, -1, 4'hC);
+    stops = records_of(from, KIND_STOPPED, qid);
+    $display("command_order:   queue %0d %0d HEADER records of 1, %0d STOPPED", qid, seen, stops);
+    if (seen != 1 || stops != 0)
+      fail_always($sformatf("Queues: queue %0d's segment that started 70 cycles after the %s gave %0d HEADER records and %0d STOPPED, expected 1 and 0 under the new state",
+                     qid, what, seen, stops));
+    phase_end();
+  endtask
+
+  task automatic run_command_order();
+    watchdog_us = 600.0;
+    start_dut();
+
+    // commands just after a segment: the old state for it
+    for (int round = 0; round < 3; round++) begin
+      order_old_segment(0, 1);
+      order_old_segment(1, 1);
+      order_old_segment(0, 0);
+      order_old_segment(1, 0);
+    end
+
+    // commands during a backlog or a write stall: the new state 70 cycles on
+    for (int round = 0; round < 2; round++)
+      for (int pair = 0; pair < 4; pair++)
+        order_new_segment(pair, 0);
+    for (int pair = 0; pair < 4; pair++)
+      order_new_segment(pair, 1);
+    for (int round = 0; round < 3; round++)
+      order_stalled_open();
+    $display("command_order: %0d of %0d phases broke the Queues rule or its checks", phases_missed, phases_run);
+    finish();
+  endtask
