@@ -2160,6 +2160,7 @@
       "line_rate_capsule_resp": run_capsule_resp();
       "plen_in_header": run_plen_in_header();
       "command_order": run_command_order();
+      "cut_pdu": run_cut_pdu();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL unknown run");

@@ -1,4 +1,4 @@
-// Stannite-NRX queue command order runs
+// Stannite-NRX queue command order and cut PDU runs
 
   //-------------------------------------------------------------------------------------------------------------------
   // port logs
@@ -79,6 +79,54 @@
   function automatic int edges_between(longint from_ps, longint to_ps);
     return int'((to_ps - from_ps + model.cycle_ps - 1) / model.cycle_ps) - 1;
   endfunction
+
+  // Bytes written into one command's window that are not that command's own bytes: past the bytes of its PDU
+  // that entered the stream, or with other data.
+  longint guard_base = -1;
+  int guard_window = 0;
+  int guard_known = 0;
+  bytes_t guard_data;
+  int guard_bytes = 0;
+  longint guard_first = -1;
+  longint guard_address[$];
+  logic [255:0] guard_wdata[$];
+  bit [31:0] guard_strobe[$];
+
+  function automatic void guard_write(longint address, logic [255:0] data, bit [31:0] strobe);
+    longint byte_address;
+    longint offset;
+    if (guard_base < 0)
+      return;
+    for (int i = 0; i < 32; i++)
+      if (strobe[i]) begin
+        byte_address = {address[63:5], 5'(i)};
+        offset = byte_address - guard_base;
+        if (((byte_address - HOST_BASE) >>> WINDOW_SHIFT) == guard_window &&
+            (offset < 0 || offset >= guard_known || data[8 * i +: 8] !== guard_data[offset])) begin
+          guard_bytes++;
+          if (guard_first < 0)
+            guard_first = offset;
+        end
+      end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      guard_address = {};
+      guard_wdata = {};
+      guard_strobe = {};
+    end
+    else begin
+      if (m_axi_awvalid && m_axi_awready)
+        guard_address.push_back(m_axi_awaddr);
+      if (m_axi_wvalid && m_axi_wready) begin
+        guard_wdata.push_back(m_axi_wdata);
+        guard_strobe.push_back(m_axi_wstrb);
+      end
+      while (guard_address.size() > 0 && guard_wdata.size() > 0)
+        guard_write(guard_address.pop_front(), guard_wdata.pop_front(), guard_strobe.pop_front());
+    end
+  end
 
   //-------------------------------------------------------------------------------------------------------------------
   // shared steps
@@ -517,5 +565,170 @@
     for (int round = 0; round < 3; round++)
       order_stalled_open();
     $display("command_order: %0d of %0d phases broke the Queues rule or its checks", phases_missed, phases_run);
+    finish();
+  endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // C2HData PDU cut by a segment end
+  //-------------------------------------------------------------------------------------------------------------------
+
+  localparam int ENDING_RESET = 0;
+  localparam int ENDING_CLOSE = 1;
+  localparam int ENDING_NONE = 2;
+
+  function automatic string ending_name(int ending);
+    case (ending)
+      ENDING_RESET: return "rst_mac_n";
+      ENDING_CLOSE: return "CLOSE";
+      default: return "nothing";
+    endcase
+  endfunction
+
+  // Send the first 60 to 200 bytes of one PDU of a newly installed command in a segment of their own, and end the
+  // queue's stream as asked; the queue is then opened again. Returns the bytes of the whole PDU.
+  task automatic cut_pdu_start(int qid, int ending, bit final_pdu, output nrx_command command, output bytes_t pdu,
+                               output int cut);
+    open_queue(qid, 0, 0);
+    wait_core(150);
+    install(command, qid, 500);
+    wait_core(100);
+    pdu = c2h_pdu(rng, command.cid, 0, 300, final_pdu, final_pdu, 0, 0);
+    cut = rng.range(60, 200);
+    stream.plan(qid, slice(pdu, 0, cut));
+
+    // watch the buffer for bytes other than those of the cut PDU
+    guard_base = command.base;
+    guard_window = command.window;
+    guard_known = cut - 24;
+    guard_data = slice(pdu, 24, 300);
+    guard_bytes = 0;
+    guard_first = -1;
+
+    // let the bytes reach placement, then end the stream
+    wait_segment_sent();
+    wait_core(rng.range(40, 80));
+    case (ending)
+      ENDING_RESET: begin
+        pulse_reset(0, 1, 0, 40.0);
+        wait_core(4);
+      end
+      ENDING_CLOSE:
+        send_cmd(cmd_word(OP_CLOSE, qid, 0));
+      default: begin
+      end
+    endcase
+    send_cmd(cmd_word(OP_OPEN, qid, 0));
+    wait_core(70);
+  endtask
+
+  // A PDU of another CID for the cut PDU's slot, after the queue is reopened: DROPPED with reason 1, no write.
+  task automatic cut_pdu_reopen(int ending, bit low_datao);
+    int qid;
+    int cut;
+    int from;
+    int dropped;
+    int placed;
+    longint datao;
+    bit [15:0] other_cid;
+    nrx_command command;
+    bytes_t pdu;
+    string what;
+    qid = 50;
+    phase_begin();
+    cut_pdu_start(qid, ending, 0, command, pdu, cut);
+    from = seen_records.size();
+    other_cid = {command.cid[15:9] + 7'(rng.range(1, 127)), command.cid[8:0]};
+    datao = low_datao ? rng.range(1, 40) : rng.range(400, 3000);
+    what = $sformatf("PDU of cid 0x%04h (DATAO %0d, 60 bytes) on slot %0d, which holds cid 0x%04h whose PDU was cut after %0d bytes, then %s and OPEN",
+                     other_cid, datao, command.slot, command.cid, cut, ending_name(ending));
+    $display("cut_pdu: %s", what);
+    stream.plan(qid, c2h_pdu(rng, other_cid, datao, 60, 0, 0, 0, 0));
+    phase_settle(what);
+
+    // judge the records and the writes
+    dropped = records_of(from, KIND_DROPPED, qid, other_cid, 1);
+    placed = records_of(from, KIND_PLACED, qid, command.cid);
+    $display("cut_pdu:   %0d DROPPED with reason 1, %0d PLACED of cid 0x%04h, %0d foreign bytes in its buffer", dropped,
+             placed, command.cid, guard_bytes);
+    if (dropped != 1)
+      fail_always($sformatf("Placement: %0d DROPPED records with reason 1 for the %s, expected 1 since the full CID differs",
+                     dropped, what));
+    if (guard_bytes != 0)
+      fail_always($sformatf("Placement: %0d bytes written into the buffer of cid 0x%04h (first at offset %0d) by the %s; a PDU whose CID differs from its slot's must not be written",
+                     guard_bytes, command.cid, guard_first, what));
+    if (placed != 0)
+      fail_always($sformatf("Placement: PLACED for cid 0x%04h, whose only PDU was cut and forgotten, after the %s", command.cid,
+                     what));
+
+    // end the cut command
+    send_cmd(cmd_word(OP_ABORT, qid, command.cid));
+    send_cmd(cmd_word(OP_RELEASE, qid, command.cid));
+    phase_settle("the abort of the cut command");
+    guard_base = -1;
+    phase_end();
+  endtask
+
+  // A final PDU cut by the stream reset, its command aborted after the queue is reopened: RETRY reason 4, and no
+  // SLOT_FREE for it until its RELEASE, whatever PDU of the slot ends on the queue before.
+  task automatic cut_pdu_abort();
+    int qid;
+    int cut;
+    int from;
+    int retries;
+    int frees;
+    int dropped;
+    bit [15:0] other_cid;
+    nrx_command command;
+    bytes_t pdu;
+    string what;
+    qid = 50;
+    phase_begin();
+    cut_pdu_start(qid, ENDING_RESET, 1, command, pdu, cut);
+    from = seen_records.size();
+    other_cid = {command.cid[15:9] + 7'(rng.range(1, 127)), command.cid[8:0]};
+    what = $sformatf("ABORT of cid 0x%04h, whose final PDU was cut after %0d bytes by rst_mac_n, after the queue was reopened",
+                     command.cid, cut);
+    $display("cut_pdu: %s", what);
+
+    // the abort, then a final PDU of another CID for the same slot
+    send_cmd(cmd_word(OP_ABORT, qid, command.cid));
+    wait_core(100);
+    stream.plan(qid, c2h_pdu(rng, other_cid, rng.range(0, 40), 60, 1, 1, 0, 0));
+    phase_settle(what);
+    retries = records_of(from, KIND_RETRY, qid, command.cid, 4);
+    frees = records_of(from, KIND_SLOT_FREE, qid, command.cid);
+    dropped = records_of(from, KIND_DROPPED, qid, other_cid, 1);
+    $display("cut_pdu:   %0d RETRY with reason 4, %0d SLOT_FREE before the RELEASE, %0d DROPPED for cid 0x%04h", retries,
+             frees, dropped, other_cid);
+    if (retries != 1)
+      fail_always($sformatf("Commands: %0d RETRY records with reason 4 for the %s, expected 1", retries, what));
+    if (frees != 0)
+      fail_always($sformatf("Placement: SLOT_FREE for cid 0x%04h without a RELEASE, after the %s and the end of a PDU of cid 0x%04h on its slot",
+                     command.cid, what, other_cid));
+    if (dropped != 1)
+      fail_always($sformatf("Placement: %0d DROPPED records with reason 1 for cid 0x%04h on the slot of the aborted cid 0x%04h, expected 1",
+                     dropped, other_cid, command.cid));
+
+    // the release frees the slot
+    from = seen_records.size();
+    send_cmd(cmd_word(OP_RELEASE, qid, command.cid));
+    phase_settle("the release of the aborted command");
+    frees = records_of(from, KIND_SLOT_FREE, qid, command.cid);
+    if (frees != 1)
+      fail_always($sformatf("Commands: %0d SLOT_FREE records for the RELEASE of the aborted cid 0x%04h, expected 1", frees,
+                     command.cid));
+    guard_base = -1;
+    phase_end();
+  endtask
+
+  task automatic run_cut_pdu();
+    watchdog_us = 600.0;
+    start_dut();
+    for (int round = 0; round < 2; round++)
+      for (int ending = ENDING_RESET; ending <= ENDING_NONE; ending++)
+        cut_pdu_reopen(ending, round == 1);
+    for (int round = 0; round < 3; round++)
+      cut_pdu_abort();
+    $display("cut_pdu: %0d of %0d phases broke the Placement rules", phases_missed, phases_run);
     finish();
   endtask
