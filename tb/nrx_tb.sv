@@ -1243,6 +1243,7 @@ module nrx_tb;
   //-------------------------------------------------------------------------------------------------------------------
 
   `include "nrx_tb_runs.svh"
+  `include "nrx_tb_runs_order.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
