@@ -694,9 +694,14 @@ module nrx_tb;
       fail($sformatf("clk_core port active in rst_core_n: cmd_ready %b awvalid %b wvalid %b bready %b cpl_valid %b",
                      cmd_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid));
 
-  always @(posedge clk_mac)
-    if ($realtime > 10.0 && (!rst_mac_n || !rst_core_n) && s_axis_tready !== 0)
+  // s_axis_tready is a clocked output, so it is judged from the fourth clk_mac edge of a reset, which shows its
+  // value after the third
+  int mac_reset_edges = 0;
+  always @(posedge clk_mac) begin
+    mac_reset_edges = (!rst_mac_n || !rst_core_n) ? mac_reset_edges + 1 : 0;
+    if ($realtime > 10.0 && mac_reset_edges > 3 && s_axis_tready !== 0)
       fail("s_axis_tready is 1 in reset");
+  end
 
   // no beat during the memory clear that follows rst_core_n, which ends as cmd_ready rises
   always @(posedge clk_core)
