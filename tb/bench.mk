@@ -14,7 +14,7 @@ BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 
 .PHONY: bench latency latency-short gates gates-bad
 
-$(BENCH_DIR)/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh
+$(BENCH_DIR)/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh tb/nrx_tb_runs_ports.svh
 	mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) --top-module nrx_tb --Mdir $(BENCH_DIR)/obj -o nrx_tb \
 		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
@@ -101,7 +101,7 @@ latency-short: $(BENCH_DIR)/latency/nrx_latency_tb
 GATES_FILES = tests/gates/nrx_gate_bind.sv
 GATES_CASE = tests/cases/gates/recall_test_enable_inverted.patch
 
-$(BENCH_DIR)/gates/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh $(GATES_FILES)
+$(BENCH_DIR)/gates/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh tb/nrx_tb_runs_ports.svh $(GATES_FILES)
 	mkdir -p $(BENCH_DIR)/gates
 	$(BENCH_VERILATOR) --top-module nrx_tb --Mdir $(BENCH_DIR)/gates/obj -o nrx_tb \
 		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(GATES_FILES) > $(BENCH_DIR)/gates/build.log 2>&1 || \
@@ -122,7 +122,7 @@ gates: $(BENCH_DIR)/gates/obj/nrx_tb
 	[ $$failed -eq 0 ] && echo "gates: PASS" || { echo "gates: FAIL"; exit 1; }
 
 # The same check on a copy of the RTL with the recall gate's test enable inverted: it must fail every run it makes.
-gates-bad: $(GATES_CASE) $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh $(GATES_FILES)
+gates-bad: $(GATES_CASE) $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh tb/nrx_tb_runs_ports.svh $(GATES_FILES)
 	rm -rf $(BENCH_DIR)/gates-bad && mkdir -p $(BENCH_DIR)/gates-bad
 	cp -r rtl $(BENCH_DIR)/gates-bad/rtl
 	patch -d $(BENCH_DIR)/gates-bad -p1 < $(GATES_CASE)

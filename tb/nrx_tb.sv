@@ -99,6 +99,7 @@ module nrx_tb;
   int cpl_stall_percent = 0;
   int error_window = -1;
   longint error_block = -1;
+  longint error_byte = -1;
   int error_resp = 2;
   bit aw_waits_for_w = 0;
   int short_b_delay_max = 40;
@@ -449,7 +450,8 @@ module nrx_tb;
       b_index.push_back(index);
       b_due.push_back(due);
       b_resp.push_back((error_window >= 0 && int'((address - HOST_BASE) >>> WINDOW_SHIFT) == error_window ||
-                        error_block >= 0 && address >>> 5 == error_block >>> 5) ? error_resp : 0);
+                        error_block >= 0 && address >>> 5 == error_block >>> 5 ||
+                        error_byte >= 0 && address >>> 5 == error_byte >>> 5 && strobe[error_byte[4:0]]) ? error_resp : 0);
     end
     if (b_fire) begin
       model.response(b_index.pop_front(), b_resp.pop_front());
@@ -1245,6 +1247,7 @@ module nrx_tb;
   //-------------------------------------------------------------------------------------------------------------------
 
   `include "nrx_tb_runs.svh"
+  `include "nrx_tb_runs_ports.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))

@@ -2159,6 +2159,11 @@
       "soak": run_soak();
       "line_rate_capsule_resp": run_capsule_resp();
       "plen_in_header": run_plen_in_header();
+      "record_hold": run_record_hold(0);
+      "record_slow_sink": run_record_hold(1);
+      "pair_error": run_pair_error();
+      "bridge_reset": run_bridge_reset();
+      "tready_reset": run_tready_reset();
       default: begin
         $display("unknown run %s", test_name);
         $display("BENCH FAIL unknown run");
