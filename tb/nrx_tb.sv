@@ -99,6 +99,7 @@ module nrx_tb;
   int cpl_stall_percent = 0;
   int error_window = -1;
   longint error_block = -1;
+  longint error_byte = -1;
   int error_resp = 2;
   bit aw_waits_for_w = 0;
   int short_b_delay_max = 40;
@@ -449,7 +450,8 @@ module nrx_tb;
       b_index.push_back(index);
       b_due.push_back(due);
       b_resp.push_back((error_window >= 0 && int'((address - HOST_BASE) >>> WINDOW_SHIFT) == error_window ||
-                        error_block >= 0 && address >>> 5 == error_block >>> 5) ? error_resp : 0);
+                        error_block >= 0 && address >>> 5 == error_block >>> 5 ||
+                        error_byte >= 0 && address >>> 5 == error_byte >>> 5 && strobe[error_byte[4:0]]) ? error_resp : 0);
     end
     if (b_fire) begin
       model.response(b_index.pop_front(), b_resp.pop_front());
@@ -694,10 +696,12 @@ module nrx_tb;
       fail($sformatf("clk_core port active in rst_core_n: cmd_ready %b awvalid %b wvalid %b bready %b cpl_valid %b",
                      cmd_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid));
 
-  int mac_edges_in_reset = 0;
+  // s_axis_tready is a clocked output, so it is judged from the fourth clk_mac edge of a reset, which shows its
+  // value after the third
+  int mac_reset_edges = 0;
   always @(posedge clk_mac) begin
-    mac_edges_in_reset = (!rst_mac_n || !rst_core_n) ? mac_edges_in_reset + 1 : 0;
-    if ($realtime > 10.0 && mac_edges_in_reset >= 4 && s_axis_tready !== 0)
+    mac_reset_edges = (!rst_mac_n || !rst_core_n) ? mac_reset_edges + 1 : 0;
+    if ($realtime > 10.0 && mac_reset_edges > 3 && s_axis_tready !== 0)
       fail("s_axis_tready is 1 in reset");
   end
 
@@ -1244,6 +1248,7 @@ module nrx_tb;
 
   `include "nrx_tb_runs.svh"
   `include "nrx_tb_runs_order.svh"
+  `include "nrx_tb_runs_ports.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
