@@ -12,7 +12,7 @@ BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 	-Wno-TIMESCALEMOD -Wno-UNOPTFLAT -j 4 --x-initial unique --x-assign unique -Itb \
 	-CFLAGS -O1 $(BENCH_VERILATOR_FLAGS)
 
-.PHONY: bench latency latency-short gates gates-bad
+.PHONY: bench latency latency-short gates gates-bad line-rate
 
 $(BENCH_DIR)/obj/nrx_tb: $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh
 	mkdir -p $(BENCH_DIR)
@@ -139,3 +139,27 @@ gates-bad: $(GATES_CASE) $(BENCH_RTL) $(BENCH_FILES) tb/nrx_tb_runs.svh $(GATES_
 	done; \
 	[ $$caught -eq 2 ] && echo "gates-bad: PASS (the check failed both runs on the bad input)" || \
 	  { echo "gates-bad: FAIL (the check missed the bad input in $$((2 - caught)) runs)"; exit 1; }
+
+# Line-rate runs: streams that the engine does not carry at 200 Gb/s, and the figures of its stated limits. Each
+# run prints its figures and fails below line rate, so the list stays out of make bench. A run without a verdict
+# fails the target too.
+LINE_RATE_RUNS = tb/line_rate_runs.txt
+
+$(BENCH_DIR)/obj/nrx_tb $(BENCH_DIR)/gates/obj/nrx_tb gates-bad: tb/nrx_tb_line_rate.svh
+
+line-rate: $(BENCH_DIR)/obj/nrx_tb $(LINE_RATE_RUNS)
+	@failed=0; runs=0; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; \
+	  runs=$$((runs + 1)); \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/nrx_tb +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1); \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  printf '%-44s %6.1f s  %s\n' "$$name" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
+	  grep '^FIGURE' $(BENCH_DIR)/$$name.log | sed 's/^/    /'; \
+	done < $(LINE_RATE_RUNS); \
+	[ $$runs -gt 0 ] || { echo "line-rate: no run in $(LINE_RATE_RUNS)"; exit 1; }; \
+	[ $$failed -eq 0 ] && echo "line-rate: PASS, $$runs runs" || { echo "line-rate: FAIL, $$failed of $$runs runs"; exit 1; }

@@ -1239,6 +1239,7 @@ module nrx_tb;
   // runs
   //-------------------------------------------------------------------------------------------------------------------
 
+  `include "nrx_tb_line_rate.svh"
   `include "nrx_tb_runs.svh"
 
   initial begin

@@ -130,14 +130,12 @@
     end
 
   // Host offsets of the two alternating commands' buffers, for 32, 40 and 48-byte PDUs. The first buffer starts
-  // 5 bytes into a 32-byte block and the second 21. Before the placement unit paired a carry's flush with the
-  // next piece, this pairing was the slowest at 32 and 40 bytes (any pairing of 1 to 15 with 17 to 31 ran at
-  // 165 Gb/s at 40 bytes). Since then a sweep of all 1,024 pairings ran every size at 200 Gb/s (run record
-  // Line rate in the RTL, runs s10 and s11).
+  // 5 bytes into a 32-byte block and the second 21, the slowest pairing at 32 and 40 bytes before the placement
+  // unit paired a carry's flush with the next piece.
   int short_offsets[3][2] = '{'{5, 21}, '{5, 21}, '{5, 21}};
 
   task automatic short_phase(int qid, int size, bit alternate, int count, output longint rate,
-                             output real tready_low);
+                             output real tready_low, input int from = 100, input int span = 0);
     nrx_command first;
     nrx_command second;
     nrx_source source;
@@ -181,12 +179,16 @@
     writes_before = w_count;
     beats_before = beats_accepted;
     stream.add_source(qid, source);
-    start = beats_accepted + 100;
+    if (span == 0)
+      span = count * size / 32 - 200;
+    start = beats_accepted + from;
     window_w_beats = 0;
     window_cycles = 0;
-    measure(start, count * size / 32 - 200);
-    while (beats_accepted < start + count * size / 32 - 200)
+    measure(start, span);
+    rate_window(from, span);
+    while (beats_accepted < start + span)
       @(posedge clk_core);
+    rate_close($sformatf("short_%0s_%0d_ready", alternate ? "alternating" : "one", size), 0);
     rate = gbps();
     tready_low = tready_low_percent();
     if (window_gaps > 0)
@@ -228,7 +230,7 @@
 
   task automatic run_short();
     int qid;
-    watchdog_us = 200.0;
+    watchdog_us = 800.0;
     start_dut();
     qid = 33;
     open_queue(qid, 0, 0);
@@ -242,13 +244,15 @@
     wait_core(150);
     for (int k = 0; k < 3; k++) begin
       int size;
+      int count;
       longint one;
       longint two;
       real one_low;
       real two_low;
       size = 32 + 8 * k;
-      short_phase(qid, size, 0, 1100, one, one_low);
-      short_phase(qid, size, 1, 1100, two, two_low);
+      count = ((LONG_RATE_FROM + RATE_BEATS + 400) * 32 / size + 1) / 2 * 2;
+      short_phase(qid, size, 0, count, one, one_low, LONG_RATE_FROM, RATE_BEATS);
+      short_phase(qid, size, 1, count, two, two_low, LONG_RATE_FROM, RATE_BEATS);
       $display("short C2HData of %0d bytes: one command %0d Gb/s, alternating commands on one bank %0d Gb/s (line rate 200)",
                size, one, two);
       $display("FIGURE short_one_%0d_gbps %0d", size, one);
@@ -2108,24 +2112,26 @@
     longint at;
     longint rate;
     real tready_low;
-    int beats;
+    int count;
     int start;
     open_queue(qid, 0, 1);
     install(c, qid, 1 << 20, -1, 1 + 2 * rng.range(0, 2000));
     wait_core(150);
     data = c2h_pdu(rng, c.cid, 0, 104, 0, 0, 0, 1);
     at = 104;
-    for (int k = 0; k < 600; k++) begin
-      pdu = c2h_pdu(rng, c.cid, at, 132, k == 599, k == 599, 0, 1);
+    count = (LONG_RATE_FROM + RATE_BEATS + 400) * 32 / 160;
+    for (int k = 0; k < count; k++) begin
+      pdu = c2h_pdu(rng, c.cid, at, 132, k == count - 1, k == count - 1, 0, 1);
       append(data, pdu);
       at += 132;
     end
     stream.plan(qid, data);
-    beats = data.size() / 32;
-    start = beats_accepted + 100;
-    measure(start, beats - 200);
-    while (beats_accepted < start + beats - 200)
+    start = beats_accepted + LONG_RATE_FROM;
+    measure(start, RATE_BEATS);
+    rate_window(LONG_RATE_FROM, RATE_BEATS);
+    while (beats_accepted < start + RATE_BEATS)
       @(posedge clk_core);
+    rate_close("digest_end_ready", 0);
     rate = gbps();
     tready_low = tready_low_percent();
     if (window_gaps > 0)
@@ -2148,6 +2154,11 @@
       "workload": run_workload(0, 12000);
       "line_rate_write_stalls": run_workload(1, 12000);
       "line_rate_short_c2hdata": run_short();
+      "line_rate_queue_switch": run_queue_switch();
+      "line_rate_two_commands": run_two_commands();
+      "line_rate_many_commands": run_many_commands();
+      "line_rate_relayed": run_relayed();
+      "line_rate_isolated_stalls": run_isolated_stalls();
       "digests": run_digests();
       "queues": run_queues();
       "write_errors": run_write_errors();
