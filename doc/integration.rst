@@ -480,17 +480,36 @@ sign-off's pending list unless said otherwise.
      - Source
    * - Line rate of short C2HData PDUs (32 to 48 bytes) when B responses
        come late
-     - 200 Gb/s with responses within 44 cycles, of one command or two
-       alternating on one bank, with any buffer offsets; with responses
-       after 10 to 100 cycles 32-byte PDUs run at 107 Gb/s for one command
-       and 101 Gb/s for two (plan, section Line rate; pending as
-       ``line_rate_late_b``, design review R23). The record queue bounds one
-       command (B within about 48 cycles) and the run table two (about 45).
-       Keep the write path's B latency within 44 ``clk_core`` cycles for
-       line rate with such PDUs
-     - bench run ``line_rate_short_c2hdata`` with B after 10 to 44 cycles,
-       and throwaway builds with later responses (run record Line rate in
-       the RTL, runs s10 and s11)
+     - 200 Gb/s for one command with responses within 44 cycles; after 10
+       to 100 cycles the rates of the plan, section Line rate, Late B
+       responses (pending as ``line_rate_late_b``, design review R23). The
+       record queue bounds one command (B within about 48 cycles) and the
+       run table two taking turns (about 45). Keep the write path's B
+       latency within 44 ``clk_core`` cycles for line rate with such PDUs
+     - run ``line_rate_short_c2hdata`` with ``+b_delay_max=44`` and
+       ``+b_delay_max=100`` (``make line-rate``, RTL of commit df95b2a)
+   * - Line rate of short PDUs of two or more commands taking turns on one
+       queue, and of segments of two and three beats that switch queues
+     - Missed with B within 44 cycles: two commands on one bank run at 185.0
+       to 194.3 Gb/s at 32 and 40 bytes, three or four on one bank at 109.7
+       to 153.6, four or eight on both banks at 184.1 to 200, and two-beat
+       segments at 148.4 to 155.8 and three-beat ones at 193.3 (plan,
+       section Line rate; pending as ``line_rate_two_commands``,
+       ``line_rate_many_commands`` and ``line_rate_queue_switch``)
+     - ``make line-rate``, RTL of commit df95b2a
+   * - Relayed PDUs (every type but C2HData)
+     - Each posts a ``HEADER`` record that takes four cycles of the
+       completion channel, so a stream of them keeps line rate only when
+       they average at least 100 bytes (3.125 full beats). One a segment,
+       PDUs of 32, 64, 68 and 96 bytes run at 64.0, 128.0, 193.7 and 193.7
+       Gb/s (not pending)
+     - run ``line_rate_relayed`` (``make line-rate``, RTL of commit df95b2a)
+   * - AW and W stalls in mid-stream
+     - Stalls of up to 56 cycles keep ``s_axis_tready`` high; a stall of up
+       to 80 cycles can hold it low for up to 24 ``clk_mac`` cycles after it
+       ends (not pending)
+     - run ``line_rate_isolated_stalls`` (``make line-rate``, RTL of commit
+       df95b2a)
    * - FIFO read to the last byte's W beat, without backpressure
      - With the read admission, 11 cycles for 2 beats of 20 seeds of the
        latency bench's stream alone, up to 12 cycles for 853 beats with

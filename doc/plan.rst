@@ -564,59 +564,116 @@ cycles, meets this and runs at 200 Gb/s.
    * - Work ahead of the head above ``READ_LIMIT``
      - the read waits one cycle for each unit over
 
-The bench measures the rates below at the top level, on the RTL of
-commit aa8403b. The parser's own
-bench measures 0.98 to 0.99 beats a cycle on its mixed run.
+Every relayed PDU, that is every PDU but C2HData, posts a ``HEADER``
+record of four words, and the completion channel moves one word a cycle, so
+such a PDU takes four cycles whatever its length. The stream brings 25 bytes
+a ``clk_core`` cycle, so a stream of relayed PDUs keeps line rate only when
+they average at least 100 bytes (3.125 full beats).
+
+Rates
+~~~~~
+
+A rate below is the share of the ``clk_mac`` cycles with ``s_axis_tvalid``
+high in which ``s_axis_tready`` was also high, times 200 Gb/s, over the 5,600
+beats that follow beat 400 of the stream, with every AXI ready held high. A
+shortfall first fills the FIFO's 61 free entries before ``s_axis_tready``
+falls, and a shortfall of 0.5% takes 12,200 beats to fill them. Streams whose
+shortfall can be that small are therefore measured over the 5,600 beats that
+follow beat 12,800 (the long window). ``make bench`` runs the streams that
+keep line rate, and ``make line-rate`` runs those that miss it together with
+the figures of the stated limits. Every run prints a FIGURE line for each
+stream and fails below 200 Gb/s. The figures below are of the RTL of commit
+df95b2a, from ``make line-rate`` unless the row names ``make bench``; rerun
+the target to refresh them.
 
 .. list-table::
    :header-rows: 1
 
    * - Stream
-     - Measured
+     - Measured (Gb/s)
      - Bench run
+     - State
    * - Sustained workload
-     - 200 Gb/s
-     - ``workload``
-   * - W and AW stalls of up to 80 cycles in mid-stream
-     - 200 Gb/s
-     - ``line_rate_write_stalls``
-   * - C2HData PDUs of one command, 32, 40 and 48 bytes
-     - 200, 200 and 200 Gb/s
+     - 200
+     - ``workload`` (``make bench``)
+     - met
+   * - C2HData PDUs of one command in segments of 1,536 bytes, 32, 40 and 48
+       bytes, B after 10 to 44 cycles, long window
+     - 200, 200, 200
      - ``line_rate_short_c2hdata``
-   * - C2HData PDUs of two commands alternating on one bank, 32, 40 and 48
-       bytes
-     - 200, 200 and 200 Gb/s with every pairing of buffer offsets (run
-       s10; 198, 165 and 200 in run s7)
-     - ``line_rate_short_c2hdata``
-   * - One-beat segments switching queues
-     - 131 Gb/s with the read admission (commit 347bdf3), with
-       ``s_axis_tready`` low in 34% of the cycles; 135 Gb/s in runs s10 and
-       s11 (stated: 128, two tracker cycles a beat)
-     - ``segments``
+     - met
    * - C2HData PDUs of 160 bytes with data digests, each digest sharing a
-       beat with the next header
-     - 200 Gb/s
+       beat with the next header, long window
+     - 200
      - ``line_rate_short_c2hdata``
+     - met
+   * - Two commands taking turns on one bank, buffers 5 and 21 bytes into a
+       32-byte block, segments of 1,536 bytes, 32, 40 and 48 bytes, long
+       window
+     - 200, 194.3, 200 with B after 10 to 40 cycles; 190.9, 194.3, 200 with
+       B after 10 to 44
+     - ``line_rate_short_c2hdata``, with ``+b_delay_max=44``
+     - missed
+   * - The same at 32 and 40 bytes, B after 10 to 44 cycles; at 32 bytes
+       with B after exactly 44 cycles; at 32 bytes with each PDU its own
+       segment and B after 10 cycles
+     - 190.6, 194.3; 185.0; 186.1
+     - ``line_rate_two_commands``
+     - missed
+   * - Three or more commands taking turns on one queue (1, 2, ... K, 1),
+       segments of 1,536 bytes, 32, 40 and 48 bytes, B after 10 to 44 cycles
+     - three on one bank 128.0, 128.0, 153.6; four on one bank 109.7, 116.3,
+       127.9; four on both banks 195.2, 184.1, 200; eight on both banks
+       191.1, 195.8, 200
+     - ``line_rate_many_commands``
+     - missed
+   * - Segments of two and of three beats taking turns among 3, 4 and 7
+       queues, one command a queue, C2HData PDUs of 4,000 bytes, B after 10
+       to 44 cycles
+     - two beats 151.7, 155.8, 148.4; three beats 193.3, 193.3, 193.3
+     - ``line_rate_queue_switch``
+     - missed
+   * - One-beat segments switching queues
+     - 131 (stated 128, two tracker cycles a beat)
+     - ``segments`` (``make bench``)
+     - stated
+   * - Relayed PDUs (R2T), one a segment, 32, 64, 68 and 96 bytes (1, 2, 3
+       and 3 beats)
+     - 64.0, 128.0, 193.7, 193.7
+     - ``line_rate_relayed``
+     - stated, four completion cycles a PDU
    * - Two-beat segments on four queues just after ``rst_mac_n``, two pieces
        in each first beat
-     - 3 cycles a segment (60 for 20), the read-ahead in time at every switch
-     - ``segments``
+     - 3 cycles a segment (60 for 20, 170 Gb/s), the read-ahead in time at
+       every switch
+     - ``segments`` (``make bench``)
+     - missed, as the segments of two beats above
 
-Each rate window of the bench also gives the share of its ``clk_mac`` cycles
-with ``s_axis_tready`` low. With the read admission (commit 347bdf3) every
-window at line rate keeps it high throughout, and the read admission's waits
-stay inside the FIFO's 61 entries.
+The sustained workload and the one-beat segments are measured by bits over
+time in their own windows (12,000 and 1,200 beats).
 
-Short C2HData PDUs keep line rate at 32, 40 and 48 bytes, of one command
-and of two commands that alternate on one bank, and the bench run fails
-below 200 Gb/s in every phase. Its buffer offsets, 5 and 21 bytes into a
-32-byte block, were the slowest pairing before the changes below, and a
-sweep of the bench run over all 1,024 pairings ran every size at 200 Gb/s
-(run record Line rate in the RTL, runs s10 and s11), and again with the
-read admission (RTL of commit df95b2a, run record Read admission at the FIFO
-read). Three changes took the
-alternating case from 198 and 165 Gb/s at 32 and 40 bytes (run s7) to line
-rate:
+Three kinds of stream miss line rate, and stand open in the sign-off's
+pending list:
+
+- Segments of two and three beats that switch queues. Every switch costs
+  the single-port tracker a cycle (a read and a write-back), so a two-beat
+  segment takes at least 3 cycles (170 Gb/s), and a three-beat segment
+  leaves no room for any other loss.
+- Short PDUs of two commands taking turns on one bank. A PDU's data is
+  written as it comes, under the latency budget of section Latency, and
+  never waits to share a write with the next PDU, so writes of two commands'
+  PDUs never merge. At 32 bytes with offsets 5 and 21 the W port carries
+  1.25 W beats an input beat and is busy in 97.7% of the cycles at line
+  rate, so every cycle that placement loses shows at once. At 40 bytes the
+  port was busy in 91.4% of the cycles at 194.3 Gb/s, so that stream loses
+  its cycles elsewhere in placement, and the cause is not yet traced
+  further. With B after exactly 44 cycles the outstanding-write tracking
+  also comes near its limit (section Late B responses).
+- Short PDUs of three or more commands taking turns. The bank's two-line
+  context cache misses on nearly every PDU, at one or two cycles a miss.
+  PDUs of 64 bytes keep 200 Gb/s in each of these cases.
+
+Placement takes three steps for short PDUs of two commands:
 
 - A piece whose operation also flushes the old carry sends the flush and
   its own beat in one cycle, as a pair, while both write rings have room for
@@ -627,50 +684,65 @@ rate:
   beat, waits one more cycle while the item at the port continues the same
   PDU and nothing else is due, so that the merged write replaces a partial
   one. Such a carry is a cycle early against the latency bound.
-- The recall unit tracks 52 runs of outstanding writes instead of 48 and
-  holds the input at 36 open runs. Alternating PDUs open a run each, and 48
-  runs held the input at 32 bytes; from 49 runs on every size keeps line
-  rate in the bench.
+- The recall unit tracks 52 runs of outstanding writes and holds the input
+  at 36 open runs. PDUs that take turns open a run each, and 48 runs held the
+  input at 32 bytes.
 
-A PDU's data is still written as it comes, under the latency budget of
-section Latency, and never waits to share a write with the next PDU, so
-writes of two commands' PDUs never merge: at 32 bytes with offsets 5 and 21 the W port
-carries 1.25 W beats an input beat and is busy in 97.7% of the cycles (204.8
-Gb/s at one W beat a cycle).
+AW and W stalls of up to 56 cycles in mid-stream keep ``s_axis_tready``
+high. A stall of up to 80 cycles can hold it low for up to 24 ``clk_mac``
+cycles after it ends. The first beats of a stall (up to 12 a channel) wait
+in flop rings behind the AW and W port registers, which drain with the
+pipeline running, and only beats beyond them go through the staging SRAM
+and freeze the pipeline while it drains. At the sustained workload, run
+``line_rate_isolated_stalls`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Isolated stalls, AW and W in turn
+     - Stalls that held ``s_axis_tready`` low
+     - Longest time low after the end
+   * - 96 of 56 cycles
+     - 0
+     - 0
+   * - 96 of 80 cycles
+     - 96
+     - 12 ``clk_mac`` cycles
+
+Late B responses
+~~~~~~~~~~~~~~~~
 
 The outstanding writes bound the rate of short PDUs when B responses come
-late. The bench answers after 10 to 40 cycles. With later answers, in builds
-of the bench made for this and not kept, 32, 40 and 48-byte PDUs ran at the
-rates below (run record Line rate in the RTL, runs s10 and s11). The RTL of
-commit 938751c gave the same rates for one command but 128 Gb/s at 40 bytes
-after 10 to 100 cycles, and lower ones for two (142 and 92 Gb/s at 32 bytes
-after 10 to 60 and 10 to 100 cycles). The
-sustained workload, with PDUs of 256 bytes or more, keeps line rate with
-answers after 20 to 100 cycles.
+late. The record queue (40 entries, 38 usable) bounds one command, whose
+32-byte PDUs need B within about 48 cycles, and the 52 runs of outstanding
+writes, held at 36, bound two commands taking turns, which need B within
+about 45 cycles. The integration notes therefore ask for B within 44
+``clk_core`` cycles. Run ``line_rate_short_c2hdata`` gives these rates in
+the long window for 32, 40 and 48-byte PDUs (``make line-rate``, RTL of
+commit df95b2a). These are the figures that the other documents refer to.
 
 .. list-table::
    :header-rows: 1
 
    * - B response after
      - One command (Gb/s)
-     - Two commands alternating (Gb/s)
+     - Two commands taking turns (Gb/s)
+     - Bench run arguments
    * - 10 to 40 cycles
      - 200, 200, 200
+     - 200, 194.3, 200
+     - none
+   * - 10 to 44 cycles
      - 200, 200, 200
-   * - 10 to 60 cycles
-     - 170, 200, 200
-     - 159, 190, 200
+     - 190.9, 194.3, 200
+     - ``+b_delay_max=44``
    * - 10 to 100 cycles
-     - 107, 130, 155
-     - 101, 121, 144
+     - 104.3, 126.4, 150.9
+     - 99.0, 119.0, 140.7
+     - ``+b_delay_max=100``
 
-One-beat segments that switch queues run near the parser's rate of one beat
-every two cycles. The bench's figure moves between 125 and 130 Gb/s with its
-stimulus, and streams that switch queue at every beat run at 123 to 127 Gb/s
-(run record One-beat segments with the write-order fix). Under write stalls the first beats of a stall (up to 12 a
-channel) wait in flop rings behind the AW and W port registers, which drain
-with the pipeline running, so only beats beyond them go through the staging
-SRAM and freeze the pipeline while it drains.
+The sustained workload, with PDUs of 256 bytes or more, keeps line rate with
+answers after 20 to 100 cycles.
 
 Latency
 -------
