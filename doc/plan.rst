@@ -644,8 +644,8 @@ the target to refresh them.
      - stated, four completion cycles a PDU
    * - Two-beat segments on four queues just after ``rst_mac_n``, two pieces
        in each first beat
-     - 3 cycles a segment (60 for 20, 170 Gb/s), the read-ahead in time at
-       every switch
+     - 3 cycles a segment (61 cycles for 20, about 170 Gb/s), the
+       read-ahead in time at every switch
      - ``segments`` (``make bench``)
      - missed, as the segments of two beats above
 
@@ -671,7 +671,6 @@ pending list:
   also comes near its limit (section Late B responses).
 - Short PDUs of three or more commands taking turns. The bank's two-line
   context cache misses on nearly every PDU, at one or two cycles a miss.
-  PDUs of 64 bytes keep 200 Gb/s in each of these cases.
 
 Placement takes three steps for short PDUs of two commands:
 
