@@ -1246,6 +1246,7 @@ module nrx_tb;
   // runs
   //-------------------------------------------------------------------------------------------------------------------
 
+  `include "nrx_tb_line_rate.svh"
   `include "nrx_tb_runs.svh"
   `include "nrx_tb_runs_order.svh"
   `include "nrx_tb_runs_ports.svh"
