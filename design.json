@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=line_rate_write_stalls",
-      "+test=line_rate_short_c2hdata",
+      "+test=line_rate_short_c2hdata +alternating_listed",
       "+test=digests",
       "+test=queues",
       "+test=write_errors",

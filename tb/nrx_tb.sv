@@ -103,6 +103,7 @@ module nrx_tb;
   int error_resp = 2;
   bit aw_waits_for_w = 0;
   int short_b_delay_max = 40;
+  bit alternating_listed = 0;
   bit enable_written = 0;
   bit [31:0] scratch_model = 0;
   bit [31:0] scratch_other = 0;
