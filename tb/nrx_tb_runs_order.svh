@@ -4,7 +4,7 @@
   // port logs
   //-------------------------------------------------------------------------------------------------------------------
 
-  // segment starts and ends on s_axis, by queue
+  // log segment starts and ends by queue
   longint mac_rise_ps = 0;
   longint segment_start_ps[256];
   longint segment_end_ps[256];
@@ -25,7 +25,7 @@
     end
   end
 
-  // first words of the records, and the accepted commands
+  // log records and accepted commands
   bit [63:0] seen_records[$];
   longint seen_record_ps[$];
   int record_words_left = 0;
@@ -75,7 +75,7 @@
     return -1;
   endfunction
 
-  // clk_core edges strictly between two times
+  // count clk_core edges between two times
   function automatic int edges_between(longint from_ps, longint to_ps);
     return int'((to_ps - from_ps + model.cycle_ps - 1) / model.cycle_ps) - 1;
   endfunction
@@ -136,7 +136,7 @@
   int phases_missed = 0;
   int phase_errors = 0;
 
-  // Print every broken rule, since the model's own mismatches can use up the printed ones.
+  // Print every broken rule, since the model's own mismatches can use up the 40 that fail() prints.
   function automatic void fail_always(string text);
     errors++;
     $display("[%0.3f ns] MISMATCH %s", sim_ps / 1000.0, text);
@@ -161,7 +161,7 @@
       model.expected = {};
   endtask
 
-  // push a command without waiting, and wait for it later by its serial number
+  // post a command without waiting for it
   function automatic int post_cmd(bit [127:0] word);
     cmd_queue.push_back(word);
     return cmd_posted++;
@@ -198,7 +198,7 @@
     return data;
   endfunction
 
-  // one segment of one to three relayed PDUs with data, for a queue without digests
+  // build a segment of relayed PDUs
   function automatic bytes_t relayed_segment(int length);
     bytes_t data;
     bytes_t pdu;
@@ -284,12 +284,12 @@
     wait_core(150);
     from = seen_records.size();
 
-    // backlog of relayed PDUs on the other queue
+    // queue a backlog on the other queue
     if (backlog)
       for (int i = 0; i < 30; i++)
         stream.plan(other, relayed_segment(rng.range(64, 200)));
 
-    // the old segment, then the command
+    // send the old segment and the command
     old_count = rng.range(1, 3);
     stream.plan(qid, tagged_pdus(4'hA, old_count, hd_old));
     wanted = backlog ? rng.range(16, 20) : rng.range(0, 2);
@@ -302,7 +302,7 @@
     if (old_start_ps >= accept_ps)
       fail_always($sformatf("command_order: the old segment of queue %0d started after the command", qid));
 
-    // a segment of the new state, well after the window
+    // send a segment after the window
     stream.not_before[qid] = accept_ps + 120 * model.cycle_ps;
     new_count = rng.range(1, 3);
     stream.plan(qid, tagged_pdus(4'hB, new_count, reopen ? hd_new : hd_old));
@@ -310,7 +310,7 @@
     if (segment_start_ps[qid] < accept_ps + 64 * model.cycle_ps)
       fail_always($sformatf("command_order: the new segment of queue %0d started inside the 64-cycle window", qid));
 
-    // judge both segments by the rule
+    // judge both segments
     seen_old = records_of(from, KIND_HEADER, qid, -1, -1, 4'hA);
     seen_new = records_of(from, KIND_HEADER, qid, -1, -1, 4'hB);
     stops = records_of(from, KIND_STOPPED, qid);
@@ -361,11 +361,11 @@
     hd_old = rng.chance(50);
     hd_new = rng.chance(50);
 
-    // states before, the commands, and the states after
+    // set the states and the commands
     open_queue(carrier, 0, 0);
     case (pair)
       0: begin
-        // reopen with the other header digest setting, so that the old state would stop the queue
+        // Reopen with the other header digest setting, so that a segment parsed under the old state stops the queue.
         open_queue(first_qid, hd_old, 0);
         first_word = cmd_word(OP_CLOSE, first_qid, 0);
         second_word = cmd_word(OP_OPEN, first_qid, 0, !hd_old, rng.chance(50));
@@ -400,7 +400,7 @@
     from = seen_records.size();
     started = segments_started[carrier];
 
-    // the commands, during the backlog or the first one just before it
+    // send the commands
     if (idle_start) begin
       serial = post_cmd(first_word);
       wait_taken(serial);
@@ -432,7 +432,7 @@
     if (backlog_left <= 0)
       fail_always("command_order: the backlog ended before the second command");
 
-    // the segments that must see the new state
+    // send the segments under test
     wait_core(70);
     stream.plan(first_qid, tagged_pdus(4'hC, 1, first_open ? queue_hd_after(first_qid, first_word, second_word) : hd_old));
     if (second_qid != first_qid)
@@ -459,18 +459,19 @@
     phase_end();
   endtask
 
-  // header digest setting that a queue holds after two commands
+  // find the header digest setting after two commands
   function automatic bit queue_hd_after(int qid, bit [127:0] first_word, bit [127:0] second_word);
     if (second_word[11:4] == qid && second_word[3:0] == OP_OPEN)
       return second_word[28];
     return first_word[28];
   endfunction
 
-  // A single OPEN held up by write stalls: the carrier queue sends one C2HData segment of 1,536 bytes, AWREADY and
-  // WREADY fall 2 to 30 cycles into it, the OPEN is accepted 10 cycles later, the opened queue's segment is pushed
-  // 70 cycles after that and the slave is released 20 to 200 cycles later.
+  // A single OPEN held up by write stalls: the carrier queue sends one C2HData segment of 1,536 bytes in one to three
+  // PDUs, AWREADY and WREADY fall 2 to 30 cycles into it, the OPEN is accepted 10 cycles later, the opened queue's
+  // segment is pushed 70 cycles after that and the slave is released 20 to 200 cycles later.
   task automatic order_stalled_open();
     int carrier;
+    int pdus;
     int qid;
     int started;
     int into;
@@ -497,9 +498,10 @@
     wait_core(150);
     from = seen_records.size();
 
-    // the carrier's segment, then the stall
+    // start the carrier's segment and the stall
     started = segments_started[carrier];
-    stream.plan(carrier, c2h_run(command, 0, 1, 1512, 1));
+    pdus = rng.range(1, 3);
+    stream.plan(carrier, c2h_run(command, 0, pdus, 1536 / pdus - 24, 1));
     while (segments_started[carrier] == started)
       @(posedge clk_core);
     into = rng.range(2, 30);
@@ -507,7 +509,7 @@
     aw_stall_left = 1000000;
     w_stall_left = 1000000;
 
-    // the OPEN, the opened queue's segment, and the release
+    // open, send and release
     wait_core(10);
     send_cmd(word);
     accept_ps = accepted_at(word);
@@ -518,14 +520,14 @@
     aw_stall_left = 0;
     w_stall_left = 0;
     release_ps = core_ps;
-    what = $sformatf("%s accepted 10 cycles into a write stall that began %0d cycles into a 1,536-byte segment of queue %0d, released %0d cycles after the opened queue's segment was pushed",
-                     command_name(word), into, carrier, release_after);
+    what = $sformatf("%s accepted 10 cycles into a write stall that began %0d cycles into a 1,536-byte segment of %0d PDUs on queue %0d, released %0d cycles after the opened queue's segment was pushed",
+                     command_name(word), into, pdus, carrier, release_after);
     $display("command_order: %s", what);
     phase_settle(what);
     if (segment_start_ps[qid] < accept_ps + 64 * model.cycle_ps)
       fail_always("command_order: the opened queue's segment started inside the 64-cycle window");
 
-    // times against the OPEN
+    // report times from the OPEN
     for (int i = from; i < seen_records.size(); i++)
       if (seen_records[i][2:0] == KIND_HEADER && seen_records[i][11:4] == qid)
         record_ps = seen_record_ps[i];
@@ -548,7 +550,7 @@
     watchdog_us = 600.0;
     start_dut();
 
-    // commands just after a segment: the old state for it
+    // run commands just after a segment
     for (int round = 0; round < 3; round++) begin
       order_old_segment(0, 1);
       order_old_segment(1, 1);
@@ -556,13 +558,13 @@
       order_old_segment(1, 0);
     end
 
-    // commands during a backlog or a write stall: the new state 70 cycles on
+    // run commands during a backlog or stall
     for (int round = 0; round < 2; round++)
       for (int pair = 0; pair < 4; pair++)
         order_new_segment(pair, 0);
     for (int pair = 0; pair < 4; pair++)
       order_new_segment(pair, 1);
-    for (int round = 0; round < 3; round++)
+    for (int round = 0; round < 6; round++)
       order_stalled_open();
     $display("command_order: %0d of %0d phases broke the Queues rule or its checks", phases_missed, phases_run);
     finish();
@@ -584,8 +586,8 @@
     endcase
   endfunction
 
-  // Send the first 60 to 200 bytes of one PDU of a newly installed command in a segment of their own, and end the
-  // queue's stream as asked; the queue is then opened again. Returns the bytes of the whole PDU.
+  // Send the first 60 to 200 bytes of a new command's PDU as a segment of their own, end the queue's stream as
+  // asked and open the queue again.
   task automatic cut_pdu_start(int qid, int ending, bit final_pdu, output nrx_command command, output bytes_t pdu,
                                output int cut);
     open_queue(qid, 0, 0);
@@ -596,7 +598,7 @@
     cut = rng.range(60, 200);
     stream.plan(qid, slice(pdu, 0, cut));
 
-    // watch the buffer for bytes other than those of the cut PDU
+    // guard the command's buffer
     guard_base = command.base;
     guard_window = command.window;
     guard_known = cut - 24;
@@ -604,7 +606,7 @@
     guard_bytes = 0;
     guard_first = -1;
 
-    // let the bytes reach placement, then end the stream
+    // end the stream once the bytes are placed
     wait_segment_sent();
     wait_core(rng.range(40, 80));
     case (ending)
@@ -645,7 +647,7 @@
     stream.plan(qid, c2h_pdu(rng, other_cid, datao, 60, 0, 0, 0, 0));
     phase_settle(what);
 
-    // judge the records and the writes
+    // judge the records and writes
     dropped = records_of(from, KIND_DROPPED, qid, other_cid, 1);
     placed = records_of(from, KIND_PLACED, qid, command.cid);
     $display("cut_pdu:   %0d DROPPED with reason 1, %0d PLACED of cid 0x%04h, %0d foreign bytes in its buffer", dropped,
@@ -690,7 +692,7 @@
                      command.cid, cut);
     $display("cut_pdu: %s", what);
 
-    // the abort, then a final PDU of another CID for the same slot
+    // abort, then end a PDU on the slot
     send_cmd(cmd_word(OP_ABORT, qid, command.cid));
     wait_core(100);
     stream.plan(qid, c2h_pdu(rng, other_cid, rng.range(0, 40), 60, 1, 1, 0, 0));
@@ -709,7 +711,7 @@
       fail_always($sformatf("Placement: %0d DROPPED records with reason 1 for cid 0x%04h on the slot of the aborted cid 0x%04h, expected 1",
                      dropped, other_cid, command.cid));
 
-    // the release frees the slot
+    // release the slot
     from = seen_records.size();
     send_cmd(cmd_word(OP_RELEASE, qid, command.cid));
     phase_settle("the release of the aborted command");
