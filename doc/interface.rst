@@ -98,6 +98,9 @@ with ``tlast`` set. A one-beat segment has both. The bytes of the segments of
 one queue, taken in order, are that queue's byte stream, and segments of
 different queues may interleave at segment boundaries. Other ``tkeep``
 patterns, and beats that break the segment marks, are outside this contract.
+The one exception follows a reset. After ``rst_core_n`` or ``rst_mac_n`` the
+rest of a segment that the reset cut may arrive without its first beat, and
+its beats are dropped and counted in ``BEATS_DROPPED``.
 
 ``s_axis_tready`` is 0 while ``rst_core_n`` or ``rst_mac_n`` is active
 (``rst_fab_n`` does not affect it), during the memory clear
@@ -142,8 +145,11 @@ An ``OPEN`` or ``CLOSE`` takes effect between two segments. Every beat of a
 segment that started on ``s_axis`` before the command was accepted on
 ``cmd_*`` sees the old state, and every segment of that queue that starts 64
 ``clk_core`` cycles or more after the acceptance sees the new one. Between the
-two the order is free. Software opens a queue only once no segment of the
-previous connection can still arrive.
+two the order is free. The command waits in the engine while the beats ahead
+of it are parsed, so when the FIFO holds a backlog it takes effect later than
+64 cycles after the acceptance, and further commands can be held off with
+``cmd_ready`` at 0 meanwhile. Software opens a queue only once no segment of
+the previous connection can still arrive.
 
 A queue opened with header digests (``HDGST``) expects the ``HDGSTF`` flag in
 every PDU header and checks the CRC32C of the header bytes against the 4
@@ -160,7 +166,8 @@ engine finds the next PDU of a queue PLEN bytes after the start of the
 current one, at any byte offset of a beat.
 
 Flags: bit 0 ``HDGSTF``, bit 1 ``DDGSTF``, bit 2 ``LAST_PDU``, bit 3
-``SUCCESS``.
+``SUCCESS``. ``LAST_PDU`` and bits 7:4 are ignored, and ``SUCCESS`` acts
+whether or not ``LAST_PDU`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +178,9 @@ Flags: bit 0 ``HDGSTF``, bit 1 ``DDGSTF``, bit 2 ``LAST_PDU``, bit 3
      - Header fields at bytes 8 to 9 CCCID, 12 to 15 DATAO, 16 to 19 DATAL.
        The data is written to the command's buffer (see Placement), and a
        ``PLACED`` record follows once every write has its response and the
-       data digest has passed.
+       data digest has passed. DATAL 0 is legal. Such a PDU writes nothing,
+       and its ``PLACED`` record carries DATAL 0. With data digests on, the
+       PDU still carries ``DDGSTF`` and the 4-byte digest of no bytes.
    * - 0x05 CapsuleResp
      - Relayed as a ``HEADER`` record. Its CQE (header bytes 8 to 23)
        carries the command identifier at bytes 20 to 21. If that slot holds
@@ -180,12 +189,19 @@ Flags: bit 0 ``HDGSTF``, bit 1 ``DDGSTF``, bit 2 ``LAST_PDU``, bit 3
      - Relayed as a ``HEADER`` record with header bytes 8 to 31; any data of
        the PDU is dropped.
 
-Header field errors, each of which stops the queue: HLEN not 24 for types
-0x05 and 0x07, or below 8 or above 24 for another type; ``HDGSTF`` not equal to the
-queue's header digest setting; for C2HData, PDO not equal to HLEN plus 4 when
-header digests are on (HLEN otherwise), ``DDGSTF`` not equal to the queue's
-data digest setting, or PLEN not equal to PDO + DATAL (+ 4 with a data
-digest); for other types, PLEN below HLEN (+ 4 with a header digest).
+Each of these header field errors stops the queue:
+
+- HLEN not 24 for types 0x05 and 0x07, or below 8 or above 24 for another
+  type
+- ``HDGSTF`` not equal to the queue's header digest setting
+- for C2HData, PDO not equal to HLEN (+ 4 with a header digest), ``DDGSTF``
+  not equal to the queue's data digest setting, or PLEN not equal to PDO +
+  DATAL (+ 4 with a data digest), summed without a 32-bit wrap
+- for every other type, CapsuleResp included, PLEN below HLEN (+ 4 with a
+  header digest)
+
+A header with both a digest mismatch and a field error stops the queue with
+reason 1 or 2.
 
 Commands
 --------
@@ -211,7 +227,8 @@ Commands
    * - 63:32
      - ``INSTALL``: buffer length in bytes, at most 4,194,303
    * - 127:64
-     - ``INSTALL``: host address of the buffer's first byte, any alignment
+     - ``INSTALL``: host address of the buffer's first byte, any alignment.
+       The buffer must lie below 2^64 (address plus length at most 2^64).
 
 A slot is free, active or recalled.
 
@@ -222,14 +239,14 @@ A slot is free, active or recalled.
      - Slot state
      - Outcome
    * - ``INSTALL``
+     - any, length above 4,194,303
+     - refused: ``CMD_ERROR`` reason 4, also for an active or recalled slot
+   * - ``INSTALL``
      - free
      - active, with queue, CID, address, length and 0 bytes placed
    * - ``INSTALL``
      - active, recalled
      - refused: ``CMD_ERROR`` reason 2; the slot is unchanged
-   * - ``INSTALL``
-     - any, length above 4,194,303
-     - refused: ``CMD_ERROR`` reason 4
    * - ``ABORT``
      - active, same queue and CID
      - recalled; ``RETRY`` record with reason 4 once every write issued for
@@ -265,16 +282,17 @@ Placement
 
 A C2HData PDU is placed when its header passes (digest and fields), its
 slot is active with the same queue and the same full CID, DATAO equals the
-bytes placed so far for the command, and DATAO + DATAL is at most the
-buffer length. Its data bytes then go to host address ``address + DATAO +
-n`` for data byte ``n``, and the bytes placed become DATAO + DATAL.
+bytes placed so far for the command, and DATAO + DATAL, compared without a
+32-bit wrap, is at most the buffer length. Its data bytes then go to host
+address ``address + DATAO + n`` for data byte ``n``, and the bytes placed
+become DATAO + DATAL.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Slot free, or queue or CID differ
+   * - Slot free, or queue or CID differ, in any slot state
      - PDU dropped; ``DROPPED`` record with reason 1
    * - Slot recalled
      - PDU dropped without a record; if it has ``SUCCESS``, the slot's
@@ -288,15 +306,33 @@ n`` for data byte ``n``, and the bytes placed become DATAO + DATAL.
      - the command is recalled with reason 2, and no ``PLACED`` record is
        posted for that PDU
 
+Without a recall the slot becomes free with the ``PLACED`` record of its
+final PDU, or with the ``HEADER`` record of its CapsuleResp, and both then
+have ``FINAL`` set.
+
 Recall: the slot becomes recalled, every later PDU of the command is dropped
 without a record, and one ``RETRY`` record is posted once every write issued
-for the command has its response. Once the command's final PDU (``SUCCESS``)
-or its CapsuleResp has passed, or a ``RELEASE`` arrives, a ``SLOT_FREE``
-record is posted and the slot is free. Where the failing PDU is itself the
-final one, ``SLOT_FREE`` follows ``RETRY`` at once. Without a recall the slot
-becomes free with the ``PLACED`` record of its final PDU, or with the
-``HEADER`` record of its CapsuleResp; both then have ``FINAL`` set.
-Software installs a slot again only after the record that freed it.
+for the command has its response. No write of the command leaves after its
+``RETRY`` record. A recall by a write error or ``ABORT`` can reach a command
+while one of its PDUs streams in. The rest of that PDU then writes nothing
+and gets no ``PLACED``, and if it has ``SUCCESS`` its end frees the slot
+with ``SLOT_FREE``. A stream reset, ``CLOSE`` or ``OPEN`` of the queue ends a
+PDU in progress without a record, so the cut PDU frees no slot, even when its
+command is recalled later.
+
+Once the command's final PDU (``SUCCESS``) or its CapsuleResp has passed, or
+a ``RELEASE`` arrives, a ``SLOT_FREE`` record is posted and the slot is
+free. Where the failing PDU is itself the final one, ``SLOT_FREE`` needs no
+further event. It follows the ``RETRY`` at once when the PDU fails its DATAO
+or length check or its data digest, or when a write error returns after the
+PDU's end. After a write error that returns while the PDU still streams in,
+it comes at the PDU's end, in stream order.
+
+A ``RELEASE`` of a recalled slot is allowed at any time. The rest of a PDU
+of the released command that still streams in is dropped without a record,
+writes nothing and frees nothing, and the slot takes a new command at once,
+even one with the same full CID. Otherwise software installs a slot again
+only after the record that freed it.
 
 Writes. Every write is one AW and one W beat. ``m_axi_awaddr`` is the host
 address of the beat's lowest written byte, and ``m_axi_wstrb`` marks the
