@@ -358,6 +358,12 @@ with one exception: a record waits until every write issued before it has its
 response, and later records wait behind it. ``HEADER`` records are four words
 on the channel, all others one.
 
+A command takes its place in this order at the latest once the PDUs of the
+beats that the engine had read from its FIFO at the command's acceptance have
+passed placement, because the engine reads no beat while a command waits.
+Beyond that, a command's record waits only for the records and write
+responses ahead of it, for AW and W stalls and for ``cpl_ready``.
+
 .. list-table::
    :header-rows: 1
 
@@ -372,8 +378,9 @@ on the channel, all others one.
    * - 11:4
      - Queue ID
    * - 27:12
-     - CID (0 for ``STOPPED``; for ``HEADER`` of a CapsuleResp its CID, else
-       header bytes 8 to 9)
+     - CID (0 for ``STOPPED``). For ``HEADER`` of a CapsuleResp its CID,
+       and for ``HEADER`` of another type header bytes 8 to 9, where bytes
+       at or past HLEN read 0.
    * - 35:28
      - Reason (``RETRY``, ``STOPPED``, ``CMD_ERROR``, ``DROPPED``) or PDU
        type (``HEADER``), else 0
@@ -388,11 +395,13 @@ Registers
 ---------
 
 AHB-Lite slave, 32-bit words, ``haddr[11:0]``. Only word accesses
-(``hsize`` 2) to aligned addresses are served. Every access is held with
-wait states while it crosses to ``clk_core`` and back, 4 to 12 ``clk_fab``
-cycles. An access to an unmapped address, of another size, or while the
-``clk_core`` side is in reset, ends with the two-cycle ERROR response.
-Writes to read-only registers are ignored and end with OKAY.
+(``hsize`` 2) to aligned addresses are served. A served access is held with
+wait states while it crosses to ``clk_core`` and back, and it ends 4 to 12
+``clk_fab`` cycles after the edge that takes its address phase. An access to
+an unmapped address or of another size does not cross. It ends with the
+two-cycle ERROR response, 2 cycles after that edge. An access made while the
+``clk_core`` side is in reset crosses and ends with ERROR within the 4 to 12
+cycles. Writes to read-only registers are ignored and end with OKAY.
 
 ``ahb_hrdata`` keeps the data of a read that ended with OKAY from the edge
 that ends it until the edge that ends the next access: through idle and
@@ -416,7 +425,9 @@ ERROR response its value is not defined until the next read ends.
      - ``CONTROL``
      - RW
      - 0
-     - Bit 0 ``ENABLE``: the stream is accepted only while it is 1
+     - Bit 0 ``ENABLE``: the stream is accepted only while it is 1. No
+       beat is taken on ``s_axis`` after the write that clears it has
+       ended. Bits 31:1 read 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -432,14 +443,58 @@ ERROR response its value is not defined until the next read ends.
      - RO
      - 
      - Bits 3:0: PDU slots per beat
-   * - 0x040 + 4n
-     - counters, n = 0 to 11
+   * - 0x040 to 0x06C
+     - counters
      - RO
      - 0
-     - 32-bit event counts that wrap: ``BEATS``, ``PDUS``,
-       ``HDGST_ERRORS``, ``BEATS_DROPPED``, ``DDGST_ERRORS``, ``PLACED``,
-       ``RECALLS``, ``WRITE_ERRORS``, ``COMMANDS``, ``COMMAND_ERRORS``,
-       ``RECORDS``, ``WRITES``
+     - 32-bit event counts that wrap, in the table below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Counts
+   * - 0x040
+     - ``BEATS``
+     - every beat taken on ``s_axis``
+   * - 0x044
+     - ``PDUS``
+     - every PDU header found on an open queue, those that stop it included
+   * - 0x048
+     - ``HDGST_ERRORS``
+     - headers that stop a queue with reason 1
+   * - 0x04C
+     - ``BEATS_DROPPED``
+     - beats of closed or stopped queues. The beat in which a header error
+       stops the queue is not counted, and later beats of that header may
+       be counted or not.
+   * - 0x050
+     - ``DDGST_ERRORS``
+     - data digest mismatches of C2HData PDUs whose header passed, placed or
+       not
+   * - 0x054
+     - ``PLACED``
+     - ``PLACED`` records
+   * - 0x058
+     - ``RECALLS``
+     - ``RETRY`` records
+   * - 0x05C
+     - ``WRITE_ERRORS``
+     - B responses other than OKAY
+   * - 0x060
+     - ``COMMANDS``
+     - every command accepted on ``cmd_*``, refused ones and ``OPEN`` and
+       ``CLOSE`` included
+   * - 0x064
+     - ``COMMAND_ERRORS``
+     - ``CMD_ERROR`` records
+   * - 0x068
+     - ``RECORDS``
+     - records posted, a ``HEADER`` record once
+   * - 0x06C
+     - ``WRITES``
+     - writes whose AW was taken
 
 ``CONTROL``, ``SCRATCH`` and the counters sit in ``clk_core`` and are reset
 by ``rst_core_n`` only. Two accesses never overlap, since each holds the bus
@@ -485,9 +540,11 @@ Each reset must be held for at least 40 ns with every clock running.
        wait states and served.
 
 ``rst_core_n`` is also the reset of the peers on ``m_axi_*``, ``cmd_*`` and
-``cpl_*``: a write or record that was under way is lost. Bytes held in the
-FIFO when ``rst_mac_n`` asserts are lost, so the queues that were open are
-stopped and no PDU cut by the reset is reported as placed.
+``cpl_*``: a write or record that was under way is lost. ``rst_fab_n`` is
+likewise the AHB bus reset (HRESETn) of the fabric master, which keeps
+HTRANS IDLE while it is asserted. Bytes held in the FIFO when ``rst_mac_n``
+asserts are lost, so the queues that were open are stopped and no PDU cut by
+the reset is reported as placed.
 
 The stream reset acts on the queue states a few ``clk_core`` cycles after
 ``rst_mac_n`` asserts. An ``OPEN`` or ``CLOSE`` that the engine has not
