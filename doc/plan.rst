@@ -439,7 +439,7 @@ recalls the next command of the slot.
      - Other PDU of the command
      - recalled
      - none, PDU dropped
-   * - free, or active for another queue or CID
+   * - free, or any state for another queue or CID
      - C2HData PDU
      - unchanged
      - ``DROPPED`` reason 1
@@ -449,10 +449,10 @@ recalls the next command of the slot.
      - none
 
 A ``RETRY`` and a ``SLOT_FREE`` wait until every write issued for the
-command has its response. Where the failing PDU is itself the final one,
-``SLOT_FREE`` follows the ``RETRY`` at once. Refused commands leave the slot
-as it is and post ``CMD_ERROR`` as the Stannite-NRX interface, section
-Commands, gives.
+command has its response. When a ``SLOT_FREE`` follows a ``RETRY``, and what
+a ``RELEASE`` does to a PDU that still streams in, is given in the
+Stannite-NRX interface, section Placement. Refused commands leave the slot as
+it is and post ``CMD_ERROR`` as its section Commands gives.
 
 The protocol models (section Protocol model) settled the following rules.
 
@@ -463,17 +463,16 @@ The protocol models (section Protocol model) settled the following rules.
   frees the slot when its header is checked.
 - A recall or an ``ABORT`` can reach a context while one of its PDUs is
   open in placement, after that PDU's header was checked. The PDU's end then
-  frees the slot with ``SLOT_FREE`` if the PDU has ``SUCCESS``. The context
-  word fills its memory, so placement keeps this in one flop a queue (a queue
-  has at most one PDU open), set by the recall and cleared by the end of any
-  PDU of the queue, by a stream stop and by the memory clear after reset.
-  The pipeline model checks that a command whose final PDU has passed has
-  its slot back once the pipeline drains, and finds the missing
-  ``SLOT_FREE`` without this rule.
-- On a write error the recall unit marks every queued ``PLACED`` or final
-  ``HEADER`` record of the failed command, and every such record that joins
-  the queue while the recall request is pending. A marked ``PLACED`` is
-  dropped. A marked final ``PLACED`` becomes ``RETRY`` (reason 2) and then
+  frees the slot with ``SLOT_FREE`` if the PDU has ``SUCCESS``. A queue has
+  at most one PDU open in placement. The pipeline model checks that a
+  command whose final PDU has passed has its slot back once the pipeline
+  drains, and finds the missing ``SLOT_FREE`` without this rule.
+- On a write error the recall unit marks the failed command's queued
+  ``PLACED`` records of PDUs with bytes in the failed write or after it, as
+  the Stannite-NRX interface, section Placement, gives, and its queued final
+  ``HEADER`` record. Every such record that joins the queue while the recall
+  request is pending is marked too. A marked ``PLACED`` is dropped. A
+  marked final ``PLACED`` becomes ``RETRY`` (reason 2) and then
   ``SLOT_FREE``. A marked final ``HEADER`` becomes ``RETRY`` (reason 2), the
   ``HEADER`` without ``FINAL``, and then ``SLOT_FREE``.
 - Write responses are never held for a recall. The run of writes that had
@@ -484,9 +483,14 @@ The protocol models (section Protocol model) settled the following rules.
   and leaves bytes placed at its DATAO. Its writes are still awaited by the
   command's ``RETRY``, and closing a queue frees no slot, so you abort and
   release the commands of a closed queue.
-- Placement knows a PDU in progress by its slot alone. You must therefore
-  not send ``RELEASE``, or reuse a full CID on a slot, while a PDU of that
-  command can still arrive.
+
+A PDU in progress is tied to the header that passed placement's checks, not
+to its slot alone. A stream reset, ``CLOSE`` or ``OPEN`` of its queue ends it
+without a record, so its slot leaves the state active with a PDU open, and a
+later recall of the command frees nothing for that PDU. A ``RELEASE`` of a
+recalled slot therefore needs no wait for the end of a PDU of the released
+command, and the slot takes a new command at once (Stannite-NRX interface,
+section Placement).
 
 Record order
 ------------
@@ -768,7 +772,7 @@ Errors
    * - C2HData PDU for a free slot, another queue or another CID
      - Placement, cycle 5
      - ``DROPPED``, section Placement
-   * - C2HData PDU for a recalled slot
+   * - C2HData PDU of a recalled command
      - Placement, cycle 5
      - Dropped, slot freed by ``SUCCESS``, section Placement
    * - DATAO not the bytes placed, or data beyond the length
