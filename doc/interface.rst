@@ -98,6 +98,9 @@ with ``tlast`` set. A one-beat segment has both. The bytes of the segments of
 one queue, taken in order, are that queue's byte stream, and segments of
 different queues may interleave at segment boundaries. Other ``tkeep``
 patterns, and beats that break the segment marks, are outside this contract.
+The one exception follows a reset. After ``rst_core_n`` or ``rst_mac_n`` the
+rest of a segment that the reset cut may arrive without its first beat, and
+its beats are dropped and counted in ``BEATS_DROPPED``.
 
 ``s_axis_tready`` is 0 while ``rst_core_n`` or ``rst_mac_n`` is active
 (``rst_fab_n`` does not affect it), during the memory clear
@@ -142,8 +145,11 @@ An ``OPEN`` or ``CLOSE`` takes effect between two segments. Every beat of a
 segment that started on ``s_axis`` before the command was accepted on
 ``cmd_*`` sees the old state, and every segment of that queue that starts 64
 ``clk_core`` cycles or more after the acceptance sees the new one. Between the
-two the order is free. Software opens a queue only once no segment of the
-previous connection can still arrive.
+two the order is free. The command waits in the engine while the beats ahead
+of it are parsed, so when the FIFO holds a backlog it takes effect later than
+64 cycles after the acceptance, and further commands can be held off with
+``cmd_ready`` at 0 meanwhile. Software opens a queue only once no segment of
+the previous connection can still arrive.
 
 A queue opened with header digests (``HDGST``) expects the ``HDGSTF`` flag in
 every PDU header and checks the CRC32C of the header bytes against the 4
@@ -160,7 +166,8 @@ engine finds the next PDU of a queue PLEN bytes after the start of the
 current one, at any byte offset of a beat.
 
 Flags: bit 0 ``HDGSTF``, bit 1 ``DDGSTF``, bit 2 ``LAST_PDU``, bit 3
-``SUCCESS``.
+``SUCCESS``. ``LAST_PDU`` and bits 7:4 are ignored, and ``SUCCESS`` acts
+whether or not ``LAST_PDU`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +178,9 @@ Flags: bit 0 ``HDGSTF``, bit 1 ``DDGSTF``, bit 2 ``LAST_PDU``, bit 3
      - Header fields at bytes 8 to 9 CCCID, 12 to 15 DATAO, 16 to 19 DATAL.
        The data is written to the command's buffer (see Placement), and a
        ``PLACED`` record follows once every write has its response and the
-       data digest has passed.
+       data digest has passed. DATAL 0 is legal. Such a PDU writes nothing,
+       and its ``PLACED`` record carries DATAL 0. With data digests on, the
+       PDU still carries ``DDGSTF`` and the 4-byte digest of no bytes.
    * - 0x05 CapsuleResp
      - Relayed as a ``HEADER`` record. Its CQE (header bytes 8 to 23)
        carries the command identifier at bytes 20 to 21. If that slot holds
@@ -180,12 +189,19 @@ Flags: bit 0 ``HDGSTF``, bit 1 ``DDGSTF``, bit 2 ``LAST_PDU``, bit 3
      - Relayed as a ``HEADER`` record with header bytes 8 to 31; any data of
        the PDU is dropped.
 
-Header field errors, each of which stops the queue: HLEN not 24 for types
-0x05 and 0x07, or below 8 or above 24 for another type; ``HDGSTF`` not equal to the
-queue's header digest setting; for C2HData, PDO not equal to HLEN plus 4 when
-header digests are on (HLEN otherwise), ``DDGSTF`` not equal to the queue's
-data digest setting, or PLEN not equal to PDO + DATAL (+ 4 with a data
-digest); for other types, PLEN below HLEN (+ 4 with a header digest).
+Each of these header field errors stops the queue:
+
+- HLEN not 24 for types 0x05 and 0x07, or below 8 or above 24 for another
+  type
+- ``HDGSTF`` not equal to the queue's header digest setting
+- for C2HData, PDO not equal to HLEN (+ 4 with a header digest), ``DDGSTF``
+  not equal to the queue's data digest setting, or PLEN not equal to PDO +
+  DATAL (+ 4 with a data digest), summed without a 32-bit wrap
+- for every other type, CapsuleResp included, PLEN below HLEN (+ 4 with a
+  header digest)
+
+A header with both a digest mismatch and a field error stops the queue with
+reason 1 or 2.
 
 Commands
 --------
@@ -211,7 +227,8 @@ Commands
    * - 63:32
      - ``INSTALL``: buffer length in bytes, at most 4,194,303
    * - 127:64
-     - ``INSTALL``: host address of the buffer's first byte, any alignment
+     - ``INSTALL``: host address of the buffer's first byte, any alignment.
+       The buffer must lie below 2^64 (address plus length at most 2^64).
 
 A slot is free, active or recalled.
 
@@ -222,14 +239,14 @@ A slot is free, active or recalled.
      - Slot state
      - Outcome
    * - ``INSTALL``
+     - any, length above 4,194,303
+     - refused: ``CMD_ERROR`` reason 4, also for an active or recalled slot
+   * - ``INSTALL``
      - free
      - active, with queue, CID, address, length and 0 bytes placed
    * - ``INSTALL``
      - active, recalled
      - refused: ``CMD_ERROR`` reason 2; the slot is unchanged
-   * - ``INSTALL``
-     - any, length above 4,194,303
-     - refused: ``CMD_ERROR`` reason 4
    * - ``ABORT``
      - active, same queue and CID
      - recalled; ``RETRY`` record with reason 4 once every write issued for
@@ -265,16 +282,17 @@ Placement
 
 A C2HData PDU is placed when its header passes (digest and fields), its
 slot is active with the same queue and the same full CID, DATAO equals the
-bytes placed so far for the command, and DATAO + DATAL is at most the
-buffer length. Its data bytes then go to host address ``address + DATAO +
-n`` for data byte ``n``, and the bytes placed become DATAO + DATAL.
+bytes placed so far for the command, and DATAO + DATAL, compared without a
+32-bit wrap, is at most the buffer length. Its data bytes then go to host
+address ``address + DATAO + n`` for data byte ``n``, and the bytes placed
+become DATAO + DATAL.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - Slot free, or queue or CID differ
+   * - Slot free, or queue or CID differ, in any slot state
      - PDU dropped; ``DROPPED`` record with reason 1
    * - Slot recalled
      - PDU dropped without a record; if it has ``SUCCESS``, the slot's
@@ -288,15 +306,33 @@ n`` for data byte ``n``, and the bytes placed become DATAO + DATAL.
      - the command is recalled with reason 2, and no ``PLACED`` record is
        posted for that PDU
 
+Without a recall the slot becomes free with the ``PLACED`` record of its
+final PDU, or with the ``HEADER`` record of its CapsuleResp, and both then
+have ``FINAL`` set.
+
 Recall: the slot becomes recalled, every later PDU of the command is dropped
 without a record, and one ``RETRY`` record is posted once every write issued
-for the command has its response. Once the command's final PDU (``SUCCESS``)
-or its CapsuleResp has passed, or a ``RELEASE`` arrives, a ``SLOT_FREE``
-record is posted and the slot is free. Where the failing PDU is itself the
-final one, ``SLOT_FREE`` follows ``RETRY`` at once. Without a recall the slot
-becomes free with the ``PLACED`` record of its final PDU, or with the
-``HEADER`` record of its CapsuleResp; both then have ``FINAL`` set.
-Software installs a slot again only after the record that freed it.
+for the command has its response. No write of the command leaves after its
+``RETRY`` record. A recall by a write error or ``ABORT`` can reach a command
+while one of its PDUs streams in. The rest of that PDU then writes nothing
+and gets no ``PLACED``, and if it has ``SUCCESS`` its end frees the slot
+with ``SLOT_FREE``. A stream reset, ``CLOSE`` or ``OPEN`` of the queue ends a
+PDU in progress without a record, so the cut PDU frees no slot, even when its
+command is recalled later.
+
+Once the command's final PDU (``SUCCESS``) or its CapsuleResp has passed, or
+a ``RELEASE`` arrives, a ``SLOT_FREE`` record is posted and the slot is
+free. Where the failing PDU is itself the final one, ``SLOT_FREE`` needs no
+further event. It follows the ``RETRY`` at once when the PDU fails its DATAO
+or length check or its data digest, or when a write error returns after the
+PDU's end. After a write error that returns while the PDU still streams in,
+it comes at the PDU's end, in stream order.
+
+A ``RELEASE`` of a recalled slot is allowed at any time. The rest of a PDU
+of the released command that still streams in is dropped without a record,
+writes nothing and frees nothing, and the slot takes a new command at once,
+even one with the same full CID. Otherwise software installs a slot again
+only after the record that freed it.
 
 Writes. Every write is one AW and one W beat. ``m_axi_awaddr`` is the host
 address of the beat's lowest written byte, and ``m_axi_wstrb`` marks the
@@ -322,6 +358,12 @@ with one exception: a record waits until every write issued before it has its
 response, and later records wait behind it. ``HEADER`` records are four words
 on the channel, all others one.
 
+A command takes its place in this order at the latest once the PDUs of the
+beats that the engine had read from its FIFO at the command's acceptance have
+passed placement, because the engine reads no beat while a command waits.
+Beyond that, a command's record waits only for the records and write
+responses ahead of it, for AW and W stalls and for ``cpl_ready``.
+
 .. list-table::
    :header-rows: 1
 
@@ -336,8 +378,9 @@ on the channel, all others one.
    * - 11:4
      - Queue ID
    * - 27:12
-     - CID (0 for ``STOPPED``; for ``HEADER`` of a CapsuleResp its CID, else
-       header bytes 8 to 9)
+     - CID (0 for ``STOPPED``). For ``HEADER`` of a CapsuleResp its CID,
+       and for ``HEADER`` of another type header bytes 8 to 9, where bytes
+       at or past HLEN read 0.
    * - 35:28
      - Reason (``RETRY``, ``STOPPED``, ``CMD_ERROR``, ``DROPPED``) or PDU
        type (``HEADER``), else 0
@@ -352,11 +395,13 @@ Registers
 ---------
 
 AHB-Lite slave, 32-bit words, ``haddr[11:0]``. Only word accesses
-(``hsize`` 2) to aligned addresses are served. Every access is held with
-wait states while it crosses to ``clk_core`` and back, 4 to 12 ``clk_fab``
-cycles. An access to an unmapped address, of another size, or while the
-``clk_core`` side is in reset, ends with the two-cycle ERROR response.
-Writes to read-only registers are ignored and end with OKAY.
+(``hsize`` 2) to aligned addresses are served. A served access is held with
+wait states while it crosses to ``clk_core`` and back, and it ends 4 to 12
+``clk_fab`` cycles after the edge that takes its address phase. An access to
+an unmapped address or of another size does not cross. It ends with the
+two-cycle ERROR response, 2 cycles after that edge. An access made while the
+``clk_core`` side is in reset crosses and ends with ERROR within the 4 to 12
+cycles. Writes to read-only registers are ignored and end with OKAY.
 
 ``ahb_hrdata`` keeps the data of a read that ended with OKAY from the edge
 that ends it until the edge that ends the next access: through idle and
@@ -380,7 +425,9 @@ ERROR response its value is not defined until the next read ends.
      - ``CONTROL``
      - RW
      - 0
-     - Bit 0 ``ENABLE``: the stream is accepted only while it is 1
+     - Bit 0 ``ENABLE``: the stream is accepted only while it is 1. No
+       beat is taken on ``s_axis`` after the write that clears it has
+       ended. Bits 31:1 read 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -396,14 +443,58 @@ ERROR response its value is not defined until the next read ends.
      - RO
      - 
      - Bits 3:0: PDU slots per beat
-   * - 0x040 + 4n
-     - counters, n = 0 to 11
+   * - 0x040 to 0x06C
+     - counters
      - RO
      - 0
-     - 32-bit event counts that wrap: ``BEATS``, ``PDUS``,
-       ``HDGST_ERRORS``, ``BEATS_DROPPED``, ``DDGST_ERRORS``, ``PLACED``,
-       ``RECALLS``, ``WRITE_ERRORS``, ``COMMANDS``, ``COMMAND_ERRORS``,
-       ``RECORDS``, ``WRITES``
+     - 32-bit event counts that wrap, in the table below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Counts
+   * - 0x040
+     - ``BEATS``
+     - every beat taken on ``s_axis``
+   * - 0x044
+     - ``PDUS``
+     - every PDU header found on an open queue, those that stop it included
+   * - 0x048
+     - ``HDGST_ERRORS``
+     - headers that stop a queue with reason 1
+   * - 0x04C
+     - ``BEATS_DROPPED``
+     - beats of closed or stopped queues. The beat in which a header error
+       stops the queue is not counted, and later beats of that header may
+       be counted or not.
+   * - 0x050
+     - ``DDGST_ERRORS``
+     - data digest mismatches of C2HData PDUs whose header passed, placed or
+       not
+   * - 0x054
+     - ``PLACED``
+     - ``PLACED`` records
+   * - 0x058
+     - ``RECALLS``
+     - ``RETRY`` records
+   * - 0x05C
+     - ``WRITE_ERRORS``
+     - B responses other than OKAY
+   * - 0x060
+     - ``COMMANDS``
+     - every command accepted on ``cmd_*``, refused ones and ``OPEN`` and
+       ``CLOSE`` included
+   * - 0x064
+     - ``COMMAND_ERRORS``
+     - ``CMD_ERROR`` records
+   * - 0x068
+     - ``RECORDS``
+     - records posted, a ``HEADER`` record once
+   * - 0x06C
+     - ``WRITES``
+     - writes whose AW was taken
 
 ``CONTROL``, ``SCRATCH`` and the counters sit in ``clk_core`` and are reset
 by ``rst_core_n`` only. Two accesses never overlap, since each holds the bus
@@ -454,9 +545,11 @@ Each reset must be held for at least 40 ns with every clock running.
        held with wait states and served.
 
 ``rst_core_n`` is also the reset of the peers on ``m_axi_*``, ``cmd_*`` and
-``cpl_*``: a write or record that was under way is lost. Bytes held in the
-FIFO when ``rst_mac_n`` asserts are lost, so the queues that were open are
-stopped and no PDU cut by the reset is reported as placed.
+``cpl_*``: a write or record that was under way is lost. ``rst_fab_n`` is
+likewise the AHB bus reset (HRESETn) of the fabric master, which keeps
+HTRANS IDLE while it is asserted. Bytes held in the FIFO when ``rst_mac_n``
+asserts are lost, so the queues that were open are stopped and no PDU cut by
+the reset is reported as placed.
 
 The stream reset acts on the queue states a few ``clk_core`` cycles after
 ``rst_mac_n`` asserts. An ``OPEN`` or ``CLOSE`` that the engine has not
