@@ -73,9 +73,32 @@
   // sustained workload, with or without write stalls
   //-------------------------------------------------------------------------------------------------------------------
 
+  // ready under write stalls
+  // An AW or W stall is backpressure from the host, under which line rate is not required. A stall of up to 80
+  // cycles may hold s_axis_tready low for up to 24 clk_mac cycles after it ends (plan, section Line rate).
+  int stall_low_after_limit = 24;
+  int stall_since = 1000000;
+  int stall_low_run = 0;
+  int stall_low_cycles = 0;
+  int stall_low_after_max = 0;
+  int stall_low_late = 0;
+
+  always @(posedge clk_mac) begin
+    stall_since = (aw_stall_left > 0 || w_stall_left > 0) ? 0 : stall_since + 1;
+    if (window_start_beat >= 0 && window_first_ps >= 0 && beats_accepted < window_start_beat + window_beats &&
+        s_axis_tvalid && !s_axis_tready && rst_mac_n && rst_core_n) begin
+      stall_low_cycles++;
+      if (stall_since > 0 && stall_since <= 1000)
+        stall_low_after_max = (stall_since > stall_low_after_max) ? stall_since : stall_low_after_max;
+      if (stall_since > stall_low_after_limit)
+        stall_low_late++;
+    end
+  end
+
   task automatic run_workload(bit stalls, int beats);
     longint rate;
     watchdog_us = 200.0;
+    void'($value$plusargs("stall_low_after_limit=%d", stall_low_after_limit));
     start_dut();
     stream.full_beats = 1;
     stream.min_beats = 1;
@@ -105,8 +128,16 @@
              window_last_ps - window_first_ps + 1280, window_gaps, traffic_commands);
     $display("FIGURE ingress_gbps %0d", rate);
     $display("FIGURE ingress_tready_low_percent %0.1f", tready_low_percent());
-    if (rate < 200)
+    if (stalls) begin
+      $display("write stalls: s_axis_tready low in %0d clk_mac cycles of the window, at most %0d cycles after a stall ended, %0d later",
+               stall_low_cycles, stall_low_after_max, stall_low_late);
+      $display("FIGURE stall_tready_low_after_max %0d", stall_low_after_max);
+      if (stall_low_late > 0)
+        fail($sformatf("s_axis_tready low in %0d clk_mac cycles more than %0d cycles after the last write stall ended",
+                       stall_low_late, stall_low_after_limit));
+    end else if (rate < 200) begin
       fail($sformatf("ingress rate %0d Gb/s is below line rate", rate));
+    end
     if (window_gaps > 0)
       fail($sformatf("the stream source left %0d idle cycles in the window", window_gaps));
     settle(200000, "the drain");
