@@ -697,12 +697,14 @@ module nrx_tb;
       fail($sformatf("clk_core port active in rst_core_n: cmd_ready %b awvalid %b wvalid %b bready %b cpl_valid %b",
                      cmd_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready, cpl_valid));
 
-  // s_axis_tready is a clocked output, so it is judged from the fourth clk_mac edge of a reset, which shows its
-  // value after the third
+  // judge s_axis_tready from the fifth clk_mac edge of a reset
+  // Ready is 0 from the third edge after the assertion, or the fourth when the assertion falls in the setup
+  // window of the synchronizer's first flop, as it does here when it coincides with an edge. The count below
+  // includes such an edge, and a sample at an edge shows the value from before it.
   int mac_reset_edges = 0;
   always @(posedge clk_mac) begin
     mac_reset_edges = (!rst_mac_n || !rst_core_n) ? mac_reset_edges + 1 : 0;
-    if ($realtime > 10.0 && mac_reset_edges > 3 && s_axis_tready !== 0)
+    if ($realtime > 10.0 && mac_reset_edges > 4 && s_axis_tready !== 0)
       fail("s_axis_tready is 1 in reset");
   end
 
