@@ -190,6 +190,11 @@ module tb_prs;
   bit m_inpdu[256];
   longint m_got[256];
   bit m_dead[256];
+  int m_c2h_slot[256];
+  bit cut_due[256];
+  bit cut_need[256];
+  int cut_slot[256];
+  int cuts_seen = 0;
   int stop_wait_q = -1;
   int stop_wait_code = 0;
   int sweep_expect[$];
@@ -509,6 +514,19 @@ module tb_prs;
 
   // ------------------------------------------------------------------
   // monitor: rebuild each queue's PDUs from the items
+  // a C2HData PDU of the queue whose header has passed and whose end has not
+  function automatic bit c2h_open(input int q);
+    return m_inpdu[q] && m_pos[q] < qlist[q].size() && p_type[qlist[q][m_pos[q]]] == 8'h07;
+  endfunction
+
+  // A stop item must end the queue's open C2HData PDU and may end its last one, always with that PDU's slot.
+  task automatic check_stop_end(input int q, input bit need, input int slot);
+    if (need && !pb_end_valid[0]) fail($sformatf("q%0d stop item without the end of its open C2HData PDU", q));
+    if (pb_end_valid[0] && (slot < 0 || int'(pb_piece_slot[0]) != slot)) begin
+      fail($sformatf("q%0d stop item ends slot %0d, expected %0d", q, pb_piece_slot[0], slot));
+    end
+  endtask
+
   task automatic check_piece(input int q, input int k);
     int id;
     if (pb_hdr_valid[k]) begin
@@ -533,6 +551,7 @@ module tb_prs;
                          pb_hdr_plen[k], p_plen[id], pb_hdr_datao[k], p_datao[id], pb_hdr_datal[k], p_datal[id], pb_hdr_bytes[k] == p_bytes[id]));
         end
         if (pb_piece_slot[k] != 9'(p_cid[id])) fail($sformatf("q%0d slot", q));
+        if (p_type[id] == 8'h07) m_c2h_slot[q] = p_cid[id] & 511;
         m_inpdu[q] = 1'b1;
         m_got[q] = 0;
       end else begin
@@ -626,7 +645,16 @@ module tb_prs;
         end
       end
       if (pb_stop_valid) begin
-        if (sweeping) begin
+        // judge the end by the last queue command when one came since the queue's last item
+        if (cut_due[q]) begin
+          check_stop_end(q, cut_need[q], cut_slot[q]);
+        end else begin
+          check_stop_end(q, c2h_open(q), m_c2h_slot[q]);
+        end
+        if (pb_stop_code == STOP_NONE) begin
+          cuts_seen++;
+          if (!cut_due[q]) fail($sformatf("q%0d stop item without a record or a queue command", q));
+        end else if (sweeping) begin
           int found[$];
           found = sweep_expect.find_first_index(x) with (x == q);
           if (found.size() == 0 || pb_stop_code != STOP_STREAM_RESET) begin
@@ -637,9 +665,12 @@ module tb_prs;
         end else if (stop_wait_q != q || int'(pb_stop_code) != stop_wait_code) begin
           fail($sformatf("unexpected stop q%0d code %0d", q, pb_stop_code));
         end
-        stop_wait_q = -1;
+        if (pb_stop_code != STOP_NONE) stop_wait_q = -1;
+        cut_due[q] = 1'b0;
       end else begin
         if (stop_wait_q >= 0) fail("stop item missing after a failed header");
+        if (cut_due[q] && cut_need[q]) fail($sformatf("q%0d items after a queue command without its cut", q));
+        cut_due[q] = 1'b0;
         if (m_dead[q] || q_open[q] != 1) fail($sformatf("item for a queue that is not running q%0d", q));
         for (int k = 0; k < PIECES; k++) begin
           if (pb_piece_valid[k]) check_piece(q, k);
@@ -659,6 +690,14 @@ module tb_prs;
     qcmd_ddgst <= dd;
     do @(posedge clk); while (!qcmd_ready);
     qcmd_valid <= 1'b0;
+
+    // note the cut that the command may send, once the monitor has taken the items before it
+    #0.1;
+    if (cut_due[q] && cut_need[q]) fail($sformatf("q%0d queue command without its cut", q));
+    cut_due[q] = 1'b1;
+    cut_need[q] = q_open[q] == 1 && !m_dead[q] && c2h_open(q);
+    cut_slot[q] = m_c2h_slot[q];
+    m_c2h_slot[q] = -1;
     q_open[q] = open ? 1 : 0;
     q_hd[q] = hd;
     q_dd[q] = dd;
@@ -834,6 +873,8 @@ module tb_prs;
       m_pos[q] = 0;
       m_inpdu[q] = 0;
       m_dead[q] = 0;
+      m_c2h_slot[q] = -1;
+      cut_due[q] = 1'b0;
     end
 
     // reset and memory clear
@@ -1077,6 +1118,8 @@ module tb_prs;
     for (int q = 0; q < 256; q++) begin
       q_open[q] = 0;
       m_inpdu[q] = 1'b0;
+      m_c2h_slot[q] = -1;
+      cut_due[q] = 1'b0;
     end
     // the queue is closed after the reset, so its beats are dropped
     for (int i = 0; i < 80; i++) qstream[3].push_back(8'(i));
@@ -1093,6 +1136,8 @@ module tb_prs;
     if (ev_pdus != hdr_events) fail($sformatf("PDU pulses %0d, headers %0d", ev_pdus, hdr_events));
     if (ev_hdgst != hdgst_events) fail($sformatf("digest error pulses %0d, errors %0d", ev_hdgst, hdgst_events));
     $display("counters: %0d PDUs, %0d digest errors, %0d dropped beats of %0d, %0d items cut", ev_pdus, ev_hdgst, ev_dropped, beats_sent, cut_items);
+    $display("queue commands: %0d PDUs cut", cuts_seen);
+    for (int q = 0; q < 256; q++) if (cut_due[q] && cut_need[q]) fail($sformatf("q%0d cut missing at the end", q));
     if (ev_dropped + first_items != beats_sent) fail($sformatf("dropped %0d plus first items %0d is not %0d beats", ev_dropped, first_items, beats_sent));
 
     if (errors == 0) $display("PASS");
