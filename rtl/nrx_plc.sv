@@ -704,14 +704,12 @@ module nrx_plc
     record = {field, reason, cid, qid, final_flag, kind};
   endfunction
 
-  // A queue whose open PDU had its command recalled (a write error or an
-  // ABORT while the context was placing). That PDU's end then frees the slot
-  // if it carries SUCCESS, as the slot's final PDU passing a recalled slot
-  // does at its header check. One flag a queue is enough, since a queue has
-  // at most one PDU open in placement. The context word has no free bit.
-  logic [255:0] open_recalled;
-  logic open_recalled_set;
-  logic open_recalled_clear;
+  // A context recalled while placing (a write error or an ABORT) keeps a
+  // mark in bit 0 of bytes placed, which the recalled state does not use.
+  // Only the end of that PDU frees the slot on SUCCESS, so the end of a PDU
+  // cut off by RELEASE never frees a command installed after it. INSTALL
+  // clears bytes placed, and with it the mark.
+  localparam int OPEN_MARK = 0;
 
   logic [15:0] ctx_cid;
   logic cid_match;
@@ -747,8 +745,6 @@ module nrx_plc
     queue_match = ctx.qid == cur_qid;
     placing = 1'b0;
     data_end = psel.data_end;
-    open_recalled_set = 1'b0;
-    open_recalled_clear = 1'b0;
     bounds_ok = (psel.datao == {10'd0, ctx.placed}) && (data_end <= {11'd0, ctx.length});
 
     case (op)
@@ -781,6 +777,7 @@ module nrx_plc
             out_word = record(REC_RETRY, 1'b0, cur_qid, p_cid, RETRY_BOUNDS, 28'd0);
             out_free = psel.success;
             ctx_next.state = out_free ? CTX_FREE : CTX_RECALLED;
+            ctx_next.placed[OPEN_MARK] = 1'b0;
             ctx_update = 1'b1;
           end
         end else if (p_hdr_ok) begin
@@ -813,21 +810,22 @@ module nrx_plc
             out_word = record(REC_RETRY, 1'b0, ctx.qid, ctx_cid, RETRY_DATA_DIGEST, 28'd0);
             out_free = psel.end_success;
             ctx_next.state = out_free ? CTX_FREE : CTX_RECALLED;
+            ctx_next.placed[OPEN_MARK] = 1'b0;
           end
           ctx_update = 1'b1;
-        end else if (p_end && !p_hdr && queue_match && ctx.state == CTX_RECALLED && open_recalled[cur_qid]) begin
-          // the end of a PDU that was open when its command was recalled
+        end else if (p_end && !p_hdr && queue_match && ctx.state == CTX_RECALLED && ctx.placed[OPEN_MARK]) begin
+          // end of the PDU that was open at the recall
           count_digest_error = !psel.end_ok;
+          ctx_next.placed[OPEN_MARK] = 1'b0;
+          ctx_update = 1'b1;
           if (psel.end_success) begin
             out_entry = 1'b1;
             out_word = record(REC_SLOT_FREE, 1'b0, ctx.qid, ctx_cid, 8'd0, 28'd0);
             ctx_next.state = CTX_FREE;
-            ctx_update = 1'b1;
           end
         end else if (p_end && !psel.end_ok) begin
           count_digest_error = 1'b1;
         end
-        open_recalled_clear = p_end;
       end
 
       OP_STOP: begin
@@ -839,6 +837,12 @@ module nrx_plc
           ctx_next.state = CTX_ACTIVE;
           ctx_update = 1'b1;
         end
+
+        // drop the mark of a recalled PDU that the stop cut
+        if (p_end && ctx.state == CTX_RECALLED && queue_match) begin
+          ctx_next.placed[OPEN_MARK] = 1'b0;
+          ctx_update = 1'b1;
+        end
       end
 
       OP_RECALL: begin
@@ -846,7 +850,7 @@ module nrx_plc
         out_ack = 1'b1;
         if ((ctx.state == CTX_ACTIVE || ctx.state == CTX_PLACING) && ctx.gen == rcl_request_gen) begin
           out_word = record(REC_RETRY, 1'b0, ctx.qid, ctx_cid, RETRY_WRITE_ERROR, 28'd0);
-          open_recalled_set = ctx.state == CTX_PLACING;
+          ctx_next.placed[OPEN_MARK] = ctx.state == CTX_PLACING;
           ctx_next.state = CTX_RECALLED;
           ctx_update = 1'b1;
         end
@@ -880,7 +884,7 @@ module nrx_plc
             if ((ctx.state == CTX_ACTIVE || ctx.state == CTX_PLACING) && cid_match) begin
               out_word = record(REC_RETRY, 1'b0, command_queue, command_cid, RETRY_ABORT, 28'd0);
               count_command_error = 1'b0;
-              open_recalled_set = ctx.state == CTX_PLACING;
+              ctx_next.placed[OPEN_MARK] = ctx.state == CTX_PLACING;
               ctx_next.state = CTX_RECALLED;
               ctx_update = 1'b1;
             end else begin
@@ -905,17 +909,6 @@ module nrx_plc
       default: begin
       end
     endcase
-  end
-
-  // A stop item or the memory clear ends every open PDU of its queues.
-  always_ff @(posedge clk) begin
-    if (!rst_n || clearing) begin
-      open_recalled <= '0;
-    end else if (op_fire && open_recalled_set) begin
-      open_recalled[ctx.qid] <= 1'b1;
-    end else if (op_fire && (open_recalled_clear || op == OP_STOP)) begin
-      open_recalled[cur_qid] <= 1'b0;
-    end
   end
 
   assign piece_done = (op_fire && op == OP_PIECE) ? (PIECES'(1) << piece_index) : '0;
