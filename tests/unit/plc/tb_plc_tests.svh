@@ -612,6 +612,44 @@ task automatic test_cut();
   tests_run++;
 endtask
 
+// A SUCCESS PDU recalled mid-way frees its slot at its end, but only for the
+// command it was open for. Released and installed again with the same CID and
+// recalled again, the slot must stay with the new command.
+task automatic test_recalled_end();
+  int a;
+  start_test("ABORT of a SUCCESS PDU mid-way, its end frees the slot");
+  install(33, 16'h21e7, 4096, 64'h33_0000);
+  a = add_c2h(33, 16'h21e7, 0, 300, 1'b1, 1'b1);
+  segment(33, 120);
+  wait_idle(2000);
+  command(simple_word(CMD_ABORT, 33, 16'h21e7));
+  segment(33, 1000);
+  wait_idle(3000);
+  check_absent(64'h33_0000 + 96, 1000);
+  expect_records("recalled end", '{REC_RETRY, REC_SLOT_FREE}, '{1'b0, 1'b0});
+  if (records.size() > 0 && records[0].reason != RETRY_ABORT) fail("RETRY reason");
+  tests_run++;
+
+  start_test("ABORT and RELEASE mid-way, same CID installed and aborted, old PDU ends");
+  install(34, 16'h21e9, 4096, 64'h34_0000);
+  a = add_c2h(34, 16'h21e9, 0, 300, 1'b1, 1'b1);
+  segment(34, 120);
+  wait_idle(2000);
+  command(simple_word(CMD_ABORT, 34, 16'h21e9));
+  command(simple_word(CMD_RELEASE, 34, 16'h21e9));
+  install(34, 16'h21e9, 4096, 64'h34_8000);
+  command(simple_word(CMD_ABORT, 34, 16'h21e9));
+  segment(34, 1000);
+  wait_idle(3000);
+  check_absent(64'h34_0000 + 96, 1000);
+  check_absent(64'h34_8000, 1000);
+  expect_records("old PDU ends", '{REC_RETRY, REC_SLOT_FREE, REC_RETRY}, '{1'b0, 1'b0, 1'b0});
+  command(simple_word(CMD_RELEASE, 34, 16'h21e9));
+  wait_idle(2000);
+  if (records.size() != 4 || records[3].kind != REC_SLOT_FREE) fail("RELEASE of the new command refused");
+  tests_run++;
+endtask
+
 task automatic run_tests();
   test_basic();
   test_misaligned();
@@ -624,6 +662,7 @@ task automatic run_tests();
   test_three_errors();
   test_header_hold();
   test_cut();
+  test_recalled_end();
   test_refusals();
   test_stalls();
   test_long_stalls();
