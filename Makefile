@@ -136,7 +136,7 @@ release: final
 
 # the project's own targets on the final layout and netlist
 FINAL_CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/final/clock_$(mode)_$(corner).rpt))
-final-checks: $(FINAL_CLOCK_REPORTS) final-netlist-checks final-scan-flush latency latency-short
+final-checks: $(FINAL_CLOCK_REPORTS) final-netlist-checks final-scan-flush latency latency-short line-rate
 
 # The reports read the hand-off parasitics, so that they give the insertion that the timing models carry.
 $(BUILD)/final/clock_%.rpt: $(FINAL_GDS) $(VIEW_SPEFS) scripts/clock_report.tcl flow/settings.tcl
