@@ -201,7 +201,9 @@ Each of these header field errors stops the queue:
   header digest)
 
 A header with both a digest mismatch and a field error stops the queue with
-reason 1 or 2.
+reason 1 or 2. A header whose HLEN is out of range is judged on its first 24
+bytes (28 with a header digest), and its ``STOPPED`` record takes its place
+in the record order there.
 
 Commands
 --------

@@ -657,7 +657,8 @@ package nrx_ref_pkg;
           q.flags = q.header[1];
           q.hlen = q.header[2];
           q.plen = get_le(q.header, 4, 4);
-          q.header_total = (q.hlen < 8 ? 8 : q.hlen) + (q.hd ? 4 : 0);
+          // a header is judged on at most 24 bytes, however large its HLEN (interface, section PDUs)
+          q.header_total = (q.hlen < 8 ? 8 : (q.hlen > 24 ? 24 : q.hlen)) + (q.hd ? 4 : 0);
         end
         if (q.pos >= 8 && q.pos == q.header_total)
           header_done(q, qid);
@@ -702,8 +703,10 @@ package nrx_ref_pkg;
       counters[EV_PDUS]++;
       if (q.hd) begin
         bit [31:0] crc;
-        crc = crc32c(q.header, 0, q.hlen);
-        if (crc != 32'(get_le(q.header, q.hlen, 4))) begin
+        int length;
+        length = q.header_total - 4;
+        crc = crc32c(q.header, 0, length);
+        if (crc != 32'(get_le(q.header, length, 4))) begin
           counters[EV_HDGST_ERRORS]++;
           stop(q, qid, 1);
           return;
