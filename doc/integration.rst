@@ -74,11 +74,13 @@ Ports by edge
 -------------
 
 Every input is registered next to its pin inside the block, behind a port
-buffer, and every output comes from a register next to its pin. Six
-handshake outputs (``s_axis_tready``, ``cmd_ready``, ``cpl_valid``,
-``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``) pass one to three
-gates between their register and the port buffer, which the timing models
-count in their clock-to-output. Pins on the west and east
+buffer, and every output comes from a register next to its pin. Five
+handshake outputs (``cmd_ready``, ``cpl_valid``, ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready``) pass one to three gates between their
+register and the port buffer, which the timing models count in their
+clock-to-output. ``s_axis_tready`` passed one such gate in the layout of run
+s15, and in the RTL as it stands it comes straight from its register, which
+falls on ``clk_mac`` edges in reset as well. Pins on the west and east
 edges are on M4, and those on the south and north edges on M5, with the odd
 bits of the crossing bus on M7. The table gives each port's place as the
 centre of its pin along the edge, in um from the die's lower-left corner (y
@@ -389,7 +391,11 @@ each against its scheme.
      - ``clk_mac`` to ``clk_core``
    * - Reset
      - ``rst_core_n``, ``rst_mac_n``, ``rst_fab_n``, each through a two-stage
-       synchronizer in every domain it reaches
+       synchronizer in every domain it reaches. The FIFO write side's reset
+       is synchronized into ``clk_mac`` on assertion too. The register
+       bridge's release marker (``u_regs.bridge_awake``) is a single flop
+       cleared by ``rst_fab_n`` and read on one ``clk_fab`` edge (design
+       review R44)
      - all
    * - Other
      - Scan outputs, which show the last flop of a chain and are read only

@@ -344,11 +344,12 @@ leave in the same order. A write's W is offered from the cycle in which its
 AW is offered, and AW never waits for W, so the slave may take them in either
 order or wait for a write's W before it takes the AW. At most one W beat is
 taken ahead of its AW. How a PDU's data is cut into writes is free, and a byte
-is written once. One write can
-carry the last bytes of a PDU and the first bytes of the next PDU of the same
-command, and an error response to it counts for both PDUs, so neither gets
-its ``PLACED`` record. No write of a PDU leaves before the PDU's header has
-passed its checks. B responses return in AW order.
+is written once. An error response counts for a PDU only if the failed write
+carries bytes of it. One write can carry the last bytes of a PDU and the
+first bytes of the next PDU of the same command, and an error response to it
+then counts for both PDUs, so neither gets its ``PLACED`` record. No write
+of a PDU leaves before the PDU's header has passed its checks. B responses
+return in AW order.
 
 Records
 -------

@@ -193,10 +193,11 @@ still in the FIFO.
        beat, or forwards it from a pending write-back when a queue comes
        back (A B A). The old queue's write-back takes the port in the cycle
        after the switch, and a read-ahead behind it waits that cycle.
-   * - A queue command (``OPEN``, ``CLOSE``) at a segment boundary, or the
-       sweep after ``rst_mac_n``
-     - The command takes the read slot. A beat already read is taken into
-       the parser before the port closes for the command.
+   * - A queue command (``OPEN``, ``CLOSE``) whose stream mark has been
+       reached (section Queue states), or the sweep after ``rst_mac_n``
+     - The command takes the read slot at the end of the segment at the
+       port. A beat already read is taken into the parser before the port
+       closes for the command.
    * - A command for placement or a recall request is pending
      - Both take an op slot only when no piece or stop of a beat already
        read is waiting, and the read waits until they have fired, so that
@@ -228,8 +229,11 @@ flush at a PDU end inside a beat not yet parsed cost cycles that the count
 does not see (design review R31). ``READ_LIMIT = 10`` took the latency
 bench's stream phase to no late beat, but 40-byte PDUs of two commands ran at
 190 Gb/s, write stalls at 199 Gb/s and one-beat segments at 126 Gb/s. Line
-rate is stated for every PDU of 16 bytes or more, so the limit is 11, which
-keeps every rate, and the misses of section Latency stand.
+rate is stated for every PDU of 16 bytes or more, so the limit is 11. It
+keeps line rate for the streams that section Line rate gives as met, the
+sustained workload among them, but not for every stream: short PDUs of two
+or more commands taking turns miss line rate with it. The misses of section
+Latency stand.
 
 A beat's W-beat count is known only once placement has its pieces, so each
 beat in the parser is charged one W beat. That is exact for the beats of
@@ -252,12 +256,13 @@ never crosses a 4 KB boundary.
 
 A record joins the record queue in cycle 6, where the writes are numbered,
 and leaves only once every write numbered before it has its response. The
-queue takes up to two records a cycle: when the first piece of a PDU merges
-into the carry of the same command's previous PDU and ends its own PDU too,
-the merged write carries both PDUs' records, which enter side by side with
-the same write number. A
-``PLACED`` record therefore follows the B of every write of its PDU, and a
-``RETRY`` or ``SLOT_FREE`` every write of its command that entered the
+record of an op that leaves a carry is parked until the flush or merged beat
+that takes the carry, so that it is numbered behind its PDU's last write.
+The queue takes up to two records a cycle: when the first piece of a PDU
+merges into the carry of the same command's previous PDU and ends its own
+PDU too, the merged write carries both PDUs' records, which enter side by
+side. A ``PLACED`` record therefore follows the B of every write of its PDU,
+and a ``RETRY`` or ``SLOT_FREE`` every write of its command that entered the
 pipeline before it, including beats still in staging. The data-digest
 verdict reaches placement with the item of the PDU's last byte.
 
@@ -324,19 +329,37 @@ running queue in flops and of all 256 queues in the tracker.
      - closed
      - Tracker, staging and partials cleared
 
-``OPEN`` and ``CLOSE`` take effect at a segment boundary and cost about 8
-cycles there. The parser applies them to the tracker entry and to any copy
-of that entry held in flops, and cancels any older write-back of that queue
-that is still pending, so a reopened queue always starts from fresh state.
-The window in which the order of a segment and the command is free is given
-in the Stannite-NRX interface, section Queues.
+``OPEN`` and ``CLOSE`` act at their place in the stream. Placement gives
+each accepted queue command a stream mark, the count of beats in the ingress
+FIFO still unread. The mark follows the FIFO fill for 7 cycles after
+acceptance, which covers the FIFO input register and the write pointer
+synchronizer, and then counts the reads down. The command reaches the
+parser 7 cycles after acceptance. A second command waits behind it with a
+mark of its own, so two commands in a row act in order. The parser applies
+a command only once every beat ahead of its mark has been read, at the end
+of the segment at its port, and keeps the next segment's first beat in the
+FIFO until then.
+
+Before applying a command the parser reads the queue's tracker entry, in
+the flush when the port is free and otherwise in a fetch state of one
+cycle. It then writes the entry and any copy of it held in flops, and
+cancels any older write-back of that queue that is still pending, so a
+reopened queue always starts from fresh state. This costs about 8 cycles at
+the segment boundary, one more with the fetch. When the queue is open and
+its last PDU is a C2HData PDU whose header passed, the parser also sends
+placement a stop item with code ``STOP_NONE``, which posts no record and
+whose piece 0 ends that PDU (section Command slots). The window in which the
+order of a segment and the command is free is given in the Stannite-NRX
+interface, section Queues.
 
 After ``rst_mac_n`` the parser sweeps all 256 queues in about 512 cycles
-(2 a queue) and stops every open one. Queue commands are applied between
-the steps of the sweep. A queue command accepted just before ``rst_mac_n``
-that reaches the parser during the sweep is applied as if it came after the
-reset: the queue gets its ``STOPPED`` record but is left in the command's
-new state. This is a known gap.
+(2 a queue) and stops every open one. Each stop item of the sweep ends the
+queue's last C2HData PDU as a queue command's does. Queue commands are
+applied between the steps of the sweep, without a check of their marks. A
+queue command accepted just before ``rst_mac_n`` that reaches the parser
+during the sweep is applied as if it came after the reset: the queue gets
+its ``STOPPED`` record but is left in the command's new state. This is a
+known gap.
 
 Command slots
 -------------
@@ -427,7 +450,8 @@ recalls the next command of the slot.
      - PDU with ``SUCCESS``, or CapsuleResp
      - free
      - ``SLOT_FREE``
-   * - recalled while its PDU was open (write error or ``ABORT``)
+   * - recalled while its PDU was open (write error or ``ABORT``), so
+       marked in bit 0 of bytes placed
      - end of that PDU, with ``SUCCESS``
      - free
      - ``SLOT_FREE``
@@ -463,10 +487,10 @@ The protocol models (section Protocol model) settled the following rules.
   frees the slot when its header is checked.
 - A recall or an ``ABORT`` can reach a context while one of its PDUs is
   open in placement, after that PDU's header was checked. The PDU's end then
-  frees the slot with ``SLOT_FREE`` if the PDU has ``SUCCESS``. A queue has
-  at most one PDU open in placement. The pipeline model checks that a
-  command whose final PDU has passed has its slot back once the pipeline
-  drains, and finds the missing ``SLOT_FREE`` without this rule.
+  frees the slot with ``SLOT_FREE`` if the PDU has ``SUCCESS``. The pipeline
+  model checks that a command whose final PDU has passed has its slot back
+  once the pipeline drains, and finds the missing ``SLOT_FREE`` without this
+  rule.
 - On a write error the recall unit marks the failed command's queued
   ``PLACED`` records of PDUs with bytes in the failed write or after it, as
   the Stannite-NRX interface, section Placement, gives, and its queued final
@@ -485,12 +509,21 @@ The protocol models (section Protocol model) settled the following rules.
   release the commands of a closed queue.
 
 A PDU in progress is tied to the header that passed placement's checks, not
-to its slot alone. A stream reset, ``CLOSE`` or ``OPEN`` of its queue ends it
-without a record, so its slot leaves the state active with a PDU open, and a
-later recall of the command frees nothing for that PDU. A ``RELEASE`` of a
-recalled slot therefore needs no wait for the end of a PDU of the released
-command, and the slot takes a new command at once (Stannite-NRX interface,
-section Placement).
+to its slot alone. A recall that reaches a context in the PDU-open state
+sets bit 0 of its bytes placed, a mark that the recalled state does not
+otherwise use. A PDU's end frees the slot (``SLOT_FREE``, with ``SUCCESS``)
+only when it finds a recalled context with that mark, and clears the mark.
+``INSTALL`` clears bytes placed, so an end never frees a command installed
+after a ``RELEASE``. A ``RELEASE`` of a recalled slot therefore needs no
+wait for the end of a PDU of the released command, and the slot takes a new
+command at once (Stannite-NRX interface, section Placement).
+
+A stream reset, ``CLOSE`` or ``OPEN`` of the queue ends its PDU without a
+record. The parser's stop item for it (section Queue states) ends the
+queue's last C2HData PDU, and placement takes that slot's context out of the
+PDU-open state back to active. A recalled context of that queue loses its
+mark, so a later recall of the command, or the end of another PDU on the
+slot, frees nothing for the cut PDU.
 
 Record order
 ------------
@@ -503,9 +536,18 @@ response, and every later record waits behind it. The ``STOPPED`` records of
 the sweep after ``rst_mac_n`` follow every record of the beats read before
 the reset, and their order among themselves is free. A ``HEADER`` record is
 four words and is never interleaved with another record. The record queue
-holds 32 entries and the header FIFO 8 headers of 192 bits, and cycle 4
+holds 40 entries and the header FIFO 8 headers of 192 bits, and cycle 4
 takes an item only while the queue has room for every operation already in
 the pipeline.
+
+A record stays answered once every write before it has its response. Write
+numbers are 9 bits and wrap at 512, and a record held back by ``cpl_ready``
+can see more than 256 responses arrive, after which a compare of its number
+would read it as waiting again. A pointer therefore walks the record queue
+in order, one record a cycle, over records whose earlier writes all have
+their responses, and a record behind it is ready without a compare. A write
+error marks only records that the pointer has not passed and that still wait
+for the failed write.
 
 Line rate
 ---------
@@ -544,7 +586,7 @@ cycles, meets this and runs at 200 Gb/s.
    * - Header error
      - 1 cycle for the stop item
    * - ``OPEN`` or ``CLOSE``
-     - about 8 cycles at the next segment boundary
+     - about 8 cycles at the segment boundary after its stream mark
    * - Stream-reset sweep after ``rst_mac_n``
      - about 512 cycles
    * - Each piece of a beat after the first, in placement
@@ -681,8 +723,11 @@ Placement takes three steps for short PDUs of two commands:
 - A piece whose operation also flushes the old carry sends the flush and
   its own beat in one cycle, as a pair, while both write rings have room for
   two beats and nothing is staged. The recall unit numbers both writes in
-  that cycle, and the second opens a run of its own. Only a piece that
-  leaves a record alone, or meets a full port, still takes a second cycle.
+  that cycle, and the second opens a run of its own. A record released from
+  the park with the flush takes the number after the first write, so it
+  does not wait for the second, which belongs to the next PDU. Only a piece
+  that leaves a record alone, or meets a full port, still takes a second
+  cycle.
 - A carry left by the first piece of an item, other than a segment's first
   beat, waits one more cycle while the item at the port continues the same
   PDU and nothing else is due, so that the merged write replaces a partial
@@ -879,7 +924,12 @@ Resets
 Each reset is asserted asynchronously and released through a synchronizer
 in its own clock. Flops outside the reset synchronizers reset synchronously,
 so ``u_crg`` holds every regional gate open while ``rst_core_n`` is asserted
-and for a few cycles past its release.
+and for a few cycles past its release. The FIFO's write side does not act on
+its reset at once. The ingress brings the assertion of ``rst_core_n`` or
+``rst_mac_n`` into ``clk_mac`` through a two-flop synchronizer,
+``s_axis_tready`` (a flop output) falls on the synchronized copy, and the
+write side enters reset one edge after ready has fallen, so that ready never
+changes between ``clk_mac`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -934,10 +984,12 @@ The ports behave as follows during each reset and after it.
      - ``rst_mac_n``
      - ``rst_fab_n``
    * - ``s_axis_tready``
-     - 0 from the third ``clk_mac`` edge after assertion, through the
-       memory clear, and until software sets ``CONTROL.ENABLE``
-     - 0 from the third ``clk_mac`` edge after assertion until both FIFO
-       sides have left reset, a few ``clk_mac`` cycles after release
+     - 0 from the third ``clk_mac`` edge after assertion (the fourth when
+       the assertion falls within the first flop's setup window), through
+       the memory clear, and until software sets ``CONTROL.ENABLE``
+     - 0 from the third ``clk_mac`` edge after assertion (the fourth as for
+       ``rst_core_n``) until both FIFO sides have left reset, a few
+       ``clk_mac`` cycles after release
      - no effect
    * - ``cmd_ready``
      - 0 from the first edge after assertion and through the memory clear
@@ -963,9 +1015,10 @@ The ports behave as follows during each reset and after it.
        During the clear, accesses are served and ``STATUS`` bit 0 reads 1.
      - Accesses are served and ``STATUS`` bit 1 reads 1
      - ``hreadyout`` 1 and ``hresp`` 0 from the first ``clk_fab`` edge
-       after assertion, since both come from the bridge's registers. An
-       access that starts in the first edges after release is held and
-       served.
+       after assertion, whatever the bridge's state, since both come from
+       the bridge's registers and the bridge's next state depends on the
+       bus alone while ``rst_fab_n`` is low. An access that starts in the
+       first edges after release is held and served.
    * - ``txrd_out``
      - ``txrd_in`` of two cycles earlier
      - the same
@@ -974,8 +1027,11 @@ The ports behave as follows during each reset and after it.
 A transfer offered in the first cycle after a reset ends is therefore held
 off on ``s_axis`` and ``cmd``, and served on AHB. The AHB outputs come from the
 bridge's registers alone, and ``rst_fab_n`` reaches the bridge raw and is
-synchronized inside ``u_regs``. An access takes 5 to 7 ``clk_fab`` cycles
-in the bench, within the 4 to 12 that the interface allows.
+synchronized inside ``u_regs``. A flop cleared by ``rst_fab_n`` marks the
+edges after its release, while the bridge's own reset is still
+synchronizing, and an access taken there is held until the bridge leaves
+reset. An access takes 5 to 7 ``clk_fab`` cycles in the bench, within the 4
+to 12 that the interface allows.
 
 Clocks and gating
 -----------------
@@ -1356,7 +1412,8 @@ finding or failing test that asks for it.
 Five changes followed. Commit 6400ecc, for the failing bench run
 ``write_errors`` with seed 17, gives placement one flop a queue so that the
 end of a ``SUCCESS`` PDU that was open when its command was recalled frees
-the slot (section Command slots). Synthesis then gives 18,480 um2 of
+the slot. A mark in the recalled context later replaced those flops
+(section Command slots). Synthesis then gives 18,480 um2 of
 standard cells (133,657 cells, 23,515 registers), 1,842 cells and 256
 registers more, and the outline stays as it is. Commit 938751c, for the
 failing bench run ``workload`` with a slave that waits for WVALID before
