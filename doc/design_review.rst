@@ -18,7 +18,9 @@ the record and layout picture of run s11. L1 to L5 are the faults that a
 reading of the read-admission direction against the plan of run s11 found,
 and R31 to R35 came from a review of the changed plan against the
 requirements, by a reader with no part in the change, which worked cases
-through it on paper.
+through it on paper. R36 to R40 are defects that bench runs written
+against the interface showed at the ports, each closed by an RTL mend, and
+R41 to R46 are weaknesses found while making those mends.
 Each row names the bench run, model or run record that covers it, and
 whether that passes on the design as it stands. Bench runs are those of the sign-off bench list
 and run with ``make bench``, and the latency bench runs with ``make
@@ -501,8 +503,8 @@ list.
        past its acceptance was tried on a copy of the RTL and gave record
        mismatches at start-up in the latency bench's commands phase that
        were not traced.
-     - No bench run makes this case on purpose
-     - open: shown on paper, not tested
+     - ``command_order``
+     - closed by the RTL mend of R36
    * - R34
      - The sweep after ``rst_mac_n`` could leave the read-ahead register and
        the running queue's flops open.
@@ -522,3 +524,134 @@ list.
        rate runs hold 200 Gb/s with their commands.
      - ``workload``, ``line_rate_write_stalls``
      - open: the reviewer's stream is not run
+   * - R36
+     - An ``OPEN`` or ``CLOSE`` accepted while the FIFO held segments of its
+       queue that started before the acceptance acted ahead of them, so
+       they were cut or parsed with the new state (14 of the 30 phases of
+       ``command_order`` failed at seed 1 on the RTL of commit df95b2a).
+     - medium
+     - The parser applied a queue command at its next segment boundary,
+       whatever was still unread in the FIFO. Each queue command now
+       carries a stream mark of the beats unread at acceptance, and the
+       parser applies it once those are read, at the end of the segment at
+       its port (plan, section Queue states).
+     - ``command_order``
+     - closed by the RTL mend; the run's result on this RTL is not yet
+       recorded
+   * - R37
+     - After a C2HData PDU was cut by ``rst_mac_n`` or ``CLOSE`` and the
+       queue reopened, a PDU of another full CID for the slot got
+       ``DROPPED`` but had its data written into the cut command's buffer,
+       and after an ``ABORT`` of the cut command such a PDU's end posted
+       ``SLOT_FREE`` with no ``RELEASE`` (all 9 phases of ``cut_pdu`` failed
+       on the RTL of commit df95b2a). A PDU aborted and released mid-way
+       freed the next command of the slot, installed with the same CID and
+       aborted, when it ended.
+     - high
+     - The cut left the slot's context in the PDU-open state, and the
+       per-queue recall flag outlived the command it was set for. A stop
+       item without a record now ends the queue's last C2HData PDU and
+       takes its context back to active, and the recall mark sits in bit 0
+       of the context's bytes placed, which ``INSTALL`` clears (plan,
+       section Command slots).
+     - ``cut_pdu``, and the placement unit bench's case ``ABORT and RELEASE
+       mid-way, same CID installed and aborted, old PDU ends``
+     - closed by the RTL mend; the placement unit bench gave 41 passed,
+       0 failed with the mark (commit a75f363), and ``cut_pdu``'s result
+       on this RTL is not yet recorded
+   * - R38
+     - With ``cpl_ready`` low for 400 cycles under a line-rate stream of
+       500-byte PDUs, 25 of 768 ``PLACED`` records never left (31 with a
+       slow sink). An error on the first write of a PDU that left as a
+       pair with the flush of the previous PDU's carry took that previous
+       PDU's ``PLACED`` although all its writes had OKAY (4 of 64 cases),
+       on the RTL before the mend.
+     - high
+     - The ready test compared 9-bit write numbers modulo 512, so a record
+       held past more than 256 responses read as waiting again, and a
+       parked record took the number after both writes of a pair. A
+       pointer now walks the record queue over answered records, which
+       stay ready, and a parked record takes the number after the first
+       write of its cycle (plan, sections Record order and Line rate).
+     - ``record_hold``, ``record_slow_sink`` and ``pair_error``
+     - closed by the RTL mend; the run's result on this RTL is not yet
+       recorded
+   * - R39
+     - With flops at random start values, ``ahb_hreadyout`` was still 0
+       after the first ``clk_fab`` edge of ``rst_fab_n`` (``bridge_reset``
+       seeds 4 and 7, on the RTL before the mend).
+     - medium
+     - The bridge's reset branch kept its ready flop and moved a held
+       access to a late state, so its next state depended on its old one.
+       While ``rst_fab_n`` is low the next state now depends on the bus
+       alone, and a flop cleared by ``rst_fab_n`` marks the edges after the
+       release, so that an access taken there is held and served.
+     - ``bridge_reset``, four simulator seeds
+     - closed by the RTL mend; the run's result on this RTL is not yet
+       recorded
+   * - R40
+     - ``s_axis_tready`` fell between ``clk_mac`` edges when ``rst_core_n``
+       or ``rst_mac_n`` asserted, at all 16 assertions of
+       ``tready_reset`` on the RTL before the mend, where the upstream may
+       be sampling it.
+     - medium
+     - Ready was its flop gated by the write side's reset, whose assertion
+       is asynchronous. The reset is now brought into ``clk_mac`` through a
+       two-flop synchronizer, ready falls from its flop at the third edge,
+       and the write side enters reset one edge later.
+     - ``tready_reset``
+     - closed by the RTL mend; the run's result on this RTL is not yet
+       recorded
+   * - R41
+     - During the sweep after ``rst_mac_n`` a queue command is applied
+       between the sweep's steps without a check of its mark. Only beats
+       that arrive during the sweep of about 512 cycles can see the wrong
+       state.
+     - low
+     - None in the RTL.
+     - No bench run makes this case on purpose
+     - open: shown by reading the RTL, not tested
+   * - R42
+     - Every queue command now reaches the parser about 7 cycles later,
+       while its mark follows the FIFO fill, and ``cmd_ready`` stays 0
+       meanwhile, so the next command is accepted later too.
+     - low
+     - None in the RTL.
+     - No bench run measures the command rate
+     - open: not measured
+   * - R43
+     - A queue command on an open queue also sends its stop item when the
+       queue's last C2HData PDU already ended. The item takes an op slot
+       and reads the slot's context, which can miss in the bank cache.
+     - low
+     - None in the RTL. Placement changes nothing for a PDU that has ended.
+     - No bench run measures this cost
+     - open: not measured
+   * - R44
+     - The register bridge's release marker is a single flop cleared by
+       ``rst_fab_n``, the output of a synchronizer's first stage, and the
+       bridge's logic reads it on the one edge that decides whether an
+       access taken in reset is kept.
+     - low
+     - None in the RTL. The flop has a ``clk_fab`` cycle to settle before
+       that edge, as a first stage has.
+     - Reading of the RTL
+     - open: not judged by a crossing check here
+   * - R45
+     - The testbench's reference model applies a queue command at its
+       acceptance, while the RTL applies it at its mark. A segment of that
+       queue that starts within 64 cycles after the acceptance, where the
+       interface allows either state, can then disagree with the RTL.
+     - low
+     - None in the model. ``command_order`` starts no segment in that
+       window.
+     - No bench run makes this case on purpose
+     - open: a legal order can be flagged as a mismatch
+   * - R46
+     - The bench's random write-error probe showed ``RETRY`` order
+       mismatches on the RTL before and after the mends.
+     - medium
+     - None. The mismatches were read as a limit of the reference model's
+       ``RETRY`` ordering.
+     - The probe, which is not in the bench list
+     - open: not traced
