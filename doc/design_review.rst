@@ -536,8 +536,8 @@ list.
        parser applies it once those are read, at the end of the segment at
        its port (plan, section Queue states).
      - ``command_order``
-     - closed by the RTL mend; the run's result on this RTL is not yet
-       recorded
+     - passes, closed by the RTL mend: 0 of 30 phases broke the rule
+       (seed 1, RTL of commit d5825fc)
    * - R37
      - After a C2HData PDU was cut by ``rst_mac_n`` or ``CLOSE`` and the
        queue reopened, a PDU of another full CID for the slot got
@@ -556,9 +556,9 @@ list.
        section Command slots).
      - ``cut_pdu``, and the placement unit bench's case ``ABORT and RELEASE
        mid-way, same CID installed and aborted, old PDU ends``
-     - closed by the RTL mend; the placement unit bench gave 41 passed,
-       0 failed with the mark (commit a75f363), and ``cut_pdu``'s result
-       on this RTL is not yet recorded
+     - passes, closed by the RTL mend: 0 of 9 phases of ``cut_pdu`` broke
+       the rules, and the placement unit bench gives 41 passed, 0 failed
+       (RTL of commit d5825fc)
    * - R38
      - With ``cpl_ready`` low for 400 cycles under a line-rate stream of
        500-byte PDUs, 25 of 768 ``PLACED`` records never left (31 with a
@@ -574,8 +574,9 @@ list.
        stay ready, and a parked record takes the number after the first
        write of its cycle (plan, sections Record order and Line rate).
      - ``record_hold``, ``record_slow_sink`` and ``pair_error``
-     - closed by the RTL mend; the run's result on this RTL is not yet
-       recorded
+     - passes, closed by the RTL mend: 768 of 768 ``PLACED`` records in
+       both hold runs, and 64 cases of ``pair_error`` with none wrong (RTL
+       of commit d5825fc)
    * - R39
      - With flops at random start values, ``ahb_hreadyout`` was still 0
        after the first ``clk_fab`` edge of ``rst_fab_n`` (``bridge_reset``
@@ -587,8 +588,8 @@ list.
        alone, and a flop cleared by ``rst_fab_n`` marks the edges after the
        release, so that an access taken there is held and served.
      - ``bridge_reset``, four simulator seeds
-     - closed by the RTL mend; the run's result on this RTL is not yet
-       recorded
+     - passes, closed by the RTL mend: all four seeds (RTL of commit
+       d5825fc)
    * - R40
      - ``s_axis_tready`` fell between ``clk_mac`` edges when ``rst_core_n``
        or ``rst_mac_n`` asserted, at all 16 assertions of
@@ -600,8 +601,8 @@ list.
        two-flop synchronizer, ready falls from its flop at the third edge,
        and the write side enters reset one edge later.
      - ``tready_reset``
-     - closed by the RTL mend; the run's result on this RTL is not yet
-       recorded
+     - passes, closed by the RTL mend: no change of ``s_axis_tready``
+       between ``clk_mac`` edges and no late edge (RTL of commit d5825fc)
    * - R41
      - During the sweep after ``rst_mac_n`` a queue command is applied
        between the sweep's steps without a check of its mark. Only beats
