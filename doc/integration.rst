@@ -493,29 +493,29 @@ sign-off's pending list unless said otherwise.
        run table two taking turns (about 45). Keep the write path's B
        latency within 44 ``clk_core`` cycles for line rate with such PDUs
      - run ``line_rate_short_c2hdata`` with ``+b_delay_max=44`` and
-       ``+b_delay_max=100`` (``make line-rate``, RTL of commit df95b2a)
+       ``+b_delay_max=100`` (``make line-rate``, RTL of commit 68bd8d6)
    * - Line rate of short PDUs of two or more commands taking turns on one
        queue, and of segments of two and three beats that switch queues
-     - Missed with B within 44 cycles: two commands on one bank run at 185.0
-       to 194.3 Gb/s at 32 and 40 bytes, three or four on one bank at 109.7
-       to 153.6, four or eight on both banks at 184.1 to 200, and two-beat
-       segments at 148.4 to 155.8 and three-beat ones at 193.3 (plan,
+     - Missed with B within 44 cycles: two commands on one bank run at 184.3
+       to 194.4 Gb/s at 32 and 40 bytes, three or four on one bank at 109.7
+       to 153.6, four or eight on both banks at 191.3 to 200, and two-beat
+       segments at 147.0 to 152.7 and three-beat ones at 193.3 (plan,
        section Line rate; pending as ``line_rate_two_commands``,
        ``line_rate_many_commands`` and ``line_rate_queue_switch``)
-     - ``make line-rate``, RTL of commit df95b2a
+     - ``make line-rate``, RTL of commit 68bd8d6
    * - Relayed PDUs (every type but C2HData)
      - Each posts a ``HEADER`` record that takes four cycles of the
        completion channel, so a stream of them keeps line rate only when
        they average at least 100 bytes (3.125 full beats). One a segment,
        PDUs of 32, 64, 68 and 96 bytes run at 64.0, 128.0, 193.7 and 193.7
        Gb/s (not pending)
-     - run ``line_rate_relayed`` (``make line-rate``, RTL of commit df95b2a)
+     - run ``line_rate_relayed`` (``make line-rate``, RTL of commit 68bd8d6)
    * - AW and W stalls in mid-stream
-     - Stalls of up to 56 cycles keep ``s_axis_tready`` high; a stall of up
-       to 80 cycles can hold it low for up to 24 ``clk_mac`` cycles after it
-       ends (not pending)
+     - Stalls of up to 56 cycles keep ``s_axis_tready`` high, and a stall
+       of up to 80 cycles can hold it low for up to 24 ``clk_mac`` cycles
+       after it ends (16 in the run named here, not pending)
      - run ``line_rate_isolated_stalls`` (``make line-rate``, RTL of commit
-       df95b2a)
+       68bd8d6)
    * - FIFO read to the last byte's W beat, without backpressure
      - With the read admission, 11 cycles for 2 beats of 20 seeds of the
        latency bench's stream alone, up to 12 cycles for 853 beats with
@@ -525,12 +525,12 @@ sign-off's pending list unless said otherwise.
        over the bound, up to 20 cycles (plan, section Latency)
      - ``make latency``, ``make latency-short``
    * - One-beat segments that switch queues
-     - 131 Gb/s with the read admission (RTL of commit df95b2a), near the
-       parser's stated rate of one beat every two cycles; 123 to 127 Gb/s
-       when every beat switches among five or more queues and 84 Gb/s for
-       two queues in turn before it (run record One-beat segments with the
-       write-order fix; not pending)
-     - bench run ``segments``
+     - 129 Gb/s with the read admission (RTL of commit 68bd8d6), at the
+       parser's stated rate of one beat every two cycles (128 Gb/s); 123 to
+       127 Gb/s when every beat switches among five or more queues and 84
+       Gb/s for two queues in turn before it (run record One-beat segments
+       with the write-order fix; not pending)
+     - bench run ``segments`` (``make bench``)
    * - Mutants caught by the bench
      - 26 of 30 over all modules (86.7%, bar 85%) and 15 of 20 in control
        logic (75%, bar 70%) with the draw of the RTL of commit df95b2a; of

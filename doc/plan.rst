@@ -628,9 +628,16 @@ shortfall can be that small are therefore measured over the 5,600 beats that
 follow beat 12,800 (the long window). ``make bench`` runs the streams that
 keep line rate, and ``make line-rate`` runs those that miss it together with
 the figures of the stated limits. Every run prints a FIGURE line for each
-stream and fails below 200 Gb/s. The figures below are of the RTL of commit
-df95b2a, from ``make line-rate`` unless the row names ``make bench``; rerun
-the target to refresh them.
+stream and fails below 200 Gb/s, with two exceptions in ``make bench``. Run
+``line_rate_write_stalls`` judges the stall rule given below instead of 200
+Gb/s, and it gives 199 Gb/s with ``s_axis_tready`` low for at most 8
+``clk_mac`` cycles after a stall (RTL of commit 68bd8d6). Run
+``line_rate_short_c2hdata`` takes ``+alternating_listed`` in ``make bench``
+and in sign-off's bench, so it prints the rate of two commands taking turns
+and leaves the verdict on it to ``make line-rate``, where that stream is a
+listed miss. The figures below are of the RTL of commit 68bd8d6, from
+``make line-rate`` unless the row names ``make bench``. Rerun the target to
+refresh them.
 
 .. list-table::
    :header-rows: 1
@@ -656,31 +663,31 @@ the target to refresh them.
    * - Two commands taking turns on one bank, buffers 5 and 21 bytes into a
        32-byte block, segments of 1,536 bytes, 32, 40 and 48 bytes, long
        window
-     - 200, 194.3, 200 with B after 10 to 40 cycles; 190.9, 194.3, 200 with
+     - 200, 194.3, 200 with B after 10 to 40 cycles; 189.7, 194.4, 200 with
        B after 10 to 44
      - ``line_rate_short_c2hdata``, with ``+b_delay_max=44``
      - missed
    * - The same at 32 and 40 bytes, B after 10 to 44 cycles; at 32 bytes
        with B after exactly 44 cycles; at 32 bytes with each PDU its own
        segment and B after 10 cycles
-     - 190.6, 194.3; 185.0; 186.1
+     - 189.6, 194.4; 184.3; 186.2
      - ``line_rate_two_commands``
      - missed
    * - Three or more commands taking turns on one queue (1, 2, ... K, 1),
        segments of 1,536 bytes, 32, 40 and 48 bytes, B after 10 to 44 cycles
      - three on one bank 128.0, 128.0, 153.6; four on one bank 109.7, 116.3,
-       127.9; four on both banks 195.2, 184.1, 200; eight on both banks
-       191.1, 195.8, 200
+       127.9; four on both banks 193.8, 197.1, 200; eight on both banks
+       191.3, 200, 200
      - ``line_rate_many_commands``
      - missed
    * - Segments of two and of three beats taking turns among 3, 4 and 7
        queues, one command a queue, C2HData PDUs of 4,000 bytes, B after 10
        to 44 cycles
-     - two beats 151.7, 155.8, 148.4; three beats 193.3, 193.3, 193.3
+     - two beats 152.7, 147.0, 148.5; three beats 193.3, 193.3, 193.3
      - ``line_rate_queue_switch``
      - missed
    * - One-beat segments switching queues
-     - 131 (stated 128, two tracker cycles a beat)
+     - 129 (stated 128, two tracker cycles a beat)
      - ``segments`` (``make bench``)
      - stated
    * - Relayed PDUs (R2T), one a segment, 32, 64, 68 and 96 bytes (1, 2, 3
@@ -711,10 +718,11 @@ pending list:
   PDUs never merge. At 32 bytes with offsets 5 and 21 the W port carries
   1.25 W beats an input beat and is busy in 97.7% of the cycles at line
   rate, so every cycle that placement loses shows at once. At 40 bytes the
-  port was busy in 91.4% of the cycles at 194.3 Gb/s, so that stream loses
-  its cycles elsewhere in placement, and the cause is not yet traced
-  further. With B after exactly 44 cycles the outstanding-write tracking
-  also comes near its limit (section Late B responses).
+  port was busy in 91.5% of the cycles at 194.3 Gb/s with B after 10 to 40
+  cycles, so that stream loses its cycles elsewhere in placement, and the
+  cause is not yet traced further. With B after exactly 44 cycles the
+  outstanding-write tracking also comes near its limit (section Late B
+  responses).
 - Short PDUs of three or more commands taking turns. The bank's two-line
   context cache misses on nearly every PDU, at one or two cycles a miss.
 
@@ -742,7 +750,8 @@ cycles after it ends. The first beats of a stall (up to 12 a channel) wait
 in flop rings behind the AW and W port registers, which drain with the
 pipeline running, and only beats beyond them go through the staging SRAM
 and freeze the pipeline while it drains. At the sustained workload, run
-``line_rate_isolated_stalls`` gives:
+``line_rate_isolated_stalls`` gives these figures (``make line-rate``, RTL
+of commit 68bd8d6):
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +764,7 @@ and freeze the pipeline while it drains. At the sustained workload, run
      - 0
    * - 96 of 80 cycles
      - 96
-     - 12 ``clk_mac`` cycles
+     - 16 ``clk_mac`` cycles
 
 Late B responses
 ~~~~~~~~~~~~~~~~
@@ -767,7 +776,7 @@ writes, held at 36, bound two commands taking turns, which need B within
 about 45 cycles. The integration notes therefore ask for B within 44
 ``clk_core`` cycles. Run ``line_rate_short_c2hdata`` gives these rates in
 the long window for 32, 40 and 48-byte PDUs (``make line-rate``, RTL of
-commit df95b2a). These are the figures that the other documents refer to.
+commit 68bd8d6). These are the figures that the other documents refer to.
 
 .. list-table::
    :header-rows: 1
@@ -782,11 +791,11 @@ commit df95b2a). These are the figures that the other documents refer to.
      - none
    * - 10 to 44 cycles
      - 200, 200, 200
-     - 190.9, 194.3, 200
+     - 189.7, 194.4, 200
      - ``+b_delay_max=44``
    * - 10 to 100 cycles
-     - 104.3, 126.4, 150.9
-     - 99.0, 119.0, 140.7
+     - 104.3, 125.7, 151.1
+     - 98.7, 118.6, 140.5
      - ``+b_delay_max=100``
 
 The sustained workload, with PDUs of 256 bytes or more, keeps line rate with
