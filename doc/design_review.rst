@@ -62,8 +62,10 @@ list.
        64-cycle drain. As built, the first beats of a stall wait in flop
        rings behind the port registers, which drain without a freeze.
      - ``line_rate_write_stalls``, W and AW stalls of up to 80 cycles in
-       mid-stream, rate measured over the window
-     - passes, 200 Gb/s
+       mid-stream; it judges that ``s_axis_tready`` is low only within 24
+       ``clk_mac`` cycles after a stall ends
+     - passes (199 Gb/s, at most 8 cycles after a stall, RTL of commit
+       68bd8d6); line rate is not required under host backpressure
    * - R3
      - A data digest fails on PDU 5 in the beat that holds PDU 6's header.
        PDU 6 reads the slot as active before the recall lands, and its
@@ -181,10 +183,11 @@ list.
        rate.
      - ``line_rate_short_c2hdata``, one command and then alternating
        commands on one bank
-     - passes: 200 Gb/s for one command and for two alternating on one
-       bank at 32, 40 and 48 bytes, with every pairing of buffer offsets,
-       since the line-rate changes of commit b520c68 (run s10; before them
-       193 to 198 and 165 Gb/s at 32 and 40 bytes, pending until then)
+     - one command passes at 200 Gb/s at 32, 40 and 48 bytes. Two
+       alternating on one bank miss line rate at 32 and 40 bytes (189.6
+       and 194.4 Gb/s, ``make line-rate``, RTL of commit 68bd8d6) once the
+       rate window is long enough to see a shortfall of 0.5%; the earlier
+       window passed them (pending ``line_rate_two_commands``)
    * - R11
      - After a recall, software cannot tell when every write of the command
        has its response and the slot may be installed again, so a new
@@ -520,8 +523,8 @@ list.
        (256-byte commands with one INSTALL each fall below 200 Gb/s on
        paper).
      - medium
-     - None in the RTL. The sustained workload, write stalls and the other
-       rate runs hold 200 Gb/s with their commands.
+     - None in the RTL. The sustained workload holds 200 Gb/s with its
+       commands.
      - ``workload``, ``line_rate_write_stalls``
      - open: the reviewer's stream is not run
    * - R36

@@ -475,8 +475,8 @@ south stages.
 Known limits
 ------------
 
-These limits stand on the RTL of commit b520c68 (run s11) and are open in the
-sign-off's pending list unless said otherwise.
+Each limit names the run and RTL that measured it, and each stands open in the
+sign-off's pending list unless it is said otherwise.
 
 .. list-table::
    :header-rows: 1
