@@ -639,8 +639,11 @@ list.
      - low
      - None in the RTL. The flop has a ``clk_fab`` cycle to settle before
        that edge, as a first stage has.
-     - Reading of the RTL
-     - open: not judged by a crossing check here
+     - Sign-off's crossings check failed the flop as a first stage that
+       feeds logic (run s16, stopped). The configuration now lists it as a
+       crossing of scheme other with this reason, which sign-off prints as
+       not verified.
+     - open: listed, not verified
    * - R45
      - The testbench's reference model applies a queue command at its
        acceptance, while the RTL applies it at its mark. A segment of that

@@ -98,6 +98,12 @@ from = ["u_ing.side"]
 reason = "sideband words of the ingress FIFO, read only at entries that the synchronized write pointer shows written"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+to = ["u_regs.bridge_awake"]
+reason = "release marker of the register bridge: a flop cleared by rst_fab_n that rises at the first clk_fab edge after the release. While the bridge's own reset still synchronizes, the bridge reads it on the next edge to keep an access that the master started at the first edge after the release, which no two-stage synchronizer can tell from a start state in reset. It has one 2,500 ps clk_fab cycle, less the bridge's next-state logic, to settle, against a full cycle for a second stage (design review R44)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_mac_n", "rst_fab_n"]
 modes = ["func"]
