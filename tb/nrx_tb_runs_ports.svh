@@ -497,5 +497,8 @@
       end
     $display("tready_reset: %0d changes of s_axis_tready between clk_mac edges, %0d late edges", tready_faults,
              tready_late);
+
+    // let the queue sweep after the last rst_mac_n end before the clock gates are judged idle
+    wait_core(1000);
     finish();
   endtask
