@@ -361,11 +361,26 @@ with one exception: a record waits until every write issued before it has its
 response, and later records wait behind it. ``HEADER`` records are four words
 on the channel, all others one.
 
-A command takes its place in this order at the latest once the PDUs of the
-beats that the engine had read from its FIFO at the command's acceptance have
-passed placement, because the engine reads no beat while a command waits.
-Beyond that, a command's record waits only for the records and write
-responses ahead of it, for AW and W stalls and for ``cpl_ready``.
+A command other than ``OPEN`` and ``CLOSE`` stops the FIFO reads from the
+cycle after its acceptance, and it takes its place in this order behind the
+PDU pieces of the beats read up to then. Its record enters the record queue 2
+``clk_core`` cycles after the acceptance when placement holds no such piece
+and no partial write, or 3 to 4 cycles when the slot's context must be read
+first. The read admission leaves at most 11 units of work ahead of the last
+beat read, so the record enters within 16 cycles of the acceptance while each
+unit takes one placement cycle, as a beat of one PDU piece whose context was
+read ahead does. The 16 cycles are the 11 units, one for the flush of the last
+partial write, two for the context read and one each into and out of
+placement. Each further piece of a beat, context miss, split write or recall
+after a write error adds one or two cycles. An AW or W stall that fills the
+write rings adds the stall and the drain of the staged beats, because
+placement stops meanwhile. The memory clear after ``rst_core_n`` keeps
+``cmd_ready`` at 0, so it never delays an accepted command. ``OPEN`` and
+``CLOSE`` post no record. They take their place at their stream mark instead,
+and the engine goes on reading the beats ahead of that mark while they wait,
+so their place depends on the FIFO backlog (section Queues). Beyond that, a
+command's record waits only for the records and write responses ahead of it
+and for ``cpl_ready``.
 
 .. list-table::
    :header-rows: 1
