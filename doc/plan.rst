@@ -1448,7 +1448,9 @@ with the write-order fix of commit 938751c it was 133,979 cells in 18,520 um2
 (run s7). With the line-rate changes of commit b520c68 it is 136,216 cells,
 23,596 of them registers, in 18,937 um2 (run s10), and with the read
 admission of commit 347bdf3 137,625 cells with the same registers, in 29,199
-um2 with the macros. It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
+um2 with the macros. With the mends of commit 68bd8d6, which drop the 256
+recall flags of placement, it is 136,489 cells, 23,377 of them registers, in
+29,109 um2 with the macros. It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
 comes from a synthesis of the same RTL with the units kept apart, which you
 regenerate with ``make unit-size``. Kept borders stop logic from merging
 across units, so that netlist is 1.3% larger than the flat one, and only the
