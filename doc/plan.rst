@@ -1453,7 +1453,7 @@ recall flags of placement, it is 136,489 cells, 23,377 of them registers, in
 29,109 um2 with the macros. It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
 comes from a synthesis of the same RTL with the units kept apart, which you
 regenerate with ``make unit-size``. Kept borders stop logic from merging
-across units, so that netlist is 1.3% larger than the flat one, and only the
+across units, so that netlist is 1.7% larger than the flat one, and only the
 last column counts the registers of the flat netlist itself. The macro
 wrappers' area is the macros' own, from their timing views.
 
