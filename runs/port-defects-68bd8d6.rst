@@ -120,6 +120,20 @@ Synthesis of the new RTL gives 136,489 cells and 23,377 registers, against
 ``clk_mac``, one of ``clk_fab``), and the recall flags' 256 flops are gone. The ``clk_core`` scan chains keep
 room for 284 more flops.
 
+Mutants
+-------
+
+The mends moved sign-off's mutant draw. CI on a clean clone of commit
+2a361de (the RTL of commit 68bd8d6) caught 25 of 30 over all modules
+(83.3%, bar 85%) and 15 of 20 in control logic, against 26 of 30 on the RTL
+of commit df95b2a::
+
+  FAIL  mutants      1 of 2 items passed, 1578 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
+
+The survivors over all modules are 0, 6, 11, 15 and 26 (``signoff/pending``,
+row ``nrx:mutants``). No better test was written for them in this round.
+
 What was not run
 ----------------
 
