@@ -570,7 +570,9 @@ module nrx_latency_tb;
       source.add(c2h_pdu(rng, cid, datao, count, i == 5, i == 5, hd, dd));
       datao += count;
     end
-    source.ready_ps = sim_ps + 300000;
+    // start the stream once the 64 start-up commands are in, since a beat still in the FIFO at an INSTALL can
+    // meet the command first, which the model does not follow
+    source.ready_ps = sim_ps + 1000000;
     stream.add_source(qid, source);
   endtask
 
