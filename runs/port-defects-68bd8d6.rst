@@ -108,6 +108,15 @@ Changes to the bench
   ``clk_mac`` cycles after a stall ends (8 at most in the run). With the
   limit set to 0 (``+stall_low_after_limit=0``) the run fails, 13 cycles
   late.
+- ``make latency`` with seed 2 reported writes to bytes of no placed PDU in
+  all three phases. Queue commands now wait for their stream mark, so the
+  64 start-up commands took longer than the 300 ns after which the bench
+  started the stream, and the last INSTALLs met beats still in the FIFO,
+  which the interface lets a command overtake but the bench's model orders
+  by the stream port. The stream now starts after 1 us, and seeds 1 to 20
+  give 3 late beats in the stream phase (seed 11, 11 cycles), 747 with
+  commands (worst 13) and 5,129 after stalls (worst 88), against 2, 853 and
+  5,517 on the RTL of commit df95b2a.
 - ``tready_reset`` waits out the queue sweep after its last ``rst_mac_n``
   before ``make gates`` judges the clock gates idle.
 
