@@ -56,7 +56,19 @@ they came, with the figures read from its reports:
      - not ended when work stopped at 20:10 (gate simulation: 88 runs
        passed on the synthesis and final netlists, none failed)
 
-The figures of ``make latency`` and ``make line-rate`` for this RTL come from
+Excerpt of s17's sign-off output::
+
+  PASS  crossings    11 of 11 items passed, 1310 s
+          note: listed with a reason, and not verified: other/u_ing.*, other/rst_fab_n
+  PASS  lvs          7 of 7 items passed, 1401 s
+  PASS  equiv        6 of 6 items passed, 1404 s
+  OPEN  mutants      1 of 2 items passed, 1537 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
+  PASS  slack        42 of 42 items passed, 8394 s
+  PASS  ir           2 of 2 items passed, 9347 s
+
+The layout picture (``runs/final.png``) and the pin table are of this
+layout. The figures of ``make latency`` and ``make line-rate`` for this RTL come from
 the working tree (commit 1d22cfc for the latency bench's later start) and
 are in the README and the run record Defects at the ports.
 
