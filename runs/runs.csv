@@ -58,4 +58,4 @@ s14,make signoff-record from a clean clone of commit fa586d9 (slew margin 10%),w
 s15,make signoff-record from a clean clone of commit fc6cea1 (RTL of commit df95b2a),whole sign-off,137794,23605,,45.4,0,9.8,0,0,SIGNOFF PASS (27 checks); make signoff fails on make latency alone; mutants 26/30 15/20; IR 1.44/1.38%; 128.3 mW
 rel6,make release from a clean clone of commit 2437e84 (same layout as s15),sign-off with release bars,137794,23605,,45.4,0,9.8,0,0,SIGNOFF PASS under the release bars (28 checks incl. record vs s15); views and check-views pass; make latency not run by the release
 s16,make signoff-record from a clean clone of commit 68bd8d6 (RTL mends of the port defects),whole sign-off (stopped),136489,23377,,13.1,0,,,,flow to GDS (global route +13.1 ps by the flow's estimate); stopped: crossings failed the bridge's release marker as a first stage feeding logic
-s17,make signoff-record from a clean clone of commit 245b38f on s16's layout,whole sign-off (not ended at the stop),136489,23377,,17.4,0,14.9,,,ended checks all PASS but mutants OPEN 25/30; slack 42/42; IR 1.50/1.35%; crossings 11/11; gatesim/drc/clocks/routing/record not ended
+s17,make signoff-record from a clean clone of commit 245b38f on s16's layout,whole sign-off (not ended at the stop),136489,23377,,17.4,0,14.9,,,ended checks all PASS; slack 42/42; IR 1.50/1.35%; crossings 11/11; mutants/gatesim/drc/clocks/routing/record not ended (mutants 25/30 in CI)

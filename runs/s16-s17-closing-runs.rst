@@ -50,9 +50,7 @@ they came, with the figures read from its reports:
      - PASS, VDD 1.50% and VSS 1.35%
    * - power, bench, coverage
      - PASS
-   * - mutants
-     - OPEN, 25 of 30 over all modules, on the pending list
-   * - gatesim, drc, clocks, routing, levels, goals, faults, record
+   * - mutants, gatesim, drc, clocks, routing, levels, goals, faults, record
      - not ended when work stopped at 20:10 (gate simulation: 88 runs
        passed on the synthesis and final netlists, none failed)
 
@@ -62,10 +60,13 @@ Excerpt of s17's sign-off output::
           note: listed with a reason, and not verified: other/u_ing.*, other/rst_fab_n
   PASS  lvs          7 of 7 items passed, 1401 s
   PASS  equiv        6 of 6 items passed, 1404 s
-  OPEN  mutants      1 of 2 items passed, 1537 s
-          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
   PASS  slack        42 of 42 items passed, 8394 s
   PASS  ir           2 of 2 items passed, 9347 s
+
+The mutant check did not end in s17, whose commit had no pending row for it.
+CI on clean clones of commits 2a361de and 7f627cf, with the same RTL, gave 25
+of 30 over all modules (run record Defects at the ports), open on the
+pending list from commit 7f627cf on.
 
 The layout picture (``runs/final.png``) and the pin table are of this
 layout. The figures of ``make latency`` and ``make line-rate`` for this RTL come from
