@@ -677,7 +677,8 @@ refresh them.
        segments of 1,536 bytes, 32, 40 and 48 bytes, B after 10 to 44 cycles
      - three on one bank 128.0, 128.0, 153.6; four on one bank 109.7, 116.3,
        127.9; four on both banks 193.8, 197.1, 200; eight on both banks
-       191.3, 200, 200
+       191.3, 200, 200 (189.3 to 200 at 40 bytes over seeds 1 to 8, which
+       place the buffers at other offsets)
      - ``line_rate_many_commands``
      - missed
    * - Segments of two and of three beats taking turns among 3, 4 and 7

@@ -610,3 +610,91 @@ asked to remove, and the row is gone.
 
 Survivors 0 and 26 are the earlier draw's 0 and 26. Survivor 11 was not read
 for equivalence; it is listed as a survivor, not as equivalent.
+
+On the RTL of commit 68bd8d6
+----------------------------
+
+The port-defect mends moved the draw again. CI on a clean clone of commit
+2a25715 caught 25 of 30 over all modules (83.3%, bar 85%) and 15 of 20 in
+control logic (75%, bar 70%)::
+
+    OPEN  mutants      1 of 2 items passed, 1391 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
+
+Each survivor was tried with sign-off's own mutant build: its mutated
+netlist and build command, rebuilt with a trial testbench that stayed
+outside the repository and traced every output port of nrx at every edge of
+the three clocks. The trial benches were seen to fail on caught mutants of
+the same draw (3 and 20), so they do reach the logic around the survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Place
+     - Change
+     - Finding
+   * - 0
+     - ``nrx_prs.sv:758``, ``u_prs``
+     - ``shot[26]`` stuck at 0 in ``s_dendc``, for the first start
+       (``shot[1]``)
+     - As survivor 0 of the first draw: the header end of that start is
+       also the byte count, so ``dcount`` is 0 either way. 97 first starts
+       at byte 26 (49 with data digests), port traces identical with and
+       without the mutant. Equivalent by reading
+   * - 6
+     - ``nrx.sv:520``
+     - Bit 0 of the read admission's count of segment first beats stuck
+       at 1, which charges one more unit of work to an even count
+     - Changes the rate of streams that already miss line rate, and no
+       other (seed 1): alternating 40-byte PDUs 194 to 182 Gb/s, two
+       commands at 40 bytes 194.4 to 182.7 Gb/s, four commands on both
+       banks at 40 bytes 197.1 to 182.2 Gb/s. The streams tried that meet
+       200 Gb/s meet it with the mutant too: the workload, write stalls,
+       isolated stalls (their stall rules pass as well), one command at 32,
+       40 and 48 bytes, alternating commands at 32 and 48 bytes, digests
+       sharing a beat with the next header, relayed PDUs, CapsuleResp PDUs
+       and four and eight commands on both banks at 48 bytes. No rule of
+       the interface or the plan was seen broken
+   * - 11
+     - ``nrx_crc_lane.sv:75``, ``u_crc.u_lane0``
+     - The ``run_end == 0`` compare inverted
+     - Lane 0's check is taken only at the data-digest end of a C2HData PDU
+       whose header passed, and then ``run_end`` is 1 to 32 (a last beat
+       holds at least one byte, and PLEN is at least 28). Values outside
+       that range came only with PLEN not yet complete or a field error,
+       where the check is not taken. 847 judged ends with every ``run_end``
+       from 1 to 32 in a trial run, 5,787 over the 26 runs of ``make
+       bench``, none outside. Equivalent by reading under the interface's
+       input rules
+   * - 15
+     - ``nrx_clock_gate.sv:10``, ``u_crg.u_cg_recall``
+     - The recall gate's test enable inverted
+     - Shows only with the gate's test pin at 1, which sign-off's rule sets
+       aside once its analysis ends; on this design it did not end.
+       ``make gates`` catches it
+   * - 26
+     - ``nrx_prs.sv:643``, ``u_prs``
+     - The carry into remainder bit 13 lost at window offset 8 (header at
+       byte 1)
+     - The incremented remainder (``high_up``) is never chosen: an offset's
+       remainder is read only when the beat holds more bytes than the
+       offset, and then the low sum lies between -70 and 55, so its bits
+       7:6 are never 01. 481 PDUs with PLEN bits 12:6 all ones at that
+       offset, ``high_up`` chosen 0 times, port traces identical. Equivalent
+       for any input
+
+None of these proofs is formal: they rest on reading the RTL and the
+netlist and on the trial runs above, and sign-off's prover left each one
+undecided. No better test was found for any of the five, so the all-modules
+bar stays open (``signoff/pending``, row ``nrx:mutants``). The design is
+not changed to remove a survivor.
+
+One trial for survivor 6 ran the eight-command case of
+``line_rate_many_commands`` (both banks, 40-byte PDUs) alone at seeds 1 to
+8: the design gave 200.0 Gb/s at seeds 1 and 5 and 189.3 to 198.2 Gb/s at
+the other six, with the mutant 182.8 to 198.0 Gb/s. A run at seed 1 would
+catch the mutant, but only because that seed's buffer offsets happen to
+keep line rate, so it was not added. With buffers at offsets 0 or 16 the
+design and the mutant both keep 200 Gb/s in the 32- and 40-byte cases of
+four and eight commands.
