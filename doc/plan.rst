@@ -1368,45 +1368,45 @@ Known risks
 -----------
 
 The hand-off sheet names four risks. The figures below come from the final
-layout of the closing run s15 at SS, with the hand-off parasitics and
+layout of the closing run s18 at SS, with the hand-off parasitics and
 propagated clocks, as ``make risk-report`` writes them
-(``runs/s15-risks.txt``).
+(``runs/s18-risks.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Risk
      - Answer
-     - Figure (run s15)
+     - Figure (run s18)
    * - The crossing bus takes tracks that the wide buses want, and its
        ungated flops must land within skew
      - The bus has its own column (x 103.7 to 130.1 um, 12.4% of the die's
        width) and crosses only the placement datapath. Both stages sit on
        the ungated branch in fixed regions at the edges.
      - Global routing leaves 1 crowded gcell edge in the column (vertical,
-       1 track over) and 131 elsewhere; detailed routing ends with no
-       fault. The stages' clock arrives at 262.2 to 274.0 ps (south) and
-       271.5 to 276.8 ps (north), inside clk_core's 257.7 to 292.7 ps
+       1 track over) and 244 elsewhere; detailed routing ends with no
+       fault. The stages' clock arrives at 284.7 to 291.2 ps (south) and
+       282.4 to 294.4 ps (north), inside clk_core's 268.4 to 328.4 ps
    * - The per-queue CRC32C update of back-to-back segments of one queue
        takes one cycle
      - The state stays in flops, and the loop is one 32-input XOR tree with
        the state's place kept one-hot (section Data flow)
-     - Setup slack of the loop +85.8 ps, hold +56.7 ps
+     - Setup slack of the loop +111.7 ps, hold +58.3 ps
    * - Regional enables lose the gap between gate and leaf arrival
      - The gates sit near the trunk, so each gate's clock arrives early and
        its enable must settle before that arrival
-     - The gates' clock arrives at 34.7 ps (place) to 116.1 ps (crc),
-       against leaf means of 264 to 283 ps. The enables keep setup slack of
-       +188.7 ps (parse), +142.3 ps (place), +142.5 ps (recall) and
-       +172.5 ps (crc)
+     - The gates' clock arrives at 33.5 ps (place) to 138.6 ps (crc),
+       against leaf means of 274 to 287 ps. The enables keep setup slack of
+       +195.8 ps (parse), +125.7 ps (place), +125.8 ps (recall) and
+       +168.8 ps (crc)
    * - The 10-cycle cut-through bound limits pipelining ahead of placement
      - The read admission keeps most waits ahead of the FIFO read (sections
        Pipeline and Latency)
-     - Latency bench, seeds 1 to 20 (``make latency`` in run s15): first W
-       at 7 cycles when nothing waits; 2 beats at 11 cycles in the stream
-       phase, 853 up to 12 cycles with commands and write errors, 5,517 up
-       to 60 cycles after write stalls; short PDUs reach 20 cycles (``make
-       latency-short``). The bound is open
+     - Latency bench, seeds 1 to 20 (``make latency`` in run s18): first W
+       at 7 cycles when nothing waits; 3 beats at 11 cycles in the stream
+       phase, 747 up to 13 cycles with commands and write errors, 5,129 up
+       to 88 cycles after write stalls; short PDUs reach 20 cycles (``make
+       latency-short``, RTL of commit 68bd8d6). The bound is open
 
 RTL freeze
 ----------
