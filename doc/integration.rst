@@ -7,12 +7,15 @@ for each of its two ports. The die is 212.760 x 298.080 um, fixed at RTL
 freeze. These notes give what you need to place, connect, time and power the
 block in the chip. Its function, ports and registers are specified in the
 Stannite-NRX interface, and its inside in the Stannite-NRX plan. Figures
-named with run s15 come from the final layout of the closing sign-off run
-s15 (commit fc6cea1, RTL of commit df95b2a), which is release 1.1's, and
-figures named with run s11 from the layout of release 1.0 (commit 2b6f00a),
-where they were not measured again. The pin table is s15's. The block is not
-signed off: sign-off passes (run s15), but the latency limit in section Known
-limits stands open.
+named with run s18 come from the final layout of the closing sign-off run
+s18 (commit ed08844, RTL of commit 68bd8d6), the current layout, which runs
+s16 and s17 made with the same final DEF. Figures named with run s15 come
+from release 1.1's layout (commit fc6cea1, RTL of commit df95b2a), and those
+named with run s11 from the layout of release 1.0 (commit 2b6f00a), where
+they were not measured again. The pin table is that of the current layout.
+The block is not signed off: sign-off ends open on the mutant score (run
+s18), and the latency and line-rate limits in section Known limits stand
+open.
 
 Hand-off
 --------
@@ -78,14 +81,13 @@ buffer, and every output comes from a register next to its pin. Five
 handshake outputs (``cmd_ready``, ``cpl_valid``, ``m_axi_awvalid``,
 ``m_axi_wvalid`` and ``m_axi_bready``) pass one to three gates between their
 register and the port buffer, which the timing models count in their
-clock-to-output. ``s_axis_tready`` passed one such gate in the layout of run
-s15, and in the RTL as it stands it comes straight from its register, which
+clock-to-output. ``s_axis_tready`` comes straight from its register, which
 falls on ``clk_mac`` edges in reset as well. Pins on the west and east
 edges are on M4, and those on the south and north edges on M5, with the odd
 bits of the crossing bus on M7. The table gives each port's place as the
 centre of its pin along the edge, in um from the die's lower-left corner (y
 on the west and east edges, x on the south and north edges). It is generated
-by ``make port-table RUN=s11`` from the final DEF. Buses whose bits are not in
+by ``make port-table RUN=s17`` from the final DEF. Buses whose bits are not in
 bit order were placed by wire length, so take each pin from the LEF.
 
 .. include:: integration-ports.rst
@@ -558,7 +560,9 @@ layout flat on ``nrx_SS.spef`` with the same budgets. The check fails unless
 each port group's setup and hold slack on the abstract lie within 10 ps of
 the flat figure, every pin's name, layer, side and shape in the LEF equal
 the final DEF's, and each clock's insertion in the model lies within 5 ps of
-the per-region report. On the layout of run s11 it passes: the groups lie
-0.4 to 1.0 ps apart, and the insertion within 0.5 ps. ``VIEW_LEF`` and ``VIEW_LIB`` take
+the per-region report. On the layout of run s18 it passes: the groups lie
+0.6 to 5.0 ps apart (``s_axis`` the widest, its setup slack 5.0 ps better on
+the abstract), and the insertion within 5.0 ps (the earliest ``clk_mac``
+arrival). ``VIEW_LEF`` and ``VIEW_LIB`` take
 other views. The run record Hand-off views and their check (v1) describes
 the method on the earlier layout and the failures seen on bad inputs.
