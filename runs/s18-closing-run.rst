@@ -57,10 +57,13 @@ s15's by the new RTL: 136,479 cells counted by sign-off after synthesis
 Target scripts
 --------------
 
-``make signoff`` then ran its own targets on the final layout. The same
+``make signoff`` then ran its own targets on the final layout, and ended
+``make signoff: FAIL`` after 4 hours 31 minutes, on ``make latency`` and
+``make line-rate`` alone (``line-rate: FAIL, 7 of 8 runs``). The same
 targets ran on a second clean clone (commit 0ac462f) that took s18's build
 folder, whose stage checksums matched, together with ``make views``,
-``make check-views``, ``make clock-report-final`` and ``make risk-report``:
+``make check-views``, ``make clock-report-final`` and ``make risk-report``,
+with the same results:
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +92,7 @@ folder, whose stage checksums matched, together with ``make views``,
    * - ``make risk-report``
      - ``runs/s18-risks.txt``, given in the plan, section Known risks
 
-``make signoff`` therefore fails, on ``make latency`` and ``make
-line-rate``, both listed in ``signoff/pending``.
+Both misses are listed in ``signoff/pending``.
 
 What was not run
 ----------------
