@@ -1115,8 +1115,10 @@ module nrx_prs
 
   // ------------------------------------------------------------------
   // sweep after a stream reset
-  // A queue command is applied between two sweep steps. One for a queue the sweep has yet to reach first stops
-  // the queue if it was open, then marks the entry so the sweep passes it by and only clears the mark.
+  // A queue command is applied between two sweep steps once every beat ahead of its mark has been read; one with
+  // beats still unread ahead of its mark waits for the end of the sweep, since no beat is read during it. One for a
+  // queue the sweep has yet to reach first stops the queue if it was open, then marks the entry so the sweep passes
+  // it by and only clears the mark.
   logic apply_ahead;
   logic sweep_stop;
   logic sweep_advance;
@@ -1274,7 +1276,7 @@ module nrx_prs
           if (sweep_address == 8'd255) begin
             mode_next = M_RUN;
           end else begin
-            mode_next = qcmd_valid ? M_SWEEP_FETCH : M_SWEEP_READ;
+            mode_next = command_due ? M_SWEEP_FETCH : M_SWEEP_READ;
           end
         end
       end
