@@ -475,7 +475,8 @@ ERROR response its value is not defined until the next read ends.
      - Counts
    * - 0x040
      - ``BEATS``
-     - every beat taken on ``s_axis``
+     - every beat taken on ``s_axis``, except those that a reset loses in
+       the FIFO
    * - 0x044
      - ``PDUS``
      - every PDU header found on an open queue, those that stop it included
@@ -541,7 +542,8 @@ Each reset must be held for at least 40 ns with every clock running.
        free), counters, ``CONTROL``, the pipeline, both FIFO sides
      - ``cmd_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
        ``m_axi_bready`` and ``cpl_valid`` are 0 from the first rising edge
-       after assertion, and ``s_axis_tready`` as for ``rst_mac_n``. AHB
+       after assertion, and ``s_axis_tready`` as for ``rst_mac_n``, with the
+       same loss of beats. AHB
        accesses end with ERROR.
        After release the memories are cleared, with ``cmd_ready`` and
        ``s_axis_tready`` 0, for up to 300 cycles.
@@ -549,8 +551,10 @@ Each reset must be held for at least 40 ns with every clock running.
      - Both FIFO sides; every open queue becomes stopped
      - ``s_axis_tready`` is 0 from the third ``clk_mac`` edge after
        assertion (the fourth when the assertion falls within a flop's setup
-       window), so a beat can still be taken at that edge. It stays 0 until
-       both FIFO sides have left reset.
+       window), so a beat can still be taken at each edge up to that one.
+       Beats taken at these edges are lost with the FIFO, as are the beats
+       that it holds. ``s_axis_tready`` stays 0 until both FIFO sides have
+       left reset.
    * - ``rst_fab_n``
      - The AHB bridge and both halves of its handshake
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first
