@@ -589,3 +589,12 @@ either side. A ``CLOSE`` leaves the queue closed in both orders, but an
 ``OPEN`` sent just before a stream reset can leave the queue open or
 stopped. After a stream reset, send ``OPEN`` again for every queue that you
 want open.
+
+The engine parses no beat for about 512 ``clk_core`` cycles after
+``rst_mac_n`` asserts, while ``s_axis`` takes beats again as soon as both
+FIFO sides have left reset. A command accepted behind such beats waits until
+they are parsed, so segments taken before its acceptance see the old state,
+as section Queues says. A queue opened after a stream reset therefore parses
+as its new connection the segments taken before the ``OPEN``, and a queue
+opened and closed within those cycles loses the PDUs of the segments taken
+between the two commands.

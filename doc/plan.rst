@@ -354,10 +354,14 @@ interface, section Queues.
 
 After ``rst_mac_n`` the parser sweeps all 256 queues in about 512 cycles
 (2 a queue) and stops every open one. Each stop item of the sweep ends the
-queue's last C2HData PDU as a queue command's does. Queue commands are
-applied between the steps of the sweep, without a check of their marks. A
-queue command accepted just before ``rst_mac_n`` that reaches the parser
-during the sweep is applied as if it came after the reset: the queue gets
+queue's last C2HData PDU as a queue command's does. The parser reads no beat
+during the sweep, while the FIFO takes beats again once both its sides have
+left reset. A queue command whose mark has been reached is applied between
+two steps of the sweep. One with beats still unread ahead of its mark waits
+until the sweep has ended and those beats are parsed, so a segment taken
+before the command's acceptance sees the old state. The stream reset clears
+every mark, so a command accepted before ``rst_mac_n`` and not yet applied
+is applied during the sweep, as if it came after the reset: the queue gets
 its ``STOPPED`` record but is left in the command's new state. This is a
 known gap.
 
