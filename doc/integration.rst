@@ -265,6 +265,16 @@ bounded to 1.0 ns from the pin and have no hold check, in both modes.
 the block clears its memories for up to 300 ``clk_core`` cycles, and it
 accepts no stream beat until software sets ``CONTROL.ENABLE``.
 
+``rst_mac_n`` resets the stream FIFO. The beats that it holds are lost, and
+so are the beats taken at the ``clk_mac`` edges before ``s_axis_tready``
+falls at the third edge after assertion. ``BEATS`` counts none of them.
+Every open queue is stopped. For about 512 ``clk_core`` cycles after the
+assertion the block parses no beat, while ``s_axis`` takes beats again as
+soon as the FIFO has left reset. A queue command accepted behind such beats
+waits until they are parsed, so send ``OPEN`` for each queue that you want
+open again before its new connection's segments arrive (interface, section
+Resets).
+
 ``rst_fab_n`` touches the AHB side alone. ``ahb_hreadyout`` is 1 and
 ``ahb_hresp`` 0 from the first ``clk_fab`` edge after it asserts, and an
 access that starts in the first edges after its release is held and served.
