@@ -2207,6 +2207,7 @@
       "line_rate_capsule_resp": run_capsule_resp();
       "plen_in_header": run_plen_in_header();
       "command_order": run_command_order();
+      "sweep_commands": run_sweep_commands();
       "cut_pdu": run_cut_pdu();
       "record_hold": run_record_hold(0);
       "record_slow_sink": run_record_hold(1);

@@ -734,3 +734,279 @@
     $display("cut_pdu: %0d of %0d phases broke the Placement rules", phases_missed, phases_run);
     finish();
   endtask
+
+  //-------------------------------------------------------------------------------------------------------------------
+  // queue commands during the sweep after rst_mac_n
+  //-------------------------------------------------------------------------------------------------------------------
+
+  // A relayed R2T PDU without digests whose CID field carries a tag in bits 15:12, padded with dropped data to PLEN.
+  function automatic bytes_t tagged_r2t(bit [3:0] tag, int plen);
+    bytes_t pdu;
+    pdu = other_pdu(rng, 8'h09, 24, plen - 24, 0);
+    put_le(pdu, 8, 2, {tag, 12'(rng.range(0, 4095))});
+    return pdu;
+  endfunction
+
+  function automatic longint record_time(int from, int kind, int qid);
+    for (int i = from; i < seen_records.size(); i++)
+      if (seen_records[i][2:0] == kind && seen_records[i][11:4] == qid)
+        return seen_record_ps[i];
+    return -1;
+  endfunction
+
+  function automatic int beats_of(int bytes);
+    return (bytes + 31) / 32;
+  endfunction
+
+  // Pick a marker queue high in the sweep and a queue under test apart from it, leave the marker open and the
+  // queue under test closed, and assert rst_mac_n. The marker's STOPPED record shows the sweep still running.
+  task automatic sweep_start(output int marker, output int qid, output int from, output bit [31:0] dropped,
+                             output longint reset_ps);
+    marker = rng.range(200, 255);
+    qid = rng.range(1, 190);
+    close_queue(qid);
+    open_queue(marker, 0, 0);
+    queue_hd[qid] = 0;
+    queue_dd[qid] = 0;
+    wait_core(200);
+    reg_read(12'h04C, dropped);
+    from = seen_records.size();
+    fork
+      pulse_reset(0, 1, 0, 40.0);
+    join_none
+    reset_ps = core_ps;
+    wait_core(1);
+  endtask
+
+  // Judge the queue's HEADER records by tag, its STOPPED records, BEATS_DROPPED against the model and the expected
+  // rise, and that the command met the sweep.
+  task automatic sweep_judge(string what, int from, int qid, int marker, longint command_ps, longint reset_ps,
+                             bit [31:0] dropped, int dropped_beats, bit [3:0] old_tag, int old_want,
+                             bit [3:0] new_tag, int new_want);
+    int seen_old;
+    int seen_new;
+    int stops;
+    longint marker_ps;
+    bit [31:0] value;
+    seen_old = records_of(from, KIND_HEADER, qid, -1, -1, old_tag);
+    seen_new = records_of(from, KIND_HEADER, qid, -1, -1, new_tag);
+    stops = records_of(from, KIND_STOPPED, qid);
+    marker_ps = record_time(from, KIND_STOPPED, marker);
+    reg_read(12'h04C, value);
+    $display("sweep_commands:   old segment %0d of %0d HEADER records, new segment %0d of %0d, %0d STOPPED, BEATS_DROPPED +%0d of %0d",
+             seen_old, old_want, seen_new, new_want, stops, value - dropped, dropped_beats);
+    $display("sweep_commands:   STOPPED record of marker queue %0d %0d cycles after rst_mac_n", marker,
+             (marker_ps < 0) ? -1 : (marker_ps - reset_ps) / model.cycle_ps);
+
+    // the command must have met the sweep
+    if (marker_ps < 0)
+      fail_always($sformatf("sweep_commands: no STOPPED record of marker queue %0d after rst_mac_n", marker));
+    else if (marker_ps <= command_ps)
+      fail_always($sformatf("sweep_commands: the sweep had passed queue %0d before the command of %s", marker, what));
+
+    // the old segment under the old state, the new one under the new state
+    if (seen_old != old_want)
+      fail_always($sformatf("Queues: %0d HEADER records of queue %0d's segment taken before the %s, expected %0d under the old state",
+                            seen_old, qid, what, old_want));
+    if (seen_new != new_want)
+      fail_always($sformatf("Queues: %0d HEADER records of queue %0d's segment that started 64 cycles or more after the %s, expected %0d under the new state",
+                            seen_new, qid, what, new_want));
+    if (stops != 0)
+      fail_always($sformatf("Queues: queue %0d stopped (reason %0d) after the %s", qid, stop_reason(from, qid), what));
+    if (value != model.counters[EV_BEATS_DROPPED])
+      fail_always($sformatf("Queues: BEATS_DROPPED reads %0d after the %s, the model counts %0d", value, what,
+                            model.counters[EV_BEATS_DROPPED]));
+    if (value - dropped != dropped_beats)
+      fail_always($sformatf("Queues: BEATS_DROPPED rose by %0d after the %s, expected %0d", value - dropped, what,
+                            dropped_beats));
+  endtask
+
+  // Case a: one two-beat segment of a closed queue is taken after the stream reset, then OPEN of that queue is
+  // accepted a few cycles after its last beat, while the sweep runs. The segment must be dropped and a segment
+  // starting 64 cycles or more after the OPEN parsed.
+  task automatic sweep_open_after_segment();
+    int marker;
+    int qid;
+    int from;
+    int plen;
+    int wanted;
+    int delay;
+    int spacing;
+    bit [31:0] dropped;
+    bit [127:0] word;
+    longint reset_ps;
+    longint old_start_ps;
+    longint accept_ps;
+    string what;
+    phase_begin();
+    sweep_start(marker, qid, from, dropped, reset_ps);
+    word = cmd_word(OP_OPEN, qid, 0, 0, 0);
+
+    // send the old segment once the FIFO has left reset
+    wait_core(8);
+    plen = rng.range(33, 64);
+    stream.plan(qid, tagged_r2t(4'hA, plen), rng.range(0, 40));
+    wanted = rng.range(2, 16);
+    command_after_segment(qid, wanted, word, accept_ps, delay);
+    old_start_ps = segment_start_ps[qid];
+    what = $sformatf("%s accepted %0d cycles after rst_mac_n and %0d cycles after the last beat of a %0d-byte R2T",
+                     command_name(word), (accept_ps - reset_ps) / model.cycle_ps, delay, plen);
+    $display("sweep_commands: %s", what);
+    if (old_start_ps >= accept_ps)
+      fail_always($sformatf("sweep_commands: the old segment of queue %0d started after the OPEN", qid));
+
+    // send a segment after the window
+    spacing = rng.range(64, 120);
+    stream.not_before[qid] = accept_ps + spacing * model.cycle_ps;
+    stream.plan(qid, tagged_r2t(4'hB, rng.range(24, 64)));
+    phase_settle(what);
+    if (segment_start_ps[qid] < accept_ps + 64 * model.cycle_ps)
+      fail_always($sformatf("sweep_commands: the new segment of queue %0d started inside the 64-cycle window", qid));
+    sweep_judge(what, from, qid, marker, accept_ps, reset_ps, dropped, 2, 4'hA, 0, 4'hB, 1);
+    phase_end();
+  endtask
+
+  // Case b: OPEN of a closed queue is accepted just after the assertion, one segment of two R2T PDUs is taken 60
+  // to 200 cycles later, and CLOSE is accepted a few cycles after its last beat, all inside the sweep. Both PDUs
+  // must give their HEADER records, and a segment starting 64 cycles or more after the CLOSE is dropped.
+  task automatic sweep_close_after_segment();
+    int marker;
+    int qid;
+    int from;
+    int first_plen;
+    int second_plen;
+    int wanted;
+    int delay;
+    int after_open;
+    int serial;
+    int new_plen;
+    bit [31:0] dropped;
+    bit [127:0] open_word;
+    bit [127:0] close_word;
+    bytes_t data;
+    bytes_t second;
+    longint reset_ps;
+    longint open_ps;
+    longint old_start_ps;
+    longint accept_ps;
+    string what;
+    phase_begin();
+    sweep_start(marker, qid, from, dropped, reset_ps);
+    open_word = cmd_word(OP_OPEN, qid, 0, 0, 0);
+    close_word = cmd_word(OP_CLOSE, qid, 0);
+
+    // open during the reset
+    wait_core(rng.range(0, 3));
+    serial = post_cmd(open_word);
+    wait_taken(serial);
+    open_ps = accepted_at(open_word);
+
+    // send the segment, then close behind it
+    after_open = rng.range(60, 200);
+    wait_core(after_open);
+    first_plen = rng.range(33, 48);
+    second_plen = rng.range(33, 48);
+    data = tagged_r2t(4'hC, first_plen);
+    second = tagged_r2t(4'hC, second_plen);
+    append(data, second);
+    stream.plan(qid, data);
+    wanted = rng.range(2, 20);
+    command_after_segment(qid, wanted, close_word, accept_ps, delay);
+    old_start_ps = segment_start_ps[qid];
+    what = $sformatf("%s accepted %0d cycles after rst_mac_n and %0d cycles after the last beat of a segment of two R2T PDUs (PLEN %0d and %0d) that started %0d cycles after the OPEN",
+                     command_name(close_word), (accept_ps - reset_ps) / model.cycle_ps, delay, first_plen, second_plen,
+                     (old_start_ps - open_ps) / model.cycle_ps);
+    $display("sweep_commands: %s", what);
+    if (old_start_ps <= open_ps + 64 * model.cycle_ps || old_start_ps >= accept_ps)
+      fail_always($sformatf("sweep_commands: the old segment of queue %0d did not start between the OPEN's window and the CLOSE",
+                            qid));
+
+    // send a segment after the window
+    stream.not_before[qid] = accept_ps + rng.range(64, 120) * model.cycle_ps;
+    new_plen = rng.range(24, 64);
+    stream.plan(qid, tagged_r2t(4'hD, new_plen));
+    phase_settle(what);
+    if (segment_start_ps[qid] < accept_ps + 64 * model.cycle_ps)
+      fail_always($sformatf("sweep_commands: the new segment of queue %0d started inside the 64-cycle window", qid));
+    sweep_judge(what, from, qid, marker, accept_ps, reset_ps, dropped, beats_of(new_plen), 4'hC, 2, 4'hD, 0);
+    phase_end();
+  endtask
+
+  // Case c: OPEN just after the assertion, one segment of an R2T 60 to 120 cycles later, then CLOSE a few cycles
+  // after its last beat and OPEN with header digests on 0 to 8 cycles behind the CLOSE, all inside the sweep. The
+  // segment must be parsed without header digests, and a segment starting 64 cycles or more after the second
+  // OPEN with them.
+  task automatic sweep_reopen_after_segment();
+    int marker;
+    int qid;
+    int from;
+    int plen;
+    int wanted;
+    int delay;
+    int serial;
+    int behind;
+    bit [31:0] dropped;
+    bit [127:0] open_word;
+    bit [127:0] close_word;
+    bit [127:0] reopen_word;
+    longint reset_ps;
+    longint open_ps;
+    longint old_start_ps;
+    longint close_ps;
+    longint accept_ps;
+    string what;
+    phase_begin();
+    sweep_start(marker, qid, from, dropped, reset_ps);
+    open_word = cmd_word(OP_OPEN, qid, 0, 0, 0);
+    close_word = cmd_word(OP_CLOSE, qid, 0);
+    reopen_word = cmd_word(OP_OPEN, qid, 0, 1, 0);
+
+    // open during the reset
+    wait_core(rng.range(0, 3));
+    serial = post_cmd(open_word);
+    wait_taken(serial);
+    open_ps = accepted_at(open_word);
+
+    // send the segment, then close and open again behind it
+    wait_core(rng.range(60, 120));
+    plen = rng.range(33, 64);
+    stream.plan(qid, tagged_r2t(4'hC, plen));
+    wanted = rng.range(2, 10);
+    command_after_segment(qid, wanted, close_word, close_ps, delay);
+    old_start_ps = segment_start_ps[qid];
+    behind = rng.range(0, 8);
+    wait_core(behind);
+    serial = post_cmd(reopen_word);
+    wait_taken(serial);
+    accept_ps = accepted_at(reopen_word);
+    queue_hd[qid] = 1;
+    what = $sformatf("%s accepted %0d cycles after rst_mac_n and %0d cycles after CLOSE %0d, which came %0d cycles after the last beat of a %0d-byte R2T",
+                     command_name(reopen_word), (accept_ps - reset_ps) / model.cycle_ps,
+                     edges_between(close_ps, accept_ps) + 1, qid, delay, plen);
+    $display("sweep_commands: %s", what);
+    if (old_start_ps <= open_ps + 64 * model.cycle_ps || old_start_ps >= close_ps)
+      fail_always($sformatf("sweep_commands: the old segment of queue %0d did not start between the OPEN's window and the CLOSE",
+                            qid));
+
+    // send a segment after the window
+    stream.not_before[qid] = accept_ps + rng.range(64, 120) * model.cycle_ps;
+    stream.plan(qid, tagged_pdus(4'hD, 1, 1));
+    phase_settle(what);
+    if (segment_start_ps[qid] < accept_ps + 64 * model.cycle_ps)
+      fail_always($sformatf("sweep_commands: the new segment of queue %0d started inside the 64-cycle window", qid));
+    sweep_judge(what, from, qid, marker, accept_ps, reset_ps, dropped, 0, 4'hC, 1, 4'hD, 1);
+    phase_end();
+  endtask
+
+  task automatic run_sweep_commands();
+    watchdog_us = 300.0;
+    start_dut();
+    for (int round = 0; round < 8; round++) begin
+      sweep_open_after_segment();
+      sweep_close_after_segment();
+      sweep_reopen_after_segment();
+    end
+    $display("sweep_commands: %0d of %0d phases broke the Queues or Resets rule or its checks", phases_missed,
+             phases_run);
+    finish();
+  endtask
