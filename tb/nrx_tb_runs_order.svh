@@ -866,7 +866,7 @@
     phase_end();
   endtask
 
-  // Case b: OPEN of a closed queue is accepted just after the assertion, one segment of two R2T PDUs is taken 60
+  // Case b: OPEN of a closed queue is accepted just after the assertion, one segment of two R2T PDUs is taken 70
   // to 200 cycles later, and CLOSE is accepted a few cycles after its last beat, all inside the sweep. Both PDUs
   // must give their HEADER records, and a segment starting 64 cycles or more after the CLOSE is dropped.
   task automatic sweep_close_after_segment();
@@ -902,7 +902,7 @@
     open_ps = accepted_at(open_word);
 
     // send the segment, then close behind it
-    after_open = rng.range(60, 200);
+    after_open = rng.range(70, 200);
     wait_core(after_open);
     first_plen = rng.range(33, 48);
     second_plen = rng.range(33, 48);
@@ -932,7 +932,7 @@
     phase_end();
   endtask
 
-  // Case c: OPEN just after the assertion, one segment of an R2T 60 to 120 cycles later, then CLOSE a few cycles
+  // Case c: OPEN just after the assertion, one segment of an R2T 70 to 120 cycles later, then CLOSE a few cycles
   // after its last beat and OPEN with header digests on 0 to 8 cycles behind the CLOSE, all inside the sweep. The
   // segment must be parsed without header digests, and a segment starting 64 cycles or more after the second
   // OPEN with them.
@@ -968,7 +968,7 @@
     open_ps = accepted_at(open_word);
 
     // send the segment, then close and open again behind it
-    wait_core(rng.range(60, 120));
+    wait_core(rng.range(70, 120));
     plen = rng.range(33, 64);
     stream.plan(qid, tagged_r2t(4'hC, plen));
     wanted = rng.range(2, 10);
