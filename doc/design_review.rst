@@ -612,9 +612,13 @@ list.
        that arrive during the sweep of about 512 cycles can see the wrong
        state.
      - low
-     - None in the RTL.
-     - No bench run makes this case on purpose
-     - open: shown by reading the RTL, not tested
+     - The sweep now applies a command only once its mark has been
+       reached. One with beats ahead of its mark waits for the end of the
+       sweep and for those beats.
+     - ``sweep_commands``
+     - passes, closed by the RTL mend: fails all 24 phases on seeds 1 to 8
+       on the RTL of commit 644abf2 and passes them on the RTL of commit
+       89eb63e
    * - R42
      - Every queue command now reaches the parser about 7 cycles later,
        while its mark follows the FIFO fill, and ``cmd_ready`` stays 0
