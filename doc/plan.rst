@@ -1372,41 +1372,41 @@ Known risks
 -----------
 
 The hand-off sheet names four risks. The figures below come from the final
-layout of the closing run s18 at SS, with the hand-off parasitics and
+layout of the closing run s19 at SS, with the hand-off parasitics and
 propagated clocks, as ``make risk-report`` writes them
-(``runs/s18-risks.txt``).
+(``runs/s19-risks.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Risk
      - Answer
-     - Figure (run s18)
+     - Figure (run s19)
    * - The crossing bus takes tracks that the wide buses want, and its
        ungated flops must land within skew
      - The bus has its own column (x 103.7 to 130.1 um, 12.4% of the die's
        width) and crosses only the placement datapath. Both stages sit on
        the ungated branch in fixed regions at the edges.
-     - Global routing leaves 1 crowded gcell edge in the column (vertical,
-       1 track over) and 244 elsewhere; detailed routing ends with no
-       fault. The stages' clock arrives at 284.7 to 291.2 ps (south) and
-       282.4 to 294.4 ps (north), inside clk_core's 268.4 to 328.4 ps
+     - Global routing leaves 5 crowded gcell edges in the column (3 tracks
+       over, all vertical) and 229 elsewhere; detailed routing ends with no
+       fault. The stages' clock arrives at 251.1 to 265.8 ps (south) and
+       257.5 to 263.0 ps (north), inside clk_core's 249.9 to 305.7 ps
    * - The per-queue CRC32C update of back-to-back segments of one queue
        takes one cycle
      - The state stays in flops, and the loop is one 32-input XOR tree with
        the state's place kept one-hot (section Data flow)
-     - Setup slack of the loop +111.7 ps, hold +58.3 ps
+     - Setup slack of the loop +70.8 ps, hold +51.3 ps
    * - Regional enables lose the gap between gate and leaf arrival
      - The gates sit near the trunk, so each gate's clock arrives early and
        its enable must settle before that arrival
-     - The gates' clock arrives at 33.5 ps (place) to 138.6 ps (crc),
-       against leaf means of 274 to 287 ps. The enables keep setup slack of
-       +195.8 ps (parse), +125.7 ps (place), +125.8 ps (recall) and
-       +168.8 ps (crc)
+     - The gates' clock arrives at 33.4 ps (place) to 138.6 ps (crc),
+       against leaf means of 277 to 290 ps. The enables keep setup slack of
+       +139.0 ps (parse), +122.2 ps (place), +133.8 ps (recall) and
+       +129.5 ps (crc)
    * - The 10-cycle cut-through bound limits pipelining ahead of placement
      - The read admission keeps most waits ahead of the FIFO read (sections
        Pipeline and Latency)
-     - Latency bench, seeds 1 to 20 (``make latency`` in run s18): first W
+     - Latency bench, seeds 1 to 20 (``make latency`` in run s19): first W
        at 7 cycles when nothing waits; 3 beats at 11 cycles in the stream
        phase, 747 up to 13 cycles with commands and write errors, 5,129 up
        to 88 cycles after write stalls; short PDUs reach 20 cycles (``make
@@ -1455,7 +1455,10 @@ with the write-order fix of commit 938751c it was 133,979 cells in 18,520 um2
 admission of commit 347bdf3 137,625 cells with the same registers, in 29,199
 um2 with the macros. With the mends of commit 68bd8d6, which drop the 256
 recall flags of placement, it is 136,489 cells, 23,377 of them registers, in
-29,109 um2 with the macros. It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
+29,109 um2 with the macros. With the mend of commit 89eb63e, which makes a
+queue command wait through the sweep after a stream reset, it is 136,968
+cells, 23,377 of them registers, in 29,153 um2 with the macros (run s19).
+It replaces the first estimate of 50,000 cells. The table below gives each unit's share. It
 comes from a synthesis of the same RTL with the units kept apart, which you
 regenerate with ``make unit-size``. Kept borders stop logic from merging
 across units, so that netlist is 1.7% larger than the flat one, and only the
