@@ -4,12 +4,10 @@
   // rate as the share of offered clk_mac cycles that took a beat
   //-------------------------------------------------------------------------------------------------------------------
 
-  localparam int RATE_FROM = 400;
-  localparam int RATE_BEATS = 5600;
-
-  // A shortfall of 0.5% fills the FIFO's 61 free entries only after 12,200 beats, and s_axis_tready stays high
-  // until then. Streams that must show such a shortfall are measured from beat 12,800 instead.
+  // Every window opens 12,800 beats into its stream. A shortfall of 0.5% fills the FIFO's 61 free entries only
+  // after 12,200 beats, and s_axis_tready stays high until then.
   localparam int LONG_RATE_FROM = 12800;
+  localparam int RATE_BEATS = 5600;
 
   int rate_beats = 0;
   int rate_from = -1;
@@ -76,7 +74,7 @@
     name = $sformatf("switch_%0d_queues_%0d_beats", queues.size(), segment_beats);
     $display("%s: C2HData PDUs of 4,000 bytes in segments of %0d bytes taking turns among %0d queues", name,
              32 * segment_beats, queues.size());
-    pdus = ((RATE_FROM + RATE_BEATS + 600) * 32 + 4000 * queues.size() - 1) / (4000 * queues.size());
+    pdus = ((LONG_RATE_FROM + RATE_BEATS + 600) * 32 + 4000 * queues.size() - 1) / (4000 * queues.size());
 
     // install one command a queue, then build its PDUs
     foreach (queues[i]) begin
@@ -93,7 +91,7 @@
     wait_core(150);
 
     // plan the segments in turn
-    rate_window(RATE_FROM, RATE_BEATS);
+    rate_window(LONG_RATE_FROM, RATE_BEATS);
     left = queues.size();
     while (left > 0) begin
       left = 0;
@@ -234,7 +232,7 @@
         int offsets[$];
         bank_list(count, both, banks, offsets);
         turns_stream($sformatf("commands_%0d_%0s_%0d", count, both ? "both_banks" : "one_bank", size), qid, size,
-                     banks, offsets, 48, 10, 44, RATE_FROM);
+                     banks, offsets, 48, 10, 44, LONG_RATE_FROM);
       end
     end
     finish();
@@ -265,8 +263,8 @@
       name = $sformatf("relayed_%0d", size);
       $display("%s: R2T PDUs of %0d bytes, one a segment of %0d beats; four completion cycles a PDU allow %0.1f Gb/s",
                name, size, beats, (beats * 1.0 / 4.0 >= 0.78125) ? 200.0 : 200.0 * beats / (4.0 * 0.78125));
-      rate_window(RATE_FROM, RATE_BEATS);
-      for (int p = 0; p < (RATE_FROM + RATE_BEATS + 400) / beats; p++)
+      rate_window(LONG_RATE_FROM, RATE_BEATS);
+      for (int p = 0; p < (LONG_RATE_FROM + RATE_BEATS + 400) / beats; p++)
         stream.plan(qid, other_pdu(rng, 8'h09, 24, size - 24, 0));
       rate_close(name);
       drain = 1;
