@@ -62,28 +62,60 @@
       fail($sformatf("%s: %0.1f Gb/s, below line rate", name, rate_last_gbps));
   endtask
 
+  // comma-separated numbers of a plusarg, empty when it is not given
+  function automatic void plusarg_list(string name, output int values[$]);
+    string text;
+    int at;
+    values = {};
+    if (!$value$plusargs({name, "=%s"}, text))
+      return;
+    at = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        values.push_back(text.substr(at, i - 1).atoi());
+        at = i + 1;
+      end
+  endfunction
+
+  // a plusarg's number, or the run's own value
+  function automatic int plusarg_int(string name, int value);
+    void'($value$plusargs({name, "=%d"}, value));
+    return value;
+  endfunction
+
+  // keep the values of a list that a plusarg names, or all of them
+  function automatic void narrow(string name, inout int values[$]);
+    int value;
+    if ($value$plusargs({name, "=%d"}, value))
+      values = {value};
+  endfunction
+
   //-------------------------------------------------------------------------------------------------------------------
   // two and three-beat segments that switch queues
   //-------------------------------------------------------------------------------------------------------------------
 
-  task automatic switch_stream(int queues[$], int segment_beats);
+  task automatic switch_stream(int queues[$], int segment_beats, int size);
     string name;
     bytes_t data[8];
+    int datal;
     int pdus;
     int left;
     name = $sformatf("switch_%0d_queues_%0d_beats", queues.size(), segment_beats);
-    $display("%s: C2HData PDUs of 4,000 bytes in segments of %0d bytes taking turns among %0d queues", name,
+    if (size != 4000)
+      name = $sformatf("%s_%0d_bytes", name, size);
+    $display("%s: C2HData PDUs of %0d bytes in segments of %0d bytes taking turns among %0d queues", name, size,
              32 * segment_beats, queues.size());
-    pdus = ((LONG_RATE_FROM + RATE_BEATS + 600) * 32 + 4000 * queues.size() - 1) / (4000 * queues.size());
+    datal = size - 24;
+    pdus = ((LONG_RATE_FROM + RATE_BEATS + 600) * 32 + size * queues.size() - 1) / (size * queues.size());
 
     // install one command a queue, then build its PDUs
     foreach (queues[i]) begin
       nrx_command command;
       bytes_t bytes;
-      install(command, queues[i], longint'(pdus) * 3976 + 64);
+      install(command, queues[i], longint'(pdus) * datal + 64);
       for (int p = 0; p < pdus; p++) begin
         bytes_t pdu;
-        pdu = c2h_pdu(rng, command.cid, longint'(p) * 3976, 3976, p == pdus - 1, p == pdus - 1, 0, 0);
+        pdu = c2h_pdu(rng, command.cid, longint'(p) * datal, datal, p == pdus - 1, p == pdus - 1, 0, 0);
         append(bytes, pdu);
       end
       data[i] = bytes;
@@ -111,23 +143,28 @@
     drain = 0;
   endtask
 
+  // +queues, +segment_beats and +pdu_bytes choose one case
   task automatic run_queue_switch();
     int queues[$];
+    int counts[$] = '{3, 4, 7};
+    int beats[$] = '{2, 3};
+    int size;
+    narrow("queues", counts);
+    narrow("segment_beats", beats);
+    size = plusarg_int("pdu_bytes", 4000);
     watchdog_us = 400.0;
     start_dut();
     stream.full_beats = 1;
     b_delay_min = 10;
     b_delay_max = 44;
-    for (int pass = 0; pass < 3; pass++) begin
-      int count;
-      count = (pass == 0) ? 3 : ((pass == 1) ? 4 : 7);
-      while (queues.size() < count) begin
+    foreach (counts[c]) begin
+      while (queues.size() < counts[c]) begin
         queues.push_back(10 + 17 * queues.size());
         open_queue(queues[queues.size() - 1], 0, 0);
       end
       wait_core(150);
-      switch_stream(queues, 2);
-      switch_stream(queues, 3);
+      foreach (beats[b])
+        switch_stream(queues, beats[b], size);
     end
     finish();
   endtask
@@ -136,9 +173,9 @@
   // short C2HData PDUs of several commands taking turns on one queue
   //-------------------------------------------------------------------------------------------------------------------
 
-  // Bank -1 takes any free slot, offset -1 any buffer offset.
+  // Bank -1 takes any free slot, offset -1 any buffer offset. Slots given replace the banks.
   task automatic turns_stream(string name, int qid, int size, int banks[$], int offsets[$], int segment_beats,
-                              int delay_min, int delay_max, int from);
+                              int delay_min, int delay_max, int from, int slots[$] = {});
     nrx_command commands[$];
     longint datao[$];
     nrx_source source;
@@ -158,10 +195,12 @@
     // install the commands, then build their PDUs in command order
     foreach (banks[k]) begin
       nrx_command command;
-      install(command, qid, longint'(per_command) * datal + 64, free_slot(banks[k]), offsets[k]);
+      install(command, qid, longint'(per_command) * datal + 64, (k < slots.size()) ? slots[k] : free_slot(banks[k]),
+              (k < offsets.size()) ? offsets[k] : -1);
       commands.push_back(command);
       datao.push_back(0);
     end
+    $display("%s: slots %s, buffer offsets %s", name, slot_text(commands, 0), slot_text(commands, 1));
     source = new();
     for (int i = 0; i < per_command * banks.size(); i++) begin
       int k;
@@ -181,6 +220,18 @@
     drain = 0;
   endtask
 
+  // slots or buffer offsets of the commands, as plusargs take them
+  function automatic string slot_text(nrx_command commands[$], bit offsets);
+    string text;
+    text = "";
+    foreach (commands[k]) begin
+      if (k > 0)
+        text = {text, ","};
+      text = {text, $sformatf("%0d", offsets ? int'(commands[k].base % 32) : commands[k].slot)};
+    end
+    return text;
+  endfunction
+
   // one bank for every command, or the two banks in turn
   function automatic void bank_list(int count, bit both, output int banks[$], output int offsets[$]);
     int bank;
@@ -193,12 +244,19 @@
     end
   endfunction
 
-  // two commands on one bank, buffers 5 and 21 bytes into a block, over the long window
+  // Two commands on one bank, buffers 5 and 21 bytes into a block by default. +offsets and +slots place the
+  // buffers, and +pdu_bytes, +segment_beats, +b_delay_min or +b_delay_max choose one case.
   task automatic run_two_commands();
     int qid;
     int bank;
     int banks[$];
     int offsets[$];
+    int slots[$];
+    int size;
+    int segment_beats;
+    int delay_min;
+    int delay_max;
+    string name;
     watchdog_us = 400.0;
     start_dut();
     qid = 33;
@@ -206,35 +264,79 @@
     wait_core(150);
     bank = rng.range(0, 1);
     banks = {bank, bank};
-    offsets = {5, 21};
-    turns_stream("two_commands_32", qid, 32, banks, offsets, 48, 10, 44, LONG_RATE_FROM);
-    turns_stream("two_commands_40", qid, 40, banks, offsets, 48, 10, 44, LONG_RATE_FROM);
-    turns_stream("two_commands_32_b44", qid, 32, banks, offsets, 48, 44, 44, LONG_RATE_FROM);
-    turns_stream("two_commands_32_own_segments", qid, 32, banks, offsets, 1, 10, 10, LONG_RATE_FROM);
+    plusarg_list("offsets", offsets);
+    if (offsets.size() == 0)
+      offsets = {5, 21};
+    plusarg_list("slots", slots);
+    name = "two_commands";
+    if (offsets[0] != 5 || offsets[1] != 21)
+      name = $sformatf("two_commands_offsets_%0d_%0d", offsets[0], offsets[1]);
+
+    if ($test$plusargs("pdu_bytes") || $test$plusargs("segment_beats") || $test$plusargs("b_delay_min") ||
+        $test$plusargs("b_delay_max")) begin
+      size = plusarg_int("pdu_bytes", 32);
+      segment_beats = plusarg_int("segment_beats", 48);
+      delay_min = plusarg_int("b_delay_min", 10);
+      delay_max = plusarg_int("b_delay_max", 44);
+      turns_stream($sformatf("%0s_%0d_segments_%0d_b%0d_%0d", name, size, segment_beats, delay_min, delay_max), qid,
+                   size, banks, offsets, segment_beats, delay_min, delay_max, LONG_RATE_FROM, slots);
+    end
+    else begin
+      turns_stream({name, "_32"}, qid, 32, banks, offsets, 48, 10, 44, LONG_RATE_FROM, slots);
+      turns_stream({name, "_40"}, qid, 40, banks, offsets, 48, 10, 44, LONG_RATE_FROM, slots);
+      turns_stream({name, "_32_b44"}, qid, 32, banks, offsets, 48, 44, 44, LONG_RATE_FROM, slots);
+      turns_stream({name, "_32_own_segments"}, qid, 32, banks, offsets, 1, 10, 10, LONG_RATE_FROM, slots);
+    end
     finish();
   endtask
 
-  // three and four commands on one bank, four and eight on both
+  // Three and four commands on one bank, four and eight on both. +commands, +banks (one or both) and +pdu_bytes
+  // choose the cases, and +slots and +offsets place the buffers.
   task automatic run_many_commands();
     int qid;
+    int counts[$] = '{3, 4, 4, 8};
+    bit boths[$] = '{0, 0, 1, 1};
+    int sizes[$] = '{32, 40, 48};
+    int slots[$];
+    int offsets_given[$];
+    int count;
+    string banks_text;
+    narrow("pdu_bytes", sizes);
+    plusarg_list("slots", slots);
+    plusarg_list("offsets", offsets_given);
+    if ($value$plusargs("commands=%d", count)) begin
+      if ($value$plusargs("banks=%s", banks_text)) begin
+        counts = {count};
+        boths = {banks_text == "both"};
+      end
+      else
+        for (int pass = counts.size() - 1; pass >= 0; pass--)
+          if (counts[pass] != count) begin
+            counts.delete(pass);
+            boths.delete(pass);
+          end
+    end
+    else if ($value$plusargs("banks=%s", banks_text))
+      for (int pass = counts.size() - 1; pass >= 0; pass--)
+        if (boths[pass] != (banks_text == "both")) begin
+          counts.delete(pass);
+          boths.delete(pass);
+        end
     watchdog_us = 600.0;
     start_dut();
     qid = 35;
     open_queue(qid, 0, 0);
     wait_core(150);
-    for (int pass = 0; pass < 4; pass++) begin
-      int count;
-      bit both;
-      count = (pass == 0) ? 3 : ((pass == 3) ? 8 : 4);
-      both = pass >= 2;
-      for (int size = 32; size <= 48; size += 8) begin
+    foreach (counts[pass])
+      foreach (sizes[s]) begin
         int banks[$];
         int offsets[$];
-        bank_list(count, both, banks, offsets);
-        turns_stream($sformatf("commands_%0d_%0s_%0d", count, both ? "both_banks" : "one_bank", size), qid, size,
-                     banks, offsets, 48, 10, 44, LONG_RATE_FROM);
+        bank_list(counts[pass], boths[pass], banks, offsets);
+        if (offsets_given.size() > 0)
+          offsets = offsets_given;
+        turns_stream($sformatf("commands_%0d_%0s_%0d", counts[pass], boths[pass] ? "both_banks" : "one_bank", sizes[s]),
+                     qid, sizes[s], banks, offsets, 48, 10, 44, LONG_RATE_FROM, slots);
       end
-    end
     finish();
   endtask
 
@@ -243,9 +345,11 @@
   //-------------------------------------------------------------------------------------------------------------------
 
   // Every relayed PDU posts a HEADER record of four words, one a cycle on the completion channel.
+  // +pdu_bytes chooses one size
   task automatic run_relayed();
-    int sizes[4] = '{32, 64, 68, 96};
+    int sizes[$] = '{32, 64, 68, 96};
     int qid;
+    narrow("pdu_bytes", sizes);
     watchdog_us = 400.0;
     start_dut();
     qid = 37;
