@@ -94,8 +94,9 @@
   // two and three-beat segments that switch queues
   //-------------------------------------------------------------------------------------------------------------------
 
-  task automatic switch_stream(int queues[$], int segment_beats, int size);
+  task automatic switch_stream(int queues[$], int segment_beats, int size, int slots[$], int offsets[$]);
     string name;
+    nrx_command commands[$];
     bytes_t data[8];
     int datal;
     int pdus;
@@ -112,7 +113,9 @@
     foreach (queues[i]) begin
       nrx_command command;
       bytes_t bytes;
-      install(command, queues[i], longint'(pdus) * datal + 64);
+      install(command, queues[i], longint'(pdus) * datal + 64, (i < slots.size()) ? slots[i] : -1,
+              (i < offsets.size()) ? offsets[i] : -1);
+      commands.push_back(command);
       for (int p = 0; p < pdus; p++) begin
         bytes_t pdu;
         pdu = c2h_pdu(rng, command.cid, longint'(p) * datal, datal, p == pdus - 1, p == pdus - 1, 0, 0);
@@ -120,6 +123,7 @@
       end
       data[i] = bytes;
     end
+    $display("%s: slots %s, buffer offsets %s", name, slot_text(commands, 0), slot_text(commands, 1));
     wait_core(150);
 
     // plan the segments in turn
@@ -143,15 +147,19 @@
     drain = 0;
   endtask
 
-  // +queues, +segment_beats and +pdu_bytes choose one case
+  // +queues, +segment_beats and +pdu_bytes choose one case, and +slots and +offsets place the buffers
   task automatic run_queue_switch();
     int queues[$];
     int counts[$] = '{3, 4, 7};
     int beats[$] = '{2, 3};
+    int slots[$];
+    int offsets[$];
     int size;
     narrow("queues", counts);
     narrow("segment_beats", beats);
     size = plusarg_int("pdu_bytes", 4000);
+    plusarg_list("slots", slots);
+    plusarg_list("offsets", offsets);
     watchdog_us = 400.0;
     start_dut();
     stream.full_beats = 1;
@@ -164,7 +172,7 @@
       end
       wait_core(150);
       foreach (beats[b])
-        switch_stream(queues, beats[b], size);
+        switch_stream(queues, beats[b], size, slots, offsets);
     end
     finish();
   endtask
