@@ -508,20 +508,21 @@ sign-off's pending list unless it is said otherwise.
        ``+b_delay_max=100`` (``make line-rate``, RTL of commit 68bd8d6)
    * - Line rate of short PDUs of two or more commands taking turns on one
        queue, and of segments of two and three beats that switch queues
-     - Missed with B within 44 cycles: two commands on one bank run at 184.3
-       to 194.4 Gb/s at 32 and 40 bytes, three or four on one bank at 109.7
-       to 153.6, four or eight on both banks at 191.3 to 200, and two-beat
-       segments at 147.0 to 152.7 and three-beat ones at 193.3 (plan,
+     - Missed with B within 44 cycles, at the lowest over the variants
+       measured once the FIFO is full: two commands on one bank run at
+       179.6 to 194.2 Gb/s at 32 and 40 bytes, three or four on one bank at
+       109.6 to 153.5, four or eight on both banks at 182.6 to 200, and
+       two-beat segments at 146.7 and three-beat ones at 171.6 (plan,
        section Line rate; pending as ``line_rate_two_commands``,
        ``line_rate_many_commands`` and ``line_rate_queue_switch``)
-     - ``make line-rate``, RTL of commit 68bd8d6
+     - ``make line-rate``, RTL of commit 89eb63e
    * - Relayed PDUs (every type but C2HData)
      - Each posts a ``HEADER`` record that takes four cycles of the
        completion channel, so a stream of them keeps line rate only when
        they average at least 100 bytes (3.125 full beats). One a segment,
-       PDUs of 32, 64, 68 and 96 bytes run at 64.0, 128.0, 193.7 and 193.7
+       PDUs of 32, 64, 68 and 96 bytes run at 64.0, 128.0, 192.0 and 191.9
        Gb/s (not pending)
-     - run ``line_rate_relayed`` (``make line-rate``, RTL of commit 68bd8d6)
+     - run ``line_rate_relayed`` (``make line-rate``, RTL of commit 89eb63e)
    * - AW and W stalls in mid-stream
      - Stalls of up to 56 cycles keep ``s_axis_tready`` high, and a stall
        of up to 80 cycles can hold it low for up to 24 ``clk_mac`` cycles

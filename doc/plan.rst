@@ -624,12 +624,14 @@ Rates
 ~~~~~
 
 A rate below is the share of the ``clk_mac`` cycles with ``s_axis_tvalid``
-high in which ``s_axis_tready`` was also high, times 200 Gb/s, over the 5,600
-beats that follow beat 400 of the stream, with every AXI ready held high. A
-shortfall first fills the FIFO's 61 free entries before ``s_axis_tready``
-falls, and a shortfall of 0.5% takes 12,200 beats to fill them. Streams whose
-shortfall can be that small are therefore measured over the 5,600 beats that
-follow beat 12,800 (the long window). ``make bench`` runs the streams that
+high in which ``s_axis_tready`` was also high, times 200 Gb/s, with every AXI
+ready held high. A shortfall first fills the FIFO's 61 free entries before
+``s_axis_tready`` falls, and a shortfall of 0.5% takes 12,200 beats to fill
+them, so every stream of ``make line-rate`` is measured over the 5,600 beats
+that follow beat 12,800. The lowest figure of each missed stream comes from a
+sweep over its variants (queue counts, PDU sizes, slots, buffer offsets and
+seeds) with ``scripts/line_rate_sweep.py``, and ``make line-rate`` runs that
+variant by name with the plusargs given below. ``make bench`` runs the streams that
 keep line rate, and ``make line-rate`` runs those that miss it together with
 the figures of the stated limits. Every run prints a FIGURE line for each
 stream and fails below 200 Gb/s, with two exceptions in ``make bench``. Run
@@ -639,7 +641,7 @@ Gb/s, and it gives 199 Gb/s with ``s_axis_tready`` low for at most 8
 ``line_rate_short_c2hdata`` takes ``+alternating_listed`` in ``make bench``
 and in sign-off's bench, so it prints the rate of two commands taking turns
 and leaves the verdict on it to ``make line-rate``, where that stream is a
-listed miss. The figures below are of the RTL of commit 68bd8d6, from
+listed miss. The figures below are of the RTL of commit 89eb63e, from
 ``make line-rate`` unless the row names ``make bench``. Rerun the target to
 refresh them.
 
@@ -655,41 +657,56 @@ refresh them.
      - ``workload`` (``make bench``)
      - met
    * - C2HData PDUs of one command in segments of 1,536 bytes, 32, 40 and 48
-       bytes, B after 10 to 44 cycles, long window
+       bytes, B after 10 to 44 cycles
      - 200, 200, 200
      - ``line_rate_short_c2hdata``
      - met
    * - C2HData PDUs of 160 bytes with data digests, each digest sharing a
-       beat with the next header, long window
+       beat with the next header
      - 200
      - ``line_rate_short_c2hdata``
      - met
    * - Two commands taking turns on one bank, buffers 5 and 21 bytes into a
-       32-byte block, segments of 1,536 bytes, 32, 40 and 48 bytes, long
-       window
+       32-byte block, segments of 1,536 bytes, 32, 40 and 48 bytes
      - 200, 194.3, 200 with B after 10 to 40 cycles; 189.7, 194.4, 200 with
        B after 10 to 44
      - ``line_rate_short_c2hdata``, with ``+b_delay_max=44``
      - missed
-   * - The same at 32 and 40 bytes, B after 10 to 44 cycles; at 32 bytes
+   * - The same over every pairing of buffer offsets in a 32-byte block:
+       at 32 bytes with B after 10 to 44 cycles; at 40 bytes; at 32 bytes
        with B after exactly 44 cycles; at 32 bytes with each PDU its own
        segment and B after 10 cycles
-     - 189.6, 194.4; 184.3; 186.2
-     - ``line_rate_two_commands``
+     - lowest 188.0 (offsets 25 and 25, seed 4; 200 only where both offsets
+       are multiples of 8); 194.2 to 200; lowest 179.6 (offsets 1 and 9),
+       179.6 to 189.6; 186.1 to 200
+     - ``line_rate_two_commands``, with ``+pdu_bytes=32 +offsets=25,25
+       +seed=4`` and with ``+pdu_bytes=32 +offsets=1,9 +b_delay_min=44
+       +b_delay_max=44``
      - missed
    * - Three or more commands taking turns on one queue (1, 2, ... K, 1),
-       segments of 1,536 bytes, 32, 40 and 48 bytes, B after 10 to 44 cycles
-     - three on one bank 128.0, 128.0, 153.6; four on one bank 109.7, 116.3,
-       127.9; four on both banks 193.8, 197.1, 200; eight on both banks
-       191.3, 200, 200 (189.3 to 200 at 40 bytes over seeds 1 to 8, which
-       place the buffers at other offsets)
-     - ``line_rate_many_commands``
+       segments of 1,536 bytes, 32, 40 and 48 bytes, B after 10 to 44
+       cycles, the slots and buffer offsets that seeds 1 to 96 draw
+     - lowest figures: three on one bank 128.0, 127.9, 153.5; four on one
+       bank 109.6, 116.3, 127.9; four on both banks 186.8 (seed 15), 182.7,
+       200; eight on both banks 187.3, 182.6 (slots 26, 93, 8, 41, 460,
+       483, 266 and 215 at buffer offsets 16, 15, 2, 13, 15, 13, 9 and 5,
+       seed 5), 200. On both banks the figures reach 197.4 and 200 at other
+       draws.
+     - ``line_rate_many_commands``, with ``+commands=4 +banks=both
+       +seed=15`` and with ``+commands=8 +banks=both +pdu_bytes=40
+       +slots=26,93,8,41,460,483,266,215 +offsets=16,15,2,13,15,13,9,5
+       +seed=5``
      - missed
-   * - Segments of two and of three beats taking turns among 3, 4 and 7
-       queues, one command a queue, C2HData PDUs of 4,000 bytes, B after 10
+   * - Segments of two and of three beats taking turns among 3 to 8 queues,
+       one command a queue, C2HData PDUs of 3,992 to 4,056 bytes, B after 10
        to 44 cycles
-     - two beats 152.7, 147.0, 148.5; three beats 193.3, 193.3, 193.3
-     - ``line_rate_queue_switch``
+     - two beats: lowest 146.7 (7 queues, 4,040-byte PDUs, seed 2), 146.7
+       to 168.3 over the variants; three beats: lowest 171.6 (7 queues,
+       4,040-byte PDUs, seed 64), 171.6 to 192.0 over seeds 1 to 64 and
+       185.7 to 192.0 with 4,024-byte PDUs
+     - ``line_rate_queue_switch``, with ``+segment_beats=2 +queues=7
+       +pdu_bytes=4040 +seed=2`` and with ``+segment_beats=3 +queues=7
+       +pdu_bytes=4040 +seed=64``
      - missed
    * - One-beat segments switching queues
      - 129 (stated 128, two tracker cycles a beat)
@@ -697,7 +714,8 @@ refresh them.
      - stated
    * - Relayed PDUs (R2T), one a segment, 32, 64, 68 and 96 bytes (1, 2, 3
        and 3 beats)
-     - 64.0, 128.0, 193.7, 193.7
+     - 64.0, 128.0, 192.0, 191.9 (each size from 24 to 128 bytes alone:
+       64.0 for one beat, 128.0 for two, 192.0 for three, 200 for four)
      - ``line_rate_relayed``
      - stated, four completion cycles a PDU
    * - Two-beat segments on four queues just after ``rst_mac_n``, two pieces
@@ -715,8 +733,10 @@ pending list:
 
 - Segments of two and three beats that switch queues. Every switch costs
   the single-port tracker a cycle (a read and a write-back), so a two-beat
-  segment takes at least 3 cycles (170 Gb/s), and a three-beat segment
-  leaves no room for any other loss.
+  segment takes at least 3 cycles (170 Gb/s) and a three-beat segment 4
+  (192 Gb/s). Every two-beat draw and some three-beat draws fall below these
+  bounds (down to 146.7 and 171.6 Gb/s), so they lose further cycles, which
+  are not yet traced.
 - Short PDUs of two commands taking turns on one bank. A PDU's data is
   written as it comes, under the latency budget of section Latency, and
   never waits to share a write with the next PDU, so writes of two commands'
