@@ -210,11 +210,11 @@ $(ROUTE_DEF): $(SUMS)/route.sum
 eco: $(ECO_DEF)
 
 $(SUMS)/eco.sum: $(ROUTE_DEF) FORCE
-	$(call content_sum,$(ROUTE_DEF) $(SHIFT_SDC) $(SETUP_TCL) flow/eco_hold.tcl $(LAYOUT_HOOKS))
+	$(call content_sum,$(ROUTE_DEF) $(FUNC_SDC) $(SHIFT_SDC) $(SETUP_TCL) flow/eco_hold.tcl $(LAYOUT_HOOKS))
 
 $(ECO_DEF): $(SUMS)/eco.sum
 	@mkdir -p $(@D)
-	DEF_IN=$(ROUTE_DEF) OUT_DIR=$(@D) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/eco_hold.tcl > $(@D)/eco.log 2>&1 \
+	DEF_IN=$(ROUTE_DEF) OUT_DIR=$(@D) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/eco_hold.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -30 $(@D)/eco.log; exit 1; }
 	@$(LOG_CHECK) $(@D)/eco.log
 	@grep -E "^eco:" $(@D)/eco.log || true
