@@ -1409,20 +1409,20 @@ propagated clocks, as ``make risk-report`` writes them
        the ungated branch in fixed regions at the edges.
      - Global routing leaves 5 crowded gcell edges in the column (3 tracks
        over, all vertical) and 229 elsewhere; detailed routing ends with no
-       fault. The stages' clock arrives at 251.1 to 265.8 ps (south) and
-       257.5 to 263.0 ps (north), inside clk_core's 249.9 to 305.7 ps
+       fault. The stages' clock arrives at 251.1 to 265.2 ps (south) and
+       257.6 to 263.0 ps (north), inside clk_core's 249.9 to 305.8 ps
    * - The per-queue CRC32C update of back-to-back segments of one queue
        takes one cycle
      - The state stays in flops, and the loop is one 32-input XOR tree with
        the state's place kept one-hot (section Data flow)
-     - Setup slack of the loop +70.8 ps, hold +51.3 ps
+     - Setup slack of the loop +70.4 ps, hold +51.3 ps
    * - Regional enables lose the gap between gate and leaf arrival
      - The gates sit near the trunk, so each gate's clock arrives early and
        its enable must settle before that arrival
      - The gates' clock arrives at 33.4 ps (place) to 138.6 ps (crc),
        against leaf means of 277 to 290 ps. The enables keep setup slack of
-       +139.0 ps (parse), +122.2 ps (place), +133.8 ps (recall) and
-       +129.5 ps (crc)
+       +138.9 ps (parse), +122.2 ps (place), +133.8 ps (recall) and
+       +129.4 ps (crc)
    * - The 10-cycle cut-through bound limits pipelining ahead of placement
      - The read admission keeps most waits ahead of the FIFO read (sections
        Pipeline and Latency)
