@@ -95,10 +95,15 @@
     end
   end
 
+  // The window opens at beat 400 unless +rate_from moves it. Open it at beat 12,800 to judge a small shortfall,
+  // which s_axis_tready shows only once the FIFO is full.
   task automatic run_workload(bit stalls, int beats);
     longint rate;
+    int from;
     watchdog_us = 200.0;
     void'($value$plusargs("stall_low_after_limit=%d", stall_low_after_limit));
+    from = 400;
+    void'($value$plusargs("rate_from=%d", from));
     start_dut();
     stream.full_beats = 1;
     stream.min_beats = 1;
@@ -118,14 +123,14 @@
       fork
         stall_injector();
       join_none
-    measure(400, beats);
-    while (beats_accepted < 400 + beats)
+    measure(from, beats);
+    while (beats_accepted < from + beats)
       @(posedge clk_core);
     traffic_stop = 1;
     drain = 1;
     rate = gbps();
-    $display("window of %0d beats: %0d bits in %0d ps, %0d source gaps, %0d commands", beats, window_bits,
-             window_last_ps - window_first_ps + 1280, window_gaps, traffic_commands);
+    $display("window of %0d beats from beat %0d: %0d bits in %0d ps, %0d source gaps, %0d commands", beats, from,
+             window_bits, window_last_ps - window_first_ps + 1280, window_gaps, traffic_commands);
     $display("FIGURE ingress_gbps %0d", rate);
     $display("FIGURE ingress_tready_low_percent %0.1f", tready_low_percent());
     if (stalls) begin
