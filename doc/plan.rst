@@ -627,8 +627,9 @@ A rate below is the share of the ``clk_mac`` cycles with ``s_axis_tvalid``
 high in which ``s_axis_tready`` was also high, times 200 Gb/s, with every AXI
 ready held high. A shortfall first fills the FIFO's 61 free entries before
 ``s_axis_tready`` falls, and a shortfall of 0.5% takes 12,200 beats to fill
-them, so every stream of ``make line-rate`` is measured over the 5,600 beats
-that follow beat 12,800. The lowest figure of each missed stream comes from a
+them, so every stream of ``make line-rate`` is measured from beat 12,800,
+over the 5,600 beats that follow it or, for the sustained workload, over
+12,000 beats. The lowest figure of each missed stream comes from a
 sweep over its variants (queue counts, PDU sizes, slots, buffer offsets and
 seeds) with ``scripts/line_rate_sweep.py``, and ``make line-rate`` runs that
 variant by name with the plusargs given below. ``make bench`` runs the streams that
@@ -641,7 +642,14 @@ Gb/s, and it gives 199 Gb/s with ``s_axis_tready`` low for at most 8
 ``line_rate_short_c2hdata`` takes ``+alternating_listed`` in ``make bench``
 and in sign-off's bench, so it prints the rate of two commands taking turns
 and leaves the verdict on it to ``make line-rate``, where that stream is a
-listed miss. The figures below are of the RTL of commit 89eb63e, from
+listed miss. Run ``workload`` opens its window at beat 400 in ``make
+bench`` and in sign-off's bench, and ``make line-rate`` runs it again with
+``+rate_from=12800``, which opens the window at beat 12,800. You can see the
+later window catch a shortfall that the earlier one misses by slowing
+``clk_core`` to 1.17 ns with ``+period_ns=1.17``. Over seeds 1 to 4 the
+workload then gives 200 Gb/s from beat 400 and 199 Gb/s from beat 12,800,
+which fails (bench of commit bdca8ce). The figures below are of the RTL of
+commit 89eb63e, from
 ``make line-rate`` unless the row names ``make bench``. Rerun the target to
 refresh them.
 
@@ -654,7 +662,9 @@ refresh them.
      - State
    * - Sustained workload
      - 200
-     - ``workload`` (``make bench``)
+     - ``workload`` (``make bench``, from beat 400) and ``workload
+       +rate_from=12800`` (from beat 12,800, also 200 with ``+seed=1`` to
+       ``+seed=4``)
      - met
    * - C2HData PDUs of one command in segments of 1,536 bytes, 32, 40 and 48
        bytes, B after 10 to 44 cycles
