@@ -7,14 +7,14 @@ for each of its two ports. The die is 212.760 x 298.080 um, fixed at RTL
 freeze. These notes give what you need to place, connect, time and power the
 block in the chip. Its function, ports and registers are specified in the
 Stannite-NRX interface, and its inside in the Stannite-NRX plan. Figures
-named with run s18 come from the final layout of the closing sign-off run
-s18 (commit ed08844, RTL of commit 68bd8d6), the current layout, which runs
-s16 and s17 made with the same final DEF. Figures named with run s15 come
+named with run s19 come from the final layout of the closing sign-off run
+s19 (commit de9c4ad, RTL of commit 89eb63e), the current layout. Figures
+named with run s15 come
 from release 1.1's layout (commit fc6cea1, RTL of commit df95b2a), and those
 named with run s11 from the layout of release 1.0 (commit 2b6f00a), where
 they were not measured again. The pin table is that of the current layout.
 The block is not signed off: sign-off ends open on the mutant score (run
-s18), and the latency and line-rate limits in section Known limits stand
+s19), and the latency and line-rate limits in section Known limits stand
 open.
 
 Hand-off
@@ -87,7 +87,7 @@ edges are on M4, and those on the south and north edges on M5, with the odd
 bits of the crossing bus on M7. The table gives each port's place as the
 centre of its pin along the edge, in um from the die's lower-left corner (y
 on the west and east edges, x on the south and north edges). It is generated
-by ``make port-table RUN=s17`` from the final DEF. Buses whose bits are not in
+by ``make port-table RUN=s19`` from the final DEF. Buses whose bits are not in
 bit order were placed by wire length, so take each pin from the LEF.
 
 .. include:: integration-ports.rst
@@ -571,9 +571,9 @@ layout flat on ``nrx_SS.spef`` with the same budgets. The check fails unless
 each port group's setup and hold slack on the abstract lie within 10 ps of
 the flat figure, every pin's name, layer, side and shape in the LEF equal
 the final DEF's, and each clock's insertion in the model lies within 5 ps of
-the per-region report. On the layout of run s18 it passes: the groups lie
-0.6 to 5.0 ps apart (``s_axis`` the widest, its setup slack 5.0 ps better on
-the abstract), and the insertion within 5.0 ps (the earliest ``clk_mac``
+the per-region report. On the layout of run s19 it passes: the groups lie
+0.5 to 3.4 ps apart (``s_axis`` the widest, its setup slack 3.4 ps better on
+the abstract), and the insertion within 3.4 ps (the earliest ``clk_mac``
 arrival). ``VIEW_LEF`` and ``VIEW_LIB`` take
 other views. The run record Hand-off views and their check (v1) describes
 the method on the earlier layout and the failures seen on bad inputs.

@@ -60,3 +60,4 @@ rel6,make release from a clean clone of commit 2437e84 (same layout as s15),sign
 s16,make signoff-record from a clean clone of commit 68bd8d6 (RTL mends of the port defects),whole sign-off (stopped),136489,23377,,13.1,0,,,,flow to GDS (global route +13.1 ps by the flow's estimate); stopped: crossings failed the bridge's release marker as a first stage feeding logic
 s17,make signoff-record from a clean clone of commit 245b38f on s16's layout,whole sign-off (not ended at the stop),136489,23377,,17.4,0,14.9,,,ended checks all PASS; slack 42/42; IR 1.50/1.35%; crossings 11/11; mutants/gatesim/drc/clocks/routing/record not ended (mutants 25/30 in CI)
 s18,make signoff-record from a clean clone of commit ed08844 (RTL of commit 68bd8d6; same final DEF as s16),whole sign-off,136489,23377,23282.8,17.4,0,14.9,,0,"SIGNOFF OPEN: 26 passed, mutants 25/30 open; slack 42/42; IR 1.50/1.35%; DRC 0 in 132 windows; clocks 16/16; gatesim 24/24; make signoff fails on make latency and make line-rate (listed)"
+s19,make signoff-record from a clean clone of commit de9c4ad (RTL of commit 89eb63e; hold ECO with functional setup),whole sign-off,136968,23377,23232.5,41.3,0,16.2,,0,"SIGNOFF OPEN: 26 passed, mutants 25/30 open; slack 42/42; IR 1.49/1.39%; DRC 0 in 132 windows; clocks 16/16; gatesim 24/24; an earlier sign-off of the same layout before the ECO change failed slack (setup -37.5 ps); make final-checks fails on make latency and make line-rate (listed)"

@@ -39,17 +39,17 @@ nrx,bench_short_one_48_gbps,200
 nrx,bench_short_one_48_ready_gbps,200
 nrx,bench_short_one_48_tready_low_percent,0
 nrx,bench_stall_tready_low_after_max,8
-nrx,cell_area_um2,23282.8
+nrx,cell_area_um2,23232.5
 nrx,core_area_um2,62320.8
 nrx,die_area_um2,63419.5
 nrx,die_aspect,1.40102
-nrx,excepted_endpoints,494
+nrx,excepted_endpoints,492
 nrx,exceptions,25
-nrx,hold_slack_ns,0.014935
+nrx,hold_slack_ns,0.016224
 nrx,max_delays_ns,1
 nrx,period_ns,1
-nrx,power_mw,128.45
-nrx,setup_slack_ns,0.017352
-nrx,synth_cells,136479
+nrx,power_mw,128.279
+nrx,setup_slack_ns,0.041296
+nrx,synth_cells,136958
 nrx,timed_endpoints,97512
-nrx,wire_length_um,1.39558e+06
+nrx,wire_length_um,1.40169e+06
