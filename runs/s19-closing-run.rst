@@ -181,5 +181,9 @@ On a clean clone of commit de9c4ad carrying the same build, ``make views``
 and ``make check-views`` passed (port groups 0.5 to 3.4 ps from flat timing,
 insertion within 3.4 ps), and ``make clock-report-final``, ``make
 risk-report``, ``make port-table`` and ``make picture-final`` wrote the
-files committed with this record. The make signoff run of the record clone
-itself was still in its target scripts when this record was written.
+files committed with this record. The record clone's own ``make signoff``
+then ran the same targets after sign-off and ended ``make signoff: FAIL``
+after 3 hours 24 minutes, on ``make latency`` (the same late beats) and
+``make line-rate`` (``line-rate: FAIL, 13 of 14 runs``, its list at commit
+de9c4ad not yet holding the workload run) alone. The clock reports, the
+floorplan and netlist checks and the scan flush passed there too.
