@@ -594,7 +594,6 @@ The engine parses no beat for about 512 ``clk_core`` cycles after
 ``rst_mac_n`` asserts, while ``s_axis`` takes beats again as soon as both
 FIFO sides have left reset. A command accepted behind such beats waits until
 they are parsed, so segments taken before its acceptance see the old state,
-as section Queues says. A queue opened after a stream reset therefore parses
-as its new connection the segments taken before the ``OPEN``, and a queue
-opened and closed within those cycles loses the PDUs of the segments taken
-between the two commands.
+as section Queues says. After a stream reset, therefore, a segment of a queue
+taken before its ``OPEN`` is dropped, and one taken between an ``OPEN`` and a
+``CLOSE`` is parsed.
